@@ -1,0 +1,604 @@
+Interface
+=========
+
+This chapter gives everything that is visible at the ports of ultx: the
+signals, the register port and its map, the symbol descriptor, the number
+formats, and the outcome wherever two requests meet on one resource. The
+testbench is written from this chapter and from the transform definition in
+the microarchitecture chapter.
+
+Ports
+-----
+
+Every input is driven by a BUFx2_ASAP7_75t_R and every output drives 10 fF.
+The budget is the share of the clock period that is used outside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - north
+     -
+     - main clock, 1105.92 MHz (904 ps)
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - north
+     -
+     - core domain reset, active low
+   * - reg_clk
+     - in
+     - 1
+     -
+     - north
+     -
+     - register port clock, 200 MHz, asynchronous to core_clk
+   * - reg_rst_n
+     - in
+     - 1
+     - async
+     - north
+     -
+     - register domain reset, active low
+   * - qam_valid
+     - in
+     - 1
+     - core_clk
+     - west
+     - 45%
+     - QAM beat valid
+   * - qam_last
+     - in
+     - 1
+     - core_clk
+     - west
+     - 45%
+     - last beat of a symbol
+   * - qam_i, qam_q
+     - in
+     - 16 each
+     - core_clk
+     - west
+     - 45%
+     - QAM sample, signed
+   * - qam_ready
+     - out
+     - 1
+     - core_clk
+     - west
+     - 45%
+     - beat accepted when qam_valid and qam_ready are both 1
+   * - dfe_valid
+     - out
+     - 1
+     - core_clk
+     - east
+     - 65%
+     - output sample valid
+   * - dfe_first
+     - out
+     - 1
+     - core_clk
+     - east
+     - 65%
+     - first sample of a symbol, prefix included
+   * - dfe_i, dfe_q
+     - out
+     - 16 each
+     - core_clk
+     - east
+     - 65%
+     - output sample, signed
+   * - dfe_ready
+     - in
+     - 1
+     - core_clk
+     - east
+     - 65%
+     - the DFE takes the sample when dfe_valid and dfe_ready are both 1
+   * - sym_strobe
+     - in
+     - 1
+     - core_clk
+     - north
+     - 50%
+     - one-cycle pulse at the start of every symbol period
+   * - csr_req
+     - in
+     - 1
+     - reg_clk
+     - north
+     - 40%
+     - register request, four-phase
+   * - csr_we
+     - in
+     - 1
+     - reg_clk
+     - north
+     - 40%
+     - 1 for a write
+   * - csr_addr
+     - in
+     - 16
+     - reg_clk
+     - north
+     - 40%
+     - word address
+   * - csr_wdata
+     - in
+     - 32
+     - reg_clk
+     - north
+     - 40%
+     - write data
+   * - csr_rdata
+     - out
+     - 32
+     - reg_clk
+     - north
+     - 40%
+     - read data, valid while csr_ack is 1
+   * - csr_ack
+     - out
+     - 1
+     - reg_clk
+     - north
+     - 40%
+     - register acknowledge, four-phase
+   * - scan_en
+     - in
+     - 1
+     - both
+     - north
+     -
+     - scan shift enable, 0 in functional mode
+   * - test_mode
+     - in
+     - 1
+     - static
+     - north
+     -
+     - bypasses the reset synchronizers and opens every clock gate
+   * - scan_in
+     - in
+     - 9
+     - both
+     - north
+     -
+     - chains 0 to 7 on core_clk, chain 8 on reg_clk
+   * - scan_out
+     - out
+     - 9
+     - both
+     - north
+     -
+     - chain outputs, 0 until the chains are stitched
+
+Number formats
+--------------
+
+A sample is a complex number of two 16-bit two's complement parts, I and Q.
+In a 32-bit register field or memory lane, I occupies bits 15:0 and Q bits
+31:16. A twiddle or rotator coefficient has the same layout, with cosine in
+bits 15:0 and sine in bits 31:16, scaled by 2^14, so 1.0 is 16384.
+
+Rounding is always half up: a value v is shifted right by s with rounding as
+(v + 2^(s-1)) >> s, with an arithmetic shift. Every result that is stored or
+leaves the block is saturated to the range -32768 to 32767.
+
+The spreading DFT and the IFFT scale every stage by one half, so a 4096-point
+IFFT has an overall gain of 1/64, which is unitary. The DFT of N points has a
+gain of 2^-S, where S is its number of stages, so its RMS gain relative to a
+unitary transform is sqrt(N) / 2^S (0.44 at N = 3240). The transform is
+defined exactly in the microarchitecture chapter, and the reference model is
+bit-exact to that definition.
+
+QAM input
+---------
+
+A data symbol of N = 12 * n_rb samples is delivered as N beats, the last with
+qam_last set. The beats of one symbol are written into the spreading buffer
+in input order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - qam_last on beat N
+     - normal end of the symbol
+   * - qam_last on beat k < N (early)
+     - the symbol ends, samples k to N - 1 are zero, status bit LEN_ERR is set
+   * - no qam_last on beat N (late)
+     - beat N completes the symbol, every further beat up to and including
+       the next qam_last is accepted and discarded, LEN_ERR is set
+   * - qam_valid with no data symbol pending
+     - qam_ready stays 0
+
+qam_ready is 0 while the input would overwrite a location that the RE mapper
+has not read yet, while the next data symbol's descriptor is not latched, and
+while the core domain is in reset. Between two symbols of different length
+the input waits until the mapper has read the whole previous symbol.
+
+The input window of a data symbol k + 2 opens when the mapper starts to read
+symbol k + 1 and closes when the engine must start its DFT to finish within
+the period of symbol k + 1. At the largest allocation this window is about
+31,000 cycles for 3240 samples, so the modulation mapper must deliver one
+sample every 9.5 cycles on average. The exact figures for every allocation
+come from the reference model's schedule and are listed in the specification.
+
+Burst start
+-----------
+
+Setting CTRL.RUN starts a burst at symbol 0 of the descriptor bank in force.
+Symbol 0 needs its input, DFT, mapping and IFFT before the first strobe, so
+the first sym_strobe must come at least the burst lead after RUN is set and
+symbol 0's last QAM beat is accepted. The burst lead is given in the
+specification for each allocation. Clearing CTRL.RUN ends the burst at once:
+every symbol in flight is dropped, qam_ready falls, dfe_valid falls after
+the sample that is being offered has been taken, and all cursors return to
+symbol 0.
+
+DFE output and symbol strobe
+----------------------------
+
+Each symbol is sent as its cyclic prefix followed by 4096 samples. The prefix
+is 288 samples, or 352 when the descriptor's LONG bit is set, and one sample
+longer or shorter in a symbol that carries a timing-advance step. One sample
+is offered every 9 cycles of core_clk (122.88 Msps).
+
+A symbol starts at its sym_strobe. Its first sample (dfe_valid and dfe_first
+both 1) appears exactly 3 cycles after the cycle in which sym_strobe is 1,
+whatever the timing advance, and the following samples every 9 cycles. The
+limit is 8 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - strobe exactly 9 * L cycles after the previous one, where L is the
+       previous symbol's sample count
+     - normal
+   * - strobe while the previous symbol still has samples to send
+     - status bit STROBE_ERR is set, the rest of the previous symbol is
+       dropped, and the new symbol starts
+   * - strobe later than expected
+     - STROBE_ERR is set, dfe_valid stays 0 in the gap, the symbol starts at
+       the strobe
+   * - strobe with no symbol ready
+     - MISS_ERR is set and the symbol period is sent as zeros; the symbol
+       that was due is dropped and the next one is due at the next strobe
+   * - dfe_ready 0 for one cycle
+     - the sample waits in the output skid buffer and is offered again; no
+       sample is lost and the stream keeps its 9-cycle cadence
+   * - dfe_ready 0 for more cycles than the skid buffer covers
+     - samples that find the skid buffer full are dropped and DFE_ERR is set
+
+dfe_ready is registered at the east edge, and the skid buffer has room for
+four samples, so dfe_ready may be 0 for up to 27 cycles without loss.
+
+Timing advance
+--------------
+
+The applied offset TA_APPLIED is a signed sample count between -64 and 63.
+When TA_TARGET differs from it, one step toward the target is applied at the
+start of a symbol whose index is a multiple of TA_RATE.NSYM since the last
+step. A step of +1 (more advance) shortens that symbol's prefix by one sample
+and a step of -1 lengthens it by one sample. The timing unit moves the
+following strobe by the same amount, so the stream stays continuous and the
+first-sample latency stays 3 cycles. A target outside the range is followed
+to the end of the range, and the next step, which would pass the end, is
+refused and sets TA_ERR.
+
+Phase rotator
+-------------
+
+Every output sample x is rotated by exp(j * 2 * pi * phi / 2^32), where phi is
+the sum of two 32-bit phases. The half-subcarrier term, enabled by
+CTRL.HALF_SC, is m * 2^19 for the m-th sample after the prefix (negative in
+the prefix), so it is zero at the first sample after the prefix. The
+frequency term starts at 0 when RUN is set and advances by FREQ_WORD every
+sample. The rotator takes the 12-bit phase p = ((phi + 2^19) >> 20) mod 4096
+and the coefficient (cos, sin) of angle 2 * pi * p / 4096 from the same
+octant table as the twiddles, built into the output stage. The result is
+((x_i * c - x_q * s) + 2^13) >> 14 and ((x_i * s + x_q * c) + 2^13) >> 14,
+saturated.
+
+Reset of one domain
+-------------------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer. The port handshake outputs close one cycle before the rest of
+the domain is reset and reopen only after it has left reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Port outcome
+   * - core_rst_n falls
+     - qam_ready and dfe_valid are 0 from the first rising edge of core_clk
+       after the fall; the core domain logic is reset from the second
+   * - core_rst_n rises
+     - qam_ready and dfe_valid stay 0 up to and including the fourth rising
+       edge of core_clk; registers hold their reset values
+   * - reg_rst_n falls
+     - csr_ack is 0 from the first rising edge of reg_clk after the fall
+   * - reg_rst_n rises
+     - a request is taken from the fourth rising edge of reg_clk
+   * - core reset with a register access in flight
+     - the access is performed once the core domain leaves reset; a write
+       may therefore be performed twice, and every location is safe to write
+       twice
+   * - register reset with an access in flight
+     - the access is performed once or not at all; the next access waits
+       until the core side has dropped its acknowledge
+
+A reset of the core domain returns every register to its reset value, ends
+any burst and empties the output. A reset of the register domain alone
+changes nothing in the core domain.
+
+Register port
+-------------
+
+The port is a four-phase handshake on reg_clk. The host drives csr_addr,
+csr_we and csr_wdata and raises csr_req. The block performs the access,
+drives csr_rdata and raises csr_ack. The host drops csr_req, and the block
+then drops csr_ack. csr_rdata is valid while csr_ack is 1 and is 0 for a
+write. An access takes about 8 cycles of reg_clk. Addresses are word
+addresses. Reading an unmapped address returns 0 and writing one has no
+effect.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x0000
+     - ID
+     - RO
+     - 0x554C5458
+     - block identifier
+   * - 0x0001
+     - CTRL
+     - RW
+     - 0
+     - bit 0 RUN, bit 1 HALF_SC, bit 2 BANK (descriptor bank in force)
+   * - 0x0002
+     - STATUS
+     - RO, W1C
+     - 0
+     - sticky error flags: bit 0 LEN_ERR, bit 1 ALLOC_ERR, bit 2 MISS_ERR,
+       bit 3 STROBE_ERR, bit 4 DFE_ERR, bit 5 TA_ERR, bit 6 TW_ERR;
+       bit 16 BUSY (a symbol is in flight, read only)
+   * - 0x0003
+     - FREQ_WORD
+     - RW
+     - 0
+     - frequency pre-compensation, phase step per sample in 2^-32 cycles
+   * - 0x0004
+     - TA_TARGET
+     - RW
+     - 0
+     - bits 6:0, signed target offset in samples
+   * - 0x0005
+     - TA_RATE
+     - RW
+     - 1
+     - bits 3:0 NSYM, symbols between steps (0 is taken as 1)
+   * - 0x0006
+     - TA_APPLIED
+     - RO
+     - 0
+     - bits 6:0, signed applied offset
+   * - 0x0007
+     - REF_AMPL
+     - RW
+     - 0x2D41
+     - bits 15:0, amplitude of reference sequences
+   * - 0x0008
+     - SYM_COUNT
+     - RO
+     - 0
+     - symbols sent since RUN was set
+   * - 0x0009
+     - CYC_LAST
+     - RO
+     - 0
+     - busy cycles of the last symbol period (engine and RE mapper)
+   * - 0x000A
+     - CYC_MAX
+     - RO, write clears
+     - 0
+     - largest CYC_LAST since it was cleared
+   * - 0x000B
+     - SYM_INDEX
+     - RO
+     - 0
+     - bits 3:0 symbol index in the slot of the symbol being sent, bit 4 its
+       bank
+   * - 0x0100 + 32b + s
+     - DESC[b][s]
+     - RW
+     - 0
+     - symbol descriptor of bank b (0, 1) for symbol s (0 to 13)
+   * - 0x0110 + 32b + 2c
+     - REF_SEQ[b][c]
+     - RW
+     - 0
+     - reference configuration c (0, 1) of bank b, first word
+   * - 0x0111 + 32b + 2c
+     - REF_ZC[b][c]
+     - RW
+     - 0
+     - reference configuration c of bank b, second word
+   * - 0x0400 to 0x07FF
+     - TWIDDLE[i]
+     - RW
+     - none
+     - twiddle store entry i (0 to 1023)
+   * - 0x0800 to 0x0870
+     - SHORT_SEQ[w]
+     - RW
+     - 0
+     - short-sequence phase table, 16 entries of 2 bits per word
+
+Symbol descriptor
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Function
+   * - 1:0
+     - KIND
+     - 0 blank (zeros), 1 data (DFT-spread QAM), 2 reference sequence,
+       3 reserved (taken as blank)
+   * - 2
+     - LONG
+     - prefix of 352 samples in place of 288
+   * - 11:3
+     - START_RB
+     - first resource block, 0 to 272
+   * - 20:12
+     - N_RB
+     - resource blocks; data needs one of the 53 counts 2^a 3^b 5^c up to 270
+   * - 21
+     - REF
+     - reference configuration 0 or 1
+   * - 23:22
+     - COMB
+     - reference sequences only: 0 every subcarrier, 1 every second, 2 every
+       fourth
+   * - 25:24
+     - OFFSET
+     - reference sequences only: comb offset, below the comb spacing
+
+Subcarrier s of the 3276-subcarrier grid (273 resource blocks) lies in IFFT
+bin (s - 1638) mod 4096. A data symbol places its DFT output k (0 to N - 1) on
+subcarrier 12 * START_RB + k. A reference symbol of length M = 12 * N_RB /
+spacing places element n on subcarrier 12 * START_RB + OFFSET + spacing * n.
+Every other bin is zero.
+
+An allocation is invalid when N_RB is not allowed for its kind or START_RB +
+N_RB exceeds 273. An invalid symbol sets ALLOC_ERR, takes no QAM input, and
+is sent as zeros. A reference length M must be 6, 12, 18, 24, 30 or at least
+36.
+
+Reference sequences
+-------------------
+
+REF_SEQ holds bits 4:0 group u (0 to 29), bits 8:5 cyclic shift n_cs (0 to
+11) and bits 20:9 the Zadoff-Chu root q. REF_ZC holds bits 11:0 N_ZC, the
+largest prime below M, and bits 31:12 R = round(2^24 / N_ZC). Software
+computes q, N_ZC and R from the allocation.
+
+Element n of the sequence has the phase theta(n), in units of 2^-24 cycles,
+taken modulo 2^24:
+
+* M of 36 or more: theta(n) = C(n) - P(m) * R, with m = n mod N_ZC and
+  P(m) = (q * m * (m + 1) / 2) mod N_ZC.
+* M = 30: as above with q = u + 1, N_ZC = 31, R = 541201 and m = n + 1.
+* M = 6, 12, 18 or 24: theta(n) = C(n) + phi * 2^21, where phi is -3, -1, 1
+  or 3 for the table codes 0, 1, 2 and 3 of group u at element n.
+
+C(n) = (n_cs * n * 1398101) mod 2^24 is the cyclic shift, with 1398101 =
+round(2^24 / 12). The element is REF_AMPL times the coefficient of the 12-bit
+phase p = ((theta + 2^11) >> 12) mod 4096 from the twiddle store's octant
+table, rounded as ((A * c) + 2^13) >> 14 for each part.
+
+The short-sequence table holds, for each length L in 6, 12, 18, 24 and each
+group u, L codes of 2 bits. Entry (L, u, n) is code number
+OFFSET(L) + u * L + n of the table, where OFFSET is 0, 180, 540 and 1080 for
+L = 6, 12, 18 and 24. Code number c is bits 2 * (c mod 16) + 1 to
+2 * (c mod 16) of SHORT_SEQ[c / 16].
+
+Twiddle store
+-------------
+
+The twiddle store holds entry i at bits 32 * (i mod 2) + 31 to 32 * (i mod 2)
+of word (i / 2) mod 256 of macro i / 512. Entry i holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Contents
+   * - 0 to 511
+     - W4096 octant: round(2^14 cos(2 pi i / 4096)), round(2^14 sin(2 pi i /
+       4096)); index 512 is the constant (11585, 11585)
+   * - 512 to 876
+     - W729 half: index e = i - 512, angle 2 pi e / 729
+   * - 877 to 939
+     - W125 half: index e = i - 877, angle 2 pi e / 125
+   * - 940 to 1023
+     - unused
+
+The twiddle store is loaded before RUN is set. Its contents are undefined
+after power-up and are kept through a reset of either domain. A register
+access to the twiddle window while the engine or the sequence generator is
+using the store is not performed: a write is dropped, a read returns 0, and
+TW_ERR is set.
+
+Descriptor banks
+----------------
+
+Each symbol latches its descriptor, and the reference configuration it
+names, from the bank that CTRL.BANK selects at the moment the input cursor
+reaches it. The input cursor reaches data symbol k + 2 when the mapper starts
+to read symbol k + 1, which is during the period of symbol k. Symbols 0 and 1
+of a slot are therefore latched during the last two periods of the slot
+before. Software may rewrite bank b while the other bank is in force and the
+last symbol that latched b has been sent, and switches CTRL.BANK before the
+strobe of symbol 12 of the slot that uses the old bank. SYM_INDEX tells which
+symbol is being sent.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - register access and engine or sequence generator on the twiddle store
+     - the register access is not performed, TW_ERR is set
+   * - QAM input and RE mapper on one spreading-buffer bank in one cycle
+     - the mapper wins, the input retries in the next cycle
+   * - write of a descriptor or reference word that a symbol is latching in
+     the same cycle
+     - the symbol latches the old value
+   * - register write and status flag set in the same cycle (W1C)
+     - the flag stays set
+   * - write to CYC_MAX in the cycle in which it would be raised
+     - the new value is taken
+   * - strobe while a symbol is still being sent
+     - see DFE output and symbol strobe
+   * - strobe with no symbol ready
+     - see DFE output and symbol strobe
+   * - qam_last early or late
+     - see QAM input
+   * - invalid allocation
+     - see symbol descriptor
+   * - dfe_ready 0 for one cycle or many
+     - see DFE output and symbol strobe
