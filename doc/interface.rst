@@ -232,20 +232,21 @@ while the core domain is in reset. Between two symbols of different length
 the input waits until the mapper has read the whole previous symbol.
 
 The input window of a data symbol k + 2 opens when the mapper starts to read
-symbol k + 1 and closes when the engine must start its DFT to finish within
-the period of symbol k + 1. At the largest allocation this window is about
-31,000 cycles for 3240 samples, so the modulation mapper must deliver one
-sample every 9.5 cycles on average. The exact figures for every allocation
-come from the reference model's schedule and are listed in the specification.
+symbol k + 1 and closes when the engine must start its DFT so that it ends
+before the strobe of symbol k + 1. The window and the average input rate that
+it needs are given for every allocation in the reference model chapter; at
+the largest allocation the modulation mapper must deliver about one sample
+every 9 cycles.
 
 Burst start
 -----------
 
 Setting CTRL.RUN starts a burst at symbol 0 of the descriptor bank in force.
-Symbol 0 needs its input, DFT, mapping and IFFT before the first strobe, so
-the first sym_strobe must come at least the burst lead after RUN is set and
-symbol 0's last QAM beat is accepted. The burst lead is given in the
-specification for each allocation. Clearing CTRL.RUN ends the burst at once:
+Symbol 0 needs its DFT, mapping and IFFT, and symbol 1 its DFT, before the
+first strobe, so the first sym_strobe must come at least the burst lead after
+symbol 0's last QAM beat is accepted, and symbol 1's input must be complete
+in time. The burst lead is given for each allocation in the reference model
+chapter. Clearing CTRL.RUN ends the burst at once:
 every symbol in flight is dropped, qam_ready falls, dfe_valid falls after
 the sample that is being offered has been taken, and all cursors return to
 symbol 0.
@@ -586,7 +587,7 @@ Where requests meet
    * - QAM input and RE mapper on one spreading-buffer bank in one cycle
      - the mapper wins, the input retries in the next cycle
    * - write of a descriptor or reference word that a symbol is latching in
-     the same cycle
+       the same cycle
      - the symbol latches the old value
    * - register write and status flag set in the same cycle (W1C)
      - the flag stays set

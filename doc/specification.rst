@@ -1,0 +1,579 @@
+Specification
+=============
+
+ultx assembles the uplink SC-FDMA waveform of one carrier. It takes 16-bit
+I/Q QAM symbols from the PUSCH modulation mapper, spreads each data symbol
+with a DFT of the allocation's length, places the spread samples and the
+reference sequences on the 4096-point grid, runs the IFFT, inserts the cyclic
+prefix, rotates the phase and sends 122.88 Msps to the TX digital front-end
+(DFE). The modem carries one instance for each of its two uplink carriers.
+The modulation mapper sits to the west of the block and the DFE across the
+die to the east.
+
+Everything except the register port runs on core_clk at 1105.92 MHz (904 ps).
+One output sample leaves every ninth cycle, so a normal symbol of 4384
+samples (4096 plus a prefix of 288) lasts 39,456 cycles. The block is
+implemented flat, as one level named ultx, on the seven-metal ASAP7 stack
+(M1 to M7). It holds about 50,000 placed cells and 14 SRAM macros.
+
+One memory-based mixed-radix engine serves both the DFT spreading and the
+IFFT. Its structure follows "A Generator of Memory-Based,
+Runtime-Reconfigurable 2^N 3^M 5^K FFT Engines" (Wang, Bachrach and Nikolić):
+the prime-factor algorithm between the factors 2^p, 3^q and 5^s with
+Cooley-Tukey inside each factor (section 2.2), DIF and DIT alternation so
+that the input and the readout of consecutive symbols share one buffer
+(section 2.3), conflict-free banking modulo the radix (section 3.3) and a
+WFTA butterfly for radix 2, 3, 4 and 5 (section 3.5). The exact transform,
+the memory layout and the units are defined in the microarchitecture
+chapter. Ports, registers, the descriptor and every behaviour seen at the
+ports are defined in the interface chapter.
+
+Data flow
+---------
+
+A data symbol passes four steps. The input stage (ultx_qam_in) writes its
+QAM samples into the spreading buffer. The engine computes the DFT of
+N = 12 * N_RB points in place. The RE mapper (ultx_remap) reads the spread
+samples and writes them, with zeros outside the allocation, into the free
+IFFT buffer. The engine then computes the 4096-point IFFT in place, and the
+output stage (ultx_out) reads that buffer during the whole symbol period
+while the next symbol is prepared in the other buffer.
+
+The spreading buffer holds 4096 samples, and the input of one symbol and
+the readout of the one before overlap in it. A symbol computed as DIF leaves
+its output in digit-reversed order. The mapper reads it in that order, and
+each location that it has read receives the next symbol's input sample,
+which is then computed as DIT. The input stage writes a location only after
+the mapper has read it, and holds qam_ready low while a write would overtake
+the mapper. The mapper never waits for input. When the allocation length
+changes, the new input waits until the readout of the old length has
+finished, and the first symbol of the new length is computed as DIF.
+
+A reference symbol (DMRS or SRS) skips the input and the DFT. The sequence
+generator (ultx_zc) produces the low-PAPR sequence on the fly and feeds the
+RE mapper directly. Lengths of 36 and above use the Zadoff-Chu phase
+recurrence, length 30 its own formula, and lengths 6, 12, 18 and 24 a phase
+table of 3,600 bits that is loaded through the register port at boot,
+because the standard defines those sequences by tables. A blank symbol maps
+zeros.
+
+The output stage sends the prefix and the 4096 samples and rotates every
+sample by the sum of two phases. The half-subcarrier term restarts at every
+symbol and the frequency pre-compensation term runs continuously. The first
+samples of the next symbol wait, already rotated, in a short FIFO, so the
+strobe only starts the sample tick and the first sample leaves a fixed few
+cycles after sym_strobe, inside the limit of 8 cycles. Timing advance moves
+one sample at a time at a programmed rate. The timing unit moves each strobe
+by the steps applied, and the symbol in which a step falls gets one prefix
+sample more or less, so the stream stays continuous.
+
+Each symbol latches its descriptor bank when its input or mapping starts and
+carries it through the engine, the mapper and the output stage. Symbols 0
+and 1 of a slot are therefore latched during the last two periods of the
+slot before. The interface chapter, section Descriptor banks, gives the
+window in which software may rewrite each bank.
+
+Symbol schedule
+---------------
+
+In the period that starts at the strobe of symbol k, the RE mapper maps
+symbol k + 1 into the IFFT buffer that symbol k - 1 has just released, the
+engine computes the IFFT of symbol k + 1, and then the DFT of symbol k + 2
+once its input is complete. Every step must end within the period, which is
+39,456 cycles for a normal prefix. A timing-advance step that shortens the
+prefix makes the shortest period 4383 * 9 = 39,447 cycles.
+
+The table gives the cycles at the largest allocation (3240 subcarriers) with
+two twiddle multipliers. The first column is the architecture plan's
+estimate (section Data flow), which counts one butterfly per cycle, three
+twiddle products per radix-4 butterfly against two multipliers, and two
+cycles to read a radix-5 group. The second follows from the group intervals
+of the microarchitecture chapter (section Schedule), with no time counted
+for the turnaround between stages. The reference model's schedule replaces
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - Plan's estimate
+     - From the group intervals
+   * - RE mapping of symbol k + 1, with the input of k + 2 behind it
+     - RE mapper, input stage
+     - 3,400
+     - 3,240 or more
+   * - IFFT of symbol k + 1
+     - engine
+     - 8,900
+     - 14,336
+   * - DFT of symbol k + 2 (N = 3240)
+     - engine
+     - 7,000
+     - 10,476
+   * - Total, against 39,456
+     -
+     - about 19,300
+     - about 28,050
+   * - Input window for symbol k + 2
+     - modulation mapper
+     - about 32,000
+     - about 28,980
+   * - Burst lead, from symbol 0's last QAM beat
+     - engine, RE mapper
+     - about 26,300
+     - about 38,530
+
+The second column comes from these counts. The IFFT has six radix-4 digits
+and 1024 words. Its lane stage takes 1024 groups of one word at 4 cycles,
+and each of its other five stages 256 groups of four words at 8 cycles, so
+4096 + 5 * 2048 = 14,336 cycles. The DFT of 3240 points has the digits 4
+(the lane), 2, 3, 3, 3, 3 and 5 over 810 words. Its stages take
+810 * 4 = 3,240 (lane), 405 * 4 = 1,620 (radix 2), 4 * 270 * 4 = 4,320
+(radix 3) and 162 * 8 = 1,296 (radix 5) cycles, which is 10,476. The mapper
+reads one spread sample per cycle, so it needs at least 3,240 cycles. The
+reference model's engine count (model/engine.py) adds the pipeline of each
+stage and gives 14,364 cycles for the IFFT and 10,528 for the DFT of 3240
+points.
+
+The input window of symbol k + 2 runs from the strobe of symbol k to the
+latest start of its DFT, which is the period less the DFT. Over it the
+modulation mapper delivers 3240 samples, one every 10 cycles on average by
+the plan's estimate and one every 8.9 cycles by the group intervals.
+
+The burst lead is the least time from the acceptance of symbol 0's last QAM
+beat to the first strobe. The first period starts with the mapping of
+symbol 1, so before the first strobe the engine must have computed the DFT,
+the mapping and the IFFT of symbol 0 and the DFT of symbol 1, and symbol 1's
+input must be complete in time for its DFT. The lead is therefore two DFTs,
+one mapping and one IFFT. At full input rate symbol 1's input falls inside
+the mapping and IFFT of symbol 0 and adds nothing. The first column sums the
+plan's step estimates. The plan itself gave about 22,600 cycles, which
+counted symbol 0's input and left out symbol 1's DFT.
+
+Both windows are needed for every allocation and come from the reference
+model. The testbench drives a modulation mapper that is throttled to the
+window's average rate as well as one at full rate.
+
+The workload run of the testbench reads the busy cycles of each symbol
+period from CYC_LAST and CYC_MAX and prints ``FIGURE symbol_cycles N``, where
+N is the largest number over a slot at the largest allocation. The
+specification's limit for it is 39,456.
+
+Memories
+--------
+
+Every macro is the kit's single-port fakeram_256x128 (16.72 x 84 um) or
+fakeram_256x64 (16.72 x 42 um). They have no write mask, so every write
+stores a whole word. Each macro is instantiated only inside its wrapper
+(ultx_sram_256x128, ultx_sram_256x64).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macros
+     - Organization
+   * - Spreading buffer
+     - 4 x fakeram_256x128
+     - four banks of 256 words, four 32-bit samples per word, 4096 samples
+   * - IFFT buffers
+     - 8 x fakeram_256x128
+     - two sets (ping and pong) of four banks, 4096 samples each
+   * - Twiddle store
+     - 2 x fakeram_256x64
+     - two 32-bit entries per word, 1024 entries, loaded through the register
+       port before RUN
+
+The first radix-4 digit of a location selects the lane inside a word. The
+bank of a word is the sum of its other digits modulo 4, and its address is
+those digits with one left out. This is a bijection onto at most 256
+addresses for 52 of the 53 allocation sizes. The exception is N = 3240,
+whose word digits are 2, 3, 3, 3, 3 and 5. Leaving out a radix-3 digit there
+gives 270 addresses, and leaving out the radix-5 digit puts two words on one
+bank and address. The words whose radix-5 digit is 0 to 3 therefore take
+addresses 0 to 161, and those whose radix-5 digit is 4 take 162 to 215. The
+compare and select belong to the one-cycle address path or are formed a
+cycle earlier in the counters. The microarchitecture chapter, section Memory
+layout, gives the exact map.
+
+Outside the lane stage a group is r words that differ in one digit. For r
+up to 4 they lie in r different banks and are read in one cycle. A radix-5
+group puts two words in one bank and takes two cycles to read and two to
+write. Under the
+alternation consecutive input samples fall into different words, so the
+input stage performs a read-modify-write on the spreading buffer. Samples
+that share a word arrive at least three beats apart. When the input and the
+mapper meet on one bank in one cycle the mapper wins, and the reference
+model counts those cycles.
+
+The twiddle store holds the first octant of W4096 (512 entries, with the
+constant at index 512 built in), half of W729 (365 entries) and half of
+W125 (63 entries), 940 of its 1024 entries. The W4096 octant lies in the
+first macro and the other two tables in the second. The sequence generator
+reads the octant too, and a register access to the store while the engine or
+the generator uses it is refused and flagged (TW_ERR). The output stage's
+rotator has its own copy of the octant table in logic.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source port
+     - func
+     - shift
+     - Uncertainty (setup, hold)
+   * - core_clk
+     - core_clk
+     - 904 ps (1105.92 MHz)
+     - 5 ns
+     - 27 ps, 8 ps
+   * - reg_clk
+     - reg_clk
+     - 5 ns (200 MHz), asynchronous to core_clk
+     - 5 ns
+     - 27 ps, 8 ps
+
+The only crossing between the clocks is the register bridge
+(ultx_csr_bridge). Its request and acknowledge pass through two-flop
+synchronizers (ultx_sync), and the address and data that it carries are held
+stable by the four-phase handshake while they are sampled. Clock gates are
+ICG cells behind ultx_clock_gate, one for each unit that idles (engine, RE
+mapper, sequence generator, output stage and input stage). The SRAM clock
+pins join the core_clk register tree and have no tree of their own, because
+the common part of the launch and capture clocks is then as long as
+possible and the on-chip variation on the address and read paths stays
+small.
+
+Resets
+------
+
+Each domain has its own active-low reset input (core_rst_n, reg_rst_n). It
+is asserted asynchronously and released through a two-stage synchronizer
+(ultx_reset_sync), which is the only place where a flop has an asynchronous
+reset. Every other flop uses the synchronized rst_n as a synchronous reset,
+or none for pure data path registers, because no ASAP7 scan flop has an
+asynchronous reset.
+
+The port handshake flops (qam_ready, dfe_valid, csr_ack and the core side of
+the bridge) take their reset from the synchronizer's first stage and close
+one cycle before the rest of the domain is reset. No port therefore accepts
+a transfer on the first edge of a reset. They reopen only after the domain
+has left reset. The interface chapter, section Reset of one domain, gives
+the edges at which each port closes and reopens and the outcome for an
+access in flight.
+
+A core reset returns every register to its reset value, ends any burst and
+empties the output. The register side is not reset with it, and an access
+that is in flight when the core domain is reset is performed once the reset
+ends. Every register and load-window location must therefore be safe to
+write twice, and every core-side access must finish within a bounded number
+of cycles. A register reset alone changes nothing in the core domain. While
+the register domain is in reset csr_ack is low, and the bridge raises a new
+request only after it has seen the acknowledge low, so a stale acknowledge
+can never complete a new request.
+
+Every clock-gate enable is forced on while its domain is in reset and for
+two cycles after, so that the gated units see their synchronous reset and
+the ICG latch has captured the units' own enables before the force is
+released. Without this, an idle unit after reset would keep qam_ready,
+dfe_valid and its valid bits unknown. In test mode the reset synchronizers
+are bypassed and the reset comes straight from its pin.
+
+Modes
+-----
+
+The block has two modes. In func both clocks run at their functional
+periods, and scan_en and test_mode are 0. In shift scan_en and test_mode are
+1 and both clocks run at 200 MHz. The design has full scan with eight
+chains on core_clk and one on reg_clk (scan_in and scan_out bits 0 to 7 and
+8), each chain within one domain and none ending on a synchronizer's first
+stage. test_mode opens every clock gate through its test enable. Scan flops
+are swapped in and the chains stitched after placement, so the RTL declares
+the scan ports with scan_out tied low.
+
+Size plan
+---------
+
+The cell counts below are the architecture plan's estimate (section Units).
+The first synthesis replaces them unit by unit. The specification's ceiling is
+100,000 placed cells, twice the planned size. SLVT cells may be at most 25% of
+the cells, and LVT is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells (plan's estimate)
+   * - engine (ultx_pe with TWIDDLE_MULTS = 2), address generators,
+       sequencer, memory paths
+     - 26,000
+   * - RE mapper, sequence generator with its short-sequence table
+     - 9,000
+   * - output stage, input stage, registers and bridge
+     - 9,000
+   * - after synthesis
+     - 44,000
+   * - clock tree and setup repair
+     - 4,000
+   * - hold buffers on the 1,804 SRAM inputs, with the HB delay cells
+     - 2,500
+   * - placed
+     - about 50,500
+
+TWIDDLE_MULTS may be 2 to 4 and stays at 2. With two single-port twiddle
+macros a third and fourth multiplier could only be fed through a twiddle
+register that holds a group's twiddles, or by running the first stages as
+dual radix-2, and the parameter is raised only once that supply exists and
+the model shows the cycles it saves. The estimate predates the rotator's own
+octant table, 512 constant entries in logic in the output stage, which the
+first synthesis will size.
+
+Floorplan
+---------
+
+The core is a rectangle 1.5 times as wide as it is tall, sized from the first
+synthesis at 52% utilization (cells and macros over the core). The macros take
+12 * 1404.48 + 2 * 702.24 = 18,258 um2, and the architecture plan expects
+4,500 to 8,000 um2 of cells. The core area A is (cells + 18,258) / 0.52, the
+height H is the square root of A / 1.5, and the width W is 1.5 H.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell area
+     - Core area
+     - Core (W x H)
+     - Macros in the core
+     - Cell density outside the macros
+   * - 4,500 um2
+     - 43,766 um2
+     - 256.2 x 170.8 um
+     - 41.7%
+     - 17.6%
+   * - 6,000 um2
+     - 46,650 um2
+     - 264.5 x 176.4 um
+     - 39.1%
+     - 21.1%
+   * - 8,000 um2
+     - 50,497 um2
+     - 275.2 x 183.5 um
+     - 36.2%
+     - 24.8%
+
+The macros take more than a third of the core, so the logic around them
+stands at less than a quarter density and the routing over the macro
+buses has room. Taps, the clock tree and repair raise the figure after
+placement.
+
+The macros keep their pins on one vertical edge, on M4, with the clock,
+enable and address pins at the top end and the read data at the bottom. They
+stand in R0 or MY, or in MX and R180 where the address pins must be at the
+other end. The arrangement below fits every core in the table.
+
+* The eight IFFT macros stand along the south edge in four pairs. Bank j of
+  ping faces bank j of pong across a 16 um channel, and the pairs stand back
+  to back. A pair is 2 * 16.72 + 16 = 49.44 um wide and the row
+  4 * 49.44 = 197.76 um. It is 84 um tall and ends at the east edge of the
+  core. Each pair is the same distance from the engine whichever set the
+  engine is computing.
+* The four spreading macros form a west block of two columns, each two
+  macros high (2 * 84 = 168 um, under the smallest core height of 170.8 um).
+  The columns face each other across a vertical channel that takes all the
+  width the south row leaves, W - 197.76 - 2 * 16.72. That is 25.0 um in
+  the smallest core and 44.0 um in the largest, and no short row is left
+  between the west block and the south row. The lower macros have their
+  address pins at the top and the upper ones at the bottom, so all four
+  meet at the middle of the channel, where the input stage sits.
+  The QAM pins reach it over the west column on M6.
+* The twiddle pair stands at the centre of the north edge, address pins
+  down, facing the engine across a channel of at least 14 um. Between it and
+  the south row the engine has a band of H - 84 - 42 = 44.8 to 57.5 um.
+* The engine sits in the centre, the RE mapper between the west block and
+  the engine, the output stage against the east edge and the registers and
+  bridge in the north-west under the register pins.
+
+Every channel is at least 14 um wide, because rows shorter than that get no
+tap cell. Macros stand flush with the core edge for the same reason.
+
+The west edge takes the 35 QAM pins, which cross the west column to the
+input stage, and the east edge takes the 35 DFE pins above the south row.
+The north edge takes the other 108 (register port 83, strobe 1, clocks and
+resets 4, test 20), an average of 2.4 um each along the smallest core.
+
+The physical chapter gives the floorplan, pin and grid scripts that build
+this arrangement.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses M1 followpins, horizontal straps on M6 and vertical straps on
+M7. The specification allows the straps at most 20% of the M6 tracks and 30%
+of the M7 tracks over the core, and the grid uses those shares, because the
+mesh resistance is inversely proportional to its metal. Each net takes half, so
+VDD has at most 10% of M6 and 15% of M7. Over the smallest core that is
+about 530 of the 2,670 M6 tracks and 1,200 of the 4,000 M7 tracks at the
+0.064 um pitch. M7 straps connect to the rails by via stacks and to the
+macros' M4 supply pins through V4 to V6.
+
+The static drop is limited to 3% per rail at the typical corner, which is
+21 mV of 0.7 V. The macros draw 12 * 5 + 2 * 3 = 66 mW and the logic about
+50 mW by the architecture plan's estimate. That is 116 mW in all, or 166 mA,
+which is 3.6 uA/um2 on average over a core of 46,650 um2. Each macro draws
+5 mW over 1404 um2, which is 5.1 uA/um2, so the density over the IFFT row is
+1.43 times the average. The budget is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Share
+   * - strap mesh from the feed points to the via stacks
+     - 10 mV
+   * - via stacks and M1 rails
+     - 5 mV
+   * - margin for the power estimate
+     - 6 mV
+   * - total, 3% of 0.7 V
+     - 21 mV
+
+The drop is linear in the current, so the 6 mV margin lets the power grow by
+21 / 15 = 1.4 times, to about 162 mW, before the limit. With the macros
+fixed that allows the logic about 96 mW.
+
+The chip feeds VDD and VSS at points on the block's M7 straps on a 30 um
+pitch in both directions, VDD and VSS offset by half a pitch, with part
+tiles at the edges fed too. The IR analysis uses those points as its
+sources. The mesh drop falls with the square of the feed pitch, a little
+faster because the spreading near each feed shrinks too. The design review
+estimated 14 to 18 mV for the mesh alone at a 50 um pitch (finding 9), which
+scales to 5.0 to 6.5 mV at 30 um and 9.0 to 11.5 mV at 40 um. A sheet model
+of the straps (VDD as 10% of M6 and 15% of M7, at 0.38 and 0.40 ohm per
+square from the platform's layer RC table) gives about 8 mV at the average
+density and 11 mV over the IFFT row. Over the IFFT row the mesh therefore
+takes about 1 mV of the margin, and a 40 um pitch would miss the budget.
+The signoff drop analysis with the feed points as sources is the check.
+
+The 5 mV for stacks and rails bounds the distance between via stacks along
+a rail. A VDD followpin (18 nm wide, 70.4 ohm/um) serves two half rows,
+0.54 um of height, which at the logic's 2.5 uA/um2 is 1.36 uA per um. Midway
+between stacks d apart the rail drops i * r * d^2 / 8, which is 2.7 mV at
+d = 15 um, and a single-cut stack from M1 to M7 (83 ohm) carrying i * d adds
+1.7 mV. Stacks must therefore stand at most 15 um apart along every rail,
+which is also half the feed pitch. Multi-cut vias above V1 relax this bound.
+
+Signals route on M2 to M7 and clocks on M4 to M7. The GDS has no shape on
+M8, M9, V7 or V8.
+
+Timing
+------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at FF, in every mode,
+with 5% on-chip variation, 27 ps setup and 8 ps hold uncertainty and
+extracted parasitics. The macros have a typical view only, which applies at
+every corner with a 10% derate, so every figure that rests on them is an
+estimate. Cell figures below are from the kit's Liberty for
+DFFHQNx1_ASAP7_75t_L at SS with a 40 ps clock slew.
+
+Ports
+~~~~~
+
+Every input is driven by BUFx2_ASAP7_75t_R and every output drives 10 fF.
+The budget outside the block is a share of the period, counted from the mean
+clock arrival at the port registers. What remains inside is the period less
+that share and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Outside
+     - Inside
+   * - QAM stream (qam_*)
+     - west
+     - 45% of 904 ps, 407 ps
+     - 470 ps
+   * - DFE stream (dfe_*)
+     - east
+     - 65% of 904 ps, 588 ps
+     - 289 ps
+   * - sym_strobe
+     - north
+     - 50% of 904 ps, 452 ps
+     - 425 ps
+   * - register port (csr_*)
+     - north
+     - 40% of 5 ns, 2,000 ps
+     - 2,973 ps
+
+The DFE budget is the tight one. A flop at SS takes about 123 ps into 11.5 fF
+(129 ps with the derate), which leaves about 160 ps from each DFE output flop
+to its pin, so those flops stand at the east edge. dfe_ready is captured in
+one flop at the east edge and drives only the output skid buffer, and the
+rest of the output pipeline stalls from that registered copy. Fanning the raw
+input out to the pipeline would not fit in 289 ps. The QAM inputs have about
+430 ps after the capturing flop's setup and the derate.
+
+Inside the block
+~~~~~~~~~~~~~~~~
+
+The address path runs from the digit counters through the base-r digit add,
+the mod-r bank reduction and the 3240 select to the farthest macro's address
+and bank-select pins, in one cycle. Each memory group has its own copy of
+ultx_agu next to it, so the farthest pin of the south row is about half its
+197.76 um width away. The budget is made up as follows:
+
+* 904 ps period,
+* less 27 ps uncertainty,
+* less 55 ps SRAM setup (50 ps with the 10% derate),
+* less 97 ps clock-to-output of the counter flop (92.6 ps into 5.8 fF, with
+  the 5% derate),
+
+which leaves about 725 ps of derated delay, or about 690 ps of library delay
+for the logic and the wire. Non-common clock latency between the counter
+flops and the macro clock pins costs 10% of itself on top.
+
+The SRAM read path runs from the macro clock to the engine's input register.
+The macro takes 218 ps, 240 ps with the derate. After 27 ps of uncertainty
+and about 15 ps of setup, about 620 ps of derated delay remain for the wire
+and the bank to lane select.
+
+Every SRAM input needs 50 ps of hold, 55 ps with the derate, plus 8 ps of
+uncertainty, so 63 ps at every corner. There are 1,804 such inputs (12 * 138
+plus 2 * 74). The design review estimated about 35 ps to add on each at FF,
+which would take 5,400 to 9,000 BUFx2 cells. Hold repair may therefore use
+the HB delay cells, which the platform's default dont-use list bars, so that
+one or two cells serve each input.
+
+Verification
+------------
+
+The reference model (model/) is written from the interface and
+microarchitecture chapters before the RTL and is bit-exact to the transform
+definition. It produces the expected output of every testbench case, checks
+the bijection and the bank conflicts of every stage of all 53 sizes in DIF
+and DIT order, and reproduces the schedule cycle by cycle, which gives the
+cycle counts, the input windows and the burst leads of this chapter.
+
+The self-checking testbench (tb/ultx_tb.sv) is written from the interface
+chapter. Each run is chosen with +test=NAME, and the signoff command runs
+each of them on the RTL, on the synthesized netlist and on the final
+netlist. The workload run is a
+sustained slot at the largest allocation. It prints the symbol_cycles figure
+and gives the activity for the power and drop analysis. The other runs
+follow the findings of the design review and the interface chapter's tables
+of cases, and the verification chapter lists them.
+
+Mutants are drawn by the signoff command and must be caught by the runs, and
+line and branch coverage is held from RTL freeze. The project's own scripts
+cover what the command does not measure: a scan shift simulation through
+every chain, a four-state simulation in which no control output is unknown
+after reset, the floorplan and scan targets in CI, the stack check for
+shapes on M8, M9, V7 and V8, and the strap track shares. The design is
+signed off when one run of the signoff command gives SIGNOFF PASS and those
+scripts pass.
