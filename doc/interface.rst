@@ -197,6 +197,11 @@ Rounding is always half up: a value v is shifted right by s with rounding as
 (v + 2^(s-1)) >> s, with an arithmetic shift. Every result that is stored or
 leaves the block is saturated to the range -32768 to 32767.
 
+QAM samples should stay below an RMS level of 0.2 of full scale (about
+-14 dBFS), because a radix-3 or radix-5 stage can grow a sample beyond its
+input and the stored results are saturated. The accuracy bound in the
+reference model chapter holds up to that level.
+
 The spreading DFT and the IFFT scale every stage by one half, so a 4096-point
 IFFT has an overall gain of 1/64, which is unitary. The DFT of N points has a
 gain of 2^-S, where S is its number of stages, so its RMS gain relative to a
@@ -279,8 +284,9 @@ limit is 8 cycles.
      - STROBE_ERR is set, dfe_valid stays 0 in the gap, the symbol starts at
        the strobe
    * - strobe with no symbol ready
-     - MISS_ERR is set and the symbol period is sent as zeros; the symbol
-       that was due is dropped and the next one is due at the next strobe
+     - MISS_ERR is set and 4384 zero samples are sent, the first with
+       dfe_first; the symbol that was due is dropped when it becomes ready,
+       and the next one is due at the next strobe
    * - dfe_ready 0 for one cycle
      - the sample waits in the output skid buffer and is offered again; no
        sample is lost and the stream keeps its 9-cycle cadence
@@ -294,9 +300,12 @@ Timing advance
 --------------
 
 The applied offset TA_APPLIED is a signed sample count between -64 and 63.
-When TA_TARGET differs from it, one step toward the target is applied at the
-start of a symbol whose index is a multiple of TA_RATE.NSYM since the last
-step. A step of +1 (more advance) shortens that symbol's prefix by one sample
+Setting CTRL.RUN loads it with TA_TARGET, limited to that range, because the
+first strobe of a burst already carries the initial advance. When TA_TARGET
+differs from TA_APPLIED, one step toward the target is applied at the start
+of a symbol, at most once every TA_RATE.NSYM symbols: the first step may fall
+on the first symbol that starts after TA_TARGET changes, and each further
+step NSYM symbols after the one before. A step of +1 (more advance) shortens that symbol's prefix by one sample
 and a step of -1 lengthens it by one sample. The timing unit moves the
 following strobe by the same amount, so the stream stays continuous and the
 first-sample latency stays 3 cycles. A target outside the range is followed
@@ -399,7 +408,7 @@ Register map
      - TA_TARGET
      - RW
      - 0
-     - bits 6:0, signed target offset in samples
+     - bits 7:0, signed target offset in samples (-128 to 127)
    * - 0x0005
      - TA_RATE
      - RW
