@@ -84,7 +84,10 @@ the zero-frequency output of each sub-transform. Through the whole chain
 within 4 LSB RMS and 80 LSB peak of a floating-point chain, apart from the two
 symbols that are driven into saturation. The peak falls on the first sample
 after the prefix, which collects the bias of every IFFT stage (68 LSB at 3240
-subcarriers).
+subcarriers). The floating-point chain takes the cyclic shift as defined,
+1398101 n_cs n in units of 2^-24 cycles. This falls short of n_cs n / 12 by
+n_cs n / 3 units, which reaches 0.0045 rad at the end of a 3240-element
+sequence with n_cs = 11.
 
 The level is 0.2 rather than 0.25 of full scale because the radix-5 stages
 grow by sqrt(5) / 2 in RMS while the scaling is one half per stage, and DIT
@@ -209,18 +212,37 @@ RUN is set, for a burst of data symbols with full-rate input and normal
 prefixes. When the first strobe comes that early, symbol 1's DFT still runs
 after it, and the first symbol period is busier than the steady state (38,646
 cycles in the workload case against 28,134). A first strobe one DFT later
-(42,185 cycles in the workload case) removes that catch-up work.
+removes that catch-up work, so the workload case gives its first strobe as
+42,185 cycles after RUN, and every period then stays at or below the
+steady-state count.
 
 Decisions
 ---------
 
 The documents leave these points open. The model implements them as follows.
 
-* A TA step is applied at the start of symbol j (counted from RUN) when
-  TA_TARGET differs from TA_APPLIED and j minus the symbol of the last step
-  (0 before any step) is a multiple of TA_RATE.NSYM. A shortened or
-  lengthened prefix is the last 287 or 289 (351 or 353) samples of the IFFT
-  output.
+* RUN loads TA_APPLIED with TA_TARGET limited to -64 to 63, without a step.
+  A step is attempted at the start of symbol j when TA_TARGET differs from
+  TA_APPLIED and either no attempt has been made since RUN or since the last
+  change of TA_TARGET, or j is at least NSYM symbols after the last attempt.
+  A refused attempt counts as an attempt. TA_TARGET and TA_RATE are taken as
+  they stand at the start of the symbol, so a write after strobe j acts from
+  symbol j + 1. A shortened or lengthened prefix is the last 287 or 289 (351
+  or 353) samples of the IFFT output.
+* A strobe with no symbol ready sends 4384 zero samples, the first with
+  dfe_first. The symbol that was due is still computed and then dropped, so
+  the alternation, the IFFT buffer sets and the QAM input are those of a
+  normal burst. The zeros carry no TA step, and a step that falls due is taken
+  by the next symbol sent. They advance the frequency term like any other
+  samples.
+* Symbol k latches its descriptor, and the reference configuration it names,
+  at strobe k - 2 (symbols 0 to 2 with the registers at RUN), so a write
+  made after strobe j reaches symbols j + 3 and later. The vector generator
+  refuses a write after strobe j that would change what symbol j + 2
+  latches, because the two meet within a few cycles. It also refuses a write
+  to a bank in force or still in use, and a bank switch outside period 11 of
+  a slot.
+* A write to CTRL that leaves RUN at 1 does not restart the burst.
 * The frequency term advances once per sample sent, blank and invalid symbols
   included. The half-subcarrier term uses the prefix length of the symbol as
   sent.
@@ -242,8 +264,9 @@ Test vectors
 ------------
 
 python3 -m model.vectors tests/cases writes one folder per case in the format
-of the README beside the cases. Each case.txt states the earliest first
-strobe, the expected status flags and TA_APPLIED at the end.
+of the README beside the cases. Each case.txt states the first strobe, the
+prefix length and TA_APPLIED of every symbol, the expected status flags and
+TA_APPLIED at the end. Writes during the burst are in late.hex.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +276,8 @@ strobe, the expected status flags and TA_APPLIED at the end.
      - Contents
    * - workload
      - 14
-     - 270 resource blocks, long prefix on symbol 0, DMRS (M = 3240) on symbol 3
+     - 270 resource blocks, long prefix on symbol 0, DMRS (M = 3240) on
+       symbol 3, first strobe at the steady-state lead
    * - small
      - 4
      - 12 and 36 subcarriers at both grid edges and across the centre
@@ -266,15 +290,22 @@ strobe, the expected status flags and TA_APPLIED at the end.
      - DMRS of length 6 to 30, Zadoff-Chu at 36, SRS at 4 resource blocks
        every second and every fourth subcarrier, random short-sequence table
    * - slots
-     - 15
-     - slot 0 and the first symbol of slot 1 with changing allocations, a blank
-       symbol and an invalid allocation
+     - 16
+     - slot 0 from bank 0 with changing allocations, a blank symbol and an
+       invalid allocation, then symbols 0 and 1 of slot 1 from bank 1, which
+       is written after strobe 2 and put in force after strobe 11
    * - ta
      - 6
-     - timing advance target -3, one step every 2 symbols
+     - TA_APPLIED from 61 up to 63, a refused step, then down to 61, one step
+       per symbol
+   * - ta_low
+     - 6
+     - TA_APPLIED from -63 down to -64, a refused step, then up to -63, one
+       step every 2 symbols
    * - rotator
      - 3
-     - HALF_SC, FREQ_WORD, timing advance target +2, a saturating DMRS
+     - HALF_SC, FREQ_WORD, a shortened and a lengthened prefix, a saturating
+       DMRS
    * - qam_length
      - 3
      - early and late qam_last

@@ -8,29 +8,42 @@ LONG_PREFIX = 352
 TA_LOW = -64
 TA_HIGH = 63
 HALF_STEP = 1 << 19
+MISSED_SAMPLES = PREFIX + 4096
 
 
-def signed7(value):
-    value &= 0x7F
-    return value - 0x80 if value & 0x40 else value
+def signed8(value):
+    value &= 0xFF
+    return value - 0x100 if value & 0x80 else value
+
+
+def limit(value):
+    return min(max(value, TA_LOW), TA_HIGH)
 
 
 class TimingAdvance:
     def __init__(self, target, rate):
         self.target = target
-        self.rate = rate if rate > 0 else 1
-        self.applied = 0
-        self.anchor = 0
-        self.refused = 0
+        self.rate = rate
+        self.applied = limit(target)
+        self.last = None
+        self.refused = []
+
+    def retarget(self, target):
+        # a new target may be followed from the next symbol, whatever the pacing
+        if target != self.target:
+            self.target = target
+            self.last = None
 
     def step(self, symbol):
         """step taken at the start of the given symbol (+1 shortens the prefix)"""
-        if self.target == self.applied or (symbol - self.anchor) % self.rate:
+        if self.target == self.applied:
             return 0
-        self.anchor = symbol
+        if self.last is not None and symbol - self.last < max(self.rate, 1):
+            return 0
+        self.last = symbol
         step = 1 if self.target > self.applied else -1
         if not TA_LOW <= self.applied + step <= TA_HIGH:
-            self.refused += 1
+            self.refused.append(symbol)
             return 0
         self.applied += step
         return step
@@ -64,3 +77,9 @@ class OutputStage:
         self.sent += count
         out_re, out_im = self.rotate(samples_re[order], samples_im[order], phase)
         return out_re, out_im, prefix
+
+    def missed(self):
+        """the zeros sent at a strobe with no symbol ready; they carry no timing-advance step"""
+        self.sent += MISSED_SAMPLES
+        zeros = np.zeros(MISSED_SAMPLES, dtype=np.int64)
+        return zeros, zeros.copy(), PREFIX

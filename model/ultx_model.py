@@ -2,7 +2,7 @@ import numpy as np
 
 from .layout import ifft_plan, plan_for
 from .mapping import DATA, INVALID, REFERENCE, Descriptor, place
-from .output import OutputStage, signed7
+from .output import OutputStage, signed8
 from .sequences import SHORT_WORDS, decode_reference, reference_sequence
 from .transform import Buffer, dft_in_place, ifft_in_place, load_samples, read_samples
 from .twiddle import TwiddleStore
@@ -13,6 +13,7 @@ DESC_BASE = 0x0100
 TWIDDLE_BASE = 0x0400
 SHORT_BASE = 0x0800
 SLOT = 14
+BANK_BIT = 1 << 2
 
 LEN_ERR, ALLOC_ERR, MISS_ERR, STROBE_ERR, DFE_ERR, TA_ERR, TW_ERR = (1 << b for b in range(7))
 
@@ -43,6 +44,8 @@ class Symbol:
         self.reference = None
         self.spread_image = None
         self.ifft_image = None
+        self.missed = False
+        self.applied = None
 
 
 class Block:
@@ -57,7 +60,7 @@ class Block:
         if address in (CTRL, FREQ_WORD):
             self.registers[address] = data
         elif address == TA_TARGET:
-            self.registers[address] = data & 0x7F
+            self.registers[address] = data & 0xFF
         elif address == TA_RATE:
             self.registers[address] = data & 0xF
         elif address == REF_AMPL:
@@ -69,31 +72,84 @@ class Block:
         elif SHORT_BASE <= address < SHORT_BASE + SHORT_WORDS:
             self.short[address - SHORT_BASE] = data
 
-    def descriptor(self, index):
-        bank = (self.registers[CTRL] >> 2) & 1
-        return Descriptor(self.desc.get(desc_address(bank, index % SLOT), 0))
+    def state(self):
+        return dict(self.registers), dict(self.desc)
 
-    def reference_config(self, descriptor):
-        bank = (self.registers[CTRL] >> 2) & 1
-        seq = self.desc.get(ref_seq_address(bank, descriptor.ref), 0)
-        zc = self.desc.get(ref_zc_address(bank, descriptor.ref), 0)
-        return decode_reference(seq, zc)
+    def descriptor(self, index, state=None):
+        registers, desc = state or (self.registers, self.desc)
+        bank = (registers[CTRL] >> 2) & 1
+        return Descriptor(desc.get(desc_address(bank, index % SLOT), 0))
 
-    def run(self, count, beats, keep_images=False):
-        """sends symbols 0 to count - 1 of a burst; beats are (last, i, q) in input order"""
+    def reference_words(self, descriptor, state=None):
+        registers, desc = state or (self.registers, self.desc)
+        bank = (registers[CTRL] >> 2) & 1
+        return desc.get(ref_seq_address(bank, descriptor.ref), 0), desc.get(ref_zc_address(bank, descriptor.ref), 0)
+
+    def latch(self, index, state):
+        """bank, descriptor word and, for a reference symbol, its configuration words"""
+        bank = (state[0][CTRL] >> 2) & 1
+        descriptor = self.descriptor(index, state)
+        if descriptor.kind == REFERENCE:
+            return bank, descriptor.word, self.reference_words(descriptor, state)
+        return bank, descriptor.word, None
+
+    def check_late(self, address, data):
+        if address == CTRL:
+            kept = self.registers[CTRL] & ~BANK_BIT
+            if (data & ~BANK_BIT) & 0xFFFFFFFF != kept:
+                raise ValueError("a late CTRL write may change only BANK")
+        elif address not in (TA_TARGET, TA_RATE) and not DESC_BASE <= address < DESC_BASE + 64:
+            raise ValueError("late write to 0x%04x has no defined timing" % address)
+
+    def latched(self, count, late=()):
+        """descriptor and reference words of every symbol, as latched with the late writes in force"""
+        # symbol k latches when the mapper starts to read symbol k - 1, at strobe k - 2, so it sees the
+        # late writes of strobes up to k - 3 (symbols 0 to 2 see none)
+        scratch = Block()
+        scratch.registers, scratch.desc = self.state()
+        states = [scratch.state()]
+        pending = list(late)
+        for strobe in range(count):
+            while pending and pending[0][0] == strobe:
+                _, address, data = pending.pop(0)
+                scratch.check_late(address, data)
+                scratch.write(address, data)
+            states.append(scratch.state())
+        if pending:
+            raise ValueError("late writes after strobe %d are out of order or beyond the burst" % pending[0][0])
+        latches = []
+        for index in range(count):
+            latch = self.latch(index, states[max(index - 2, 0)])
+            if index >= 2 and self.latch(index, states[index - 1])[1:] != latch[1:]:
+                raise ValueError("a write after strobe %d changes symbol %d, which latches at that strobe"
+                                 % (index - 2, index))
+            latches.append(latch)
+        return latches
+
+    def run(self, count, beats, late=(), missed=(), keep_images=False):
+        """sends symbols 0 to count - 1 of a burst; beats are (last, i, q) in input order, late writes are
+        (strobe, address, data), missed holds the strobes that find no symbol ready"""
+        latches = self.latched(count, late)
         ctrl = self.registers[CTRL]
-        target = signed7(self.registers[TA_TARGET])
+        target = signed8(self.registers[TA_TARGET])
         output = OutputStage((ctrl >> 1) & 1, self.registers[FREQ_WORD], target, self.registers[TA_RATE])
         spreading = Buffer()
         ifft = [Buffer(), Buffer()]
         stream = iter(beats)
+        pending = list(late)
         status = 0
         previous_size = None
         previous_mode = None
         symbols = []
         for index in range(count):
-            symbol = Symbol(index, self.descriptor(index))
-            descriptor = symbol.descriptor
+            while pending and pending[0][0] == index - 1:
+                _, address, data = pending.pop(0)
+                self.write(address, data)
+            output.timing.retarget(signed8(self.registers[TA_TARGET]))
+            output.timing.rate = self.registers[TA_RATE]
+            _, word, reference_words = latches[index]
+            descriptor = Descriptor(word)
+            symbol = Symbol(index, descriptor)
             values = (np.zeros(0, dtype=np.int64), np.zeros(0, dtype=np.int64))
             if symbol.kind == INVALID:
                 status |= ALLOC_ERR
@@ -113,7 +169,7 @@ class Block:
                 previous_size, previous_mode = size, symbol.mode
             elif symbol.kind == REFERENCE:
                 amplitude = self.registers[REF_AMPL]
-                values = reference_sequence(self.reference_config(descriptor), descriptor.length, amplitude,
+                values = reference_sequence(decode_reference(*reference_words), descriptor.length, amplitude,
                                             self.store.cos[:512], self.store.sin[:512], self.short)
                 symbol.reference = values
             buffer = ifft[index % 2]
@@ -124,14 +180,23 @@ class Block:
             if keep_images:
                 symbol.ifft_image = buffer.copy()
             time_re, time_im = read_samples(buffer, plan, plan.output_locations("dif"))
-            out_re, out_im, symbol.prefix = output.symbol(index, time_re, time_im, descriptor.long)
+            if index in missed:
+                status |= MISS_ERR
+                symbol.missed = True
+                out_re, out_im, symbol.prefix = output.missed()
+            else:
+                out_re, out_im, symbol.prefix = output.symbol(index, time_re, time_im, descriptor.long)
             symbol.samples = (out_re, out_im)
+            symbol.applied = output.timing.applied
             symbols.append(symbol)
+        while pending:
+            _, address, data = pending.pop(0)
+            self.write(address, data)
         if output.timing.refused:
             status |= TA_ERR
         self.registers[TA_APPLIED] = output.timing.applied & 0x7F
         leftover = sum(1 for _ in stream)
-        return Result(symbols, status, output.timing.applied, leftover)
+        return Result(symbols, status, output.timing.applied, leftover, output.timing.refused)
 
 
 class InputError(Exception):
@@ -161,11 +226,12 @@ def take_input(stream, size):
 
 
 class Result:
-    def __init__(self, symbols, status, applied, leftover):
+    def __init__(self, symbols, status, applied, leftover, refused):
         self.symbols = symbols
         self.status = status
         self.applied = applied
         self.leftover = leftover
+        self.refused = refused
 
     def dfe(self):
         lines = []

@@ -9,8 +9,8 @@ from .mapping import BLANK, DATA, REFERENCE, Descriptor
 from .schedule import SYMBOL_CYCLES, Job, Schedule, earliest_first_strobe
 from .sequences import SHORT_CODES, ref_seq_word, ref_zc_word, short_table_words, zc_parameters
 from .twiddle import entry_words
-from .ultx_model import (CTRL, FREQ_WORD, REF_AMPL, SHORT_BASE, TA_RATE, TA_TARGET, TWIDDLE_BASE, Block,
-                         desc_address, ref_seq_address, ref_zc_address)
+from .ultx_model import (BANK_BIT, CTRL, DESC_BASE, FREQ_WORD, REF_AMPL, SHORT_BASE, SLOT, TA_RATE, TA_TARGET,
+                         TWIDDLE_BASE, Block, desc_address, ref_seq_address, ref_zc_address)
 
 COMMAND = "python3 -m model.vectors tests/cases"
 LEVEL = 0.2
@@ -30,7 +30,8 @@ BLANK_WORD = Descriptor.encode(BLANK)
 
 class Case:
     def __init__(self, name, seed, text, descriptors, count, configs=None, short_table=False, amplitude=0x1000,
-                 half_sc=0, freq_word=0, ta_target=0, ta_rate=1, lengths=None, levels=None):
+                 half_sc=0, freq_word=0, ta_target=0, ta_rate=1, lengths=None, levels=None, late=None,
+                 steady=False):
         self.name = name
         self.seed = seed
         self.text = text
@@ -45,11 +46,22 @@ class Case:
         self.ta_rate = ta_rate
         self.lengths = lengths or {}
         self.levels = levels or {}
+        self.late = late or []
+        self.steady = steady
 
 
 def zc_config(group, shift, length):
     root, n_zc, ratio = zc_parameters(group, length)
     return ref_seq_word(group, shift, root), ref_zc_word(n_zc, ratio)
+
+
+def bank_writes(bank, descriptors, configs):
+    writes = []
+    for config, (seq, zc) in sorted(configs.items()):
+        writes += [(ref_seq_address(bank, config), seq), (ref_zc_address(bank, config), zc)]
+    for symbol, word in sorted(descriptors.items()):
+        writes.append((desc_address(bank, symbol), word))
+    return writes
 
 
 def cases():
@@ -60,14 +72,19 @@ def cases():
         data(100, 48), data(40, 7), data(173, 100), reference(0, 48, 1, comb=2, offset=2), data(0, 100),
         data(272, 1), data(3, 270), data(0, 270),
     ]
+    # symbol 13 latches at strobe 11, together with the bank switch, so both banks hold the same word
+    next_slot = {0: data(30, 180, long=1), 1: reference(30, 180, 0), 13: slots[13]}
+    slot_switch = [(2, address, word) for address, word in bank_writes(1, next_slot, {0: zc_config(25, 9, 2160)})]
+    slot_switch.append((11, CTRL, 1 | BANK_BIT))
     dmrs = [data(100, 4)] + [reference(60, n_rb, (n_rb + 1) % 2, comb=1, offset=n_rb % 2) for n_rb in range(1, 6)]
     dmrs += [reference(200, 3, 0), reference(20, 4, 1, comb=1, offset=1), reference(20, 4, 1, comb=2, offset=3)]
     return [
         Case("workload", 101, [
             "One slot of 14 symbols at 270 resource blocks (3240 subcarriers, START_RB 1).",
             "Symbol 0 has the long prefix, symbol 3 is a DMRS symbol (Zadoff-Chu, M = 3240).",
-            "Full-rate QAM input, strobes at the nominal period.",
-        ], workload, 14, configs={0: zc_config(11, 2, 3240)}),
+            "Full-rate QAM input, strobes at the nominal period. The first strobe comes late enough that",
+            "the DFT of symbol 1 is done before it, so no period exceeds the steady-state busy count (CYC_MAX).",
+        ], workload, 14, configs={0: zc_config(11, 2, 3240)}, steady=True),
         Case("small", 102, [
             "Data symbols of 12 and 36 subcarriers at both ends and across the centre of the grid.",
             "Symbols 0 and 1 are 12 points (DIF, DIT), symbols 2 and 3 are 36 points (DIF, DIT).",
@@ -82,19 +99,33 @@ def cases():
             "every second (M = 24) and every fourth (M = 12) subcarrier. The short-sequence table is random.",
         ], dmrs, 9, configs={0: zc_config(5, 3, 36), 1: zc_config(22, 7, 36)}, short_table=True),
         Case("slots", 105, [
-            "Fifteen symbols: slot 0 of descriptor bank 0 and symbol 0 of the next slot from the same bank.",
+            "Slot 0 from descriptor bank 0 and symbols 0 and 1 of slot 1 from bank 1 (16 symbols).",
             "Allocations change from symbol to symbol (N changes restart DIF), with a DMRS, an SRS every",
             "fourth subcarrier, a blank symbol and an invalid data allocation (N_RB 7, sent as zeros, ALLOC_ERR).",
-        ], slots, 15, configs={0: zc_config(3, 0, 600), 1: zc_config(17, 5, 144)}),
+            "After strobe 2 the late writes fill bank 1 (slot 1: 2160-point data with the long prefix, then a",
+            "DMRS from bank 1's reference configuration 0), and after strobe 11 CTRL.BANK is set to 1.",
+            "Symbol 13 latches at strobe 11, so its descriptor is the same in both banks.",
+        ], slots, 16, configs={0: zc_config(3, 0, 600), 1: zc_config(17, 5, 144)}, late=slot_switch),
         Case("ta", 106, [
-            "Timing advance target -3 at one step every 2 symbols: symbols 0, 2 and 4 have a 289-sample prefix.",
-        ], [data(50, 25)] * 6, 6, ta_target=-3, ta_rate=2),
+            "Timing advance near the upper end, one step per symbol: TA_TARGET is 61 at RUN, so TA_APPLIED",
+            "starts at 61. After strobe 0 the target becomes 100: symbols 1 and 2 step to 62 and 63, the step",
+            "of symbol 3 is refused (TA_ERR). After strobe 3 the target becomes -100 and symbols 4 and 5",
+            "step back to 62 and 61.",
+        ], [data(50, 25)] * 6, 6, ta_target=61, ta_rate=1, late=[(0, TA_TARGET, 100), (3, TA_TARGET, -100 & 0xFF)]),
+        Case("ta_low", 109, [
+            "Timing advance near the lower end, at most one step every 2 symbols: TA_TARGET is -63 at RUN.",
+            "After strobe 0 the target becomes -128: symbol 1 steps to -64, symbol 2 waits, the step of",
+            "symbol 3 is refused (TA_ERR). After strobe 3 the target becomes 127: symbol 4, the first after",
+            "the change, steps to -63, and symbol 5 waits for the pacing.",
+        ], [data(200, 25)] * 6, 6, ta_target=-63, ta_rate=2, late=[(0, TA_TARGET, 0x80), (3, TA_TARGET, 0x7F)]),
         Case("rotator", 107, [
-            "HALF_SC set and FREQ_WORD 0x00A1B2C3, with timing advance target +2 at one step per symbol",
-            "(symbols 0 and 1 have a 287-sample prefix). Symbol 1 is a DMRS symbol (M = 1200) at REF_AMPL",
-            "0xB000, so that its elements, the IFFT stages and the rotator saturate.",
+            "HALF_SC set and FREQ_WORD 0x00A1B2C3. TA_TARGET is 2 at RUN, which loads TA_APPLIED with it, so",
+            "symbol 0 has a 288-sample prefix. The target becomes 3 after strobe 0 and 2 after strobe 1, so",
+            "symbol 1 has a 287-sample and symbol 2 a 289-sample prefix. Symbol 1 is a DMRS symbol (M = 1200)",
+            "at REF_AMPL 0xB000, so that its elements, the IFFT stages and the rotator saturate.",
         ], [data(86, 100), reference(86, 100, 0), data(86, 100)], 3, configs={0: zc_config(9, 4, 1200)},
-            amplitude=0xB000, half_sc=1, freq_word=0x00A1B2C3, ta_target=2, ta_rate=1),
+            amplitude=0xB000, half_sc=1, freq_word=0x00A1B2C3, ta_target=2, ta_rate=1,
+            late=[(0, TA_TARGET, 3), (1, TA_TARGET, 2)]),
         Case("qam_length", 108, [
             "Three data symbols of 144 subcarriers: symbol 0 ends early (qam_last on beat 100, the rest is zero),",
             "symbol 1 has no qam_last on beat 144 and five further beats up to the next qam_last are discarded,",
@@ -107,8 +138,8 @@ def qam_beats(case, block):
     rng = np.random.default_rng(case.seed)
     beats = []
     jobs = []
-    for index in range(case.count):
-        descriptor = block.descriptor(index)
+    for index, (_, word, _) in enumerate(block.latched(case.count, case.late)):
+        descriptor = Descriptor(word)
         extra = 0
         if descriptor.kind == DATA:
             size = descriptor.length
@@ -132,9 +163,26 @@ def csr_writes(case):
     for symbol, word in enumerate(case.descriptors):
         writes.append((desc_address(0, symbol), word))
     writes += [(REF_AMPL, case.amplitude), (FREQ_WORD, case.freq_word)]
-    writes += [(TA_TARGET, case.ta_target & 0x7F), (TA_RATE, case.ta_rate)]
+    writes += [(TA_TARGET, case.ta_target & 0xFF), (TA_RATE, case.ta_rate)]
     writes.append((CTRL, 1 | (case.half_sc << 1)))
     return writes
+
+
+def check_bank_rules(case, block):
+    """late descriptor writes follow the software rules of the descriptor banks"""
+    latches = block.latched(case.count, case.late)
+    bank = (block.registers[CTRL] >> 2) & 1
+    for strobe, address, value in case.late:
+        if address == CTRL and (value >> 2) & 1 != bank:
+            if strobe % SLOT != SLOT - 3:
+                raise ValueError("%s: bank switch after strobe %d, outside period 11 of a slot" % (case.name, strobe))
+            bank = (value >> 2) & 1
+        elif DESC_BASE <= address < DESC_BASE + 64:
+            written = (address - DESC_BASE) // 32
+            # symbols k <= strobe + 2 have latched by then, and symbol k is sent until strobe k + 1
+            unsent = [k for k, latch in enumerate(latches) if latch[0] == written and strobe < k + 1 <= strobe + 3]
+            if written == bank or unsent:
+                raise ValueError("%s: write to bank %d after strobe %d while it is in use" % (case.name, written, strobe))
 
 
 def build(case):
@@ -142,8 +190,9 @@ def build(case):
     writes = csr_writes(case)
     for address, value in writes:
         block.write(address, value)
+    check_bank_rules(case, block)
     beats, jobs = qam_beats(case, block)
-    result = block.run(case.count, beats)
+    result = block.run(case.count, beats, case.late)
     if result.leftover:
         raise ValueError("%s: %d QAM beats left over" % (case.name, result.leftover))
     for job, count in zip(jobs, result.counts()):
@@ -181,15 +230,27 @@ def steady_first_strobe(jobs, lead):
 
 def describe(case, result, timing):
     flags = [name for bit, name in enumerate(FLAGS) if result.status >> bit & 1]
+    first = timing["steady"] if case.steady else timing["lead"]
+    busy = timing["busy_steady"] if case.steady else timing["busy_lead"]
     lines = ["Generated by %s from model/vectors.py; do not edit." % COMMAND, ""]
     lines += case.text
     lines += [
         "",
         "Symbols sent: %d, DFE samples: %d." % (len(result.symbols), sum(result.counts())),
-        "Earliest first strobe at full input rate: %d cycles after RUN is set in the core domain," % timing["lead"],
-        "where the largest busy count of one symbol period is %d (model schedule)." % timing["busy_lead"],
-        "From a first strobe at %d cycles period 0 is no busier than the others, largest %d." % (
-            timing["steady"], timing["busy_steady"]),
+        "First strobe: at least %d cycles after RUN is set in the core domain (full-rate input)," % first,
+        "where the largest busy count of one symbol period is %d (model schedule)." % busy,
+    ]
+    if case.steady:
+        lines.append("The earliest first strobe is %d cycles after RUN, with a largest busy count of %d." % (
+            timing["lead"], timing["busy_lead"]))
+    else:
+        lines.append("From a first strobe at %d cycles period 0 is no busier than the others, largest %d." % (
+            timing["steady"], timing["busy_steady"]))
+    lines += [
+        "Prefix lengths: %s." % " ".join(str(symbol.prefix) for symbol in result.symbols),
+        "TA_APPLIED in each symbol: %s." % " ".join(str(symbol.applied) for symbol in result.symbols),
+        "Late writes: %d, refused timing-advance steps at symbols: %s." % (
+            len(case.late), " ".join(str(k) for k in result.refused) or "none"),
         "STATUS error flags after the case: %s." % (", ".join(flags) if flags else "none"),
         "TA_APPLIED after the case: %d." % result.applied,
     ]
@@ -207,8 +268,15 @@ def write_case(folder, case):
         "dfe.hex": ["%01x%04x%04x" % (first, q & 0xFFFF, i & 0xFFFF) for first, i, q in dfe],
         "sym.hex": ["%08x" % count for count in counts],
     }
-    files["count.hex"] = ["%08x" % len(files[name]) for name in ("csr.hex", "qam.hex", "dfe.hex", "sym.hex")]
+    if case.late:
+        files["late.hex"] = ["%02x%04x%08x" % (strobe, address, value & 0xFFFFFFFF)
+                             for strobe, address, value in case.late]
+    names = ("csr.hex", "qam.hex", "dfe.hex", "sym.hex") + (("late.hex",) if case.late else ())
+    files["count.hex"] = ["%08x" % len(files[name]) for name in names]
     files["case.txt"] = describe(case, result, timing)
+    stale = os.path.join(folder, "late.hex")
+    if not case.late and os.path.exists(stale):
+        os.remove(stale)
     for name, lines in files.items():
         with open(os.path.join(folder, name), "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -220,7 +288,7 @@ def write_images(folder, case):
     for address, value in csr_writes(case):
         block.write(address, value)
     beats, _ = qam_beats(case, block)
-    result = block.run(case.count, beats, keep_images=True)
+    result = block.run(case.count, beats, case.late, keep_images=True)
     os.makedirs(folder, exist_ok=True)
     for symbol in result.symbols:
         for name, image in (("spread", symbol.spread_image), ("ifft", symbol.ifft_image)):

@@ -11,12 +11,14 @@ from model import accuracy, banking, schedule, sequences, transform
 from model.arith import FULL_SCALE
 from model.layout import ALLOWED_RB, Plan, ifft_plan, plan_for
 from model.mapping import DATA, INVALID, REFERENCE, Descriptor, bin_of, place
-from model.output import OutputStage
+from model.output import OutputStage, TimingAdvance
 from model.twiddle import TwiddleStore, entry_words, reference_entries, store_image
-from model.vectors import cases, write_case
+from model.ultx_model import MISS_ERR, Block
+from model.vectors import Case, cases, check_bank_rules, csr_writes, data, qam_beats, write_case
 
 CASES = os.path.join(ROOT, "tests", "cases")
 FILES = ("csr.hex", "qam.hex", "dfe.hex", "sym.hex", "count.hex", "case.txt")
+LATE = "late.hex"
 
 
 @pytest.fixture(scope="module")
@@ -247,11 +249,51 @@ def test_prefix_rotator_and_timing_advance():
     for m in (1, 2, 1000):
         expected = (re[m] + 1j * im[m]) * np.exp(1j * np.pi * m / 4096)
         assert abs(out_re[352 + m] + 1j * out_im[352 + m] - expected) <= abs(expected) * np.pi / 4096 + 2
-    stage = OutputStage(0, 0, -3, 2)
-    prefixes = [stage.symbol(k, re, im, 0)[2] for k in range(8)]
-    assert prefixes == [289, 288, 289, 288, 289, 288, 288, 288]
-    assert stage.timing.applied == -3
 
+
+def steps(advance, targets, count):
+    """prefix change per symbol, with targets[k] written after strobe k - 1"""
+    taken = []
+    for k in range(count):
+        if k in targets:
+            advance.retarget(targets[k])
+        taken.append(advance.step(k))
+    return taken
+
+
+def test_timing_advance_loads_at_run_and_paces_steps():
+    assert TimingAdvance(-3, 2).applied == -3
+    assert TimingAdvance(-128, 1).applied == -64
+    assert TimingAdvance(127, 1).applied == 63
+    assert steps(TimingAdvance(-3, 2), {}, 4) == [0, 0, 0, 0]
+    advance = TimingAdvance(0, 3)
+    assert steps(advance, {1: -2}, 8) == [0, -1, 0, 0, -1, 0, 0, 0]
+    assert advance.applied == -2
+
+
+def test_timing_advance_refuses_steps_past_the_ends():
+    advance = TimingAdvance(61, 1)
+    assert steps(advance, {1: 100, 4: -100}, 6) == [0, 1, 1, 0, -1, -1]
+    assert advance.refused == [3]
+    advance = TimingAdvance(-63, 2)
+    assert steps(advance, {1: -128}, 8) == [0, -1, 0, 0, 0, 0, 0, 0]
+    assert advance.refused == [3, 5, 7]
+    assert steps(TimingAdvance(-63, 2), {1: -128, 4: 127}, 7) == [0, -1, 0, 0, 1, 0, 1]
+
+
+def test_missed_strobe_sends_zeros_and_drops_the_symbol():
+    case = Case("missed", 7, [], [data(40, 5)] * 3, 3, freq_word=0x01234567)
+    beats, _ = qam_beats(case, configured(case))
+    plain = configured(case).run(3, beats)
+    result = configured(case).run(3, beats, missed={1})
+    assert plain.status == 0 and result.status == MISS_ERR
+    assert result.counts() == [4384, 4384, 4384]
+    dfe = result.dfe()
+    assert dfe[4384] == (1, 0, 0) and all(line == (0, 0, 0) for line in dfe[4385:8768])
+    assert dfe[:4384] == plain.dfe()[:4384] and dfe[8768:] == plain.dfe()[8768:]
+
+
+# vectors
 
 # vectors
 
@@ -262,13 +304,58 @@ def read_case(folder):
         assert os.path.isfile(path), path
         with open(path) as handle:
             contents[name] = handle.read()
+    path = os.path.join(folder, LATE)
+    if os.path.isfile(path):
+        with open(path) as handle:
+            contents[LATE] = handle.read()
+    assert sorted(os.listdir(folder)) == sorted(contents), folder
     return contents
 
 
-def test_regenerated_case_matches_committed(tmp_path):
-    case = next(c for c in cases() if c.name == "qam_length")
+@pytest.mark.parametrize("name", ["qam_length", "ta"])
+def test_regenerated_case_matches_committed(tmp_path, name):
+    case = next(c for c in cases() if c.name == name)
     write_case(str(tmp_path / case.name), case)
     assert read_case(str(tmp_path / case.name)) == read_case(os.path.join(CASES, case.name))
+
+
+def configured(case):
+    block = Block()
+    for address, value in csr_writes(case):
+        block.write(address, value)
+    return block
+
+
+def variant(case, late):
+    return Case("bad", case.seed, [], case.descriptors, case.count, configs=case.configs, late=late)
+
+
+def test_late_write_checks_fail_on_bad_cases():
+    slots = next(c for c in cases() if c.name == "slots")
+    block = configured(slots)
+    check_bank_rules(slots, block)
+    block.latched(slots.count, slots.late)
+    racing = [(10 if address == 0x1 else strobe, address, value) for strobe, address, value in slots.late]
+    with pytest.raises(ValueError, match="latches at that strobe"):
+        configured(slots).latched(slots.count, racing)
+    early = racing + [(2, 0x120 + 12, slots.descriptors[12])]
+    early.sort(key=lambda write: write[0])
+    configured(slots).latched(slots.count, early)
+    with pytest.raises(ValueError, match="outside period 11"):
+        check_bank_rules(variant(slots, early), configured(slots))
+    in_force = sorted(slots.late + [(5, 0x100 + 10, data(0, 75))], key=lambda write: write[0])
+    configured(slots).latched(slots.count, in_force)
+    with pytest.raises(ValueError, match="while it is in use"):
+        check_bank_rules(variant(slots, in_force), configured(slots))
+    with pytest.raises(ValueError, match="no defined timing"):
+        configured(slots).latched(slots.count, [(3, 0x7, 0x1000)])
+
+
+def test_bank_switch_takes_slot_one_from_bank_one():
+    slots = next(c for c in cases() if c.name == "slots")
+    latches = configured(slots).latched(slots.count, slots.late)
+    assert [latch[0] for latch in latches] == [0] * 14 + [1, 1]
+    assert latches[14][1] != latches[0][1] and latches[15][2] != latches[2][2]
 
 
 def test_case_compare_fails_on_changed_sample(tmp_path):
@@ -289,10 +376,13 @@ def test_committed_cases_are_consistent():
         folder = os.path.join(CASES, name)
         contents = read_case(folder)
         total += sum(len(text) for text in contents.values())
-        lines = {key: contents[key].split() for key in FILES if key.endswith(".hex")}
+        lines = {key: contents.get(key, "").split() for key in FILES + (LATE,) if key.endswith(".hex")}
         counts = [int(value, 16) for value in lines["count.hex"]]
-        assert counts == [len(lines[key]) for key in ("csr.hex", "qam.hex", "dfe.hex", "sym.hex")]
+        names = ("csr.hex", "qam.hex", "dfe.hex", "sym.hex") + ((LATE,) if LATE in contents else ())
+        assert counts == [len(lines[key]) for key in names]
         assert all(count > 0 for count in counts)
+        assert all(len(line) == 14 for line in lines[LATE])
+        assert [int(line[:2], 16) for line in lines[LATE]] == sorted(int(line[:2], 16) for line in lines[LATE])
         assert all(len(line) == 12 for line in lines["csr.hex"])
         assert lines["csr.hex"][-1].startswith("0001") and int(lines["csr.hex"][-1], 16) & 1
         assert all(len(line) == 9 and line[0] in "01" for line in lines["qam.hex"] + lines["dfe.hex"])
@@ -325,20 +415,32 @@ def float_symbols(folder):
     registers = {0x5: 1, 0x7: 0x2D41}
     for line in hex_lines(folder, "csr.hex"):
         registers[int(line[:4], 16)] = int(line[4:], 16)
+    late = []
+    if os.path.isfile(os.path.join(folder, LATE)):
+        late = [(int(line[:2], 16), int(line[2:6], 16), int(line[6:], 16)) for line in hex_lines(folder, LATE)]
     beats = [(int(line[0]), signed(int(line[5:], 16), 16), signed(int(line[1:5], 16), 16))
              for line in hex_lines(folder, "qam.hex")]
     counts = [int(line, 16) for line in hex_lines(folder, "sym.hex")]
     half_sc = registers[0x1] >> 1 & 1
     freq = registers.get(0x3, 0)
-    target = signed(registers.get(0x4, 0) & 0x7F, 7)
-    rate = registers[0x5] or 1
-    applied = 0
-    anchor = 0
+
+    # register contents after the late writes of strobes up to j, for j = -1 to the last strobe
+    states = [dict(registers)]
+    for strobe in range(len(counts)):
+        state = dict(states[-1])
+        state.update({address: value for when, address, value in late if when == strobe})
+        states.append(state)
+
+    target = signed(registers.get(0x4, 0) & 0xFF, 8)
+    applied = min(max(target, -64), 63)
+    next_try = 0
     position = 0
     sent = 0
     symbols = []
     for k, count in enumerate(counts):
-        descriptor = Descriptor(registers.get(0x100 + k % 14, 0))
+        latched = states[max(k - 2, 0)]
+        bank = latched[0x1] >> 2 & 1
+        descriptor = Descriptor(latched.get(0x100 + 32 * bank + k % 14, 0))
         values = np.zeros(0)
         if descriptor.kind == DATA:
             size = descriptor.length
@@ -353,8 +455,8 @@ def float_symbols(folder):
             x = np.array(taken + [0] * (size - len(taken)))
             values = np.fft.fft(x) / 2 ** plan_for(size).digits
         elif descriptor.kind == REFERENCE:
-            seq = registers.get(0x110 + 2 * descriptor.ref, 0)
-            zc = registers.get(0x111 + 2 * descriptor.ref, 0)
+            seq = latched.get(0x110 + 32 * bank + 2 * descriptor.ref, 0)
+            zc = latched.get(0x111 + 32 * bank + 2 * descriptor.ref, 0)
             group, shift, root = seq & 31, seq >> 5 & 15, seq >> 9 & 4095
             n_zc = zc & 4095
             length = descriptor.length
@@ -369,15 +471,26 @@ def float_symbols(folder):
                 words = [registers.get(0x800 + w, 0) for w in range(113)]
                 code = np.array([words[(base + e) // 16] >> (2 * ((base + e) % 16)) & 3 for e in n])
                 phase = (2 * code - 3) / 8
-            values = registers[0x7] * np.exp(2j * np.pi * (phase + shift * n / 12))
+            # the cyclic shift is exactly the specification's n_cs * n * 1398101 / 2^24, which drifts by
+            # up to 0.004 rad from n_cs * n / 12 at the far end of a long sequence
+            values = registers[0x7] * np.exp(2j * np.pi * (phase + shift * n * 1398101 / 2 ** 24))
         bins = np.zeros(4096, dtype=complex)
         bins[bin_of(descriptor.subcarriers())] = values
         body = np.fft.ifft(bins) * 64
+
+        # timing advance as seen at the start of symbol k
+        now = states[k]
+        new_target = signed(now.get(0x4, 0) & 0xFF, 8)
+        if new_target != target:
+            target = new_target
+            next_try = k
         step = 0
-        if target != applied and (k - anchor) % rate == 0:
-            anchor = k
-            step = 1 if target > applied else -1
-            applied += step
+        if target != applied and k >= next_try:
+            next_try = k + (now[0x5] & 15 or 1)
+            direction = 1 if target > applied else -1
+            if -64 <= applied + direction <= 63:
+                applied += direction
+                step = direction
         prefix = (352 if descriptor.long else 288) - step
         assert count == prefix + 4096
         index = np.arange(count)
