@@ -161,6 +161,8 @@ BODY = """  function automatic logic [9:0] base3_value(input logic [11:0] d3, in
     logic [9:0] i3_low;
     logic [6:0] i5;
     logic [17:0] address;
+    logic [11:0] d3;
+    logic [8:0] d5;
     w2_bits = size.p - 4'd2;
     w2 = loc.i2 & ((12'd1 << w2_bits) - 12'd1);
     word.lane = 2'(loc.i2 >> w2_bits);
@@ -172,11 +174,13 @@ BODY = """  function automatic logic [9:0] base3_value(input logic [11:0] d3, in
     if (size.p[0]) begin
       bank_sum = bank_sum + 4'(w2[0]);
     end
+    d3 = loc.d3;
+    d5 = loc.d5;
     for (int k = 0; k < 6; k++) begin
-      bank_sum = bank_sum + 4'(loc.d3[2 * k +: 2]);
+      bank_sum = bank_sum + 4'(d3[2 * k +: 2]);
     end
     for (int k = 0; k < 3; k++) begin
-      bank_sum = bank_sum + 4'(loc.d5[3 * k +: 3]);
+      bank_sum = bank_sum + 4'(d5[3 * k +: 3]);
     end
     word.bank = bank_sum[1:0];
 
