@@ -136,20 +136,53 @@ package ultx_pkg;
   endfunction
 
   // digits are kept right-aligned: d3 holds the q digits in its low 2q bits, first digit highest
-  function automatic word_t word_of(input location_t loc, input size_t size);
-    word_t word;
+  // word_of in two register stages: the weighted digit terms, then their sum modulo 256
+  typedef struct packed {
+    logic [1:0]       bank;
+    logic [1:0]       lane;
+    logic [10:0][7:0] term;
+  } word_terms_t;
+
+  function automatic logic [7:0] power3_low(input logic [2:0] e);
+    case (e)
+      3'd0: return 8'd1;
+      3'd1: return 8'd3;
+      3'd2: return 8'd9;
+      3'd3: return 8'd27;
+      3'd4: return 8'd81;
+      3'd5: return 8'd243;
+      default: return 8'd217;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] power5_low(input logic [1:0] e);
+    case (e)
+      2'd0: return 8'd1;
+      2'd1: return 8'd5;
+      2'd2: return 8'd25;
+      default: return 8'd125;
+    endcase
+  endfunction
+
+  function automatic word_terms_t word_terms_of(input location_t loc, input size_t size);
+    word_terms_t terms;
     logic [11:0] w2;
     logic [3:0] w2_bits;
     logic [3:0] bank_sum;
-    logic [9:0] i3;
-    logic [9:0] i3_low;
-    logic [6:0] i5;
-    logic [17:0] address;
     logic [11:0] d3;
     logic [8:0] d5;
+    logic two_segment;
+    logic upper_segment;
+    logic [7:0] weight2;
+    logic [7:0] part2;
+    logic [7:0] scale5;
+    logic [2:0] skip3;
+    logic [10:0][7:0] term;
+    d3 = loc.d3;
+    d5 = loc.d5;
     w2_bits = size.p - 4'd2;
     w2 = loc.i2 & ((12'd1 << w2_bits) - 12'd1);
-    word.lane = 2'(loc.i2 >> w2_bits);
+    terms.lane = 2'(loc.i2 >> w2_bits);
 
     bank_sum = '0;
     for (int k = 0; k < 5; k++) begin
@@ -158,32 +191,55 @@ package ultx_pkg;
     if (size.p[0]) begin
       bank_sum = bank_sum + 4'(w2[0]);
     end
-    d3 = loc.d3;
-    d5 = loc.d5;
     for (int k = 0; k < 6; k++) begin
       bank_sum = bank_sum + 4'(d3[2 * k +: 2]);
     end
     for (int k = 0; k < 3; k++) begin
       bank_sum = bank_sum + 4'(d5[3 * k +: 3]);
     end
-    word.bank = bank_sum[1:0];
+    terms.bank = bank_sum[1:0];
 
-    i3 = base3_value(loc.d3, size.q);
-    i5 = base5_value(loc.d5, size.s);
-    i3_low = base3_value(loc.d3, size.q - 3'd1);
-    if (size.p == 4'd3 && size.q == 3'd4 && size.s == 2'd1) begin
-      if (i5 != 7'd4) begin
-        address = 18'(w2) * 18'd81 + 18'(i3);
-      end else begin
-        address = 18'd162 + 18'(w2) * 18'd27 + 18'(base3_value(loc.d3, 3'd3));
-      end
-    end else if (size.p >= 4'd4) begin
-      address = (18'(w2 & ((12'd1 << (size.p - 4'd4)) - 12'd1)) * 18'(power3(size.q)) + 18'(i3)) * 18'(power5(size.s)) + 18'(i5);
-    end else begin
-      address = (18'(w2) * 18'(power3(size.q - 3'd1)) + 18'(i3_low)) * 18'(power5(size.s)) + 18'(i5);
+    // the digit left out is the first radix-4 word digit, else the first radix-3 digit (field q - 1)
+    two_segment = size.p == 4'd3 && size.q == 3'd4 && size.s == 2'd1;
+    upper_segment = two_segment && d5[2:0] == 3'd4;
+    scale5 = two_segment ? 8'd1 : power5_low(size.s);
+    skip3 = 3'd7;
+    if (upper_segment) begin
+      skip3 = 3'd3;
+    end else if (size.p < 4'd4 && !two_segment) begin
+      skip3 = size.q - 3'd1;
     end
-    word.addr = address[7:0];
+    if (size.p >= 4'd4) begin
+      part2 = 8'(w2 & ((12'd1 << (size.p - 4'd4)) - 12'd1));
+      weight2 = 8'(power3_low(size.q) * power5_low(size.s));
+    end else begin
+      part2 = 8'(w2);
+      weight2 = two_segment ? (upper_segment ? 8'd27 : 8'd81) : 8'(power3_low(size.q - 3'd1) * power5_low(size.s));
+    end
+
+    term[0] = upper_segment ? 8'd162 : 8'd0;
+    term[1] = 8'(part2 * weight2);
+    for (int k = 0; k < 6; k++) begin
+      term[2 + k] = (3'(k) == skip3) ? 8'd0 : 8'(d3[2 * k +: 2] * 8'(power3_low(3'(k)) * scale5));
+    end
+    for (int k = 0; k < 3; k++) begin
+      term[8 + k] = two_segment ? 8'd0 : 8'(d5[3 * k +: 3] * power5_low(2'(k)));
+    end
+    terms.term = term;
+    return terms;
+  endfunction
+
+  function automatic word_t word_of_terms(input word_terms_t terms);
+    word_t word;
+    word.bank = terms.bank;
+    word.lane = terms.lane;
+    word.addr = terms.term[0] + terms.term[1] + terms.term[2] + terms.term[3] + terms.term[4] + terms.term[5]
+              + terms.term[6] + terms.term[7] + terms.term[8] + terms.term[9] + terms.term[10];
     return word;
+  endfunction
+
+  function automatic word_t word_of(input location_t loc, input size_t size);
+    return word_of_terms(word_terms_of(loc, size));
   endfunction
 
 endpackage
