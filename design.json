@@ -7,8 +7,10 @@
     "rtl/ultx_clock_gate.sv",
     "rtl/ultx_sram_256x128.sv",
     "rtl/ultx_sram_256x64.sv",
+    "rtl/ultx_twiddle_multiplier.sv",
     "rtl/ultx_pe.sv",
     "rtl/ultx_agu.sv",
+    "rtl/ultx_transform.sv",
     "rtl/ultx_seq.sv",
     "rtl/ultx_index_map.sv",
     "rtl/ultx_qam_in.sv",

@@ -108,7 +108,7 @@ After power-up software brings the block up in this order:
    scan test, but not after a reset.
 #. If reference symbols shorter than 36 subcarriers are sent, load the
    short-sequence table by writing SHORT_SEQ[w] for w from 0 to 112. The table
-   is cleared by a core reset and must be loaded again after one.
+   takes its reset value in a core reset, so it is loaded again after one.
 #. Write FREQ_WORD, TA_TARGET, TA_RATE and REF_AMPL, and the fourteen
    descriptors and two reference configurations of the bank that will be in
    force.
@@ -118,8 +118,8 @@ After power-up software brings the block up in this order:
    earlier than the burst lead after RUN was set and the last beat of symbol
    0 was accepted.
 
-The twiddle and short-sequence loads are performed while RUN is 0, so they
-never meet the engine on the twiddle store and never set TW_ERR.
+The twiddle store is loaded while RUN is 0, when neither the engine nor the
+sequence generator uses it, so the load never sets TW_ERR.
 
 During a burst software rewrites the bank that is not in force and switches
 CTRL.BANK within the window that the interface chapter gives in section

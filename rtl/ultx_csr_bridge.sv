@@ -1,0 +1,130 @@
+module ultx_csr_bridge (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        reg_port_rst_n,
+  input  logic        csr_req,
+  input  logic        csr_we,
+  input  logic [15:0] csr_addr,
+  input  logic [31:0] csr_wdata,
+  output logic [31:0] csr_rdata,
+  output logic        csr_ack,
+
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        core_port_rst_n,
+  output logic        acc_req,
+  output logic        acc_we,
+  output logic [15:0] acc_addr,
+  output logic [31:0] acc_wdata,
+  input  logic        acc_done,
+  input  logic [31:0] acc_rdata
+);
+
+  // register side
+  logic        reg_open;
+  logic        request;
+  logic        hold_we;
+  logic [15:0] hold_addr;
+  logic [31:0] hold_wdata;
+  logic        done_sync;
+
+  // core side
+  logic        core_open;
+  logic        request_sync;
+  logic        done;
+  logic [31:0] done_rdata;
+
+  assign reg_open = reg_rst_n && reg_port_rst_n;
+  assign core_open = core_rst_n && core_port_rst_n;
+
+  // request towards the core
+  // A new request waits until the core has dropped its acknowledge, so an
+  // acknowledge left over from before a register reset never completes it.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_open) begin
+      request <= 1'b0;
+    end else if (!request && !csr_ack && csr_req && !done_sync) begin
+      request <= 1'b1;
+    end else if (request && done_sync) begin
+      request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!request && !csr_ack && csr_req && !done_sync) begin
+      hold_we <= csr_we;
+      hold_addr <= csr_addr;
+      hold_wdata <= csr_wdata;
+    end
+  end
+
+  // acknowledge towards the host
+  always_ff @(posedge reg_clk) begin
+    if (!reg_open) begin
+      csr_ack <= 1'b0;
+    end else if (request && done_sync) begin
+      csr_ack <= 1'b1;
+    end else if (!csr_req) begin
+      csr_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      csr_rdata <= '0;
+    end else if (request && done_sync) begin
+      csr_rdata <= done_rdata;
+    end
+  end
+
+  ultx_sync u_done_sync (
+    .clk(reg_clk),
+    .d(done),
+    .q(done_sync)
+  );
+
+  ultx_sync u_request_sync (
+    .clk(core_clk),
+    .d(request),
+    .q(request_sync)
+  );
+
+  // access on the core side
+  always_ff @(posedge core_clk) begin
+    if (!core_open) begin
+      acc_req <= 1'b0;
+    end else if (!acc_req && !done && request_sync) begin
+      acc_req <= 1'b1;
+    end else if (acc_done) begin
+      acc_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!acc_req && !done && request_sync) begin
+      acc_we <= hold_we;
+      acc_addr <= hold_addr;
+      acc_wdata <= hold_wdata;
+    end
+  end
+
+  // An access whose request was withdrawn by a register reset is finished
+  // without an acknowledge. Any acknowledge then rises within a few core
+  // cycles of the request's fall, well before the register side reopens.
+  always_ff @(posedge core_clk) begin
+    if (!core_open) begin
+      done <= 1'b0;
+    end else if (acc_req && acc_done && request_sync) begin
+      done <= 1'b1;
+    end else if (!request_sync) begin
+      done <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (acc_req && acc_done) begin
+      done_rdata <= acc_rdata;
+    end
+  end
+
+endmodule
