@@ -23,25 +23,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.904, "target_ns": 0.904},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.904,
+      "target_ns": 0.904
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ultx_tb",
-    "files": ["tb/ultx_tb.sv"],
+    "files": [
+      "tb/ultx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 90,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=throttle",
+      "+test=qam_length",
+      "+test=ta",
+      "+test=ta_low",
+      "+test=slots",
+      "+test=dmrs_short",
+      "+test=sizes",
+      "+test=rotator",
+      "+test=errors",
+      "+test=reset"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ultx_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["flow/sdc/ultx_func.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A Generator of Memory-Based, Runtime-Reconfigurable 2^N 3^M 5^K FFT Engines (Wang, Bachrach, Nikolic)"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/sdc/ultx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Generator of Memory-Based, Runtime-Reconfigurable 2^N 3^M 5^K FFT Engines (Wang, Bachrach, Nikolic)"
+    ]
+  }
 }

@@ -1,0 +1,352 @@
+Verification
+============
+
+ultx is verified at its ports by one self-checking testbench, tb/ultx_tb.sv,
+which drives the register port, the QAM stream, the symbol strobe and the DFE
+back-pressure as the Interface chapter describes them, and compares every DFE
+sample with the vectors of the reference model. The testbench is written from
+the Interface and Microarchitecture chapters and from the reference model's
+vectors, never from the RTL. It instantiates the design once, as dut, without
+parameter overrides, and reads no signal inside it.
+
+Testbench
+---------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+core_clk runs at the period given by +period_ns (0.904 ns), reg_clk at 5 ns.
+reg_clk starts 1.301 ns after time zero, so at 0.904 ns its edges never
+coincide with a core_clk edge. Both resets are low at time zero, reg_rst_n
+rises at 20.3 ns and core_rst_n at 28 ns, each between clock edges.
+
+Cases
+~~~~~
+
+A run plays one case folder of tests/cases, written by the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use in the testbench
+   * - csr.hex
+     - written through the register port in file order; the CTRL write with
+       RUN starts the burst. A twiddle entry that the store already holds
+       from earlier in the run is not written again.
+   * - late.hex
+     - each write is started as soon as the bench has driven the strobe that
+       the line names, and must end before the next strobe
+   * - qam.hex
+     - offered on the QAM port in file order
+   * - sym.hex
+     - places the strobes: the next strobe comes 9 cycles per sample of the
+       previous symbol after it
+   * - dfe.hex
+     - compared with every sample taken from the DFE port, all 33 bits
+   * - case.txt
+     - first strobe, status flags and TA_APPLIED after the case, TA_APPLIED
+       in every symbol
+   * - count.hex
+     - line counts of the other files
+
+A missing, empty, short or long file fails the run, and so does a case.txt
+without the first strobe, the status flags or the final TA_APPLIED.
+
+The first strobe is driven the lead of case.txt after the cycle in which the
+bench sees the acknowledge of the RUN write. That cycle is later than the one
+in which RUN is set in the core domain, so the bench never strobes earlier
+than the model allows. case.txt can give two leads: the earliest one, after
+which symbol 1's DFT still runs in period 0, and a later one that leaves
+period 0 no busier than the others. Each run below names the one it uses.
+
+Symbol k + 2 latches its descriptor at the strobe of symbol k, and symbols 0
+and 1 at RUN. The bench uses that rule where it needs to know a symbol's
+descriptor or bank: to tell data symbols from the others, to expect
+SYM_INDEX, and to open the input window of a paced QAM source.
+
+Checks on the DFE stream
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check
+   * - latency
+     - the first sample of every symbol (dfe_valid and dfe_first) is sampled
+       exactly 3 cycles after sym_strobe
+   * - cadence
+     - consecutive samples are taken exactly 9 cycles apart, and dfe_valid is
+       never offered less than 9 cycles after the previous sample
+   * - continuity
+     - with strobes at the nominal period, the first sample of a symbol
+       follows the last sample of the previous one after 9 cycles
+   * - length
+     - each symbol has the sample count of sym.hex
+   * - data
+     - every sample equals its line of dfe.hex, dfe_first included
+   * - no extra samples
+     - none after the last planned symbol, none while no burst runs
+
+The timing checks pause for 60 cycles after dfe_ready was 0 and around a
+strobe that the run moves on purpose. A mismatch is reported with the symbol,
+the sample within it, the line of dfe.hex, and the expected and received
+values. A run stops after 12 errors.
+
+Protocol assertions
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Clock
+   * - qam_ready and dfe_valid are 0 from the second rising edge after
+       core_rst_n falls up to the fourth after it rises
+     - core_clk
+   * - qam_ready is 0 while no data symbol is pending: before RUN, after RUN
+       is cleared, and in a burst without data symbols
+     - core_clk
+   * - csr_ack is 0 from the second rising edge after reg_rst_n falls up to
+       the fourth after it rises
+     - reg_clk
+   * - csr_ack rises only while csr_req is 1, and falls only after csr_req
+       has fallen
+     - reg_clk
+   * - csr_rdata is stable while csr_ack is 1, and 0 for a write
+     - reg_clk
+
+The first edge after a reset falls is not checked, because a transfer on that
+edge is legal and the neighbour counts it.
+
+Drivers
+~~~~~~~
+
+The register host follows the four-phase handshake. It raises csr_req only
+while csr_ack is 0, drops it once csr_ack is seen, and waits for csr_ack to
+fall. The writes of csr.hex are queued, and the next request rises on the
+edge that sees the previous acknowledge low. The host abandons an access when
+reg_rst_n falls, as a host in the same domain would. Each phase may take at
+most 2,000 cycles of reg_clk.
+
+The QAM source holds a beat until it is taken. It runs at full rate, with
+random gaps, with a credit of a given number of beats per cycle, or paced. A
+paced source offers beat n of data symbol k + 2 n times 8.9 cycles after the
+strobe of symbol k, which opens its input window, so that beats held back by
+qam_ready are offered back to back afterwards. Symbols 0 and 1 come at full
+rate.
+
+dfe_ready is 1 except in the stall windows that a run sets.
+
+A run fails when it exceeds its cycle budget, or when 150,000 cycles pass
+without a QAM beat, a DFE sample or a register acknowledge.
+
+Runs
+----
+
+Every run ends with a SUMMARY line and then BENCH PASS. After each case the
+bench reads STATUS, TA_APPLIED, SYM_COUNT, CYC_LAST and CYC_MAX, then clears
+RUN and checks that STATUS.BUSY falls. In every symbol it reads SYM_INDEX and
+TA_APPLIED 3,000 cycles after the strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - First strobe
+     - Contents
+   * - test=workload
+     - workload
+     - lead without catch-up
+     - one slot of 14 symbols at 3240 subcarriers with full-rate input and
+       nominal strobes; prints FIGURE symbol_cycles, the CYC_MAX read after
+       the slot
+   * - test=throttle
+     - workload, symbols 0 to 2
+     - lead without catch-up
+     - paced QAM source at 8.9 cycles per beat, the average rate of the
+       smallest input window (3240 subcarriers), for symbol 2
+   * - test=qam_length
+     - qam_length
+     - earliest
+     - early and late qam_last, bit-exact, LEN_ERR
+   * - test=sizes
+     - sizes
+     - earliest
+     - 2916 and 3072 subcarriers in DIF and DIT, a saturating symbol
+   * - test=dmrs_short
+     - dmrs_short
+     - earliest
+     - DMRS at 1 to 5 resource blocks, Zadoff-Chu at 36, SRS at 4 resource
+       blocks, with the short-sequence table from csr.hex
+   * - test=ta
+     - ta
+     - lead without catch-up
+     - timing advance up to 63, a refused step, steps back
+   * - test=ta_low
+     - ta_low
+     - earliest
+     - timing advance down to -64, a refused step, pacing of 2 symbols
+   * - test=slots
+     - slots
+     - lead without catch-up
+     - slot 0 and two symbols of slot 1, allocations changing every symbol,
+       bank 1 written and selected by late writes, SYM_INDEX with its bank
+   * - test=rotator
+     - rotator
+     - lead without catch-up
+     - HALF_SC, FREQ_WORD, a 287 and a 289 prefix, a saturating DMRS
+   * - test=errors
+     - small, changed by the bench
+     - 300 cycles after RUN
+     - register map while idle, then a strobe with no symbol ready, late and
+       early strobes, twiddle accesses during the IFFT, back-pressure and an
+       invalid allocation
+   * - test=reset
+     - small
+     - lead without catch-up, after symbol 0's input in the first burst
+     - each reset alone in mid-traffic, then the case with random gaps in
+       the QAM stream
+
+The workload run checks CYC_MAX against the port timing that it sees: the
+value must not exceed the shortest strobe period of the slot, every symbol
+must have left on time and bit-exact, and the value must be at least the
+1,024 cycles that the mapper needs to write one IFFT buffer.
+
+Register map
+~~~~~~~~~~~~
+
+test=errors first reads every register, every descriptor and reference word
+of both banks and three short-sequence words after power-up and compares
+them with their reset values. It then writes a pattern and its inverse to
+each of them and reads back the writable fields, with every bit outside them
+read as 0. The last short-sequence word holds 16 bits, because the table of
+3,600 bits ends half-way through it. Writes to 14 unmapped addresses must
+read back 0 and change no mapped register. A write to CYC_MAX clears it, and
+writing ones to STATUS while idle leaves it 0. Both 32-bit halves of twiddle
+words in both macros are written and read while idle. A QAM beat is offered
+all along, and qam_ready must stay 0.
+
+Errors
+~~~~~~
+
+After the register map, a core reset returns the registers to their reset
+values and keeps the twiddle store, and test=errors plays the small case,
+which has FREQ_WORD 0, so that moving a strobe changes no sample of a later
+symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Expected
+   * - strobe 0 driven 300 cycles after RUN
+     - MISS_ERR, 4,384 zero samples, the first with dfe_first; symbol 1 of
+       the case at the next strobe
+   * - strobe 1 driven 95 cycles late
+     - STROBE_ERR, no sample in the gap, symbol 1 starts 3 cycles after the
+       strobe
+   * - a twiddle read and a twiddle write 6,000 cycles after strobe 1, in
+       the IFFT of symbol 2
+     - each sets TW_ERR, the read returns 0, the write is dropped, as the
+       later samples and a read after the burst show
+   * - writes to ID, SYM_COUNT, TA_APPLIED and CYC_MAX during the burst
+     - the first three are ignored, CYC_MAX reads 0; BUSY is 1 and CYC_LAST
+       non-zero
+   * - strobe 2 driven 454 cycles early
+     - STROBE_ERR, symbol 1 cut to 50 or 51 samples short, symbol 2 starts
+       3 cycles after the strobe
+   * - dfe_ready 0 for one cycle on a sample, one cycle between samples, and
+       27 cycles
+     - no sample lost, DFE_ERR clear
+   * - dfe_ready 0 for 200 cycles
+     - DFE_ERR; the samples taken are the case's with one gap of 1 to 23
+       samples
+   * - symbol 3 with N_RB 7, and its QAM beats left out
+     - ALLOC_ERR, the symbol sent as zeros
+   * - writes of 1 to other STATUS bits and of 0
+     - ALLOC_ERR stays set until its own bit is written
+
+Each flag is read right after its event and cleared, so that every event
+shows its own flag.
+
+Resets
+~~~~~~
+
+test=reset plays the small case with one QAM beat every 600 cycles, and
+switches to full rate just before the first core reset falls, so that beats
+are offered all through it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Expected
+   * - core reset 1,800 cycles into symbol 0, with a FREQ_WORD write in
+       flight
+     - the port assertions hold; the write is acknowledged after the reset
+       and FREQ_WORD reads the written value
+   * - second core reset; a read of ID and a QAM beat in the first cycle
+       after it
+     - ID reads 0x554C5458; FREQ_WORD, CTRL, REF_AMPL, TA_RATE, DESC and
+       STATUS read their reset values; no beat is taken
+   * - the case again with random gaps in the QAM stream, without loading
+       the twiddles
+     - bit-exact, since a core reset keeps the twiddle store
+   * - register reset 2,700 cycles into symbol 1, with a descriptor write of
+       bank 1 in flight; a read of ID in the first cycle after it
+     - ID reads 0x554C5458; the descriptor holds the old or the new value;
+       the DFE stream goes on unchanged
+   * - register reset while idle; a write in the first cycle after it
+     - the write is performed
+
+Decisions
+---------
+
+Where the chapters are silent, the testbench expects the following. The
+specification should state them.
+
+* Register bits outside the fields of the register map read 0, and writes
+  to them are ignored.
+* TA_APPLIED and SYM_INDEX read 3,000 cycles after a strobe describe the
+  symbol that the strobe started.
+* A register access to the twiddle window 6,000 cycles after a strobe meets
+  the engine, because the IFFT of the next symbol runs then at every
+  allocation.
+* dfe_ready 0 for longer than the skid buffer covers drops one contiguous run
+  of samples; the samples before and after it are the case's.
+* A strobe that comes while the previous symbol still has samples cuts that
+  symbol after the samples that are due before the new first sample, give or
+  take the one that is leaving.
+* A register write that is in flight when the core domain is reset is
+  performed after the reset, so it survives.
+* TA_APPLIED takes the value of a step at the strobe of the symbol that
+  carries it. After the last strobe of a burst it therefore holds the value
+  of the last symbol sent, as case.txt states, even though the next symbol
+  may already be prepared.
+* SYM_COUNT counts the symbols whose strobe has come and whose samples have
+  all been sent.
+
+Running the testbench
+---------------------
+
+The signoff command builds the bench with Verilator and runs it once for
+each entry of bench.plusargs in design.json, with models of its own for the
+macros and kit cells. A build outside it takes the behavioural models in
+tb/fakeram_model/ and tb/cell_model/. A macro model stores a whole word on a
+write, returns the old word, and drives all ones while ce_in is 0, so that
+logic that reads the macro a cycle late fails.
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps --top ultx_tb -Wno-fatal --Mdir build/bench \
+     tb/fakeram_model/*.v tb/cell_model/*.v \
+     $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+     tb/ultx_tb.sv
+   build/bench/Vultx_tb +test=workload +period_ns=0.904
+
++lead_extra=N delays every first strobe by N cycles beyond the lead of
+case.txt. No run of design.json sets it. It serves to look past a design that
+is late with symbol 0.

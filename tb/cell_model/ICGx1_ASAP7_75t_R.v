@@ -1,0 +1,21 @@
+module ICGx1_ASAP7_75t_R (
+  GCLK,
+  CLK,
+  ENA,
+  SE
+);
+
+  output GCLK;
+  input CLK;
+  input ENA;
+  input SE;
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
