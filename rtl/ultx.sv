@@ -90,8 +90,7 @@ module ultx #(
   logic remap_clock_enable;
   logic zc_clock_enable;
   logic in_clock_enable;
-  logic out_schedule_enable;
-  logic out_self_enable;
+  logic out_clock_enable;
   logic engine_clk;
   logic remap_clk;
   logic zc_clk;
@@ -129,7 +128,7 @@ module ultx #(
 
   ultx_clock_gate u_out_gate (
     .clk(core_clk),
-    .enable(out_schedule_enable || out_self_enable || gate_force),
+    .enable(out_clock_enable || gate_force),
     .test_enable(test_mode),
     .gated_clk(out_clk)
   );
@@ -165,7 +164,6 @@ module ultx #(
   logic        strobe_err;
   logic        dfe_err;
   logic        ta_err;
-  logic        engine_tw_busy;
   logic        tw_store_busy;
   logic        csr_tw_busy;
 
@@ -201,9 +199,6 @@ module ultx #(
   logic        out_release;
   logic        out_release_set;
   logic        out_strobe_taken;
-
-  assign out_push_index = '0;
-  assign out_push_bank = 1'b0;
 
   // RE mapper to sequence generator
   logic        zc_start;
@@ -317,6 +312,8 @@ module ultx #(
     .out_push_set(out_push_set),
     .out_push_desc(out_push_desc),
     .out_push_seq(out_push_seq),
+    .out_push_index(out_push_index),
+    .out_push_bank(out_push_bank),
     .out_release(out_release),
     .out_release_set(out_release_set),
     .out_strobe_taken(out_strobe_taken),
@@ -324,13 +321,13 @@ module ultx #(
     .cyc_value(cyc_value),
     .busy(busy),
     .alloc_err(alloc_err),
-    .tw_store_busy(engine_tw_busy),
+    .tw_store_busy(tw_store_busy),
     .csr_tw_busy(csr_tw_busy),
+    .zc_busy(zc_busy),
     .engine_clock_enable(engine_clock_enable),
     .remap_clock_enable(remap_clock_enable),
     .zc_clock_enable(zc_clock_enable),
     .in_clock_enable(in_clock_enable),
-    .out_clock_enable(out_schedule_enable),
     .eng_sp_ce(eng_sp_ce),
     .eng_sp_we(eng_sp_we),
     .eng_sp_addr(eng_sp_addr),
@@ -491,7 +488,7 @@ module ultx #(
     .clk(out_clk),
     .rst_n(rst_n),
     .port_rst_n(port_rst_n),
-    .out_clock_enable(out_self_enable),
+    .out_clock_enable(out_clock_enable),
     .sym_strobe(sym_strobe),
     .dfe_valid(dfe_valid),
     .dfe_first(dfe_first),
@@ -527,8 +524,6 @@ module ultx #(
   );
 
   // registers and bridge
-  assign tw_store_busy = engine_tw_busy || zc_busy;
-
   ultx_csr u_csr (
     .clk(core_clk),
     .rst_n(rst_n),

@@ -39,6 +39,8 @@ module ultx_seq (
   output logic            out_push_set,
   output logic [31:0]     out_push_desc,
   output logic [7:0]      out_push_seq,
+  output logic [3:0]      out_push_index,
+  output logic            out_push_bank,
   input  logic            out_release,
   input  logic            out_release_set,
   input  logic            out_strobe_taken,
@@ -50,13 +52,13 @@ module ultx_seq (
   output logic            alloc_err,
   output logic            tw_store_busy,
   input  logic            csr_tw_busy,
+  input  logic            zc_busy,
 
   // clock gates
   output logic            engine_clock_enable,
   output logic            remap_clock_enable,
   output logic            zc_clock_enable,
   output logic            in_clock_enable,
-  output logic            out_clock_enable,
 
   // engine memory paths
   output logic [3:0]      eng_sp_ce,
@@ -103,6 +105,8 @@ module ultx_seq (
     logic [1:0]  kind;
     logic        dit;
     logic [7:0]  number;
+    logic [3:0]  index;
+    logic        bank;
   } symbol_t;
 
   function automatic logic valid_reference(input logic [8:0] n_rb, input logic [1:0] comb, input logic [1:0] offset);
@@ -110,7 +114,7 @@ module ultx_seq (
     logic [11:0] length;
     points = 12'(n_rb) * 12'd12;
     length = points >> comb;
-    if (comb == 2'd3 || offset >= (2'd1 << comb)) begin
+    if (comb == 2'd3 || 3'(offset) >= (3'd1 << comb)) begin
       return 1'b0;
     end
     return length == 12'd6 || length == 12'd12 || length == 12'd18 || length == 12'd24 || length == 12'd30
@@ -145,7 +149,7 @@ module ultx_seq (
 
   // symbol flow: latch, input, DFT, mapping, IFFT, push
   typedef enum logic [3:0] {
-    IDLE, STOP, INPUT, DFT_START, DFT, MAP_WAIT, MAP, IFFT_START, IFFT, PUSH
+    IDLE, STOP, INPUT, DFT_START, DFT, MAP_WAIT, MAP, IFFT_START, IFFT
   } state_t;
 
   state_t      state;
@@ -181,6 +185,8 @@ module ultx_seq (
     symbol.ref_words = ref_words;
     symbol.kind = kind;
     symbol.number = sequence_number;
+    symbol.index = cursor;
+    symbol.bank = cfg_bank;
     symbol.dit = kind == KIND_DATA && seen && last_rb == desc_word[20:12] && !last_dit;
     if (kind == 2'd3) begin
       symbol.desc[1:0] = KIND_BLANK;
@@ -190,11 +196,20 @@ module ultx_seq (
   endfunction
 
   logic latch_first;
+  logic engine_free;
+  logic start_dft;
   logic start_mapping;
+  logic start_ifft;
+  logic push;
 
+  // each step starts in the cycle in which the one before reports done
   assign latch_first = state == IDLE && cfg_run && !transform_busy && !map_busy && !in_busy;
-  assign start_mapping = state == MAP_WAIT && !set_busy[set_next] && !map_busy
+  assign engine_free = !csr_tw_busy && !transform_busy;
+  assign start_dft = engine_free && (state == DFT_START || (state == INPUT && (current_input_done || in_done)));
+  assign start_mapping = (state == MAP_WAIT || (state == DFT && transform_done)) && !set_busy[set_next] && !map_busy
                          && !(current.kind == KIND_REFERENCE && csr_tw_busy);
+  assign start_ifft = engine_free && (state == IFFT_START || (state == MAP && map_done));
+  assign push = state == IFFT && transform_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -269,40 +284,9 @@ module ultx_seq (
           end
         end
 
-        DFT_START: begin
-          if (!csr_tw_busy && !transform_busy) begin
-            transform_start <= 1'b1;
-            state <= DFT;
-          end
-        end
-
         DFT: begin
           if (transform_done) begin
             state <= MAP_WAIT;
-          end
-        end
-
-        MAP_WAIT: begin
-          if (start_mapping) begin
-            map_start <= 1'b1;
-            mapping <= 1'b1;
-            following <= latched(latch_kind, number, data_seen, data_rb, data_dit);
-            following_valid <= 1'b1;
-            following_input_done <= 1'b0;
-            alloc_err <= latch_kind == 2'd3 || map_alloc_err;
-            cursor <= cursor == 4'd13 ? 4'd0 : cursor + 4'd1;
-            number <= number + 8'd1;
-            if (latch_kind == KIND_DATA) begin
-              data_seen <= 1'b1;
-              data_rb <= desc_word[20:12];
-              data_dit <= data_seen && data_rb == desc_word[20:12] && !data_dit;
-              if (current.kind == KIND_DATA && !(data_seen && data_rb == desc_word[20:12])) begin
-                input_wait_map <= 1'b1;
-              end else begin
-                input_go <= 1'b1;
-              end
-            end
-            state <= MAP;
           end
         end
 
@@ -312,35 +296,24 @@ module ultx_seq (
           end
         end
 
-        IFFT_START: begin
-          if (!csr_tw_busy && !transform_busy) begin
-            transform_start <= 1'b1;
-            state <= IFFT;
-          end
-        end
-
         IFFT: begin
-          if (transform_done) begin
-            state <= PUSH;
+          if (push) begin
+            out_push <= 1'b1;
+            set_busy[set_next] <= 1'b1;
+            set_next <= !set_next;
+            current <= following;
+            following_valid <= 1'b0;
+            current_input_done <= following_input_done || in_done;
+            following_input_done <= 1'b0;
+            if (following.kind == KIND_DATA) begin
+              state <= INPUT;
+            end else begin
+              state <= MAP_WAIT;
+            end
           end
         end
 
-        PUSH: begin
-          out_push <= 1'b1;
-          set_busy[set_next] <= 1'b1;
-          set_next <= !set_next;
-          current <= following;
-          following_valid <= 1'b0;
-          current_input_done <= following_input_done || in_done;
-          following_input_done <= 1'b0;
-          if (following.kind == KIND_DATA) begin
-            state <= INPUT;
-          end else begin
-            state <= MAP_WAIT;
-          end
-        end
-
-        default: begin
+        STOP: begin
           if (!map_busy) begin
             mapping <= 1'b0;
           end
@@ -348,10 +321,45 @@ module ultx_seq (
             state <= IDLE;
           end
         end
+
+        default: begin
+        end
       endcase
 
+      if (start_dft) begin
+        transform_start <= 1'b1;
+        state <= DFT;
+      end
+
+      if (start_mapping) begin
+        map_start <= 1'b1;
+        mapping <= 1'b1;
+        following <= latched(latch_kind, number, data_seen, data_rb, data_dit);
+        following_valid <= 1'b1;
+        following_input_done <= 1'b0;
+        alloc_err <= latch_kind == 2'd3 || map_alloc_err;
+        cursor <= cursor == 4'd13 ? 4'd0 : cursor + 4'd1;
+        number <= number + 8'd1;
+        if (latch_kind == KIND_DATA) begin
+          data_seen <= 1'b1;
+          data_rb <= desc_word[20:12];
+          data_dit <= data_seen && data_rb == desc_word[20:12] && !data_dit;
+          if (current.kind == KIND_DATA && !(data_seen && data_rb == desc_word[20:12])) begin
+            input_wait_map <= 1'b1;
+          end else begin
+            input_go <= 1'b1;
+          end
+        end
+        state <= MAP;
+      end
+
+      if (start_ifft) begin
+        transform_start <= 1'b1;
+        state <= IFFT;
+      end
+
       // clearing RUN drops every symbol in flight
-      if (!cfg_run && state != IDLE) begin
+      if (!cfg_run && state != IDLE && state != STOP) begin
         state <= STOP;
         cursor <= '0;
         number <= '0;
@@ -361,6 +369,7 @@ module ultx_seq (
         input_wait_map <= 1'b0;
         input_go <= 1'b0;
         following_valid <= 1'b0;
+        mapping <= 1'b0;
       end
     end
   end
@@ -404,14 +413,18 @@ module ultx_seq (
       map_set <= 1'b0;
       out_push_set <= 1'b0;
       out_push_seq <= '0;
+      out_push_index <= '0;
+      out_push_bank <= 1'b0;
     end else begin
       if (start_mapping) begin
         map_source_dit <= current.dit;
         map_set <= set_next;
       end
-      if (state == PUSH) begin
+      if (push) begin
         out_push_set <= set_next;
         out_push_seq <= current.number;
+        out_push_index <= current.index;
+        out_push_bank <= current.bank;
       end
     end
   end
@@ -422,7 +435,7 @@ module ultx_seq (
       map_ref <= current.ref_words;
       map_size <= size_of_rb(current.desc[20:12]);
     end
-    if (state == PUSH) begin
+    if (push) begin
       out_push_desc <= current.desc;
     end
   end
@@ -497,33 +510,29 @@ module ultx_seq (
   end
 
   assign busy = state != IDLE || set_busy != '0 || transform_busy || mapping || in_busy;
-  assign tw_store_busy = transform_busy || (mapping && current.kind == KIND_REFERENCE);
+  assign tw_store_busy = transform_busy || zc_busy || (mapping && current.kind == KIND_REFERENCE);
 
   // clock gates: each unit runs while it has work and for a few cycles after
   logic [4:0] engine_hold;
   logic [2:0] remap_hold;
   logic [2:0] in_hold;
-  logic [7:0] out_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_hold <= '0;
       remap_hold <= '0;
       in_hold <= '0;
-      out_hold <= '0;
     end else begin
       engine_hold <= (transform_busy || transform_start) ? '1 : engine_hold - 5'(engine_hold != '0);
       remap_hold <= (start_mapping || map_start || mapping || map_busy) ? '1 : remap_hold - 3'(remap_hold != '0);
       in_hold <= (input_go || in_start || in_busy || input_wait_map) ? '1 : in_hold - 3'(in_hold != '0);
-      out_hold <= (cfg_run || set_busy != '0) ? '1 : out_hold - 8'(out_hold != '0);
     end
   end
 
   // every enable comes from a flop set in the cycle before the unit must see its start
   assign engine_clock_enable = engine_hold != '0;
   assign remap_clock_enable = remap_hold != '0;
-  assign zc_clock_enable = remap_hold != '0 && current.kind == KIND_REFERENCE;
+  assign zc_clock_enable = (remap_hold != '0 && current.kind == KIND_REFERENCE) || zc_busy;
   assign in_clock_enable = in_hold != '0;
-  assign out_clock_enable = out_hold != '0;
 
 endmodule

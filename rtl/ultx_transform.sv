@@ -203,7 +203,8 @@ module ultx_transform (
     end
   end
 
-  // the last write of the final stage lands six cycles after its gap
+  // done comes with the last write of the final stage, six cycles after its
+  // gap, because every client that follows reads at least a cycle later
   always_ff @(posedge clk) begin
     if (!rst_n || cancel) begin
       state <= IDLE;
@@ -235,7 +236,7 @@ module ultx_transform (
         end
         default: begin
           count <= count + 5'd1;
-          if (count == stage_gap + 5'd6) begin
+          if (count == stage_gap + 5'd4) begin
             state <= IDLE;
             done <= 1'b1;
           end
