@@ -40,14 +40,21 @@ Banking
 For each of the 53 DFT sizes and for the 4096-point IFFT the check builds the
 location to bank, address and lane map and requires it to be one to one into
 4 x 256 x 4 entries, and both index maps to be permutations. It then walks the
-stages in DIF and in DIT order, group by group on the schedule below, and
-requires that the words of a group lie in distinct banks (radix 2 to 4), that
-a radix-5 group puts exactly two words in one bank and reads that bank in a
-second cycle, that the four lanes of a group share their twiddles, and that no
-bank sees two accesses in one cycle anywhere in the transform. All 54 sizes
+stages in DIF and in DIT order, group by group on the slot schedule of the
+Microarchitecture chapter, and requires that the words of a group lie in
+distinct banks (radix 2 to 4), that a radix-5 group puts exactly two words in
+one bank and reads that bank in a second cycle, that the four lanes of a
+group share their twiddles, and that no bank sees two accesses in one cycle
+anywhere in the transform. All 54 sizes
 pass. At 3240 points the two-segment map uses addresses 0 to 215, and the 162
 radix-5 groups each take their second cycle. The check fails on the plain
 one-digit-left-out map at 3240, whose addresses reach 269.
+
+On that slot schedule a group reads in its first cycle, and a radix-5 group
+also in its second. The last write of a group is issued 11 cycles after its
+first read, so writes fall in slot cycles 2 and 3 and never meet a read, and
+the next stage starts when the last write is done. The cycle counts below
+use the stage timing of the RTL instead, whose stage tails are longer.
 
 The twiddles of one group never need more words of one twiddle macro than the
 group has cycles, so the model counts no twiddle stall. This assumes that a
@@ -98,35 +105,58 @@ peak error reaches 908 LSB at 3000 points.
 Schedule and cycle counts
 -------------------------
 
-The model counts core_clk cycles. A transform stage starts one group every T
-cycles (8 for radix 4 and 5, 4 for radix 2, radix 3 and the lane stage). A
-group reads in its first cycle, and a radix-5 group also in its second. The
-pipeline depth is 12 cycles: the last write of a group is issued 11 cycles
-after its first read, so writes fall in slot cycles 2 and 3 and never meet a
-read. The next stage starts when the last write is done, so a stage of G
-groups takes (G - 1) T + 12 cycles.
+The model counts core_clk cycles and follows the sequencer of the RTL. The
+engine and the mapper take the work of a burst strictly in order: the DFT of
+data symbol j, the mapping of symbol j, its IFFT, then the DFT of symbol j + 1.
+Each step starts in the cycle in which the step before reports done (the DFT
+one cycle after the IFFT that precedes it). The mapping of symbol j also waits
+for its IFFT buffer set, which the output stage releases after the last read
+of symbol j - 2. The model takes the set as free at the strobe of symbol
+j - 1, a few cycles later than the core. When the mapping of symbol j starts,
+symbol j + 1 latches its descriptor, and the input of a data symbol j + 1
+starts two cycles later. A data symbol whose length differs from that of a
+data symbol j waits for the end of the mapping of symbol j instead. The IFFT
+of every symbol must be done 16 cycles before its strobe.
 
-The RE mapper writes the IFFT words in address order. A word takes one cycle,
-or one cycle per spreading-buffer read or sequence element when it needs more
-than one, and the last word is written 2 cycles after the last read. A
-contiguous allocation of M subcarriers therefore maps in max(1024, M) + 2
-cycles, and a comb takes more because its elements gather in every second or
-fourth word. The engine
-takes its tasks strictly in order: the DFT of a data symbol, then the IFFT of
-each symbol once it is mapped. The mapping of symbol k + 1 starts at the
-strobe of symbol k, or at burst start as soon as its DFT is done, since both
-IFFT buffers are free then. The IFFT must end 16 cycles before the strobe, so
-that the output FIFO holds the first samples.
+A transform stage of G groups takes (G - 1) T + P cycles, with the group
+period T (8 for radix-4 and radix-5 word stages, 4 for radix 2, radix 3 and
+the lane stage) and the stage tail P below. A transform takes the sum over its
+stages plus 10 cycles, from the cycle in which it is started to done.
 
-The input stage is simulated cycle by cycle. A beat is read from its word one
-cycle after it is accepted and written back two cycles later. The stage holds
-two beats, reads a location only after the mapper has read it, never reads a
-word with a write pending, and retries an access that meets the mapper's read
-on one bank (the mapper wins). Because the mapper reads the spread samples in
-IFFT-word order, four streams 1024 subcarriers apart, the first beat of the
-next symbol waits until the mapper reaches sample 0, and the input then trails
-the mapper. At 3240 subcarriers a full-rate input finishes 6,097 cycles after
-the mapping starts.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - P, DIF and IFFT
+     - P, DIT
+   * - lane stage, radix 2 and 3 (four-cycle groups)
+     - 16
+     - 19
+   * - radix-4 word stage
+     - 20
+     - 22
+   * - radix-5 word stage
+     - 22
+     - 24
+
+The mapper writes one IFFT word a cycle, starting at the word of the first
+subcarrier, and takes one cycle more for every further element that a word
+gathers. A data symbol of N subcarriers maps in max(N, 1024) + 22 cycles and
+a blank or invalid symbol in 1032. A reference symbol waits for the sequence
+generator. With M elements at comb spacing 2^c, the generator first steps
+through floor((M - 1) / (1024 / 2^c)) sections of 1024 / 2^c elements, one a
+cycle, to seed its contexts. It then delivers 8 elements every 10 cycles (a
+nine-cycle pipeline behind an eight-entry queue). A Zadoff-Chu symbol of
+3240 elements maps in 7,139 cycles and one of 3276 in 7,185.
+
+The input stage is simulated cycle by cycle. A beat is written by a
+read-modify-write through two slots, so the input takes 2 cycles per sample,
+and an access that meets a mapper read on one bank is retried. A data symbol
+that follows one of the same length may write sample n below 1024 only after
+the mapper has read every sample up to n. Since the mapper reads the spread
+samples in IFFT-word order, 1024 samples apart, the samples from 1024 on wait
+for the end of the mapping. At 3240 subcarriers the input then ends 7,695
+cycles after it starts, against 6,485 for a symbol that does not follow.
 
 .. list-table::
    :header-rows: 1
@@ -141,80 +171,95 @@ the mapping starts.
      - Burst lead
      - Bank conflicts
    * - 12
-     - 32
-     - 1,026
-     - 14,364
-     - 15,422
-     - 39,419
-     - 3,284.9
-     - 15,454
+     - 56
+     - 1,046
+     - 14,418
+     - 15,522
+     - 39,388
+     - 3,282.3
+     - 15,561
      - 1
    * - 300
-     - 664
-     - 1,026
-     - 14,364
-     - 16,054
-     - 38,787
-     - 129.3
-     - 16,412
-     - 58
+     - 712
+     - 1,046
+     - 14,418
+     - 16,178
+     - 38,732
+     - 129.1
+     - 16,789
+     - 52
    * - 1200
-     - 3,188
-     - 1,202
-     - 14,364
-     - 18,754
-     - 36,263
+     - 3,246
+     - 1,222
+     - 14,418
+     - 18,888
+     - 36,198
      - 30.2
-     - 20,596
-     - 195
+     - 21,297
+     - 253
    * - 2916
-     - 8,804
-     - 2,918
-     - 14,364
-     - 26,086
-     - 30,647
+     - 8,863
+     - 2,938
+     - 14,418
+     - 26,221
+     - 30,581
      - 10.5
-     - 29,814
-     - 648
+     - 32,053
+     - 613
    * - 3072
-     - 10,272
-     - 3,074
-     - 14,364
-     - 27,710
-     - 29,179
+     - 10,336
+     - 3,094
+     - 14,418
+     - 27,850
+     - 29,108
      - 9.5
-     - 31,793
-     - 231
+     - 34,001
+     - 536
    * - 3240
-     - 10,528
-     - 3,242
-     - 14,364
-     - 28,134
-     - 28,923
+     - 10,592
+     - 3,262
+     - 14,418
+     - 28,274
+     - 28,852
      - 8.9
-     - 31,673
-     - 423
+     - 34,755
+     - 677
 
-Busy is the steady-state count of cycles in one symbol period in which the
-engine or the mapper works (mapping, IFFT and the next DFT). Its largest value
-is 28,134 at 3240 subcarriers, 71% of the 39,456 cycles of a symbol period.
-The smallest QAM window is 28,923 cycles at 3240, so a throttled modulation
-mapper must average at most 8.9 cycles per beat there. The largest burst lead
-is 31,793 cycles at 3072. Bank conflicts are the cycles per symbol in which a
-full-rate input retries because the mapper reads the same bank, at most 648
-(2916 subcarriers). python3 -m model.schedule prints all 53 rows.
+The DFT column gives the longer of DIF and DIT. Busy is the steady-state
+count of cycles in one symbol period in which the engine or the mapper works
+(mapping, IFFT and the next DFT). The core sees a strobe a few tens of cycles
+after the testbench drives it and releases a buffer set shortly before its
+own strobe, so the model takes a period's count as the largest over every
+placement of the period within 64 cycles of the strobe. For data symbols the
+largest count is 28,274 at 3240 subcarriers. A period that maps a Zadoff-Chu
+symbol of 3240 elements takes 7,139 + 14,418 + 10,592 = 32,149 cycles, 81% of
+the 39,456 cycles of a symbol period, and is the busiest of the workload case.
 
-The QAM window of symbol k + 2 runs from the cycle after the mapping of
-symbol k + 1 starts (the strobe of symbol k) to the last cycle in which its
-last beat can be accepted so that its DFT ends by the strobe of symbol k + 1.
+The QAM window of symbol k + 2 runs from the start of its input (two cycles
+after the mapping of symbol k + 1 starts, at about the strobe of symbol k) to
+the last cycle in which its last beat can be accepted so that its DFT ends by
+the strobe of symbol k + 1. The smallest window is 28,852 cycles at 3240, so
+a throttled modulation mapper must average at most 8.9 cycles per beat there.
+Bank conflicts are the cycles per symbol in which a full-rate input retries
+because the mapper reads the same bank, at most 677 (3240 subcarriers).
+python3 -m model.schedule prints all 53 rows.
+
 The burst lead is the earliest first strobe, counted from the cycle in which
 RUN is set, for a burst of data symbols with full-rate input and normal
-prefixes. When the first strobe comes that early, symbol 1's DFT still runs
-after it, and the first symbol period is busier than the steady state (38,646
-cycles in the workload case against 28,134). A first strobe one DFT later
-removes that catch-up work, so the workload case gives its first strobe as
-42,185 cycles after RUN, and every period then stays at or below the
-steady-state count.
+prefixes. Its largest value is 34,755 cycles at 3240. When the first strobe
+comes that early, the DFT of symbol 1 still runs after it, and the first
+symbol period is busier than the steady state. Every case therefore also
+states the earliest first strobe from which period 0 is no busier than the
+later ones. Both figures are written into case.txt with a margin of 2% plus
+500 cycles over the model's value, which the testbench uses as given. The
+workload case places its first strobe at 42,829 cycles (41,499 before the
+margin).
+
+In the testbench runs of the cases, every start and done of an input, DFT,
+mapping and IFFT in the model falls 0 to 12 cycles after the core's, and the
+model's busy count of every period is 5 to 73 cycles above the core's
+CYC_LAST. The runs also pass with the first strobe at the model's figure
+without the margin.
 
 Decisions
 ---------

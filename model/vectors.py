@@ -6,7 +6,8 @@ import numpy as np
 
 from .accuracy import qam64
 from .mapping import BLANK, DATA, REFERENCE, Descriptor
-from .schedule import SYMBOL_CYCLES, Job, Schedule, earliest_first_strobe
+from .schedule import (LEAD_MARGIN_CYCLES, LEAD_MARGIN_FRACTION, SYMBOL_CYCLES, Job, Schedule,
+                       earliest_first_strobe, with_margin)
 from .sequences import SHORT_CODES, ref_seq_word, ref_zc_word, short_table_words, zc_parameters
 from .twiddle import entry_words
 from .ultx_model import (BANK_BIT, CTRL, DESC_BASE, FREQ_WORD, REF_AMPL, SHORT_BASE, SLOT, TA_RATE, TA_TARGET,
@@ -83,7 +84,7 @@ def cases():
             "One slot of 14 symbols at 270 resource blocks (3240 subcarriers, START_RB 1).",
             "Symbol 0 has the long prefix, symbol 3 is a DMRS symbol (Zadoff-Chu, M = 3240).",
             "Full-rate QAM input, strobes at the nominal period. The first strobe comes late enough that",
-            "the DFT of symbol 1 is done before it, so no period exceeds the steady-state busy count (CYC_MAX).",
+            "period 0 is no busier than the busiest later one (the DMRS period), so CYC_MAX is the steady state's.",
         ], workload, 14, configs={0: zc_config(11, 2, 3240)}, steady=True),
         Case("small", 102, [
             "Data symbols of 12 and 36 subcarriers at both ends and across the centre of the grid.",
@@ -200,11 +201,13 @@ def build(case):
     lead = earliest_first_strobe(jobs)
     steady = steady_first_strobe(jobs, lead)
     timing = {
-        "lead": lead,
-        "steady": steady,
-        "busy_lead": largest_busy(Schedule(jobs, lead)),
-        "busy_steady": largest_busy(Schedule(jobs, steady)),
+        "model_lead": lead,
+        "model_steady": steady,
+        "lead": with_margin(lead),
+        "steady": with_margin(steady),
     }
+    timing["busy_lead"] = largest_busy(Schedule(jobs, timing["lead"]))
+    timing["busy_steady"] = largest_busy(Schedule(jobs, timing["steady"]))
     return writes, beats, result, timing
 
 
@@ -246,6 +249,8 @@ def describe(case, result, timing):
     else:
         lines.append("From a first strobe at %d cycles period 0 is no busier than the others, largest %d." % (
             timing["steady"], timing["busy_steady"]))
+    lines.append("Each figure is the model schedule's plus %d%% and %d cycles (earliest %d, steady %d before the margin)."
+                 % (round(100 * LEAD_MARGIN_FRACTION), LEAD_MARGIN_CYCLES, timing["model_lead"], timing["model_steady"]))
     lines += [
         "Prefix lengths: %s." % " ".join(str(symbol.prefix) for symbol in result.symbols),
         "TA_APPLIED in each symbol: %s." % " ".join(str(symbol.applied) for symbol in result.symbols),
