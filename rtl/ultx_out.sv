@@ -47,6 +47,7 @@ module ultx_out (
   import ultx_pkg::*;
 
   localparam int QUEUE_DEPTH = 4;
+  localparam int SETTLE_SAMPLES = 4;
   localparam int SKID_DEPTH = 4;
   localparam logic [8:0] PREFIX = 9'd288;
   localparam logic [8:0] LONG_PREFIX = 9'd352;
@@ -123,7 +124,7 @@ module ultx_out (
     end
   end
 
-  // pushed symbols, oldest first
+  // pushed symbols not yet taken by a reader, oldest first
   slot_t      head_slot;
   slot_t      next_slot;
   logic [1:0] slot_valid;
@@ -149,73 +150,103 @@ module ultx_out (
     end
   end
 
+  // Two readers take the symbols in turn. While one reads the symbol being
+  // sent, the other reads the first samples of the next one into its own
+  // queue, so that any strobe, early ones included, finds them waiting.
+  logic [1:0]  ctx_reading;
+  logic [1:0]  ctx_set;
+  logic [1:0]  ctx_long;
+  logic [7:0]  ctx_seq [2];
+  logic [4:0]  ctx_index [2];
+  logic [12:0] ctx_m [2];
+  logic [8:0]  ctx_prefix [2];
+  logic [1:0]  ctx_up;
+  logic [1:0]  ctx_down;
+  logic [1:0]  ctx_refused;
+  logic [1:0]  ctx_attempt;
+  logic [1:0]  ctx_final;
+  logic [7:0]  ctx_target [2];
+  logic [31:0] ctx_base [2];
+  logic [1:0]  release_wait [2];
+
+  // queues of rotated samples, one a reader
+  logic [31:0] queue [2][QUEUE_DEPTH];
+  logic [2:0]  queue_write [2];
+  logic [2:0]  queue_read [2];
+  logic [2:0]  queue_count [2];
+  logic [2:0]  inflight [2];
+  logic [1:0]  queue_push;
+  logic [1:0]  queue_pop;
+  logic [31:0] queue_data;
+
   // symbol period state
   mode_t       mode;
   logic [7:0]  due_seq;
   logic [7:0]  current_seq;
+  logic        current_ctx;
+  logic        current_valid;
   logic [3:0]  phase;
   logic [12:0] remaining;
-  logic [12:0] discard;
   logic        wait_end;
   logic        late;
 
-  // reader state
-  logic        reader_active;
-  logic [12:0] reader_m;
-  logic [8:0]  reader_prefix;
-  logic [1:0]  issue_slot;
-  logic [1:0]  release_wait;
-  logic        release_set;
-
-  // queue of rotated samples
-  logic [31:0] queue [QUEUE_DEPTH];
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
-  logic [2:0]  queue_count;
-  logic [2:0]  inflight;
-  logic        queue_push;
-  logic [31:0] queue_data;
-
-  assign queue_count = queue_write - queue_read;
-
   // strobe decisions
-  logic strobe_event;
-  logic in_symbol;
-  logic in_period;
-  logic missed;
-  logic dropping;
-  logic reader_on_current;
-  logic abort;
-  logic flush;
-  logic due_ready;
-  logic discard_load;
-  logic discard_pop;
-  logic first_tick;
-  logic send_tick;
-  logic zero_tick;
-  logic zero_send_tick;
-  logic last_tick;
-  logic tick;
-  logic tick_first;
+  logic       strobe_event;
+  logic       in_symbol;
+  logic       in_period;
+  logic       settled;
+  logic [1:0] ctx_holds;
+  logic [1:0] ctx_due;
+  logic       due_held;
+  logic       due_ctx;
+  logic       due_ready;
+  logic       missed;
+  logic       dropping;
+  logic       cut;
+  logic [1:0] flush;
+  logic       tick_ctx;
+  logic       first_tick;
+  logic       send_tick;
+  logic       zero_tick;
+  logic       zero_send_tick;
+  logic       last_tick;
+  logic       tick;
+  logic       tick_first;
+
+  // readers, timing advance and frequency base
+  logic        start_current;
+  logic        start_ctx;
+  logic        reader_start;
+  logic [1:0]  restart;
+  logic        release_served;
+  logic        base_busy;
+  logic [31:0] next_base;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      queue_count[c] = queue_write[c] - queue_read[c];
+      ctx_holds[c] = ctx_reading[c] || queue_count[c] != 0 || inflight[c] != 0;
+      ctx_due[c] = ctx_holds[c] && ctx_seq[c] == due_seq;
+    end
+  end
 
   assign strobe_event = strobe_q && cfg_run;
   assign in_symbol = mode == STARTING || mode == SENDING;
   assign in_period = in_symbol || mode == ZEROS;
-  assign dropping = strobe_event && in_period;
-  assign reader_on_current = reader_active && in_symbol && head_slot.seq == current_seq;
-  assign abort = dropping && reader_on_current;
-  assign flush = abort || !cfg_run;
-  assign due_ready = (slot_valid[0] && head_slot.seq == due_seq) || (slot_valid[1] && next_slot.seq == due_seq);
+  assign due_held = ctx_due != 0;
+  assign due_ctx = ctx_due[1];
+  assign due_ready = due_held || (slot_valid[0] && head_slot.seq == due_seq) || (slot_valid[1] && next_slot.seq == due_seq);
   assign missed = strobe_event && !due_ready;
+  assign dropping = strobe_event && in_period;
+  assign cut = dropping && in_symbol && current_valid;
+  assign tick_ctx = strobe_event ? due_ctx : current_ctx;
 
-  // A symbol cut short whose samples are all read leaves them in the queue
-  // and in flight. They are popped one a cycle before the next symbol starts.
-  assign discard_load = dropping && !reader_on_current && mode == SENDING;
-  assign discard_pop = discard != 0 && queue_count != 0 && !flush;
+  // the next symbol's timing advance is settled in the last samples of a period
+  assign settled = !in_period || (mode != STARTING && remaining <= 13'(SETTLE_SAMPLES));
 
-  assign first_tick = ((strobe_event && due_ready) || (mode == STARTING && !strobe_event))
-                      && !flush && !discard_load && discard == 0 && queue_count != 0;
-  assign send_tick = mode == SENDING && !strobe_event && phase == 0 && queue_count != 0;
+  assign first_tick = ((strobe_event && due_held) || (mode == STARTING && !strobe_event && current_valid))
+                      && queue_count[tick_ctx] != 0;
+  assign send_tick = mode == SENDING && !strobe_event && phase == 0 && queue_count[current_ctx] != 0;
   assign zero_send_tick = mode == ZEROS && !strobe_event && phase == 0;
   assign zero_tick = missed || zero_send_tick;
   assign last_tick = (send_tick || zero_send_tick) && remaining == 13'd1;
@@ -227,16 +258,20 @@ module ultx_out (
       mode <= IDLE;
       due_seq <= '0;
       current_seq <= '0;
+      current_ctx <= 1'b0;
+      current_valid <= 1'b0;
       phase <= '0;
-      discard <= '0;
       wait_end <= 1'b0;
       late <= 1'b0;
     end else begin
       if (strobe_event) begin
         due_seq <= due_seq + 8'd1;
-        if (due_ready) begin
-          current_seq <= due_seq;
-        end
+        current_seq <= due_seq;
+        current_ctx <= due_ctx;
+        current_valid <= due_held;
+      end else if (reader_start && start_current) begin
+        current_ctx <= start_ctx;
+        current_valid <= 1'b1;
       end
 
       if (missed) begin
@@ -266,20 +301,12 @@ module ultx_out (
       end else if (phase != 0) begin
         phase <= phase + 4'd1;
       end
-
-      if (abort) begin
-        discard <= '0;
-      end else if (discard_load) begin
-        discard <= remaining;
-      end else if (discard_pop) begin
-        discard <= discard - 13'd1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (first_tick) begin
-      remaining <= {4'b0, reader_prefix} + 13'd4095;
+      remaining <= {4'b0, ctx_prefix[tick_ctx]} + 13'd4095;
     end else if (missed) begin
       remaining <= MISSED_SAMPLES - 13'd1;
     end else if (send_tick || zero_send_tick) begin
@@ -287,91 +314,123 @@ module ultx_out (
     end
   end
 
-  // reader
-  logic slot_legal;
-  logic slot_behind;
-  logic reader_idle;
-  logic reader_start;
-  logic reader_drop;
-  logic room;
-  logic issue;
-  logic issue_last;
-  logic freq_pending;
+  // reader start, drop and issue
+  logic       start_due;
+  logic       slot_behind;
+  logic [1:0] ctx_free;
+  logic       reader_idle;
+  logic       reader_drop;
+  logic [1:0] room;
+  logic [1:0] wants;
+  logic       issue_ctx;
+  logic       issue;
+  logic       issue_last;
+  logic [1:0] issue_slot;
   logic [7:0] slot_difference;
 
-  assign slot_difference = due_seq - head_slot.seq;
-  assign slot_legal = head_slot.seq == due_seq || (in_symbol && head_slot.seq == current_seq);
-  assign slot_behind = !slot_legal && $signed(slot_difference) > 0;
-  assign reader_idle = !reader_active && slot_valid[0] && release_wait == 0 && cfg_run && !strobe_event;
-  assign reader_start = reader_idle && slot_legal;
-  assign reader_drop = reader_idle && slot_behind;
-  assign room = 3'(queue_count + inflight) < 3'(QUEUE_DEPTH);
-  assign issue = reader_active && issue_slot == 0 && room && !flush && !freq_pending;
-  assign issue_last = issue && reader_m == 13'd4095;
-  assign slot_pop = issue_last || abort || reader_drop;
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      flush[c] = !cfg_run || (cut && current_ctx == 1'(c)) || restart[c];
+      ctx_free[c] = !ctx_holds[c] && release_wait[c] == 0;
+      room[c] = 3'(queue_count[c] + inflight[c]) < 3'(QUEUE_DEPTH);
+      wants[c] = ctx_reading[c] && room[c] && !flush[c];
+    end
+  end
 
-  // timing advance, decided when a symbol's readout starts
-  // A readout starts after the strobe of the symbol before, so the target
-  // and rate are those in force at that point rather than at the symbol's
-  // own strobe.
-  logic [7:0]  ta_target_q;
-  logic [7:0]  ta_seen;
-  logic        ta_free;
-  logic [4:0]  ta_gap;
-  logic        ta_changed;
-  logic        ta_paced;
-  logic        ta_advance;
-  logic        ta_retard;
-  logic        ta_attempt;
-  logic        ta_up;
-  logic        ta_down;
-  logic        ta_refused;
-  logic        head_due;
-  logic [8:0]  start_prefix;
-  logic [12:0] start_step;
-  logic [12:0] start_m;
+  // a symbol is decided once the one before it has started
+  assign slot_difference = due_seq - head_slot.seq;
+  assign start_due = head_slot.seq == due_seq && mode != STARTING;
+  assign start_current = head_slot.seq == current_seq && mode == STARTING && !current_valid;
+  assign slot_behind = !start_due && !start_current && $signed(slot_difference) > 0;
+  assign start_ctx = !ctx_free[0];
+  assign reader_idle = slot_valid[0] && ctx_free != 0 && cfg_run && !strobe_event && !base_busy;
+  assign reader_start = reader_idle && (start_due || start_current);
+  assign reader_drop = reader_idle && slot_behind;
+  assign slot_pop = reader_start || reader_drop;
+
+  assign issue_ctx = !wants[0];
+  assign issue = issue_slot == 0 && wants[issue_ctx];
+  assign issue_last = issue && ctx_m[issue_ctx] == 13'd4095;
+
+  // timing advance
+  // A step is decided when a reader starts its symbol, and decided again,
+  // with the registers as they stand then, when the period before reaches
+  // its last samples. A changed step restarts that reader.
+  typedef struct packed {
+    logic       up;
+    logic       down;
+    logic       refused;
+    logic       attempt;
+    logic [8:0] prefix;
+  } step_t;
+
+  logic [7:0] ta_target_q;
+  logic [7:0] ta_seen;
+  logic       ta_free;
+  logic [4:0] ta_gap;
+  step_t      start_step;
+  step_t      settle_step;
+  logic       settle_ctx;
+  logic       resettle;
 
   always_ff @(posedge clk) begin
     ta_target_q <= cfg_ta_target;
   end
 
-  // ta_gap counts strobes since the last attempt, so a symbol read after
-  // its own strobe needs one more. ta_gap is at least 1 at any readout after
-  // an attempt, so NSYM of 0 acts as 1 without a clamp.
-  assign head_due = head_slot.seq == due_seq;
-  assign ta_changed = ta_target_q != ta_seen;
-  assign ta_paced = head_due ? ta_gap >= {1'b0, cfg_ta_rate} : ta_gap > {1'b0, cfg_ta_rate};
-  assign ta_advance = $signed(ta_target_q) > $signed({ta_applied[6], ta_applied});
-  assign ta_retard = $signed(ta_target_q) < $signed({ta_applied[6], ta_applied});
-  assign ta_attempt = (ta_free || ta_changed || ta_paced) && (ta_advance || ta_retard);
-  assign ta_up = ta_attempt && ta_advance && ta_applied != 7'h3F;
-  assign ta_down = ta_attempt && ta_retard && ta_applied != 7'h40;
-  assign ta_refused = ta_attempt && !ta_up && !ta_down;
-  assign start_step = ta_up ? 13'h1FFF : ta_down ? 13'h0001 : 13'h0000;
-  assign start_prefix = (head_slot.long_prefix ? LONG_PREFIX : PREFIX) + start_step[8:0];
-  assign start_m = (head_slot.long_prefix ? -{4'b0, LONG_PREFIX} : -{4'b0, PREFIX}) - start_step;
+  // ta_gap counts the strobes after the last attempt's own, so a symbol
+  // decided after its own strobe needs one more; NSYM of 0 acts as 1
+  function automatic step_t decide(input logic long_prefix, input logic due, input logic [7:0] target,
+                                   input logic [7:0] seen, input logic free, input logic [4:0] gap,
+                                   input logic [3:0] rate, input logic [6:0] applied);
+    step_t      step;
+    logic       paced;
+    logic       advance;
+    logic       retard;
+    logic [8:0] prefix;
+    paced = due ? {1'b0, gap} + 6'd1 >= {2'b0, rate} : {1'b0, gap} >= {2'b0, rate};
+    advance = $signed(target) > $signed({applied[6], applied});
+    retard = $signed(target) < $signed({applied[6], applied});
+    prefix = long_prefix ? LONG_PREFIX : PREFIX;
+    step.attempt = (free || target != seen || paced) && (advance || retard);
+    step.up = step.attempt && advance && applied != 7'h3F;
+    step.down = step.attempt && retard && applied != 7'h40;
+    step.refused = step.attempt && !step.up && !step.down;
+    step.prefix = step.up ? prefix - 9'd1 : step.down ? prefix + 9'd1 : prefix;
+    return step;
+  endfunction
 
-  // RUN loads the target, limited to the range
+  assign start_step = decide(head_slot.long_prefix, !start_current, ta_target_q, ta_seen, ta_free, ta_gap, cfg_ta_rate, ta_applied);
+  assign settle_ctx = ctx_due[1];
+  assign settle_step = decide(ctx_long[settle_ctx], 1'b1, ta_target_q, ta_seen, ta_free, ta_gap, cfg_ta_rate, ta_applied);
+  assign resettle = due_held && !ctx_final[settle_ctx] && settled && !strobe_event;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      restart[c] = resettle && settle_ctx == 1'(c) && settle_step.prefix != ctx_prefix[c];
+    end
+  end
+
+  // RUN loads the target, limited to the range; a step counts from its
+  // symbol's first sample
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ta_applied <= '0;
     end else if (cfg_run && !run_q) begin
       ta_applied <= cfg_ta_target[7:6] == 2'b01 ? 7'h3F : cfg_ta_target[7:6] == 2'b10 ? 7'h40 : cfg_ta_target[6:0];
-    end else if (reader_start) begin
-      ta_applied <= ta_applied + 7'(ta_up) - 7'(ta_down);
+    end else if (first_tick) begin
+      ta_applied <= ta_applied + 7'(ctx_up[tick_ctx]) - 7'(ctx_down[tick_ctx]);
     end
   end
 
-  // pacing, from RUN or the last change of target
   always_ff @(posedge clk) begin
     if (!rst_n || !cfg_run) begin
       ta_free <= 1'b1;
       ta_gap <= '0;
-    end else if (reader_start && ta_attempt) begin
+    end else if (first_tick && ctx_attempt[tick_ctx]) begin
       ta_free <= 1'b0;
-      ta_gap <= {4'b0, !head_due};
+      ta_gap <= '0;
     end else begin
-      if ((reader_start || missed) && ta_changed) begin
+      if (missed && ta_target_q != ta_seen) begin
         ta_free <= 1'b1;
       end
       if (strobe_event && ta_gap != 5'h1F) begin
@@ -383,70 +442,108 @@ module ultx_out (
   always_ff @(posedge clk) begin
     if (!run_q) begin
       ta_seen <= cfg_ta_target;
-    end else if (reader_start) begin
-      ta_seen <= ta_target_q;
+    end else if (first_tick) begin
+      ta_seen <= ctx_target[tick_ctx];
     end
   end
 
+  // readers
   always_ff @(posedge clk) begin
     if (!rst_n || !cfg_run) begin
-      reader_active <= 1'b0;
-      release_wait <= '0;
+      ctx_reading <= '0;
+      ctx_final <= '0;
       issue_slot <= '0;
+      for (int c = 0; c < 2; c++) begin
+        release_wait[c] <= '0;
+      end
     end else begin
       issue_slot <= issue_slot + 2'd1;
-      if (reader_start) begin
-        reader_active <= 1'b1;
-      end else if (issue_last || abort) begin
-        reader_active <= 1'b0;
-      end
-      if (issue_last || abort || reader_drop) begin
-        release_wait <= 2'd2;
-      end else if (release_wait != 0) begin
-        release_wait <= release_wait - 2'd1;
+      for (int c = 0; c < 2; c++) begin
+        if (reader_start && start_ctx == 1'(c)) begin
+          ctx_reading[c] <= 1'b1;
+          ctx_final[c] <= settled || start_current;
+        end else if ((issue_last && issue_ctx == 1'(c)) || (cut && current_ctx == 1'(c))) begin
+          ctx_reading[c] <= 1'b0;
+        end else if (resettle && settle_ctx == 1'(c)) begin
+          ctx_final[c] <= 1'b1;
+        end
+
+        if ((reader_drop && start_ctx == 1'(c)) || (issue_last && issue_ctx == 1'(c))
+            || (cut && current_ctx == 1'(c) && ctx_reading[c])) begin
+          release_wait[c] <= 2'd2;
+        end else if (release_wait[c] == 2'd2 || (release_wait[c] == 2'd1 && release_served == 1'(c))) begin
+          release_wait[c] <= release_wait[c] - 2'd1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reader_start) begin
-      reader_m <= start_m;
-      reader_prefix <= start_prefix;
-    end else if (issue) begin
-      reader_m <= reader_m + 13'd1;
-    end
-    if (issue_last || abort || reader_drop) begin
-      release_set <= head_slot.set;
+    for (int c = 0; c < 2; c++) begin
+      if (slot_pop && start_ctx == 1'(c)) begin
+        ctx_set[c] <= head_slot.set;
+        ctx_long[c] <= head_slot.long_prefix;
+        ctx_seq[c] <= head_slot.seq;
+        ctx_index[c] <= {head_slot.bank, head_slot.index};
+      end
+
+      if (reader_start && start_ctx == 1'(c)) begin
+        {ctx_up[c], ctx_down[c], ctx_refused[c], ctx_attempt[c], ctx_prefix[c]} <= start_step;
+        ctx_target[c] <= ta_target_q;
+        ctx_base[c] <= next_base;
+      end else if (resettle && settle_ctx == 1'(c)) begin
+        {ctx_up[c], ctx_down[c], ctx_refused[c], ctx_attempt[c], ctx_prefix[c]} <= settle_step;
+        ctx_target[c] <= ta_target_q;
+      end
+
+      if (reader_start && start_ctx == 1'(c)) begin
+        ctx_m[c] <= 13'd0 - {4'b0, start_step.prefix};
+      end else if (restart[c]) begin
+        ctx_m[c] <= 13'd0 - {4'b0, settle_step.prefix};
+      end else if (issue && issue_ctx == 1'(c)) begin
+        ctx_m[c] <= ctx_m[c] + 13'd1;
+      end
     end
   end
 
   // The release comes in the cycle after the last read request, when the
-  // macro has taken it.
+  // macro has taken it; a second one waits a cycle.
+  assign release_served = release_wait[0] != 2'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_release <= 1'b0;
     end else begin
-      out_release <= release_wait == 2'd1 && cfg_run;
+      out_release <= (release_wait[0] == 2'd1 || release_wait[1] == 2'd1) && cfg_run;
     end
   end
 
-  assign out_release_set = release_set;
+  always_ff @(posedge clk) begin
+    out_release_set <= ctx_set[release_served];
+  end
 
-  // frequency term, added in two halves over two cycles
-  // A missed period adds 4384 steps at once in the cycle after its strobe,
-  // since the next symbol may be read, and rotated, before the zeros end.
-  // Issue waits for the carry, which matters only if a symbol were read in
-  // the cycle after a missed strobe.
+  // frequency term
+  // Every symbol period advances the term by its full length, sent or cut
+  // short, and a missed period by 4384 samples, so the next symbol's base is
+  // known before the current one ends. Each reader then adds one step a
+  // sample, in two halves over two cycles.
   logic [17:0] missed_low;
   logic [15:0] missed_high_sum;
   logic [15:0] missed_high;
-  logic        missed_q;
-  logic [31:0] freq_step;
-  logic [15:0] freq_low;
-  logic [15:0] freq_high;
-  logic        freq_carry;
+  logic [31:0] symbol_advance;
+  logic        base_carry;
+  logic        base_carry_due;
+  logic        base_add_symbol;
+  logic        base_add_long;
+  logic        base_add_one;
+  logic        base_sub_one;
+  logic [31:0] base_addend;
+  logic [16:0] base_low_sum;
+  logic [15:0] freq_low [2];
+  logic [15:0] freq_high [2];
+  logic [1:0]  freq_carry;
+  logic [1:0]  freq_pending;
   logic [16:0] freq_low_sum;
-  logic [15:0] freq_high_step;
 
   // 4384 = 2^12 + 2^8 + 2^5
   always_ff @(posedge clk) begin
@@ -455,44 +552,107 @@ module ultx_out (
     missed_high <= missed_high_sum + {14'b0, missed_low[17:16]};
   end
 
-  always_ff @(posedge clk) begin
-    freq_step <= missed ? {missed_high, missed_low[15:0]} : cfg_freq_word;
-  end
+  assign symbol_advance = {missed_high, missed_low[15:0]};
 
-  // the high half takes the step, then the carry in the next cycle
-  assign freq_low_sum = {1'b0, freq_low} + {1'b0, freq_step[15:0]};
-  assign freq_high_step = freq_pending ? 16'(freq_carry) : freq_step[31:16];
+  // next symbol's base: 4384 steps, 64 more for a long prefix, and one step
+  // either way for a timing-advance step, one addition at a time
+  assign base_busy = base_add_symbol || base_add_long || base_add_one || base_sub_one || base_carry_due;
+  assign base_addend = base_add_symbol ? symbol_advance
+                     : base_add_long ? {cfg_freq_word[25:0], 6'b0}
+                     : base_add_one ? cfg_freq_word
+                     : ~cfg_freq_word;
+  assign base_low_sum = {1'b0, next_base[15:0]} + {1'b0, base_addend[15:0]}
+                        + 17'(!base_add_symbol && !base_add_long && !base_add_one);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !cfg_run) begin
-      missed_q <= 1'b0;
-      freq_low <= '0;
-      freq_high <= '0;
-      freq_carry <= 1'b0;
-      freq_pending <= 1'b0;
+      next_base <= '0;
+      base_carry <= 1'b0;
+      base_carry_due <= 1'b0;
+      base_add_symbol <= 1'b0;
+      base_add_long <= 1'b0;
+      base_add_one <= 1'b0;
+      base_sub_one <= 1'b0;
+    end else if (first_tick) begin
+      next_base <= ctx_base[tick_ctx];
+      base_carry_due <= 1'b0;
+      base_add_symbol <= 1'b1;
+      base_add_long <= ctx_long[tick_ctx];
+      base_add_one <= ctx_down[tick_ctx];
+      base_sub_one <= ctx_up[tick_ctx];
     end else begin
-      missed_q <= missed;
-      freq_pending <= issue || missed_q;
-      if (issue || missed_q) begin
-        freq_low <= freq_low_sum[15:0];
-        freq_carry <= freq_low_sum[16];
+      if (base_carry_due) begin
+        next_base[31:16] <= next_base[31:16] + 16'(base_carry);
+        base_carry_due <= 1'b0;
+      end else if (base_add_symbol || base_add_long || base_add_one || base_sub_one) begin
+        next_base[15:0] <= base_low_sum[15:0];
+        next_base[31:16] <= next_base[31:16] + base_addend[31:16];
+        base_carry <= base_low_sum[16];
+        base_carry_due <= 1'b1;
+        if (base_add_symbol) begin
+          base_add_symbol <= 1'b0;
+        end else if (base_add_long) begin
+          base_add_long <= 1'b0;
+        end else if (base_add_one) begin
+          base_add_one <= 1'b0;
+        end else begin
+          base_sub_one <= 1'b0;
+        end
       end
-      if (issue || missed_q || freq_pending) begin
-        freq_high <= freq_high + freq_high_step;
+      if (missed) begin
+        base_add_symbol <= 1'b1;
       end
     end
   end
 
-  // One bit a cycle from issue to the last multiplier step, cleared on a
-  // flush: address, request, read, then the four products.
+  // per reader, restarted from the symbol's base
+  assign freq_low_sum = {1'b0, freq_low[issue_ctx]} + {1'b0, cfg_freq_word[15:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !cfg_run) begin
+      freq_carry <= '0;
+      freq_pending <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        freq_pending[c] <= issue && issue_ctx == 1'(c);
+        if (reader_start && start_ctx == 1'(c)) begin
+          {freq_high[c], freq_low[c]} <= next_base;
+        end else if (restart[c]) begin
+          {freq_high[c], freq_low[c]} <= ctx_base[c];
+        end else if (issue && issue_ctx == 1'(c)) begin
+          freq_low[c] <= freq_low_sum[15:0];
+          freq_carry[c] <= freq_low_sum[16];
+          freq_high[c] <= freq_high[c] + cfg_freq_word[31:16];
+        end else if (freq_pending[c]) begin
+          freq_high[c] <= freq_high[c] + 16'(freq_carry[c]);
+        end
+      end
+    end
+  end
+
+  // One bit a cycle from issue to the last multiplier step, with the
+  // reader of each: address, request, read, then the four products. A flush
+  // of a reader clears its samples.
   logic [6:0] sample_stage;
+  logic [6:0] sample_ctx;
+  logic [6:0] sample_kept;
+
+  always_comb begin
+    for (int stage = 0; stage < 7; stage++) begin
+      sample_kept[stage] = sample_stage[stage] && !flush[sample_ctx[stage]];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample_stage <= '0;
     end else begin
-      sample_stage <= flush ? 7'b0 : {sample_stage[5:0], issue};
+      sample_stage <= {sample_kept[5:0], issue};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_ctx <= {sample_ctx[5:0], issue_ctx};
   end
 
   // address and phase of the issued sample
@@ -501,14 +661,14 @@ module ultx_out (
   logic [11:0] address_k;
   logic [11:0] phase_index;
 
-  assign address_valid = sample_stage[0];
-  assign out_if_req = sample_stage[1];
+  assign address_valid = sample_kept[0];
+  assign out_if_req = sample_kept[1];
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      address_set <= head_slot.set;
-      address_k <= reader_m[11:0];
-      phase_index <= 12'((freq_high[15:3] + (cfg_half_sc ? reader_m : 13'd0) + 13'd1) >> 1);
+      address_set <= ctx_set[issue_ctx];
+      address_k <= ctx_m[issue_ctx][11:0];
+      phase_index <= 12'((freq_high[issue_ctx][15:3] + (cfg_half_sc ? ctx_m[issue_ctx] : 13'd0) + 13'd1) >> 1);
     end
   end
 
@@ -548,7 +708,7 @@ module ultx_out (
   logic [15:0] table_sin;
   logic [2:0]  table_octant;
 
-  assign read_valid = sample_stage[2];
+  assign read_valid = sample_kept[2];
 
   always_ff @(posedge clk) begin
     if (out_if_req) begin
@@ -571,6 +731,7 @@ module ultx_out (
   logic [15:0] coef_cos;
   logic [15:0] coef_sin;
   logic [15:0] coef_sin_negated;
+  logic        sample_owner;
 
   // one-hot select of the lane among all eight banks' read data
   always_comb begin
@@ -598,6 +759,7 @@ module ultx_out (
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
+      sample_owner <= sample_ctx[2];
       sample_i <= read_sample[15:0];
       sample_q <= read_sample[31:16];
       coef_cos <= unfold_cos;
@@ -613,7 +775,7 @@ module ultx_out (
   logic [15:0]        multiplicand;
   logic [15:0]        multiplier;
 
-  assign multiply_valid = sample_stage[6:3] != 0;
+  assign multiply_valid = sample_kept[6:3] != 0;
   assign multiply_step = sample_stage[6] ? 2'd3 : sample_stage[5] ? 2'd2 : sample_stage[4] ? 2'd1 : 2'd0;
   assign multiplicand = multiply_step[0] ? sample_q : sample_i;
 
@@ -628,24 +790,33 @@ module ultx_out (
 
   // operand, partial, pair and product stages, with the step of each
   logic [3:0]         product_stage;
+  logic [3:0]         product_ctx;
+  logic [3:0]         product_kept;
   logic [7:0]         product_tag;
   logic               operand_valid;
   logic [15:0]        operand_a;
   logic [15:0]        operand_b;
 
+  always_comb begin
+    for (int stage = 0; stage < 4; stage++) begin
+      product_kept[stage] = product_stage[stage] && !flush[product_ctx[stage]];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_stage <= '0;
     end else begin
-      product_stage <= flush ? 4'b0 : {product_stage[2:0], multiply_valid};
+      product_stage <= {product_kept[2:0], multiply_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     product_tag <= {product_tag[5:0], multiply_step};
+    product_ctx <= {product_ctx[2:0], sample_owner};
   end
 
-  assign operand_valid = product_stage[0];
+  assign operand_valid = product_kept[0];
 
   always_ff @(posedge clk) begin
     if (multiply_valid) begin
@@ -674,7 +845,7 @@ module ultx_out (
   logic [19:0]        partial_2;
   logic [19:0]        partial_3;
 
-  assign partial_valid = product_stage[1];
+  assign partial_valid = product_kept[1];
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
@@ -689,7 +860,7 @@ module ultx_out (
   logic [23:0] pair_low;
   logic [23:0] pair_high;
 
-  assign pair_valid = product_stage[2];
+  assign pair_valid = product_kept[2];
 
   always_ff @(posedge clk) begin
     if (partial_valid) begin
@@ -703,7 +874,7 @@ module ultx_out (
   logic [31:0] product;
   logic [31:0] product_first;
 
-  assign product_valid = product_stage[3];
+  assign product_valid = product_kept[3];
   assign product_step = product_tag[7:6];
 
   always_ff @(posedge clk) begin
@@ -717,6 +888,7 @@ module ultx_out (
 
   // pair sum with rounding, low half then high half
   logic        sum_valid;
+  logic        sum_ctx;
   logic        sum_imag;
   logic [3:0]  sum_low;
   logic [15:0] sum_high_first;
@@ -730,12 +902,13 @@ module ultx_out (
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= product_valid && product_step[0] && !flush;
+      sum_valid <= product_valid && product_step[0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (product_valid && product_step[0]) begin
+      sum_ctx <= product_ctx[3];
       sum_imag <= product_step[1];
       sum_low <= 4'(({2'b0, product_first[15:0]} + {2'b0, product[15:0]} + 18'h2000) >> 14);
       sum_high_first <= product_first[31:16];
@@ -762,36 +935,42 @@ module ultx_out (
     end
   end
 
-  assign queue_push = sum_valid && sum_imag && !flush;
   assign queue_data = {saturated, rotated_i};
 
-  // queue
-  logic queue_pop;
-
-  assign queue_pop = first_tick || send_tick || discard_pop;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      inflight <= '0;
-    end else if (flush) begin
-      queue_read <= queue_write;
-      inflight <= '0;
-    end else begin
-      if (queue_push) begin
-        queue_write <= queue_write + 3'd1;
-      end
-      if (queue_pop) begin
-        queue_read <= queue_read + 3'd1;
-      end
-      inflight <= inflight + 3'(issue) - 3'(queue_push);
+  // queues
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      queue_push[c] = sum_valid && sum_imag && sum_ctx == 1'(c);
+      queue_pop[c] = (first_tick || send_tick) && tick_ctx == 1'(c);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_write[1:0]] <= queue_data;
+    for (int c = 0; c < 2; c++) begin
+      if (!rst_n) begin
+        queue_write[c] <= '0;
+        queue_read[c] <= '0;
+        inflight[c] <= '0;
+      end else if (flush[c]) begin
+        queue_read[c] <= queue_write[c];
+        inflight[c] <= '0;
+      end else begin
+        if (queue_push[c]) begin
+          queue_write[c] <= queue_write[c] + 3'd1;
+        end
+        if (queue_pop[c]) begin
+          queue_read[c] <= queue_read[c] + 3'd1;
+        end
+        inflight[c] <= inflight[c] + 3'(issue && issue_ctx == 1'(c)) - 3'(queue_push[c]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (queue_push[c]) begin
+        queue[c][queue_write[c][1:0]] <= queue_data;
+      end
     end
   end
 
@@ -812,13 +991,17 @@ module ultx_out (
   assign skid_count = skid_write - skid_read;
   assign confirm = offered && ready_q;
   assign skid_read_next = skid_read + 3'(confirm);
-  assign skid_full = skid_count == 3'(SKID_DEPTH) && !confirm;
+  assign skid_full = 3'(skid_hold - skid_read_next) == 3'(SKID_DEPTH);
 
   // While RUN is low the write pointer is trimmed in every cycle, so only
-  // the sample at the head is kept, until it is taken.
-  assign skid_hold = cfg_run ? skid_write : skid_read_next + 3'(!confirm && skid_count != 0);
+  // the sample at the head is kept, until it is taken. A strobe that cuts a
+  // period keeps only the sample on the port, because one more behind it
+  // would delay the new symbol's first sample by a cycle.
+  assign skid_hold = !cfg_run ? skid_read_next + 3'(!confirm && skid_count != 0)
+                   : dropping ? skid_read_next + 3'(dfe_valid)
+                   : skid_write;
   assign skid_push = tick && !skid_full;
-  assign tick_data = zero_tick ? {tick_first, 32'b0} : {tick_first, queue[queue_read[1:0]]};
+  assign tick_data = zero_tick ? {tick_first, 32'b0} : {tick_first, queue[tick_ctx][queue_read[tick_ctx][1:0]]};
 
   // dfe_ready goes to this flop alone
   always_ff @(posedge clk) begin
@@ -837,7 +1020,7 @@ module ultx_out (
 
   always_ff @(posedge clk) begin
     if (skid_push) begin
-      skid[skid_write[1:0]] <= tick_data;
+      skid[skid_hold[1:0]] <= tick_data;
     end
   end
 
@@ -885,7 +1068,7 @@ module ultx_out (
 
   always_ff @(posedge clk) begin
     if (first_tick) begin
-      started_index <= {head_slot.bank, head_slot.index};
+      started_index <= ctx_index[tick_ctx];
     end
   end
 
@@ -917,7 +1100,7 @@ module ultx_out (
       miss_err <= missed;
       strobe_err <= strobe_event && (in_period || (wait_end && phase != 0) || late);
       dfe_err <= tick && skid_full;
-      ta_err <= reader_start && ta_refused;
+      ta_err <= first_tick && ctx_refused[tick_ctx];
       out_strobe_taken <= strobe_event;
     end
   end

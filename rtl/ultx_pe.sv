@@ -33,98 +33,201 @@ module ultx_pe #(
   output logic [511:0]  eng_if_wdata
 );
 
-  // four products per lane at most, split over two phases
-  localparam int MULTS = TWIDDLE_MULTS > 4 ? 4 : TWIDDLE_MULTS;
+  // The pass schedule below is written for two complex multipliers: a
+  // radix-3 lane takes both in one cycle, a radix-4 or radix-5 lane twice.
+  localparam int MULTS = TWIDDLE_MULTS;
 
   localparam logic signed [15:0] ONE = 16'sd16384;
   localparam logic signed [15:0] OCTANT = 16'sd11585;
 
-  function automatic logic signed [15:0] saturate(input logic signed [22:0] value);
-    if (value > 23'sd32767) begin
-      return 16'sd32767;
-    end
-    if (value < -23'sd32768) begin
-      return -16'sd32768;
+  // full-width three-to-two compressor; unused high columns are trimmed in synthesis
+  function automatic logic [67:0] compress(input logic [33:0] first, input logic [33:0] second,
+                                           input logic [33:0] third);
+    logic [33:0] carry;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {carry, first ^ second ^ third};
+  endfunction
+
+  // two operands and a carry in, as one adder
+  function automatic logic [18:0] add_carry(input logic [18:0] first, input logic [18:0] second,
+                                            input logic carry_in);
+    logic [19:0] sum;
+    sum = {first, 1'b1} + {second, carry_in};
+    return sum[19:1];
+  endfunction
+
+  // saturated to 16 bits
+  function automatic logic [15:0] saturate(input logic [18:0] value);
+    if (value[18:15] != {4{value[18]}}) begin
+      return value[18] ? 16'h8000 : 16'h7fff;
     end
     return value[15:0];
   endfunction
 
-  logic is_radix2;
-  logic is_radix3;
-  logic is_radix4;
-  logic is_radix5;
-  logic need_phase_b;
+  function automatic logic [31:0] swap(input logic [31:0] sample);
+    return {sample[15:0], sample[31:16]};
+  endfunction
 
-  assign is_radix2 = pe_radix == 3'd2;
-  assign is_radix3 = pe_radix == 3'd3;
-  assign is_radix4 = pe_radix == 3'd4;
-  assign is_radix5 = pe_radix == 3'd5;
-  assign need_phase_b = 32'(pe_radix) - 1 > MULTS;
+  // butterfly inputs carry 17-bit parts, {im, re}
+  function automatic logic [33:0] widen(input logic [31:0] sample);
+    return {17'(signed'(sample[31:16])), 17'(signed'(sample[15:0]))};
+  endfunction
+
+  function automatic logic [33:0] swap_wide(input logic [33:0] sample);
+    return {sample[16:0], sample[33:17]};
+  endfunction
+
+  // Settings change only between stages. Every group of gates reads its own
+  // kept copy, so that no register drives more than a few dozen loads.
+  logic radix2;
+  logic radix3;
+  logic radix4;
+  logic radix5;
+  logic two_phase;
+  logic lane_stage;
+  logic dit;
+  logic inverse;
+
+  always_ff @(posedge clk) begin
+    radix2 <= pe_radix == 3'd2;
+    radix3 <= pe_radix == 3'd3;
+    radix4 <= pe_radix == 3'd4;
+    radix5 <= pe_radix == 3'd5;
+    two_phase <= pe_radix == 3'd4 || pe_radix == 3'd5;
+    lane_stage <= pe_lane_stage;
+    dit <= pe_dit;
+    inverse <= pe_inverse;
+  end
 
   // read data
+  logic [3:0]   source_spread;
+  logic [3:0]   source_set0;
+  logic [3:0]   source_set1;
   logic [127:0] source_word [4];
   logic [127:0] bank_word [4];
   logic [127:0] extra_word;
   logic [1:0]   rotation;
 
+  for (genvar bank = 0; bank < 4; bank++) begin : g_source
+    (* keep *) always_ff @(posedge clk) begin
+      source_spread[bank] <= !pe_source[1];
+      source_set0[bank] <= pe_source == 2'd2;
+      source_set1[bank] <= pe_source == 2'd3;
+    end
+  end
+
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      source_word[bank] = sp_rdata[128 * bank +: 128];
-      if (pe_source[1]) begin
-        source_word[bank] = if_rdata[128 * (4 * 32'(pe_source[0]) + bank) +: 128];
+      source_word[bank] = ({128{source_spread[bank]}} & sp_rdata[128 * bank +: 128])
+                          | ({128{source_set0[bank]}} & if_rdata[128 * bank +: 128])
+                          | ({128{source_set1[bank]}} & if_rdata[128 * (4 + bank) +: 128]);
+    end
+  end
+
+  // The word of bank rotation is read again for the fifth word of radix 5,
+  // and for a lane stage its four lanes go to lane 0 of the four banks, so
+  // that the stage gathers like a word stage of rotation 0.
+  logic [127:0] rotated_word;
+
+  assign rotated_word = source_word[pe_capture_extra ? rotation : pe_rotation];
+
+  always_ff @(posedge clk) begin
+    if (pe_capture) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_word[bank] <= source_word[bank];
+        if (pe_lane_stage) begin
+          bank_word[bank][31:0] <= rotated_word[32 * bank +: 32];
+        end
+      end
+      rotation <= pe_rotation;
+    end
+    if (pe_capture_extra) begin
+      extra_word <= rotated_word;
+    end
+  end
+
+  // Gather selects, set with each capture. Position k takes lane pe_lane
+  // of bank rotation + k (rotation 0 for a lane stage); position 4 holds the
+  // last digit (bank rotation + 2 for radix 3, + 3 for radix 4, the fifth
+  // word for radix 5).
+  logic [19:0] word_select_next;
+  logic [19:0] word_select;
+  logic        extra_select;
+
+  always_comb begin
+    logic [3:0] digits;
+    logic [1:0] base;
+    word_select_next = '0;
+    digits = pe_radix == 3'd5 ? 4'b1111 : (pe_radix == 3'd4 ? 4'b0111 : 4'b0011);
+    base = pe_lane_stage ? 2'd0 : pe_rotation;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int position = 0; position < 4; position++) begin
+        if (digits[position] && 2'(32'(base) + position) == 2'(bank)) begin
+          word_select_next[4 * position + bank] = 1'b1;
+        end
+      end
+      if (2'(32'(base) + (pe_radix == 3'd4 ? 3 : 2)) == 2'(bank) && (pe_radix == 3'd3 || pe_radix == 3'd4)) begin
+        word_select_next[16 + bank] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar index = 0; index < 20; index++) begin : g_gather_select
+    (* keep *) always_ff @(posedge clk) begin
+      if (pe_capture) begin
+        word_select[index] <= word_select_next[index];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pe_capture) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        bank_word[bank] <= source_word[bank];
-      end
-      rotation <= pe_rotation;
-    end
-    if (pe_capture_extra) begin
-      extra_word <= source_word[rotation];
+      extra_select <= pe_radix == 3'd5;
     end
   end
 
-  // gather one butterfly: pick the lane in every bank, then rotate banks to digits
-  logic [31:0]  lane_sample [4];
-  logic [127:0] rotation_word;
-  logic [31:0]  gather_sample [5];
+  logic [31:0] lane_sample [4];
+  logic [31:0] extra_sample;
+  logic [31:0] gathered [5];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       lane_sample[bank] = bank_word[bank][32 * pe_lane +: 32];
     end
-    rotation_word = bank_word[rotation];
-    for (int digit = 0; digit < 4; digit++) begin
-      if (pe_lane_stage) begin
-        gather_sample[digit] = rotation_word[32 * digit +: 32];
-      end else begin
-        gather_sample[digit] = lane_sample[2'(32'(rotation) + digit)];
+    extra_sample = extra_word[32 * pe_lane +: 32];
+    for (int position = 0; position < 5; position++) begin
+      gathered[position] = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        gathered[position] = gathered[position] | ({32{word_select[4 * position + bank]}} & lane_sample[bank]);
       end
     end
-    gather_sample[4] = extra_word[32 * pe_lane +: 32];
-    for (int digit = 0; digit < 5; digit++) begin
-      if (digit >= 32'(pe_radix)) begin
-        gather_sample[digit] = '0;
-      end
+    gathered[4] = gathered[4] | ({32{extra_select}} & extra_sample);
+  end
+
+  // Gathered lane. Decimation in frequency with two passes per lane swaps the
+  // parts of every sample after the first pass, so that a pass always reads
+  // the real part as the symmetric one.
+  logic [31:0] x [5];
+  logic [3:0]  x_tag;
+  logic        x_valid;
+  logic        x_valid_delay;
+  logic [4:0]  swap_x;
+
+  for (genvar position = 0; position < 5; position++) begin : g_swap_x
+    (* keep *) always_ff @(posedge clk) begin
+      swap_x[position] <= pe_gather && two_phase && !dit;
     end
   end
 
-  logic signed [15:0] x_re [5];
-  logic signed [15:0] x_im [5];
-  logic               x_valid;
-  logic               x_valid_delay;
-  logic [3:0]         x_tag;
-
   always_ff @(posedge clk) begin
-    if (pe_gather) begin
-      for (int digit = 0; digit < 5; digit++) begin
-        x_re[digit] <= signed'(gather_sample[digit][15:0]);
-        x_im[digit] <= signed'(gather_sample[digit][31:16]);
+    for (int position = 0; position < 5; position++) begin
+      if (pe_gather) begin
+        x[position] <= gathered[position];
+      end else if (swap_x[position]) begin
+        x[position] <= swap(x[position]);
       end
+    end
+    if (pe_gather) begin
       x_tag <= {rotation, pe_lane};
     end
   end
@@ -139,7 +242,7 @@ module ultx_pe #(
     end
   end
 
-  // twiddles
+  // twiddles; the last one of a group is also kept in slot 3
   logic [31:0] tw_raw;
   logic [1:0]  tw_slot;
   logic [1:0]  tw_kind;
@@ -171,10 +274,9 @@ module ultx_pe #(
   logic signed [15:0] tw_s0;
   logic signed [15:0] tw_first;
   logic signed [15:0] tw_second;
-  logic signed [15:0] tw_next_re [4];
-  logic signed [15:0] tw_next_im [4];
-  logic signed [15:0] w_re [4];
-  logic signed [15:0] w_im [4];
+  logic [31:0]        tw_value;
+  logic [31:0]        tw_next [4];
+  logic [31:0]        w [4];
 
   always_comb begin
     case (tw_kind)
@@ -196,614 +298,830 @@ module ultx_pe #(
   end
 
   // W is cos - j sin for the DFT and cos + j sin for the IFFT
+  assign tw_value = {(tw_sin_neg ^ !inverse) ? -tw_second : tw_second, tw_cos_neg ? -tw_first : tw_first};
+
   always_ff @(posedge clk) begin
     if (tw_pending) begin
-      tw_next_re[tw_slot] <= tw_cos_neg ? -tw_first : tw_first;
-      tw_next_im[tw_slot] <= (tw_sin_neg ^ !pe_inverse) ? -tw_second : tw_second;
+      if (tw_slot != 2'd3) begin
+        tw_next[tw_slot] <= tw_value;
+      end
+      tw_next[3] <= tw_value;
     end
     if (pe_tw_load) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        w_re[slot] <= tw_next_re[slot];
-        w_im[slot] <= tw_next_im[slot];
-      end
+      w <= tw_next;
     end
   end
 
-  // butterfly input: the gathered lane, or for decimation in time the weighted lane
-  logic signed [16:0] hold_re [MULTS];
-  logic signed [16:0] hold_im [MULTS];
-  logic               hold_valid;
-  logic [3:0]         hold_tag;
-  logic signed [16:0] m3_re [MULTS];
-  logic signed [16:0] m3_im [MULTS];
-  logic signed [15:0] x0_delay_re [4];
-  logic signed [15:0] x0_delay_im [4];
-
-  logic signed [16:0] a_re [5];
-  logic signed [16:0] a_im [5];
-  logic               bf_in_valid;
-  logic [3:0]         bf_in_tag;
+  // Multiplier passes. Decimation in time weights the gathered lane: in phase
+  // A digits 2 and 3 (radix 4 and 5) or 1 and 2 (radix 2 and 3), in phase B
+  // digits 1 and 4. Decimation in frequency weights the butterfly outputs in
+  // the same pairs, one cycle after the output register holds a whole lane.
+  logic       next_mult_a;
+  logic       next_mult_b;
+  logic [3:0] mult_valid;
+  logic [3:0] mult_phase;
+  logic [3:0] mult_tag [1:3];
+  logic [3:0] mult_tag_now;
+  logic [7:0] first_select;
+  logic [7:0] second_select;
+  logic [1:0] first_twiddle;
+  logic [1:0] second_twiddle;
+  logic [5:1] path_valid;
+  logic [5:1] path_phase;
+  logic [3:0] path_tag [1:6];
 
   always_comb begin
-    for (int digit = 0; digit < 5; digit++) begin
-      a_re[digit] = 17'(x_re[digit]);
-      a_im[digit] = 17'(x_im[digit]);
-    end
-    if (pe_dit) begin
-      a_re[0] = 17'(x0_delay_re[3]);
-      a_im[0] = 17'(x0_delay_im[3]);
-      for (int digit = 1; digit < 5; digit++) begin
-        if (digit <= MULTS) begin
-          a_re[digit] = hold_re[digit - 1];
-          a_im[digit] = hold_im[digit - 1];
-        end else begin
-          a_re[digit] = m3_re[digit - 1 - MULTS];
-          a_im[digit] = m3_im[digit - 1 - MULTS];
-        end
-      end
-    end
-    bf_in_valid = pe_dit ? hold_valid : x_valid;
-    bf_in_tag = pe_dit ? hold_tag : x_tag;
-  end
-
-  // butterfly, first adds
-  logic signed [16:0] pair_x_re;
-  logic signed [16:0] pair_x_im;
-  logic signed [16:0] pair_y_re;
-  logic signed [16:0] pair_y_im;
-  logic signed [16:0] pair_u_re;
-  logic signed [16:0] pair_u_im;
-  logic signed [16:0] pair_v_re;
-  logic signed [16:0] pair_v_im;
-
-  always_comb begin
-    pair_x_re = (is_radix2 || is_radix4) ? a_re[0] : a_re[1];
-    pair_x_im = (is_radix2 || is_radix4) ? a_im[0] : a_im[1];
-    pair_y_re = is_radix2 ? a_re[1] : (is_radix5 ? a_re[4] : a_re[2]);
-    pair_y_im = is_radix2 ? a_im[1] : (is_radix5 ? a_im[4] : a_im[2]);
-    pair_u_re = '0;
-    pair_u_im = '0;
-    pair_v_re = '0;
-    pair_v_im = '0;
-    if (is_radix4) begin
-      pair_u_re = a_re[3];
-      pair_u_im = a_im[3];
-      pair_v_re = a_re[1];
-      pair_v_im = a_im[1];
-    end else if (is_radix5) begin
-      pair_u_re = a_re[2];
-      pair_u_im = a_im[2];
-      pair_v_re = a_re[3];
-      pair_v_im = a_im[3];
-    end
-  end
-
-  logic signed [17:0] p_re [4];
-  logic signed [17:0] p_im [4];
-  logic signed [16:0] a0_re;
-  logic signed [16:0] a0_im;
-  logic [6:1]         bf_valid;
-  logic [3:0]         bf_tag [6:1];
-
-  always_ff @(posedge clk) begin
-    if (bf_in_valid) begin
-      p_re[0] <= 18'(pair_x_re) + 18'(pair_y_re);
-      p_im[0] <= 18'(pair_x_im) + 18'(pair_y_im);
-      p_re[1] <= 18'(pair_x_re) - 18'(pair_y_re);
-      p_im[1] <= 18'(pair_x_im) - 18'(pair_y_im);
-      p_re[2] <= 18'(pair_u_re) + 18'(pair_v_re);
-      p_im[2] <= 18'(pair_u_im) + 18'(pair_v_im);
-      p_re[3] <= 18'(pair_v_re) - 18'(pair_u_re);
-      p_im[3] <= 18'(pair_v_im) - 18'(pair_u_im);
-      a0_re <= a_re[0];
-      a0_im <= a_im[0];
-      bf_tag[1] <= bf_in_tag;
+    if (dit) begin
+      next_mult_a = lane_stage ? x_valid : pe_gather;
+      next_mult_b = two_phase && (lane_stage ? x_valid_delay : x_valid);
+    end else begin
+      next_mult_a = path_valid[5] && !path_phase[5];
+      next_mult_b = path_valid[5] && path_phase[5];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bf_valid <= '0;
+      mult_valid <= '0;
     end else begin
-      bf_valid <= {bf_valid[5:1], bf_in_valid};
+      mult_valid <= {mult_valid[2:0], next_mult_a || next_mult_b};
     end
   end
 
-  // second adds; radix 2 and 4 are complete here
-  logic signed [17:0] p3_turn_re;
-  logic signed [17:0] p3_turn_im;
+  always_ff @(posedge clk) begin
+    mult_phase <= {mult_phase[2:0], next_mult_b};
+  end
+
+  // operands: 0 held outputs of slots 1 and 4, 1 slots 2 and 3 of phase A,
+  // 2 gathered digits 1 and 4, 3 gathered digits 2 and 3; one copy per part
+  for (genvar part = 0; part < 2; part++) begin : g_mult_select
+    (* keep *) always_ff @(posedge clk) begin
+      for (int source = 0; source < 4; source++) begin
+        first_select[4 * part + source] <= {dit, next_mult_a && two_phase} == 2'(source);
+        second_select[4 * part + source] <= {dit, next_mult_a && radix5} == 2'(source);
+      end
+      first_twiddle[part] <= next_mult_a && two_phase;
+      second_twiddle[part] <= next_mult_a && radix5;
+    end
+  end
+
+  assign mult_tag_now = dit ? x_tag : path_tag[6];
+
+  always_ff @(posedge clk) begin
+    mult_tag[1] <= mult_tag_now;
+    mult_tag[2] <= mult_tag[1];
+    mult_tag[3] <= mult_tag[2];
+  end
+
+  // butterfly outputs, see the butterfly below
+  logic signed [18:0] out_b;
+  logic signed [18:0] out_b_im;
+  logic signed [18:0] out_slot [1:4];
+  logic signed [18:0] held_re [1:4];
+  logic signed [18:0] held_im [2];
+
+  logic signed [18:0] operand_re [MULTS];
+  logic signed [18:0] operand_im [MULTS];
+  logic signed [15:0] twiddle_re [MULTS];
+  logic signed [15:0] twiddle_im [MULTS];
+  logic signed [19:0] product_re [MULTS];
+  logic signed [19:0] product_im [MULTS];
+
+  function automatic logic [18:0] pick(input logic [3:0] select, input logic [18:0] held,
+                                       input logic [18:0] phase_a, input logic [15:0] gathered_first,
+                                       input logic [15:0] gathered_second);
+    return ({19{select[0]}} & held) | ({19{select[1]}} & phase_a)
+           | ({19{select[2]}} & 19'(signed'(gathered_first))) | ({19{select[3]}} & 19'(signed'(gathered_second)));
+  endfunction
 
   always_comb begin
-    p3_turn_re = p_re[3];
-    p3_turn_im = p_im[3];
-    if (is_radix4) begin
-      p3_turn_re = pe_inverse ? -p_im[3] : p_im[3];
-      p3_turn_im = pe_inverse ? p_re[3] : -p_re[3];
-    end
-  end
-
-  logic signed [18:0] q_re [4];
-  logic signed [18:0] q_im [4];
-  logic signed [19:0] e_re [2:5];
-  logic signed [19:0] e_im [2:5];
-  logic signed [19:0] k_in_re [1:5];
-  logic signed [19:0] k_in_im [1:5];
-
-  always_ff @(posedge clk) begin
-    if (bf_valid[1]) begin
-      q_re[0] <= 19'(p_re[0]) + 19'(p_re[2]);
-      q_im[0] <= 19'(p_im[0]) + 19'(p_im[2]);
-      q_re[1] <= 19'(p_re[0]) - 19'(p_re[2]);
-      q_im[1] <= 19'(p_im[0]) - 19'(p_im[2]);
-      q_re[2] <= 19'(p_re[1]) + 19'(p3_turn_re);
-      q_im[2] <= 19'(p_im[1]) + 19'(p3_turn_im);
-      q_re[3] <= 19'(p_re[1]) - 19'(p3_turn_re);
-      q_im[3] <= 19'(p_im[1]) - 19'(p3_turn_im);
-      e_re[2] <= 20'(add3(21'(a0_re), 21'(p_re[0]), is_radix5 ? 21'(p_re[2]) : '0, 1'b0));
-      e_im[2] <= 20'(add3(21'(a0_im), 21'(p_im[0]), is_radix5 ? 21'(p_im[2]) : '0, 1'b0));
-      k_in_re[1] <= is_radix3 ? 20'(p_re[0]) : 20'(p_re[0]) + 20'(p_re[2]);
-      k_in_im[1] <= is_radix3 ? 20'(p_im[0]) : 20'(p_im[0]) + 20'(p_im[2]);
-      k_in_re[2] <= is_radix3 ? 20'(p_re[1]) : 20'(p_re[0]) - 20'(p_re[2]);
-      k_in_im[2] <= is_radix3 ? 20'(p_im[1]) : 20'(p_im[0]) - 20'(p_im[2]);
-      k_in_re[3] <= 20'(p_re[1]) + 20'(p_re[3]);
-      k_in_im[3] <= 20'(p_im[1]) + 20'(p_im[3]);
-      k_in_re[4] <= 20'(p_re[3]);
-      k_in_im[4] <= 20'(p_im[3]);
-      k_in_re[5] <= 20'(p_re[1]);
-      k_in_im[5] <= 20'(p_im[1]);
-      bf_tag[2] <= bf_tag[1];
-    end
-  end
-
-  // products by the constants, (v C + 2^13) >> 14, from canonic signed digits.
-  // A negative digit enters as the inverted term, and its +1 joins the constant.
-  function automatic logic [36:0] plus(input logic signed [19:0] value, input int shift);
-    return 37'(value) << shift;
-  endfunction
-
-  function automatic logic [36:0] minus(input logic signed [19:0] value, input int shift);
-    return ~(37'(value) << shift);
-  endfunction
-
-  function automatic logic [73:0] compress(input logic [36:0] first, input logic [36:0] second,
-                                           input logic [36:0] third);
-    logic [36:0] carry;
-    carry = ((first & second) | (first & third) | (second & third)) << 1;
-    return {carry, first ^ second ^ third};
-  endfunction
-
-  function automatic logic [73:0] carry_save(input logic [7*37-1:0] packed_terms);
-    logic [36:0] terms [7];
-    logic [36:0] level1 [5];
-    logic [36:0] level2 [4];
-    logic [36:0] level3 [3];
-    for (int index = 0; index < 7; index++) begin
-      terms[index] = packed_terms[37 * index +: 37];
-    end
-    {level1[1], level1[0]} = compress(terms[0], terms[1], terms[2]);
-    {level1[3], level1[2]} = compress(terms[3], terms[4], terms[5]);
-    level1[4] = terms[6];
-    {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
-    level2[2] = level1[3];
-    level2[3] = level1[4];
-    {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
-    level3[2] = level2[3];
-    return compress(level3[0], level3[1], level3[2]);
-  endfunction
-
-  // three operands and a carry in, as a 3:2 compressor and one carry-propagate add
-  function automatic logic signed [20:0] add3(input logic [20:0] first, input logic [20:0] second,
-                                              input logic [20:0] third, input logic carry_in);
-    logic [20:0] sum;
-    logic [20:0] carry;
-    sum = first ^ second ^ third;
-    carry = ((first & second) | (first & third) | (second & third)) << 1;
-    carry[0] = carry_in;
-    return signed'(sum + carry);
-  endfunction
-
-  function automatic logic [36:0] bias(input int negatives);
-    return 37'(8192 + negatives);
-  endfunction
-
-  function automatic logic [73:0] constant_product(input logic signed [19:0] value, input int slot,
-                                                   input logic radix3);
-    logic [36:0] terms [7];
-    for (int index = 0; index < 7; index++) begin
-      terms[index] = '0;
-    end
-    case (slot)
-      // C31 = 2^13 - 2^15, C51 = -2^12 - 2^14
-      1: begin
-        if (radix3) begin
-          terms[0] = plus(value, 13);
-          terms[1] = minus(value, 15);
-          terms[6] = bias(1);
-        end else begin
-          terms[0] = minus(value, 12);
-          terms[1] = minus(value, 14);
-          terms[6] = bias(2);
-        end
-      end
-      // C32 = 2^0 - 2^2 - 2^4 - 2^7 - 2^11 + 2^14, C52 = -2^0 + 2^3 - 2^6 + 2^10 + 2^13
-      2: begin
-        if (radix3) begin
-          terms[0] = plus(value, 0);
-          terms[1] = minus(value, 2);
-          terms[2] = minus(value, 4);
-          terms[3] = minus(value, 7);
-          terms[4] = minus(value, 11);
-          terms[5] = plus(value, 14);
-          terms[6] = bias(4);
-        end else begin
-          terms[0] = minus(value, 0);
-          terms[1] = plus(value, 3);
-          terms[2] = minus(value, 6);
-          terms[3] = plus(value, 10);
-          terms[4] = plus(value, 13);
-          terms[6] = bias(2);
-        end
-      end
-      // C53 = -2^1 - 2^5 + 2^8 - 2^10 + 2^14
-      3: begin
-        terms[0] = minus(value, 1);
-        terms[1] = minus(value, 5);
-        terms[2] = plus(value, 8);
-        terms[3] = minus(value, 10);
-        terms[4] = plus(value, 14);
-        terms[6] = bias(3);
-      end
-      // C54 = -2^2 + 2^7 + 2^9 - 2^13 + 2^15
-      4: begin
-        terms[0] = minus(value, 2);
-        terms[1] = plus(value, 7);
-        terms[2] = plus(value, 9);
-        terms[3] = minus(value, 13);
-        terms[4] = plus(value, 15);
-        terms[6] = bias(2);
-      end
-      // C55 = 2^6 - 2^8 - 2^11 + 2^13
-      default: begin
-        terms[0] = plus(value, 6);
-        terms[1] = minus(value, 8);
-        terms[2] = minus(value, 11);
-        terms[3] = plus(value, 13);
-        terms[6] = bias(2);
-      end
-    endcase
-    return carry_save({terms[6], terms[5], terms[4], terms[3], terms[2], terms[1], terms[0]});
-  endfunction
-
-  logic [73:0] k_saved_re [1:5];
-  logic [73:0] k_saved_im [1:5];
-  logic signed [20:0] k_re [1:5];
-  logic signed [20:0] k_im [1:5];
-
-  always_ff @(posedge clk) begin
-    if (bf_valid[2]) begin
-      for (int slot = 1; slot <= 5; slot++) begin
-        k_saved_re[slot] <= constant_product(k_in_re[slot], slot, is_radix3);
-        k_saved_im[slot] <= constant_product(k_in_im[slot], slot, is_radix3);
-      end
-      e_re[3] <= e_re[2];
-      e_im[3] <= e_im[2];
-      bf_tag[3] <= bf_tag[2];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (bf_valid[3]) begin
-      for (int slot = 1; slot <= 5; slot++) begin
-        k_re[slot] <= 21'(signed'(k_saved_re[slot][36:0] + k_saved_re[slot][73:37]) >>> 14);
-        k_im[slot] <= 21'(signed'(k_saved_im[slot][36:0] + k_saved_im[slot][73:37]) >>> 14);
-      end
-      e_re[4] <= e_re[3];
-      e_im[4] <= e_im[3];
-      bf_tag[4] <= bf_tag[3];
-    end
-  end
-
-  // radix 2 and 4 results wait for the radix 3 and 5 path; b1 is q2 and b2 is q1
-  function automatic int butterfly_of_q(input int digit);
-    return digit == 1 ? 2 : (digit == 2 ? 1 : digit);
-  endfunction
-
-  logic signed [18:0] short_re [3:5][4];
-  logic signed [18:0] short_im [3:5][4];
-
-  always_ff @(posedge clk) begin
-    for (int digit = 0; digit < 4; digit++) begin
-      if (bf_valid[2]) begin
-        short_re[3][digit] <= q_re[butterfly_of_q(digit)];
-        short_im[3][digit] <= q_im[butterfly_of_q(digit)];
-      end
-      if (bf_valid[3]) begin
-        short_re[4][digit] <= short_re[3][digit];
-        short_im[4][digit] <= short_im[3][digit];
-      end
-      if (bf_valid[4]) begin
-        short_re[5][digit] <= short_re[4][digit];
-        short_im[5][digit] <= short_im[4][digit];
-      end
-    end
-  end
-
-  // sums of products; sigma j x is (-sigma x_im, sigma x_re). For radix 3 the
-  // second product is turned, so each part adds or subtracts the other part.
-  logic signed [20:0] k2_pick_re;
-  logic signed [20:0] k2_pick_im;
-  logic               k2_flip_re;
-  logic               k2_flip_im;
-  logic signed [20:0] g_re [4];
-  logic signed [20:0] g_im [4];
-
-  always_comb begin
-    k2_pick_re = is_radix3 ? k_im[2] : k_re[2];
-    k2_pick_im = is_radix3 ? k_re[2] : k_im[2];
-    k2_flip_re = is_radix3 && pe_inverse;
-    k2_flip_im = is_radix3 && !pe_inverse;
-  end
-
-  always_ff @(posedge clk) begin
-    if (bf_valid[4]) begin
-      g_re[0] <= add3(21'(e_re[4]), k_re[1], k2_pick_re ^ {21{k2_flip_re}}, k2_flip_re);
-      g_im[0] <= add3(21'(e_im[4]), k_im[1], k2_pick_im ^ {21{k2_flip_im}}, k2_flip_im);
-      g_re[1] <= add3(21'(e_re[4]), k_re[1], k2_pick_re ^ {21{!k2_flip_re}}, !k2_flip_re);
-      g_im[1] <= add3(21'(e_im[4]), k_im[1], k2_pick_im ^ {21{!k2_flip_im}}, !k2_flip_im);
-      g_re[2] <= '0;
-      g_im[2] <= '0;
-      g_re[3] <= '0;
-      g_im[3] <= '0;
-      if (is_radix5) begin
-        g_re[2] <= pe_inverse ? k_im[4] - k_im[3] : k_im[3] - k_im[4];
-        g_im[2] <= pe_inverse ? k_re[3] - k_re[4] : k_re[4] - k_re[3];
-        g_re[3] <= pe_inverse ? k_im[5] - k_im[3] : k_im[3] - k_im[5];
-        g_im[3] <= pe_inverse ? k_re[3] - k_re[5] : k_re[5] - k_re[3];
-      end
-      e_re[5] <= e_re[4];
-      e_im[5] <= e_im[4];
-      bf_tag[5] <= bf_tag[4];
-    end
-  end
-
-  // butterfly result
-  logic signed [20:0] f_re [5];
-  logic signed [20:0] f_im [5];
-
-  always_ff @(posedge clk) begin
-    if (bf_valid[5]) begin
-      if (is_radix2 || is_radix4) begin
-        for (int digit = 0; digit < 4; digit++) begin
-          f_re[digit] <= 21'(short_re[5][digit]);
-          f_im[digit] <= 21'(short_im[5][digit]);
-        end
-        f_re[4] <= '0;
-        f_im[4] <= '0;
-      end else begin
-        f_re[0] <= 21'(e_re[5]);
-        f_im[0] <= 21'(e_im[5]);
-        f_re[1] <= g_re[0] + g_re[2];
-        f_im[1] <= g_im[0] + g_im[2];
-        f_re[4] <= g_re[0] - g_re[2];
-        f_im[4] <= g_im[0] - g_im[2];
-        f_re[2] <= g_re[1] + g_re[3];
-        f_im[2] <= g_im[1] + g_im[3];
-        f_re[3] <= g_re[1] - g_re[3];
-        f_im[3] <= g_im[1] - g_im[3];
-      end
-      bf_tag[6] <= bf_tag[5];
-    end
-  end
-
-  // twiddle multipliers: phase A takes products 1 to MULTS, phase B the rest
-  logic f_valid_delay;
-  logic mult_a;
-  logic mult_b;
-  logic [3:0] mult_tag;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      f_valid_delay <= 1'b0;
-    end else begin
-      f_valid_delay <= bf_valid[6];
-    end
-  end
-
-  assign mult_a = pe_dit ? x_valid : bf_valid[6];
-  assign mult_b = need_phase_b && (pe_dit ? x_valid_delay : f_valid_delay);
-  assign mult_tag = pe_dit ? x_tag : bf_tag[6];
-
-  logic [3:1] m_valid;
-  logic [3:1] m_phase_b;
-  logic [3:0] m_tag [3:1];
-  logic signed [15:0] dif_re [MULTS];
-  logic signed [15:0] dif_im [MULTS];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      m_valid <= '0;
-    end else begin
-      m_valid <= {m_valid[2:1], mult_a || mult_b};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    m_phase_b <= {m_phase_b[2:1], mult_b};
-    m_tag[1] <= mult_tag;
-    m_tag[2] <= m_tag[1];
-    m_tag[3] <= m_tag[2];
+    operand_re[0] = pick(first_select[3:0], held_re[1], held_re[2], x[1][15:0], x[2][15:0]);
+    operand_im[0] = pick(first_select[7:4], held_im[0], out_slot[2], x[1][31:16], x[2][31:16]);
+    operand_re[1] = pick(second_select[3:0], held_re[4], held_re[3], x[4][15:0], x[3][15:0]);
+    operand_im[1] = pick(second_select[7:4], held_im[1], out_slot[3], x[4][31:16], x[3][31:16]);
+    twiddle_re[0] = first_twiddle[0] ? w[1][15:0] : w[0][15:0];
+    twiddle_im[0] = first_twiddle[1] ? w[1][31:16] : w[0][31:16];
+    twiddle_re[1] = second_twiddle[0] ? w[2][15:0] : w[3][15:0];
+    twiddle_im[1] = second_twiddle[1] ? w[2][31:16] : w[3][31:16];
   end
 
   for (genvar mult = 0; mult < MULTS; mult++) begin : g_mult
-    localparam int PRODUCT_A = mult + 1;
-    localparam int PRODUCT_B = MULTS + mult + 1;
-
-    logic signed [20:0] op_re;
-    logic signed [20:0] op_im;
-    logic signed [15:0] tw_re;
-    logic signed [15:0] tw_im;
-    logic signed [37:0] product_re;
-    logic signed [37:0] product_im;
-
-    always_comb begin
-      op_re = pe_dit ? 21'(x_re[PRODUCT_A]) : f_re[PRODUCT_A];
-      op_im = pe_dit ? 21'(x_im[PRODUCT_A]) : f_im[PRODUCT_A];
-      tw_re = w_re[PRODUCT_A - 1];
-      tw_im = w_im[PRODUCT_A - 1];
-      if (PRODUCT_B <= 4 && mult_b) begin
-        op_re = pe_dit ? 21'(x_re[PRODUCT_B % 5]) : f_re[PRODUCT_B % 5];
-        op_im = pe_dit ? 21'(x_im[PRODUCT_B % 5]) : f_im[PRODUCT_B % 5];
-        tw_re = w_re[(PRODUCT_B - 1) % 4];
-        tw_im = w_im[(PRODUCT_B - 1) % 4];
-      end
-    end
-
     ultx_twiddle_multiplier u_multiplier (
       .clk(clk),
-      .dit(pe_dit),
-      .data_re(op_re),
-      .data_im(op_im),
-      .twiddle_re(tw_re),
-      .twiddle_im(tw_im),
-      .product_re(product_re),
-      .product_im(product_im)
+      .dit(dit),
+      .data_re(operand_re[mult]),
+      .data_im(operand_im[mult]),
+      .twiddle_re(twiddle_re[mult]),
+      .twiddle_im(twiddle_im[mult]),
+      .product_re(product_re[mult]),
+      .product_im(product_im[mult])
     );
-
-    // decimation in frequency stores (p + 2^14) >> 15 saturated, in time (p + 2^13) >> 14 enters the butterfly
-    assign dif_re[mult] = saturate(23'(product_re >>> 15));
-    assign dif_im[mult] = saturate(23'(product_im >>> 15));
-
-    always_ff @(posedge clk) begin
-      m3_re[mult] <= product_re[30:14];
-      m3_im[mult] <= product_im[30:14];
-    end
   end
 
-  // decimation in time: phase A products wait for phase B
-  always_ff @(posedge clk) begin
-    if (m_valid[3] && !m_phase_b[3]) begin
-      for (int mult = 0; mult < MULTS; mult++) begin
-        hold_re[mult] <= m3_re[mult];
-        hold_im[mult] <= m3_im[mult];
-      end
-      hold_tag <= m_tag[3];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid <= 1'b0;
-    end else begin
-      hold_valid <= pe_dit && m_valid[3] && !m_phase_b[3];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    x0_delay_re[0] <= x_re[0];
-    x0_delay_im[0] <= x_im[0];
-    for (int stage = 1; stage < 4; stage++) begin
-      x0_delay_re[stage] <= x0_delay_re[stage - 1];
-      x0_delay_im[stage] <= x0_delay_im[stage - 1];
-    end
-  end
-
-  // decimation in frequency: b0 is (b0 + 1) >> 1, aligned with phase A
-  logic signed [15:0] y0_re [2];
-  logic signed [15:0] y0_im [2];
-
-  always_ff @(posedge clk) begin
-    y0_re[0] <= saturate(23'((22'(f_re[0]) + 22'sd1) >>> 1));
-    y0_im[0] <= saturate(23'((22'(f_im[0]) + 22'sd1) >>> 1));
-    y0_re[1] <= y0_re[0];
-    y0_im[1] <= y0_im[0];
-  end
-
-  // decimation in time: (b + 1) >> 1 of every output
-  logic signed [15:0] o_re [5];
-  logic signed [15:0] o_im [5];
-  logic               o_valid;
-  logic [3:0]         o_tag;
-
-  always_ff @(posedge clk) begin
-    if (bf_valid[6]) begin
-      for (int digit = 0; digit < 5; digit++) begin
-        o_re[digit] <= saturate(23'((22'(f_re[digit]) + 22'sd1) >>> 1));
-        o_im[digit] <= saturate(23'((22'(f_im[digit]) + 22'sd1) >>> 1));
-      end
-      o_tag <= bf_tag[6];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      o_valid <= 1'b0;
-    end else begin
-      o_valid <= pe_dit && bf_valid[6];
-    end
-  end
-
-  // results of one lane
-  logic [4:0]  result_valid;
-  logic [31:0] result [5];
-  logic [1:0]  result_rotation;
-  logic [1:0]  result_lane;
+  // Decimation in time: weighted samples of phases A and B, digit 0 delayed
+  // to match. For a second pass the held samples and digit 0 are swapped like
+  // the gathered lane of decimation in frequency.
+  logic [33:0] weighted [MULTS];
+  logic [33:0] weighted_a [MULTS];
+  logic [33:0] weighted_b [MULTS];
+  logic [31:0] x0_delay [3];
+  logic [1:0]  hold_a;
+  logic [1:0]  swap_a;
+  logic [1:0]  hold_b;
+  logic        swap_x0;
 
   always_comb begin
-    result_valid = '0;
-    if (pe_dit) begin
-      for (int digit = 0; digit < 5; digit++) begin
-        result[digit] = {o_im[digit], o_re[digit]};
-        result_valid[digit] = o_valid && digit < 32'(pe_radix);
-      end
-      {result_rotation, result_lane} = o_tag;
-    end else begin
-      result[0] = {y0_im[1], y0_re[1]};
-      for (int digit = 1; digit < 5; digit++) begin
-        result[digit] = {dif_im[(digit - 1) % MULTS], dif_re[(digit - 1) % MULTS]};
-        if (digit <= MULTS) begin
-          result_valid[digit] = m_valid[2] && !m_phase_b[2] && digit < 32'(pe_radix);
-        end else begin
-          result_valid[digit] = m_valid[2] && m_phase_b[2] && digit < 32'(pe_radix);
-        end
-      end
-      result_valid[0] = m_valid[2] && !m_phase_b[2];
-      {result_rotation, result_lane} = m_tag[2];
+    for (int mult = 0; mult < MULTS; mult++) begin
+      weighted[mult] = {product_im[mult][16:0], product_re[mult][16:0]};
     end
   end
 
-  // scatter: rotate digits to banks, then write the lane
-  logic [31:0]  bank_result [4];
-  logic [3:0]   bank_valid;
-  logic [127:0] out_word [4];
-  logic [127:0] out_extra;
+  for (genvar mult = 0; mult < MULTS; mult++) begin : g_hold_select
+    (* keep *) always_ff @(posedge clk) begin
+      hold_a[mult] <= mult_valid[1] && !mult_phase[1];
+      swap_a[mult] <= dit && two_phase && mult_valid[1] && mult_phase[1];
+      hold_b[mult] <= mult_valid[1] && mult_phase[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    swap_x0 <= dit && two_phase && mult_valid[1] && mult_phase[1];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int mult = 0; mult < MULTS; mult++) begin
+      if (hold_a[mult]) begin
+        weighted_a[mult] <= weighted[mult];
+      end else if (swap_a[mult]) begin
+        weighted_a[mult] <= swap_wide(weighted_a[mult]);
+      end
+      if (hold_b[mult]) begin
+        weighted_b[mult] <= swap_wide(weighted[mult]);
+      end
+    end
+    x0_delay[0] <= x[0];
+    x0_delay[1] <= x0_delay[0];
+    x0_delay[2] <= swap_x0 ? swap(x0_delay[1]) : x0_delay[1];
+  end
+
+  // butterfly input: a lane in two passes for radix 4 and 5, in one otherwise
+  logic       path_in_valid;
+  logic       path_in_phase;
+  logic [3:0] path_in_tag;
+
+  always_comb begin
+    if (dit) begin
+      path_in_valid = two_phase ? (mult_valid[2] && mult_phase[2]) || (mult_valid[3] && mult_phase[3])
+                                : mult_valid[3] && !mult_phase[3];
+      path_in_phase = two_phase && mult_valid[3] && mult_phase[3];
+      path_in_tag = mult_tag[3];
+    end else begin
+      path_in_valid = x_valid || (x_valid_delay && two_phase);
+      path_in_phase = x_valid_delay && two_phase;
+      path_in_tag = x_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      path_valid <= '0;
+    end else begin
+      path_valid <= {path_valid[4:1], path_in_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    path_phase <= {path_phase[4:1], path_in_phase};
+    path_tag[1] <= path_in_tag;
+    for (int stage = 2; stage <= 6; stage++) begin
+      path_tag[stage] <= path_tag[stage - 1];
+    end
+  end
+
+  // Position selects, one cycle ahead and one copy per part: the gathered
+  // lane for decimation in frequency; for decimation in time digit 0 from its
+  // delay line, positions 2 and 3 from phase A, and positions 1 and 4 from
+  // phase A (radix 2 and 3), the fresh phase B products (first pass) or the
+  // held ones (second pass).
+  logic [9:0] take_gathered;
+  logic [1:0] take_delayed;
+  logic [7:0] take_held_a;
+  logic [3:0] take_product;
+  logic [3:0] take_held_b;
+
+  for (genvar copy = 0; copy < 10; copy++) begin : g_take_gathered
+    (* keep *) always_ff @(posedge clk) begin
+      take_gathered[copy] <= !dit;
+    end
+  end
+
+  // copy 2 p + part of position p (1 to 4)
+  for (genvar copy = 0; copy < 8; copy++) begin : g_take_held_a
+    (* keep *) always_ff @(posedge clk) begin
+      if (copy / 2 == 0 || copy / 2 == 3) begin
+        take_held_a[copy] <= dit && !two_phase;
+      end else if (copy / 2 == 1) begin
+        take_held_a[copy] <= dit && two_phase;
+      end else begin
+        take_held_a[copy] <= dit && radix5;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_take_product
+    (* keep *) always_ff @(posedge clk) begin
+      take_product[copy] <= dit && two_phase && mult_valid[1] && mult_phase[1];
+      take_held_b[copy] <= dit && two_phase && !(mult_valid[1] && mult_phase[1]);
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_take_delayed
+    (* keep *) always_ff @(posedge clk) begin
+      take_delayed[copy] <= dit;
+    end
+  end
+
+  logic [33:0] position_sample [5];
+
+  function automatic logic [33:0] part_and(input logic [1:0] select, input logic [33:0] sample);
+    return {{17{select[1]}} & sample[33:17], {17{select[0]}} & sample[16:0]};
+  endfunction
+
+  always_comb begin
+    for (int position = 0; position < 5; position++) begin
+      position_sample[position] = part_and(take_gathered[2 * position +: 2], widen(x[position]));
+    end
+    position_sample[0] = position_sample[0] | part_and(take_delayed, widen(x0_delay[2]));
+    position_sample[1] = position_sample[1] | part_and(take_held_a[1:0], weighted_a[0])
+                         | part_and(take_product[1:0], weighted[0]) | part_and(take_held_b[1:0], weighted_b[0]);
+    position_sample[2] = position_sample[2] | part_and(take_held_a[3:2], weighted_a[0]);
+    position_sample[3] = position_sample[3] | part_and(take_held_a[5:4], weighted_a[1]);
+    position_sample[4] = position_sample[4] | part_and(take_held_a[7:6], weighted_a[1])
+                         | part_and(take_product[3:2], weighted[1]) | part_and(take_held_b[3:2], weighted_b[1]);
+  end
+
+  // Butterfly, one real part per pass. Radix 4 and 5 take the real outputs
+  // and then the imaginary ones of a lane; radix 2 and 3 take both at once.
+  // A pass adds the symmetric terms in one part and subtracts the
+  // antisymmetric ones in the other:
+  //   t1 = a1 + a4, t2 = a2 + a3, t3 = a1 - a4, t4 = a3 - a2,
+  //   s1 = b0 + C t5, T = s1 + V1, U = s1 - V1, Q = V2 - V3, Q' = V2 - V4,
+  //   slots 1 and 4 = T +- Q, slots 2 and 3 = U +- Q'.
+  // For radix 5, V1..V4 are C52 (t1 - t2), C53 (t3 + t4), C54 t4 and C55 t3,
+  // and the slots give b1, b4, b2, b3. Radix 4 takes a1, a2 and a4 = x3 with
+  // s1 = a0, V1 = -a2, V3 = t3 and V4 = t1, so slots 1, 4 and 2 give b1, b3
+  // and b2. Radix 3 takes a1 and a4, and t2 and t4 become a1 + a4 and
+  // a4 - a1 in the other parts: the real half runs as above with C31 and
+  // C32, the imaginary half has
+  // V1 = -s1, V4 = -C32 t4, and T and U, Q and Q' each drop one term, so
+  // slots 1, 4, 2 and 3 give b1 and b2 real, b1 and b2 imaginary. Radix 2 is
+  // radix 3 with a4 = 0 and s1 = b0 - 2 a1. The sign of Q and Q' carries the
+  // j rotation, and b0 + 1 travels beside.
+  logic signed [16:0] sym [5];
+  logic signed [16:0] anti [5];
+  logic [3:0]         pair_s1;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_pair_s1
+    (* keep *) always_ff @(posedge clk) begin
+      pair_s1[copy] <= pe_radix == 3'd3 || pe_radix == 3'd2;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      sym[k] = signed'(position_sample[k][16:0]);
+      anti[k] = signed'(position_sample[k][33:17]);
+    end
+    if (pair_s1[0]) begin
+      sym[2] = anti[1];
+    end
+    if (pair_s1[1]) begin
+      sym[3] = anti[4];
+    end
+    if (pair_s1[2]) begin
+      anti[2] = sym[1];
+    end
+    if (pair_s1[3]) begin
+      anti[3] = sym[4];
+    end
+  end
+
+  // sums and differences
+  logic signed [16:0] a0;
+  logic signed [16:0] a0_im;
+  logic signed [17:0] t1;
+  logic signed [17:0] t2;
+  logic signed [17:0] t3;
+  logic signed [17:0] t4;
+
+  always_ff @(posedge clk) begin
+    a0 <= sym[0];
+    a0_im <= anti[0];
+    t1 <= 18'(sym[1]) + 18'(sym[4]);
+    t2 <= 18'(sym[2]) + 18'(sym[3]);
+    t3 <= 18'(anti[1]) - 18'(anti[4]);
+    t4 <= 18'(anti[3]) - 18'(anti[2]);
+  end
+
+  // b0 + 1 (imaginary b0 + 1 for radix 2 and 3) and the inputs of the constant products
+  logic               radix5_s2;
+  logic               radix4_s2;
+  logic               radix3_s2;
+  logic               pair_s2;
+  logic signed [18:0] b0;
+  logic signed [18:0] b0_im;
+  logic signed [18:0] t5;
+  logic signed [18:0] d;
+  logic signed [18:0] e;
+  logic signed [17:0] t3_next;
+  logic signed [17:0] t4_next;
+
+  (* keep *) always_ff @(posedge clk) begin
+    radix5_s2 <= pe_radix == 3'd5;
+    radix4_s2 <= pe_radix == 3'd4;
+    radix3_s2 <= pe_radix == 3'd3;
+    pair_s2 <= pe_radix == 3'd3 || pe_radix == 3'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [67:0] saved;
+    logic [67:0] saved_im;
+    logic signed [17:0] t2_sym;
+    t2_sym = pair_s2 ? 18'sd0 : t2;
+    saved = compress(34'(a0), 34'(t1), 34'(t2_sym));
+    b0 <= signed'(add_carry(saved[18:0], saved[52:34], 1'b1));
+    saved_im = compress(34'(a0_im), 34'(t2), 34'd0);
+    b0_im <= signed'(add_carry(saved_im[18:0], saved_im[52:34], 1'b1));
+    t5 <= 19'(t1) + 19'(t2_sym);
+    d <= (radix5_s2 ? 19'(t1) : 19'sd0) - 19'(t2);
+    e <= radix5_s2 ? 19'(t3) + 19'(t4) : (radix3_s2 ? 19'(t3) : 19'sd0);
+    t3_next <= radix3_s2 ? t4 : (pair_s2 ? 18'sd0 : t3);
+    t4_next <= radix4_s2 ? t1 : (radix5_s2 ? t4 : 18'sd0);
+  end
+
+  // Products by the constants, (v C + 2^13) >> 14, from canonic signed
+  // digits. A term keeps the sign of v as an inverted top bit, so that it
+  // needs no extension: +-(v << k) is a 19-bit row at k plus a constant,
+  // -2^(18+k) for +, 2^k - 2^(18+k) for -. Only bits 32:14 of the sum are
+  // kept, and the rows below bit 14 give their carry.
+  function automatic logic [65:0] term(input logic signed [18:0] value, input int shift, input logic negative);
+    logic [32:0] row;
+    logic [32:0] constant;
+    if (negative) begin
+      row = 33'({value[18], ~value[17:0]}) << shift;
+      constant = (33'd1 << shift) - (33'd1 << (18 + shift));
+    end else begin
+      row = 33'({~value[18], value[17:0]}) << shift;
+      constant = -(33'd1 << (18 + shift));
+    end
+    return {constant, row};
+  endfunction
+
+  function automatic logic [18:0] rounded(input logic [65:0] term0, input logic [65:0] term1,
+                                          input logic [65:0] term2, input logic [65:0] term3,
+                                          input logic [65:0] term4, input logic [65:0] term5,
+                                          input logic [32:0] offset, input int rows);
+    logic [32:0] constant;
+    logic [67:0] level1a;
+    logic [67:0] level1b;
+    logic [67:0] level2;
+    logic [67:0] level3;
+    logic [67:0] level4;
+    logic [67:0] saved;
+    logic [14:0] low;
+    constant = offset + term0[65:33] + term1[65:33] + term2[65:33] + term3[65:33] + term4[65:33] + term5[65:33];
+    level1a = compress(34'(term0[32:0]), 34'(term1[32:0]), 34'(constant));
+    level1b = compress(34'(term2[32:0]), 34'(term3[32:0]), 34'(term4[32:0]));
+    if (rows <= 3) begin
+      saved = compress(level1a[33:0], level1a[67:34], 34'(term2[32:0]));
+    end else if (rows == 4) begin
+      level2 = compress(level1a[33:0], level1a[67:34], 34'(term2[32:0]));
+      saved = compress(level2[33:0], level2[67:34], 34'(term3[32:0]));
+    end else begin
+      level2 = compress(level1a[33:0], level1a[67:34], level1b[33:0]);
+      level3 = compress(level2[33:0], level2[67:34], level1b[67:34]);
+      level4 = compress(level3[33:0], level3[67:34], 34'(term5[32:0]));
+      saved = rows == 5 ? level3 : level4;
+    end
+    low = {1'b0, saved[13:0]} + {1'b0, saved[47:34]};
+    return add_carry(saved[32:14], saved[66:48], low[14]);
+  endfunction
+
+  localparam logic [65:0] NONE = '0;
+  localparam logic [32:0] HALF = 33'd8192;
+
+  logic        radix2_s3;
+  logic        radix5_s3;
+  logic        radix3_s3;
+  logic [4:0]  radix3_rows;
+  logic [5:0]  radix3_negative_rows;
+  logic [2:0]  pair_rows;
+  logic [2:0]  radix4_bypass;
+  logic [18:0] unit_s1;
+  logic [18:0] unit_v [1:4];
+  logic signed [18:0] b0_next;
+  logic signed [18:0] b0_im_next;
+
+  (* keep *) always_ff @(posedge clk) begin
+    radix2_s3 <= pe_radix == 3'd2;
+    radix5_s3 <= pe_radix == 3'd5;
+    radix3_s3 <= pe_radix == 3'd3;
+  end
+
+  for (genvar copy = 0; copy < 5; copy++) begin : g_radix3_rows
+    (* keep *) always_ff @(posedge clk) begin
+      radix3_rows[copy] <= pe_radix == 3'd3;
+    end
+  end
+
+  for (genvar copy = 0; copy < 6; copy++) begin : g_radix3_negative_rows
+    (* keep *) always_ff @(posedge clk) begin
+      radix3_negative_rows[copy] <= pe_radix == 3'd3;
+    end
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_pair_rows
+    (* keep *) always_ff @(posedge clk) begin
+      pair_rows[copy] <= pe_radix == 3'd3 || pe_radix == 3'd2;
+    end
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_radix4_bypass
+    (* keep *) always_ff @(posedge clk) begin
+      radix4_bypass[copy] <= pe_radix == 3'd4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [65:0] second;
+    logic [65:0] third;
+    // s1 = b0 + C t5 with C51, C31, -1 (radix 4) or -2 (radix 2); b0 arrives as b0 + 1
+    second = term(t5, radix2_s3 ? 15 : 14, 1'b1);
+    third = NONE;
+    if (radix5_s3) begin
+      third = term(t5, 12, 1'b1);
+    end else if (radix3_s3) begin
+      third = term(t5, 13, 1'b1);
+    end
+    unit_s1 <= rounded(term(b0, 14, 1'b0), second, third, NONE, NONE, NONE, HALF - 33'd16384, 3);
+    // C52 = 2^13 + 2^10 - 2^6 + 2^3 - 2^0; for radix 2 and 3, the imaginary
+    // -s1 = (-(b0 << 14) + C31 d + 2^13 - 1) >> 14 with d = -t1, and -(b0 << 14) - (d << 15) for radix 2
+    if (radix4_bypass[0]) begin
+      unit_v[1] <= d;
+    end else if (pair_rows[0]) begin
+      unit_v[1] <= rounded(term(b0_im, 14, 1'b1), term(d, radix2_s3 ? 15 : 14, 1'b1),
+                           radix2_s3 ? NONE : term(d, 13, 1'b1), NONE, NONE, NONE, HALF - 33'd1 + 33'd16384, 3);
+    end else begin
+      unit_v[1] <= rounded(term(d, 13, 1'b0), term(d, 10, 1'b0), term(d, 6, 1'b1), term(d, 3, 1'b0),
+                           term(d, 0, 1'b1), NONE, HALF, 5);
+    end
+    // C53 = 2^14 - 2^10 + 2^8 - 2^5 - 2^1, C32 = 2^14 - 2^11 - 2^7 - 2^4 - 2^2 + 2^0
+    unit_v[2] <= rounded(term(e, 14, 1'b0), radix3_rows[0] ? term(e, 11, 1'b1) : term(e, 10, 1'b1),
+                         radix3_rows[1] ? term(e, 7, 1'b1) : term(e, 8, 1'b0),
+                         radix3_rows[2] ? term(e, 4, 1'b1) : term(e, 5, 1'b1),
+                         radix3_rows[3] ? term(e, 2, 1'b1) : term(e, 1, 1'b1),
+                         radix3_rows[4] ? term(e, 0, 1'b0) : NONE, HALF, 6);
+    // C54 = 2^15 - 2^13 + 2^9 + 2^7 - 2^2
+    if (radix4_bypass[1]) begin
+      unit_v[3] <= 19'(t3_next);
+    end else begin
+      unit_v[3] <= rounded(term(19'(t4_next), 15, 1'b0), term(19'(t4_next), 13, 1'b1), term(19'(t4_next), 9, 1'b0),
+                           term(19'(t4_next), 7, 1'b0), term(19'(t4_next), 2, 1'b1), NONE, HALF, 5);
+    end
+    // C55 = 2^13 - 2^11 - 2^8 + 2^6, and -C32 for radix 3
+    if (radix4_bypass[2]) begin
+      unit_v[4] <= 19'(t4_next);
+    end else begin
+      unit_v[4] <= rounded(term(19'(t3_next), radix3_negative_rows[0] ? 14 : 13, radix3_negative_rows[0]),
+                           term(19'(t3_next), 11, !radix3_negative_rows[1]),
+                           radix3_negative_rows[2] ? term(19'(t3_next), 7, 1'b0) : term(19'(t3_next), 8, 1'b1),
+                           radix3_negative_rows[3] ? term(19'(t3_next), 4, 1'b0) : term(19'(t3_next), 6, 1'b0),
+                           radix3_negative_rows[4] ? term(19'(t3_next), 2, 1'b0) : NONE,
+                           radix3_negative_rows[5] ? term(19'(t3_next), 0, 1'b1) : NONE, HALF, 6);
+    end
+    b0_next <= b0;
+    b0_im_next <= b0_im;
+  end
+
+  // T, U, Q and Q' from two products each; radix 2 and 3 drop one of them
+  // output signs: sigma' is negative for phase ^ inverse; radix 4 turns Q
+  // over and leaves Q' alone
+  logic               negate_q;
+  logic               keep_q;
+  logic               negate_q2;
+  logic               keep_q2;
+  logic               in_time;
+  logic [2:0]         pair_sums;
+  logic signed [18:0] sum_t;
+  logic signed [18:0] sum_u;
+  logic signed [18:0] sum_q;
+  logic signed [18:0] sum_q2;
+  logic signed [18:0] b0_last;
+  logic signed [18:0] b0_im_last;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_pair_sums
+    (* keep *) always_ff @(posedge clk) begin
+      pair_sums[copy] <= pe_radix == 3'd3 || pe_radix == 3'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic flip;
+    flip = path_phase[3] ^ inverse;
+    negate_q <= radix4 ? !flip : flip;
+    keep_q <= radix4 ? flip : !flip;
+    negate_q2 <= !radix4 && flip;
+    keep_q2 <= radix4 || !flip;
+    in_time <= dit;
+    sum_t <= signed'(add_carry(unit_s1, pair_sums[0] ? 19'd0 : unit_v[1], 1'b0));
+    sum_u <= signed'(add_carry(pair_sums[1] ? 19'd0 : unit_s1, ~unit_v[1], 1'b1));
+    sum_q <= signed'(add_carry(unit_v[2], ~unit_v[3], 1'b1));
+    sum_q2 <= signed'(add_carry(pair_sums[2] ? 19'd0 : unit_v[2], ~unit_v[4], 1'b1));
+    b0_last <= b0_next;
+    b0_im_last <= b0_im_next;
+  end
+
+  // decimation in time keeps b + 1
+  function automatic logic [18:0] output_sum(input logic [18:0] base, input logic [18:0] addend,
+                                             input logic negate, input logic carry);
+    logic [67:0] level;
+    level = compress(34'(base), 34'(addend ^ {19{negate}}), 34'(carry));
+    level[34] = negate;
+    return level[18:0] + level[52:34];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    out_slot[1] <= signed'(output_sum(sum_t, sum_q, negate_q, in_time));
+    out_slot[4] <= signed'(output_sum(sum_t, sum_q, keep_q, in_time));
+    out_slot[2] <= signed'(output_sum(sum_u, sum_q2, negate_q2, in_time));
+    out_slot[3] <= signed'(output_sum(sum_u, sum_q2, keep_q2, in_time));
+    out_b <= b0_last;
+    out_b_im <= b0_im_last;
+  end
+
+  // decimation in frequency: hold a lane's real parts for its second pass and,
+  // for radix 4 and 5, the imaginary parts that phase B takes
+  logic [3:0] hold_re;
+  logic [1:0] hold_im;
+  logic [1:0] im_second_pass;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_hold_re
+    (* keep *) always_ff @(posedge clk) begin
+      hold_re[copy] <= path_valid[4] && !path_phase[4];
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_hold_im
+    (* keep *) always_ff @(posedge clk) begin
+      hold_im[copy] <= path_valid[4] && (two_phase ? path_phase[4] : 1'b1);
+      im_second_pass[copy] <= two_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 1; slot <= 4; slot++) begin
+      if (hold_re[slot - 1]) begin
+        held_re[slot] <= out_slot[slot];
+      end
+    end
+    if (hold_im[0]) begin
+      held_im[0] <= im_second_pass[0] ? out_slot[1] : out_slot[2];
+    end
+    if (hold_im[1]) begin
+      held_im[1] <= im_second_pass[1] ? out_slot[4] : out_slot[3];
+    end
+  end
+
+  // Halved results, (b + 1) >> 1 saturated, wait in a short line: decimation
+  // in frequency keeps only b0 there, decimation in time writes radix 4 and 5
+  // after two stages and the rest after three.
+  logic [15:0] line [1:3][6];
+  logic [3:1]  line_valid;
+  logic [3:1]  line_phase;
+  logic [3:0]  line_tag [1:3];
+  logic [1:0]  line_two_phase;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_line_two_phase
+    (* keep *) always_ff @(posedge clk) begin
+      line_two_phase[copy] <= two_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line[1][0] <= saturate(out_b >>> 1);
+    line[1][1] <= saturate(out_slot[1] >>> 1);
+    line[1][2] <= saturate(out_slot[4] >>> 1);
+    line[1][3] <= saturate((line_two_phase[0] ? out_slot[2] : out_b_im) >>> 1);
+    line[1][4] <= saturate((line_two_phase[1] ? out_slot[3] : out_slot[2]) >>> 1);
+    line[1][5] <= saturate(out_slot[3] >>> 1);
+    line[2] <= line[1];
+    line[3] <= line[2];
+    line_phase <= {line_phase[2:1], path_phase[5]};
+    line_tag[1] <= path_tag[5];
+    line_tag[2] <= line_tag[1];
+    line_tag[3] <= line_tag[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_valid <= '0;
+    end else begin
+      line_valid <= {line_valid[2:1], path_valid[5]};
+    end
+  end
+
+  // results of one lane by digit and part
+  logic [5:0]  early;
+  logic [3:0]  digit_dit;
+  logic [2:0]  digit_two_phase;
+  logic        digit_radix5;
+  logic        write_valid;
+  logic        write_phase;
+  logic [15:0] tap [6];
+  logic [15:0] product_value [MULTS][2];
+  logic [15:0] digit_re [5];
+  logic [15:0] digit_im [5];
+  logic [4:0]  enable_re;
+  logic [4:0]  enable_im;
+
+  for (genvar copy = 0; copy < 6; copy++) begin : g_early
+    (* keep *) always_ff @(posedge clk) begin
+      early[copy] <= pe_dit && (pe_radix == 3'd4 || pe_radix == 3'd5) && !pe_lane_stage;
+    end
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_digit_dit
+    (* keep *) always_ff @(posedge clk) begin
+      digit_dit[copy] <= pe_dit;
+    end
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_digit_two_phase
+    (* keep *) always_ff @(posedge clk) begin
+      digit_two_phase[copy] <= pe_radix == 3'd4 || pe_radix == 3'd5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    digit_radix5 <= pe_radix == 3'd5;
+  end
+
+  always_comb begin
+    for (int index = 0; index < 6; index++) begin
+      tap[index] = early[index] ? line[2][index] : line[3][index];
+    end
+    write_valid = early[0] ? line_valid[2] : line_valid[3];
+    write_phase = early[0] ? line_phase[2] : line_phase[3];
+    for (int mult = 0; mult < MULTS; mult++) begin
+      product_value[mult][0] = saturate(product_re[mult][19:1]);
+      product_value[mult][1] = saturate(product_im[mult][19:1]);
+    end
+
+    digit_re[0] = tap[0];
+    digit_im[0] = digit_two_phase[0] ? tap[0] : tap[3];
+    if (digit_dit[0]) begin
+      digit_re[1] = tap[1];
+      digit_im[1] = digit_two_phase[1] ? tap[1] : tap[4];
+    end else begin
+      digit_re[1] = product_value[0][0];
+      digit_im[1] = product_value[0][1];
+    end
+    if (digit_dit[1]) begin
+      digit_re[2] = digit_two_phase[2] ? tap[3] : tap[2];
+      digit_im[2] = digit_two_phase[2] ? tap[3] : tap[5];
+    end else begin
+      digit_re[2] = digit_two_phase[2] ? product_value[0][0] : product_value[1][0];
+      digit_im[2] = digit_two_phase[2] ? product_value[0][1] : product_value[1][1];
+    end
+    if (digit_dit[2]) begin
+      digit_re[3] = digit_radix5 ? tap[4] : tap[2];
+      digit_im[3] = digit_re[3];
+    end else begin
+      digit_re[3] = product_value[1][0];
+      digit_im[3] = product_value[1][1];
+    end
+    if (digit_dit[3]) begin
+      digit_re[4] = line[3][2];
+      digit_im[4] = line[2][2];
+    end else begin
+      digit_re[4] = product_value[1][0];
+      digit_im[4] = product_value[1][1];
+    end
+
+    enable_re = '0;
+    enable_im = '0;
+    enable_re[0] = write_valid && !(two_phase && write_phase);
+    enable_im[0] = write_valid && (!two_phase || write_phase);
+    if (dit) begin
+      if (two_phase) begin
+        enable_re[3:1] = {3{enable_re[0]}};
+        enable_im[3:1] = {3{enable_im[0]}};
+        enable_re[4] = radix5 && write_valid && write_phase;
+        enable_im[4] = enable_re[4];
+      end else begin
+        enable_re[1] = write_valid;
+        enable_im[1] = write_valid;
+        enable_re[2] = write_valid && radix3;
+        enable_im[2] = write_valid && radix3;
+      end
+    end else begin
+      enable_re[1] = write_valid && (two_phase ? write_phase : 1'b1);
+      enable_re[2] = write_valid && (two_phase ? !write_phase : radix3);
+      enable_re[3] = write_valid && (radix5 ? !write_phase : radix4 && write_phase);
+      enable_re[4] = write_valid && radix5 && write_phase;
+      enable_im[4:1] = enable_re[4:1];
+    end
+  end
+
+  // Scatter: rotate digits to banks, then write the lane; a lane stage writes
+  // digit d to lane d of one bank. The bank selects are set one cycle ahead.
+  logic [3:0]  next_tag;
+  logic [3:0]  write_tag;
+  logic [15:0] bank_select;
+  logic [11:0] lane_stage_copy;
+  logic [31:0] bank_result [4];
+  logic [3:0]  bank_enable_re;
+  logic [3:0]  bank_enable_im;
+  logic [15:0] out_re [4][4];
+  logic [15:0] out_im [4][4];
+  logic [15:0] extra_re [4];
+  logic [15:0] extra_im [4];
+
+  assign next_tag = early[1] ? line_tag[1] : line_tag[2];
+
+  always_ff @(posedge clk) begin
+    write_tag <= next_tag;
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_bank_select
+    (* keep *) always_ff @(posedge clk) begin
+      bank_select[index] <= 2'(index / 4) - (lane_stage ? 2'd0 : next_tag[3:2]) == 2'(index % 4);
+    end
+  end
+
+  for (genvar copy = 0; copy < 12; copy++) begin : g_lane_stage
+    (* keep *) always_ff @(posedge clk) begin
+      lane_stage_copy[copy] <= pe_lane_stage;
+    end
+  end
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_result[bank] = result[3'(2'(bank - 32'(result_rotation)))];
-      bank_valid[bank] = result_valid[3'(2'(bank - 32'(result_rotation)))];
+      bank_result[bank] = '0;
+      bank_enable_re[bank] = 1'b0;
+      bank_enable_im[bank] = 1'b0;
+      for (int digit = 0; digit < 4; digit++) begin
+        bank_result[bank] = bank_result[bank] | ({32{bank_select[4 * bank + digit]}} & {digit_im[digit], digit_re[digit]});
+        bank_enable_re[bank] = bank_enable_re[bank] | (bank_select[4 * bank + digit] && enable_re[digit]);
+        bank_enable_im[bank] = bank_enable_im[bank] | (bank_select[4 * bank + digit] && enable_im[digit]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (pe_lane_stage) begin
-          if (result_valid[lane] && 2'(bank) == result_rotation) begin
-            out_word[bank][32 * lane +: 32] <= result[lane];
-          end
-        end else if (bank_valid[bank] && 2'(lane) == result_lane) begin
-          out_word[bank][32 * lane +: 32] <= bank_result[bank];
+        logic [31:0] value;
+        logic        write_re;
+        logic        write_im;
+        value = bank_result[bank];
+        if (bank != lane && lane_stage_copy[bank * 3 + (lane < bank ? lane : lane - 1)]) begin
+          value = bank_result[lane];
+        end
+        if (lane_stage) begin
+          write_re = bank_enable_re[lane] && 2'(bank) == write_tag[3:2];
+          write_im = bank_enable_im[lane] && 2'(bank) == write_tag[3:2];
+        end else begin
+          write_re = bank_enable_re[bank] && 2'(lane) == write_tag[1:0];
+          write_im = bank_enable_im[bank] && 2'(lane) == write_tag[1:0];
+        end
+        if (write_re) begin
+          out_re[bank][lane] <= value[15:0];
+        end
+        if (write_im) begin
+          out_im[bank][lane] <= value[31:16];
         end
       end
     end
-    if (result_valid[4] && !pe_lane_stage) begin
-      out_extra[32 * result_lane +: 32] <= result[4];
+    for (int lane = 0; lane < 4; lane++) begin
+      if (enable_re[4] && !lane_stage && 2'(lane) == write_tag[1:0]) begin
+        extra_re[lane] <= digit_re[4];
+      end
+      if (enable_im[4] && !lane_stage && 2'(lane) == write_tag[1:0]) begin
+        extra_im[lane] <= digit_im[4];
+      end
     end
   end
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      eng_sp_wdata[128 * bank +: 128] = pe_write_extra[bank] ? out_extra : out_word[bank];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (pe_write_extra[bank]) begin
+          eng_sp_wdata[128 * bank + 32 * lane +: 32] = {extra_im[lane], extra_re[lane]};
+        end else begin
+          eng_sp_wdata[128 * bank + 32 * lane +: 32] = {out_im[bank][lane], out_re[bank][lane]};
+        end
+      end
     end
   end
 

@@ -1,19 +1,20 @@
 module ultx_twiddle_multiplier (
   input  logic               clk,
   input  logic               dit,
-  input  logic signed [20:0] data_re,
-  input  logic signed [20:0] data_im,
+  input  logic signed [18:0] data_re,
+  input  logic signed [18:0] data_im,
   input  logic signed [15:0] twiddle_re,
   input  logic signed [15:0] twiddle_im,
-  output logic signed [37:0] product_re,
-  output logic signed [37:0] product_im
+  output logic signed [19:0] product_re,
+  output logic signed [19:0] product_im
 );
 
-  localparam int WIDTH = 38;
+  // a butterfly output times a table twiddle stays below 2^32 in magnitude
+  localparam int WIDTH = 34;
 
   // Each partial product keeps its sign as an inverted top bit instead of a
   // sign extension. This constant restores the sixteen signs of a part.
-  localparam logic [WIDTH-1:0] SIGNS = -(WIDTH'(2) * (WIDTH'(1) << 21) * WIDTH'(21845));
+  localparam logic [WIDTH-1:0] SIGNS = -(WIDTH'(2) * (WIDTH'(1) << 19) * WIDTH'(21845));
 
   function automatic logic [2:0] booth_digit(input logic signed [15:0] factor, input int index);
     if (index == 0) begin
@@ -22,24 +23,24 @@ module ultx_twiddle_multiplier (
     return {factor[2 * index + 1], factor[2 * index], factor[2 * index - 1]};
   endfunction
 
-  function automatic logic [WIDTH-1:0] partial(input logic signed [20:0] data, input logic [2:0] digit,
+  function automatic logic [WIDTH-1:0] partial(input logic signed [18:0] data, input logic [2:0] digit,
                                                input logic negate, input int position);
     logic one;
     logic two;
-    logic [21:0] value;
+    logic [19:0] value;
     one = digit[1] ^ digit[0];
     two = (digit[2] && !digit[1] && !digit[0]) || (!digit[2] && digit[1] && digit[0]);
     value = '0;
     if (one) begin
-      value = 22'(data);
+      value = 20'(data);
     end
     if (two) begin
-      value = 22'(data) << 1;
+      value = 20'(data) << 1;
     end
     if (digit[2] ^ negate) begin
       value = ~value;
     end
-    return WIDTH'({!value[21], value[20:0]}) << position;
+    return WIDTH'({!value[19], value[18:0]}) << position;
   endfunction
 
   function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] first, input logic [WIDTH-1:0] second,
@@ -124,13 +125,18 @@ module ultx_twiddle_multiplier (
     return {level4[3], level4[2], level4[1], level4[0]};
   endfunction
 
-  function automatic logic [WIDTH-1:0] finish(input logic [4*WIDTH-1:0] rows);
+  // bits 33:14 of the sum; the rows below bit 14 give only their carry
+  function automatic logic [19:0] finish(input logic [4*WIDTH-1:0] rows);
     logic [WIDTH-1:0] level1 [3];
     logic [WIDTH-1:0] level2 [2];
+    logic [14:0]      low;
+    logic [20:0]      high;
     {level1[1], level1[0]} = compress(rows[0 +: WIDTH], rows[WIDTH +: WIDTH], rows[2*WIDTH +: WIDTH]);
     level1[2] = rows[3*WIDTH +: WIDTH];
     {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
-    return level2[0] + level2[1];
+    low = {1'b0, level2[0][13:0]} + {1'b0, level2[1][13:0]};
+    high = {level2[0][33:14], 1'b1} + {level2[1][33:14], low[14]};
+    return high[20:1];
   endfunction
 
   logic [4*WIDTH-1:0] re_saved;
