@@ -51,7 +51,20 @@ A run plays one case folder of tests/cases, written by the reference model.
      - line counts of the other files
 
 A missing, empty, short or long file fails the run, and so does a case.txt
-without the first strobe, the status flags or the final TA_APPLIED.
+without the first strobe, the status flags or the final TA_APPLIED. qam.hex
+alone may have no line, in a case without data symbols.
+
+Only the workload case loads the whole twiddle store (940 entries in address
+order, ahead of the other registers), so that the boot order that software
+follows is exercised once. Every other csr.hex loads just the entries that
+the reference model reads for the case's DFTs, IFFTs and reference
+sequences, which is the W4096 octant (entries 0 to 511) and the few entries
+of the 729 and 125 tables that its sizes need, about 520 entries. The
+generator fails if the model reads an entry that csr.hex does not load. The
+other entries hold whatever the store held before, so an output that
+depends on an entry the model does not read becomes a mismatch when the
+store starts from random contents, as in gate-level simulation. Loading 940
+entries takes about 42,000 core cycles, as long as a symbol period.
 
 The first strobe is driven the lead of case.txt after the cycle in which the
 bench sees the acknowledge of the RUN write. That cycle is later than the one
@@ -180,20 +193,23 @@ TA_APPLIED 3,000 cycles after the strobe.
      - dmrs_short
      - earliest
      - DMRS at 1 to 5 resource blocks, Zadoff-Chu at 36, SRS at 4 resource
-       blocks, with the short-sequence table from csr.hex
+       blocks, with the short-sequence table from csr.hex; no data symbol,
+       so qam_ready must stay 0
    * - test=ta
      - ta
      - lead without catch-up
-     - timing advance up to 63, a refused step, steps back
+     - timing advance from 62 up to 63, a refused step, a step back
    * - test=ta_low
      - ta_low
      - earliest
-     - timing advance down to -64, a refused step, pacing of 2 symbols
+     - timing advance down to -64, a refused step, pacing of 2 symbols, a
+       step back after the target changes
    * - test=slots
      - slots
      - lead without catch-up
-     - slot 0 and two symbols of slot 1, allocations changing every symbol,
-       bank 1 written and selected by late writes, SYM_INDEX with its bank
+     - slot 0 and symbol 0 of slot 1, allocations changing every symbol,
+       bank 1 written and selected by late writes, a DMRS with the long
+       prefix from bank 1's reference configuration, SYM_INDEX with its bank
    * - test=rotator
      - rotator
      - lead without catch-up
@@ -207,8 +223,8 @@ TA_APPLIED 3,000 cycles after the strobe.
    * - test=reset
      - small
      - lead without catch-up, after symbol 0's input in the first burst
-     - each reset alone in mid-traffic, then the case with random gaps in
-       the QAM stream
+     - each reset alone in mid-traffic, then symbols 0 and 1 of the case
+       with random gaps in the QAM stream
 
 The workload run checks CYC_MAX against the port timing that it sees: the
 value must not exceed the shortest strobe period of the slot, every symbol
@@ -227,7 +243,9 @@ read as 0. The last short-sequence word holds 16 bits, because the table of
 read back 0 and change no mapped register. A write to CYC_MAX clears it, and
 writing ones to STATUS while idle leaves it 0. Both 32-bit halves of twiddle
 words in both macros are written and read while idle. A QAM beat is offered
-all along, and qam_ready must stay 0.
+all along, and qam_ready must stay 0. After csr.hex has been written, every
+97th entry that it loads and the last one it loads (in the second macro) are
+read back.
 
 Errors
 ~~~~~~
@@ -292,8 +310,8 @@ are offered all through it.
        after it
      - ID reads 0x554C5458; FREQ_WORD, CTRL, REF_AMPL, TA_RATE, DESC and
        STATUS read their reset values; no beat is taken
-   * - the case again with random gaps in the QAM stream, without loading
-       the twiddles
+   * - symbols 0 and 1 of the case again with random gaps in the QAM
+       stream, without loading the twiddles
      - bit-exact, since a core reset keeps the twiddle store
    * - register reset 2,700 cycles into symbol 1, with a descriptor write of
        bank 1 in flight; a read of ID in the first cycle after it
@@ -346,6 +364,10 @@ logic that reads the macro a cycle late fails.
      $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
      tb/ultx_tb.sv
    build/bench/Vultx_tb +test=workload +period_ns=0.904
+
+Each run costs about one second of Verilator time per symbol period, so the
+cases keep only the symbols that carry a check of their own. The signoff
+command reports the total of the eleven runs.
 
 +lead_extra=N delays every first strobe by N cycles beyond the lead of
 case.txt. No run of design.json sets it. It serves to look past a design that

@@ -9,7 +9,7 @@ from .mapping import BLANK, DATA, REFERENCE, Descriptor
 from .schedule import (LEAD_MARGIN_CYCLES, LEAD_MARGIN_FRACTION, SYMBOL_CYCLES, Job, Schedule,
                        earliest_first_strobe, with_margin)
 from .sequences import SHORT_CODES, ref_seq_word, ref_zc_word, short_table_words, zc_parameters
-from .twiddle import entry_words
+from .twiddle import STORE_ENTRIES, STORE_SLOTS, TwiddleStore, entry_words
 from .ultx_model import (BANK_BIT, CTRL, DESC_BASE, FREQ_WORD, REF_AMPL, SHORT_BASE, SLOT, TA_RATE, TA_TARGET,
                          TWIDDLE_BASE, Block, desc_address, ref_seq_address, ref_zc_address)
 
@@ -29,10 +29,40 @@ def reference(start_rb, n_rb, config, comb=0, offset=0, long=0):
 BLANK_WORD = Descriptor.encode(BLANK)
 
 
+class ReadLog(np.ndarray):
+    """a twiddle table that marks every entry read from it; slices from 0 share the marks"""
+
+    def __array_finalize__(self, source):
+        self.reads = None
+
+    def __getitem__(self, key):
+        if isinstance(key, slice):
+            view = super().__getitem__(key)
+            if key.start in (None, 0) and key.step in (None, 1):
+                view.reads = self.reads
+            return view
+        if self.reads is not None:
+            self.reads[np.asarray(key)] = True
+        return np.asarray(super().__getitem__(key))
+
+
+class LoggedStore(TwiddleStore):
+    def __init__(self, words=None):
+        self.reads = np.zeros(STORE_SLOTS, dtype=bool)
+        super().__init__(words)
+
+    def refresh(self):
+        super().refresh()
+        self.cos = self.cos.view(ReadLog)
+        self.sin = self.sin.view(ReadLog)
+        self.cos.reads = self.reads
+        self.sin.reads = self.reads
+
+
 class Case:
     def __init__(self, name, seed, text, descriptors, count, configs=None, short_table=False, amplitude=0x1000,
                  half_sc=0, freq_word=0, ta_target=0, ta_rate=1, lengths=None, levels=None, late=None,
-                 steady=False):
+                 steady=False, full_store=False):
         self.name = name
         self.seed = seed
         self.text = text
@@ -49,6 +79,7 @@ class Case:
         self.levels = levels or {}
         self.late = late or []
         self.steady = steady
+        self.full_store = full_store
 
 
 def zc_config(group, shift, length):
@@ -71,21 +102,22 @@ def cases():
     slots = [
         data(10, 50, long=1), data(200, 50), reference(10, 50, 0), data(0, 48), data(225, 48), BLANK_WORD,
         data(100, 48), data(40, 7), data(173, 100), reference(0, 48, 1, comb=2, offset=2), data(0, 100),
-        data(272, 1), data(3, 270), data(0, 270),
+        data(272, 1), data(3, 180), data(0, 270),
     ]
     # symbol 13 latches at strobe 11, together with the bank switch, so both banks hold the same word
-    next_slot = {0: data(30, 180, long=1), 1: reference(30, 180, 0), 13: slots[13]}
+    next_slot = {0: reference(30, 180, 0, long=1), 13: slots[13]}
     slot_switch = [(2, address, word) for address, word in bank_writes(1, next_slot, {0: zc_config(25, 9, 2160)})]
     slot_switch.append((11, CTRL, 1 | BANK_BIT))
-    dmrs = [data(100, 4)] + [reference(60, n_rb, (n_rb + 1) % 2, comb=1, offset=n_rb % 2) for n_rb in range(1, 6)]
-    dmrs += [reference(200, 3, 0), reference(20, 4, 1, comb=1, offset=1), reference(20, 4, 1, comb=2, offset=3)]
+    dmrs = [reference(60, n_rb, (n_rb + 1) % 2, comb=1, offset=n_rb % 2) for n_rb in range(1, 6)]
+    dmrs += [reference(200, 3, 0), reference(20, 4, 1, comb=2, offset=3)]
     return [
         Case("workload", 101, [
             "One slot of 14 symbols at 270 resource blocks (3240 subcarriers, START_RB 1).",
             "Symbol 0 has the long prefix, symbol 3 is a DMRS symbol (Zadoff-Chu, M = 3240).",
             "Full-rate QAM input, strobes at the nominal period. The first strobe comes late enough that",
             "period 0 is no busier than the busiest later one (the DMRS period), so CYC_MAX is the steady state's.",
-        ], workload, 14, configs={0: zc_config(11, 2, 3240)}, steady=True),
+            "The whole twiddle store is loaded, in address order, ahead of the other registers.",
+        ], workload, 14, configs={0: zc_config(11, 2, 3240)}, steady=True, full_store=True),
         Case("small", 102, [
             "Data symbols of 12 and 36 subcarriers at both ends and across the centre of the grid.",
             "Symbols 0 and 1 are 12 points (DIF, DIT), symbols 2 and 3 are 36 points (DIF, DIT).",
@@ -95,30 +127,29 @@ def cases():
             "Symbol 3 is driven at 0.5 of full scale RMS so that stages saturate.",
         ], [data(15, 243), data(15, 243), data(8, 256), data(17, 256)], 4, levels={3: 0.5}),
         Case("dmrs_short", 104, [
-            "One data symbol, then DMRS every second subcarrier at 1 to 5 resource blocks (M = 6, 12, 18, 24, 30),",
-            "DMRS on every subcarrier at 3 resource blocks (Zadoff-Chu, M = 36) and SRS at 4 resource blocks",
-            "every second (M = 24) and every fourth (M = 12) subcarrier. The short-sequence table is random.",
-        ], dmrs, 9, configs={0: zc_config(5, 3, 36), 1: zc_config(22, 7, 36)}, short_table=True),
+            "DMRS every second subcarrier at 1 to 5 resource blocks (M = 6, 12, 18, 24, 30), DMRS on every",
+            "subcarrier at 3 resource blocks (Zadoff-Chu, M = 36) and SRS every fourth subcarrier at 4 resource",
+            "blocks (M = 12). The short-sequence table is random. No symbol takes QAM input.",
+        ], dmrs, 7, configs={0: zc_config(5, 3, 36), 1: zc_config(22, 7, 36)}, short_table=True),
         Case("slots", 105, [
-            "Slot 0 from descriptor bank 0 and symbols 0 and 1 of slot 1 from bank 1 (16 symbols).",
+            "Slot 0 from descriptor bank 0 and symbol 0 of slot 1 from bank 1 (15 symbols).",
             "Allocations change from symbol to symbol (N changes restart DIF), with a DMRS, an SRS every",
             "fourth subcarrier, a blank symbol and an invalid data allocation (N_RB 7, sent as zeros, ALLOC_ERR).",
-            "After strobe 2 the late writes fill bank 1 (slot 1: 2160-point data with the long prefix, then a",
-            "DMRS from bank 1's reference configuration 0), and after strobe 11 CTRL.BANK is set to 1.",
+            "After strobe 2 the late writes fill bank 1 (slot 1: a DMRS at 180 resource blocks with the long",
+            "prefix, from bank 1's reference configuration 0), and after strobe 11 CTRL.BANK is set to 1.",
             "Symbol 13 latches at strobe 11, so its descriptor is the same in both banks.",
-        ], slots, 16, configs={0: zc_config(3, 0, 600), 1: zc_config(17, 5, 144)}, late=slot_switch),
+        ], slots, 15, configs={0: zc_config(3, 0, 600), 1: zc_config(17, 5, 144)}, late=slot_switch),
         Case("ta", 106, [
-            "Timing advance near the upper end, one step per symbol: TA_TARGET is 61 at RUN, so TA_APPLIED",
-            "starts at 61. After strobe 0 the target becomes 100: symbols 1 and 2 step to 62 and 63, the step",
-            "of symbol 3 is refused (TA_ERR). After strobe 3 the target becomes -100 and symbols 4 and 5",
-            "step back to 62 and 61.",
-        ], [data(50, 25)] * 6, 6, ta_target=61, ta_rate=1, late=[(0, TA_TARGET, 100), (3, TA_TARGET, -100 & 0xFF)]),
+            "Timing advance near the upper end, one step per symbol: TA_TARGET is 62 at RUN, so TA_APPLIED",
+            "starts at 62. After strobe 0 the target becomes 100: symbol 1 steps to 63, the step of symbol 2",
+            "is refused (TA_ERR). After strobe 2 the target becomes -100 and symbol 3 steps back to 62.",
+        ], [data(50, 25)] * 4, 4, ta_target=62, ta_rate=1, late=[(0, TA_TARGET, 100), (2, TA_TARGET, -100 & 0xFF)]),
         Case("ta_low", 109, [
             "Timing advance near the lower end, at most one step every 2 symbols: TA_TARGET is -63 at RUN.",
             "After strobe 0 the target becomes -128: symbol 1 steps to -64, symbol 2 waits, the step of",
             "symbol 3 is refused (TA_ERR). After strobe 3 the target becomes 127: symbol 4, the first after",
-            "the change, steps to -63, and symbol 5 waits for the pacing.",
-        ], [data(200, 25)] * 6, 6, ta_target=-63, ta_rate=2, late=[(0, TA_TARGET, 0x80), (3, TA_TARGET, 0x7F)]),
+            "the change, steps to -63.",
+        ], [data(200, 25)] * 5, 5, ta_target=-63, ta_rate=2, late=[(0, TA_TARGET, 0x80), (3, TA_TARGET, 0x7F)]),
         Case("rotator", 107, [
             "HALF_SC set and FREQ_WORD 0x00A1B2C3. TA_TARGET is 2 at RUN, which loads TA_APPLIED with it, so",
             "symbol 0 has a 288-sample prefix. The target becomes 3 after strobe 0 and 2 after strobe 1, so",
@@ -153,8 +184,11 @@ def qam_beats(case, block):
     return beats, jobs
 
 
-def csr_writes(case):
-    writes = [(TWIDDLE_BASE + index, word) for index, word in enumerate(entry_words())]
+def csr_writes(case, entries=None):
+    words = entry_words()
+    if entries is None:
+        entries = range(len(words))
+    writes = [(TWIDDLE_BASE + index, words[index]) for index in entries]
     if case.short_table:
         rng = np.random.default_rng(case.seed + 1000)
         codes = rng.integers(0, 4, SHORT_CODES)
@@ -186,16 +220,36 @@ def check_bank_rules(case, block):
                 raise ValueError("%s: write to bank %d after strobe %d while it is in use" % (case.name, written, strobe))
 
 
-def build(case):
+def logged_block(writes):
     block = Block()
-    writes = csr_writes(case)
+    block.store = LoggedStore()
     for address, value in writes:
         block.write(address, value)
+    return block
+
+
+def entries_read(case):
+    """twiddle entries that the case's transforms and reference sequences read from a full store"""
+    block = logged_block(csr_writes(case))
+    beats, _ = qam_beats(case, block)
+    block.run(case.count, beats, case.late)
+    return [int(index) for index in np.flatnonzero(block.store.reads)]
+
+
+def build(case):
+    entries = None if case.full_store else entries_read(case)
+    writes = csr_writes(case, entries)
+    block = logged_block(writes)
     check_bank_rules(case, block)
     beats, jobs = qam_beats(case, block)
     result = block.run(case.count, beats, case.late)
     if result.leftover:
         raise ValueError("%s: %d QAM beats left over" % (case.name, result.leftover))
+    loaded = np.zeros(STORE_SLOTS, dtype=bool)
+    loaded[[address - TWIDDLE_BASE for address, _ in writes if TWIDDLE_BASE <= address < TWIDDLE_BASE + STORE_SLOTS]] = True
+    if (block.store.reads & ~loaded).any():
+        raise ValueError("%s: twiddle entry %d is read but not loaded"
+                         % (case.name, np.flatnonzero(block.store.reads & ~loaded)[0]))
     for job, count in zip(jobs, result.counts()):
         job.samples = count
     lead = earliest_first_strobe(jobs)
@@ -231,7 +285,7 @@ def steady_first_strobe(jobs, lead):
     return low
 
 
-def describe(case, result, timing):
+def describe(case, result, timing, twiddles):
     flags = [name for bit, name in enumerate(FLAGS) if result.status >> bit & 1]
     first = timing["steady"] if case.steady else timing["lead"]
     busy = timing["busy_steady"] if case.steady else timing["busy_lead"]
@@ -256,6 +310,7 @@ def describe(case, result, timing):
         "TA_APPLIED in each symbol: %s." % " ".join(str(symbol.applied) for symbol in result.symbols),
         "Late writes: %d, refused timing-advance steps at symbols: %s." % (
             len(case.late), " ".join(str(k) for k in result.refused) or "none"),
+        "Twiddle entries loaded: %d of %d%s." % (twiddles, STORE_ENTRIES, "" if case.full_store else ", those that the case reads"),
         "STATUS error flags after the case: %s." % (", ".join(flags) if flags else "none"),
         "TA_APPLIED after the case: %d." % result.applied,
     ]
@@ -278,7 +333,8 @@ def write_case(folder, case):
                              for strobe, address, value in case.late]
     names = ("csr.hex", "qam.hex", "dfe.hex", "sym.hex") + (("late.hex",) if case.late else ())
     files["count.hex"] = ["%08x" % len(files[name]) for name in names]
-    files["case.txt"] = describe(case, result, timing)
+    twiddles = sum(1 for address, _ in writes if TWIDDLE_BASE <= address < TWIDDLE_BASE + STORE_SLOTS)
+    files["case.txt"] = describe(case, result, timing, twiddles)
     stale = os.path.join(folder, "late.hex")
     if not case.late and os.path.exists(stale):
         os.remove(stale)

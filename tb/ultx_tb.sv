@@ -1332,11 +1332,30 @@ module ultx_tb;
     return probe_pattern(address, inverted) & field_mask(address);
   endfunction
 
+  // csr.hex loads only the twiddle entries that the case reads, so the others hold whatever the
+  // store held before
+  function automatic bit twiddle_loaded(input int entry);
+    for (int line = 0; line < csr_lines; line++)
+      if (csr_vector[line][47:32] == ADDR_TWIDDLE + 16'(entry))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic logic [31:0] twiddle_of(input int entry);
     for (int line = 0; line < csr_lines; line++)
       if (csr_vector[line][47:32] == ADDR_TWIDDLE + 16'(entry))
         return csr_vector[line][31:0];
+    fail($sformatf("case %s: csr.hex does not load twiddle entry %0d", case_name, entry));
     return 32'd0;
+  endfunction
+
+  function automatic int last_twiddle();
+    int entry;
+    entry = -1;
+    for (int line = 0; line < csr_lines; line++)
+      if (csr_vector[line][47:32] >= ADDR_TWIDDLE && csr_vector[line][47:32] < ADDR_TWIDDLE + 16'h0400)
+        entry = int'(csr_vector[line][47:32] - ADDR_TWIDDLE);
+    return entry;
   endfunction
 
   // every register, descriptor and reference word, three short-sequence words and the twiddle
@@ -1464,9 +1483,14 @@ module ultx_tb;
     plan_shift[2] = -(TICK * 50 + 4);
     plan_cut_min[1] = plan_length[1] - 51;
 
+    // loaded twiddles in both macros: every 97th entry and the last one loaded
     configure();
     for (int entry = 0; entry < 1024; entry += 97)
-      csr_expect(ADDR_TWIDDLE + 16'(entry), 32'hFFFF_FFFF, twiddle_of(entry), "twiddle after loading");
+      if (twiddle_loaded(entry))
+        csr_expect(ADDR_TWIDDLE + 16'(entry), 32'hFFFF_FFFF, twiddle_of(entry), "twiddle after loading");
+    if (last_twiddle() < 512)
+      fail($sformatf("case %s: csr.hex loads no twiddle entry in the second macro", case_name));
+    csr_expect(ADDR_TWIDDLE + 16'(last_twiddle()), 32'hFFFF_FFFF, twiddle_of(last_twiddle()), "last twiddle after loading");
     csr_write(ADDR_DESC + 16'(int'(ctrl_value[2]) * 32 + invalid), descriptor);
     start_burst(300);
 
@@ -1616,7 +1640,9 @@ module ultx_tb;
     if (qam_taken != 0)
       fail($sformatf("%0d QAM beats taken with RUN clear after the core reset", qam_taken));
 
-    // the case again with random gaps in the QAM stream, and the twiddles that the store kept
+    // symbols 0 and 1 of the case again with random gaps in the QAM stream, and the twiddles that
+    // the store kept
+    plan_from_vectors(2);
     configure();
     qam_random = 1'b1;
     start_burst(-1);

@@ -15,7 +15,8 @@ from model.mapping import DATA, INVALID, REFERENCE, Descriptor, bin_of, place
 from model.output import OutputStage, TimingAdvance
 from model.twiddle import TwiddleStore, entry_words, reference_entries, store_image
 from model.ultx_model import MISS_ERR, Block
-from model.vectors import Case, cases, check_bank_rules, csr_writes, data, qam_beats, write_case
+from model import vectors
+from model.vectors import Case, build, cases, check_bank_rules, csr_writes, data, entries_read, qam_beats, write_case
 
 CASES = os.path.join(ROOT, "tests", "cases")
 FILES = ("csr.hex", "qam.hex", "dfe.hex", "sym.hex", "count.hex", "case.txt")
@@ -404,8 +405,31 @@ def test_late_write_checks_fail_on_bad_cases():
 def test_bank_switch_takes_slot_one_from_bank_one():
     slots = next(c for c in cases() if c.name == "slots")
     latches = configured(slots).latched(slots.count, slots.late)
-    assert [latch[0] for latch in latches] == [0] * 14 + [1, 1]
-    assert latches[14][1] != latches[0][1] and latches[15][2] != latches[2][2]
+    assert [latch[0] for latch in latches] == [0] * 14 + [1]
+    assert latches[14][1] != latches[0][1] and latches[14][2] != latches[2][2]
+
+
+def loaded_twiddles(folder):
+    return [int(line[:4], 16) - 0x400 for line in hex_lines(folder, "csr.hex") if 0x400 <= int(line[:4], 16) < 0x800]
+
+
+def test_cases_load_the_twiddles_they_read():
+    for case in cases():
+        loaded = loaded_twiddles(os.path.join(CASES, case.name))
+        if case.full_store:
+            assert loaded == list(range(940))
+            continue
+        assert loaded == entries_read(case)
+        # every IFFT reads the whole W4096 octant
+        assert set(range(512)) <= set(loaded) < set(range(940))
+
+
+def test_missing_twiddle_fails_the_build(monkeypatch):
+    case = next(c for c in cases() if c.name == "qam_length")
+    needed = entries_read(case)
+    monkeypatch.setattr(vectors, "entries_read", lambda c: [e for e in needed if e != needed[-1]])
+    with pytest.raises(ValueError, match="read but not loaded"):
+        build(case)
 
 
 def test_case_compare_fails_on_changed_sample(tmp_path):
@@ -448,7 +472,10 @@ def test_committed_cases_are_consistent():
         counts = [int(value, 16) for value in lines["count.hex"]]
         names = ("csr.hex", "qam.hex", "dfe.hex", "sym.hex") + ((LATE,) if LATE in contents else ())
         assert counts == [len(lines[key]) for key in names]
-        assert all(count > 0 for count in counts)
+        # a case of reference symbols alone has no QAM beat
+        data_symbols = sum(Descriptor(word).kind == DATA for word in next(c for c in cases() if c.name == name).descriptors)
+        assert all(count > 0 for key, count in zip(names, counts) if key != "qam.hex")
+        assert (counts[1] > 0) == (data_symbols > 0)
         assert all(len(line) == 14 for line in lines[LATE])
         assert [int(line[:2], 16) for line in lines[LATE]] == sorted(int(line[:2], 16) for line in lines[LATE])
         assert all(len(line) == 12 for line in lines["csr.hex"])
