@@ -69,9 +69,9 @@ module ultx_agu (
     return location;
   endfunction
 
-  logic [7:0] weight_a [POSITIONS];
-  logic [7:0] weight_b [POSITIONS];
-  logic [7:0] offset_b;
+  logic [POSITIONS-1:0][7:0] weight_a;
+  logic [POSITIONS-1:0][7:0] weight_b;
+  logic [7:0]                offset_b;
 
   // only one field of the map's result is needed at each use
   /* verilator lint_off UNUSEDSIGNAL */
@@ -88,16 +88,19 @@ module ultx_agu (
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // the size holds through a transform, so the weights are taken once per stage
   always_ff @(posedge clk) begin
     location_t four;
     logic [7:0] base_b;
-    four = '0;
-    four.d5 = 9'd4;
-    base_b = address_of(four, size);
-    offset_b <= base_b;
-    for (int position = 0; position < POSITIONS; position++) begin
-      weight_a[position] <= address_of(unit_location(position, 1'b0), size);
-      weight_b[position] <= position == 16 ? 8'd0 : address_of(unit_location(position, 1'b1), size) - base_b;
+    if (stage_start) begin
+      four = '0;
+      four.d5 = 9'd4;
+      base_b = address_of(four, size);
+      offset_b <= base_b;
+      for (int position = 0; position < POSITIONS; position++) begin
+        weight_a[position] <= address_of(unit_location(position, 1'b0), size);
+        weight_b[position] <= position == 16 ? 8'd0 : address_of(unit_location(position, 1'b1), size) - base_b;
+      end
     end
   end
 
@@ -335,14 +338,12 @@ module ultx_agu (
 
   always_ff @(posedge clk) begin
     logic second;
-    logic [7:0] weight [POSITIONS];
+    logic [POSITIONS-1:0][7:0] weight;
     logic [95:0] i2_term;
     logic [95:0] d3_term;
     logic [95:0] d5_term;
     second = word_d5[2:0] == 3'd4;
-    for (int position = 0; position < POSITIONS; position++) begin
-      weight[position] = second ? weight_b[position] : weight_a[position];
-    end
+    weight = second ? weight_b : weight_a;
     i2_term = '0;
     d3_term = '0;
     d5_term = '0;

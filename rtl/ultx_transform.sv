@@ -271,30 +271,21 @@ module ultx_transform (
   // The stage plan above moves four cycles after a stage's last group, while
   // that group's own events are still on their way, so every group carries its
   // radix down the event line.
-  logic       line_valid [1:29];
-  logic [2:0] line_radix [1:29];
-  logic       line_lane [1:29];
+  logic [29:1]       line_valid;
+  logic [29:1][2:0]  line_radix;
+  logic [29:1]       line_lane;
 
   always_ff @(posedge clk) begin
     if (!rst_n || cancel) begin
-      for (int position = 1; position <= 29; position++) begin
-        line_valid[position] <= 1'b0;
-      end
+      line_valid <= '0;
     end else begin
-      line_valid[1] <= group_start;
-      for (int position = 2; position <= 29; position++) begin
-        line_valid[position] <= line_valid[position - 1];
-      end
+      line_valid <= {line_valid[28:1], group_start};
     end
   end
 
   always_ff @(posedge clk) begin
-    line_radix[1] <= radix;
-    line_lane[1] <= lane;
-    for (int position = 2; position <= 29; position++) begin
-      line_radix[position] <= line_radix[position - 1];
-      line_lane[position] <= line_lane[position - 1];
-    end
+    line_radix <= {line_radix[28:1], radix};
+    line_lane <= {line_lane[28:1], lane};
   end
 
   // class of a group: 0 four-cycle groups, 1 radix-4 words, 2 radix-5 words

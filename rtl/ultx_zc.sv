@@ -48,42 +48,53 @@ module ultx_zc (
 
   // short-sequence table, 1800 codes of 2 bits; word 112 holds only 8 codes
   localparam int TABLE_WORDS = 113;
+  localparam int GROUP_WORDS = 8;
+  localparam int TABLE_GROUPS = (TABLE_WORDS + GROUP_WORDS - 1) / GROUP_WORDS;
 
   logic [TABLE_WORDS-2:0][31:0] table_words;
   logic [15:0]                  table_tail;
-  logic [TABLE_WORDS-1:0]       table_clk;
+  logic [TABLE_GROUPS-1:0]      group_clk;
+  logic [TABLE_WORDS-1:0]       word_write;
   logic [6:0]                   table_address;
   logic [31:0]                  table_word;
   logic [10:0]                  code_index;
   logic [1:0]                   code;
 
-  // a clock gate per word in place of a hold multiplexer on every bit; in reset every gate opens and the
-  // table is cleared through the shared write data
+  // a clock gate per group of eight words, each word holding through its own enable; in reset every word
+  // is written, so the table is cleared through the shared write data
   logic [31:0] table_data;
 
   assign table_data = rst_n ? tab_wdata : 32'd0;
 
-  for (genvar w = 0; w < TABLE_WORDS; w++) begin : g_table_gate
+  for (genvar g = 0; g < TABLE_GROUPS; g++) begin : g_table_gate
     ultx_clock_gate u_gate (
       .clk(clk),
-      .enable(!rst_n || (tab_we && tab_addr == 7'(w))),
+      .enable(!rst_n || (tab_we && tab_addr[6:3] == 4'(g))),
       .test_enable(test_mode),
-      .gated_clk(table_clk[w])
+      .gated_clk(group_clk[g])
     );
+  end
+
+  for (genvar w = 0; w < TABLE_WORDS; w++) begin : g_table_write
+    assign word_write[w] = !rst_n || (tab_we && tab_addr == 7'(w));
   end
 
   for (genvar w = 0; w < TABLE_WORDS - 1; w++) begin : g_table_word
     logic [31:0] value;
 
-    always_ff @(posedge table_clk[w]) begin
-      value <= table_data;
+    always_ff @(posedge group_clk[w / GROUP_WORDS]) begin
+      if (word_write[w]) begin
+        value <= table_data;
+      end
     end
 
     assign table_words[w] = value;
   end
 
-  always_ff @(posedge table_clk[TABLE_WORDS - 1]) begin
-    table_tail <= table_data[15:0];
+  always_ff @(posedge group_clk[TABLE_GROUPS - 1]) begin
+    if (word_write[TABLE_WORDS - 1]) begin
+      table_tail <= table_data[15:0];
+    end
   end
 
   // one read mux for both ports; a register read takes it and the generator waits that cycle
