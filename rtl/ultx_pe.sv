@@ -40,20 +40,16 @@ module ultx_pe #(
   localparam logic signed [15:0] ONE = 16'sd16384;
   localparam logic signed [15:0] OCTANT = 16'sd11585;
 
-  // full-width three-to-two compressor; unused high columns are trimmed in synthesis
-  function automatic logic [67:0] compress(input logic [33:0] first, input logic [33:0] second,
-                                           input logic [33:0] third);
-    logic [33:0] carry;
-    carry = ((first & second) | (first & third) | (second & third)) << 1;
-    return {carry, first ^ second ^ third};
+  // three-to-two compressor, {carry, sum} modulo 2^19
+  function automatic logic [37:0] compress(input logic [18:0] first, input logic [18:0] second,
+                                           input logic [18:0] third);
+    return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
   endfunction
 
   // two operands and a carry in, as one adder
   function automatic logic [18:0] add_carry(input logic [18:0] first, input logic [18:0] second,
                                             input logic carry_in);
-    logic [19:0] sum;
-    sum = {first, 1'b1} + {second, carry_in};
-    return sum[19:1];
+    return 19'(({first, 1'b1} + {second, carry_in}) >> 1);
   endfunction
 
   // saturated to 16 bits
@@ -77,9 +73,9 @@ module ultx_pe #(
     return {sample[16:0], sample[33:17]};
   endfunction
 
-  // Settings change only between stages. Every group of gates reads its own
-  // kept copy, so that no register drives more than a few dozen loads.
-  logic radix2;
+  // Settings change only between stages and are taken a cycle late. Each
+  // group of gates that needs one reads its own copy, kept apart in
+  // synthesis, so that no register drives more than a few dozen loads.
   logic radix3;
   logic radix4;
   logic radix5;
@@ -89,7 +85,6 @@ module ultx_pe #(
   logic inverse;
 
   always_ff @(posedge clk) begin
-    radix2 <= pe_radix == 3'd2;
     radix3 <= pe_radix == 3'd3;
     radix4 <= pe_radix == 3'd4;
     radix5 <= pe_radix == 3'd5;
@@ -252,14 +247,12 @@ module ultx_pe #(
   logic        tw_pending;
 
   always_ff @(posedge clk) begin
-    if (pe_tw_valid) begin
-      tw_raw <= tw_data;
-      tw_slot <= pe_tw_slot;
-      tw_kind <= pe_tw_kind;
-      tw_swap <= pe_tw_swap;
-      tw_cos_neg <= pe_tw_cos_neg;
-      tw_sin_neg <= pe_tw_sin_neg;
-    end
+    tw_raw <= tw_data;
+    tw_slot <= pe_tw_slot;
+    tw_kind <= pe_tw_kind;
+    tw_swap <= pe_tw_swap;
+    tw_cos_neg <= pe_tw_cos_neg;
+    tw_sin_neg <= pe_tw_sin_neg;
   end
 
   always_ff @(posedge clk) begin
@@ -324,8 +317,8 @@ module ultx_pe #(
   logic [3:0] mult_tag_now;
   logic [7:0] first_select;
   logic [7:0] second_select;
-  logic [1:0] first_twiddle;
-  logic [1:0] second_twiddle;
+  logic [7:0] first_twiddle;
+  logic [7:0] second_twiddle;
   logic [5:1] path_valid;
   logic [5:1] path_phase;
   logic [3:0] path_tag [1:6];
@@ -353,15 +346,21 @@ module ultx_pe #(
   end
 
   // operands: 0 held outputs of slots 1 and 4, 1 slots 2 and 3 of phase A,
-  // 2 gathered digits 1 and 4, 3 gathered digits 2 and 3; one copy per part
+  // 2 gathered digits 1 and 4, 3 gathered digits 2 and 3; one copy per part,
+  // and one twiddle select per four bits
   for (genvar part = 0; part < 2; part++) begin : g_mult_select
     (* keep *) always_ff @(posedge clk) begin
       for (int source = 0; source < 4; source++) begin
         first_select[4 * part + source] <= {dit, next_mult_a && two_phase} == 2'(source);
         second_select[4 * part + source] <= {dit, next_mult_a && radix5} == 2'(source);
       end
-      first_twiddle[part] <= next_mult_a && two_phase;
-      second_twiddle[part] <= next_mult_a && radix5;
+    end
+  end
+
+  for (genvar copy = 0; copy < 8; copy++) begin : g_twiddle_select
+    (* keep *) always_ff @(posedge clk) begin
+      first_twiddle[copy] <= next_mult_a && two_phase;
+      second_twiddle[copy] <= next_mult_a && radix5;
     end
   end
 
@@ -382,6 +381,7 @@ module ultx_pe #(
 
   logic signed [18:0] operand_re [MULTS];
   logic signed [18:0] operand_im [MULTS];
+  logic [31:0]        twiddle [MULTS];
   logic signed [15:0] twiddle_re [MULTS];
   logic signed [15:0] twiddle_im [MULTS];
   logic signed [19:0] product_re [MULTS];
@@ -399,10 +399,13 @@ module ultx_pe #(
     operand_im[0] = pick(first_select[7:4], held_im[0], out_slot[2], x[1][31:16], x[2][31:16]);
     operand_re[1] = pick(second_select[3:0], held_re[4], held_re[3], x[4][15:0], x[3][15:0]);
     operand_im[1] = pick(second_select[7:4], held_im[1], out_slot[3], x[4][31:16], x[3][31:16]);
-    twiddle_re[0] = first_twiddle[0] ? w[1][15:0] : w[0][15:0];
-    twiddle_im[0] = first_twiddle[1] ? w[1][31:16] : w[0][31:16];
-    twiddle_re[1] = second_twiddle[0] ? w[2][15:0] : w[3][15:0];
-    twiddle_im[1] = second_twiddle[1] ? w[2][31:16] : w[3][31:16];
+    for (int group = 0; group < 8; group++) begin
+      twiddle[0][4 * group +: 4] = first_twiddle[group] ? w[1][4 * group +: 4] : w[0][4 * group +: 4];
+      twiddle[1][4 * group +: 4] = second_twiddle[group] ? w[2][4 * group +: 4] : w[3][4 * group +: 4];
+    end
+    for (int mult = 0; mult < MULTS; mult++) begin
+      {twiddle_im[mult], twiddle_re[mult]} = twiddle[mult];
+    end
   end
 
   for (genvar mult = 0; mult < MULTS; mult++) begin : g_mult
@@ -418,29 +421,59 @@ module ultx_pe #(
     );
   end
 
-  // Decimation in time: weighted samples of phases A and B, digit 0 delayed
-  // to match. For a second pass the held samples and digit 0 are swapped like
-  // the gathered lane of decimation in frequency.
-  logic [33:0] weighted [MULTS];
-  logic [33:0] weighted_a [MULTS];
-  logic [33:0] weighted_b [MULTS];
-  logic [31:0] x0_delay [3];
-  logic [1:0]  hold_a;
-  logic [1:0]  swap_a;
-  logic [1:0]  hold_b;
-  logic        swap_x0;
+  // Hold registers, shared by the two directions. Decimation in time keeps
+  // the weighted samples of phases A and B (bits 67:0 and 135:68), with digit
+  // 0 delayed to match; for a second pass the held samples and digit 0 are
+  // swapped like the gathered lane of decimation in frequency. Decimation in
+  // frequency keeps the real parts of slots 1 to 4 (bits 75:0) for the second
+  // pass and, for radix 4 and 5, the imaginary parts that phase B takes (bits
+  // 113:76). The flops have only an inverted output, so a plain register
+  // chain needs an inverter per bit: chains that only delay data keep every
+  // second stage inverted instead (x0_delay[1], b0_next, out_b, line[2]).
+  logic [135:0] hold;
+  logic [33:0]  weighted [MULTS];
+  logic [33:0]  weighted_a [MULTS];
+  logic [33:0]  weighted_b [MULTS];
+  logic [31:0]  x0_delay [3];
+  logic [1:0]   load_a;
+  logic [1:0]   swap_a;
+  logic [1:0]   load_b;
+  logic [3:0]   load_re;
+  logic [1:0]   load_im;
+  logic [1:0]   im_second_pass;
+  logic         swap_x0;
 
   always_comb begin
     for (int mult = 0; mult < MULTS; mult++) begin
       weighted[mult] = {product_im[mult][16:0], product_re[mult][16:0]};
+      weighted_a[mult] = hold[34 * mult +: 34];
+      weighted_b[mult] = hold[68 + 34 * mult +: 34];
+    end
+    for (int slot = 1; slot <= 4; slot++) begin
+      held_re[slot] = signed'(hold[19 * (slot - 1) +: 19]);
+    end
+    held_im[0] = signed'(hold[76 +: 19]);
+    held_im[1] = signed'(hold[95 +: 19]);
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_hold_dit
+    (* keep *) always_ff @(posedge clk) begin
+      load_a[copy] <= dit && mult_valid[1] && !mult_phase[1];
+      swap_a[copy] <= dit && two_phase && mult_valid[1] && mult_phase[1];
+      load_b[copy] <= dit && mult_valid[1] && mult_phase[1];
     end
   end
 
-  for (genvar mult = 0; mult < MULTS; mult++) begin : g_hold_select
+  for (genvar copy = 0; copy < 4; copy++) begin : g_hold_re
     (* keep *) always_ff @(posedge clk) begin
-      hold_a[mult] <= mult_valid[1] && !mult_phase[1];
-      swap_a[mult] <= dit && two_phase && mult_valid[1] && mult_phase[1];
-      hold_b[mult] <= mult_valid[1] && mult_phase[1];
+      load_re[copy] <= !dit && path_valid[4] && !path_phase[4];
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_hold_im
+    (* keep *) always_ff @(posedge clk) begin
+      load_im[copy] <= !dit && path_valid[4] && (two_phase ? path_phase[4] : 1'b1);
+      im_second_pass[copy] <= two_phase;
     end
   end
 
@@ -450,18 +483,29 @@ module ultx_pe #(
 
   always_ff @(posedge clk) begin
     for (int mult = 0; mult < MULTS; mult++) begin
-      if (hold_a[mult]) begin
-        weighted_a[mult] <= weighted[mult];
+      if (load_a[mult]) begin
+        hold[34 * mult +: 34] <= weighted[mult];
       end else if (swap_a[mult]) begin
-        weighted_a[mult] <= swap_wide(weighted_a[mult]);
+        hold[34 * mult +: 34] <= swap_wide(weighted_a[mult]);
       end
-      if (hold_b[mult]) begin
-        weighted_b[mult] <= swap_wide(weighted[mult]);
+      if (load_b[mult]) begin
+        hold[68 + 34 * mult +: 34] <= swap_wide(weighted[mult]);
       end
     end
+    for (int slot = 1; slot <= 4; slot++) begin
+      if (load_re[slot - 1]) begin
+        hold[19 * (slot - 1) +: 19] <= out_slot[slot];
+      end
+    end
+    if (load_im[0]) begin
+      hold[76 +: 19] <= im_second_pass[0] ? out_slot[1] : out_slot[2];
+    end
+    if (load_im[1]) begin
+      hold[95 +: 19] <= im_second_pass[1] ? out_slot[4] : out_slot[3];
+    end
     x0_delay[0] <= x[0];
-    x0_delay[1] <= x0_delay[0];
-    x0_delay[2] <= swap_x0 ? swap(x0_delay[1]) : x0_delay[1];
+    x0_delay[1] <= ~x0_delay[0];
+    x0_delay[2] <= swap_x0 ? swap(~x0_delay[1]) : ~x0_delay[1];
   end
 
   // butterfly input: a lane in two passes for radix 4 and 5, in one otherwise
@@ -515,7 +559,7 @@ module ultx_pe #(
     end
   end
 
-  // copy 2 p + part of position p (1 to 4)
+  // copy 2 (p - 1) + part serves position p
   for (genvar copy = 0; copy < 8; copy++) begin : g_take_held_a
     (* keep *) always_ff @(posedge clk) begin
       if (copy / 2 == 0 || copy / 2 == 3) begin
@@ -570,13 +614,12 @@ module ultx_pe #(
   // For radix 5, V1..V4 are C52 (t1 - t2), C53 (t3 + t4), C54 t4 and C55 t3,
   // and the slots give b1, b4, b2, b3. Radix 4 takes a1, a2 and a4 = x3 with
   // s1 = a0, V1 = -a2, V3 = t3 and V4 = t1, so slots 1, 4 and 2 give b1, b3
-  // and b2. Radix 3 takes a1 and a4, and t2 and t4 become a1 + a4 and
-  // a4 - a1 in the other parts: the real half runs as above with C31 and
-  // C32, the imaginary half has
-  // V1 = -s1, V4 = -C32 t4, and T and U, Q and Q' each drop one term, so
-  // slots 1, 4, 2 and 3 give b1 and b2 real, b1 and b2 imaginary. Radix 2 is
-  // radix 3 with a4 = 0 and s1 = b0 - 2 a1. The sign of Q and Q' carries the
-  // j rotation, and b0 + 1 travels beside.
+  // and b2. Radix 3 takes a1 and a4; t2 and t4 carry the other parts
+  // (a1 + a4 imaginary, a4 - a1 real). Its real half runs as radix 5 with
+  // C31 and C32. Its imaginary half has V1 = -s1 and V4 = -C32 t4, and T, U
+  // and Q' each drop one term, so slots 2 and 3 give b1 and b2 imaginary.
+  // Radix 2 is radix 3 with a4 = 0 and s1 = b0 - 2 a1. The sign of Q and Q'
+  // carries the j rotation, and b0 + 1 travels beside.
   logic signed [16:0] sym [5];
   logic signed [16:0] anti [5];
   logic [3:0]         pair_s1;
@@ -623,7 +666,7 @@ module ultx_pe #(
     t4 <= 18'(anti[3]) - 18'(anti[2]);
   end
 
-  // b0 + 1 (imaginary b0 + 1 for radix 2 and 3) and the inputs of the constant products
+  // b0 + 1 and the inputs of the constant products
   logic               radix5_s2;
   logic               radix4_s2;
   logic               radix3_s2;
@@ -644,14 +687,12 @@ module ultx_pe #(
   end
 
   always_ff @(posedge clk) begin
-    logic [67:0] saved;
-    logic [67:0] saved_im;
+    logic [37:0] saved;
     logic signed [17:0] t2_sym;
     t2_sym = pair_s2 ? 18'sd0 : t2;
-    saved = compress(34'(a0), 34'(t1), 34'(t2_sym));
-    b0 <= signed'(add_carry(saved[18:0], saved[52:34], 1'b1));
-    saved_im = compress(34'(a0_im), 34'(t2), 34'd0);
-    b0_im <= signed'(add_carry(saved_im[18:0], saved_im[52:34], 1'b1));
+    saved = compress(19'(a0), 19'(t1), 19'(t2_sym));
+    b0 <= signed'(add_carry(saved[18:0], saved[37:19], 1'b1));
+    b0_im <= signed'(add_carry(19'(a0_im), 19'(t2), 1'b1));
     t5 <= 19'(t1) + 19'(t2_sym);
     d <= (radix5_s2 ? 19'(t1) : 19'sd0) - 19'(t2);
     e <= radix5_s2 ? 19'(t3) + 19'(t4) : (radix3_s2 ? 19'(t3) : 19'sd0);
@@ -662,8 +703,13 @@ module ultx_pe #(
   // Products by the constants, (v C + 2^13) >> 14, from canonic signed
   // digits. A term keeps the sign of v as an inverted top bit, so that it
   // needs no extension: +-(v << k) is a 19-bit row at k plus a constant,
-  // -2^(18+k) for +, 2^k - 2^(18+k) for -. Only bits 32:14 of the sum are
-  // kept, and the rows below bit 14 give their carry.
+  // -2^(18+k) for +, 2^k - 2^(18+k) for -. The sum is kept as two rows
+  // above bit 14 and the carry out of the rows below.
+  function automatic logic [65:0] compress_rows(input logic [32:0] first, input logic [32:0] second,
+                                                input logic [32:0] third);
+    return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
+  endfunction
+
   function automatic logic [65:0] term(input logic signed [18:0] value, input int shift, input logic negative);
     logic [32:0] row;
     logic [32:0] constant;
@@ -677,34 +723,34 @@ module ultx_pe #(
     return {constant, row};
   endfunction
 
-  function automatic logic [18:0] rounded(input logic [65:0] term0, input logic [65:0] term1,
+  function automatic logic [38:0] rounded(input logic [65:0] term0, input logic [65:0] term1,
                                           input logic [65:0] term2, input logic [65:0] term3,
                                           input logic [65:0] term4, input logic [65:0] term5,
                                           input logic [32:0] offset, input int rows);
     logic [32:0] constant;
-    logic [67:0] level1a;
-    logic [67:0] level1b;
-    logic [67:0] level2;
-    logic [67:0] level3;
-    logic [67:0] level4;
-    logic [67:0] saved;
-    logic [14:0] low;
+    logic [65:0] level1a;
+    logic [65:0] level1b;
+    logic [65:0] level2;
+    logic [65:0] level3;
+    logic [65:0] saved;
     constant = offset + term0[65:33] + term1[65:33] + term2[65:33] + term3[65:33] + term4[65:33] + term5[65:33];
-    level1a = compress(34'(term0[32:0]), 34'(term1[32:0]), 34'(constant));
-    level1b = compress(34'(term2[32:0]), 34'(term3[32:0]), 34'(term4[32:0]));
+    level1a = compress_rows(term0[32:0], term1[32:0], constant);
+    level1b = compress_rows(term2[32:0], term3[32:0], term4[32:0]);
     if (rows <= 3) begin
-      saved = compress(level1a[33:0], level1a[67:34], 34'(term2[32:0]));
+      saved = compress_rows(level1a[32:0], level1a[65:33], term2[32:0]);
     end else if (rows == 4) begin
-      level2 = compress(level1a[33:0], level1a[67:34], 34'(term2[32:0]));
-      saved = compress(level2[33:0], level2[67:34], 34'(term3[32:0]));
+      level2 = compress_rows(level1a[32:0], level1a[65:33], term2[32:0]);
+      saved = compress_rows(level2[32:0], level2[65:33], term3[32:0]);
     end else begin
-      level2 = compress(level1a[33:0], level1a[67:34], level1b[33:0]);
-      level3 = compress(level2[33:0], level2[67:34], level1b[67:34]);
-      level4 = compress(level3[33:0], level3[67:34], 34'(term5[32:0]));
-      saved = rows == 5 ? level3 : level4;
+      level2 = compress_rows(level1a[32:0], level1a[65:33], level1b[32:0]);
+      level3 = compress_rows(level2[32:0], level2[65:33], level1b[65:33]);
+      saved = rows == 5 ? level3 : compress_rows(level3[32:0], level3[65:33], term5[32:0]);
     end
-    low = {1'b0, saved[13:0]} + {1'b0, saved[47:34]};
-    return add_carry(saved[32:14], saved[66:48], low[14]);
+    return {saved[65:47], saved[32:14], 1'(({1'b0, saved[13:0]} + {1'b0, saved[46:33]}) >> 14)};
+  endfunction
+
+  function automatic logic [38:0] bypass(input logic signed [18:0] value);
+    return {19'd0, value, 1'b0};
   endfunction
 
   localparam logic [65:0] NONE = '0;
@@ -715,10 +761,10 @@ module ultx_pe #(
   logic        radix3_s3;
   logic [4:0]  radix3_rows;
   logic [5:0]  radix3_negative_rows;
-  logic [2:0]  pair_rows;
+  logic        pair_s3;
   logic [2:0]  radix4_bypass;
-  logic [18:0] unit_s1;
-  logic [18:0] unit_v [1:4];
+  logic [38:0] unit_s1;
+  logic [38:0] unit_v [1:4];
   logic signed [18:0] b0_next;
   logic signed [18:0] b0_im_next;
 
@@ -726,6 +772,7 @@ module ultx_pe #(
     radix2_s3 <= pe_radix == 3'd2;
     radix5_s3 <= pe_radix == 3'd5;
     radix3_s3 <= pe_radix == 3'd3;
+    pair_s3 <= pe_radix == 3'd3 || pe_radix == 3'd2;
   end
 
   for (genvar copy = 0; copy < 5; copy++) begin : g_radix3_rows
@@ -740,11 +787,6 @@ module ultx_pe #(
     end
   end
 
-  for (genvar copy = 0; copy < 3; copy++) begin : g_pair_rows
-    (* keep *) always_ff @(posedge clk) begin
-      pair_rows[copy] <= pe_radix == 3'd3 || pe_radix == 3'd2;
-    end
-  end
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_radix4_bypass
     (* keep *) always_ff @(posedge clk) begin
@@ -764,11 +806,12 @@ module ultx_pe #(
       third = term(t5, 13, 1'b1);
     end
     unit_s1 <= rounded(term(b0, 14, 1'b0), second, third, NONE, NONE, NONE, HALF - 33'd16384, 3);
-    // C52 = 2^13 + 2^10 - 2^6 + 2^3 - 2^0; for radix 2 and 3, the imaginary
-    // -s1 = (-(b0 << 14) + C31 d + 2^13 - 1) >> 14 with d = -t1, and -(b0 << 14) - (d << 15) for radix 2
+    // C52 = 2^13 + 2^10 - 2^6 + 2^3 - 2^0; for radix 3 the imaginary
+    // -s1 = (-(b0 << 14) + C31 d + 2^13 - 1) >> 14 with d = -t1, for radix 2
+    // -(b0 << 14) - (d << 15)
     if (radix4_bypass[0]) begin
-      unit_v[1] <= d;
-    end else if (pair_rows[0]) begin
+      unit_v[1] <= bypass(d);
+    end else if (pair_s3) begin
       unit_v[1] <= rounded(term(b0_im, 14, 1'b1), term(d, radix2_s3 ? 15 : 14, 1'b1),
                            radix2_s3 ? NONE : term(d, 13, 1'b1), NONE, NONE, NONE, HALF - 33'd1 + 33'd16384, 3);
     end else begin
@@ -783,14 +826,14 @@ module ultx_pe #(
                          radix3_rows[4] ? term(e, 0, 1'b0) : NONE, HALF, 6);
     // C54 = 2^15 - 2^13 + 2^9 + 2^7 - 2^2
     if (radix4_bypass[1]) begin
-      unit_v[3] <= 19'(t3_next);
+      unit_v[3] <= bypass(19'(t3_next));
     end else begin
       unit_v[3] <= rounded(term(19'(t4_next), 15, 1'b0), term(19'(t4_next), 13, 1'b1), term(19'(t4_next), 9, 1'b0),
                            term(19'(t4_next), 7, 1'b0), term(19'(t4_next), 2, 1'b1), NONE, HALF, 5);
     end
     // C55 = 2^13 - 2^11 - 2^8 + 2^6, and -C32 for radix 3
     if (radix4_bypass[2]) begin
-      unit_v[4] <= 19'(t4_next);
+      unit_v[4] <= bypass(19'(t4_next));
     end else begin
       unit_v[4] <= rounded(term(19'(t3_next), radix3_negative_rows[0] ? 14 : 13, radix3_negative_rows[0]),
                            term(19'(t3_next), 11, !radix3_negative_rows[1]),
@@ -799,11 +842,28 @@ module ultx_pe #(
                            radix3_negative_rows[4] ? term(19'(t3_next), 2, 1'b0) : NONE,
                            radix3_negative_rows[5] ? term(19'(t3_next), 0, 1'b1) : NONE, HALF, 6);
     end
-    b0_next <= b0;
-    b0_im_next <= b0_im;
+    b0_next <= ~b0;
+    b0_im_next <= ~b0_im;
   end
 
-  // T, U, Q and Q' from two products each; radix 2 and 3 drop one of them
+  // T, U, Q and Q' from two rounded products each; radix 2 and 3 drop one of them
+  function automatic logic [18:0] combine(input logic [38:0] first, input logic [38:0] second,
+                                          input logic subtract);
+    logic [18:0] sum_row;
+    logic [18:0] carry_row;
+    logic        carry_bit;
+    logic [37:0] level1;
+    logic [37:0] level2;
+    sum_row = subtract ? ~second[19:1] : second[19:1];
+    carry_row = subtract ? ~second[38:20] : second[38:20];
+    carry_bit = subtract ? !second[0] : second[0];
+    level1 = compress(first[19:1], first[38:20], sum_row);
+    level1[19] = first[0];
+    level2 = compress(level1[18:0], level1[37:19], carry_row);
+    level2[19] = carry_bit;
+    return add_carry(level2[18:0], level2[37:19], subtract);
+  endfunction
+
   // output signs: sigma' is negative for phase ^ inverse; radix 4 turns Q
   // over and leaves Q' alone
   logic               negate_q;
@@ -833,21 +893,21 @@ module ultx_pe #(
     negate_q2 <= !radix4 && flip;
     keep_q2 <= radix4 || !flip;
     in_time <= dit;
-    sum_t <= signed'(add_carry(unit_s1, pair_sums[0] ? 19'd0 : unit_v[1], 1'b0));
-    sum_u <= signed'(add_carry(pair_sums[1] ? 19'd0 : unit_s1, ~unit_v[1], 1'b1));
-    sum_q <= signed'(add_carry(unit_v[2], ~unit_v[3], 1'b1));
-    sum_q2 <= signed'(add_carry(pair_sums[2] ? 19'd0 : unit_v[2], ~unit_v[4], 1'b1));
-    b0_last <= b0_next;
-    b0_im_last <= b0_im_next;
+    sum_t <= signed'(combine(unit_s1, pair_sums[0] ? 39'd0 : unit_v[1], 1'b0));
+    sum_u <= signed'(combine(pair_sums[1] ? 39'd0 : unit_s1, unit_v[1], 1'b1));
+    sum_q <= signed'(combine(unit_v[2], unit_v[3], 1'b1));
+    sum_q2 <= signed'(combine(pair_sums[2] ? 39'd0 : unit_v[2], unit_v[4], 1'b1));
+    b0_last <= ~b0_next;
+    b0_im_last <= ~b0_im_next;
   end
 
   // decimation in time keeps b + 1
   function automatic logic [18:0] output_sum(input logic [18:0] base, input logic [18:0] addend,
                                              input logic negate, input logic carry);
-    logic [67:0] level;
-    level = compress(34'(base), 34'(addend ^ {19{negate}}), 34'(carry));
-    level[34] = negate;
-    return level[18:0] + level[52:34];
+    logic [37:0] level;
+    level = compress(base, addend ^ {19{negate}}, 19'(carry));
+    level[19] = negate;
+    return level[18:0] + level[37:19];
   endfunction
 
   always_ff @(posedge clk) begin
@@ -855,41 +915,8 @@ module ultx_pe #(
     out_slot[4] <= signed'(output_sum(sum_t, sum_q, keep_q, in_time));
     out_slot[2] <= signed'(output_sum(sum_u, sum_q2, negate_q2, in_time));
     out_slot[3] <= signed'(output_sum(sum_u, sum_q2, keep_q2, in_time));
-    out_b <= b0_last;
-    out_b_im <= b0_im_last;
-  end
-
-  // decimation in frequency: hold a lane's real parts for its second pass and,
-  // for radix 4 and 5, the imaginary parts that phase B takes
-  logic [3:0] hold_re;
-  logic [1:0] hold_im;
-  logic [1:0] im_second_pass;
-
-  for (genvar copy = 0; copy < 4; copy++) begin : g_hold_re
-    (* keep *) always_ff @(posedge clk) begin
-      hold_re[copy] <= path_valid[4] && !path_phase[4];
-    end
-  end
-
-  for (genvar copy = 0; copy < 2; copy++) begin : g_hold_im
-    (* keep *) always_ff @(posedge clk) begin
-      hold_im[copy] <= path_valid[4] && (two_phase ? path_phase[4] : 1'b1);
-      im_second_pass[copy] <= two_phase;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int slot = 1; slot <= 4; slot++) begin
-      if (hold_re[slot - 1]) begin
-        held_re[slot] <= out_slot[slot];
-      end
-    end
-    if (hold_im[0]) begin
-      held_im[0] <= im_second_pass[0] ? out_slot[1] : out_slot[2];
-    end
-    if (hold_im[1]) begin
-      held_im[1] <= im_second_pass[1] ? out_slot[4] : out_slot[3];
-    end
+    out_b <= ~b0_last;
+    out_b_im <= ~b0_im_last;
   end
 
   // Halved results, (b + 1) >> 1 saturated, wait in a short line: decimation
@@ -908,14 +935,16 @@ module ultx_pe #(
   end
 
   always_ff @(posedge clk) begin
-    line[1][0] <= saturate(out_b >>> 1);
+    line[1][0] <= saturate(~out_b >>> 1);
     line[1][1] <= saturate(out_slot[1] >>> 1);
     line[1][2] <= saturate(out_slot[4] >>> 1);
-    line[1][3] <= saturate((line_two_phase[0] ? out_slot[2] : out_b_im) >>> 1);
+    line[1][3] <= saturate((line_two_phase[0] ? out_slot[2] : ~out_b_im) >>> 1);
     line[1][4] <= saturate((line_two_phase[1] ? out_slot[3] : out_slot[2]) >>> 1);
     line[1][5] <= saturate(out_slot[3] >>> 1);
-    line[2] <= line[1];
-    line[3] <= line[2];
+    for (int index = 0; index < 6; index++) begin
+      line[2][index] <= ~line[1][index];
+      line[3][index] <= ~line[2][index];
+    end
     line_phase <= {line_phase[2:1], path_phase[5]};
     line_tag[1] <= path_tag[5];
     line_tag[2] <= line_tag[1];
@@ -968,7 +997,7 @@ module ultx_pe #(
 
   always_comb begin
     for (int index = 0; index < 6; index++) begin
-      tap[index] = early[index] ? line[2][index] : line[3][index];
+      tap[index] = early[index] ? ~line[2][index] : line[3][index];
     end
     write_valid = early[0] ? line_valid[2] : line_valid[3];
     write_phase = early[0] ? line_phase[2] : line_phase[3];
@@ -1002,7 +1031,7 @@ module ultx_pe #(
     end
     if (digit_dit[3]) begin
       digit_re[4] = line[3][2];
-      digit_im[4] = line[2][2];
+      digit_im[4] = ~line[2][2];
     end else begin
       digit_re[4] = product_value[1][0];
       digit_im[4] = product_value[1][1];
@@ -1071,7 +1100,8 @@ module ultx_pe #(
       bank_enable_re[bank] = 1'b0;
       bank_enable_im[bank] = 1'b0;
       for (int digit = 0; digit < 4; digit++) begin
-        bank_result[bank] = bank_result[bank] | ({32{bank_select[4 * bank + digit]}} & {digit_im[digit], digit_re[digit]});
+        bank_result[bank] = bank_result[bank]
+                            | ({32{bank_select[4 * bank + digit]}} & {digit_im[digit], digit_re[digit]});
         bank_enable_re[bank] = bank_enable_re[bank] | (bank_select[4 * bank + digit] && enable_re[digit]);
         bank_enable_im[bank] = bank_enable_im[bank] | (bank_select[4 * bank + digit] && enable_im[digit]);
       end

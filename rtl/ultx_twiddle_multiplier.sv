@@ -98,13 +98,14 @@ module ultx_twiddle_multiplier (
     im_row[17] = re_row[17];
   end
 
-  // eighteen rows to four, registered in carry-save form
-  function automatic logic [4*WIDTH-1:0] reduce(input logic [18*WIDTH-1:0] rows);
+  // eighteen rows to three, registered in carry-save form
+  function automatic logic [3*WIDTH-1:0] reduce(input logic [18*WIDTH-1:0] rows);
     logic [WIDTH-1:0] row [18];
     logic [WIDTH-1:0] level1 [12];
     logic [WIDTH-1:0] level2 [8];
     logic [WIDTH-1:0] level3 [6];
     logic [WIDTH-1:0] level4 [4];
+    logic [WIDTH-1:0] level5 [3];
     for (int k = 0; k < 18; k++) begin
       row[k] = rows[WIDTH * k +: WIDTH];
     end
@@ -122,25 +123,22 @@ module ultx_twiddle_multiplier (
     for (int k = 0; k < 2; k++) begin
       {level4[2 * k + 1], level4[2 * k]} = compress(level3[3 * k], level3[3 * k + 1], level3[3 * k + 2]);
     end
-    return {level4[3], level4[2], level4[1], level4[0]};
+    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    return {level5[2], level5[1], level5[0]};
   endfunction
 
   // bits 33:14 of the sum; the rows below bit 14 give only their carry
-  function automatic logic [19:0] finish(input logic [4*WIDTH-1:0] rows);
-    logic [WIDTH-1:0] level1 [3];
-    logic [WIDTH-1:0] level2 [2];
-    logic [14:0]      low;
-    logic [20:0]      high;
-    {level1[1], level1[0]} = compress(rows[0 +: WIDTH], rows[WIDTH +: WIDTH], rows[2*WIDTH +: WIDTH]);
-    level1[2] = rows[3*WIDTH +: WIDTH];
-    {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
-    low = {1'b0, level2[0][13:0]} + {1'b0, level2[1][13:0]};
-    high = {level2[0][33:14], 1'b1} + {level2[1][33:14], low[14]};
-    return high[20:1];
+  function automatic logic [19:0] finish(input logic [3*WIDTH-1:0] rows);
+    logic [WIDTH-1:0] level [2];
+    logic             low;
+    {level[1], level[0]} = compress(rows[0 +: WIDTH], rows[WIDTH +: WIDTH], rows[2*WIDTH +: WIDTH]);
+    low = 1'(({1'b0, level[0][13:0]} + {1'b0, level[1][13:0]}) >> 14);
+    return 20'(({level[0][33:14], 1'b1} + {level[1][33:14], low}) >> 1);
   endfunction
 
-  logic [4*WIDTH-1:0] re_saved;
-  logic [4*WIDTH-1:0] im_saved;
+  logic [3*WIDTH-1:0] re_saved;
+  logic [3*WIDTH-1:0] im_saved;
 
   always_ff @(posedge clk) begin
     re_saved <= reduce(re_rows);
