@@ -447,16 +447,26 @@ module ultx_agu (
   end
 
   // memory port
+  // one compare per bank rather than a variable part-select write: Yosys writes
+  // that select as a negative-offset part-select, which Verilator misreads
   always_ff @(posedge clk) begin
     if (read_issue) begin
       mem_addr <= collect_bus;
       read_rotation <= collect_rotation;
     end else if (read2_issue) begin
-      mem_addr[8 * read_rotation +: 8] <= collect_extra;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (read_rotation == 2'(bank)) begin
+          mem_addr[8 * bank +: 8] <= collect_extra;
+        end
+      end
     end else if (write_issue) begin
       mem_addr <= pending_addr[pending_out];
     end else if (write2_issue) begin
-      mem_addr[8 * write_rotation +: 8] <= write_extra;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (write_rotation == 2'(bank)) begin
+          mem_addr[8 * bank +: 8] <= write_extra;
+        end
+      end
     end
   end
 

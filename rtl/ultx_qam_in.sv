@@ -248,9 +248,15 @@ module ultx_qam_in
   assign in_sp_bank = slot_bank[access_slot];
   assign in_sp_addr = slot_addr[access_slot];
 
+  // one compare per lane rather than a variable part-select write: Yosys writes
+  // that select as a negative-offset part-select, which Verilator misreads
   always_comb begin
     in_sp_wdata = slot_word[access_slot];
-    in_sp_wdata[32 * slot_lane[access_slot] +: 32] = slot_sample[access_slot];
+    for (int lane = 0; lane < 4; lane++) begin
+      if (slot_lane[access_slot] == 2'(lane)) begin
+        in_sp_wdata[32 * lane +: 32] = slot_sample[access_slot];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -364,9 +364,15 @@ module ultx_remap
   word_t        ifft_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // one compare per lane rather than a variable part-select write: Yosys writes
+  // that select as a negative-offset part-select, which Verilator misreads
   always_comb begin
     merged = arrival_item.first ? 128'd0 : map_if_wdata;
-    merged[32 * arrival_item.lane +: 32] = arrival_item.present ? arrival_sample : 32'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (arrival_item.lane == 2'(lane)) begin
+        merged[32 * lane +: 32] = arrival_item.present ? arrival_sample : 32'd0;
+      end
+    end
   end
 
   location_t ifft_location;
