@@ -124,8 +124,9 @@ def cases():
         ], [data(0, 1), data(272, 1), data(135, 3), data(135, 3)], 4),
         Case("sizes", 103, [
             "Data symbols of 2916 and 3072 subcarriers, each computed as DIF and then DIT.",
-            "Symbol 3 is driven at 0.5 of full scale RMS so that stages saturate.",
-        ], [data(15, 243), data(15, 243), data(8, 256), data(17, 256)], 4, levels={3: 0.5}),
+            "Symbol 3 is driven at 0.5 of full scale RMS so that stages saturate. TA_TARGET is -100 at RUN,",
+            "which loads TA_APPLIED with -64, and every symbol's step toward it is refused (TA_ERR).",
+        ], [data(15, 243), data(15, 243), data(8, 256), data(17, 256)], 4, levels={3: 0.5}, ta_target=-100),
         Case("dmrs_short", 104, [
             "DMRS every second subcarrier at 1 to 5 resource blocks (M = 6, 12, 18, 24, 30), DMRS on every",
             "subcarrier at 3 resource blocks (Zadoff-Chu, M = 36) and SRS every fourth subcarrier at 4 resource",

@@ -160,13 +160,13 @@ module ultx_out (
   logic [4:0]  ctx_index [2];
   logic [12:0] ctx_m [2];
   logic [8:0]  ctx_prefix [2];
+  logic [12:0] ctx_first [2];
   logic [1:0]  ctx_up;
   logic [1:0]  ctx_down;
   logic [1:0]  ctx_refused;
   logic [1:0]  ctx_attempt;
   logic [1:0]  ctx_final;
   logic [7:0]  ctx_target [2];
-  logic [31:0] ctx_base [2];
   logic [1:0]  release_wait [2];
 
   // queues of rotated samples, one a reader
@@ -174,6 +174,7 @@ module ultx_out (
   logic [2:0]  queue_write [2];
   logic [2:0]  queue_read [2];
   logic [2:0]  queue_count [2];
+  logic [1:0]  queue_ready;
   logic [2:0]  inflight [2];
   logic [1:0]  queue_push;
   logic [1:0]  queue_pop;
@@ -195,7 +196,7 @@ module ultx_out (
   logic       in_symbol;
   logic       in_period;
   logic       settled;
-  logic [1:0] ctx_holds;
+  logic [1:0] ctx_busy;
   logic [1:0] ctx_due;
   logic       due_held;
   logic       due_ctx;
@@ -225,8 +226,8 @@ module ultx_out (
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       queue_count[c] = queue_write[c] - queue_read[c];
-      ctx_holds[c] = ctx_reading[c] || queue_count[c] != 0 || inflight[c] != 0;
-      ctx_due[c] = ctx_holds[c] && ctx_seq[c] == due_seq;
+      queue_ready[c] = queue_write[c] != queue_read[c];
+      ctx_due[c] = ctx_busy[c] && ctx_seq[c] == due_seq;
     end
   end
 
@@ -245,8 +246,8 @@ module ultx_out (
   assign settled = !in_period || (mode != STARTING && remaining <= 13'(SETTLE_SAMPLES));
 
   assign first_tick = ((strobe_event && due_held) || (mode == STARTING && !strobe_event && current_valid))
-                      && queue_count[tick_ctx] != 0;
-  assign send_tick = mode == SENDING && !strobe_event && phase == 0 && queue_count[current_ctx] != 0;
+                      && queue_ready[tick_ctx] && !restart[tick_ctx];
+  assign send_tick = mode == SENDING && !strobe_event && phase == 0 && queue_ready[current_ctx];
   assign zero_send_tick = mode == ZEROS && !strobe_event && phase == 0;
   assign zero_tick = missed || zero_send_tick;
   assign last_tick = (send_tick || zero_send_tick) && remaining == 13'd1;
@@ -331,7 +332,7 @@ module ultx_out (
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       flush[c] = !cfg_run || (cut && current_ctx == 1'(c)) || restart[c];
-      ctx_free[c] = !ctx_holds[c] && release_wait[c] == 0;
+      ctx_free[c] = !ctx_busy[c] && release_wait[c] == 0;
       room[c] = 3'(queue_count[c] + inflight[c]) < 3'(QUEUE_DEPTH);
       wants[c] = ctx_reading[c] && room[c] && !flush[c];
     end
@@ -348,8 +349,21 @@ module ultx_out (
   assign reader_drop = reader_idle && slot_behind;
   assign slot_pop = reader_start || reader_drop;
 
-  assign issue_ctx = !wants[0];
-  assign issue = issue_slot == 0 && wants[issue_ctx];
+  // The reader of an issue slot is chosen in the cycle before, so that the
+  // accumulators and addresses see a registered select. Room only grows in
+  // between, and a flush in the slot still stops the issue.
+  logic issue_planned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !cfg_run) begin
+      issue_planned <= 1'b0;
+    end else begin
+      issue_planned <= issue_slot == 2'd3 && wants != 0;
+    end
+    issue_ctx <= !wants[0];
+  end
+
+  assign issue = issue_planned && !flush[issue_ctx];
   assign issue_last = issue && ctx_m[issue_ctx] == 13'd4095;
 
   // timing advance
@@ -357,11 +371,12 @@ module ultx_out (
   // with the registers as they stand then, when the period before reaches
   // its last samples. A changed step restarts that reader.
   typedef struct packed {
-    logic       up;
-    logic       down;
-    logic       refused;
-    logic       attempt;
-    logic [8:0] prefix;
+    logic        up;
+    logic        down;
+    logic        refused;
+    logic        attempt;
+    logic [8:0]  prefix;
+    logic [12:0] first;
   } step_t;
 
   logic [7:0] ta_target_q;
@@ -372,6 +387,7 @@ module ultx_out (
   step_t      settle_step;
   logic       settle_ctx;
   logic       resettle;
+  logic [1:0] restart_due;
 
   always_ff @(posedge clk) begin
     ta_target_q <= cfg_ta_target;
@@ -382,20 +398,23 @@ module ultx_out (
   function automatic step_t decide(input logic long_prefix, input logic due, input logic [7:0] target,
                                    input logic [7:0] seen, input logic free, input logic [4:0] gap,
                                    input logic [3:0] rate, input logic [6:0] applied);
-    step_t      step;
-    logic       paced;
-    logic       advance;
-    logic       retard;
-    logic [8:0] prefix;
+    step_t       step;
+    logic        paced;
+    logic        advance;
+    logic        retard;
+    logic [8:0]  prefix;
+    logic [12:0] first;
     paced = due ? {1'b0, gap} + 6'd1 >= {2'b0, rate} : {1'b0, gap} >= {2'b0, rate};
     advance = $signed(target) > $signed({applied[6], applied});
     retard = $signed(target) < $signed({applied[6], applied});
     prefix = long_prefix ? LONG_PREFIX : PREFIX;
+    first = long_prefix ? 13'd0 - {4'b0, LONG_PREFIX} : 13'd0 - {4'b0, PREFIX};
     step.attempt = (free || target != seen || paced) && (advance || retard);
     step.up = step.attempt && advance && applied != 7'h3F;
     step.down = step.attempt && retard && applied != 7'h40;
     step.refused = step.attempt && !step.up && !step.down;
     step.prefix = step.up ? prefix - 9'd1 : step.down ? prefix + 9'd1 : prefix;
+    step.first = step.up ? first + 13'd1 : step.down ? first - 13'd1 : first;
     return step;
   endfunction
 
@@ -404,9 +423,18 @@ module ultx_out (
   assign settle_step = decide(ctx_long[settle_ctx], 1'b1, ta_target_q, ta_seen, ta_free, ta_gap, cfg_ta_rate, ta_applied);
   assign resettle = due_held && !ctx_final[settle_ctx] && settled && !strobe_event;
 
+  // a changed step restarts the reader in the next cycle
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      restart[c] = resettle && settle_ctx == 1'(c) && settle_step.prefix != ctx_prefix[c];
+      restart_due[c] = resettle && settle_ctx == 1'(c) && settle_step.prefix != ctx_prefix[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !cfg_run) begin
+      restart <= '0;
+    end else begin
+      restart <= restart_due;
     end
   end
 
@@ -448,6 +476,22 @@ module ultx_out (
   end
 
   // readers
+  // a reader is busy from its start until it has nothing left to read or
+  // send, and is seen free a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n || !cfg_run) begin
+      ctx_busy <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (reader_start && start_ctx == 1'(c)) begin
+          ctx_busy[c] <= 1'b1;
+        end else if (!ctx_reading[c] && !queue_ready[c] && inflight[c] == 0) begin
+          ctx_busy[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || !cfg_run) begin
       ctx_reading <= '0;
@@ -488,18 +532,17 @@ module ultx_out (
       end
 
       if (reader_start && start_ctx == 1'(c)) begin
-        {ctx_up[c], ctx_down[c], ctx_refused[c], ctx_attempt[c], ctx_prefix[c]} <= start_step;
+        {ctx_up[c], ctx_down[c], ctx_refused[c], ctx_attempt[c], ctx_prefix[c], ctx_first[c]} <= start_step;
         ctx_target[c] <= ta_target_q;
-        ctx_base[c] <= next_base;
       end else if (resettle && settle_ctx == 1'(c)) begin
-        {ctx_up[c], ctx_down[c], ctx_refused[c], ctx_attempt[c], ctx_prefix[c]} <= settle_step;
+        {ctx_up[c], ctx_down[c], ctx_refused[c], ctx_attempt[c], ctx_prefix[c], ctx_first[c]} <= settle_step;
         ctx_target[c] <= ta_target_q;
       end
 
       if (reader_start && start_ctx == 1'(c)) begin
-        ctx_m[c] <= 13'd0 - {4'b0, start_step.prefix};
+        ctx_m[c] <= start_step.first;
       end else if (restart[c]) begin
-        ctx_m[c] <= 13'd0 - {4'b0, settle_step.prefix};
+        ctx_m[c] <= ctx_first[c];
       end else if (issue && issue_ctx == 1'(c)) begin
         ctx_m[c] <= ctx_m[c] + 13'd1;
       end
@@ -532,7 +575,10 @@ module ultx_out (
   logic [15:0] missed_high;
   logic [31:0] symbol_advance;
   logic        base_carry;
+  logic        base_adding;
   logic        base_carry_due;
+  logic        base_borrow;
+  logic [15:0] base_high_step;
   logic        base_add_symbol;
   logic        base_add_long;
   logic        base_add_one;
@@ -543,7 +589,8 @@ module ultx_out (
   logic [15:0] freq_high [2];
   logic [1:0]  freq_carry;
   logic [1:0]  freq_pending;
-  logic [16:0] freq_low_sum;
+  logic [16:0] freq_low_sum [2];
+  logic [15:0] freq_high_step [2];
 
   // 4384 = 2^12 + 2^8 + 2^5
   always_ff @(posedge clk) begin
@@ -555,49 +602,59 @@ module ultx_out (
   assign symbol_advance = {missed_high, missed_low[15:0]};
 
   // next symbol's base: 4384 steps, 64 more for a long prefix, and one step
-  // either way for a timing-advance step, one addition at a time
-  assign base_busy = base_add_symbol || base_add_long || base_add_one || base_sub_one || base_carry_due;
-  assign base_addend = base_add_symbol ? symbol_advance
-                     : base_add_long ? {cfg_freq_word[25:0], 6'b0}
-                     : base_add_one ? cfg_freq_word
-                     : ~cfg_freq_word;
-  assign base_low_sum = {1'b0, next_base[15:0]} + {1'b0, base_addend[15:0]}
-                        + 17'(!base_add_symbol && !base_add_long && !base_add_one);
+  // either way for a timing-advance step, one addition at a time, each from
+  // a registered addend
+  assign base_low_sum = {1'b0, next_base[15:0]} + {1'b0, base_addend[15:0]} + 17'(base_borrow);
+  assign base_high_step = base_carry_due ? 16'(base_carry) : base_addend[31:16];
 
   always_ff @(posedge clk) begin
     if (!rst_n || !cfg_run) begin
       next_base <= '0;
       base_carry <= 1'b0;
+      base_adding <= 1'b0;
       base_carry_due <= 1'b0;
       base_add_symbol <= 1'b0;
       base_add_long <= 1'b0;
       base_add_one <= 1'b0;
       base_sub_one <= 1'b0;
-    end else if (first_tick) begin
-      next_base <= ctx_base[tick_ctx];
-      base_carry_due <= 1'b0;
-      base_add_symbol <= 1'b1;
-      base_add_long <= ctx_long[tick_ctx];
-      base_add_one <= ctx_down[tick_ctx];
-      base_sub_one <= ctx_up[tick_ctx];
+      base_busy <= 1'b0;
     end else begin
-      if (base_carry_due) begin
-        next_base[31:16] <= next_base[31:16] + 16'(base_carry);
-        base_carry_due <= 1'b0;
-      end else if (base_add_symbol || base_add_long || base_add_one || base_sub_one) begin
-        next_base[15:0] <= base_low_sum[15:0];
-        next_base[31:16] <= next_base[31:16] + base_addend[31:16];
-        base_carry <= base_low_sum[16];
-        base_carry_due <= 1'b1;
+      base_busy <= first_tick || missed || base_add_symbol || base_add_long || base_add_one || base_sub_one
+                   || base_adding || base_carry_due;
+      if (!base_adding && !base_carry_due) begin
         if (base_add_symbol) begin
           base_add_symbol <= 1'b0;
+          base_adding <= 1'b1;
         end else if (base_add_long) begin
           base_add_long <= 1'b0;
+          base_adding <= 1'b1;
         end else if (base_add_one) begin
           base_add_one <= 1'b0;
-        end else begin
+          base_adding <= 1'b1;
+        end else if (base_sub_one) begin
           base_sub_one <= 1'b0;
+          base_adding <= 1'b1;
         end
+      end
+      if (base_adding) begin
+        next_base[15:0] <= base_low_sum[15:0];
+        base_carry <= base_low_sum[16];
+        base_adding <= 1'b0;
+        base_carry_due <= 1'b1;
+      end
+      if (base_adding || base_carry_due) begin
+        next_base[31:16] <= next_base[31:16] + base_high_step;
+      end
+      if (base_carry_due) begin
+        base_carry_due <= 1'b0;
+      end
+
+      // a symbol's first sample or a missed strobe sets what its period adds
+      if (first_tick) begin
+        base_add_symbol <= 1'b1;
+        base_add_long <= ctx_long[tick_ctx];
+        base_add_one <= ctx_down[tick_ctx];
+        base_sub_one <= ctx_up[tick_ctx];
       end
       if (missed) begin
         base_add_symbol <= 1'b1;
@@ -605,8 +662,24 @@ module ultx_out (
     end
   end
 
-  // per reader, restarted from the symbol's base
-  assign freq_low_sum = {1'b0, freq_low[issue_ctx]} + {1'b0, cfg_freq_word[15:0]};
+  always_ff @(posedge clk) begin
+    if (!base_adding && !base_carry_due) begin
+      base_addend <= base_add_symbol ? symbol_advance
+                   : base_add_long ? {cfg_freq_word[25:0], 6'b0}
+                   : base_add_one ? cfg_freq_word
+                   : ~cfg_freq_word;
+      base_borrow <= !base_add_symbol && !base_add_long && !base_add_one;
+    end
+  end
+
+  // per reader, from the symbol's base, which stays in next_base from the
+  // reader's start to the symbol's first sample
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      freq_low_sum[c] = {1'b0, freq_low[c]} + {1'b0, cfg_freq_word[15:0]};
+      freq_high_step[c] = freq_pending[c] ? 16'(freq_carry[c]) : cfg_freq_word[31:16];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !cfg_run) begin
@@ -618,13 +691,15 @@ module ultx_out (
         if (reader_start && start_ctx == 1'(c)) begin
           {freq_high[c], freq_low[c]} <= next_base;
         end else if (restart[c]) begin
-          {freq_high[c], freq_low[c]} <= ctx_base[c];
-        end else if (issue && issue_ctx == 1'(c)) begin
-          freq_low[c] <= freq_low_sum[15:0];
-          freq_carry[c] <= freq_low_sum[16];
-          freq_high[c] <= freq_high[c] + cfg_freq_word[31:16];
-        end else if (freq_pending[c]) begin
-          freq_high[c] <= freq_high[c] + 16'(freq_carry[c]);
+          {freq_high[c], freq_low[c]} <= next_base;
+        end else begin
+          if (issue && issue_ctx == 1'(c)) begin
+            freq_low[c] <= freq_low_sum[c][15:0];
+            freq_carry[c] <= freq_low_sum[c][16];
+          end
+          if ((issue && issue_ctx == 1'(c)) || freq_pending[c]) begin
+            freq_high[c] <= freq_high[c] + freq_high_step[c];
+          end
         end
       end
     end

@@ -5,7 +5,8 @@ cd "$(dirname "$0")/../.."
 out="${UNIT_OUT:-build/unit}/out"
 mkdir -p "$out"
 
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ultx_out_tb \
+# Function splitting loses the join of a fork in this Verilator release.
+if ! verilator --binary --timing -j 4 --output-split-cfuncs 0 -Wno-fatal -Wno-lint -Wno-style --top-module ultx_out_tb \
     -Mdir "$out/obj" -o ultx_out_tb \
     rtl/ultx_pkg.sv rtl/ultx_out.sv tests/unit/ultx_out_tb.sv > "$out/build.log" 2>&1; then
   cat "$out/build.log"

@@ -377,7 +377,9 @@ module ultx_out_tb;
   endfunction
 
   // burst plan: target and rate of symbol j are written just after strobe
-  // j - 1, and a missing symbol is pushed only after its strobe
+  // j - 1, and a missing symbol is pushed only after its strobe. One more
+  // symbol is pushed at the end and read ahead, but never sent, so it must
+  // take no step.
   int burst_target [$];
   int burst_rate [$];
   bit burst_missing [$];
@@ -451,8 +453,8 @@ module ultx_out_tb;
       end
       begin
         int set;
-        for (int j = 0; j < count; j++) begin
-          if (burst_missing[j]) begin
+        for (int j = 0; j <= count; j++) begin
+          if (j < count && burst_missing[j]) begin
             while (burst_strobes <= j) begin
               @(negedge clk);
             end
@@ -506,26 +508,32 @@ module ultx_out_tb;
     end
   end
 
-  int expected_strobes;
+  // strobes from a list, beside the main sequence
+  int strobe_plan [$];
 
   initial begin
-    expect_t e;
-    int edge0;
-    int set;
-    int taken_before;
-    int miss_before;
-    int strobe_before;
-    int ta_before;
-    int late_prefix [6] = '{288, 287, 288, 287, 287, 287};
-    int late_applied [6] = '{0, 1, 1, 2, 3, 4};
-    logic [31:0] base;
+    forever begin
+      @(negedge clk);
+      if (strobe_plan.size() != 0) begin
+        strobe_at(strobe_plan[0], 1'b1);
+        void'(strobe_plan.pop_front());
+      end
+    end
+  end
 
-    wait_edges(4);
-    port_rst_n = 1'b1;
-    wait_edges(1);
-    rst_n = 1'b1;
-    wait_edges(4);
+  // shared by the test sequences
+  expect_t e;
+  int edge0;
+  int set;
+  int taken_before;
+  int miss_before;
+  int strobe_before;
+  int ta_before;
+  int late_prefix [6] = '{288, 287, 288, 287, 287, 287};
+  int late_applied [6] = '{0, 1, 1, 2, 3, 4};
+  logic [31:0] base;
 
+  task automatic nominal_tests();
     // nominal bursts: frequency term, half subcarrier, both prefixes,
     // timing advance steps each way, random single-cycle stalls
     steady_plan(5, 5, 2);
@@ -559,7 +567,7 @@ module ultx_out_tb;
     end
     fork
       for (int j = 0; j < 3; j++) begin
-        strobe_at(edge0 + j * 9 * 4384, 1'b0);
+        strobe_at(edge0 + j * 9 * 4384, 1'b1);
       end
       for (int j = 0; j < 3; j++) begin
         wait_free(set);
@@ -594,7 +602,9 @@ module ultx_out_tb;
     if (dfe_count == 0 || skipped == 0) begin
       fail("a long stall was not flagged");
     end
+  endtask
 
+  task automatic error_tests();
     // errors: missed symbol, stale push, late and early strobes
     start_run('0, 1'b1, 0, 1);
     dfe_count = 0;
@@ -640,11 +650,11 @@ module ultx_out_tb;
 
         // symbol 6 twenty cycles early: the tail of symbol 5 is discarded
         edge0 = edge0 + 9 * 4384 - 20;
-        strobe_at(edge0, 1'b0, 1'b1);
+        strobe_at(edge0, 1'b1, 1'b1);
 
         // symbol 7 a thousand cycles early: the readout of 6 is aborted
         edge0 = edge0 + 9 * 4384 - 1000;
-        strobe_at(edge0, 1'b0, 1'b1);
+        strobe_at(edge0, 1'b1, 1'b1);
       end
     join
     while (edge_count < edge0 + 9 * 4384 + 100) begin
@@ -653,7 +663,39 @@ module ultx_out_tb;
     if (miss_count != 1 || strobe_count != 4 || dfe_count != 0) begin
       fail($sformatf("error flags MISS %0d STROBE %0d DFE %0d", miss_count, strobe_count, dfe_count));
     end
+    if (owned != 0) begin
+      fail("set not released after early strobes");
+    end
 
+    // early strobes at every alignment to the read pipeline: each symbol is
+    // cut after about 200 samples, and the next starts 3 cycles after its strobe
+    start_run(32'h0765_4321, 1'b1, 0, 1);
+    strobe_before = strobe_count;
+    edge0 = edge_count + 300;
+    base = '0;
+    for (int j = 0; j < 10; j++) begin
+      e = '{zeros: 0, gen: 990 + j, prefix: 288, freq_base: base, freq_word: 32'h0765_4321, half: 1,
+            may_cut: j < 9, lossy: 0, applied: 0};
+      plan.push_back(e);
+      base = base + 32'(MISSED_SAMPLES) * 32'h0765_4321;
+    end
+    for (int j = 0; j < 10; j++) begin
+      strobe_plan.push_back(edge0);
+      edge0 = edge0 + (j < 9 ? 1800 + j : 9 * MISSED_SAMPLES);
+    end
+    for (int j = 0; j < 10; j++) begin
+      wait_free(set);
+      push(set, 990 + j, 1'b0, j, j, 1'b0);
+    end
+    while (edge_count < edge0 + 20) begin
+      @(negedge clk);
+    end
+    if (strobe_count - strobe_before != 9 || owned != 0) begin
+      fail($sformatf("STROBE_ERR %0d with 9 early strobes, sets owned %b", strobe_count - strobe_before, owned));
+    end
+  endtask
+
+  task automatic advance_tests();
     // timing advance at both ends of the range, with refused steps
     burst_target = {61, 100, 100, 100, -100, -100};
     burst_rate = {1, 1, 1, 1, 1, 1};
@@ -680,6 +722,11 @@ module ultx_out_tb;
     // a refused step is an attempt, the first one right at RUN
     steady_plan(5, 100, 2);
     burst(32'h0000_0000, 1'b0, 970);
+
+    // pacing over four symbols
+    steady_plan(10, 10, 4);
+    burst_target[0] = 0;
+    burst(32'h0000_0000, 1'b1, 1020);
 
     // a target beyond the range is limited at RUN, the first strobe misses
     burst_target = {-128, -128, -128};
@@ -762,7 +809,69 @@ module ultx_out_tb;
     if (miss_count != miss_before || strobe_count != strobe_before) begin
       fail("error flag with symbols read after their strobes");
     end
+    // a target written while the next symbol's first samples are still in
+    // the pipe: the reader restarts them with the step
+    start_run(32'h1234_5678, 1'b1, 0, 1);
+    edge0 = edge_count + 300;
+    for (int j = 0; j < 3; j++) begin
+      e = '{zeros: 0, gen: 1010 + j, prefix: j == 1 ? 287 : 288, freq_base: 32'(j == 2 ? 4384 + 4383 : 4384 * j) * 32'h1234_5678,
+            freq_word: 32'h1234_5678, half: 1, may_cut: 0, lossy: 0, applied: j == 0 ? 0 : 1};
+      plan.push_back(e);
+    end
+    wait_free(set);
+    push(set, 1010, 1'b0, 0, 0, 1'b0);
+    strobe_at(edge0, 1'b1);
+    edge0 = edge0 + 9 * MISSED_SAMPLES;
+    wait_free(set);
+    push(set, 1011, 1'b0, 1, 1, 1'b0, edge0 - 56);
+    while (edge_count < edge0 - 51) begin
+      @(negedge clk);
+    end
+    cfg_ta_target = 8'd1;
+    strobe_at(edge0, 1'b1);
+    wait_free(set);
+    push(set, 1012, 1'b0, 2, 2, 1'b0);
+    edge0 = edge0 + 9 * 4383;
+    strobe_at(edge0, 1'b1);
+    while (edge_count < edge0 + 9 * MISSED_SAMPLES + 20) begin
+      @(negedge clk);
+    end
+  endtask
 
+  // Symbol 1, pushed two cycles before its strobe, starts late, and symbol 2,
+  // pushed meanwhile, is decided only after symbol 1 has started. With no
+  // step at all the frequency base still shows the order.
+  task automatic late_start(int target, int gen);
+    int prefix;
+    prefix = target == 0 ? 288 : 287;
+    start_run(32'h0F0F_0F0F, 1'b0, 0, 2);
+    edge0 = edge_count + 300;
+    for (int j = 0; j < 3; j++) begin
+      e = '{zeros: 0, gen: gen + j, prefix: j == 1 ? prefix : 288, freq_base: 32'(j == 2 ? 4096 + prefix : 0) * 32'h0F0F_0F0F,
+            freq_word: 32'h0F0F_0F0F, half: 0, may_cut: 0, lossy: 0, applied: j == 0 || target == 0 ? 0 : 1};
+      e.freq_base = e.freq_base + 32'(j == 0 ? 0 : 4384) * 32'h0F0F_0F0F;
+      plan.push_back(e);
+    end
+    wait_free(set);
+    push(set, gen, 1'b0, 0, 0, 1'b0);
+    strobe_at(edge0, 1'b1);
+    wait_edges(10);
+    cfg_ta_target = 8'(target);
+    edge0 = edge0 + 9 * MISSED_SAMPLES;
+    wait_free(set);
+    push(set, gen + 1, 1'b0, 1, 1, 1'b0, edge0 - 2);
+    strobe_at(edge0, 1'b0);
+    wait_free(set);
+    push(set, gen + 2, 1'b0, 2, 2, 1'b0);
+    wait_edges(100);
+    edge0 = first_edge - 3 + 9 * (prefix + BODY);
+    strobe_at(edge0, 1'b1);
+    while (edge_count < edge0 + 9 * MISSED_SAMPLES + 20) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic run_tests();
     // RUN falls with samples waiting behind a refused one: only that one is sent
     start_run('0, 1'b1, 0, 1);
     edge0 = edge_count + 300;
@@ -830,6 +939,23 @@ module ultx_out_tb;
       fail("status not reset");
     end
     owned = '0;
+  endtask
+
+  int expected_strobes;
+
+  initial begin
+    wait_edges(4);
+    port_rst_n = 1'b1;
+    wait_edges(1);
+    rst_n = 1'b1;
+    wait_edges(4);
+
+    nominal_tests();
+    error_tests();
+    advance_tests();
+    late_start(5, 1030);
+    late_start(0, 1040);
+    run_tests();
 
     expected_strobes = strobes_sent;
     if (strobes_taken != expected_strobes) begin
