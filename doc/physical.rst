@@ -1,0 +1,326 @@
+Physical design
+===============
+
+ultx is laid out flat on the seven-metal ASAP7 stack. The flow is the
+project's own Yosys and OpenROAD Tcl in flow/scripts, one script for each
+stage, driven by make through flow/flow.mk. Every figure that the scripts
+derive (core size, macro and pin positions, strap offsets) is computed from
+the netlist and the settings in flow/settings.tcl, so a new synthesis moves
+them without an edit.
+
+Technology
+----------
+
+tools/techsetup.py derives the platform from the installed kit into
+build/tech. The technology LEF is the kit's with the layers M8, M9, V7 and
+V8 removed, together with the vias and via rules that use them (VIA78,
+VIA89, VIA9Pad, M8_M7, M9_M8 and Pad_M9). Every other statement of the file
+is kept byte for byte, and the script checks this after writing and fails
+if a removed layer is still named or any other rule differs. It also reads
+the result back in OpenROAD and requires the routing layers M1 to M7 and
+Pad. V9 and Pad stay as they are: with M8 and M9 gone they sit directly on
+M7, as the bump layer of a seven-metal product does, and no shape of the
+block uses them.
+
+The same script writes the RC settings without the V7 and V8 lines, the
+track definitions for M1 to M7, a KLayout technology whose layer map and
+connectivity have no M8, M9, V7 or V8, and unpacked copies of the Liberty
+files. Synthesis maps to LVT, which is also the flavour of the flops and of
+the clock tree. The placement repair may use SLVT on critical paths, and the
+RVT buffers and sequential cells are read only because the port driver of
+the constraints and the clock gate cell of the RTL are RVT.
+
+Signals route on M2 to M7 and clocks on M4 to M7. Nothing, supply included,
+is drawn above M7.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist at 52% utilization, counting
+standard cells and macros over the core, with a width of 1.5 times the
+height. The height is rounded to whole rows (0.27 um) and the width to whole
+sites (0.054 um). The die is the core with a margin of 2.16 um on every
+side, where the pins stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cell area of the current netlist
+     - 14,097 um2
+   * - macro area
+     - 18,258 um2
+   * - core (W x H)
+     - 305.37 x 203.58 um
+   * - die
+     - 309.69 x 207.90 um
+   * - utilization at the floorplan
+     - 52.05%
+
+The netlist has nearly twice the cell area for which the specification's
+floorplan was worked out (4,500 to 8,000 um2). The arrangement still fits,
+because it depends only on the macro sizes and on the height exceeding
+168 um, and the extra width goes to the channel of the spreading block.
+
+Macros
+~~~~~~
+
+All fourteen macros keep their signal pins on one vertical edge, on M4,
+with the clock, enable and address pins at one end. The floorplan script
+finds them by master and by the bank number in the instance path
+(spread_bank, ifft_bank and twiddle followed by a digit) and fails if any is
+missing or left over. Each macro is moved by less than one M4 pitch
+(0.048 um) so that its pins lie on M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+     - Pins toward
+   * - ifft_bank 0 to 3 (ping)
+     - south edge, west macro of pair j
+     - MY
+     - east, address at the top
+   * - ifft_bank 4 to 7 (pong)
+     - south edge, east macro of pair j
+     - R0
+     - west, address at the top
+   * - spread_bank 0 and 1
+     - west corner, lower row
+     - MY and R0
+     - the channel between them, address at the top
+   * - spread_bank 2 and 3
+     - west corner, upper row
+     - R180 and MX
+     - the channel between them, address at the bottom
+   * - twiddle 0 and 1
+     - north edge over the middle of the IFFT row
+     - R180 and MX
+     - the channel between them, address at the bottom
+
+The IFFT row holds four pairs, bank j of ping facing bank j of pong across a
+16 um channel. A pair is 2 * 16.72 + 16 = 49.44 um wide, the pairs stand back
+to back, and the row of 197.76 um ends at the east edge of the core. The
+spreading block fills the rest of the south edge: its west column stands at
+the west edge, its east column against the first IFFT macro, and the
+channel between them takes W - 197.76 - 2 * 16.72, which is 74.2 um in the
+current core. The upper macros stand on the lower ones, 168 um high in all.
+The twiddle pair stands at the north edge with a 16 um channel between its
+macros, centred over the IFFT row, so that the band between the IFFT row and
+the twiddle pair (77.5 um high in the current core) holds the engine with both
+memories at its edges.
+
+Rows stop 1 um short of every macro edge, which leaves 14 um of rows in a
+16 um channel. The tap cells (TAPCELL_ASAP7_75t_L, at most 25 um apart in a
+row, with one at each row end) are inserted after the rows are cut, so every
+row segment, the short ones in the channels included, has its own.
+
+Pins
+~~~~
+
+Every pin is a rectangle on a routing track at the die edge, placed by a
+script that finds the ports by name pattern and fails if a port is left
+without a place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Centred on
+   * - qam_valid, qam_last, qam_i, qam_q, qam_ready
+     - west
+     - M6
+     - the middle of the spreading channel, where the four address ends meet
+   * - dfe_valid, dfe_first, dfe_i, dfe_q, dfe_ready
+     - east
+     - M4
+     - the middle of the band above the IFFT row
+   * - reg_clk, reg_rst_n, csr_*
+     - north
+     - M5
+     - the middle between the spreading block and the twiddle pair
+   * - core_clk, core_rst_n, scan_en, test_mode
+     - north
+     - M5
+     - the twiddle channel
+   * - sym_strobe, scan_in, scan_out
+     - north
+     - M5
+     - the middle between the twiddle pair and the east edge
+
+Pins stand on every fourth free track of their layer (0.192 um apart on M4
+and M5). On M6 the tracks that carry supply straps are skipped, so the QAM
+pins cross the west column on M6 between the straps.
+
+Power grid
+----------
+
+The grid has M1 followpins on the rows, vertical M7 straps and horizontal M6
+straps. The M7 straps carry block pins, where the chip grid lands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Share of the tracks
+   * - M7
+     - 0.544 um, VDD and VSS 2.56 um apart, 5.12 um pitch for each net,
+       centred on tracks
+     - 27.5% (limit 30%)
+   * - M6
+     - 0.032 um on tracks, 16 in every 8.64 um, VDD and VSS alternating
+     - 11.9% by tracks, 19.2% by blocked width (limit 20%)
+   * - M1
+     - 0.018 um followpins
+     -
+
+A strap of 0.544 um keeps wires of minimum width 0.072 um away (the
+spacing for wide metal), so it takes 11 tracks of 0.064 um, and a pair in
+every 5.12 um takes 22 of 80 tracks. The M7 straps connect to every rail of
+their net by a stack from M1 to M7, and to the macros' M4 supply bars
+through V4 to V6. Where an M6 strap crosses an M7 strap of its net, V6 cuts
+join them. The V6 cuts of every connection stand 0.08 um apart, because the
+deck's V6 spacing of 0.045 um is wider than the via rule's.
+
+The M6 straps are minimum-width wires because of the rails. A rail stack
+places a pad on M6 at the rail, and a wide strap between two rails, 0.27 um
+apart, breaks the wide-metal spacing to those pads. A strap over a rail
+hides the rail from pdngen, which then stacks to no rail under or right
+beside a strap. Each M6 strap therefore runs on a track whose centre is at
+least 0.08 um from every rail centre. Rails repeat every 0.27 um and tracks
+every 0.064 um, so the pattern repeats every 8.64 um, and the script picks
+16 of the eligible tracks in each period. The two measures of share differ
+for a minimum-width strap: it takes its own track only, since a wire on the
+next track is exactly at the minimum spacing, while the width that it
+blocks (its own width plus a spacing and half a wire on each side) is two
+pitches.
+
+Drop estimate
+~~~~~~~~~~~~~
+
+The specification's sheet model gives about 8 mV for the strap mesh at the
+average current density and 11 mV over the IFFT row, with VDD as 10% of M6
+and 15% of M7. This grid has less metal for each net: 0.544 / 5.12 = 10.6%
+of M7 and 8 * 0.032 / 8.64 = 3.0% of M6. The sheet resistances for VDD are
+then 0.40 / 0.106 = 3.8 ohm per square across the rows and 0.38 / 0.030 =
+12.8 ohm per square along them, against 2.7 and 3.8 in the model. The mesh
+drop scales with the geometric mean of the two, 2.2 times the model's, which
+gives about 17 mV at the average density and 24 mV over the IFFT row,
+against the 10 mV that the budget allows the mesh. This estimate rests on a
+power figure from the plan and a typical-only SRAM view, and the signoff
+drop analysis with the chip's feed points as sources decides it.
+
+Clocking
+--------
+
+core_clk and reg_clk enter at the north edge, core_clk over the twiddle
+channel, which lies above the middle of the IFFT row and of the engine, and
+reg_clk over the register port. Five ICG cells behind ultx_clock_gate gate
+the units that idle. Their test enable is test_mode, so shift mode opens
+every gate. The SRAM clock pins belong to the core_clk register tree and
+have no tree of their own.
+
+Before the clock tree, timing uses ideal clocks, and the port delays count
+from the clock edge. The clock-tree stage builds the tree on M4 to M7 and
+must keep the registers of each port within 5% of the period or 30 ps of
+their mean arrival, as signoff requires. It reads the constraints again
+once the tree is built, so that the port delays count from the mean
+arrival at the registers.
+
+Scan
+----
+
+Synthesis maps every flop to a plain cell (DFFHQx4, which has no scan twin,
+is not used). The scan stage swaps each plain flop for its scan twin in
+place, DFFHQNx1 for SDFHx1 and so on. Both have only QN, so the data path is
+unchanged, and SE joins scan_en. Until the chains are stitched, SI takes
+the flop's own D net. The flops of ultx_sync and ultx_reset_sync stay plain
+and on no chain. No scan flop has an asynchronous reset, and the only
+flops that have one are the reset synchronizers' first two stages.
+
+The chains are stitched after global placement. Each clock's scan flops are
+ordered along a serpentine of 10 um bands, from south to north, and cut into
+equal chains, eight on core_clk (scan_in and scan_out bits 0 to 7) and one
+on reg_clk (bit 8). Every stage feeds QN to the next SI, so the data invert
+at each flop. The flow writes the chains, in shift order, to
+scan_chains.txt in its output folder, in the form that tools/scan_sim.py
+reads.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Writes
+   * - tech
+     - tools/techsetup.py
+     - build/tech
+   * - synth
+     - flow/scripts/synth.tcl (Yosys)
+     - synth.v, cells per unit
+   * - floorplan
+     - floorplan.tcl, with pdn.tcl and pins.tcl
+     - floorplan.odb
+   * - scan
+     - scan.tcl
+     - scan.odb
+   * - global_place
+     - global_place.tcl
+     - global_place.odb, scan_chains.txt
+   * - place
+     - place.tcl
+     - place.odb, place.def, timing, congestion and a picture
+   * - flow-ci
+     - ci_checks.tcl in both modes
+     - reports/ci_checks_*.txt
+   * - check-floorplan
+     - tools/check_floorplan.py
+     - its own report on the terminal
+
+Each stage writes to build/flow (FLOW_OUT) and is rerun only when the
+content of its inputs changes: a stamp holds a hash of its scripts, of the
+sections of the settings that it reads, of the previous stage's output and
+of the tool version. Every run uses eight threads, set in the settings, so
+that results repeat.
+
+Synthesis reads the RTL with read_slang and keeps the unit hierarchy
+through mapping, so the cell count of each unit is exact, and flattens it
+before writing the netlist. Flops keep their RTL names. The adders use the
+Kogge-Stone map and the multipliers Booth encoding, and ABC maps for a
+delay of 700 ps. The macros are black boxes from their Liberty views.
+
+Global placement is timing- and routability-driven at a target density of
+0.62. The place stage repairs slew and capacitance in LVT, repairs setup at
+the slow corner with SLVT allowed, legalizes and reports timing at SS with
+ideal clocks, the SLVT share, the utilization and a global route that is
+not kept, as the congestion estimate. scan_en and test_mode are held
+constant in both modes, and the repair leaves a constant net alone, so their
+case analysis is lifted while repair_design runs. scan_en then gets a buffer
+tree to its 16,000 loads.
+
+The channels between facing macros carry no partial placement blockage. A
+partial blockage makes the global placer fill its area with dummy cells of
+one site each, hundreds of thousands over the six channels, and the detailed
+placer then does not finish.
+
+flow-ci runs the flow through a global placement without the timing- and
+routability-driven passes, which took 33 of the 36 minutes of that stage on
+the first netlist and change nothing that the CI checks hold. It then fails
+on a constraint that names nothing (in either mode), an unconstrained
+endpoint, a register without a clock, a loop (in func mode), a macro that is
+not fixed, leaves the core, is rotated or overlaps another, and a supply pin
+that is not on its net or not reached by the grid. check-floorplan holds the
+floorplan and the placed design to the targets above: utilization and aspect
+at the floorplan, the macro places, orientations and pin directions, the
+keep-outs, the pin edges, layers and tracks, the scan flops and every chain
+from its scan_in to its scan_out within one clock, the routing layers and the
+strap shares.

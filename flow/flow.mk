@@ -1,0 +1,105 @@
+FLOW_OUT ?= build/flow
+FLOW_TECH := build/tech
+DESIGN_JSON ?= design.json
+PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
+OPENROAD := openroad -no_init -no_splash -exit
+export FLOW_OUT PYTHON_EXE
+
+design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1))
+RTL_FILES := $(call design_list,files)
+RTL_INCLUDE := $(call design_list,inc)
+RTL_DEFINES := $(call design_list,defines)
+YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+KIT := $(FLOW_HOME)/platforms/asap7
+
+# a stage's log is printed only when the stage fails
+run_stage = mkdir -p $(FLOW_OUT)/logs && ( $(2) ) > $(FLOW_OUT)/logs/$(1).log 2>&1 || { tail -n 40 $(FLOW_OUT)/logs/$(1).log; echo "flow: stage $(1) failed, see $(FLOW_OUT)/logs/$(1).log"; exit 1; }
+
+.PHONY: tech synth floorplan scan global_place place flow-place flow-ci check-floorplan flow-clean FORCE
+
+tech: $(FLOW_TECH)/platform.tcl
+synth: $(FLOW_OUT)/synth.v
+floorplan: $(FLOW_OUT)/floorplan.odb
+scan: $(FLOW_OUT)/scan.odb
+global_place: $(FLOW_OUT)/global_place.odb
+place: $(FLOW_OUT)/place.odb
+flow-place: place
+
+# technology set-up
+$(FLOW_TECH)/inputs: FORCE
+	@$(PYTHON) tools/stamp.py $@ tools/techsetup.py $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl \
+	  $(KIT)/openRoad/make_tracks.tcl $(KIT)/KLayout/asap7.lyt --text "$(OPENROAD_VERSION)"
+$(FLOW_TECH)/platform.tcl: $(FLOW_TECH)/inputs
+	$(PYTHON) tools/techsetup.py --out $(FLOW_TECH)
+
+# synthesis
+$(FLOW_OUT)/synth.inputs: $(FLOW_TECH)/platform.tcl FORCE
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/synth.tcl flow/scripts/abc_delay.script \
+	  flow/settings.tcl:design flow/settings.tcl:synthesis $(FLOW_TECH)/platform.json $(RTL_FILES) \
+	  --text "$(RTL_FILES) $(RTL_INCLUDE) $(RTL_DEFINES) $(YOSYS_VERSION)"
+$(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.inputs
+	@echo "flow: synth"
+	@$(call run_stage,synth,RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" yosys -c flow/scripts/synth.tcl)
+	@$(PYTHON) tools/synth_cells.py $(FLOW_OUT)/reports/synth_stat.json | tee $(FLOW_OUT)/reports/synth_cells.txt
+
+# floorplan, macros, taps, power grid and pins
+$(FLOW_OUT)/floorplan.inputs: $(FLOW_OUT)/synth.v FORCE
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/floorplan.tcl flow/scripts/pdn.tcl flow/scripts/pins.tcl flow/scripts/load.tcl \
+	  flow/settings.tcl:design flow/settings.tcl:floorplan flow/settings.tcl:pins flow/settings.tcl:power\ grid \
+	  $(FLOW_OUT)/synth.v $(FLOW_TECH)/platform.json --text "$(OPENROAD_VERSION)"
+$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.inputs
+	@echo "flow: floorplan"
+	@$(call run_stage,floorplan,$(OPENROAD) flow/scripts/floorplan.tcl)
+	@cat $(FLOW_OUT)/reports/floorplan.txt
+
+# scan flops
+$(FLOW_OUT)/scan.inputs: $(FLOW_OUT)/floorplan.odb FORCE
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/scan.tcl flow/scripts/load.tcl flow/settings.tcl:design \
+	  $(FLOW_OUT)/floorplan.odb $(FLOW_OUT)/synth_no_scan.txt --text "$(OPENROAD_VERSION)"
+$(FLOW_OUT)/scan.odb: $(FLOW_OUT)/scan.inputs
+	@echo "flow: scan"
+	@$(call run_stage,scan,$(OPENROAD) flow/scripts/scan.tcl)
+	@cat $(FLOW_OUT)/reports/scan.txt
+
+# global placement and scan chains
+$(FLOW_OUT)/global_place.inputs: $(FLOW_OUT)/scan.odb FORCE
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/global_place.tcl flow/scripts/load.tcl flow/settings.tcl:scan \
+	  flow/settings.tcl:placement flow/sdc/ultx_func.sdc $(FLOW_TECH)/setRC.tcl $(FLOW_OUT)/scan.odb \
+	  --text "$(OPENROAD_VERSION) FLOW_CI=$(FLOW_CI)"
+$(FLOW_OUT)/global_place.odb: $(FLOW_OUT)/global_place.inputs
+	@echo "flow: global_place"
+	@$(call run_stage,global_place,$(OPENROAD) flow/scripts/global_place.tcl)
+	@cat $(FLOW_OUT)/reports/chains.txt
+
+# placement repair and detailed placement
+$(FLOW_OUT)/place.inputs: $(FLOW_OUT)/global_place.odb FORCE
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/place.tcl flow/scripts/load.tcl flow/settings.tcl:placement \
+	  flow/settings.tcl:routing\ layers flow/sdc/ultx_func.sdc $(FLOW_TECH)/setRC.tcl tools/layout_image.py \
+	  $(FLOW_OUT)/global_place.odb --text "$(OPENROAD_VERSION)"
+$(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.inputs
+	@echo "flow: place"
+	@$(call run_stage,place,$(OPENROAD) flow/scripts/place.tcl)
+	@grep -A 14 "Final congestion report" $(FLOW_OUT)/logs/place.log > $(FLOW_OUT)/reports/place_congestion.txt \
+	  || { echo "flow: the place log has no congestion report"; exit 1; }
+	@cat $(FLOW_OUT)/reports/place.txt $(FLOW_OUT)/reports/place_congestion.txt
+
+# continuous integration: through a global placement without the timing-driven passes,
+# then constraints, macros and supplies
+FLOW_CI ?= 0
+export FLOW_CI
+flow-ci:
+	@$(MAKE) --no-print-directory global_place FLOW_CI=1
+	@$(call run_stage,ci_checks_func,CHECK_MODE=func CHECK_DB=$(FLOW_OUT)/global_place.odb $(OPENROAD) flow/scripts/ci_checks.tcl)
+	@cat $(FLOW_OUT)/reports/ci_checks_func.txt
+	@$(call run_stage,ci_checks_shift,CHECK_MODE=shift CHECK_DB=$(FLOW_OUT)/global_place.odb $(OPENROAD) flow/scripts/ci_checks.tcl)
+	@cat $(FLOW_OUT)/reports/ci_checks_shift.txt
+
+CHECK_DB ?= $(FLOW_OUT)/global_place.odb
+check-floorplan: $(FLOW_TECH)/platform.tcl
+	openroad -python -no_init -no_splash tools/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(FLOW_OUT)/floorplan.odb --placed $(CHECK_DB) --no-scan $(FLOW_OUT)/synth_no_scan.txt
+
+flow-clean:
+	rm -rf $(FLOW_OUT)

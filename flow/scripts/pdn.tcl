@@ -1,0 +1,62 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer $rail_layer -width 0.018 -followpins
+
+# M7 straps, VDD and VSS half a pitch apart and centred on M7 tracks, where pdngen
+# measures a strap's offset to its centre
+set m7_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
+set m7_target [expr {$core_lx + $strap_pitch(M7) / 4}]
+set m7_centre ""
+foreach track $m7_tracks {
+  set centre [microns $track]
+  if {$m7_centre eq "" || abs($centre - $m7_target) < abs($m7_centre - $m7_target)} {
+    set m7_centre $centre
+  }
+}
+add_pdn_stripe -grid core -layer M7 -width $strap_width(M7) -pitch $strap_pitch(M7) -starts_with POWER \
+  -spacing [expr {$strap_pitch(M7) / 2 - $strap_width(M7)}] -offset [expr {$m7_centre - $core_lx}]
+
+# M6 straps are minimum-width wires on M6 tracks kept clear of the rails, because pdngen
+# stacks to no rail under or right beside an M6 strap, and a wider strap between two rails
+# breaks the spacing to their stacks. The pattern of rails and tracks repeats every period.
+set m6_layer [[ord::get_db_tech] findLayer M6]
+set m6_tracks [[$block findTrackGrid $m6_layer] getGridY]
+set m6_track_pitch [microns [expr {[lindex $m6_tracks 1] - [lindex $m6_tracks 0]}]]
+set divisor [expr {round($row_height * 1000)}]
+set remainder [expr {round($m6_track_pitch * 1000)}]
+while {$remainder} {
+  lassign [list $remainder [expr {$divisor % $remainder}]] divisor remainder
+}
+set m6_period [expr {$row_height * $m6_track_pitch * 1000 / $divisor}]
+set eligible {}
+foreach track $m6_tracks {
+  set centre [microns $track]
+  if {$centre < $core_ly || $centre >= $core_ly + $m6_period} continue
+  set from_rail [expr {fmod($centre - $core_ly, $row_height)}]
+  if {$from_rail >= $m6_rail_clearance && $row_height - $from_rail >= $m6_rail_clearance} {
+    lappend eligible $centre
+  }
+}
+for {set index 0} {$index < $m6_straps_per_period} {incr index} {
+  set centre [lindex $eligible [expr {$index * [llength $eligible] / $m6_straps_per_period}]]
+  add_pdn_stripe -grid core -layer M6 -width $strap_width(M6) -pitch $m6_period \
+    -offset [expr {$centre - $core_ly}] -nets [expr {$index % 2 ? "VSS" : "VDD"}]
+}
+
+# stacks from M7 to the rails, with V6 cuts spread to the deck's spacing
+add_pdn_connect -grid core -layers [list $rail_layer M7] -cut_pitch [list $v6_cut_pitch $v6_cut_pitch]
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $v6_cut_pitch $v6_cut_pitch]
+
+# macro supply bars on M4 reach the M7 straps through V4 to V6
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE \
+  -halo [list $macro_keepout $macro_keepout $macro_keepout $macro_keepout]
+add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch [list $v6_cut_pitch $v6_cut_pitch]
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $out/reports/power_grid_$net.txt
+}

@@ -1,0 +1,58 @@
+# every run uses exactly this many threads, so results repeat
+set flow_threads 8
+
+# design
+set design_top ultx
+
+# synthesis
+set synth_flavour L
+set synth_delay_ps 700
+set synth_driver BUFx2_ASAP7_75t_L
+set synth_load_ff 3.9
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
+set synth_no_scan {ultx_sync ultx_reset_sync}
+
+# floorplan
+set site asap7sc7p5t
+set core_utilization 0.52
+set core_aspect 1.5
+set core_margin 2.16
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set ifft_channel 16.0
+set spread_channel_min 16.0
+set twiddle_channel 16.0
+set macro_keepout 1.0
+
+# pins
+set pin_layer(west) M6
+set pin_layer(east) M4
+set pin_layer(north) M5
+set pin_track_step 4
+set pin_length 0.4
+
+# power grid
+set rail_layer M1
+set strap_width(M6) 0.032
+set strap_width(M7) 0.544
+set m6_straps_per_period 16
+set m6_rail_clearance 0.08
+set strap_pitch(M7) 5.12
+set strap_share_limit(M6) 0.20
+set strap_share_limit(M7) 0.30
+set v6_cut_pitch 0.08
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_chains(core_clk) 8
+set scan_chains(reg_clk) 1
+set scan_band 10.0
+
+# placement
+set place_density 0.62
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* ICG* *_ASAP7_75t_R}
+set setup_slack_margin_ps 10
+set slvt_share_limit 0.25
