@@ -27,7 +27,7 @@ bench:
 ci: model-test
 	signoff run signoff/ultx.toml --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) flow-ci
-	signoff run signoff/ultx.toml --early build/flow/place.odb
+	signoff run signoff/ultx.toml --early build/flow/global_place.odb
 	$(MAKE) check-floorplan
 
 signoff:
