@@ -6,7 +6,7 @@ requirements by working concrete cases through it, in ordinary operation, at
 limits, errors and mode changes, and against its budgets. Each fault that a
 case showed is listed below with the fix that went into the plan and the
 test or run that covers it. "Open" means that the covering test or run does
-not exist yet.
+not exist yet or has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +27,8 @@ not exist yet.
        take addresses 0 to 161, those whose digit is 4 take 162 to 215. The
        compare and select sit in the one-cycle address path or are formed a
        cycle earlier (microarchitecture chapter, section Memory layout).
-     - Open. Needs the model's check of the bijection and bank conflicts of
-       every stage of all 53 sizes in DIF and DIT order, and a testbench run
-       at 270 resource blocks.
+     - python3 -m model.banking, tests/test_model.py, and testbench
+       +test=workload at 270 resource blocks
    * - 2
      - The RE mapper took each spread sample from the input's
        read-modify-write, so a late or short symbol k + 2 delayed or cut
@@ -40,8 +39,8 @@ not exist yet.
        ultx_qam_in writes only behind the read position and holds qam_ready
        low while a write would overtake it. The input window and the burst
        lead are specified (specification, section Symbol schedule).
-     - Open. Needs a testbench run with a modulation mapper throttled to the
-       window's average rate, and one with short and late symbols.
+     - testbench +test=throttle at 8.9 cycles per beat and
+       +test=qam_length
    * - 3
      - The timing-advance offset delayed each symbol after its strobe. At an
        advance of 63 samples the first sample left 575 cycles after the
@@ -52,8 +51,8 @@ not exist yet.
        TA_APPLIED saturates at the ends of its range, a step past an end is
        refused with TA_ERR, and a strobe off the symbol boundary sets
        STROBE_ERR (interface chapter, section Timing advance).
-     - Open. Needs a testbench run that measures the first-sample latency at
-       both ends of the range and across steps each way.
+     - testbench +test=ta and +test=ta_low, latency checked on every
+       symbol, and +test=errors for early and late strobes
    * - 4
      - Every unit is idle after reset, so its clock gate stayed closed
        through the synchronous reset, and qam_ready, dfe_valid and the
@@ -62,8 +61,9 @@ not exist yet.
      - Every clock-gate enable is forced on while its domain is in reset and
        for two cycles after, which covers the ICG latch (specification,
        section Resets).
-     - Open. Needs the four-state simulation from an unknown start with the
-       gates closed, and a scan shift followed by a reset.
+     - tests/unit/run_wrappers.sh for the wrappers. Open: tools/xprop_sim.py
+       does not yet run on the full RTL (no macro models), and a scan shift
+       followed by a reset has not been simulated
    * - 5
      - qam_ready and csr_ack are flops with a synchronous reset, so a beat
        that the neighbour counted on the first edge of a reset was then
@@ -73,9 +73,7 @@ not exist yet.
        first stage and close one cycle before the rest of the domain
        (ultx_reset_sync, port_rst_n). The interface chapter, section Reset
        of one domain, gives when each port closes and reopens.
-     - Open. Needs a testbench run that resets each domain alone in
-       mid-traffic, checks every beat around the reset edge, and makes an
-       access in the first cycle after each reset ends.
+     - testbench +test=reset
    * - 6
      - Symbols 0 and 1 of slot s + 1 are taken in during the last two
        periods of slot s, so a bank switch at the slot's first strobe
@@ -84,8 +82,7 @@ not exist yet.
      - Each symbol latches the bank that CTRL.BANK selects when its input or
        mapping starts. The interface chapter, section Descriptor banks,
        gives the window in which software may rewrite each bank.
-     - Open. Needs a testbench run over consecutive slots with different
-       allocations.
+     - testbench +test=slots, bank switch by late writes
    * - 7
      - Below length 36 the standard defines DMRS and SRS by phase tables
        (lengths 6, 12, 18 and 24) and a length-30 formula rather than by
@@ -95,9 +92,7 @@ not exist yet.
      - ultx_zc has the length-30 form and a 3,600-bit phase table
        (SHORT_SEQ) loaded through the register port at boot. Zadoff-Chu
        stays for lengths of 36 and above.
-     - Open. Needs the model and a testbench run with DMRS at 1 to 5
-       resource blocks and SRS at 4, with table contents written by the
-       testbench.
+     - testbench +test=dmrs_short, table written by the testbench
    * - 8
      - At exactly 52% utilization and 6,000 um2 of cells the core is
        264.5 x 176.4 um. The west block with a gap between its macros was
@@ -108,8 +103,8 @@ not exist yet.
        16 um channels (197.76 um), and the west channel takes the width
        left over. This fits every core from 4,500 to 8,000 um2 of cells
        (specification, section Floorplan).
-     - Open. Needs the first floorplan and placement at the synthesized cell
-       area, and the project's floorplan check in CI.
+     - flow floorplan at the synthesized area and tools/check_floorplan.py
+       in CI
    * - 9
      - One feed point per 50 um tile gave 14 to 18 mV in the strap mesh
        alone at best, and up to 32 mV with the edge tiles unfed, against
@@ -118,8 +113,8 @@ not exist yet.
      - Feed points on a 30 um pitch, part tiles included, and a budget of
        10 mV for the mesh, 5 mV for stacks and rails and 6 mV of margin
        (specification, section Power grid).
-     - Open. Needs the signoff drop analysis with the feed points as
-       sources, and the project's strap-share check.
+     - Open. Needs the routed grid and the signoff drop analysis with the
+       30 um feed points as sources
    * - 10
      - Two single-port twiddle macros give two words a cycle, so a third and
        fourth multiplier would sit idle and raising TWIDDLE_MULTS would only
@@ -128,16 +123,15 @@ not exist yet.
      - TWIDDLE_MULTS stays at 2 unless a twiddle supply for more is designed
        and the model shows the cycles gained. The size estimate is corrected
        rather than padded.
-     - Open. Needs the first synthesis's cell count and the model's cycle
-       count.
+     - first synthesis cell count (runs/synth_cells.rst) and the model's
+       cycle count, with TWIDDLE_MULTS at 2
    * - 11
      - The 1,804 SRAM inputs need about 35 ps of added delay each at FF,
        which is 5,400 to 9,000 BUFx2 cells with the HB delay cells barred.
      - moderate
      - The HB delay cells are released for hold repair, and the cell
        allowance is given item by item (specification, section Size plan).
-     - Open. Needs the clock-tree and hold repair run, with the hold-buffer
-       count in its run record.
+     - Open. Needs the clock tree and hold repair
 
 The same cases found no fault in the port budgets (about 430 ps inside the
 block for the QAM inputs and 289 ps for the DFE), the address and SRAM read

@@ -14,4 +14,5 @@ flat on the seven-metal ASAP7 stack at 1105.92 MHz.
    physical
    integration
    verification
+   checks
    design_review

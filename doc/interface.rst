@@ -231,27 +231,27 @@ in input order.
    * - qam_valid with no data symbol pending
      - qam_ready stays 0
 
-qam_ready is 0 while the input would overwrite a location that the RE mapper
-has not read yet, while the next data symbol's descriptor is not latched, and
-while the core domain is in reset. Between two symbols of different length
-the input waits until the mapper has read the whole previous symbol.
+The input stage queues up to four beats ahead of its writes. qam_ready is 0
+while that queue is full, while no data symbol is latched for input, and
+while the core domain is in reset. A write never overtakes the RE mapper's
+read of the previous symbol, so while the writes wait behind the mapper
+qam_ready stays 1 until four beats are queued. Between two symbols of
+different length the input waits until the mapper has read the whole
+previous symbol. A burst of reference or blank symbols alone leaves qam_ready
+at 0.
 
-The input window of a data symbol k + 2 opens when the mapper starts to read
-symbol k + 1 and closes when the engine must start its DFT so that it ends
-before the strobe of symbol k + 1. The window and the average input rate that
-it needs are given for every allocation in the reference model chapter; at
-the largest allocation the modulation mapper must deliver about one sample
-every 9 cycles.
+The input of a data symbol starts two cycles after the mapping of the symbol
+before it starts, and must be complete in time for its DFT to end before the
+strobe of the symbol before it, when its own mapping is due. The reference model chapter gives this input window
+and the average beat interval that it needs for every allocation.
 
 Burst start
 -----------
 
 Setting CTRL.RUN starts a burst at symbol 0 of the descriptor bank in force.
-Symbol 0 needs its DFT, mapping and IFFT, and symbol 1 its DFT, before the
-first strobe, so the first sym_strobe must come at least the burst lead after
-symbol 0's last QAM beat is accepted, and symbol 1's input must be complete
-in time. The burst lead is given for each allocation in the reference model
-chapter. Clearing CTRL.RUN ends the burst at once:
+Symbol 0 needs its DFT, mapping and IFFT before the first strobe, so the
+first sym_strobe must come at least the burst lead after RUN is set. The
+reference model chapter gives the burst lead for each allocation. Clearing CTRL.RUN ends the burst at once:
 every symbol in flight is dropped, qam_ready falls, dfe_valid falls after
 the sample that is being offered has been taken, and all cursors return to
 symbol 0.
@@ -267,7 +267,10 @@ is offered every 9 cycles of core_clk (122.88 Msps).
 A symbol starts at its sym_strobe. Its first sample (dfe_valid and dfe_first
 both 1) appears exactly 3 cycles after the cycle in which sym_strobe is 1,
 whatever the timing advance, and the following samples every 9 cycles. The
-limit is 8 cycles.
+limit is 8 cycles. The first samples are read and rotated ahead of the
+strobe, which takes about 20 cycles, so the 3-cycle latency holds only when
+the symbol is complete at least about 30 cycles before its strobe. The
+schedule in the microarchitecture chapter leaves that margin.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +282,7 @@ limit is 8 cycles.
      - normal
    * - strobe while the previous symbol still has samples to send
      - status bit STROBE_ERR is set, the rest of the previous symbol is
-       dropped, and the new symbol starts
+       dropped except the sample on the port, and the new symbol starts
    * - strobe later than expected
      - STROBE_ERR is set, dfe_valid stays 0 in the gap, the symbol starts at
        the strobe
@@ -302,15 +305,21 @@ Timing advance
 The applied offset TA_APPLIED is a signed sample count between -64 and 63.
 Setting CTRL.RUN loads it with TA_TARGET, limited to that range, because the
 first strobe of a burst already carries the initial advance. When TA_TARGET
-differs from TA_APPLIED, one step toward the target is applied at the start
-of a symbol, at most once every TA_RATE.NSYM symbols: the first step may fall
-on the first symbol that starts after TA_TARGET changes, and each further
-step NSYM symbols after the one before. A step of +1 (more advance) shortens that symbol's prefix by one sample
-and a step of -1 lengthens it by one sample. The timing unit moves the
-following strobe by the same amount, so the stream stays continuous and the
-first-sample latency stays 3 cycles. A target outside the range is followed
-to the end of the range, and the next step, which would pass the end, is
-refused and sets TA_ERR.
+differs from TA_APPLIED, a symbol can carry one step toward the target. A
+step of +1 (more advance) shortens that symbol's prefix by one sample and a
+step of -1 lengthens it by one sample. The timing unit moves the following
+strobe by the same amount, so the stream stays continuous and the
+first-sample latency stays 3 cycles.
+
+The step of a symbol is decided about 40 cycles before its nominal strobe,
+from TA_TARGET and TA_RATE as they stand then. A step is attempted when no
+attempt has been made since RUN, when TA_TARGET has changed since the last
+attempt, or when the symbol is at least TA_RATE.NSYM symbols after the last
+attempt, so a change of TA_TARGET re-arms the pacing. A target outside the
+range is followed to the end of the range, and an attempt past the end is
+refused and sets TA_ERR. A refused attempt counts as an attempt. TA_APPLIED
+and TA_ERR change at the first sample of the symbol that carries the step.
+The zeros of a missed strobe carry no step.
 
 Phase rotator
 -------------
@@ -320,7 +329,9 @@ the sum of two 32-bit phases. The half-subcarrier term, enabled by
 CTRL.HALF_SC, is m * 2^19 for the m-th sample after the prefix (negative in
 the prefix), so it is zero at the first sample after the prefix. The
 frequency term starts at 0 when RUN is set and advances by FREQ_WORD every
-sample. The rotator takes the 12-bit phase p = ((phi + 2^19) >> 20) mod 4096
+sample. Every symbol period advances it by the full length of its symbol,
+prefix and step included, even when a strobe cuts the symbol short, and a
+missed period advances it by 4384 samples. The rotator takes the 12-bit phase p = ((phi + 2^19) >> 20) mod 4096
 and the coefficient (cos, sin) of angle 2 * pi * p / 4096 from the same
 octant table as the twiddles, built into the output stage. The result is
 ((x_i * c - x_q * s) + 2^13) >> 14 and ((x_i * s + x_q * c) + 2^13) >> 14,
@@ -330,8 +341,12 @@ Reset of one domain
 -------------------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer. The port handshake outputs close one cycle before the rest of
-the domain is reset and reopen only after it has left reset.
+synchronizer. It must be held low for at least two rising edges of its own
+clock, with that clock running, because the logic behind the synchronizer
+has a synchronous reset. The port handshake outputs close one cycle before
+the rest of the domain is reset and reopen only after it has left reset.
+Every clock-gate enable is forced on while the core domain is in reset and
+for two cycles after its late reset releases.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +384,28 @@ drives csr_rdata and raises csr_ack. The host drops csr_req, and the block
 then drops csr_ack. csr_rdata is valid while csr_ack is 1 and is 0 for a
 write. An access takes about 8 cycles of reg_clk. Addresses are word
 addresses. Reading an unmapped address returns 0 and writing one has no
-effect.
+effect. Bits outside the fields of the register map read 0 and ignore
+writes.
+
+Inside the core domain an access takes the number of core_clk cycles below,
+from the request reaching the register block to its acknowledge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Core cycles
+   * - register, descriptor or reference word, read or write, and
+       SHORT_SEQ write
+     - 2
+   * - SHORT_SEQ read
+     - 3
+   * - TWIDDLE read
+     - 5
+   * - TWIDDLE write (read, merge and write of the 64-bit word)
+     - 6
+   * - TWIDDLE access refused while the store is in use
+     - 3
 
 Register map
 ------------
@@ -423,12 +459,13 @@ Register map
      - REF_AMPL
      - RW
      - 0x2D41
-     - bits 15:0, amplitude of reference sequences
+     - bits 15:0, unsigned amplitude of reference sequences
    * - 0x0008
      - SYM_COUNT
      - RO
      - 0
-     - symbols sent since RUN was set
+     - symbol periods since RUN was set, missed periods included, cleared
+       when RUN rises
    * - 0x0009
      - CYC_LAST
      - RO
@@ -444,17 +481,18 @@ Register map
      - RO
      - 0
      - bits 3:0 symbol index in the slot of the symbol being sent, bit 4 its
-       bank
+       bank, unchanged by a missed period
    * - 0x0100 + 32b + s
      - DESC[b][s]
      - RW
      - 0
-     - symbol descriptor of bank b (0, 1) for symbol s (0 to 13)
+     - bits 25:0, symbol descriptor of bank b (0, 1) for symbol s (0 to 13),
+       with s = 14 and 15 reading 0
    * - 0x0110 + 32b + 2c
      - REF_SEQ[b][c]
      - RW
      - 0
-     - reference configuration c (0, 1) of bank b, first word
+     - bits 20:0, reference configuration c (0, 1) of bank b, first word
    * - 0x0111 + 32b + 2c
      - REF_ZC[b][c]
      - RW
@@ -469,7 +507,8 @@ Register map
      - SHORT_SEQ[w]
      - RW
      - 0
-     - short-sequence phase table, 16 entries of 2 bits per word
+     - short-sequence phase table, 16 codes of 2 bits per word, with word
+       112 holding bits 15:0
 
 Symbol descriptor
 -----------------
@@ -510,10 +549,11 @@ subcarrier 12 * START_RB + k. A reference symbol of length M = 12 * N_RB /
 spacing places element n on subcarrier 12 * START_RB + OFFSET + spacing * n.
 Every other bin is zero.
 
-An allocation is invalid when N_RB is not allowed for its kind or START_RB +
-N_RB exceeds 273. An invalid symbol sets ALLOC_ERR, takes no QAM input, and
-is sent as zeros. A reference length M must be 6, 12, 18, 24, 30 or at least
-36.
+A data or reference allocation is invalid when N_RB is 0 or not allowed for
+its kind, or when START_RB + N_RB exceeds 273. A reference allocation is also
+invalid when COMB is 3, when OFFSET is not below the comb spacing, or when M
+is not 6, 12, 18, 24, 30 or at least 36. An invalid symbol sets ALLOC_ERR,
+takes no QAM input, and is sent as zeros.
 
 Reference sequences
 -------------------
@@ -521,7 +561,8 @@ Reference sequences
 REF_SEQ holds bits 4:0 group u (0 to 29), bits 8:5 cyclic shift n_cs (0 to
 11) and bits 20:9 the Zadoff-Chu root q. REF_ZC holds bits 11:0 N_ZC, the
 largest prime below M, and bits 31:12 R = round(2^24 / N_ZC). Software
-computes q, N_ZC and R from the allocation.
+computes q, N_ZC and R from the allocation. The generator reduces q by one
+subtraction of N_ZC, so q must be below 2 * N_ZC.
 
 Element n of the sequence has the phase theta(n), in units of 2^-24 cycles,
 taken modulo 2^24:
@@ -535,13 +576,17 @@ taken modulo 2^24:
 C(n) = (n_cs * n * 1398101) mod 2^24 is the cyclic shift, with 1398101 =
 round(2^24 / 12). The element is REF_AMPL times the coefficient of the 12-bit
 phase p = ((theta + 2^11) >> 12) mod 4096 from the twiddle store's octant
-table, rounded as ((A * c) + 2^13) >> 14 for each part.
+table, rounded as ((A * c) + 2^13) >> 14 for each part and saturated. A is
+unsigned, so a value of REF_AMPL above 16384 can saturate an element.
 
 The short-sequence table holds, for each length L in 6, 12, 18, 24 and each
 group u, L codes of 2 bits. Entry (L, u, n) is code number
 OFFSET(L) + u * L + n of the table, where OFFSET is 0, 180, 540 and 1080 for
 L = 6, 12, 18 and 24. Code number c is bits 2 * (c mod 16) + 1 to
-2 * (c mod 16) of SHORT_SEQ[c / 16].
+2 * (c mod 16) of SHORT_SEQ[c / 16]. The 1800 codes end in bits 15:0 of
+word 112. A core reset clears the table. It may be written only while no
+reference symbol of length 6 to 24 is being mapped, because the generator
+reads it during the mapping.
 
 Twiddle store
 -------------
@@ -564,24 +609,32 @@ of word (i / 2) mod 256 of macro i / 512. Entry i holds:
    * - 940 to 1023
      - unused
 
-The twiddle store is loaded before RUN is set. Its contents are undefined
-after power-up and are kept through a reset of either domain. A register
-access to the twiddle window while the engine or the sequence generator is
-using the store is not performed: a write is dropped, a read returns 0, and
-TW_ERR is set.
+The twiddle store is loaded before RUN is set and must hold exactly the
+table above, and other contents give undefined results. Its contents are
+undefined after power-up and are kept through a reset of either domain. A
+scan test can write the macros, so the store must be reloaded after one. A register access to the twiddle
+window while the engine or the sequence generator is using the store is not
+performed: a write is dropped, a read returns 0, and TW_ERR is set. A
+transform or reference mapping that is due while a register access holds
+the store waits for that access to end.
 
 Descriptor banks
 ----------------
 
-Each symbol latches its descriptor, and the reference configuration it
-names, from the bank that CTRL.BANK selects at the moment the input cursor
-reaches it. The input cursor reaches data symbol k + 2 when the mapper starts
-to read symbol k + 1, which is during the period of symbol k. Symbols 0 and 1
-of a slot are therefore latched during the last two periods of the slot
-before. Software may rewrite bank b while the other bank is in force and the
-last symbol that latched b has been sent, and switches CTRL.BANK before the
-strobe of symbol 12 of the slot that uses the old bank. SYM_INDEX tells which
-symbol is being sent.
+Symbol j of a burst latches its descriptor, and the reference configuration
+it names, from the bank that CTRL.BANK selects when the mapping of symbol
+j - 1 starts. Symbol 0 latches when RUN is set, and symbols 1 and 2 during
+the burst lead. In steady state the mapping of symbol j - 1 starts when the
+output stage releases its IFFT buffer set, about 40 cycles before strobe
+j - 2, so a register write that ends after strobe j reaches symbol j + 3 and
+later. From its latch on, a symbol carries its own copy of the descriptor and
+reference words, so a bank may be rewritten while the other bank is in
+force.
+
+Symbols 0 and 1 of a slot latch at the ends of periods 11 and 12 of the slot
+before. Software therefore switches CTRL.BANK after strobe 11 and so that
+the write ends at least about 40 cycles before strobe 12. SYM_INDEX gives
+the index and bank of the symbol being sent.
 
 Where requests meet
 -------------------

@@ -144,18 +144,69 @@ cycles to read and two to write.
 Schedule
 --------
 
-One group is started every T cycles: T = 8 for radix 4 and 5, and T = 4 for
-radix 2, radix 3 and the lane stage. Reads take the first one or two cycles of
-a slot and writes a later one or two, so a read and a write never meet on a
-bank. Between stages the engine waits until the last write of the stage is
-done. The reference model reproduces this schedule and counts the cycles per
-symbol.
+One group is started every T cycles: T = 8 for radix-4 and radix-5 word
+stages, and T = 4 for radix 2, radix 3 and the lane stage. Reads take the
+first one or two cycles of a slot and writes a later one or two, so a read and
+a write never meet on a bank. After the last group of a stage the engine waits
+for the stage tail P, which covers the processing element's pipeline and the
+last write, before the first group of the next stage. A stage of G groups
+therefore takes (G - 1) * T + P cycles, and a transform takes the sum over its
+stages plus 10 cycles from its start to done.
 
-In each symbol period, after the strobe of symbol k, the engine maps symbol
-k + 1 into the free IFFT buffer, computes its IFFT, and then computes the DFT
-of symbol k + 2 once its input is complete. The RE mapper writes one IFFT word
-per cycle and reads the spreading buffer one sample per cycle, and the input
-stage writes behind the mapper's read position.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - P, DIF and IFFT
+     - P, DIT
+   * - four-cycle groups (lane stage, radix 2, radix 3)
+     - 16
+     - 19
+   * - radix-4 word stage
+     - 20
+     - 22
+   * - radix-5 word stage
+     - 22
+     - 24
+
+The engine and the RE mapper take the work of a burst strictly in order: the
+DFT of data symbol j, the mapping of symbol j, the IFFT of symbol j, then the
+DFT of symbol j + 1. Each step starts in the cycle in which the step before
+reports done. The mapping of symbol j also waits for its IFFT buffer set,
+which the output stage releases after its last read of symbol j - 2. Blank,
+reference and invalid symbols skip the DFT. The IFFT of a symbol must end
+about 16 to 30 cycles before its strobe, so that the output stage has the
+first samples queued when the strobe comes.
+
+The RE mapper walks the 1024 IFFT words in order, starting at the word of the
+first allocated bin, and writes one word per step. The four lanes of word t
+hold bins 1024 apart, so the mapper gathers the elements t + 1024 j of the
+allocation in order of j (for a comb, t / spacing + j * 1024 / spacing), and
+takes one cycle more for every element beyond the first in a word. A data
+symbol of N points maps in max(N, 1024) + 22 cycles and a blank or invalid
+symbol in 1031, counted from the start decision to done.
+
+A reference symbol waits for the sequence generator. The generator keeps up
+to four recurrence contexts, one for each lane, which start S = 1024 >> COMB
+elements apart. The recurrence steps by one element, so for a sequence of M
+elements the contexts are seeded in a prologue of floor((M - 1) / S) * S
+cycles, at most 3 * S. The generator then delivers 8 elements every 10
+cycles, from a nine-stage pipeline behind an eight-entry queue.
+
+The input stage writes a beat by a read-modify-write through two slots, so it
+takes 2 cycles per sample. An access that meets a mapper read on the same
+spreading-buffer bank is retried in the next cycle. A data symbol that follows
+one of the same length writes sample n only after the mapper has read every
+sample up to n, which the mapper reports as its contiguous read count. The
+mapper reads the spread samples 1024 apart, so the samples from 1024 on wait
+for the end of the mapping. A data symbol of another length waits for the
+whole readout.
+
+The reference model reproduces this schedule as an upper bound and counts the
+cycles per symbol. The model chapter gives the counts for every allocation.
+
+No RTL statement writes a part-select with a variable base, because Yosys
+writes it as a shift with a negative offset that Verilator then reads wrongly.
 
 Units and interfaces
 --------------------
@@ -170,19 +221,30 @@ Units and interfaces
    * - ultx_qam_in
      - QAM valid/ready, symbol length check, read-modify-write into the
        spreading buffer
-   * - ultx_agu
-     - digit counters, index maps, bank and address; one copy per memory
-       group
-   * - ultx_pe
-     - WFTA butterfly and TWIDDLE_MULTS twiddle multipliers
    * - ultx_seq
-     - allocation factorization, stage plan, alternation, symbol schedule
+     - descriptor latch, allocation check, alternation, symbol schedule,
+       busy-cycle count, clock-gate enables
+   * - ultx_transform
+     - stage plan and group timing of one transform, with both address
+       generators; in ultx_seq
+   * - ultx_agu
+     - digit counters, index maps, bank and address; one copy for the
+       spreading buffer and one for the IFFT buffers, in ultx_transform
+   * - ultx_pe
+     - WFTA butterfly datapath shared by every radix, with TWIDDLE_MULTS
+       twiddle multipliers
+   * - ultx_twiddle_multiplier
+     - complex twiddle multiplier; two copies in ultx_pe
+   * - ultx_index_map
+     - incremental stream location under the Ruritanian or CRT map; in
+       ultx_qam_in and ultx_remap
    * - ultx_remap
      - RE mapper: placement, zero fill, reference insertion
    * - ultx_zc
      - sequence generator: Zadoff-Chu, length-30 form, short table
    * - ultx_out
-     - CP insertion, rotator, timing advance, sample tick, skid buffer
+     - two read-ahead readers, CP insertion, rotator, timing advance, sample
+       tick, skid buffer
    * - ultx_csr
      - registers, descriptor banks, load windows, status and counters
    * - ultx_csr_bridge

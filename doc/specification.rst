@@ -67,10 +67,10 @@ one sample at a time at a programmed rate. The timing unit moves each strobe
 by the steps applied, and the symbol in which a step falls gets one prefix
 sample more or less, so the stream stays continuous.
 
-Each symbol latches its descriptor bank when its input or mapping starts and
-carries it through the engine, the mapper and the output stage. Symbols 0
-and 1 of a slot are therefore latched during the last two periods of the
-slot before. The interface chapter, section Descriptor banks, gives the
+Each symbol latches its descriptor and reference words when the mapping of
+the symbol before it starts, and carries them through the engine, the
+mapper and the output stage. Symbols 0 and 1 of a slot are therefore latched
+at the ends of periods 11 and 12 of the slot before. The interface chapter, section Descriptor banks, gives the
 window in which software may rewrite each bank.
 
 Symbol schedule
@@ -83,14 +83,14 @@ once its input is complete. Every step must end within the period, which is
 39,456 cycles for a normal prefix. A timing-advance step that shortens the
 prefix makes the shortest period 4383 * 9 = 39,447 cycles.
 
-The table gives the cycles at the largest allocation (3240 subcarriers) with
-two twiddle multipliers. The first column is the architecture plan's
-estimate (section Data flow), which counts one butterfly per cycle, three
-twiddle products per radix-4 butterfly against two multipliers, and two
-cycles to read a radix-5 group. The second follows from the group intervals
-of the microarchitecture chapter (section Schedule), with no time counted
-for the turnaround between stages. The reference model's schedule replaces
-both.
+The engine and the mapper take the work strictly in order (the DFT of data
+symbol j, the mapping of symbol j, its IFFT, then the DFT of symbol j + 1), as
+the microarchitecture chapter, section Schedule, defines. The table gives the
+cycles at the largest allocation (3240 subcarriers) with two twiddle
+multipliers. The first column is the architecture plan's estimate (section
+Data flow). The second is the reference model's count of the RTL's schedule
+(python3 -m model.schedule, reference model chapter, section Schedule and
+cycle counts), which is an upper bound on the core's own count.
 
 .. list-table::
    :header-rows: 1
@@ -98,66 +98,54 @@ both.
    * - Step
      - Unit
      - Plan's estimate
-     - From the group intervals
+     - Reference model
    * - RE mapping of symbol k + 1, with the input of k + 2 behind it
      - RE mapper, input stage
      - 3,400
-     - 3,240 or more
+     - 3,262
    * - IFFT of symbol k + 1
      - engine
      - 8,900
-     - 14,336
-   * - DFT of symbol k + 2 (N = 3240)
+     - 14,418
+   * - DFT of symbol k + 2 (N = 3240, the longer of DIF and DIT)
      - engine
      - 7,000
-     - 10,476
-   * - Total, against 39,456
+     - 10,592
+   * - Busy cycles of a data period, against 39,456
      -
      - about 19,300
-     - about 28,050
+     - 28,274
+   * - Busy cycles of a period that maps a Zadoff-Chu DMRS of 3240 elements
+     -
+     -
+     - 32,149 (81%)
    * - Input window for symbol k + 2
      - modulation mapper
      - about 32,000
-     - about 28,980
-   * - Burst lead, from symbol 0's last QAM beat
+     - 28,852
+   * - Burst lead, to the first strobe
      - engine, RE mapper
-     - about 26,300
-     - about 38,530
+     - about 26,300, from symbol 0's last beat
+     - up to 34,755, from RUN
 
-The second column comes from these counts. The IFFT has six radix-4 digits
-and 1024 words. Its lane stage takes 1024 groups of one word at 4 cycles,
-and each of its other five stages 256 groups of four words at 8 cycles, so
-4096 + 5 * 2048 = 14,336 cycles. The DFT of 3240 points has the digits 4
-(the lane), 2, 3, 3, 3, 3 and 5 over 810 words. Its stages take
-810 * 4 = 3,240 (lane), 405 * 4 = 1,620 (radix 2), 4 * 270 * 4 = 4,320
-(radix 3) and 162 * 8 = 1,296 (radix 5) cycles, which is 10,476. The mapper
-reads one spread sample per cycle, so it needs at least 3,240 cycles. The
-reference model's engine count (model/engine.py) adds the pipeline of each
-stage and gives 14,364 cycles for the IFFT and 10,528 for the DFT of 3240
-points.
+The plan counted one butterfly per cycle. The RTL starts a group of four
+butterflies every 4 or 8 cycles and waits for the stage tail between stages,
+so the IFFT takes 14,418 cycles rather than 8,900. The busiest period of a
+slot maps a DMRS, because the sequence generator delivers 8 elements every
+10 cycles, and takes 7,139 + 14,418 + 10,592 = 32,149 cycles.
 
-The input window of symbol k + 2 runs from the strobe of symbol k to the
-latest start of its DFT, which is the period less the DFT. Over it the
-modulation mapper delivers 3240 samples, one every 10 cycles on average by
-the plan's estimate and one every 8.9 cycles by the group intervals.
-
-The burst lead is the least time from the acceptance of symbol 0's last QAM
-beat to the first strobe. The first period starts with the mapping of
-symbol 1, so before the first strobe the engine must have computed the DFT,
-the mapping and the IFFT of symbol 0 and the DFT of symbol 1, and symbol 1's
-input must be complete in time for its DFT. The lead is therefore two DFTs,
-one mapping and one IFFT. At full input rate symbol 1's input falls inside
-the mapping and IFFT of symbol 0 and adds nothing. The first column sums the
-plan's step estimates. The plan itself gave about 22,600 cycles, which
-counted symbol 0's input and left out symbol 1's DFT.
-
-Both windows are needed for every allocation and come from the reference
-model. The testbench drives a modulation mapper that is throttled to the
-window's average rate as well as one at full rate.
+Over the input window of 28,852 cycles the modulation mapper delivers 3240
+samples, so it must average about 8.9 cycles per beat at the largest
+allocation. The burst lead is largest at 3240 subcarriers. The reference
+model gives both figures for every allocation, and the testbench drives a
+modulation mapper throttled to the window's average rate as well as one at
+full rate.
 
 The workload run of the testbench reads the busy cycles of each symbol
 period from CYC_LAST and CYC_MAX and prints ``FIGURE symbol_cycles N``, where
-N is the largest number over a slot at the largest allocation. The
+N is the largest number over a slot at the largest allocation with a DMRS in
+symbol 3. The run under the signoff command prints
+``FIGURE symbol_cycles 32142``, 7 cycles below the model's 32,149. The
 specification's limit for it is 39,456.
 
 Memories
@@ -298,48 +286,119 @@ the scan ports with scan_out tied low.
 Size plan
 ---------
 
-The cell counts below are the architecture plan's estimate (section Units).
-The first synthesis replaces them unit by unit. The specification's ceiling is
-100,000 placed cells, twice the planned size. SLVT cells may be at most 25% of
-the cells, and LVT is free.
+The table gives the latest synthesis unit by unit beside the architecture
+plan's estimate (section Units). The synthesis is the flow's synth stage on
+the RTL of commit 50e5c9f (flow/scripts/synth.tcl, LVT cells), as reported
+by tools/synth_cells.py. A nested unit is counted inside the unit above it.
+The first synthesis, on an earlier RTL, is recorded in runs/synth_cells.rst.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Cells (plan's estimate)
-   * - engine (ultx_pe with TWIDDLE_MULTS = 2), address generators,
-       sequencer, memory paths
-     - 26,000
-   * - RE mapper, sequence generator with its short-sequence table
-     - 9,000
-   * - output stage, input stage, registers and bridge
-     - 9,000
+   * - Unit
+     - Plan (cells)
+     - Synthesis (cells)
+     - Area (um2)
+     - Flops
+   * - ultx_pe (TWIDDLE_MULTS = 2)
+     - 26,000 with ultx_seq and the top level
+     - 30,325
+     - 3,936.1
+     - 3,659
+   * - ultx_twiddle_multiplier, 2 copies in ultx_pe
+     -
+     - 9,678
+     - 1,258.9
+     - 448
+   * - ultx_seq
+     -
+     - 16,858
+     - 2,184.4
+     - 2,743
+   * - ultx_transform, in ultx_seq
+     -
+     - 13,859
+     - 1,807.4
+     - 2,207
+   * - ultx (top level: memory paths, clock gates, reset synchronizers)
+     -
+     - 4,281
+     - 380.4
+     - 11
+   * - ultx_zc
+     - 9,000 with ultx_remap
+     - 20,307
+     - 3,186.9
+     - 4,689
+   * - ultx_remap
+     -
+     - 5,619
+     - 694.1
+     - 756
+   * - ultx_out
+     - 9,000 with ultx_qam_in, ultx_csr and ultx_csr_bridge
+     - 10,775
+     - 1,358.0
+     - 1,401
+   * - ultx_csr
+     -
+     - 7,796
+     - 952.9
+     - 1,194
+   * - ultx_qam_in
+     -
+     - 5,513
+     - 680.0
+     - 784
+   * - ultx_csr_bridge
+     -
+     - 764
+     - 94.9
+     - 170
    * - after synthesis
      - 44,000
+     - 102,238
+     - 13,467.8
+     - 15,407
    * - clock tree and setup repair
      - 4,000
+     -
+     -
+     -
    * - hold buffers on the 1,804 SRAM inputs, with the HB delay cells
      - 2,500
-   * - placed
-     - about 50,500
+     -
+     -
+     -
+
+The synthesis is 2.3 times the plan's estimate. Three parts account for most
+of the difference. The short-sequence table is 3,600 flops in ultx_zc, and
+every word needs a hold multiplexer behind its group clock gate. ASAP7 has
+no flop with an enable, so the descriptor banks and the other registers that
+hold their value also take a multiplexer per flop. The engine's operand and
+result buffers for a group of four butterflies take most of the 3,659 flops
+of ultx_pe. The synthesis already exceeds the specification's ceiling of
+100,000 placed cells before the clock tree and repair are added. SLVT cells
+may be at most 25% of the cells, and LVT is free.
 
 TWIDDLE_MULTS may be 2 to 4 and stays at 2. With two single-port twiddle
 macros a third and fourth multiplier could only be fed through a twiddle
 register that holds a group's twiddles, or by running the first stages as
 dual radix-2, and the parameter is raised only once that supply exists and
-the model shows the cycles it saves. The estimate predates the rotator's own
-octant table, 512 constant entries in logic in the output stage, which the
-first synthesis will size.
+the model shows the cycles it saves.
 
 Floorplan
 ---------
 
-The core is a rectangle 1.5 times as wide as it is tall, sized from the first
-synthesis at 52% utilization (cells and macros over the core). The macros take
-12 * 1404.48 + 2 * 702.24 = 18,258 um2, and the architecture plan expects
-4,500 to 8,000 um2 of cells. The core area A is (cells + 18,258) / 0.52, the
-height H is the square root of A / 1.5, and the width W is 1.5 H.
+The core is a rectangle 1.5 times as wide as it is tall, sized from the
+synthesized cell area at 52% utilization (cells and macros over the core).
+The macros take 12 * 1404.48 + 2 * 702.24 = 18,258 um2. The core area A is
+(cells + 18,258) / 0.52, the height H is the square root of A / 1.5, and the
+width W is 1.5 H. The first three rows cover the range of 4,500 to
+8,000 um2 of cells that the architecture plan expected. The last row is the
+latest synthesis, 13,405 um2 of cells by their LEF sizes, for which the
+flow's floorplan stage derives a core of 302.13 x 201.42 um at 52.03%
+(rounded to the placement sites).
 
 .. list-table::
    :header-rows: 1
@@ -364,10 +423,15 @@ height H is the square root of A / 1.5, and the width W is 1.5 H.
      - 275.2 x 183.5 um
      - 36.2%
      - 24.8%
+   * - 13,405 um2 (synthesis)
+     - 60,855 um2
+     - 302.13 x 201.42 um
+     - 30.0%
+     - 31.5%
 
-The macros take more than a third of the core, so the logic around them
-stands at less than a quarter density and the routing over the macro
-buses has room. Taps, the clock tree and repair raise the figure after
+At the measured area the macros take 30% of the core and the logic around
+them stands at about a third density, which leaves the routing over the
+macro buses room. Taps, the clock tree and repair raise the figure after
 placement.
 
 The macros keep their pins on one vertical edge, on M4, with the clock,
@@ -385,14 +449,15 @@ other end. The arrangement below fits every core in the table.
   macros high (2 * 84 = 168 um, under the smallest core height of 170.8 um).
   The columns face each other across a vertical channel that takes all the
   width the south row leaves, W - 197.76 - 2 * 16.72. That is 25.0 um in
-  the smallest core and 44.0 um in the largest, and no short row is left
+  the smallest core of the table and 70.9 um in the measured one, and no short row is left
   between the west block and the south row. The lower macros have their
   address pins at the top and the upper ones at the bottom, so all four
   meet at the middle of the channel, where the input stage sits.
   The QAM pins reach it over the west column on M6.
 * The twiddle pair stands at the centre of the north edge, address pins
   down, facing the engine across a channel of at least 14 um. Between it and
-  the south row the engine has a band of H - 84 - 42 = 44.8 to 57.5 um.
+  the south row the engine has a band of H - 84 - 42, which is 75.4 um in
+  the measured core.
 * The engine sits in the centre, the RE mapper between the west block and
   the engine, the output stage against the east edge and the registers and
   bridge in the north-west under the register pins.
@@ -557,8 +622,9 @@ The reference model (model/) is written from the interface and
 microarchitecture chapters before the RTL and is bit-exact to the transform
 definition. It produces the expected output of every testbench case, checks
 the bijection and the bank conflicts of every stage of all 53 sizes in DIF
-and DIT order, and reproduces the schedule cycle by cycle, which gives the
-cycle counts, the input windows and the burst leads of this chapter.
+and DIT order, and reproduces the RTL's schedule as an upper bound, which
+gives the cycle counts, the input windows and the burst leads of this
+chapter.
 
 The self-checking testbench (tb/ultx_tb.sv) is written from the interface
 chapter. Each run is chosen with +test=NAME, and the signoff command runs
