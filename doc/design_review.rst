@@ -61,9 +61,10 @@ not exist yet or has not been run.
      - Every clock-gate enable is forced on while its domain is in reset and
        for two cycles after, which covers the ICG latch (specification,
        section Resets).
-     - tests/unit/run_wrappers.sh for the wrappers. Open: tools/xprop_sim.py
-       does not yet run on the full RTL (no macro models), and a scan shift
-       followed by a reset has not been simulated
+     - tests/unit/run_wrappers.sh for the wrappers, and tools/xprop_sim.py
+       on the full RTL from unknown registers with the gates closed: no
+       control output is unknown after reset. Open: a scan shift followed
+       by a reset has not been simulated
    * - 5
      - qam_ready and csr_ack are flops with a synchronous reset, so a beat
        that the neighbour counted on the first edge of a reset was then

@@ -301,7 +301,9 @@ module ultx_pe #(
       tw_next[3] <= tw_value;
     end
     if (pe_tw_load) begin
-      w <= tw_next;
+      for (int slot = 0; slot < 4; slot++) begin
+        w[slot] <= tw_next[slot];
+      end
     end
   end
 
