@@ -87,8 +87,9 @@ foreach inst [$block getInsts] {
 if {$unconnected > 10} {
   lappend problems "[expr {$unconnected - 10}] more supply pins unconnected"
 }
+# the cells are not legalized yet, so the grid is checked without them
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -error_file $out/reports/ci_power_grid_$net.txt} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning -error_file $out/reports/ci_power_grid_$net.txt} message]} {
     lappend problems "check_power_grid on $net: $message"
   }
 }
