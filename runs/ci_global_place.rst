@@ -30,7 +30,8 @@ still requires every supply pin of every instance to be on VDD or VSS.
    PASS in func mode: every name in the constraints matches, no endpoint is unconstrained, the 14 macros are legal, every supply pin is connected
    PASS in shift mode: every name in the constraints matches
 
-The early signoff run on the same database:
+The early signoff run on the database of the first attempt (22b2c3b), whose
+constraints and placement stage are those of a532ff9:
 
 ::
 
@@ -40,7 +41,7 @@ The early signoff run on the same database:
    PASS  sdc          21 of 21 items passed, 189 s
    SIGNOFF PARTIAL ultx (not signed off): 4 passed
 
-and the floorplan check:
+and the floorplan check on that database:
 
 ::
 
