@@ -37,3 +37,13 @@ named run only; the records beside this table give the tool's own lines.
      - none
      - 13,405 (synthesis)
      - ci_global_place.rst
+   * - placement
+     - 2d77e69
+     - detailed placement
+     - +3.8 (SS, ideal clocks)
+     - 0.0
+     - not judged before the tree
+     - not measured
+     - none
+     - 13,405 (synthesis), 101,506 cells placed
+     - place.rst

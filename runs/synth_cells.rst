@@ -104,7 +104,11 @@ of the unit above it.
      - 16,452
      - 118
 
-The flattened netlist has 107,606 standard cells of 13,898 um2 (by their
+Synthesis of commit 566f6ae itself gives 109,459 cells and 14,191 um2
+(ultx_pe 45,355 cells, ultx_twiddle_multiplier 11,368 for both copies), the
+other units within 1.1% of the table.
+
+The flattened netlist of the first synthesis has 107,606 standard cells of 13,898 um2 (by their
 LEF sizes, as the floorplan counts them), 16,269 of them DFFHQNx1 and 4
 DFFASRHQNx1 (the reset synchronizers' first stages), and the 14 macros of
 18,258 um2.
@@ -136,6 +140,8 @@ ceiling of 100,000 placed cells before any clock tree, repair or hold
 buffer is added. The cell area of 14,008 um2 is also outside the range of
 4,500 to 8,000 um2 for which the floorplan was worked out. The arrangement
 still fits (core 304.56 x 203.04 um at 52%), but the size estimate and the
-ceiling need a decision. The largest contributors are the 4,802 flops of
-ultx_zc, mostly the short-sequence table held in flops behind 113 clock
-gates, and the 2,686 flops of ultx_seq.
+ceiling need a decision. The synthesized netlist stays within the 150,000
+cells (1.5 times the limits file's figure) that the signoff size check
+allows. The largest contributors are the 4,689 flops of ultx_zc, mostly the
+short-sequence table held in flops behind 113 clock gates, and the 2,686
+flops of ultx_seq.
