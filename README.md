@@ -50,6 +50,13 @@ Open:
   that keeps gate simulation and mutants quick.
 - 52 max-slew violations after placement, all on tie-cell nets that
   synthesis shares among many loads (runs/place.rst).
+- IR drop is not analysed yet. A sheet estimate of the strap mesh gives
+  about 17 mV at average current density (24 mV over the IFFT row) against
+  the 10 mV mesh share of the 21 mV budget, because M6 straps between the
+  M1 rails' via stacks can only be minimum-width wires. A 20 um feed pitch or
+  wider M6 straps with added vias are the candidate fixes.
+- A capped global route of an earlier placement showed horizontal
+  congestion around the spreading block's east column and the engine.
 - Clock tree, hold repair, routing, GDS, SPEF, the whole `signoff run` in
   both modes, coverage and RTL freeze.
 
