@@ -18,13 +18,14 @@ VIA89, VIA9Pad, M8_M7, M9_M8 and Pad_M9). Every other statement of the file
 is kept byte for byte, and the script checks this after writing and fails
 if a removed layer is still named or any other rule differs. It also reads
 the result back in OpenROAD and requires the routing layers M1 to M7 and
-Pad. V9 and Pad stay as they are: with M8 and M9 gone they sit directly on
-M7, as the bump layer of a seven-metal product does, and no shape of the
+Pad. V9 and Pad stay as they are. With M8 and M9 gone they sit directly on
+M7, where the bump layer of a seven-metal product sits, and no shape of the
 block uses them.
 
 The same script writes the RC settings without the V7 and V8 lines, the
 track definitions for M1 to M7, a KLayout technology whose layer map and
-connectivity have no M8, M9, V7 or V8, and unpacked copies of the Liberty
+connectivity have no M8, M9, V7 or V8 (its LEF paths count from build/flow,
+where the flow writes its DEF files), and unpacked copies of the Liberty
 files. Synthesis maps to LVT, which is also the flavour of the flops and of
 the clock tree. The placement repair may use SLVT on critical paths, and the
 RVT buffers and sequential cells are read only because the port driver of
@@ -104,14 +105,14 @@ missing or left over. Each macro is moved by less than one M4 pitch
 The IFFT row holds four pairs, bank j of ping facing bank j of pong across a
 16 um channel. A pair is 2 * 16.72 + 16 = 49.44 um wide, the pairs stand back
 to back, and the row of 197.76 um ends at the east edge of the core. The
-spreading block fills the rest of the south edge: its west column stands at
-the west edge, its east column against the first IFFT macro, and the
+spreading block fills the rest of the south edge. Its west column stands at
+the west edge and its east column against the first IFFT macro, and the
 channel between them takes W - 197.76 - 2 * 16.72, which is 74.2 um in the
 current core. The upper macros stand on the lower ones, 168 um high in all.
 The twiddle pair stands at the north edge with a 16 um channel between its
-macros, centred over the IFFT row, so that the band between the IFFT row and
-the twiddle pair (77.5 um high in the current core) holds the engine with both
-memories at its edges.
+macros, centred over the IFFT row. The band between the IFFT row and the
+twiddle pair, 77.5 um high in the current core, holds the engine, with the
+mouths of the IFFT channels below it and the twiddle channel above.
 
 Rows stop 1 um short of every macro edge, which leaves 14 um of rows in a
 16 um channel. The tap cells (TAPCELL_ASAP7_75t_L, at most 25 um apart in a
@@ -161,7 +162,11 @@ Power grid
 ----------
 
 The grid has M1 followpins on the rows, vertical M7 straps and horizontal M6
-straps. The M7 straps carry block pins, where the chip grid lands.
+straps. The M7 straps carry block pins, where the chip grid lands. The chip
+feeds them at points on a 30 um pitch, VSS half a pitch from VDD in both
+directions, and tools/feed_points.py prints those points, each moved onto
+the nearest M7 strap of its net, as the sources of the signoff drop
+analysis.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +179,9 @@ straps. The M7 straps carry block pins, where the chip grid lands.
        centred on tracks
      - 27.5% (limit 30%)
    * - M6
-     - 0.032 um on tracks, 16 in every 8.64 um, VDD and VSS alternating
-     - 11.9% by tracks, 19.2% by blocked width (limit 20%)
+     - pairs of 0.032 um wires on neighbouring tracks, 8 pairs in every
+       8.64 um, VDD and VSS pairs alternating
+     - 11.9% by tracks, 18.0% by blocked width (limit 20%)
    * - M1
      - 0.018 um followpins
      -
@@ -192,14 +198,17 @@ The M6 straps are minimum-width wires because of the rails. A rail stack
 places a pad on M6 at the rail, and a wide strap between two rails, 0.27 um
 apart, breaks the wide-metal spacing to those pads. A strap over a rail
 hides the rail from pdngen, which then stacks to no rail under or right
-beside a strap. Each M6 strap therefore runs on a track whose centre is at
-least 0.08 um from every rail centre. Rails repeat every 0.27 um and tracks
-every 0.064 um, so the pattern repeats every 8.64 um, and the script picks
-16 of the eligible tracks in each period. The two measures of share differ
-for a minimum-width strap: it takes its own track only, since a wire on the
+beside a strap. Each M6 wire therefore runs on a track whose centre is at
+least 0.08 um from every rail centre. Between two rails this leaves one
+track or two neighbouring ones, and the straps use the neighbouring pairs,
+both wires of a pair on one net. Rails repeat every 0.27 um and tracks every
+0.064 um, so the pattern repeats every 8.64 um, and the script spreads 8 of
+the 24 pairs of each period evenly. The two measures of share differ for
+minimum-width wires. A wire takes its own track only, since a wire on the
 next track is exactly at the minimum spacing, while the width that it
-blocks (its own width plus a spacing and half a wire on each side) is two
-pitches.
+blocks, its own width plus a spacing and half a wire on each side, is two
+pitches. A pair blocks three pitches by the second measure, which is why
+the wires go in pairs.
 
 Drop estimate
 ~~~~~~~~~~~~~
@@ -221,8 +230,9 @@ Clocking
 
 core_clk and reg_clk enter at the north edge, core_clk over the twiddle
 channel, which lies above the middle of the IFFT row and of the engine, and
-reg_clk over the register port. Five ICG cells behind ultx_clock_gate gate
-the units that idle. Their test enable is test_mode, so shift mode opens
+reg_clk over the register port. ICG cells behind ultx_clock_gate gate the
+five units that idle and, in ultx_zc, each of the 113 words of the
+short-sequence table. Their test enable is test_mode, so shift mode opens
 every gate. The SRAM clock pins belong to the core_clk register tree and
 have no tree of their own.
 
@@ -278,7 +288,7 @@ Flow
      - global_place.odb, scan_chains.txt
    * - place
      - place.tcl
-     - place.odb, place.def, timing, congestion and a picture
+     - place.odb, reports of timing and congestion, a picture (place.png)
    * - flow-ci
      - ci_checks.tcl in both modes
      - reports/ci_checks_*.txt
@@ -287,9 +297,9 @@ Flow
      - its own report on the terminal
 
 Each stage writes to build/flow (FLOW_OUT) and is rerun only when the
-content of its inputs changes: a stamp holds a hash of its scripts, of the
+content of its inputs changes. A stamp holds a hash of its scripts, of the
 sections of the settings that it reads, of the previous stage's output and
-of the tool version. Every run uses eight threads, set in the settings, so
+of the tool version, and is rewritten only when that hash changes. Every run uses eight threads, set in the settings, so
 that results repeat.
 
 Synthesis reads the RTL with read_slang and keeps the unit hierarchy
@@ -299,13 +309,32 @@ Kogge-Stone map and the multipliers Booth encoding, and ABC maps for a
 delay of 700 ps. The macros are black boxes from their Liberty views.
 
 Global placement is timing- and routability-driven at a target density of
-0.62. The place stage repairs slew and capacitance in LVT, repairs setup at
-the slow corner with SLVT allowed, legalizes and reports timing at SS with
-ideal clocks, the SLVT share, the utilization and a global route that is
-not kept, as the congestion estimate. scan_en and test_mode are held
-constant in both modes, and the repair leaves a constant net alone, so their
-case analysis is lifted while repair_design runs. scan_en then gets a buffer
-tree to its 16,000 loads.
+0.62. Synthesis drives every constant from one tie cell of each kind, so the
+stage then gives each constant load a tie cell of its own beside it.
+
+The place stage repairs slew and capacitance in LVT, repairs setup at the
+slow corner with SLVT allowed, legalizes, and reports timing at SS with
+ideal clocks, the SLVT share, the utilization and, as the congestion
+estimate, a global route with five rip-up passes that is not kept. scan_en
+and test_mode are held constant in both modes, and the repair leaves a
+constant net alone, so their case analysis is lifted while repair_design
+runs. scan_en then gets a buffer tree to its 16,000 loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time at 109,000 cells, eight threads
+   * - synth
+     - 4 minutes
+   * - floorplan, with the grid and pins
+     - 1.5 minutes
+   * - scan
+     - 0.5 minutes
+   * - global_place
+     - 45 to 50 minutes, 3 without the timing- and routability-driven passes
+   * - place
+     - 20 minutes, most of them in setup repair
 
 The channels between facing macros carry no partial placement blockage. A
 partial blockage makes the global placer fill its area with dummy cells of
@@ -313,14 +342,16 @@ one site each, hundreds of thousands over the six channels, and the detailed
 placer then does not finish.
 
 flow-ci runs the flow through a global placement without the timing- and
-routability-driven passes, which took 33 of the 36 minutes of that stage on
-the first netlist and change nothing that the CI checks hold. It then fails
-on a constraint that names nothing (in either mode), an unconstrained
-endpoint, a register without a clock, a loop (in func mode), a macro that is
-not fixed, leaves the core, is rotated or overlaps another, and a supply pin
-that is not on its net or not reached by the grid. check-floorplan holds the
-floorplan and the placed design to the targets above: utilization and aspect
-at the floorplan, the macro places, orientations and pin directions, the
-keep-outs, the pin edges, layers and tracks, the scan flops and every chain
-from its scan_in to its scan_out within one clock, the routing layers and the
-strap shares.
+routability-driven passes, which take most of that stage's time and change
+nothing that the CI checks hold, in about 12 minutes from a clean build
+folder. It then fails on a constraint that names nothing (in either mode),
+an unconstrained endpoint, a register without a clock, a loop (in func
+mode), a macro that is not fixed, leaves the core, is rotated or overlaps
+another, a supply pin that is not on its net, and a grid shape that is cut
+off from the rest.
+
+check-floorplan holds the floorplan and the placed design to the targets
+above: utilization and aspect at the floorplan, the macro places,
+orientations and pin directions, the keep-outs, the pin edges, layers and
+tracks, the scan flops and every chain from its scan_in to its scan_out
+within one clock, the routing layers and the strap shares.

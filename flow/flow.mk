@@ -2,9 +2,8 @@ FLOW_OUT ?= build/flow
 FLOW_TECH := build/tech
 DESIGN_JSON ?= design.json
 PYTHON ?= python3
-PYTHON_EXE ?= /opt/eda/bin/python3
 OPENROAD := openroad -no_init -no_splash -exit
-export FLOW_OUT PYTHON_EXE
+export FLOW_OUT
 
 design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1))
 RTL_FILES := $(call design_list,files)
@@ -65,8 +64,8 @@ $(FLOW_OUT)/scan.odb: $(FLOW_OUT)/scan.inputs
 
 # global placement and scan chains
 $(FLOW_OUT)/global_place.inputs: $(FLOW_OUT)/scan.odb FORCE
-	@$(PYTHON) tools/stamp.py $@ flow/scripts/global_place.tcl flow/scripts/load.tcl flow/settings.tcl:scan \
-	  flow/settings.tcl:placement flow/sdc/ultx_func.sdc $(FLOW_TECH)/setRC.tcl $(FLOW_OUT)/scan.odb \
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/global_place.tcl flow/scripts/load.tcl flow/settings.tcl:synthesis \
+	  flow/settings.tcl:scan flow/settings.tcl:placement flow/sdc/ultx_func.sdc $(FLOW_TECH)/setRC.tcl $(FLOW_OUT)/scan.odb \
 	  --text "$(OPENROAD_VERSION) FLOW_CI=$(FLOW_CI)"
 $(FLOW_OUT)/global_place.odb: $(FLOW_OUT)/global_place.inputs
 	@echo "flow: global_place"
@@ -81,9 +80,7 @@ $(FLOW_OUT)/place.inputs: $(FLOW_OUT)/global_place.odb FORCE
 $(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.inputs
 	@echo "flow: place"
 	@$(call run_stage,place,$(OPENROAD) flow/scripts/place.tcl)
-	@grep -A 14 "Final congestion report" $(FLOW_OUT)/logs/place.log > $(FLOW_OUT)/reports/place_congestion.txt \
-	  || { echo "flow: the place log has no congestion report"; exit 1; }
-	@cat $(FLOW_OUT)/reports/place.txt $(FLOW_OUT)/reports/place_congestion.txt
+	@cat $(FLOW_OUT)/reports/place.txt
 
 # continuous integration: through a global placement without the timing-driven passes,
 # then constraints, macros and supplies

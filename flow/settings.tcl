@@ -35,7 +35,7 @@ set pin_length 0.4
 set rail_layer M1
 set strap_width(M6) 0.032
 set strap_width(M7) 0.544
-set m6_straps_per_period 16
+set m6_strap_pairs_per_period 8
 set m6_rail_clearance 0.08
 set strap_pitch(M7) 5.12
 set strap_share_limit(M6) 0.20
@@ -56,3 +56,4 @@ set place_density 0.62
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* ICG* *_ASAP7_75t_R}
 set setup_slack_margin_ps 10
 set slvt_share_limit 0.25
+set congestion_iterations 5

@@ -13,6 +13,13 @@ if {[info exists ::env(FLOW_CI)] && $::env(FLOW_CI)} {
   global_placement -timing_driven -routability_driven -density $place_density
 }
 
+# synthesis drives all constant loads from one tie cell of each kind, a net that the repair
+# never buffers, so every constant load gets a tie cell of its own beside it
+foreach pin [list TIELOx1_ASAP7_75t_$synth_flavour/L TIEHIx1_ASAP7_75t_$synth_flavour/H] {
+  set library [get_name [get_property [lindex [get_lib_cells [file dirname $pin]] 0] library]]
+  repair_tie_fanout -separation 0 $library/$pin
+}
+
 # scan chains by location: each clock's scan flops are ordered along a serpentine of
 # horizontal bands and cut into equal chains, and every stage inverts because SDFH has only QN
 proc serpentine {insts band} {

@@ -19,9 +19,10 @@ foreach track $m7_tracks {
 add_pdn_stripe -grid core -layer M7 -width $strap_width(M7) -pitch $strap_pitch(M7) -starts_with POWER \
   -spacing [expr {$strap_pitch(M7) / 2 - $strap_width(M7)}] -offset [expr {$m7_centre - $core_lx}]
 
-# M6 straps are minimum-width wires on M6 tracks kept clear of the rails, because pdngen
-# stacks to no rail under or right beside an M6 strap, and a wider strap between two rails
-# breaks the spacing to their stacks. The pattern of rails and tracks repeats every period.
+# M6 straps are pairs of minimum-width wires on neighbouring M6 tracks, kept clear of the
+# rails, because pdngen stacks to no rail under or right beside an M6 strap, and a wider strap
+# between two rails breaks the spacing to their stacks. The pattern of rails and tracks
+# repeats every period.
 set m6_layer [[ord::get_db_tech] findLayer M6]
 set m6_tracks [[$block findTrackGrid $m6_layer] getGridY]
 set m6_track_pitch [microns [expr {[lindex $m6_tracks 1] - [lindex $m6_tracks 0]}]]
@@ -40,10 +41,18 @@ foreach track $m6_tracks {
     lappend eligible $centre
   }
 }
-for {set index 0} {$index < $m6_straps_per_period} {incr index} {
-  set centre [lindex $eligible [expr {$index * [llength $eligible] / $m6_straps_per_period}]]
-  add_pdn_stripe -grid core -layer M6 -width $strap_width(M6) -pitch $m6_period \
-    -offset [expr {$centre - $core_ly}] -nets [expr {$index % 2 ? "VSS" : "VDD"}]
+set pairs {}
+for {set index 0} {$index < [llength $eligible] - 1} {incr index} {
+  if {abs([lindex $eligible $index+1] - [lindex $eligible $index] - $m6_track_pitch) < 1e-6} {
+    lappend pairs [lrange $eligible $index $index+1]
+    incr index
+  }
+}
+for {set index 0} {$index < $m6_strap_pairs_per_period} {incr index} {
+  set net [expr {$index % 2 ? "VSS" : "VDD"}]
+  set centre [lindex $pairs [expr {$index * [llength $pairs] / $m6_strap_pairs_per_period}] 0]
+  add_pdn_stripe -grid core -layer M6 -width $strap_width(M6) -pitch $m6_period -offset [expr {$centre - $core_ly}] \
+    -spacing [expr {$m6_track_pitch - $strap_width(M6)}] -nets [list $net $net]
 }
 
 # stacks from M7 to the rails, with V6 cuts spread to the deck's spacing

@@ -59,10 +59,27 @@ set lines [list \
   "cell area [format %.1f $cell_area] um2 with taps, macro area [format %.1f $macro_area] um2" \
   "utilization [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_area}]]% of [format %.1f $core_area] um2"]
 
-# congestion estimate from a global route that is not kept
+# congestion estimate from a global route that is not kept, with its rip-up passes capped,
+# because at this size an uncapped run took over 40 minutes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -allow_congestion -congestion_report_file $out/reports/place_congestion.rpt
+file delete $out/reports/place_congestion.rpt
+global_route -allow_congestion -congestion_iterations $congestion_iterations -congestion_report_file $out/reports/place_congestion.rpt
+set congested 0
+set overflow 0
+set worst 0
+if {[file exists $out/reports/place_congestion.rpt]} {
+  set handle [open $out/reports/place_congestion.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {overflow:(\d+)} $line -> excess]} {
+      incr congested
+      incr overflow $excess
+      set worst [expr {max($worst, $excess)}]
+    }
+  }
+  close $handle
+}
+lappend lines "global route after $congestion_iterations rip-up passes: $congested congested gcells, total overflow $overflow tracks, worst $worst"
 write_report place.txt [join $lines \n]
 
 exec -ignorestderr openroad -python -no_init -no_splash tools/layout_image.py $out/place.odb $out/reports/place.png
