@@ -5,7 +5,7 @@ export TERM ?= xterm
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all ci test model-test unit vectors pkg bench signoff-early signoff clean
+.PHONY: all ci test model-test unit vectors pkg bench signoff-early signoff own-checks clean
 
 all: ci
 
@@ -34,8 +34,22 @@ ci: model-test unit
 	signoff run signoff/ultx.toml --early build/flow/global_place.odb
 	$(MAKE) check-floorplan
 
-signoff:
-	signoff run signoff/ultx.toml -j $(THREADS)
+# the whole sign-off from a clean checkout, then the checks that the command does not make
+signoff: flow
+	signoff run signoff/ultx.toml -j $(THREADS); status=$$?; $(MAKE) own-checks && exit $$status
+
+PYTHON_EXE ?= /opt/eda/bin/python
+OPENROAD_PYTHON := openroad -python -no_init -no_splash
+own-checks:
+	$(PYTHON_EXE) tools/check_stack.py build/flow/final.gds
+	$(OPENROAD_PYTHON) tools/check_straps.py build/flow/final.odb --limit M6=0.20 --limit M7=0.30
+	$(OPENROAD_PYTHON) tools/check_vt.py build/flow/final.odb --limit 0.25
+	$(OPENROAD_PYTHON) tools/check_outline.py build/flow/floorplan.odb
+	openroad -no_init -no_splash -exit flow/scripts/clock_report.tcl > build/flow/reports/final_clock.txt
+	$(PYTHON) tools/check_clock.py build/flow/reports/final_clock.txt
+	$(PYTHON) tools/scan_sim.py build/flow/final.v --chains build/flow/scan_chains.txt --work build/checks/scan
+	$(PYTHON) tools/xprop_sim.py --work build/checks/xprop
+	$(MAKE) check-floorplan CHECK_DB=build/flow/final.odb
 
 clean:
 	rm -rf build/*

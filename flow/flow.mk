@@ -16,7 +16,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 # a stage's log is printed only when the stage fails
 run_stage = mkdir -p $(FLOW_OUT)/logs && ( $(2) ) > $(FLOW_OUT)/logs/$(1).log 2>&1 || { tail -n 40 $(FLOW_OUT)/logs/$(1).log; echo "flow: stage $(1) failed, see $(FLOW_OUT)/logs/$(1).log"; exit 1; }
 
-.PHONY: tech synth floorplan scan global_place place flow-place flow-ci check-floorplan flow-clean FORCE
+.PHONY: tech synth floorplan scan global_place place cts grt route eco finish flow flow-place flow-ci check-floorplan flow-clean FORCE
 
 tech: $(FLOW_TECH)/platform.tcl
 synth: $(FLOW_OUT)/synth.v
@@ -24,6 +24,12 @@ floorplan: $(FLOW_OUT)/floorplan.odb
 scan: $(FLOW_OUT)/scan.odb
 global_place: $(FLOW_OUT)/global_place.odb
 place: $(FLOW_OUT)/place.odb
+cts: $(FLOW_OUT)/cts.odb
+grt: $(FLOW_OUT)/grt.odb
+route: $(FLOW_OUT)/route.odb
+eco: $(FLOW_OUT)/eco.odb
+finish: $(FLOW_OUT)/final.odb
+flow: $(FLOW_OUT)/final.gds
 flow-place: place
 
 # technology set-up
@@ -81,6 +87,56 @@ $(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.inputs
 	@echo "flow: place"
 	@$(call run_stage,place,$(OPENROAD) flow/scripts/place.tcl)
 	@cat $(FLOW_OUT)/reports/place.txt
+
+LATE_INPUTS = flow/scripts/load_corners.tcl flow/settings.tcl:placement flow/settings.tcl:routing\ layers \
+  flow/settings.tcl:clock\ tree flow/sdc/ultx_func.sdc $(FLOW_TECH)/setRC.tcl
+
+# clock tree, SRAM clock pins on the register tree, timing and hold repair at SS and FF
+$(FLOW_OUT)/cts.inputs: $(FLOW_OUT)/place.odb FORCE
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/cts.tcl $(LATE_INPUTS) $(FLOW_OUT)/place.odb --text "$(OPENROAD_VERSION)"
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.inputs
+	@echo "flow: cts"
+	@$(call run_stage,cts,$(OPENROAD) flow/scripts/cts.tcl)
+	@cat $(FLOW_OUT)/reports/cts.txt
+
+# global route and its repair
+$(FLOW_OUT)/grt.inputs: $(FLOW_OUT)/cts.odb FORCE
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/grt.tcl $(LATE_INPUTS) flow/settings.tcl:global\ route \
+	  $(FLOW_OUT)/cts.odb --text "$(OPENROAD_VERSION)"
+$(FLOW_OUT)/grt.odb: $(FLOW_OUT)/grt.inputs
+	@echo "flow: grt"
+	@$(call run_stage,grt,$(OPENROAD) flow/scripts/grt.tcl)
+	@cat $(FLOW_OUT)/reports/grt.txt
+
+# detailed route
+$(FLOW_OUT)/route.inputs: $(FLOW_OUT)/grt.odb FORCE
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/route.tcl $(LATE_INPUTS) flow/settings.tcl:detailed\ route \
+	  $(FLOW_OUT)/grt.odb --text "$(OPENROAD_VERSION)"
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.inputs
+	@echo "flow: route"
+	@$(call run_stage,route,$(OPENROAD) flow/scripts/route.tcl)
+	@cat $(FLOW_OUT)/reports/route.txt
+
+# engineering change on the routed database
+$(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/route.odb FORCE
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco.tcl flow/scripts/extract.tcl $(LATE_INPUTS) flow/settings.tcl:detailed\ route \
+	  flow/settings.tcl:engineering\ change $(FLOW_OUT)/route.odb --text "$(OPENROAD_VERSION)"
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
+	@echo "flow: eco"
+	@$(call run_stage,eco,$(OPENROAD) flow/scripts/eco.tcl)
+	@cat $(FLOW_OUT)/reports/eco.txt
+
+# fill, final database, netlist and parasitics
+$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/eco.odb FORCE
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/finish.tcl $(LATE_INPUTS) flow/settings.tcl:detailed\ route \
+	  tools/layout_image.py $(FLOW_OUT)/eco.odb --text "$(OPENROAD_VERSION)"
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.inputs
+	@echo "flow: finish"
+	@$(call run_stage,finish,$(OPENROAD) flow/scripts/finish.tcl)
+	@cat $(FLOW_OUT)/reports/final.txt
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb
+
+-include flow/gds.mk
 
 # continuous integration: through a global placement without the timing-driven passes,
 # then constraints, macros and supplies

@@ -57,3 +57,24 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* ICG
 set setup_slack_margin_ps 10
 set slvt_share_limit 0.25
 set congestion_iterations 5
+
+# clock tree
+set clock_rc_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set hold_slack_margin_ps 10
+
+# global route
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.25 M7 0.2}
+set route_congestion_iterations 30
+
+# detailed route
+set route_end_iteration 64
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# engineering change
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 5

@@ -1,0 +1,73 @@
+source flow/scripts/load_corners.tcl
+read_db $out/route.odb
+set ::clock_tree_built 1
+read_sdc flow/sdc/ultx_func.sdc
+set block [ord::get_db_block]
+
+# extraction runs in a session of its own, because it drops the router's patches
+exec openroad -no_init -no_splash -exit flow/scripts/extract.tcl >& $out/logs/eco_extract.log
+read_spef -corner ss $out/eco_before.spef
+read_spef -corner ff $out/eco_before.spef
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+
+# placement and masters before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+# repair with the shift paths released, as in the earlier stages
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_repair_dont_use
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin_ps
+repair_timing -hold -hold_margin $eco_hold_margin_ps
+
+# only new and resized cells move in legalisation
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+filler_placement $fill_cells
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP}} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# wires of every net on a new, moved or resized cell are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+global_connect
+if {[dict size $touched]} {
+  detailed_route -output_drc $out/reports/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -droute_end_iter $route_end_iteration -verbose 1
+}
+write_db $out/eco.odb
+
+set lines [list \
+  "before: worst setup [format %.1f [sta::time_sta_ui $setup_before]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_before]] ps (extracted, SS and FF)" \
+  "nets rerouted [dict size $touched]"]
+write_report eco.txt [join $lines \n]

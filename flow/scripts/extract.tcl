@@ -1,0 +1,12 @@
+source flow/settings.tcl
+source build/tech/platform.tcl
+set out $::env(FLOW_OUT)
+set_thread_count $flow_threads
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_db $out/route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/eco_before.spef

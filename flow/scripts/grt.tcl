@@ -1,0 +1,45 @@
+source flow/scripts/load_corners.tcl
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_sdc flow/sdc/ultx_func.sdc
+source $rc_script
+set_wire_rc -clock -layer $clock_rc_layer
+set block [ord::get_db_block]
+
+# global route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out/reports/grt_congestion.rpt
+write_db $out/grt_unrepaired.odb
+
+# repair on global-route parasitics, with the shift paths released as at the tree
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_repair_dont_use
+set cells_before [count_cells $block]
+repair_design
+repair_timing -setup -setup_margin $setup_slack_margin_ps
+repair_timing -hold -hold_margin $hold_slack_margin_ps
+set cells_after [count_cells $block]
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_final.rpt
+global_connect
+
+# the technology LEF of the kit has no antenna rules, so this reports nothing to repair
+check_antennas -report_file $out/reports/grt_antenna.txt
+write_db $out/grt.odb
+
+read_sdc flow/sdc/ultx_func.sdc
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew capacitance input_pin fanout} -digits 1 > $out/reports/grt_setup_paths.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew capacitance input_pin fanout} -digits 1 > $out/reports/grt_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/grt_electrical.txt
+set lines [list \
+  "worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps (SS and FF, global-route parasitics)" \
+  "worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps" \
+  "cells [count_cells $block], [expr {$cells_after - $cells_before}] added by repair"]
+write_report grt.txt [join $lines \n]
