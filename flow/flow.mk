@@ -16,7 +16,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 # a stage's log is printed only when the stage fails
 run_stage = mkdir -p $(FLOW_OUT)/logs && ( $(2) ) > $(FLOW_OUT)/logs/$(1).log 2>&1 || { tail -n 40 $(FLOW_OUT)/logs/$(1).log; echo "flow: stage $(1) failed, see $(FLOW_OUT)/logs/$(1).log"; exit 1; }
 
-.PHONY: tech synth floorplan scan global_place place cts grt route eco finish flow flow-place flow-ci check-floorplan flow-clean FORCE
+.PHONY: tech synth floorplan scan global_place place cts grt route eco finish flow handoff flow-place flow-ci check-floorplan flow-clean FORCE
 
 tech: $(FLOW_TECH)/platform.tcl
 synth: $(FLOW_OUT)/synth.v
@@ -129,7 +129,7 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
 # fill, final database, netlist and parasitics
 $(FLOW_OUT)/final.inputs: $(FLOW_OUT)/eco.odb FORCE
 	@$(PYTHON) tools/stamp.py $@ flow/scripts/finish.tcl $(LATE_INPUTS) flow/settings.tcl:detailed\ route \
-	  tools/layout_image.py $(FLOW_OUT)/eco.odb --text "$(OPENROAD_VERSION)"
+	  tools/layout_image.py tools/feed_points.py $(FLOW_OUT)/eco.odb --text "$(OPENROAD_VERSION)"
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.inputs
 	@echo "flow: finish"
 	@$(call run_stage,finish,$(OPENROAD) flow/scripts/finish.tcl)
@@ -156,3 +156,13 @@ check-floorplan: $(FLOW_TECH)/platform.tcl
 
 flow-clean:
 	rm -rf $(FLOW_OUT)
+
+# hand-off views: abstract, timing models, netlist, parasitics, constraints and GDS
+HANDOFF := $(FLOW_OUT)/handoff
+handoff: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.odb
+	@echo "flow: handoff"
+	@$(call run_stage,views_ss,VIEW_CORNER=ss $(OPENROAD) flow/scripts/views.tcl)
+	@$(call run_stage,views_ff,VIEW_CORNER=ff $(OPENROAD) flow/scripts/views.tcl)
+	@cp $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v $(FLOW_OUT)/final_ss.spef $(FLOW_OUT)/final_ff.spef \
+	  flow/sdc/ultx_func.sdc flow/sdc/ultx_shift.sdc $(HANDOFF)/
+	@ls $(HANDOFF)

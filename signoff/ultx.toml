@@ -1,4 +1,4 @@
-include = "signoff/ultx.limits.toml"
+include = ["signoff/ultx.limits.toml", "signoff/ultx.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -6,6 +6,11 @@ patience = 4
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
+
+# the chip grid's feed points, written again by the flow's finishing stage
+[[rebuilt]]
+committed = "signoff/ultx.power.toml"
+built = "build/flow/power.toml"
 
 [[mode]]
 name = "func"

@@ -42,3 +42,6 @@ set lines [list \
   "cells [count_cells $block] without taps and fill, utilization [format %.2f [expr {100 * $cell_area / $core_area}]]% with macros and taps"]
 write_report final.txt [join $lines \n]
 exec -ignorestderr openroad -python -no_init -no_splash tools/layout_image.py $out/final.odb $out/reports/final.png
+
+# feed points of the chip grid for the drop analysis, compared with the committed copy at sign-off
+exec -ignorestderr openroad -python -no_init -no_splash tools/feed_points.py $out/final.odb --out $out/power.toml
