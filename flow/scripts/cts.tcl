@@ -66,6 +66,10 @@ set_repair_dont_use
 set cells_before [count_cells $block]
 repair_timing -setup -setup_margin $setup_slack_margin_ps
 set cells_setup [count_cells $block]
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
 repair_timing -hold -hold_margin $hold_slack_margin_ps
 set cells_hold [count_cells $block]
 detailed_placement
@@ -83,22 +87,40 @@ report_clock_skew -setup -digits 1 > $out/reports/cts_skew.txt
 report_clock_skew -hold -digits 1 >> $out/reports/cts_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/cts_electrical.txt
 
-# hold buffers in front of the SRAM inputs
+# hold buffers in front of the SRAM inputs, counted back from each pin through the new cells
 set sram_buffers 0
+set sram_pins 0
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} continue
+  if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {[[[$load getInst] getMaster] isBlock]} {
-        incr sram_buffers
-        break
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} continue
+    set net [$iterm getNet]
+    set chain 0
+    while {1} {
+      set driver ""
+      foreach peer [$net getITerms] {
+        if {[$peer isOutputSignal]} {
+          set driver [$peer getInst]
+        }
       }
+      if {$driver eq "" || [dict exists $before_hold [$driver getName]]} break
+      incr chain
+      set net NULL
+      foreach peer [$driver getITerms] {
+        if {[$peer isInputSignal]} {
+          set net [$peer getNet]
+        }
+      }
+      if {$net eq "NULL"} break
+    }
+    incr sram_buffers $chain
+    if {$chain} {
+      incr sram_pins
     }
   }
 }
 set lines [list \
   "worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps (SS and FF, propagated clocks, placement parasitics)" \
   "worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps" \
-  "cells $cells_before before repair, [expr {$cells_setup - $cells_before}] added by setup repair, [expr {$cells_hold - $cells_setup}] by hold repair, $sram_buffers hold buffers drive an SRAM input"]
+  "cells $cells_before before repair, [expr {$cells_setup - $cells_before}] added by setup repair, [expr {$cells_hold - $cells_setup}] by hold repair, $sram_buffers hold buffers in front of $sram_pins SRAM input pins"]
 write_report cts.txt [join $lines \n]
