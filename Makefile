@@ -29,7 +29,7 @@ bench:
 -include flow/flow.mk
 
 ci: model-test unit
-	signoff run signoff/ultx.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+	signoff run signoff/ultx.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 	$(MAKE) flow-ci
 	signoff run signoff/ultx.toml --early build/flow/global_place.odb
 	$(MAKE) check-floorplan

@@ -194,7 +194,7 @@ TA_APPLIED 3,000 cycles after the strobe.
      - earliest
      - DMRS at 1 to 5 resource blocks, Zadoff-Chu at 36, SRS at 4 resource
        blocks, with the short-sequence table from csr.hex; no data symbol,
-       so qam_ready must stay 0
+       so qam_ready must stay 0; every Zadoff-Chu root raised by N_ZC
    * - test=ta
      - ta
      - lead without catch-up
@@ -213,7 +213,9 @@ TA_APPLIED 3,000 cycles after the strobe.
    * - test=rotator
      - rotator
      - lead without catch-up
-     - HALF_SC, FREQ_WORD, a 287 and a 289 prefix, a saturating DMRS
+     - HALF_SC, FREQ_WORD, a 287 and a 289 prefix from TA_TARGET writes in
+       the middle of the period, a saturating DMRS with its root raised by
+       N_ZC
    * - test=errors
      - small, changed by the bench
      - 300 cycles after RUN
@@ -223,8 +225,18 @@ TA_APPLIED 3,000 cycles after the strobe.
    * - test=reset
      - small
      - lead without catch-up, after symbol 0's input in the first burst
-     - each reset alone in mid-traffic, then symbols 0 and 1 of the case
-       with random gaps in the QAM stream
+     - each reset alone in mid-traffic, RUN cleared in four bursts, then
+       symbols 0 and 1 of the case with random gaps in the QAM stream, and
+       a core reset with test_mode 1
+
+In test=dmrs_short and test=rotator the bench adds N_ZC to the root q of
+every REF_SEQ word whose q is below the N_ZC of its REF_ZC word. The generator
+reduces q by one subtraction of N_ZC, so the samples of dfe.hex must not
+change. In test=rotator the two TA_TARGET writes of late.hex are made half a
+symbol period after their strobes instead of right after them. By then the
+next symbol's first samples are already read, and its step is still
+decided from the new target about 40 cycles before its strobe, so the
+prefixes and samples of dfe.hex must not change either.
 
 The workload run checks CYC_MAX against the port timing that it sees: the
 value must not exceed the shortest strobe period of the slot, every symbol
@@ -310,15 +322,29 @@ are offered all through it.
        after it
      - ID reads 0x554C5458; FREQ_WORD, CTRL, REF_AMPL, TA_RATE, DESC and
        STATUS read their reset values; no beat is taken
+   * - three bursts without strobes, with TA_TARGET 80, -80 and -59, each
+       ended by clearing RUN 700, 5,000 and 12,000 cycles after it was set
+     - TA_APPLIED reads 63, -64 and -59 after RUN; no sample is sent, qam_ready
+       is 0 once the clear is acknowledged, and STATUS.BUSY reads 0 200 cycles
+       later
+   * - a burst at the steady lead, ended by clearing RUN 150 samples into
+       symbol 0
+     - the samples before the clear are the case's, and none follows it
    * - symbols 0 and 1 of the case again with random gaps in the QAM
        stream, without loading the twiddles
-     - bit-exact, since a core reset keeps the twiddle store
+     - bit-exact, since a core reset keeps the twiddle store and clearing RUN
+       returns every cursor to symbol 0
    * - register reset 2,700 cycles into symbol 1, with a descriptor write of
        bank 1 in flight; a read of ID in the first cycle after it
      - ID reads 0x554C5458; the descriptor holds the old or the new value;
        the DFE stream goes on unchanged
    * - register reset while idle; a write in the first cycle after it
      - the write is performed
+   * - test_mode 1 while idle, a write of FREQ_WORD and of the last
+       SHORT_SEQ word, then a core reset of 4 cycles
+     - both words read back, and read 0 after the reset; ID reads
+       0x554C5458; FREQ_WORD is written and read again after test_mode has
+       returned to 0
 
 Decisions
 ---------
@@ -346,6 +372,9 @@ specification should state them.
   may already be prepared.
 * SYM_COUNT counts the symbols whose strobe has come and whose samples have
   all been sent.
+* With test_mode 1 and scan_en 0 the register port works as in functional
+  mode, and a core reset returns the registers and the short-sequence table
+  to their reset values.
 
 Running the testbench
 ---------------------
@@ -372,3 +401,88 @@ command reports the total of the eleven runs.
 +lead_extra=N delays every first strobe by N cycles beyond the lead of
 case.txt. No run of design.json sets it. It serves to look past a design that
 is late with symbol 0.
+
+Coverage
+--------
+
+The signoff command's coverage check counts the lines and branches of the
+RTL that the eleven runs reach together. The figures below were measured on
+the working tree of the day with
+
+.. code-block:: sh
+
+   signoff run signoff/ultx.toml --only lock,design,bench,coverage -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Reached
+     - Bar
+   * - lines
+     - 99.4% (2703 of 2720)
+     - 90%
+   * - branches
+     - 99.2% (1114 of 1123)
+     - 90%
+
+The code that no input can reach is excluded in signoff/ultx.toml, each
+entry with its reason. An entry names a module and a piece of source text,
+and removes both arms of the branch on that line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Text
+     - Reason
+   * - ultx_agu
+     - default: location = base;
+     - the transform control issues only the factor codes FACTOR2, FACTOR3
+       and FACTOR5 (0 to 2)
+   * - ultx_csr
+     - desc_index < 4'(SYMBOLS)
+     - the sequencer's cursor wraps from 13 to 0, so it never selects the
+       zero word of indices 14 and 15
+   * - ultx_remap
+     - default: begin
+     - the mapper state is only assigned the codes 0 to 5
+   * - ultx_seq
+     - if (!map_busy) begin
+     - the mapper returns to IDLE on the edge that moves the sequencer into
+       STOP, so map_busy is 0 in STOP
+   * - ultx_transform
+     - end else if (start_size.q != '0) begin
+     - a DIT start is always a DFT of 12 * N_RB points, which has the
+       factor 3
+   * - ultx_zc
+     - if (length == 12'd0) begin
+     - the generator starts only for a valid reference allocation, at least
+       6 elements long
+
+Nine points stay uncovered. Four of them cannot be reached either, but their
+source text also stands on a line that is reached, so an exclusion would take
+that line out as well. The other five are not known to be unreachable, but
+no run produces the timing they need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Why it is not reached
+   * - ultx_agu, default arm of the twiddle exponent case
+     - factor codes 0 to 2 only, as above
+   * - ultx_seq, cursor wrap at the first latch of a burst
+     - the first latch is made in IDLE, entered only from reset and from
+       STOP, and both set the cursor to 0
+   * - ultx_transform, FACTOR2 followed by FACTOR5 in DIF, and FACTOR5
+       followed by FACTOR2 in DIT
+     - every DFT length has the factor 3, and the IFFT has neither 3 nor 5
+   * - ultx_out, second entry of the queue of pushed symbols
+     - no run pushes a symbol while the previous one still waits for a reader
+   * - ultx_out, a reader started by the strobe of its own symbol (STARTING
+       mode, and the step decided with due 0)
+     - needs a symbol that is complete less than about 20 cycles before its
+       strobe, a case in which the Interface chapter gives no latency
+   * - ultx_out, a missed strobe after TA_TARGET has changed
+     - no run misses a strobe after a change of TA_TARGET

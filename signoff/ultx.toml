@@ -62,3 +62,34 @@ name = "scan_*"
 modes = ["func", "shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# coverage exclusions: code that no input can reach
+[[coverage.exclude]]
+module = "ultx_agu"
+text = ["default: location = base;"]
+reason = "factor is the stage factor code from the transform control, which issues only FACTOR2, FACTOR3 and FACTOR5 (0 to 2), so the default arm of the placement case never runs"
+
+[[coverage.exclude]]
+module = "ultx_csr"
+text = ["desc_index < 4'(SYMBOLS)"]
+reason = "desc_index is the sequencer's cursor, which wraps from 13 to 0, so the zero word for indices 14 and 15 is never selected"
+
+[[coverage.exclude]]
+module = "ultx_remap"
+text = ["default: begin"]
+reason = "the mapper state is only ever assigned the six codes IDLE to DRAIN (0 to 5), so the default arm for codes 6 and 7 never runs"
+
+[[coverage.exclude]]
+module = "ultx_seq"
+text = ["if (!map_busy) begin"]
+reason = "the mapper returns to IDLE on the edge at which RUN is seen clear, the same edge that moves the sequencer into STOP, so map_busy is always 0 in STOP"
+
+[[coverage.exclude]]
+module = "ultx_transform"
+text = ["end else if (start_size.q != '0) begin"]
+reason = "a DIT start is always a DFT of 12 * N_RB points, which has the factor 3, so start_size.q is never 0 there and the pure power-of-two arm never runs"
+
+[[coverage.exclude]]
+module = "ultx_zc"
+text = ["if (length == 12'd0) begin"]
+reason = "the generator is started only for a valid reference allocation, whose length is at least 6"

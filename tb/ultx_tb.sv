@@ -1048,6 +1048,28 @@ module ultx_tb;
     wait_cycles(6);
   endtask
 
+  // REF_SEQ with its root q raised by N_ZC of the REF_ZC word beside it, which must leave every
+  // sequence unchanged because the generator reduces q by one subtraction of N_ZC
+  bit root_raise = 1'b0;
+  int roots_raised = 0;
+
+  function automatic logic [31:0] raised_root(input logic [15:0] address, input logic [31:0] data);
+    logic [11:0] root;
+    logic [11:0] modulus;
+    modulus = '0;
+    for (int line = 0; line < csr_lines; line++)
+      if (csr_vector[line][47:32] == address + 16'd1)
+        modulus = csr_vector[line][11:0];
+    root = data[20:9];
+    if (modulus == 0 || root >= modulus || 13'(root) + 13'(modulus) >= 13'h1000)
+      return data;
+    return {data[31:21], root + modulus, data[8:0]};
+  endfunction
+
+  function automatic bit is_ref_seq(input logic [15:0] address);
+    return address >= ADDR_DESC && address < ADDR_DESC + 16'h40 && address[4] && address[3:0] < 4'd4 && !address[0];
+  endfunction
+
   // every write of csr.hex but the final CTRL write; a twiddle that the store already holds is
   // skipped, because the store keeps its contents through a reset of either domain
   task automatic configure();
@@ -1057,6 +1079,10 @@ module ultx_tb;
       int entry;
       address = csr_vector[line][47:32];
       data = csr_vector[line][31:0];
+      if (root_raise && is_ref_seq(address) && raised_root(address, data) != data) begin
+        data = raised_root(address, data);
+        roots_raised++;
+      end
       entry = int'(address - ADDR_TWIDDLE);
       if (address >= ADDR_TWIDDLE && address < ADDR_TWIDDLE + 16'h0400) begin
         if (!twiddle_known[entry] || twiddle_shadow[entry] != data)
@@ -1069,6 +1095,8 @@ module ultx_tb;
     end
     csr_drain();
     run_ctrl = csr_vector[csr_lines - 1][31:0];
+    if (root_raise && roots_raised == 0)
+      fail($sformatf("case %s: no Zadoff-Chu root to raise", case_name));
   endtask
 
   // RUN, then the first strobe after the lead, or a given number of cycles after RUN
@@ -1120,6 +1148,37 @@ module ultx_tb;
       fail("STATUS.BUSY is still 1 after RUN was cleared");
   endtask
 
+  // a burst without strobes, cleared a given number of cycles after RUN; RUN loads TA_APPLIED with
+  // TA_TARGET limited to -64 to 63
+  task automatic abandon_burst(input longint clear_after, input logic [7:0] target, input logic [6:0] applied);
+    bit any_data;
+    any_data = 1'b0;
+    for (int symbol = 0; symbol < plan_count; symbol++)
+      any_data |= data_symbol(symbol);
+    qam_enable = 1'b0;
+    strobe_on = 1'b0;
+    monitor_mode = 0;
+    wait_cycles(2);
+    qam_restart();
+    qam_enable = 1'b1;
+    qam_idle_required = !any_data;
+    csr_write(ADDR_TA_TARGET, {24'd0, target});
+    csr_write(ADDR_CTRL, run_ctrl);
+    run_edge = cycle;
+    csr_expect(ADDR_TA_APPLIED, 32'hFFFF_FFFF, {25'd0, applied}, $sformatf("TA_APPLIED after RUN with TA_TARGET %0d", $signed(target)));
+    wait_edge(run_edge + clear_after);
+    stop_burst();
+  endtask
+
+  function automatic logic [31:0] case_register(input logic [15:0] address);
+    logic [31:0] data;
+    data = reset_value(address);
+    for (int line = 0; line < csr_lines; line++)
+      if (csr_vector[line][47:32] == address)
+        data = csr_vector[line][31:0];
+    return data;
+  endfunction
+
   task automatic expect_status(input logic [6:0] expected, input logic [6:0] ignore, input string when);
     logic [31:0] data;
     csr_read(ADDR_STATUS, data);
@@ -1166,7 +1225,11 @@ module ultx_tb;
                monitor_latency_min, monitor_latency_max, monitor_mismatches, monitor_drops, cycle, extra);
   endtask
 
-  // register writes that late.hex places right after a strobe
+  // register writes that late.hex places right after a strobe; with ta_midway a TA_TARGET write
+  // waits half a symbol period, after the next symbol's reader has started but still ahead of the
+  // point where its step is decided
+  bit ta_midway = 1'b0;
+
   task automatic late_writes();
     for (int line = 0; line < late_lines; line++) begin
       int after;
@@ -1174,6 +1237,9 @@ module ultx_tb;
       if (after >= plan_count)
         break;
       wait (strobe_count > after);
+      if (ta_midway && late_vector[line][47:32] == ADDR_TA_TARGET)
+        while (cycle < strobe_drive[after] + TICK * plan_length[after] / 2)
+          @(posedge core_clk);
       csr_write(late_vector[line][47:32], late_vector[line][31:0]);
       if (strobe_count > after + 1)
         fail($sformatf("late write %0d, due after strobe %0d, ended after the next strobe", line, after));
@@ -1228,7 +1294,8 @@ module ultx_tb;
     if (test_name == "workload" && !finished)
       $display("FIGURE symbol_cycles %0d", cycles_max);
     stop_burst();
-    summary($sformatf(" first_strobe=%0d cyc_max=%0d", strobe_first - run_edge, cycles_max));
+    summary($sformatf(" first_strobe=%0d cyc_max=%0d%s", strobe_first - run_edge, cycles_max,
+                      root_raise ? $sformatf(" roots_raised=%0d", roots_raised) : ""));
   endtask
 
   task automatic run_case(input string name, input bit earliest);
@@ -1640,10 +1707,23 @@ module ultx_tb;
     if (qam_taken != 0)
       fail($sformatf("%0d QAM beats taken with RUN clear after the core reset", qam_taken));
 
-    // symbols 0 and 1 of the case again with random gaps in the QAM stream, and the twiddles that
-    // the store kept
+    // bursts ended by clearing RUN before the first strobe and in the middle of symbol 0; nothing
+    // may be sent after the clear
     plan_from_vectors(2);
     configure();
+    abandon_burst(700, 8'h50, 7'h3F);
+    abandon_burst(5000, 8'hB0, 7'h40);
+    abandon_burst(12000, 8'hC5, 7'h45);
+    csr_write(ADDR_TA_TARGET, case_register(ADDR_TA_TARGET));
+    start_burst(-1);
+    wait (monitor_symbol >= 0);
+    wait_cycles(150 * TICK);
+    stop_burst();
+    if (monitor_symbol != 0 || monitor_position <= 150 || monitor_position >= plan_length[0])
+      fail($sformatf("RUN cleared 150 samples into symbol 0 left symbol %0d with %0d samples", monitor_symbol, monitor_position));
+
+    // symbols 0 and 1 of the case again with random gaps in the QAM stream, and the twiddles that
+    // the store kept
     qam_random = 1'b1;
     start_burst(-1);
 
@@ -1683,7 +1763,25 @@ module ultx_tb;
     wait_plan();
     expect_status(case_flags, 7'd0, "after the last symbol");
     stop_burst();
-    summary(" resets=core,core,reg,reg");
+
+    // scan mode takes the core reset straight from the pin and opens every clock gate
+    @(negedge core_clk);
+    #0.1;
+    test_mode = 1'b1;
+    csr_write(ADDR_FREQ_WORD, 32'h2468_ACE0);
+    csr_write(ADDR_SHORT_SEQ + 16'(SHORT_SEQ_WORDS - 1), 32'h0000_C3A5);
+    csr_expect(ADDR_FREQ_WORD, 32'hFFFF_FFFF, 32'h2468_ACE0, "FREQ_WORD with test_mode 1");
+    csr_expect(ADDR_SHORT_SEQ + 16'(SHORT_SEQ_WORDS - 1), 32'hFFFF_FFFF, 32'h0000_C3A5, "last SHORT_SEQ word with test_mode 1");
+    core_reset(4);
+    csr_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a core reset with test_mode 1");
+    csr_expect(ADDR_FREQ_WORD, 32'hFFFF_FFFF, 32'd0, "FREQ_WORD after a core reset with test_mode 1");
+    csr_expect(ADDR_SHORT_SEQ + 16'(SHORT_SEQ_WORDS - 1), 32'hFFFF_FFFF, 32'd0, "last SHORT_SEQ word after a core reset with test_mode 1");
+    @(negedge core_clk);
+    #0.1;
+    test_mode = 1'b0;
+    csr_write(ADDR_FREQ_WORD, 32'h0000_0001);
+    csr_expect(ADDR_FREQ_WORD, 32'hFFFF_FFFF, 32'h0000_0001, "FREQ_WORD after test_mode returned to 0");
+    summary(" resets=core,core,reg,reg,scan_core stops=4");
   endtask
 
   initial begin
@@ -1699,8 +1797,15 @@ module ultx_tb;
       "workload": run_case("workload", 1'b0);
       "qam_length": run_case("qam_length", 1'b1);
       "sizes": run_case("sizes", 1'b1);
-      "dmrs_short": run_case("dmrs_short", 1'b1);
-      "rotator": run_case("rotator", 1'b0);
+      "dmrs_short": begin
+        root_raise = 1'b1;
+        run_case("dmrs_short", 1'b1);
+      end
+      "rotator": begin
+        root_raise = 1'b1;
+        ta_midway = 1'b1;
+        run_case("rotator", 1'b0);
+      end
       "ta": run_case("ta", 1'b0);
       "ta_low": run_case("ta_low", 1'b1);
       "slots": run_case("slots", 1'b0);
