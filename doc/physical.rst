@@ -289,6 +289,27 @@ Flow
    * - place
      - place.tcl
      - place.odb, reports of timing and congestion, a picture (place.png)
+   * - cts
+     - cts.tcl
+     - cts.odb, clock and repair reports
+   * - grt
+     - grt.tcl
+     - grt.odb, congestion report
+   * - route
+     - route.tcl
+     - route.odb, router violations
+   * - eco
+     - eco.tcl, with extract.tcl
+     - eco.odb
+   * - finish
+     - finish.tcl
+     - final.odb, final.def, final.v, final_ss.spef, final_ff.spef, power.toml, a picture (final.png)
+   * - gds, flow
+     - gds.py (KLayout)
+     - final.gds, reports/gds.txt
+   * - handoff
+     - views.tcl, one session for each corner
+     - handoff/ with the abstract, the timing models, netlist, parasitics, constraints and GDS
    * - flow-ci
      - ci_checks.tcl in both modes
      - reports/ci_checks_*.txt
@@ -335,6 +356,65 @@ runs. scan_en then gets a buffer tree to its 16,000 loads.
      - 45 to 50 minutes, 3 without the timing- and routability-driven passes
    * - place
      - 20 minutes, most of them in setup repair
+
+The clock-tree stage and every later one load SS and FF together, so that
+setup is repaired at SS and hold at FF in one pass. The SRAM views are
+typical only, and a second read of one library is skipped, so the FF corner
+reads a copy of each SRAM view under another library name. Clock wires are
+estimated on M5, where the tree is routed, since the kit's default clock
+resistance is several times that layer's. The SRAM clock pins are taken off
+their net before the tree is built, because the builder would put them on a
+macro tree of their own that it clocks well ahead of the flops. Each pin then
+joins the leaf net of the nearest flop of its old net. Once the tree is built
+the constraints are read again, so that the port delays count from the mean
+arrival at the registers. Setup and then hold are repaired with scan_en and
+test_mode released, so that the shift paths get hold repair too, and the HB
+delay cells are allowed for hold. The stage reports the hold buffers in front
+of the SRAM inputs, counted back from each input pin through the cells that
+the hold repair added.
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the
+layer adjustments of the settings, and repairs once more on its
+parasitics. The kit's technology LEF has no antenna rules, so the antenna
+check has nothing to find. Decap and filler cells are placed before
+detailed routing, since decap added later can break spacing to wires.
+
+The ECO stage works on the routed database. Extraction runs in a session of
+its own, because it drops the router's patches. The stage repairs on the
+extracted parasitics at both corners, legalizes with every unchanged cell
+locked, destroys the wires of each net on a new, moved or resized cell, and
+routes again. The finishing stage writes the final database, DEF and
+netlist, then extracts. The kit has one set of extraction rules, so the SS
+and FF parasitics are one extraction written twice. It also writes the feed
+points of the chip grid, which signoff compares with the committed copy.
+
+The gds target streams final.def to final.gds with flow/scripts/gds.py, run
+in the Python that has the klayout module ($PYTHON_EXE). The DEF is read
+with the seven-metal KLayout technology of build/tech, whose LEF paths count
+from build/flow. The reader drops every via of a DEF whose LEF files it
+cannot find and only warns, so the script resolves each path from the DEF's
+folder and stops if a file is missing. Each standard cell takes its layout
+from the kit's GDS of its flavour (L, SL or R). The kit has no layout for
+fakeram_256x128 and fakeram_256x64, so they are written as empty cells at
+their places, which signoff treats as black boxes with the pins of their
+LEF. The file carries no time stamps, so an unchanged DEF gives an identical
+GDS.
+
+The stage fails on a missing input, on any warning of the DEF reader other
+than the unit mismatch (the DEF counts 1000 units a micron and the kit's
+grid is 0.25 nm), on a DEF layer that the seven-metal map lacks, on a cell
+without a layout and on a component that is not placed. An unmapped layer
+would be written under a free layer number, where the stack check cannot
+see it, and the reader drops unplaced components without a warning. After
+writing, the script runs tools/check_stack.py on the file and deletes it if
+any shape lies on M8, M9, V7 or V8. reports/gds.txt gives the instances of
+each flavour and of each SRAM and the flat shape count of every layer. On
+the placed design of 109,000 cells the stage takes about 6 seconds.
+
+The timing models of the hand-off are written in one session for each
+corner, because with several corners loaded every view gets the slow
+clock-to-output. The port driver of the constraints is taken out of them,
+since write_timing_model would count it into every arc.
 
 The channels between facing macros carry no partial placement blockage. A
 partial blockage makes the global placer fill its area with dummy cells of

@@ -43,7 +43,7 @@ def component_count(path):
             match = re.match(r"\s*COMPONENTS\s+(\d+)\s*;", line)
             if match:
                 return int(match.group(1))
-    return 0
+    raise StreamError("%s has no COMPONENTS section" % path)
 
 
 def read_logged(layout, path, options):
@@ -96,7 +96,9 @@ def stream(args):
     for lef in config.lef_files:
         lefs.append(require(os.path.normpath(os.path.join(os.path.dirname(def_path), lef)), "LEF"))
     config.lef_files = lefs
-    layer_map = config.layer_map
+
+    # the reader would also take any other LEF lying beside the DEF, such as a block abstract
+    config.read_lef_with_def = False
 
     # placement blockages and regions are no mask shapes and have no place in the layer map
     config.produce_placement_blockages = False
@@ -110,6 +112,7 @@ def stream(args):
     if len(tops) != 1:
         raise StreamError("the DEF gives %d top cells" % len(tops))
     top = tops[0]
+    layer_map = config.layer_map
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if not layer_map.is_mapped(kdb.LayerInfo(info.name)) and any(
@@ -124,7 +127,9 @@ def stream(args):
             cell.clear()
     for flavour in flavours:
         layout.read(require(os.path.join(args.kit, CELL_GDS % flavour), "cell GDS"))
-    layout.delete_cells([cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()])
+    unused = [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+    if unused:
+        layout.delete_cells(unused)
 
     # macros are written as empty cells, never as references to a missing structure
     black_boxes = []
@@ -155,8 +160,8 @@ def stream(args):
     lines = ["design %s from %s" % (top.name, args.def_file),
              "dbu %g um, %d cells" % (layout.dbu, len(list(layout.each_cell())))]
     for flavour in flavours:
-        placed = sum(count[cell.cell_index()] for cell in masters if flavour_of(cell.name) == flavour)
-        lines.append("%s cells: %d instances from %s" % (flavour, placed, CELL_GDS % flavour))
+        instances = sum(count[cell.cell_index()] for cell in masters if flavour_of(cell.name) == flavour)
+        lines.append("%s cells: %d instances from %s" % (flavour, instances, CELL_GDS % flavour))
     for name in black_boxes:
         lines.append("%s: %d instances, empty cell" % (name, count[layout.cell(name).cell_index()]))
     lines.append("layer shapes")
