@@ -67,7 +67,9 @@ set cts_cluster_diameter 40
 set hold_slack_margin_ps 10
 
 # global route
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.25 M7 0.2}
+# the placement's congestion is horizontal, in the channels beside the spreading block and
+# the IFFT row, where M4 is blocked over the macros, so the horizontal layers keep more capacity
+set layer_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25}
 set route_congestion_iterations 30
 
 # detailed route
