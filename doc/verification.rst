@@ -184,7 +184,8 @@ TA_APPLIED 3,000 cycles after the strobe.
    * - test=qam_length
      - qam_length
      - earliest
-     - early and late qam_last, bit-exact, LEN_ERR
+     - early and late qam_last, bit-exact, LEN_ERR; the beat with the early
+       qam_last is offered as csr_ack rises for a write of 1 to LEN_ERR
    * - test=sizes
      - sizes
      - earliest
@@ -220,8 +221,9 @@ TA_APPLIED 3,000 cycles after the strobe.
      - small, changed by the bench
      - 300 cycles after RUN
      - register map while idle, then a strobe with no symbol ready, late and
-       early strobes, twiddle accesses during the IFFT, back-pressure and an
-       invalid allocation
+       early strobes, twiddle accesses during the IFFT, back-pressure, an
+       invalid allocation, and a twiddle read after a sounding sequence of odd
+       length
    * - test=reset
      - small
      - lead without catch-up, after symbol 0's input in the first burst
@@ -296,6 +298,10 @@ symbol.
        samples
    * - symbol 3 with N_RB 7, and its QAM beats left out
      - ALLOC_ERR, the symbol sent as zeros
+   * - symbol 4, prepared in period 3 and never sent, a sounding sequence of
+       13 resource blocks on every fourth subcarrier (M = 39); a twiddle read
+       30,000 cycles after strobe 3
+     - the read returns the loaded entry and TW_ERR stays clear
    * - writes of 1 to other STATUS bits and of 0
      - ALLOC_ERR stays set until its own bit is written
 
@@ -359,6 +365,13 @@ specification should state them.
 * A register access to the twiddle window 6,000 cycles after a strobe meets
   the engine, because the IFFT of the next symbol runs then at every
   allocation.
+* In the small case a register access to the twiddle window 30,000 cycles
+  after a strobe finds the store free. The preparation of the next symbol
+  starts about 40 cycles before the strobe and needs at most the busy count
+  of case.txt (about 16,000 cycles), and the one after it waits for the end
+  of the period.
+* A write is performed before csr_ack rises, so a status flag whose cause
+  comes after the acknowledge of a write of 1 to that flag stays set.
 * dfe_ready 0 for longer than the skid buffer covers drops one contiguous run
   of samples; the samples before and after it are the case's.
 * A strobe that comes while the previous symbol still has samples cuts that
@@ -486,3 +499,97 @@ no run produces the timing they need.
        strobe, a case in which the Interface chapter gives no latency
    * - ultx_out, a missed strobe after TA_TARGET has changed
      - no run misses a strobe after a change of TA_TARGET
+
+Mutants
+-------
+
+The signoff command's mutants check draws single changes from the RTL text,
+each an operator, a condition, a constant or a register bit inverted or stuck,
+or a lost reset, and plays the eleven runs against each of them. A mutant is
+caught when a run fails or hangs. At least 26 of the 30 mutants drawn over all
+modules and 14 of the 20 drawn in control logic must be caught. The draw is
+taken from the RTL text alone, so a change of the testbench leaves it as it
+is. The figures below were measured with
+
+.. code-block:: sh
+
+   signoff run signoff/ultx.toml --only lock,design,bench,mutants -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Caught before
+     - Caught now
+   * - all modules
+     - 26 of 30
+     - 26
+     - 27
+   * - control logic
+     - 14 of 20
+     - 14
+     - 15
+
+Two survivors of the earlier testbench are now caught by checks added for
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - ultx_zc, bit 11 of the count of elements left inverted
+     - test=errors. With that bit inverted the count reads 1 at the last
+       element only for an even length, so after a sequence of odd length the
+       generator stays busy and holds the twiddle store. The twiddle read
+       30,000 cycles after strobe 3, after the 39-element sounding sequence
+       of symbol 4, is refused and sets TW_ERR.
+   * - ultx_csr_bridge, the core side's done cleared while the request is
+       still seen
+     - test=qam_length. done becomes a one-cycle pulse, so the access is
+       repeated until the register side samples a pulse, and one repeat
+       falls two or three core cycles after csr_ack has risen. It clears the
+       LEN_ERR that the early qam_last has set after the acknowledge.
+
+The other survivors are listed below. Seven of them change no output in any
+state that the design can reach, and stay survivors only because the check's
+proof does not settle them in its time limit. The eighth changes an output
+only under a register write that the Interface chapter forbids.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - ultx_clock_gate, clock of short-table group 9 (SHORT_SEQ words 72 to
+       79) inverted
+     - the words are written half a cycle early, which shows only when the
+       generator reads a word in the cycle of its write; the table may be
+       written only while no reference sequence of length 6 to 24 is mapped
+   * - ultx_zc, bit 4 of the sweep stride mask stuck at 1
+     - 0x3FF shifted right by COMB has bit 4 set for every COMB from 0 to 3,
+       and the mask is read only after it has been loaded
+   * - ultx_out, !current_valid dropped from the start of a reader by the
+       strobe of its own symbol
+     - with current_valid 1 a reader has already taken the current symbol
+       from the queue, and a sequence number comes back only after 256
+       symbols, so the queue never holds the current symbol then
+   * - ultx_out, the compare of the second queue entry with the due symbol
+       inverted
+     - the second entry is used only when two pushed symbols wait for a
+       reader, which the two IFFT buffer sets never allow (see the uncovered
+       points above)
+   * - ultx_remap, the comb spacing mask loaded in every state but CHECK
+     - the mask is loaded again in SETUP from the same descriptor, and only
+       SWEEP reads it
+   * - IFFT address generator, the fifth word's write rotation never loaded
+     - only the fifth-word write of a radix-5 stage uses it, and the
+       4096-point IFFT has radix-4 stages only
+   * - IFFT address generator, word_valid stuck at 1
+     - the idle cycles repeat the last word of the group (digit 1 in the lane
+       stage, 4 in the others), which writes the same address again or the
+       fifth-word address that only a radix-5 stage reads
+   * - IFFT address generator, bit 6 of the radix-5 segment offset inverted
+     - the offset is added only to words beside radix-5 digit 4, and the IFFT
+       has no radix-5 digit

@@ -742,7 +742,7 @@ module ultx_tb;
   endfunction
 
   // QAM source: full rate, a credit of qam_step per cycle against qam_period per beat, or paced
-  // from the opening of each symbol's input window
+  // from the opening of each symbol's input window; beat qam_held is left to another process
   logic [32:0] qam_stream [QAM_DEPTH];
   int qam_total = 0;
   int qam_next = 0;
@@ -758,6 +758,7 @@ module ultx_tb;
   bit qam_paced = 1'b0;
   bit qam_random = 1'b0;
   bit qam_dummy = 1'b0;
+  int qam_held = -1;
   logic [15:0] qam_lfsr = 16'hACE1;
   longint run_edge = 0;
 
@@ -791,6 +792,21 @@ module ultx_tb;
     return cycle * qam_step >= opening * qam_step + longint'(qam_next_beat) * qam_period;
   endfunction
 
+  function automatic logic [32:0] qam_pop();
+    logic [32:0] beat;
+    beat = qam_stream[qam_next];
+    if (beat[32]) begin
+      qam_next_segment++;
+      qam_next_beat = 0;
+    end else begin
+      qam_next_beat++;
+    end
+    qam_next++;
+    if (!qam_paced)
+      qam_credit -= qam_period;
+    return beat;
+  endfunction
+
   always @(posedge core_clk) begin
     bit present;
     if (qam_valid && qam_ready) begin
@@ -814,19 +830,10 @@ module ultx_tb;
         present = qam_next < qam_total && paced_beat_due();
       else
         present = qam_next < qam_total && qam_credit >= qam_period && !(qam_random && qam_lfsr[2:0] == 3'd0);
+      present &= qam_next != qam_held;
       qam_valid <= present;
-      if (present) begin
-        {qam_last, qam_q, qam_i} <= qam_stream[qam_next];
-        if (qam_stream[qam_next][32]) begin
-          qam_next_segment++;
-          qam_next_beat = 0;
-        end else begin
-          qam_next_beat++;
-        end
-        qam_next++;
-        if (!qam_paced)
-          qam_credit -= qam_period;
-      end
+      if (present)
+        {qam_last, qam_q, qam_i} <= qam_pop();
     end
   end
 
@@ -1273,6 +1280,39 @@ module ultx_tb;
     end
   endtask
 
+  // with early_last_held, the beat that ends QAM symbol 0 early waits for a write of 1 to LEN_ERR and is
+  // offered in the instant in which csr_ack rises; the write is complete by then, so the flag that the beat
+  // sets must stay
+  bit early_last_held = 1'b0;
+
+  function automatic int early_last_beat();
+    int points;
+    points = 0;
+    for (int symbol = 0; symbol < sym_lines && points == 0; symbol++)
+      if (data_symbol(symbol))
+        points = 12 * int'(descriptor_of(symbol)[20:12]);
+    if (qam_segments == 0 || segment_length[0] >= points) begin
+      fail($sformatf("case %s: QAM symbol 0 does not end early", case_name));
+      return -1;
+    end
+    return segment_start[0] + segment_length[0] - 1;
+  endfunction
+
+  task automatic early_last_after_write();
+    logic [31:0] unused;
+    bit aborted;
+    wait (qam_enable && qam_next == qam_held && !qam_valid);
+    host_start(1'b1, ADDR_STATUS, {25'd0, flag(LEN_ERR)});
+    @(posedge csr_ack);
+    {qam_last, qam_q, qam_i} = qam_pop();
+    qam_valid = 1'b1;
+    qam_held = -1;
+    host_finish(unused, aborted);
+    if (aborted)
+      fail("write of 1 to LEN_ERR aborted");
+    csr_expect(ADDR_STATUS, 32'(flag(LEN_ERR)), 32'(flag(LEN_ERR)), "LEN_ERR after an early qam_last offered at the acknowledge of a write clearing it");
+  endtask
+
   // one case as it stands, after a power-up or a core reset
   task automatic play_case(input int symbols, input bit earliest);
     int cycles_max;
@@ -1280,9 +1320,13 @@ module ultx_tb;
     stream_from_vectors();
     lead_cycles = earliest ? lead_earliest : lead_steady;
     configure();
+    if (early_last_held)
+      qam_held = early_last_beat();
     fork
       late_writes();
       watch_symbols();
+      if (qam_held >= 0)
+        early_last_after_write();
     join_none
     start_burst(-1);
     wait_plan();
@@ -1511,6 +1555,7 @@ module ultx_tb;
     logic [31:0] data;
     int data_before;
     int invalid_segment;
+    int bank;
     load_case("small");
     if (freq_word != 0)
       fail("case small sets FREQ_WORD, so its samples would move with the strobe changes of this test");
@@ -1559,6 +1604,14 @@ module ultx_tb;
       fail($sformatf("case %s: csr.hex loads no twiddle entry in the second macro", case_name));
     csr_expect(ADDR_TWIDDLE + 16'(last_twiddle()), 32'hFFFF_FFFF, twiddle_of(last_twiddle()), "last twiddle after loading");
     csr_write(ADDR_DESC + 16'(int'(ctrl_value[2]) * 32 + invalid), descriptor);
+
+    // symbol 4, prepared in period 3 and never sent: a sounding sequence of odd length, 13 resource blocks
+    // on every fourth subcarrier (M = 39, N_ZC = 37, R = 453438, q = 5, n_cs = 2) from configuration 0
+    bank = int'(ctrl_value[2]);
+    desc_table[32 * bank + 4] = {6'd0, 2'd1, 2'd2, 1'b0, 9'd13, 9'd100, 1'b0, 2'd2};
+    csr_write(ADDR_DESC + 16'(32 * bank + 4), desc_table[32 * bank + 4]);
+    csr_write(ADDR_DESC + 16'(32 * bank + 16), {11'd0, 12'd5, 4'd2, 5'd0});
+    csr_write(ADDR_DESC + 16'(32 * bank + 17), {20'd453438, 12'd37});
     start_burst(300);
 
     wait (strobe_count >= 1);
@@ -1628,6 +1681,12 @@ module ultx_tb;
       fail($sformatf("%0d samples dropped by a 200-cycle stall", monitor_drops));
     expect_status(flag(DFE_ERR), flag(ALLOC_ERR), "after dfe_ready was 0 for 200 cycles");
     clear_status(flag(DFE_ERR));
+
+    // late in period 3 the preparation of symbol 4 is over and the twiddle store is free
+    wait (strobe_count >= 4);
+    wait_edge(strobe_drive[3] + 30000);
+    csr_expect(ADDR_TWIDDLE + 16'd5, 32'hFFFF_FFFF, twiddle_of(5), "twiddle 5 read after the preparation of symbol 4");
+    expect_status(7'd0, flag(ALLOC_ERR), "after a twiddle read with the store free");
 
     wait_plan();
     expect_status(flag(ALLOC_ERR), 7'd0, "after the invalid symbol");
@@ -1795,7 +1854,10 @@ module ultx_tb;
     void'($value$plusargs("lead_extra=%d", lead_extra));
     case (test_name)
       "workload": run_case("workload", 1'b0);
-      "qam_length": run_case("qam_length", 1'b1);
+      "qam_length": begin
+        early_last_held = 1'b1;
+        run_case("qam_length", 1'b1);
+      end
       "sizes": run_case("sizes", 1'b1);
       "dmrs_short": begin
         root_raise = 1'b1;
