@@ -64,6 +64,13 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
+set branch_min_registers 100
+set balance_ports {qam_* dfe_* sym_strobe}
+set branch_tolerance_ps 15
+set branch_target_ps 5
+set branch_samples 20
+set branch_max_buffers 24
+set branch_buffer BUFx2_ASAP7_75t_L
 set hold_slack_margin_ps 10
 
 # global route

@@ -60,6 +60,117 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/ultx_func.sdc
 estimate_parasitics -placement
 
+# the builder balances the gated branches coarsely, and the input unit's branch came out about
+# 40 ps behind the rest, which moves its port registers away from the mean arrival that the port
+# budgets count from, so every branch without port registers that runs early gets buffers in
+# front of its gate, or of its first cell where it has no gate
+proc branch_head {inst} {
+  set head ""
+  set gate ""
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [$driver findITerm CLK]
+      set net [$gate getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set head [$driver findITerm A]
+      set net [$head getNet]
+    } else {
+      break
+    }
+  }
+  return [expr {$gate ne "" ? $gate : $head}]
+}
+
+proc branch_latency {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set arrival [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    if {[dict exists $arrival core_clk ss]} {
+      set total [expr {$total + [dict get $arrival core_clk ss]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "cts: no rising core_clk arrival at [get_full_name [lindex $pins 0]]"
+  }
+  return [expr {$total / $count}]
+}
+
+set port_registers {}
+foreach port [get_ports $balance_ports] {
+  if {[get_property $port direction] eq "input"} {
+    foreach path [find_timing_paths -from $port -group_path_count 100000 -endpoint_path_count 1 -path_delay max] {
+      dict set port_registers [get_full_name [[get_property $path endpoint] instance]] 1
+    }
+  } else {
+    foreach path [find_timing_paths -to $port -group_path_count 100000 -endpoint_path_count 100000 -path_delay max] {
+      dict set port_registers [get_full_name [[get_property $path startpoint] instance]] 1
+    }
+  }
+}
+
+lassign [::clock_arrival::measure core_clk] clock_name register_pins clock_means
+set branches {}
+set port_branches {}
+dict for {pin corners} $register_pins {
+  set head [branch_head [sta::sta_to_db_inst [$pin instance]]]
+  if {$head eq ""} continue
+  set key "[[$head getInst] getName]/[[$head getMTerm] getName]"
+  dict lappend branches $key [list $pin [dict get $corners ss]]
+  if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+    dict set port_branches $key 1
+  }
+}
+set port_total 0.0
+set port_count 0
+foreach key [dict keys $port_branches] {
+  foreach member [dict get $branches $key] {
+    set port_total [expr {$port_total + [lindex $member 1]}]
+    incr port_count
+  }
+}
+set target [expr {$port_total / $port_count}]
+set balance_lines [list "[dict size $port_registers] port registers in [dict size $port_branches] branches, mean arrival [format %.1f [expr {$target * 1e12}]] ps at SS"]
+dict for {key members} $branches {
+  if {[dict exists $port_branches $key] || [llength $members] < $branch_min_registers} continue
+  set own 0.0
+  foreach member $members {
+    set own [expr {$own + [lindex $member 1]}]
+  }
+  set own [expr {$own / [llength $members]}]
+  if {$own > $target - $branch_tolerance_ps * 1e-12} continue
+
+  lassign [[[ord::get_db_block] findInst [file dirname $key]] getLocation] x y
+  set samples [lmap member [lrange $members 0 [expr {$branch_samples - 1}]] {lindex $member 0}]
+  set latency [branch_latency $samples]
+  set added 0
+  set label [string map {. _ / _ \[ _ \] _} $key]
+  while {$latency < $target - $branch_target_ps * 1e-12 && $added < $branch_max_buffers} {
+    incr added
+    insert_buffer -buffer_cell $branch_buffer -load_pins [get_pins $key] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_balance_${added}_$label -net_name clock_balance_net_${added}_$label
+    estimate_parasitics -placement
+    set latency [branch_latency $samples]
+  }
+  lappend balance_lines "$key: [llength $members] registers at [format %.1f [expr {$own * 1e12}]] ps, $added buffers, now [format %.1f [expr {$latency * 1e12}]] ps (SS)"
+}
+write_report cts_balance.txt [join $balance_lines \n]
+detailed_placement
+read_sdc flow/sdc/ultx_func.sdc
+estimate_parasitics -placement
+
 # scan_en and test_mode are released during repair, so the shift paths get hold repair too
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_repair_dont_use
