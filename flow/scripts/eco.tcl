@@ -8,8 +8,19 @@ set block [ord::get_db_block]
 exec openroad -no_init -no_splash -exit flow/scripts/extract.tcl >& $out/logs/eco_extract.log
 read_spef -corner ss $out/eco_before.spef
 read_spef -corner ff $out/eco_before.spef
+
+# the shift paths are judged and repaired too, with scan_en and test_mode released
+unset_case_analysis [get_ports {scan_en test_mode}]
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
+
+# nothing to mend leaves the routed database as it is
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$setup_before >= 0 && $hold_before >= 0 && $electrical == 0} {
+  write_db $out/eco.odb
+  write_report eco.txt "worst setup [format %.1f [sta::time_sta_ui $setup_before]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_before]] ps (extracted, SS and FF), no change"
+  exit
+}
 
 # placement and masters before the repair
 set before {}
@@ -17,8 +28,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
-# repair with the shift paths released, as in the earlier stages
-unset_case_analysis [get_ports {scan_en test_mode}]
+# repair
 set_repair_dont_use
 remove_fillers
 global_route -start_incremental
