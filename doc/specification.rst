@@ -643,3 +643,11 @@ after reset, the floorplan and scan targets in CI, the stack check for
 shapes on M8, M9, V7 and V8, and the strap track shares. The design is
 signed off when one run of the signoff command gives SIGNOFF PASS and those
 scripts pass.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f61c4d0, the last change to rtl/ before the
+first pass from placement to GDS. From then on, a change to the RTL needs a
+reason from a report, a review finding or a failing test, and its commit
+gives that reason. Line and branch coverage runs in CI from the freeze.

@@ -33,7 +33,9 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -apply_ndr none -repair_clock_nets
 
-# each SRAM clock pin joins the leaf net of the nearest flop of its old net
+# each SRAM clock pin gets a buffer of its own beside the pin, driven from the net that feeds
+# the leaf buffer of the nearest flop of its old net, so that it arrives with that leaf and
+# adds no load to it
 set sram_lines {}
 foreach entry $sram_clocks {
   lassign $entry iterm flops
@@ -49,8 +51,22 @@ foreach entry $sram_clocks {
     }
   }
   set leaf [[$nearest findITerm CLK] getNet]
-  $iterm connect $leaf
-  lappend sram_lines "[[$iterm getInst] getName] on [$leaf getName], [format %.1f [ord::dbu_to_microns $distance]] um from [$nearest getName]"
+  set leaf_buffer ""
+  foreach peer [$leaf getITerms] {
+    if {[$peer isOutputSignal]} {
+      set leaf_buffer [$peer getInst]
+    }
+  }
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    error "cts: the leaf net [$leaf getName] of [$nearest getName] has no clock buffer"
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  $iterm connect $feed
+  set name [[$iterm getInst] getName]
+  set label [string map {. _} $name]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/clk] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] -buffer_name sram_clock_$label -net_name sram_clock_net_$label
+  lappend sram_lines "$name from [$feed getName], beside [$leaf_buffer getName], [format %.1f [ord::dbu_to_microns $distance]] um from [$nearest getName]"
 }
 write_report cts_sram_clocks.txt [join $sram_lines \n]
 detailed_placement
