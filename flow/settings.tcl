@@ -75,6 +75,7 @@ set branch_buffer BUFx2_ASAP7_75t_L
 set hold_slack_margin_ps 10
 
 # global route
+set port_buffer BUFx4_ASAP7_75t_L
 # the placement's congestion is horizontal, in the channels beside the spreading block and
 # the IFFT row, where M4 is blocked over the macros, so the horizontal layers keep more capacity
 set layer_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25}

@@ -6,6 +6,12 @@ source $rc_script
 set_wire_rc -clock -layer $clock_rc_layer
 set block [ord::get_db_block]
 
+# every switching port gets a buffer of its own beside it; scan_en and test_mode are released
+# first, since an input under case analysis is skipped
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -16,16 +22,15 @@ write_db $out/grt_unrepaired.odb
 
 # repair on global-route parasitics, with the shift paths released as at the tree
 estimate_parasitics -global_routing
-unset_case_analysis [get_ports {scan_en test_mode}]
 set_repair_dont_use
 set cells_before [count_cells $block]
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_slack_margin_ps
 repair_timing -hold -hold_margin $hold_slack_margin_ps
 set cells_after [count_cells $block]
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_final.rpt
 global_connect
 
