@@ -365,7 +365,18 @@ estimated on M5, where the tree is routed, since the kit's default clock
 resistance is several times that layer's. The SRAM clock pins are taken off
 their net before the tree is built, because the builder would put them on a
 macro tree of their own that it clocks well ahead of the flops. Each pin then
-joins the leaf net of the nearest flop of its old net. Once the tree is built
+gets a BUFx4 of its own beside the pin, fed from the net that drives the
+leaf buffer of the nearest flop of its old net. The SRAM clock then arrives
+with that leaf and loads no leaf net, since a 25 fF clock pin at the end of a
+leaf's wire slowed the leaf's own flops.
+
+The builder balances the branches behind the unit clock gates coarsely. The
+port registers lie in the branches of the input and output units, and the
+port budgets count from the mean arrival over all registers, which must lie
+within 5% of the period of every port register. Every branch without port
+registers whose registers arrive more than 15 ps ahead of the port
+registers' mean therefore gets BUFx2 cells in front of its gate, or in front
+of its first cell where it has no gate, until it is within 5 ps. Once the tree is built
 the constraints are read again, so that the port delays count from the mean
 arrival at the registers. Setup and then hold are repaired with scan_en and
 test_mode released, so that the shift paths get hold repair too, and the HB
@@ -373,7 +384,8 @@ delay cells are allowed for hold. The stage reports the hold buffers in front
 of the SRAM inputs, counted back from each input pin through the cells that
 the hold repair added.
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the
+Every switching port gets a BUFx4 beside it before global routing, as
+signoff requires. Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the
 layer adjustments of the settings, and repairs once more on its
 parasitics. The kit's technology LEF has no antenna rules, so the antenna
 check has nothing to find. Decap and filler cells are placed before
