@@ -18,20 +18,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out/reports/grt_congestion.rpt
-write_db $out/grt_unrepaired.odb
-
-# repair on global-route parasitics, with the shift paths released as at the tree
-estimate_parasitics -global_routing
-set_repair_dont_use
-set cells_before [count_cells $block]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_slack_margin_ps
-repair_timing -hold -hold_margin $hold_slack_margin_ps
-set cells_after [count_cells $block]
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_final.rpt
 global_connect
 
 # the technology LEF of the kit has no antenna rules, so this reports nothing to repair
@@ -46,5 +32,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/repo
 set lines [list \
   "worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps (SS and FF, global-route parasitics)" \
   "worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps" \
-  "cells [count_cells $block], [expr {$cells_after - $cells_before}] added by repair"]
+  "cells [count_cells $block]"]
 write_report grt.txt [join $lines \n]
