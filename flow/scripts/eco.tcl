@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
 }
 
 # repair
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_repair_dont_use
 remove_fillers
 global_route -start_incremental
@@ -72,8 +73,7 @@ foreach {name net} $touched {
 global_route -end_incremental
 global_connect
 if {[dict size $touched]} {
-  detailed_route -output_drc $out/reports/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -droute_end_iter $route_end_iteration -verbose 1
+  detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
 write_db $out/eco.odb
 

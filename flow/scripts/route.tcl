@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 filler_placement $fill_cells
 global_connect
 
-detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -droute_end_iter $route_end_iteration -verbose 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 write_db $out/route.odb
 
 set violations 0
