@@ -47,3 +47,43 @@ named run only; the records beside this table give the tool's own lines.
      - none
      - 13,405 (synthesis), 101,506 cells placed
      - place.rst
+   * - placement
+     - 62586ec
+     - detailed placement
+     - +3.9 (SS, ideal clocks)
+     - 0.0
+     - not judged before the tree
+     - 3,163 tracks in a capped estimate (5 passes)
+     - none
+     - 15,045 with taps, 101,614 cells placed
+     - place.rst
+   * - clock tree, first
+     - 77b8ed9
+     - clock tree and repair
+     - +1.2 (SS, placement parasitics)
+     - 0.0
+     - -18.4 ps (FF)
+     - not routed
+     - none
+     - 109,802 cells
+     - cts.rst
+   * - clock tree, second
+     - 50eb8c5
+     - clock tree and repair
+     - +1.7
+     - 0.0
+     - -10.7 ps
+     - not routed
+     - none
+     - 109,927 cells
+     - cts.rst
+   * - clock tree, third
+     - e220e56
+     - clock tree and repair
+     - +0.7
+     - 0.0
+     - -4.4 ps
+     - not routed
+     - none
+     - 108,892 cells
+     - cts.rst

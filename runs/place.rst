@@ -66,3 +66,32 @@ Failed or unchecked:
 - The congestion estimate by global route had not finished when the record
   was written, so no overflow figure is given.
 - Hold is not meaningful before the clock tree and was not judged.
+
+
+Placement of commit 62586ec
+---------------------------
+
+The placement was made again in a clean clone of commit 62586ec, which adds
+a tie cell beside every constant load after global placement (65 tie
+cells) and pairs the M6 straps. Global placement took 40 minutes and the
+placement stage 3.
+
+::
+
+   worst setup slack 3.9 ps, total negative slack 0.0 ps (SS, ideal clocks, 5% OCV, 27 ps uncertainty)
+   placed cells 101614, SLVT 0.2% (limit 25.0%)
+   cell area 15045.2 um2 with taps, macro area 18258.2 um2
+   utilization 54.73% of 60855.0 um2
+   global route after 5 rip-up passes: 2911 congested gcells, total overflow 3163 tracks, worst 4
+
+The congestion estimate, a global route with a flat adjustment of 0.25 and
+five rip-up passes, is horizontal. Summed in tiles of 30 by 25 um, the
+overflow lies between x = 90 and 180 um and y = 0 and 125 um, that is in
+the channels beside the spreading block's east column and the first IFFT
+pairs, where M4 is blocked over the macros and only M2 and M6 run east to
+west. The vertical overflow is 38 tracks in all. runs/place.png is the
+picture of this placement.
+
+report_check_types after this placement lists no max-slew, max-capacitance
+or max-fanout violation, so the tie-cell slew misses of the earlier
+placement are gone.

@@ -1,0 +1,101 @@
+Clock tree
+==========
+
+Three clock-tree runs were made on the placement of commit 62586ec (runs/place.rst),
+in a clean clone, on 8 threads. Each builds the tree with the SRAM clock pins
+taken off the net, rejoins them, reads the constraints again with the tree
+built and repairs setup at SS and hold at FF with scan_en and test_mode
+released. Timing is estimated from the placement, with clock wires on M5.
+
+First run (77b8ed9)
+-------------------
+
+Each SRAM clock pin joined the leaf net of the nearest flop of its old net.
+Setup closed after 1,013 resizes and 26 buffers, from -102.9 ps and 439
+failing endpoints. Hold repair added 7,020 cells, and 104 of them sit in
+front of SRAM inputs.
+
+::
+
+   worst setup slack 1.2 ps, total 0.0 ps (SS and FF, propagated clocks, placement parasitics)
+   worst hold slack -18.4 ps, total -87.4 ps
+   cells 102765 before repair, 17 added by setup repair, 7020 by hold repair, 104 hold buffers in front of 104 SRAM input pins
+
+Two faults showed up in the clock arrivals at SS:
+
+- The branches behind the unit clock gates arrived 634 to 712 ps after the
+  edge, against a mean of 648 ps over all registers. The input unit's branch
+  holds most of the port registers and came 40 ps late, so its port
+  registers were up to 45.1 ps from the mean that the port budgets count from.
+  signoff allows 5% of the period (45.2 ps).
+- Spreading banks 0 and 2 joined one leaf net 36 um from its flops, so the
+  leaf buffer drove two 25 fF clock pins over 72 um of wire. The SRAM clock
+  slew at SS reached 175 ps, and bank 0's clock came 120 ps after the
+  engine flop that writes it at FF.
+
+Second run (50eb8c5)
+--------------------
+
+Every branch without port registers that arrives more than 15 ps ahead of
+the port registers' mean now gets BUFx2 cells in front of its gate, or in
+front of its first cell where it has no gate:
+
+::
+
+   87 port registers in 2 branches, mean arrival 672.3 ps at SS
+   delaybuf_31_core_clk/A: 3914 registers at 645.7 ps, 2 buffers, now 671.0 ps (SS)
+   u_engine_gate.u_icg/CLK: 3659 registers at 650.1 ps, 1 buffers, now 667.9 ps (SS)
+   u_zc_gate.u_icg/CLK: 4689 registers at 637.5 ps, 2 buffers, now 678.6 ps (SS)
+
+::
+
+   worst setup slack 1.7 ps, total 0.0 ps
+   worst hold slack -10.7 ps, total -59.2 ps
+   cells 102770 before repair, 21 added by setup repair, 7136 by hold repair, 142 hold buffers in front of 142 SRAM input pins
+
+Third run (e220e56, the database that was routed)
+-------------------------------------------------
+
+Each SRAM clock pin now gets a BUFx4 of its own beside the pin, fed from the
+net that drives the nearest flop's leaf buffer, so that it arrives with that
+leaf and loads no leaf. On the second run's database this gave SRAM clock
+slews of 63 to 65 ps at SS.
+
+::
+
+   worst setup slack 0.7 ps, total 0.0 ps (SS and FF, propagated clocks, placement parasitics)
+   worst hold slack -4.4 ps, total -4.4 ps
+   cells 102784 before repair, 22 added by setup repair, 6086 by hold repair, 128 hold buffers in front of 128 SRAM input pins
+
+The one hold miss left is the port dfe_ready into u_out.ready_q at FF. The
+128 hold buffers in front of SRAM inputs answer review finding 11, which
+had estimated 5,400 to 9,000 buffers with the HB cells barred. The hold
+repair as a whole added 6,086 cells, most of them on scan paths between
+neighbouring flops of different clock branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+     - Third run
+   * - worst setup slack (ps)
+     - +1.2
+     - +1.7
+     - +0.7
+   * - worst hold slack (ps)
+     - -18.4
+     - -10.7
+     - -4.4
+   * - cells added by hold repair
+     - 7,020
+     - 7,136
+     - 6,086
+   * - hold buffers in front of SRAM inputs
+     - 104
+     - 142
+     - 128
+
+Unchecked: the clock skew between registers and the slew at the register
+clock pins at TT were not measured before routing.

@@ -1,0 +1,66 @@
+Routing
+=======
+
+Global routing ran on the third clock-tree database (runs/cts.rst) in a
+clean clone, first with the repair on global-route parasitics inside the
+stage and then, from commit 84c2a3a on, with routing and reports only.
+
+Global route
+------------
+
+Every switching port got a BUFx4 beside it, and global routing used M2 to
+M7 for signals and M4 to M7 for clocks with the adjustments of the settings
+(0.15 on the horizontal M4 and M6, 0.3 on M2 and 0.25 on the vertical
+layers), chosen from the horizontal congestion of the placement estimate
+(runs/place.rst). With 30 rip-up passes it took 27 minutes on 8 threads.
+The log of that session was lost when the stage was stopped, so its
+overflow figure is not known. No congestion report was written, which the
+router does only when overflow is left.
+
+repair_design on global-route parasitics then ran for over 20 minutes on
+one thread inside the incremental global route without finishing a pass,
+and the stage was stopped. The timing of the routed guides without repair,
+read in a session of its own:
+
+::
+
+   worst setup slack -995.2 ps, total -648969.4 ps (SS and FF, global-route parasitics)
+   worst hold slack -288.0 ps, total -137854.7 ps
+   cells 109000
+
+The worst path runs from spreading bank 2 to the engine. Its buffer
+place14430 (BUFx10) drives 114.8 fF, with 2,138 ps of slew at the far
+load:
+
+::
+
+     3  114.8   29.5   54.6 1287.4 v place14430/Y (BUFx10_ASAP7_75t_L)
+              2137.9  710.3 1997.7 v _125132_/C2 (AO222x2_ASAP7_75t_L)
+
+The net's pins lie 154 um apart (x = 78.9 to 232.5 um), and its guides
+cover M2 to M7. At about 0.2 fF/um the capacitance stands for some 500 um
+of wire, so the router detoured the net around the crowded channels. The
+placement estimate, which assumes Steiner trees, had buffered the net for
+its direct length. The SRAM clocks read up to 186 ps after the engine flops
+here, since their feed nets run 26 to 37 um to the buffer beside each SRAM
+pin.
+
+Detailed route
+--------------
+
+Decap and filler cells of all three flavours were placed (171,553
+instances) and detailed routing started on 8 threads. After pin access and
+guide reading, 25 minutes in, it stopped at the start of track assignment:
+
+::
+
+   [INFO DRT-0181] Start track assignment.
+   Signal 11 received
+   Stack trace:
+    3# drt::FlexTAWorker::initFixedObjs() in /usr/local/bin/openroad.bin
+    4# drt::FlexTAWorker::main_mt() in /usr/local/bin/openroad.bin
+
+Failed or unchecked:
+
+- No routed database, so no GDS, final netlist, SPEF or whole signoff run.
+- The global route's overflow was not recorded.
