@@ -60,6 +60,25 @@ guide reading, 25 minutes in, it stopped at the start of track assignment:
     3# drt::FlexTAWorker::initFixedObjs() in /usr/local/bin/openroad.bin
     4# drt::FlexTAWorker::main_mt() in /usr/local/bin/openroad.bin
 
+The same stop repeats within two minutes on a crop of the database: every
+cell outside a 40 by 40 um window of the engine is deleted, the nets are
+routed globally again and detailed routing runs on 4 threads. On that crop
+it repeats on one thread too, with the supply layout as it is, with the
+decap and filler cells left out and with the clock-layer setting left out.
+It goes away only when the supply wires are deleted, or when the supply
+wires on M5 and on M7 are both deleted. Streamed to DEF and read with the
+kit's nine-metal technology LEF, the same crop routes. It also routes with
+the seven-metal LEF of build/tech from which either the V9 or the Pad layer
+is deleted.
+
+The cause is thus the derived seven-metal technology. It keeps V9 and Pad
+as they are, so a cut layer without any via of its own stands directly on
+M7 and under Pad, and the router's track assignment stops on the supply
+wires of the vertical layers. The fix is a technology set-up that removes
+V9 and Pad with M8 and M9. Those layers served only the bumps on M9, and the
+chip grid reaches the block at M7 points. That changes the technology and
+so reruns the whole flow, and it is not done yet.
+
 Failed or unchecked:
 
 - No routed database, so no GDS, final netlist, SPEF or whole signoff run.

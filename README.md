@@ -52,8 +52,12 @@ the placed design) and the CI flow through global placement with its checks.
 Open:
 - Detailed routing crashes (signal 11 in track assignment) on the globally
   routed database, so nothing after global routing exists yet
-  (runs/route.rst). The ECO, finishing, GDS and hand-off stages are
-  written but have not run on a routed design.
+  (runs/route.rst). A crop of the design shows the cause: the derived
+  seven-metal technology keeps the V9 cut, which has no via of its own,
+  between M7 and the Pad layer. Without V9 or Pad the crop routes. The fix,
+  a technology set-up that removes V9 and Pad with M8 and M9, reruns the
+  whole flow and is not done yet. The ECO, finishing, GDS and hand-off
+  stages are written but have not run on a routed design.
 - On global-route parasitics, before repair, setup reads -995 ps at SS,
   from nets detoured around the horizontal congestion in the channels
   between the spreading block and the IFFT row. The congestion comes from
