@@ -132,7 +132,10 @@ not exist yet or has not been run.
      - moderate
      - The HB delay cells are released for hold repair, and the cell
        allowance is given item by item (specification, section Size plan).
-     - Open. Needs the clock tree and hold repair
+     - Hold repair at FF after the clock tree of commit e220e56 put 128 hold
+       buffers in front of 128 SRAM input pins (runs/cts.rst), with the SRAM
+       clocks on the register tree and the HB cells allowed. Still to be
+       read again on the routed design
 
 The same cases found no fault in the port budgets (about 430 ps inside the
 block for the QAM inputs and 289 ps for the DFE), the address and SRAM read

@@ -87,3 +87,13 @@ named run only; the records beside this table give the tool's own lines.
      - none
      - 108,892 cells
      - cts.rst
+   * - global route
+     - 84c2a3a
+     - global route; detailed route stops in track assignment
+     - -995.2 (SS, global-route parasitics, no repair)
+     - -648,969
+     - -288.0 ps (FF)
+     - not recorded
+     - not routed
+     - 109,000 cells
+     - route.rst
