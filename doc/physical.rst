@@ -22,8 +22,10 @@ Pad. V9 and Pad stay as they are. With M8 and M9 gone they sit directly on
 M7, where the bump layer of a seven-metal product sits, and no shape of the
 block uses them. Note that the detailed router stops in track assignment on
 this technology, because V9 then has no via of its own between M7 and Pad.
-A technology without V9 and Pad routes (see the routing run record), so the
-set-up must drop both with M8 and M9 before the block can be routed.
+A technology without V9 and Pad routes (see the routing run record). The
+set-up keeps them, as the specification asks, so detailed routing must run
+on a run-time copy of the technology without them, with the design passed
+through DEF.
 
 The same script writes the RC settings without the V7 and V8 lines, the
 track definitions for M1 to M7, a KLayout technology whose layer map and

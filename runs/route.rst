@@ -74,10 +74,13 @@ is deleted.
 The cause is thus the derived seven-metal technology. It keeps V9 and Pad
 as they are, so a cut layer without any via of its own stands directly on
 M7 and under Pad, and the router's track assignment stops on the supply
-wires of the vertical layers. The fix is a technology set-up that removes
-V9 and Pad with M8 and M9. Those layers served only the bumps on M9, and the
-chip grid reaches the block at M7 points. That changes the technology and
-so reruns the whole flow, and it is not done yet.
+wires of the vertical layers. The specification asks for a technology
+with only M8, M9, V7 and V8 removed and no other rule touched, so V9 and Pad
+stay in the technology set-up. The fix that keeps it is a detailed route in
+a session of its own on a run-time copy of the technology without V9 and
+Pad, with the design passed through DEF and the routed DEF read back into
+the database of the full set-up. No shape of the block lies on V9 or Pad, so
+the GDS and signoff see the same layout. It is not done yet.
 
 Failed or unchecked:
 
