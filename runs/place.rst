@@ -95,3 +95,21 @@ picture of this placement.
 report_check_types after this placement lists no max-slew, max-capacitance
 or max-fanout violation, so the tie-cell slew misses of the earlier
 placement are gone.
+
+Scan shift on the placed netlist
+--------------------------------
+
+The netlist of this placement (write_verilog of place.odb, tap cells left
+out) was shifted through every chain with tools/scan_sim.py and
+scan_chains.txt of the same run, in Icarus with the kit's cell models. It
+took about 12 minutes.
+
+::
+
+   PASS scan flops: 15278 in 9 chains, 0 in no chain, 0 listed twice
+   PASS chain scan_in[0] -> scan_out[0]: 1899 flops, inverting, 1915 bits shifted through
+   PASS chain scan_in[2] -> scan_out[2]: 1900 flops, not inverting, 1916 bits shifted through
+   PASS chain scan_in[8] -> scan_out[8]: 83 flops, inverting, 99 bits shifted through
+
+The other six chains passed alike. The final netlist, after the clock tree
+and hold repair, has not been simulated, since there is no routed design.
