@@ -23,9 +23,10 @@ M7, where the bump layer of a seven-metal product sits, and no shape of the
 block uses them. Note that the detailed router stops in track assignment on
 this technology, because V9 then has no via of its own between M7 and Pad.
 A technology without V9 and Pad routes (see the routing run record). The
-set-up keeps them, as the specification asks, so detailed routing must run
-on a run-time copy of the technology without them, with the design passed
-through DEF.
+set-up keeps them, as the specification asks, so the route and ECO stages
+run the router in a session of its own on a run-time copy of the
+technology without them (tools/route_tech.py), pass the design and its
+guides through DEF, and read the routed DEF back with the full technology.
 
 The same script writes the RC settings without the V7 and V8 lines, the
 track definitions for M1 to M7, a KLayout technology whose layer map and
@@ -301,7 +302,7 @@ Flow
      - grt.tcl
      - grt.odb, congestion report
    * - route
-     - route.tcl
+     - route.tcl, with route_drt.tcl and route_back.tcl
      - route.odb, router violations
    * - eco
      - eco.tcl, with extract.tcl

@@ -110,8 +110,8 @@ $(FLOW_OUT)/grt.odb: $(FLOW_OUT)/grt.inputs
 
 # detailed route
 $(FLOW_OUT)/route.inputs: $(FLOW_OUT)/grt.odb FORCE
-	@$(PYTHON) tools/stamp.py $@ flow/scripts/route.tcl $(LATE_INPUTS) flow/settings.tcl:detailed\ route \
-	  $(FLOW_OUT)/grt.odb --text "$(OPENROAD_VERSION)"
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/route.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
+	  tools/route_tech.py $(LATE_INPUTS) flow/settings.tcl:detailed\ route $(FLOW_OUT)/grt.odb --text "$(OPENROAD_VERSION)"
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.inputs
 	@echo "flow: route"
 	@$(call run_stage,route,$(OPENROAD) flow/scripts/route.tcl)
@@ -119,7 +119,8 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.inputs
 
 # engineering change on the routed database
 $(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/route.odb FORCE
-	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco.tcl flow/scripts/extract.tcl $(LATE_INPUTS) flow/settings.tcl:detailed\ route \
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
+	  tools/route_tech.py $(LATE_INPUTS) flow/settings.tcl:detailed\ route \
 	  flow/settings.tcl:engineering\ change $(FLOW_OUT)/route.odb --text "$(OPENROAD_VERSION)"
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
 	@echo "flow: eco"

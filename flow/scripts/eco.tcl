@@ -72,10 +72,14 @@ foreach {name net} $touched {
 }
 global_route -end_incremental
 global_connect
-if {[dict size $touched]} {
-  detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-}
-write_db $out/eco.odb
+
+# the router runs on the technology without V9 and Pad, as in the route stage
+write_def $out/eco_in.def
+write_guides $out/eco_in.guide
+exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
+set ::env(DRT_STAGE) eco
+exec openroad -no_init -no_splash -exit flow/scripts/route_drt.tcl >& $out/logs/eco_drt.log
+exec openroad -no_init -no_splash -exit flow/scripts/route_back.tcl >& $out/logs/eco_back.log
 
 set lines [list \
   "before: worst setup [format %.1f [sta::time_sta_ui $setup_before]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_before]] ps (extracted, SS and FF)" \

@@ -1,0 +1,17 @@
+source flow/scripts/load_corners.tcl
+set stage $::env(DRT_STAGE)
+read_def $out/${stage}_out.def
+write_db $out/$stage.odb
+
+set violations 0
+if {[file exists $out/reports/${stage}_drc.rpt]} {
+  set handle [open $out/reports/${stage}_drc.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+check_antennas -report_file $out/reports/${stage}_antenna.txt
+write_report $stage.txt "detailed route: $violations violations left after $route_end_iteration iterations"

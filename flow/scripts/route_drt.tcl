@@ -1,0 +1,17 @@
+source flow/settings.tcl
+source build/tech/platform.tcl
+set out $::env(FLOW_OUT)
+set stage $::env(DRT_STAGE)
+set_thread_count $flow_threads
+
+# the router reads the technology without V9 and Pad
+read_lef $out/route_tech.lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $out/${stage}_in.def
+read_guides $out/${stage}_in.guide
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+write_def $out/${stage}_out.def

@@ -56,9 +56,11 @@ Open:
   seven-metal technology keeps the V9 cut, which has no via of its own,
   between M7 and the Pad layer. Without V9 or Pad the crop routes. The
   specification asks for a technology with only M8, M9, V7 and V8 removed,
-  so the fix is to route in a session of its own on a run-time copy of the
-  technology without V9 and Pad, through DEF, and to keep the derived
-  technology for everything else. It is not done yet. The ECO, finishing, GDS and hand-off
+  so the route and ECO stages now run the router in a session of its own
+  on a run-time copy of the technology without V9 and Pad (written by
+  tools/route_tech.py), through DEF, and read the routed DEF back with the
+  full technology. On the crop this routes with no violation left; it has
+  not yet run on the full design. The ECO, finishing, GDS and hand-off
   stages are written but have not run on a routed design.
 - On global-route parasitics, before repair, setup reads -995 ps at SS,
   from nets detoured around the horizontal congestion in the channels
