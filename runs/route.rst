@@ -81,7 +81,7 @@ a session of its own on a run-time copy of the technology without V9 and
 Pad, with the design passed through DEF and the routed DEF read back into
 the database of the full set-up. No shape of the block lies on V9 or Pad, so
 the GDS and signoff see the same layout. The route stage of commit
-7d0c5e1 and later does this (tools/route_tech.py writes the copy). On the
+78f52aa and later does this (tools/route_tech.py writes the copy). On the
 crop it ran through track assignment and 64 iterations with no violation
 left, and the routed DEF read back into a database of the full technology.
 It has not yet run on the full design.
