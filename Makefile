@@ -19,7 +19,7 @@ vectors:
 model-test:
 	$(PYTHON) -m pytest -q tests
 
-UNIT_TESTS := run_wrappers run_registers run_out run_front run_engine
+UNIT_TESTS := run_wrappers run_reset run_registers run_bridge run_out run_front run_engine
 unit:
 	set -e; for test in $(UNIT_TESTS); do echo "unit: $$test"; bash tests/unit/$$test.sh; done
 

@@ -63,15 +63,14 @@ north edge.
 
 The block gates the clocks of its own units, so core_clk must not be stopped
 by the chip while RUN is set. Both clocks must also run while their reset is
-applied, because every flip-flop except those of the reset synchronizers has
-a synchronous reset.
+applied, because every flip-flop has a synchronous reset or none.
 
 Resets
 ------
 
-core_rst_n and reg_rst_n are active low. Each is asserted asynchronously and
-released through a synchronizer inside the block, so the chip may assert and
-release them at any time. A reset must stay low for at least two rising edges
+core_rst_n and reg_rst_n are active low. Each is synchronized inside the
+block on assertion as well as on release, so the chip may assert and release
+them at any time. A reset must stay low for at least two rising edges
 of its own clock. The two domains can be reset independently, and the port
 behaviour around each reset is given in the interface chapter, section Reset
 of one domain.

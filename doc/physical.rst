@@ -257,8 +257,7 @@ is not used). The scan stage swaps each plain flop for its scan twin in
 place, DFFHQNx1 for SDFHx1 and so on. Both have only QN, so the data path is
 unchanged, and SE joins scan_en. Until the chains are stitched, SI takes
 the flop's own D net. The flops of ultx_sync and ultx_reset_sync stay plain
-and on no chain. No scan flop has an asynchronous reset, and the only
-flops that have one are the reset synchronizers' first two stages.
+and on no chain. No flop has an asynchronous reset.
 
 The chains are stitched after global placement. Each clock's scan flops are
 ordered along a serpentine of 10 um bands, from south to north, and cut into

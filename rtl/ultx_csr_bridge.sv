@@ -31,6 +31,7 @@ module ultx_csr_bridge (
   // core side
   logic        core_open;
   logic        request_sync;
+  logic        withdrawn;
   logic        done;
   logic [31:0] done_rdata;
 
@@ -108,13 +109,22 @@ module ultx_csr_bridge (
     end
   end
 
-  // An access whose request was withdrawn by a register reset is finished
-  // without an acknowledge. Any acknowledge then rises within a few core
-  // cycles of the request's fall, well before the register side reopens.
+  // A request that falls during an access was withdrawn by a register
+  // reset. The access is finished without an acknowledge, and the next one
+  // starts only after it, because a request raised again in the meantime
+  // belongs to a new access.
+  always_ff @(posedge core_clk) begin
+    if (!core_open || !acc_req) begin
+      withdrawn <= 1'b0;
+    end else if (!request_sync) begin
+      withdrawn <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_open) begin
       done <= 1'b0;
-    end else if (acc_req && acc_done && request_sync) begin
+    end else if (acc_req && acc_done && request_sync && !withdrawn) begin
       done <= 1'b1;
     end else if (!request_sync) begin
       done <= 1'b0;

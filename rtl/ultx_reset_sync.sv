@@ -6,26 +6,25 @@ module ultx_reset_sync (
   output logic rst_n
 );
 
-  logic [1:0] stage;
+  logic early;
   logic late;
 
-  // assert asynchronously, release through two stages
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      stage <= '0;
-    end else begin
-      stage <= {stage[0], 1'b1};
-    end
-  end
+  // The pin is synchronized on assertion as well as on release. An
+  // asynchronous clear here would reach the D inputs of the port handshake
+  // flops and the clock-gate enables at any phase of the clock.
+  ultx_sync u_sync (
+    .clk(clk),
+    .d(async_rst_n),
+    .q(early)
+  );
 
-  // the late copy asserts one edge after the early one, so the port
-  // handshake flops close before the logic behind them is reset
+  // the port handshake flops close one edge before the logic behind them is reset
   always_ff @(posedge clk) begin
-    late <= stage[1];
+    late <= early;
   end
 
   // scan controls the reset straight from the pin
-  assign port_rst_n = test_mode ? async_rst_n : stage[1];
+  assign port_rst_n = test_mode ? async_rst_n : early;
   assign rst_n = test_mode ? async_rst_n : late;
 
 endmodule

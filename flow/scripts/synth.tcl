@@ -68,8 +68,8 @@ insbuf -buf BUFx2_ASAP7_75t_$synth_flavour A Y
 splitnets
 opt_clean -purge
 
-# only the reset synchronizers have flops with an asynchronous reset
-select -assert-none t:DFFASR* a:ultx_no_scan %d
+# no flop has an asynchronous reset
+select -assert-none t:DFFASR*
 tee -o $out/reports/synth_check.txt check -assert -mapped
 tee -q -o $out/synth_no_scan.txt select -list a:ultx_no_scan
 tee -o $out/reports/synth_flat_stat.txt stat {*}$stat_libs

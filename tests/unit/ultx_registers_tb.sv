@@ -220,6 +220,9 @@ module ultx_registers_tb;
     ok = 1'b0;
     rdata = '0;
     @(negedge reg_clk);
+    while (csr_ack) begin
+      @(negedge reg_clk);
+    end
     reg_reset_seen = 1'b0;
     csr_we = we;
     csr_addr = addr;
@@ -510,7 +513,7 @@ module ultx_registers_tb;
     if (table_words[113] != 32'h7AB1_E071) fail("write beyond the short-sequence window");
 
     // a register reset alone leaves the core registers alone, and the
-    // acknowledge falls at its first edge
+    // acknowledge falls at its third edge with the request still held
     write(16'h0003, 32'h1357_9BDF);
     @(negedge reg_clk);
     csr_we = 1'b0;
@@ -518,12 +521,15 @@ module ultx_registers_tb;
     csr_req = 1'b1;
     while (!csr_ack) @(negedge reg_clk);
     reg_rst_n = 1'b0;
-    #0.1;
+    edge_number = 0;
+    while (csr_ack && edge_number < 10) begin
+      @(posedge reg_clk);
+      edge_number++;
+      #0.1;
+    end
+    if (edge_number != 3) fail($sformatf("acknowledge fell at edge %0d of a register reset", edge_number));
     csr_req = 1'b0;
-    @(posedge reg_clk);
-    #0.1;
-    if (csr_ack) fail("acknowledge after the first edge of a register reset");
-    repeat (3) @(negedge reg_clk);
+    @(negedge reg_clk);
     reg_rst_n = 1'b1;
 
     // a request waiting at release is taken at the fourth edge
@@ -551,10 +557,10 @@ module ultx_registers_tb;
     expect_read(16'h0005, 32'h1);
     expect_read(16'h0100, 32'h0);
 
-    // Short register resets during the slowest access (a twiddle write),
-    // swept against the core clock, each followed at once by a read. The
-    // write is performed at most once, and the read gets its own data, not
-    // an acknowledge left over from the write.
+    // Register resets of two to three edges during the slowest access (a
+    // twiddle write), swept against the core clock, each followed at once by
+    // a read. The write is performed at most once, and the read gets its own
+    // data, not an acknowledge left over from the write.
     access(1'b0, 16'h0402, '0, previous, ok);
     for (int offset = 0; offset < 200; offset++) begin
       performed_before = performed;
@@ -564,7 +570,7 @@ module ultx_registers_tb;
           @(negedge reg_clk);
           #(0.113 * offset);
           reg_rst_n = 1'b0;
-          #(0.3 + 0.05 * (offset % 7));
+          #(10.1 + 0.7 * (offset % 7));
           reg_rst_n = 1'b1;
         end
       join
@@ -583,7 +589,7 @@ module ultx_registers_tb;
           @(negedge reg_clk);
           #(0.131 * offset);
           core_rst_n = 1'b0;
-          #(1.0 + 0.2 * (offset % 11));
+          #(1.9 + 0.2 * (offset % 11));
           core_rst_n = 1'b1;
         end
       join

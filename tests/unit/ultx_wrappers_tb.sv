@@ -71,12 +71,14 @@ module ultx_wrappers_tb;
     repeat (2) after_edge();
     check(port_rst_n === 1'b1 && rst_n === 1'b1, "out of reset");
 
-    // assertion between edges: early output at once, late after one edge
+    // assertion between edges, through the same stages as the release
     #2 async_rst_n = 1'b0;
-    #0.1;
-    check(port_rst_n === 1'b0 && rst_n === 1'b1, "assert, before the edge");
     after_edge();
-    check(port_rst_n === 1'b0 && rst_n === 1'b0, "assert, edge 1");
+    check(port_rst_n === 1'b1 && rst_n === 1'b1, "assert, edge 1");
+    after_edge();
+    check(port_rst_n === 1'b0 && rst_n === 1'b1, "assert, edge 2");
+    after_edge();
+    check(port_rst_n === 1'b0 && rst_n === 1'b0, "assert, edge 3");
 
     // test mode takes the pin
     test_mode = 1'b1;
