@@ -71,8 +71,8 @@ not exist yet or has not been run.
        lost.
      - serious
      - The port handshake flops take their reset from the synchronizer's
-       first stage and close one cycle before the rest of the domain
-       (ultx_reset_sync, port_rst_n). The interface chapter, section Reset
+       second flop and close one cycle before the rest of the domain, which
+       is reset from a third flop (ultx_reset_sync, port_rst_n). The interface chapter, section Reset
        of one domain, gives when each port closes and reopens.
      - testbench +test=reset
    * - 6
@@ -136,11 +136,76 @@ not exist yet or has not been run.
        buffers in front of 128 SRAM input pins (runs/cts.rst), with the SRAM
        clocks on the register tree and the HB cells allowed. Still to be
        read again on the routed design
+   * - 12
+     - The reset synchronizer was cleared asynchronously, so port_rst_n fell
+       at any phase of the clock and reached the D inputs of the port
+       handshake flops (qam_ready, dfe_valid, csr_ack, the bridge) and every
+       clock-gate enable without timing. A reset asserted near a clock edge
+       could leave one of them metastable, and a port and the logic behind
+       it could then disagree on a transfer.
+     - serious
+     - The reset pin is synchronized on assertion as well as on release,
+       through ultx_sync and a third flop, and no flop has an asynchronous
+       reset. The ports still close one edge before the logic, now at the
+       third edge after the fall (interface chapter, section Reset of one
+       domain).
+     - tests/unit/run_reset.sh (two-edge pulses at 23 phases of each clock,
+       a monitor on every change of the reset outputs between edges, every
+       transfer taken by logic out of reset), which fails on the earlier
+       synchronizer, and testbench +test=reset
+   * - 13
+     - A register reset withdrew the bridge request while the core side was
+       still running an access. A request raised after the reset was seen
+       before that access ended, so the old access acknowledged the new
+       request with its own read data and the new access was never
+       performed. Register accesses end within 6 core cycles, so the design
+       did not reach the fault, but the interface only bounds the access
+       time.
+     - moderate
+     - The core side marks an access whose request fell, finishes it
+       without an acknowledge and starts the next request only after it.
+       Address and data are copied into the core domain when an access
+       starts.
+     - tests/unit/run_bridge.sh (60-cycle accesses, a 10 ns register reset
+       at offsets across the access, a new read or write as soon as the
+       register side reopens), which fails on the earlier bridge
+   * - 14
+     - The symbol that carries the first timing-advance step after a
+       TA_TARGET write was given only as decided "about 40 cycles" before
+       its strobe, so the modem's timing unit could not know which strobe
+       to move, and a refused step at the end of the range was as
+       uncertain.
+     - moderate
+     - The decision point and a write window are given exactly: a write
+       that starts after strobe k - 1 and is acknowledged at least 44
+       cycles before strobe k is first seen by symbol k. A refused attempt
+       keeps the nominal prefix and the strobe (interface chapter, section
+       Timing advance).
+     - ultx_out unit test advance_window (the window's boundary cycle),
+       testbench +test=ta with writes ending just inside the window, and
+       TA_ERR read in every symbol of every run
+   * - 15
+     - With dfe_ready low for 20 cycles in mid-symbol, a pipeline that
+       stalls never recovers the delay, since a symbol fills the whole
+       strobe period, and the outcome at the next strobe was not defined.
+     - moderate
+     - The sample tick does not depend on dfe_ready, and the four-sample
+       skid buffer drains a sample every second cycle once ready returns.
+       Up to 32 cycles is lossless, 33 cycles drops one defined sample and
+       sets DFE_ERR, and the first-sample latency holds when dfe_ready was
+       1 for the 8 cycles before the strobe (interface chapter, section DFE
+       output and symbol strobe).
+     - testbench +test=errors (stalls of 20, 32, 33 and 200 cycles, and 32
+       cycles ending 8 cycles before a strobe) and the ultx_out unit test
+       (32 cycles at every alignment, 33 with one drop)
 
 The same cases found no fault in the port budgets (about 430 ps inside the
 block for the QAM inputs and 289 ps for the DFE), the address and SRAM read
 paths over the floorplan's distances, the cycle budget of the plan (about
 19,300 of 39,456 cycles at two multipliers), the twiddle capacity (940 of
-1,024 entries), the pins on each edge, the bridge across a reset of each
-domain alone, the scan chains within one domain, and prefixes of 288 and
-352 samples.
+1,024 entries), the pins on each edge, the scan chains within one domain,
+and prefixes of 288 and 352 samples. A second reading found no fault in the
+descriptor banks at a slot boundary, because every symbol latches its own
+descriptor when the mapping of the symbol before it starts: an SRS in symbol
+13 and a data symbol 0 on another allocation latch one period apart, and
+testbench +test=slots switches the bank between them.

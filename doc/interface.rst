@@ -290,14 +290,27 @@ schedule in the microarchitecture chapter leaves that margin.
      - MISS_ERR is set and 4384 zero samples are sent, the first with
        dfe_first; the symbol that was due is dropped when it becomes ready,
        and the next one is due at the next strobe
-   * - dfe_ready 0 for one cycle
-     - the sample waits in the output skid buffer and is offered again; no
-       sample is lost and the stream keeps its 9-cycle cadence
-   * - dfe_ready 0 for more cycles than the skid buffer covers
-     - samples that find the skid buffer full are dropped and DFE_ERR is set
+   * - dfe_ready 0 for up to 32 cycles in a row
+     - no sample is lost, and the strobes and symbol lengths do not change
+   * - dfe_ready 0 for longer
+     - a sample that falls due while the skid buffer is full is dropped and
+       DFE_ERR is set; the samples in the buffer are kept and sent in order
 
-dfe_ready is registered at the east edge, and the skid buffer has room for
-four samples, so dfe_ready may be 0 for up to 27 cycles without loss.
+The sample tick does not depend on dfe_ready, so back-pressure never moves a
+strobe, changes a symbol length or delays a timing-advance step. Every sample
+passes through a skid buffer of four samples. dfe_ready is registered at the
+east edge, so an offer lasts one cycle, and a sample that the DFE refuses is
+offered again two cycles later. Once dfe_ready returns to 1, the samples that
+wait follow every second cycle until the buffer is empty, and the stream then
+returns to its 9-cycle cadence. Up to 32 cycles of dfe_ready at 0 are
+therefore lossless at any alignment to the samples. A stall of 33 cycles that
+starts at the first offer of a sample drops the fourth sample after it, which
+is the first to find the buffer full.
+
+The 3-cycle latency of a symbol's first sample holds when dfe_ready has been
+1 for at least the 8 cycles before the strobe. After a later stall, the
+samples of the previous symbol that still wait are sent first, and each
+delays the first sample by 2 cycles.
 
 Timing advance
 --------------
@@ -311,15 +324,30 @@ step of -1 lengthens it by one sample. The timing unit moves the following
 strobe by the same amount, so the stream stays continuous and the
 first-sample latency stays 3 cycles.
 
-The step of a symbol is decided about 40 cycles before its nominal strobe,
-from TA_TARGET and TA_RATE as they stand then. A step is attempted when no
-attempt has been made since RUN, when TA_TARGET has changed since the last
-attempt, or when the symbol is at least TA_RATE.NSYM symbols after the last
-attempt, so a change of TA_TARGET re-arms the pacing. A target outside the
-range is followed to the end of the range, and an attempt past the end is
-refused and sets TA_ERR. A refused attempt counts as an attempt. TA_APPLIED
-and TA_ERR change at the first sample of the symbol that carries the step.
-The zeros of a missed strobe carry no step.
+The step of symbol k is decided 43 cycles before strobe k, from TA_RATE as
+it stands then and TA_TARGET as it stands one cycle earlier. Cycles before a
+strobe are counted back from the cycle in which sym_strobe is 1. A symbol
+whose IFFT ends later than the decision point is decided when its IFFT ends.
+A register write that starts after strobe k - 1 and whose csr_ack rises at
+least 44 cycles before strobe k is therefore first seen by symbol k. A write
+that ends later may be first seen by symbol k + 1.
+
+A step is attempted when no attempt has been made since RUN, when TA_TARGET
+has changed since the last attempt, or when the symbol is at least
+TA_RATE.NSYM symbols after the last attempt, so a change of TA_TARGET re-arms
+the pacing. A target outside the range is followed to the end of the range.
+An attempt past the end is refused: the symbol keeps its nominal prefix, the
+next strobe is not moved, and TA_ERR is set. A refused attempt counts as an
+attempt. TA_APPLIED and TA_ERR change at the first sample of the symbol that
+carries the step or the refused attempt. The zeros of a missed strobe carry
+no step.
+
+The symbols that carry a step therefore follow from the register writes
+alone, and the timing unit can move each strobe to match. A write that
+changes TA_TARGET inside the window before strobe k, to a value other than
+TA_APPLIED, puts the first attempt in symbol k. Further attempts follow
+every NSYM symbols until TA_APPLIED reaches the target or the end of the
+range.
 
 Phase rotator
 -------------
@@ -340,13 +368,18 @@ saturated.
 Reset of one domain
 -------------------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer. It must be held low for at least two rising edges of its own
-clock, with that clock running, because the logic behind the synchronizer
-has a synchronous reset. The port handshake outputs close one cycle before
-the rest of the domain is reset and reopen only after it has left reset.
-Every clock-gate enable is forced on while the core domain is in reset and
-for two cycles after its late reset releases.
+Each reset is synchronized to its own clock on assertion as well as on
+release. It must be held low for at least two rising edges of that clock,
+with the clock running, because the logic behind the synchronizer has a
+synchronous reset. The port handshake outputs close one cycle before the
+rest of the domain is reset and reopen only after it has left reset, so a
+transfer on the edge at which a port closes is taken by the logic behind
+it. Every clock-gate enable is forced on while the core domain is in reset
+and for two cycles after its late reset releases.
+
+The edges in the table are counted from the first rising edge after the
+reset changes. When the change falls within the setup and hold window of
+that edge, every edge given can be one later.
 
 .. list-table::
    :header-rows: 1
@@ -354,13 +387,15 @@ for two cycles after its late reset releases.
    * - Event
      - Port outcome
    * - core_rst_n falls
-     - qam_ready and dfe_valid are 0 from the first rising edge of core_clk
-       after the fall; the core domain logic is reset from the second
+     - qam_ready and dfe_valid are forced to 0 at the third rising edge of
+       core_clk, so a beat or a sample can still pass on the first three
+       edges; the core domain logic is reset from the fourth
    * - core_rst_n rises
      - qam_ready and dfe_valid stay 0 up to and including the fourth rising
        edge of core_clk; registers hold their reset values
    * - reg_rst_n falls
-     - csr_ack is 0 from the first rising edge of reg_clk after the fall
+     - csr_ack can still rise at the first two rising edges of reg_clk and
+       is forced to 0 at the third
    * - reg_rst_n rises
      - a request is taken from the fourth rising edge of reg_clk
    * - core reset with a register access in flight
@@ -368,8 +403,9 @@ for two cycles after its late reset releases.
        may therefore be performed twice, and every location is safe to write
        twice
    * - register reset with an access in flight
-     - the access is performed once or not at all; the next access waits
-       until the core side has dropped its acknowledge
+     - the access is performed once or not at all; a request raised after
+       the reset is started in the core domain only once that access has
+       finished, so its acknowledge and read data are its own
 
 A reset of the core domain returns every register to its reset value, ends
 any burst and empties the output. A reset of the register domain alone
@@ -379,10 +415,12 @@ Register port
 -------------
 
 The port is a four-phase handshake on reg_clk. The host drives csr_addr,
-csr_we and csr_wdata and raises csr_req. The block performs the access,
-drives csr_rdata and raises csr_ack. The host drops csr_req, and the block
-then drops csr_ack. csr_rdata is valid while csr_ack is 1 and is 0 for a
-write. An access takes about 8 cycles of reg_clk. Addresses are word
+csr_we and csr_wdata and raises csr_req while csr_ack is 0. The block
+performs the access, drives csr_rdata and raises csr_ack. The host drops
+csr_req, and the block then drops csr_ack. csr_rdata is valid while csr_ack
+is 1 and is 0 for a write. An access takes about 8 cycles of reg_clk. The
+first access after a register reset can also wait for an access that was in
+flight in the core domain when the reset came. Addresses are word
 addresses. Reading an unmapped address returns 0 and writing one has no
 effect. Bits outside the fields of the register map read 0 and ignore
 writes.
@@ -624,17 +662,24 @@ Descriptor banks
 Symbol j of a burst latches its descriptor, and the reference configuration
 it names, from the bank that CTRL.BANK selects when the mapping of symbol
 j - 1 starts. Symbol 0 latches when RUN is set, and symbols 1 and 2 during
-the burst lead. In steady state the mapping of symbol j - 1 starts when the
-output stage releases its IFFT buffer set, about 40 cycles before strobe
-j - 2, so a register write that ends after strobe j reaches symbol j + 3 and
-later. From its latch on, a symbol carries its own copy of the descriptor and
-reference words, so a bank may be rewritten while the other bank is in
-force.
+the burst lead. After that, the mapping of symbol j - 1 starts when the
+output stage releases its IFFT buffer set, 38 cycles before strobe j - 2, or
+when the DFT of symbol j - 1 ends, if that is later. The QAM input window
+places the end of that DFT no later than strobe j - 2. A register write that
+starts after strobe j - 2 therefore never reaches symbol j, and one whose
+csr_ack rises at least 44 cycles before strobe j - 2 always does. From its
+latch on, a symbol carries its own copy of the descriptor and reference words
+through the engine, the mapper and the output stage, so a bank may be
+rewritten while the other bank is in force.
 
-Symbols 0 and 1 of a slot latch at the ends of periods 11 and 12 of the slot
-before. Software therefore switches CTRL.BANK after strobe 11 and so that
-the write ends at least about 40 cycles before strobe 12. SYM_INDEX gives
-the index and bank of the symbol being sent.
+Symbol 13 of a slot latches at the end of period 10, and symbols 0 and 1 of
+the next slot at the ends of periods 11 and 12. Software switches CTRL.BANK
+by a write that starts after strobe 11 and whose csr_ack rises at least 44
+cycles before strobe 12. Every symbol of a slot then comes from the bank in
+force for that slot, whatever its kind, so a sounding symbol in symbol 13 and
+a data symbol of another length in symbol 0 of the next slot each get their
+own slot's descriptor. SYM_INDEX gives the index and bank of the symbol being
+sent.
 
 Where requests meet
 -------------------

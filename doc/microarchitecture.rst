@@ -178,6 +178,18 @@ reference and invalid symbols skip the DFT. The IFFT of a symbol must end
 about 16 to 30 cycles before its strobe, so that the output stage has the
 first samples queued when the strobe comes.
 
+Each of the two readers of the output stage keeps a queue of four rotated
+samples ahead of the sample tick. The reader of a symbol therefore issues its
+last read a fixed number of cycles before the symbol's last sample, which
+fixes the release of its IFFT buffer set and with it the latch of the symbol
+two ahead, at a fixed cycle before the next strobe. When the period has 4
+samples left, the next symbol's step is decided again from the registers,
+and its reader restarts when the prefix changes. The interface chapter gives
+both points. The sample tick writes into the skid buffer whatever dfe_ready
+does. An offer lasts one cycle, and the registered dfe_ready tells in the
+next cycle whether the head of the buffer was taken, so a full buffer drains
+at one sample every second cycle.
+
 The RE mapper walks the 1024 IFFT words in order, starting at the word of the
 first allocated bin, and writes one word per step. The four lanes of word t
 hold bins 1024 apart, so the mapper gathers the elements t + 1024 j of the

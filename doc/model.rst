@@ -272,8 +272,10 @@ The documents leave these points open. The model implements them as follows.
   change of TA_TARGET, or j is at least NSYM symbols after the last attempt.
   A refused attempt counts as an attempt. TA_TARGET and TA_RATE are taken as
   they stand at the start of the symbol, so a write after strobe j acts from
-  symbol j + 1. A shortened or lengthened prefix is the last 287 or 289 (351
-  or 353) samples of the IFFT output.
+  symbol j + 1. This holds for a write that ends inside the window of the
+  interface chapter, section Timing advance, which the testbench checks for
+  every write of late.hex. A shortened or lengthened prefix is the last 287
+  or 289 (351 or 353) samples of the IFFT output.
 * A strobe with no symbol ready sends 4384 zero samples, the first with
   dfe_first. The symbol that was due is still computed and then dropped, so
   the alternation, the IFFT buffer sets and the QAM input are those of a
@@ -281,12 +283,10 @@ The documents leave these points open. The model implements them as follows.
   by the next symbol sent. They advance the frequency term like any other
   samples.
 * Symbol k latches its descriptor, and the reference configuration it names,
-  at strobe k - 2 (symbols 0 to 2 with the registers at RUN), so a write
-  made after strobe j reaches symbols j + 3 and later. The vector generator
-  refuses a write after strobe j that would change what symbol j + 2
-  latches, because the two meet within a few cycles. It also refuses a write
-  to a bank in force or still in use, and a bank switch outside period 11 of
-  a slot.
+  by strobe k - 2 (symbols 0 to 2 with the registers at RUN), so a write
+  made after strobe j reaches symbols j + 3 and later, and never symbol
+  j + 2. The vector generator refuses a write to a bank in force or still in
+  use, and a bank switch outside period 11 of a slot.
 * A write to CTRL that leaves RUN at 1 does not restart the burst.
 * The frequency term advances once per sample sent, blank and invalid symbols
   included. The half-subcarrier term uses the prefix length of the symbol as
@@ -331,20 +331,21 @@ TA_APPLIED at the end. Writes during the burst are in late.hex.
      - 2916 and 3072 subcarriers in DIF and DIT, one symbol at a level that
        saturates stages
    * - dmrs_short
-     - 9
+     - 7
      - DMRS of length 6 to 30, Zadoff-Chu at 36, SRS at 4 resource blocks
        every second and every fourth subcarrier, random short-sequence table
    * - slots
-     - 16
-     - slot 0 from bank 0 with changing allocations, a blank symbol and an
-       invalid allocation, then symbols 0 and 1 of slot 1 from bank 1, which
-       is written after strobe 2 and put in force after strobe 11
+     - 15
+     - slot 0 from bank 0 with changing allocations, a blank symbol, an
+       invalid allocation and an SRS in symbol 13, then a data symbol of
+       another length as symbol 0 of slot 1 from bank 1, which is written
+       after strobe 2 and put in force after strobe 11
    * - ta
-     - 6
-     - TA_APPLIED from 61 up to 63, a refused step, then down to 61, one step
+     - 4
+     - TA_APPLIED from 62 up to 63, a refused step, then down to 62, one step
        per symbol
    * - ta_low
-     - 6
+     - 5
      - TA_APPLIED from -63 down to -64, a refused step, then up to -63, one
        step every 2 symbols
    * - rotator

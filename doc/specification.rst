@@ -62,16 +62,26 @@ sample by the sum of two phases. The half-subcarrier term restarts at every
 symbol and the frequency pre-compensation term runs continuously. The first
 samples of the next symbol wait, already rotated, in a short FIFO, so the
 strobe only starts the sample tick and the first sample leaves a fixed few
-cycles after sym_strobe, inside the limit of 8 cycles. Timing advance moves
+cycles after sym_strobe, inside the limit of 8 cycles. The tick keeps running
+while the DFE holds dfe_ready low. The samples then wait in a skid buffer of
+four and follow every second cycle once the DFE is ready again, so a short
+stall loses no sample and moves no strobe. Timing advance moves
 one sample at a time at a programmed rate. The timing unit moves each strobe
 by the steps applied, and the symbol in which a step falls gets one prefix
-sample more or less, so the stream stays continuous.
+sample more or less, so the stream stays continuous. Each symbol's step is
+decided at a fixed point before its strobe, from the registers as they stand
+then, so the symbol that carries the first step after a register write
+follows from the time of the write. The interface chapter gives the stall
+limit and the write windows.
 
 Each symbol latches its descriptor and reference words when the mapping of
 the symbol before it starts, and carries them through the engine, the
 mapper and the output stage. Symbols 0 and 1 of a slot are therefore latched
-at the ends of periods 11 and 12 of the slot before. The interface chapter, section Descriptor banks, gives the
-window in which software may rewrite each bank.
+at the ends of periods 11 and 12 of the slot before, and symbol 13 one period
+earlier, so a sounding symbol that ends a slot and a data symbol that starts
+the next can take their descriptors from different banks. The interface
+chapter, section Descriptor banks, gives the window in which software may
+rewrite each bank.
 
 Symbol schedule
 ---------------
@@ -228,7 +238,9 @@ Clocks
 The only crossing between the clocks is the register bridge
 (ultx_csr_bridge). Its request and acknowledge pass through two-flop
 synchronizers (ultx_sync), and the address and data that it carries are held
-stable by the four-phase handshake while they are sampled. Clock gates are
+stable by the four-phase handshake while they are sampled. The core side
+copies them when it starts an access, so they stay fixed until the access
+ends even if the register side is reset meanwhile. Clock gates are
 ICG cells behind ultx_clock_gate, one for each unit that idles (engine, RE
 mapper, sequence generator, output stage and input stage). The SRAM clock
 pins join the core_clk register tree and have no tree of their own, because
@@ -239,20 +251,28 @@ small.
 Resets
 ------
 
-Each domain has its own active-low reset input (core_rst_n, reg_rst_n). It
-is asserted asynchronously and released through a two-stage synchronizer
-(ultx_reset_sync), which is the only place where a flop has an asynchronous
-reset. Every other flop uses the synchronized rst_n as a synchronous reset,
-or none for pure data path registers, because no ASAP7 scan flop has an
-asynchronous reset.
+Each domain has its own active-low reset input (core_rst_n, reg_rst_n),
+which is asynchronous to the domain's clock. The reset synchronizer
+(ultx_reset_sync) passes it through a two-flop synchronizer (ultx_sync) and
+one further flop, on assertion as well as on release. No flop in the design
+has an asynchronous reset. Every flop uses a synchronized reset as a
+synchronous reset, or none for pure data path registers. An asynchronous
+clear in the synchronizer would let the pin reach the D inputs of the port
+handshake flops and the clock-gate enables at any phase of the clock, and
+those flops and ICG latches could then go metastable when a reset is
+asserted.
 
 The port handshake flops (qam_ready, dfe_valid, csr_ack and the core side of
-the bridge) take their reset from the synchronizer's first stage and close
-one cycle before the rest of the domain is reset. No port therefore accepts
-a transfer on the first edge of a reset. They reopen only after the domain
-has left reset. The interface chapter, section Reset of one domain, gives
-the edges at which each port closes and reopens and the outcome for an
-access in flight.
+the bridge) take their reset (port_rst_n) from the second flop, and the rest
+of the domain (rst_n) from the third. The ports therefore close one cycle
+before the rest of the domain is reset, and a transfer on the edge at which
+they close is taken by logic that is not yet in reset. No port accepts a
+transfer while the logic behind it is in reset. The ports reopen only after
+the domain has left reset. A reset must be held low for at least two rising
+edges of its clock, so that the second edge captures it even when the first
+one falls within the synchronizer's setup and hold window. The interface
+chapter, section Reset of one domain, gives the edges at which each port
+closes and reopens and the outcome for an access in flight.
 
 A core reset returns every register to its reset value, ends any burst and
 empties the output. The register side is not reset with it, and an access
@@ -261,15 +281,20 @@ ends. Every register and load-window location must therefore be safe to
 write twice, and every core-side access must finish within a bounded number
 of cycles. A register reset alone changes nothing in the core domain. While
 the register domain is in reset csr_ack is low, and the bridge raises a new
-request only after it has seen the acknowledge low, so a stale acknowledge
-can never complete a new request.
+request only after it has seen the acknowledge low. A low acknowledge does
+not show that the core side is idle, because an access withdrawn by the
+reset may still be running there. The core side notes that the request fell
+during the access, finishes the access without an acknowledge, and starts
+the next request only after it. An acknowledge therefore always belongs to
+the request that it completes, whatever the length of the access.
 
 Every clock-gate enable is forced on while its domain is in reset and for
 two cycles after, so that the gated units see their synchronous reset and
 the ICG latch has captured the units' own enables before the force is
 released. Without this, an idle unit after reset would keep qam_ready,
 dfe_valid and its valid bits unknown. In test mode the reset synchronizers
-are bypassed and the reset comes straight from its pin.
+are bypassed and the reset comes straight from its pin, so the ports then
+close at the same edge as the rest of the domain.
 
 Modes
 -----
@@ -579,9 +604,10 @@ that share and the setup uncertainty.
 The DFE budget is the tight one. A flop at SS takes about 123 ps into 11.5 fF
 (129 ps with the derate), which leaves about 160 ps from each DFE output flop
 to its pin, so those flops stand at the east edge. dfe_ready is captured in
-one flop at the east edge and drives only the output skid buffer, and the
-rest of the output pipeline stalls from that registered copy. Fanning the raw
-input out to the pipeline would not fit in 289 ps. The QAM inputs have about
+one flop at the east edge, which drives only the read side of the output
+skid buffer. The sample tick and the rest of the output pipeline do not
+depend on it, and fanning the raw input out to the pipeline would not fit in
+289 ps. The QAM inputs have about
 430 ps after the capturing flop's setup and the derate.
 
 Inside the block

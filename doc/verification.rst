@@ -36,7 +36,8 @@ A run plays one case folder of tests/cases, written by the reference model.
        from earlier in the run is not written again.
    * - late.hex
      - each write is started as soon as the bench has driven the strobe that
-       the line names, and must end before the next strobe
+       the line names, and its csr_ack must rise at least 44 cycles before
+       the next strobe
    * - qam.hex
      - offered on the QAM port in file order
    * - sym.hex
@@ -46,13 +47,13 @@ A run plays one case folder of tests/cases, written by the reference model.
      - compared with every sample taken from the DFE port, all 33 bits
    * - case.txt
      - first strobe, status flags and TA_APPLIED after the case, TA_APPLIED
-       in every symbol
+       in every symbol, the first symbol with a refused step
    * - count.hex
      - line counts of the other files
 
 A missing, empty, short or long file fails the run, and so does a case.txt
-without the first strobe, the status flags or the final TA_APPLIED. qam.hex
-alone may have no line, in a case without data symbols.
+without the first strobe, the status flags, the refused steps or the final
+TA_APPLIED. qam.hex alone may have no line, in a case without data symbols.
 
 Only the workload case loads the whole twiddle store (940 entries in address
 order, ahead of the other registers), so that the boot order that software
@@ -73,10 +74,13 @@ than the model allows. case.txt can give two leads: the earliest one, after
 which symbol 1's DFT still runs in period 0, and a later one that leaves
 period 0 no busier than the others. Each run below names the one it uses.
 
-Symbol k + 2 latches its descriptor at the strobe of symbol k, and symbols 0
+Symbol k + 2 latches its descriptor by the strobe of symbol k, and symbols 0
 and 1 at RUN. The bench uses that rule where it needs to know a symbol's
 descriptor or bank: to tell data symbols from the others, to expect
-SYM_INDEX, and to open the input window of a paced QAM source.
+SYM_INDEX, and to open the input window of a paced QAM source. A run can
+name one register whose late writes start late enough to end just inside
+the window, at most 44 cycles plus the longest register access seen so far
+before the next strobe.
 
 Checks on the DFE stream
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,9 +107,10 @@ Checks on the DFE stream
      - none after the last planned symbol, none while no burst runs
 
 The timing checks pause for 60 cycles after dfe_ready was 0 and around a
-strobe that the run moves on purpose. A mismatch is reported with the symbol,
-the sample within it, the line of dfe.hex, and the expected and received
-values. A run stops after 12 errors.
+strobe that the run moves on purpose, and a run that stalls the DFE checks
+the latency of the next symbol itself. A mismatch is reported with the
+symbol, the sample within it, the line of dfe.hex, and the expected and
+received values. A run stops after 12 errors.
 
 Protocol assertions
 ~~~~~~~~~~~~~~~~~~~
@@ -115,13 +120,13 @@ Protocol assertions
 
    * - Assertion
      - Clock
-   * - qam_ready and dfe_valid are 0 from the second rising edge after
+   * - qam_ready and dfe_valid are 0 from the fourth rising edge after
        core_rst_n falls up to the fourth after it rises
      - core_clk
    * - qam_ready is 0 while no data symbol is pending: before RUN, after RUN
        is cleared, and in a burst without data symbols
      - core_clk
-   * - csr_ack is 0 from the second rising edge after reg_rst_n falls up to
+   * - csr_ack is 0 from the fourth rising edge after reg_rst_n falls up to
        the fourth after it rises
      - reg_clk
    * - csr_ack rises only while csr_req is 1, and falls only after csr_req
@@ -130,8 +135,8 @@ Protocol assertions
    * - csr_rdata is stable while csr_ack is 1, and 0 for a write
      - reg_clk
 
-The first edge after a reset falls is not checked, because a transfer on that
-edge is legal and the neighbour counts it.
+The first three edges after a reset falls are not checked, because a
+transfer on them is legal and the logic behind the port takes it.
 
 Drivers
 ~~~~~~~
@@ -161,7 +166,8 @@ Runs
 Every run ends with a SUMMARY line and then BENCH PASS. After each case the
 bench reads STATUS, TA_APPLIED, SYM_COUNT, CYC_LAST and CYC_MAX, then clears
 RUN and checks that STATUS.BUSY falls. In every symbol it reads SYM_INDEX and
-TA_APPLIED 3,000 cycles after the strobe.
+TA_APPLIED 3,000 cycles after the strobe, and TA_ERR, which must be set from
+the first symbol with a refused step on.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +205,8 @@ TA_APPLIED 3,000 cycles after the strobe.
    * - test=ta
      - ta
      - lead without catch-up
-     - timing advance from 62 up to 63, a refused step, a step back
+     - timing advance from 62 up to 63, a refused step, a step back, with
+       each TA_TARGET write ending just inside its window
    * - test=ta_low
      - ta_low
      - earliest
@@ -209,8 +216,10 @@ TA_APPLIED 3,000 cycles after the strobe.
      - slots
      - lead without catch-up
      - slot 0 and symbol 0 of slot 1, allocations changing every symbol,
-       bank 1 written and selected by late writes, a DMRS with the long
-       prefix from bank 1's reference configuration, SYM_INDEX with its bank
+       bank 1 written by late writes and selected by a CTRL write that ends
+       just inside its window, an SRS in symbol 13 from bank 0 and a data
+       symbol of another length with the long prefix from bank 1,
+       SYM_INDEX with its bank
    * - test=rotator
      - rotator
      - lead without catch-up
@@ -237,8 +246,8 @@ reduces q by one subtraction of N_ZC, so the samples of dfe.hex must not
 change. In test=rotator the two TA_TARGET writes of late.hex are made half a
 symbol period after their strobes instead of right after them. By then the
 next symbol's first samples are already read, and its step is still
-decided from the new target about 40 cycles before its strobe, so the
-prefixes and samples of dfe.hex must not change either.
+decided from the new target 43 cycles before its strobe, so the prefixes and
+samples of dfe.hex must not change either.
 
 The workload run checks CYC_MAX against the port timing that it sees: the
 value must not exceed the shortest strobe period of the slot, every symbol
@@ -290,12 +299,18 @@ symbol.
    * - strobe 2 driven 454 cycles early
      - STROBE_ERR, symbol 1 cut to 50 or 51 samples short, symbol 2 starts
        3 cycles after the strobe
-   * - dfe_ready 0 for one cycle on a sample, one cycle between samples, and
-       27 cycles
+   * - dfe_ready 0 for one cycle on a sample, one cycle between samples, 20
+       cycles in mid-symbol, and 32 cycles from the first offer of a sample
      - no sample lost, DFE_ERR clear
+   * - dfe_ready 0 for 33 cycles from the first offer of a sample
+     - DFE_ERR; the fourth sample after the refused one is the only one
+       missing
    * - dfe_ready 0 for 200 cycles
      - DFE_ERR; the samples taken are the case's with one gap of 1 to 23
        samples
+   * - dfe_ready 0 for 32 cycles that end 8 cycles before strobe 3
+     - no sample lost; the first sample of symbol 3 is taken 3 cycles after
+       the strobe
    * - symbol 3 with N_RB 7, and its QAM beats left out
      - ALLOC_ERR, the symbol sent as zeros
    * - symbol 4, prepared in period 3 and never sent, a sounding sequence of
@@ -360,8 +375,8 @@ specification should state them.
 
 * Register bits outside the fields of the register map read 0, and writes
   to them are ignored.
-* TA_APPLIED and SYM_INDEX read 3,000 cycles after a strobe describe the
-  symbol that the strobe started.
+* TA_APPLIED, TA_ERR and SYM_INDEX read 3,000 cycles after a strobe
+  describe the symbol that the strobe started.
 * A register access to the twiddle window 6,000 cycles after a strobe meets
   the engine, because the IFFT of the next symbol runs then at every
   allocation.
@@ -372,8 +387,6 @@ specification should state them.
   of the period.
 * A write is performed before csr_ack rises, so a status flag whose cause
   comes after the acknowledge of a write of 1 to that flag stays set.
-* dfe_ready 0 for longer than the skid buffer covers drops one contiguous run
-  of samples; the samples before and after it are the case's.
 * A strobe that comes while the previous symbol still has samples cuts that
   symbol after the samples that are due before the new first sample, give or
   take the one that is leaving.

@@ -103,7 +103,7 @@ class Block:
 
     def latched(self, count, late=()):
         """descriptor and reference words of every symbol, as latched with the late writes in force"""
-        # symbol k latches when the mapper starts to read symbol k - 1, at strobe k - 2, so it sees the
+        # symbol k latches when the mapper starts to read symbol k - 1, by strobe k - 2, so it sees the
         # late writes of strobes up to k - 3 (symbols 0 to 2 see none)
         scratch = Block()
         scratch.registers, scratch.desc = self.state()
@@ -117,14 +117,7 @@ class Block:
             states.append(scratch.state())
         if pending:
             raise ValueError("late writes after strobe %d are out of order or beyond the burst" % pending[0][0])
-        latches = []
-        for index in range(count):
-            latch = self.latch(index, states[max(index - 2, 0)])
-            if index >= 2 and self.latch(index, states[index - 1])[1:] != latch[1:]:
-                raise ValueError("a write after strobe %d changes symbol %d, which latches at that strobe"
-                                 % (index - 2, index))
-            latches.append(latch)
-        return latches
+        return [self.latch(index, states[max(index - 2, 0)]) for index in range(count)]
 
     def run(self, count, beats, late=(), missed=(), keep_images=False):
         """sends symbols 0 to count - 1 of a burst; beats are (last, i, q) in input order, late writes are

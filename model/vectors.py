@@ -102,11 +102,12 @@ def cases():
     slots = [
         data(10, 50, long=1), data(200, 50), reference(10, 50, 0), data(0, 48), data(225, 48), BLANK_WORD,
         data(100, 48), data(40, 7), data(173, 100), reference(0, 48, 1, comb=2, offset=2), data(0, 100),
-        data(272, 1), data(3, 180), data(0, 270),
+        data(272, 1), data(3, 180), reference(200, 48, 1, comb=2, offset=1),
     ]
-    # symbol 13 latches at strobe 11, together with the bank switch, so both banks hold the same word
-    next_slot = {0: reference(30, 180, 0, long=1), 13: slots[13]}
-    slot_switch = [(2, address, word) for address, word in bank_writes(1, next_slot, {0: zc_config(25, 9, 2160)})]
+    # bank 1 differs in both symbols and in the configuration that the SRS names, so the SRS and
+    # the data symbol that follow each other at the slot boundary show the bank each latched
+    next_slot = {0: data(30, 225, long=1), 13: reference(120, 48, 1, comb=2, offset=3)}
+    slot_switch = [(2, address, word) for address, word in bank_writes(1, next_slot, {1: zc_config(8, 2, 144)})]
     slot_switch.append((11, CTRL, 1 | BANK_BIT))
     dmrs = [reference(60, n_rb, (n_rb + 1) % 2, comb=1, offset=n_rb % 2) for n_rb in range(1, 6)]
     dmrs += [reference(200, 3, 0), reference(20, 4, 1, comb=2, offset=3)]
@@ -136,9 +137,12 @@ def cases():
             "Slot 0 from descriptor bank 0 and symbol 0 of slot 1 from bank 1 (15 symbols).",
             "Allocations change from symbol to symbol (N changes restart DIF), with a DMRS, an SRS every",
             "fourth subcarrier, a blank symbol and an invalid data allocation (N_RB 7, sent as zeros, ALLOC_ERR).",
-            "After strobe 2 the late writes fill bank 1 (slot 1: a DMRS at 180 resource blocks with the long",
-            "prefix, from bank 1's reference configuration 0), and after strobe 11 CTRL.BANK is set to 1.",
-            "Symbol 13 latches at strobe 11, so its descriptor is the same in both banks.",
+            "Slot 0 ends with an SRS in symbol 13 (48 resource blocks, every fourth subcarrier, reference",
+            "configuration 1) and slot 1 starts with data at 225 resource blocks and the long prefix.",
+            "After strobe 2 the late writes fill bank 1 with another SRS in symbol 13, the data symbol in",
+            "symbol 0 and another configuration 1. CTRL.BANK is set to 1 after strobe 11, by a write that",
+            "ends just inside its window before strobe 12, so symbol 13 is sent from bank 0 and symbol 0 of",
+            "slot 1 from bank 1.",
         ], slots, 15, configs={0: zc_config(3, 0, 600), 1: zc_config(17, 5, 144)}, late=slot_switch),
         Case("ta", 106, [
             "Timing advance near the upper end, one step per symbol: TA_TARGET is 62 at RUN, so TA_APPLIED",

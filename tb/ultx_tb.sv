@@ -188,25 +188,26 @@ module ultx_tb;
   end
 
   // port closure around resets; the first edge after time 0 counts as the first edge after a fall, so
-  // that nothing is judged before the reset has acted
+  // that nothing is judged before the reset has acted, and the first three edges after a fall are not judged
   int core_high_edges = 0;
-  bit core_low_before = 1'b0;
+  int core_low_edges = 0;
   bit core_closed = 1'b1;
   int reg_high_edges = 0;
-  bit reg_low_before = 1'b0;
+  int reg_low_edges = 0;
   bit reg_closed = 1'b1;
   bit qam_idle_required = 1'b1;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_closed = core_low_before;
+      if (core_low_edges < 1000)
+        core_low_edges++;
+      core_closed = core_low_edges > 3;
       core_high_edges = 0;
-      core_low_before = 1'b1;
     end else begin
       if (core_high_edges < 1000)
         core_high_edges++;
       core_closed = core_high_edges <= 4;
-      core_low_before = 1'b0;
+      core_low_edges = 0;
     end
     if (core_closed) begin
       assert (!qam_ready) else $error("qam_ready is 1 while the core domain is in reset (cycle %0d)", cycle);
@@ -218,14 +219,15 @@ module ultx_tb;
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      reg_closed = reg_low_before;
+      if (reg_low_edges < 1000)
+        reg_low_edges++;
+      reg_closed = reg_low_edges > 3;
       reg_high_edges = 0;
-      reg_low_before = 1'b1;
     end else begin
       if (reg_high_edges < 1000)
         reg_high_edges++;
       reg_closed = reg_high_edges <= 4;
-      reg_low_before = 1'b0;
+      reg_low_edges = 0;
     end
     if (reg_closed)
       assert (!csr_ack) else $error("csr_ack is 1 while the register domain is in reset");
@@ -280,6 +282,11 @@ module ultx_tb;
     host_state = 1;
   endfunction
 
+  // core edges from the call of an access to its csr_ack, the longest one so far
+  longint host_call_edge = 0;
+  longint host_ack_edge = 0;
+  longint host_cycles_max = 0;
+
   function automatic bit host_next();
     logic [47:0] entry;
     if (post_queue.size() > 0) begin
@@ -312,8 +319,12 @@ module ultx_tb;
         0: if (!csr_ack)
           void'(host_next());
         1: if (csr_ack) begin
-          if (!host_posted)
+          if (!host_posted) begin
             host_read_data = csr_rdata;
+            host_ack_edge = cycle;
+            if (cycle - host_call_edge > host_cycles_max)
+              host_cycles_max = cycle - host_call_edge;
+          end
           csr_req <= 1'b0;
           host_wait = 0;
           host_state = 2;
@@ -352,6 +363,7 @@ module ultx_tb;
   task automatic host_start(input bit write, input logic [15:0] address, input logic [31:0] data);
     wait (!host_lock && post_count == 0);
     host_lock = 1'b1;
+    host_call_edge = cycle;
     host_write = write;
     host_address = address;
     host_data = data;
@@ -413,6 +425,7 @@ module ultx_tb;
   int case_ta_final = 0;
   int case_ta_count = 0;
   int case_ta [SYMBOL_DEPTH];
+  int case_refused_first = -1;
 
   // configuration decoded from csr.hex
   logic [31:0] desc_table [64];
@@ -492,7 +505,9 @@ module ultx_tb;
     int position;
     bit flags_found;
     bit final_found;
+    bit refused_found;
     string line;
+    string refused;
     string names [7];
     names = '{"LEN_ERR", "ALLOC_ERR", "MISS_ERR", "STROBE_ERR", "DFE_ERR", "TA_ERR", "TW_ERR"};
     lead_first = -1;
@@ -502,6 +517,9 @@ module ultx_tb;
     case_ta_count = 0;
     flags_found = 1'b0;
     final_found = 1'b0;
+    refused_found = 1'b0;
+    case_refused_first = -1;
+    refused = "refused timing-advance steps at symbols:";
     descriptor = $fopen(path, "r");
     for (int count = 0; count < 400 && descriptor != 0; count++) begin
       if ($fgets(line, descriptor) == 0)
@@ -519,6 +537,12 @@ module ultx_tb;
       position = text_find(line, "TA_APPLIED in each symbol:");
       if (position == 0)
         case_ta_count = number_list(line.substr(26, line.len() - 1));
+      position = text_find(line, refused);
+      if (position >= 0) begin
+        refused_found = 1'b1;
+        if ($sscanf(line.substr(position + refused.len(), line.len() - 1), "%d", value) == 1)
+          case_refused_first = value;
+      end
       position = text_find(line, "STATUS error flags after the case:");
       if (position == 0) begin
         flags_found = 1'b1;
@@ -531,8 +555,8 @@ module ultx_tb;
     end
     if (descriptor != 0)
       $fclose(descriptor);
-    if (lead_first < 0 || !flags_found || !final_found)
-      fail($sformatf("case %s: case.txt lacks the first strobe, the status flags or the final TA_APPLIED", case_name));
+    if (lead_first < 0 || !flags_found || !final_found || !refused_found)
+      fail($sformatf("case %s: case.txt lacks the first strobe, the status flags, the refused steps or the final TA_APPLIED", case_name));
     if (lead_earliest < 0)
       lead_earliest = lead_first;
     if (lead_steady < 0)
@@ -669,7 +693,7 @@ module ultx_tb;
     return count == 1;
   endfunction
 
-  // symbol k + 2 latches at the strobe of symbol k, so a late write after strobe k reaches symbol k + 3 on
+  // symbol k + 2 latches by the strobe of symbol k, so a late write after strobe k reaches symbol k + 3 on
   function automatic bit late_reaches(input int line, input int symbol);
     return int'(late_vector[line][55:48]) <= symbol - 3;
   endfunction
@@ -887,6 +911,8 @@ module ultx_tb;
   int monitor_latency_min = 1000000;
   int monitor_latency_max = -1;
   int monitor_symbol_samples [SYMBOL_DEPTH];
+  longint monitor_first_edge [SYMBOL_DEPTH];
+  int monitor_drop_first = -1;
 
   function automatic void monitor_restart(input int mode);
     monitor_mode = mode;
@@ -935,6 +961,7 @@ module ultx_tb;
     if (strobe_count > symbol + 1)
       fail($sformatf("symbol %0d started after the strobe of symbol %0d", symbol, strobe_count - 1));
     latency = int'(cycle - strobe_seen[symbol]);
+    monitor_first_edge[symbol] = cycle;
     if (!quiet_window()) begin
       if (latency < monitor_latency_min)
         monitor_latency_min = latency;
@@ -954,6 +981,7 @@ module ultx_tb;
       if (monitor_position + skip >= plan_length[monitor_symbol])
         return 1'b0;
       if (expected_sample(monitor_symbol, monitor_position + skip) == got) begin
+        monitor_drop_first = monitor_position;
         monitor_position += skip;
         monitor_drops += skip;
         if (!finished)
@@ -1232,34 +1260,55 @@ module ultx_tb;
                monitor_latency_min, monitor_latency_max, monitor_mismatches, monitor_drops, cycle, extra);
   endtask
 
-  // register writes that late.hex places right after a strobe; with ta_midway a TA_TARGET write
-  // waits half a symbol period, after the next symbol's reader has started but still ahead of the
-  // point where its step is decided
+  // Register writes that late.hex places after a strobe, each acknowledged at least WINDOW_END cycles
+  // before the next strobe. They start right after the strobe. With ta_midway a TA_TARGET write waits
+  // half a symbol period, after the next symbol's reader has started, and a write to late_end_address
+  // starts so that it ends just inside the window.
+  localparam int WINDOW_END = 44;
   bit ta_midway = 1'b0;
+  logic [15:0] late_end_address = 16'hFFFF;
+  longint late_end_margin = -1;
+
+  // the edge that samples the strobe of the symbol after the given one
+  function automatic longint next_strobe_seen(input int symbol);
+    return strobe_drive[symbol] + TICK * plan_length[symbol] + plan_shift[symbol + 1] + 1;
+  endfunction
 
   task automatic late_writes();
     for (int line = 0; line < late_lines; line++) begin
       int after;
+      logic [15:0] address;
+      longint window_end;
       after = int'(late_vector[line][55:48]);
+      address = late_vector[line][47:32];
       if (after >= plan_count)
         break;
       wait (strobe_count > after);
-      if (ta_midway && late_vector[line][47:32] == ADDR_TA_TARGET)
+      window_end = after + 1 < plan_count ? next_strobe_seen(after) - WINDOW_END : -1;
+      if (ta_midway && address == ADDR_TA_TARGET)
         while (cycle < strobe_drive[after] + TICK * plan_length[after] / 2)
           @(posedge core_clk);
-      csr_write(late_vector[line][47:32], late_vector[line][31:0]);
-      if (strobe_count > after + 1)
-        fail($sformatf("late write %0d, due after strobe %0d, ended after the next strobe", line, after));
+      if (address == late_end_address && window_end >= 0)
+        while (cycle < window_end - host_cycles_max - 2)
+          @(posedge core_clk);
+      csr_write(address, late_vector[line][31:0]);
+      if (window_end >= 0 && host_ack_edge > window_end)
+        fail($sformatf("late write %0d, due after strobe %0d, acknowledged %0d cycles before the next strobe, the window ends %0d before",
+                       line, after, next_strobe_seen(after) - host_ack_edge, WINDOW_END));
+      if (address == late_end_address && window_end >= 0 && (late_end_margin < 0 || window_end - host_ack_edge < late_end_margin))
+        late_end_margin = window_end - host_ack_edge;
     end
   endtask
 
-  // SYM_INDEX and TA_APPLIED in the course of every symbol; each is reported at its first miss
+  // SYM_INDEX, TA_APPLIED and TA_ERR in the course of every symbol; each is reported at its first miss
   task automatic watch_symbols();
     logic [31:0] data;
     bit index_failed;
     bit advance_failed;
+    bit refusal_failed;
     index_failed = 1'b0;
     advance_failed = 1'b0;
+    refusal_failed = 1'b0;
     for (int symbol = 0; symbol < plan_count; symbol++) begin
       wait (strobe_count > symbol);
       watch_edge = strobe_drive[symbol] + 3000;
@@ -1276,6 +1325,12 @@ module ultx_tb;
           fail($sformatf("TA_APPLIED reads %0d in symbol %0d, expected %0d", $signed(data[6:0]), symbol, case_ta[symbol]));
           advance_failed = 1'b1;
         end
+      end
+      csr_read(ADDR_STATUS, data);
+      if (!refusal_failed && data[TA_ERR] != (case_refused_first >= 0 && symbol >= case_refused_first)) begin
+        fail($sformatf("TA_ERR reads %0d in symbol %0d, the first refused step is in symbol %0d",
+                       data[TA_ERR], symbol, case_refused_first));
+        refusal_failed = 1'b1;
       end
     end
   endtask
@@ -1338,8 +1393,9 @@ module ultx_tb;
     if (test_name == "workload" && !finished)
       $display("FIGURE symbol_cycles %0d", cycles_max);
     stop_burst();
-    summary($sformatf(" first_strobe=%0d cyc_max=%0d%s", strobe_first - run_edge, cycles_max,
-                      root_raise ? $sformatf(" roots_raised=%0d", roots_raised) : ""));
+    summary($sformatf(" first_strobe=%0d cyc_max=%0d%s%s", strobe_first - run_edge, cycles_max,
+                      root_raise ? $sformatf(" roots_raised=%0d", roots_raised) : "",
+                      late_end_margin >= 0 ? $sformatf(" late_end_margin=%0d", late_end_margin) : ""));
   endtask
 
   task automatic run_case(input string name, input bit earliest);
@@ -1556,6 +1612,8 @@ module ultx_tb;
     int data_before;
     int invalid_segment;
     int bank;
+    int drop_due;
+    int drops_before;
     load_case("small");
     if (freq_word != 0)
       fail("case small sets FREQ_WORD, so its samples would move with the strobe changes of this test");
@@ -1661,29 +1719,56 @@ module ultx_tb;
     expect_status(flag(STROBE_ERR), flag(ALLOC_ERR), "after an early strobe");
     clear_status(flag(STROBE_ERR));
 
-    // back-pressure in symbol 2: one cycle on a sample, one between samples, 27 cycles, then 200
+    // back-pressure in symbol 2: one cycle on a sample, one between samples, 20 cycles in mid-symbol,
+    // and 32 cycles from the first offer of a sample, the longest stall without loss
     stall_from = next_offer(cycle + 2);
     stall_cycles = 1;
     wait_edge(stall_from + 100);
     stall_from = next_offer(cycle + 2) + 4;
     stall_cycles = 1;
     wait_edge(stall_from + 100);
-    stall_from = next_offer(cycle + 2) - 1;
-    stall_cycles = 27;
+    stall_from = next_offer(cycle + 2) + 3;
+    stall_cycles = 20;
     wait_edge(stall_from + 300);
-    expect_status(7'd0, flag(ALLOC_ERR), "after dfe_ready was 0 for 27 cycles");
+    stall_from = next_offer(cycle + 2);
+    stall_cycles = 32;
+    wait_edge(stall_from + 300);
+    expect_status(7'd0, flag(ALLOC_ERR), "after dfe_ready was 0 for 20 and for 32 cycles");
+
+    // 33 cycles from the first offer of a sample: the fifth sample that waits finds the skid buffer
+    // full and is the only one dropped
     monitor_drop_allowed = 1'b1;
+    stall_from = next_offer(cycle + 2);
+    stall_cycles = 33;
+    drops_before = monitor_drops;
+    drop_due = monitor_position + int'((stall_from - monitor_last_take) / TICK) - 1 + 4;
+    wait_edge(stall_from + 300);
+    if (monitor_drops - drops_before != 1 || monitor_drop_first != drop_due)
+      fail($sformatf("a 33-cycle stall dropped %0d samples from sample %0d of symbol 2, expected sample %0d alone",
+                     monitor_drops - drops_before, monitor_drop_first, drop_due));
+    expect_status(flag(DFE_ERR), flag(ALLOC_ERR), "after dfe_ready was 0 for 33 cycles");
+    clear_status(flag(DFE_ERR));
+    drops_before = monitor_drops;
     stall_from = cycle + 5;
     stall_cycles = 200;
     wait_edge(stall_from + 600);
     monitor_drop_allowed = 1'b0;
-    if (monitor_drops < 1 || monitor_drops > 200 / TICK + 1)
-      fail($sformatf("%0d samples dropped by a 200-cycle stall", monitor_drops));
+    if (monitor_drops - drops_before < 1 || monitor_drops - drops_before > 200 / TICK + 1)
+      fail($sformatf("%0d samples dropped by a 200-cycle stall", monitor_drops - drops_before));
     expect_status(flag(DFE_ERR), flag(ALLOC_ERR), "after dfe_ready was 0 for 200 cycles");
     clear_status(flag(DFE_ERR));
 
+    // 32 cycles that end 8 cycles before strobe 3 leave its first sample at 3 cycles
+    stall_from = next_strobe_seen(2) - 8 - 32;
+    stall_cycles = 32;
+
     // late in period 3 the preparation of symbol 4 is over and the twiddle store is free
     wait (strobe_count >= 4);
+    wait_edge(strobe_drive[3] + 100);
+    if (monitor_symbol < 3 || monitor_first_edge[3] - strobe_seen[3] != 3)
+      fail($sformatf("symbol 3 after a stall that ended 8 cycles before its strobe: first sample %0d cycles after the strobe",
+                     monitor_first_edge[3] - strobe_seen[3]));
+    expect_status(7'd0, flag(ALLOC_ERR), "after a stall that ended 8 cycles before a strobe");
     wait_edge(strobe_drive[3] + 30000);
     csr_expect(ADDR_TWIDDLE + 16'd5, 32'hFFFF_FFFF, twiddle_of(5), "twiddle 5 read after the preparation of symbol 4");
     expect_status(7'd0, flag(ALLOC_ERR), "after a twiddle read with the store free");
@@ -1734,7 +1819,7 @@ module ultx_tb;
     core_rst_n = 1'b0;
     monitor_restart(2);
     strobe_on = 1'b0;
-    repeat (2) @(posedge core_clk);
+    repeat (4) @(posedge core_clk);
     qam_restart();
     monitor_mode = 0;
     qam_idle_required = 1'b1;
@@ -1868,9 +1953,15 @@ module ultx_tb;
         ta_midway = 1'b1;
         run_case("rotator", 1'b0);
       end
-      "ta": run_case("ta", 1'b0);
+      "ta": begin
+        late_end_address = ADDR_TA_TARGET;
+        run_case("ta", 1'b0);
+      end
       "ta_low": run_case("ta_low", 1'b1);
-      "slots": run_case("slots", 1'b0);
+      "slots": begin
+        late_end_address = ADDR_CTRL;
+        run_case("slots", 1'b0);
+      end
       "throttle": run_throttle();
       "errors": run_errors();
       "reset": run_reset();

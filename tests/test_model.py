@@ -14,7 +14,7 @@ from model.layout import ALLOWED_RB, Plan, ifft_plan, plan_for
 from model.mapping import DATA, INVALID, REFERENCE, Descriptor, bin_of, place
 from model.output import OutputStage, TimingAdvance
 from model.twiddle import TwiddleStore, entry_words, reference_entries, store_image
-from model.ultx_model import MISS_ERR, Block
+from model.ultx_model import MISS_ERR, Block, desc_address, ref_seq_address, ref_zc_address
 from model import vectors
 from model.vectors import Case, build, cases, check_bank_rules, csr_writes, data, entries_read, qam_beats, write_case
 
@@ -386,11 +386,7 @@ def test_late_write_checks_fail_on_bad_cases():
     block = configured(slots)
     check_bank_rules(slots, block)
     block.latched(slots.count, slots.late)
-    racing = [(10 if address == 0x1 else strobe, address, value) for strobe, address, value in slots.late]
-    with pytest.raises(ValueError, match="latches at that strobe"):
-        configured(slots).latched(slots.count, racing)
-    early = racing + [(2, 0x120 + 12, slots.descriptors[12])]
-    early.sort(key=lambda write: write[0])
+    early = [(10 if address == 0x1 else strobe, address, value) for strobe, address, value in slots.late]
     configured(slots).latched(slots.count, early)
     with pytest.raises(ValueError, match="outside period 11"):
         check_bank_rules(variant(slots, early), configured(slots))
@@ -404,9 +400,19 @@ def test_late_write_checks_fail_on_bad_cases():
 
 def test_bank_switch_takes_slot_one_from_bank_one():
     slots = next(c for c in cases() if c.name == "slots")
-    latches = configured(slots).latched(slots.count, slots.late)
+    block = configured(slots)
+    latches = block.latched(slots.count, slots.late)
     assert [latch[0] for latch in latches] == [0] * 14 + [1]
-    assert latches[14][1] != latches[0][1] and latches[14][2] != latches[2][2]
+
+    # the SRS that ends slot 0 and the data symbol that starts slot 1 each keep their own bank's words
+    late = {address: value for _, address, value in slots.late}
+    srs = Descriptor(slots.descriptors[13])
+    assert srs.kind == REFERENCE and late[desc_address(1, 13)] != slots.descriptors[13]
+    assert latches[13][1:] == (slots.descriptors[13], block.reference_words(srs))
+    assert latches[13][2] != (late[ref_seq_address(1, srs.ref)], late[ref_zc_address(1, srs.ref)])
+    first = Descriptor(latches[14][1])
+    assert latches[14][1] == late[desc_address(1, 0)] and first.kind == DATA
+    assert first.length not in (Descriptor(slots.descriptors[0]).length, Descriptor(slots.descriptors[12]).length)
 
 
 def loaded_twiddles(folder):

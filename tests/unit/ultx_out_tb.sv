@@ -156,6 +156,7 @@ module ultx_out_tb;
   int      position = 0;
   int      first_edge = 0;
   int      skipped = 0;
+  int      missing_at = -1;
   int      errors = 0;
   int      edge_count = 0;
   int      latency_due [$];
@@ -165,6 +166,7 @@ module ultx_out_tb;
   int      strobe_count = 0;
   int      dfe_count = 0;
   int      ta_count = 0;
+  int      ta_err_edges [$];
   int      taken = 0;
   logic [1:0] owned = '0;
   int      released [2] = '{0, 0};
@@ -201,7 +203,10 @@ module ultx_out_tb;
     if (miss_err) miss_count++;
     if (strobe_err) strobe_count++;
     if (dfe_err) dfe_count++;
-    if (ta_err) ta_count++;
+    if (ta_err) begin
+      ta_count++;
+      ta_err_edges.push_back(edge_count);
+    end
     if (out_strobe_taken) strobes_taken++;
     if (out_if_req && !owned[out_if_set]) begin
       fail("read of a set that is not pushed");
@@ -253,6 +258,9 @@ module ultx_out_tb;
       end else begin
         if (now.lossy) begin
           for (int hop = 0; hop < 16 && position < now.prefix + BODY && {dfe_q, dfe_i} != expected_at(now, position); hop++) begin
+            if (skipped == 0) begin
+              missing_at = position;
+            end
             position++;
             skipped++;
           end
@@ -553,7 +561,7 @@ module ultx_out_tb;
       fail("error flag in a nominal burst");
     end
 
-    // stalls of 27 cycles at every alignment to the sample tick are lossless
+    // stalls of 32 cycles at every alignment to the sample tick are lossless
     start_run('0, 1'b1, 0, 1);
     tb_applied = 0;
     edge0 = edge_count + 300;
@@ -562,33 +570,44 @@ module ultx_out_tb;
       plan.push_back(e);
       for (int a = 0; a < 9; a++) begin
         stall_edge.push_back(edge0 + j * 9 * 4384 + 1000 + 9 * 400 * a + 2 * a + j);
-        stall_length.push_back(27);
+        stall_length.push_back(32);
       end
     end
+
+    // and so is one that ends 8 cycles before a strobe, which keeps the
+    // first sample at 3 cycles
+    stall_edge.push_back(edge0 + 3 * 9 * 4384 - 8 - 32);
+    stall_length.push_back(32);
+    e = '{zeros: 0, gen: 403, prefix: 288, freq_base: '0, freq_word: '0, half: 1, may_cut: 0, lossy: 0, applied: UNCHECKED};
+    plan.push_back(e);
     fork
-      for (int j = 0; j < 3; j++) begin
+      for (int j = 0; j < 4; j++) begin
         strobe_at(edge0 + j * 9 * 4384, 1'b1);
       end
-      for (int j = 0; j < 3; j++) begin
+      for (int j = 0; j < 4; j++) begin
         wait_free(set);
         push(set, 400 + j, 1'b0, j, j, 1'b0);
       end
     join
-    while (edge_count < edge0 + 3 * 9 * 4384 + 20) begin
+    while (edge_count < edge0 + 4 * 9 * 4384 + 20) begin
       @(negedge clk);
     end
     if (dfe_count != 0) begin
-      fail("loss in a 27-cycle stall");
+      fail("loss in a 32-cycle stall");
     end
 
-    // a long stall loses samples and sets DFE_ERR
+    // A stall of 33 cycles from the first offer of a sample loses the fifth
+    // sample that waits, once; a long stall loses more. Both set DFE_ERR.
     start_run('0, 1'b1, 0, 1);
     edge0 = edge_count + 300;
     e = '{zeros: 0, gen: 500, prefix: 288, freq_base: '0, freq_word: '0, half: 1, may_cut: 1, lossy: 1, applied: UNCHECKED};
     plan.push_back(e);
+    stall_edge.push_back(edge0 + 3 + 9 * 400);
+    stall_length.push_back(33);
     stall_edge.push_back(edge0 + 5000);
     stall_length.push_back(80);
     skipped = 0;
+    missing_at = -1;
     fork
       strobe_at(edge0, 1'b1);
       begin
@@ -596,10 +615,17 @@ module ultx_out_tb;
         push(set, 500, 1'b0, 0, 0, 1'b0);
       end
     join
+    while (edge_count < edge0 + 9 * 400 + 100) begin
+      @(negedge clk);
+    end
+    if (dfe_count != 1 || skipped != 1 || missing_at != 404) begin
+      fail($sformatf("a 33-cycle stall gave DFE_ERR %0d times and lost %0d samples from %0d, expected 1, 1 and 404",
+                     dfe_count, skipped, missing_at));
+    end
     while (edge_count < edge0 + 9 * 4384 + 20) begin
       @(negedge clk);
     end
-    if (dfe_count == 0 || skipped == 0) begin
+    if (dfe_count < 2 || skipped < 2) begin
       fail("a long stall was not flagged");
     end
   endtask
@@ -838,6 +864,65 @@ module ultx_out_tb;
     end
   endtask
 
+  // A target written in the cycle 44 cycles before strobe 1 is seen by
+  // symbol 1, one written a cycle later only by symbol 2. From 63 the same
+  // writes give refused steps, with TA_ERR at the first sample of each.
+  task automatic advance_window(int lead, int from, int target, int gen);
+    int stepped;
+    int strobe_edge [3];
+    int length [3];
+    logic [31:0] freq_base;
+    stepped = lead >= 44 ? 1 : 2;
+    start_run(32'h0135_7BDF, 1'b1, from, 1);
+    ta_err_edges.delete();
+    edge0 = edge_count + 300;
+    freq_base = '0;
+    for (int j = 0; j < 3; j++) begin
+      e = '{zeros: 0, gen: gen + j, prefix: 288, freq_base: freq_base, freq_word: 32'h0135_7BDF, half: 1,
+            may_cut: 0, lossy: 0, applied: from};
+      if (j >= stepped && target < 64) begin
+        e.applied = from + 1;
+      end
+      if (j == stepped && target < 64) begin
+        e.prefix = 287;
+      end
+      plan.push_back(e);
+      length[j] = e.prefix + BODY;
+      strobe_edge[j] = j == 0 ? edge0 : strobe_edge[j - 1] + 9 * length[j - 1];
+      freq_base = freq_base + 32'(length[j]) * 32'h0135_7BDF;
+    end
+    fork
+      for (int j = 0; j < 3; j++) begin
+        strobe_at(strobe_edge[j], 1'b1);
+      end
+      begin
+        while (edge_count < strobe_edge[1] - lead - 1) begin
+          @(negedge clk);
+        end
+        cfg_ta_target = 8'(target);
+      end
+      for (int j = 0; j < 3; j++) begin
+        wait_free(set);
+        push(set, gen + j, 1'b0, j, j, 1'b0);
+      end
+    join
+    while (edge_count < strobe_edge[2] + 9 * length[2] + 20) begin
+      @(negedge clk);
+    end
+    if (target < 64 && ta_err_edges.size() != 0) begin
+      fail("TA_ERR with a step in range");
+    end
+    if (target >= 64 && ta_err_edges.size() != 3 - stepped) begin
+      fail($sformatf("TA_ERR %0d times, expected %0d", ta_err_edges.size(), 3 - stepped));
+    end
+    foreach (ta_err_edges[k]) begin
+      if (ta_err_edges[k] < strobe_edge[stepped + k] || ta_err_edges[k] > strobe_edge[stepped + k] + 3) begin
+        fail($sformatf("TA_ERR at edge %0d, expected by the first sample of symbol %0d at %0d",
+                       ta_err_edges[k], stepped + k, strobe_edge[stepped + k] + 3));
+      end
+    end
+  endtask
+
   // Symbol 1, pushed two cycles before its strobe, starts late, and symbol 2,
   // pushed meanwhile, is decided only after symbol 1 has started. With no
   // step at all the frequency base still shows the order.
@@ -955,6 +1040,10 @@ module ultx_out_tb;
     advance_tests();
     late_start(5, 1030);
     late_start(0, 1040);
+    advance_window(44, 0, 1, 1050);
+    advance_window(43, 0, 1, 1060);
+    advance_window(44, 63, 100, 1070);
+    advance_window(43, 63, 100, 1080);
     run_tests();
 
     expected_strobes = strobes_sent;
