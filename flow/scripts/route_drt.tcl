@@ -13,5 +13,6 @@ read_def $out/${stage}_in.def
 read_guides $out/${stage}_in.guide
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+# a marker report every fifth iteration shows where a slow route is stuck
+detailed_route -output_drc $out/reports/${stage}_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
 write_def $out/${stage}_out.def
