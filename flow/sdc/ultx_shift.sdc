@@ -71,13 +71,17 @@ set_output_delay {*}$reg_outside -max [expr {0.50 * $reg_period}] [get_ports {sc
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[8]}]
 
 # resets
-# test mode takes core_rst_n straight from the pin to every core register, unclocked: one period bounds it
+# test mode takes core_rst_n straight from the pin to every core register: one period bounds it
+# the input delay gives the pin a start, so that the bound below times it
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-# core_rst_n has no clock, so it has no hold check
+# core_rst_n is asynchronous, so it has no hold check
 set_false_path -hold -from [get_ports core_rst_n]
-# test mode takes reg_rst_n straight from the pin to every register port register, unclocked: one period bounds it
+# test mode takes reg_rst_n straight from the pin to every register port register: one period bounds it
+# the input delay gives the pin a start, so that the bound below times it
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]
-# reg_rst_n has no clock, so it has no hold check
+# reg_rst_n is asynchronous, so it has no hold check
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # register bridge between the asynchronous clocks
