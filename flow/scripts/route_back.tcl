@@ -14,4 +14,8 @@ if {[file exists $out/reports/${stage}_drc.rpt]} {
   close $handle
 }
 check_antennas -report_file $out/reports/${stage}_antenna.txt
-write_report $stage.txt "detailed route: $violations violations left after $route_end_iteration iterations"
+set end_iteration $route_end_iteration
+if {$stage eq "eco"} {
+  set end_iteration $eco_route_end_iteration
+}
+write_report $stage.txt "detailed route: $violations violations left after at most $end_iteration iterations"

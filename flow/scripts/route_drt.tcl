@@ -14,5 +14,9 @@ read_guides $out/${stage}_in.guide
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # a marker report every fifth iteration shows where a slow route is stuck
-detailed_route -output_drc $out/reports/${stage}_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
+set end_iteration $route_end_iteration
+if {$stage eq "eco"} {
+  set end_iteration $eco_route_end_iteration
+}
+detailed_route -output_drc $out/reports/${stage}_drc.rpt -drc_report_iter_step 5 -droute_end_iter $end_iteration -verbose 1
 write_def $out/${stage}_out.def
