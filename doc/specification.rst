@@ -677,3 +677,20 @@ The RTL is frozen at commit f61c4d0, the last change to rtl/ before the
 first pass from placement to GDS. From then on, a change to the RTL needs a
 reason from a report, a review finding or a failing test, and its commit
 gives that reason. Line and branch coverage runs in CI from the freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change after the freeze
+     - Reason
+   * - fdba145
+     - ultx_reset_sync synchronizes the reset pin on assertion as well as on
+       release, and no flop has an asynchronous reset
+     - design review item 12; tests/unit/run_reset.sh failed on the earlier
+       synchronizer
+   * - fdba145
+     - ultx_csr_bridge finishes an access whose request was withdrawn
+       without an acknowledge, and starts the next request only after it
+     - design review item 13; tests/unit/run_bridge.sh failed on the earlier
+       bridge
