@@ -32,6 +32,36 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement; the RTL declares the scan ports with scan_out tied low"
 
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.capture"]
+modes = ["func"]
+reason = "the core reset pin enters only the two-flop synchronizer of ultx_reset_sync, which takes both edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.u_sync.capture"]
+modes = ["func"]
+reason = "the register reset pin enters only the two-flop synchronizer of ultx_reset_sync, which takes both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.done"]
+reason = "the register bridge's request and acknowledge form a four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_we", "u_bridge.hold_addr", "u_bridge.hold_wdata"]
+reason = "the register side holds the access while its request is high, and the core side copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.done_rdata"]
+reason = "the core side holds the read data while its acknowledge is high, and the register side copies them only on the synchronized acknowledge"
+
 # scan shift keeps the functional budgets, taken at the 5 ns shift clock
 [[timing.port]]
 name = "qam_*"
