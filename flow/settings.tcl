@@ -82,7 +82,9 @@ set layer_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25}
 set route_congestion_iterations 30
 
 # detailed route
-set route_end_iteration 64
+# the first full route fell from 78,106 violations to 147 in 11 iterations and then stalled, with
+# one iteration past an hour on a single worker, so what is left is read from the markers instead
+set route_end_iteration 10
 # every flavour, since the filler of a gap takes its neighbours' implant
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
