@@ -391,10 +391,14 @@ the hold repair added.
 
 Every switching port gets a BUFx4 beside it before global routing, as
 signoff requires. Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the
-layer adjustments of the settings, and repairs once more on its
-parasitics. The kit's technology LEF has no antenna rules, so the antenna
-check has nothing to find. Decap and filler cells are placed before
-detailed routing, since decap added later can break spacing to wires.
+layer adjustments of the settings. The stage does not repair, so the
+timing that it reports is that of the clock-tree stage's netlist on
+global-route parasitics. The kit's technology LEF has no antenna rules, so
+the antenna check has nothing to find. Decap and filler cells are placed
+before detailed routing, since decap added later can break spacing to
+wires. Detailed routing ends after 10 iterations and writes a marker report
+every fifth, because on the full design the count stalls at about a hundred
+violations after that and single iterations then run for over an hour.
 
 The ECO stage works on the routed database. Extraction runs in a session of
 its own, because it drops the router's patches. The stage repairs on the

@@ -97,3 +97,43 @@ named run only; the records beside this table give the tool's own lines.
      - not routed
      - 109,000 cells
      - route.rst
+   * - detailed route, first
+     - 575ccd1
+     - detailed route, stopped in iteration 18
+     - not timed
+     - not timed
+     - not timed
+     - none left by global route
+     - 96 after iteration 16 (router's count); stopped, nothing written
+     - 108,892 cells before fill
+     - route.rst
+   * - placement, second pass
+     - fdba145
+     - detailed placement
+     - +6.0 (SS, ideal clocks)
+     - 0.0
+     - not judged before the tree
+     - 4,067 tracks in a capped estimate (5 passes)
+     - none
+     - 15,021 with taps, 101,342 cells placed
+     - route.rst
+   * - clock tree, second pass
+     - fdba145
+     - clock tree and repair
+     - +12.1 (SS, placement parasitics)
+     - 0.0
+     - -15.3 ps (FF)
+     - not routed
+     - none
+     - 107,935 cells
+     - route.rst
+   * - global route, second pass
+     - fdba145
+     - global route
+     - -768.4 (SS, global-route parasitics, no repair)
+     - -179,811
+     - -216.3 ps (FF)
+     - not recorded
+     - not routed
+     - 108,050 cells
+     - route.rst

@@ -90,3 +90,66 @@ Failed or unchecked:
 
 - No routed database, so no GDS, final netlist, SPEF or whole signoff run.
 - The global route's overflow was not recorded.
+
+Detailed route of the full design
+---------------------------------
+
+The route stage of commit 575ccd1 ran on the global route of the third
+clock-tree database, in the clean clone of that run, on 8 threads. Track
+assignment passed, so the technology copy without V9 and Pad serves the
+full design too. Pin access took 25 minutes and the first iteration 25
+more. The first iteration left 78,106 violations, almost all on M2 and M3:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Corner Spacing     826    850      0  12237      0   2669      0    720
+   EOL                  0   2293      0    838      0    176      0    139
+   Metal Spacing        0   1304      0   2499      0    285      0    757
+   Short                0   3896    236  11335     63    517     61    445
+   eolKeepOut           0  14340      0   1999      0   1171      0    384
+
+The count then fell quickly and stalled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 10
+     - 13
+     - 16
+     - 17
+   * - Violations
+     - 78,106
+     - 24,561
+     - 23,374
+     - 2,448
+     - 696
+     - 380
+     - 147
+     - 122
+     - 96
+     - 297
+
+Iterations 5 to 16 took one to three minutes each. Iteration 18 then ran
+for half an hour on a single worker and had reached 40%, and the run was
+stopped after 2 hours 50 minutes. The router writes its routed DEF and
+marker report only at the end, so this run left no routed database and no
+marker positions.
+
+The route stage now ends after 10 iterations and writes a marker report
+every fifth iteration (commits 297b75d and a622e7c), so that what is left
+is read from the markers and mended at its cause. The ECO stage ends its
+own reroute after 16 iterations (f620531).
+
+Failed or unchecked:
+
+- No routed database from this run, and no marker positions.
+- The places of the M2 and M3 violations of the first iterations are not
+  known.
