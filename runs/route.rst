@@ -153,3 +153,78 @@ Failed or unchecked:
 - No routed database from this run, and no marker positions.
 - The places of the M2 and M3 violations of the first iterations are not
   known.
+
+Second pass, RTL of commit fdba145
+----------------------------------
+
+The RTL changes of commit fdba145 (reset synchronizer and register bridge)
+were taken through the same flow in a clean clone, on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 102,165 cells, 15,412 flops (10 of them plain synchronizer flops)
+   * - placement
+     - +6.0 ps, TNS 0 (SS, ideal clocks); 101,342 cells; a capped global
+       route left 4,067 tracks of overflow in 3,503 gcells
+   * - clock tree and repair
+     - setup +12.1 ps, hold -15.3 ps (placement parasitics); 5,423 hold
+       cells, 17 of them in front of SRAM inputs
+   * - global route, no repair
+     - setup -768.4 ps, TNS -179,811 ps, hold -216.3 ps (global-route
+       parasitics); 108,050 cells
+
+The worst path on global-route parasitics has the shape of the first pass:
+the read data of spreading bank 2 reach the engine through a buffer that
+drives 113 fF, with 1,848 ps of slew at its far load, and the SRAM's clock
+arrives 131 ps after the capturing flop's:
+
+::
+
+     830.9  830.9   clock network delay (propagated)
+              64.8    0.0  830.9 ^ u_spread_bank2.u_macro/clk (fakeram_256x128)
+     2  113.2   36.8   49.7 1191.6 v place14227/Y (BUFx6f_ASAP7_75t_L)
+              1847.9  615.9 1807.5 v _123984_/C2 (AO222x2_ASAP7_75t_L)
+                      700.0 1604.0   clock network delay (propagated)
+
+Repair on global-route parasitics
+---------------------------------
+
+The global route of the second pass was repeated in a session of its own on
+4 threads (the same figures, -768.4 ps) and repaired there. repair_design
+inside an incremental global route took 18 minutes:
+
+::
+
+   [INFO RSZ-0034] Found 612 slew violations.
+   [INFO RSZ-0036] Found 14 capacitance violations.
+   [INFO RSZ-0038] Inserted 1037 buffers in 613 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route parasitics
+     - Setup (ps)
+     - TNS (ps)
+     - Slew violations
+   * - before repair
+     - -768.4
+     - -179,854
+     - 1,934
+   * - after repair_design
+     - -358.2
+     - -85,597
+     - 25
+
+repair_timing inside the incremental global route then stopped on its first
+pass:
+
+::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (154, 18) usage=65535 limit=3400
+
+A usage of 65535 is a count that went below zero in the router's
+incremental update, so it is a fault of the tool rather than of the design.
