@@ -18,66 +18,69 @@ made it, and the records are in runs/.
 
 ## Status
 
-Not signed off, and not routed. The figures below come from commit
-b058f37 and later for the RTL, bench and CI, from the placement run of
-commit 62586ec (runs/place.rst) and from the clock-tree run of commit
-e220e56 (runs/cts.rst); runs/README.rst lists every run. The RTL is frozen
-at commit f61c4d0. The flow reaches global routing. Detailed routing stops
-with a crash of the router, so the GDS, the final netlist, SPEF and the
-whole `signoff run` are not made.
+Not signed off, and not yet routed clean. The RTL is frozen at commit
+f61c4d0, with two later changes for review findings (commit fdba145, listed
+in the specification, section RTL freeze). The figures below come from the
+CI run of commit c65739b for the bench, coverage and mutants, from the
+second pass of the flow on the RTL of fdba145 (runs/route.rst,
+runs/signoff.rst) and from earlier runs where named; runs/README.rst lists
+every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput (busy cycles per symbol period) | at most 39,456 | 32,142 (bench FIGURE symbol_cycles) | `signoff run --only bench`, workload run |
 | Strobe to first sample | at most 8 cycles | 3 cycles on every symbol | bench, every run |
-| Testbench | every run BENCH PASS | 11 of 11 runs | `signoff run --only lock,design,bench` |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | `signoff run --only coverage` in CI |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | `signoff run --only mutants` in CI |
+| Testbench | every run BENCH PASS | 11 of 11 runs, 15 of 15 items | `signoff run --only lock,design,bench` |
+| Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | `signoff run --only coverage` in CI |
+| Mutants | 85%, 70% in control | 90% (27 of 30), 75% (15 of 20) | `signoff run --only mutants` in CI |
 | Constraints before routing | clean | lock, placement, exceptions, constrained, sdc pass | `signoff run --early` on the CI placement |
 | Outline | 1.5:1, 52% | 302.13 x 201.42 um core, 1.500, 52.02% | tools/check_floorplan.py in CI |
 | Strap share | M6 at most 20%, M7 at most 30% | 11.9%, 27.5% | tools/check_floorplan.py in CI |
-| Cells | about 50,000 placed (ceiling 100,000) | 101,614 placed, 108,892 after the clock tree and hold repair | runs/place.rst, runs/cts.rst |
-| Setup at SS after placement, 904 ps | | +3.9 ps, TNS 0 (ideal clocks) | runs/place.rst |
-| Setup and hold after the clock tree | | setup +0.7 ps at SS, hold -4.4 ps at FF (placement parasitics) | runs/cts.rst |
+| Cells | about 50,000 placed (ceiling 100,000) | 101,342 placed, 107,935 after the clock tree and hold repair; 92,874 with buffers and ties aside (signoff size) | runs/route.rst, runs/signoff.rst |
+| Setup at SS after placement, 904 ps | | +6.0 ps, TNS 0 (ideal clocks) | runs/route.rst |
+| Setup and hold after the clock tree | | setup +12.1 ps at SS, hold -15.3 ps at FF (placement parasitics) | runs/route.rst |
+| Setup at global route | | -768.4 ps before repair, -358.2 ps after repair_design (SS, global-route parasitics) | runs/route.rst |
 | SLVT share | at most 25% | 0.2% after placement | runs/place.rst |
-| Scan shift | every chain | 9 chains, 15,278 flops, pattern intact (placed netlist) | tools/scan_sim.py |
-| Setup and hold after routing, IR drop, DRC, LVS, stack | the specification's | not run: no routed database | runs/route.rst |
+| Gate simulation, equivalence | every bench run; netlist equal to synthesis | 22 of 22; proved | runs/signoff.rst |
+| Crossings | every crossing listed with its scheme | 7 of 7 | runs/signoff.rst |
+| Scan shift | every chain | 9 chains, 15,278 flops, pattern intact (placed netlist of 62586ec) | tools/scan_sim.py |
+| Setup and hold after routing, IR drop, DRC, LVS, stack | the specification's | not run on a routed database | runs/route.rst |
 
 Closed: the specification, the bit-exact reference model, the full RTL
-(20 modules, all 14 macros, frozen), the self-checking testbench with
-coverage and mutants, the technology set-up, the constraints by mode, the
-flow through the clock tree and global routing, the GDS stage (tested on
-the placed design) and the CI flow through global placement with its checks.
+(20 modules, all 14 macros), the self-checking testbench with coverage and
+mutants, the technology set-up, the constraints by mode, the flow through
+the clock tree and global routing, and the CI flow through global placement
+with its checks. Every case of the second review of the plan is answered
+in doc/design_review.rst (items 12 to 15 and the closing paragraph).
 
 Open:
-- Detailed routing crashes (signal 11 in track assignment) on the globally
-  routed database, so nothing after global routing exists yet
-  (runs/route.rst). A crop of the design shows the cause: the derived
-  seven-metal technology keeps the V9 cut, which has no via of its own,
-  between M7 and the Pad layer. Without V9 or Pad the crop routes. The
-  specification asks for a technology with only M8, M9, V7 and V8 removed,
-  so the route and ECO stages now run the router in a session of its own
-  on a run-time copy of the technology without V9 and Pad (written by
-  tools/route_tech.py), through DEF, and read the routed DEF back with the
-  full technology. On the crop this routes with no violation left; it has
-  not yet run on the full design. The ECO, finishing, GDS and hand-off
-  stages are written but have not run on a routed design.
-- On global-route parasitics, before repair, setup reads -995 ps at SS,
-  from nets detoured around the horizontal congestion in the channels
-  between the spreading block and the IFFT row. The congestion comes from
-  the floorplan (runs/place.rst).
-- The design is 2.2 times the planned size: 108,892 cells after the clock
+- Detailed routing of the full design stalls. The first full route fell
+  from 78,106 violations to 96 in 16 iterations, then rose again, and one
+  iteration ran for over half an hour on a single worker, so the run was
+  stopped without a routed database (runs/route.rst). The route stage now
+  ends after 10 iterations and writes marker reports, so that what is left
+  can be mended at its cause.
+- Timing on global-route parasitics: setup reads -768.4 ps at SS before
+  repair, from nets detoured around the horizontal congestion in the
+  channels between the spreading block and the IFFT row, and SRAM clocks
+  that arrive up to 131 ps after the flops that they feed. repair_design on
+  global-route parasitics takes it to -358.2 ps in 18 minutes.
+  repair_timing inside an incremental global route stops with a router
+  fault (GRT-0229, a usage count of 65535).
+- The rtl check does not prove the netlist equal to the RTL: 502 registers
+  of the RTL and 422 of the netlist find no partner by name, so 7,756
+  register next states stay unproved (runs/signoff.rst). Synthesis must keep
+  every flop's name.
+- The design is about twice the planned size: 107,935 cells after the clock
   tree and hold repair against the plan's 50,000 and the specification's
-  ceiling of 100,000 placed cells.
-- IR drop is not analysed. The drop analysis is configured with the chip
-  grid's feed points on a 30 um pitch (signoff/ultx.power.toml, written by
-  tools/feed_points.py). A sheet estimate of the strap mesh gives about
-  17 mV at average current density against the 10 mV mesh share.
-- The port registers lie within 45 ps of the mean clock arrival before
-  routing only through the branch balancing of the clock-tree stage; this
-  is not yet measured on a routed design.
-- The eleven bench runs take about 43 s under signoff, over the 40 s that
-  keeps gate simulation and mutants quick.
+  ceiling of 100,000 placed cells (signoff's own size check, buffers and
+  ties aside, passes at 92,874).
+- IR drop is not analysed; signoff's power and ir checks need a routed
+  database. A sheet estimate of the strap mesh gives about 17 mV at average
+  current density against the 10 mV mesh share.
+- Port-register skew, clock slew at TT and the own clock check are not yet
+  measured on a routed design, and the scan shift has not run on the final
+  netlist.
 - signoff/pending lists these misses.
 
 ## Test command
