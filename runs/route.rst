@@ -228,3 +228,52 @@ pass:
 
 A usage of 65535 is a count that went below zero in the router's
 incremental update, so it is a fault of the tool rather than of the design.
+
+Detailed route of the second pass
+---------------------------------
+
+The route stage with the settings of commit a622e7c (10 iterations, a
+marker report every fifth) ran on the global route of the second pass, on
+8 threads, in 95 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 7
+     - 9
+   * - Violations
+     - 78,277
+     - 23,922
+     - 22,057
+     - 2,251
+     - 331
+     - 244
+     - 158
+     - 107
+
+The 107 violations left are 72 shorts and 34 spacing violations on M3 and
+one on M2, and 106 of them are between a signal wire and a supply shape:
+
+::
+
+   violation type: Short
+           srcs: net:VSS net:_039877_
+           bbox = (154.5480, 89.0830) - (154.5660, 89.1170) on Layer M3
+
+They gather in 40 um just north of the IFFT row between x = 140 and 180 um,
+over the back-to-back pair of banks 4 and 1, where the macros' top-end
+pins meet the engine. The supply shapes on M3 are the pads of the stacks
+that join every M1 rail to the M7 strap above it: 14,960 stacks a net,
+each seven cuts and 0.544 um wide on M2 to M5. Under each M7 strap they
+form a column of pads that blocks four to five of the 17.8 M3 tracks in
+each 2.56 um, so about a quarter of M3. The 331 markers of iteration 5
+gather in the same place and are also mostly M3 shorts (199) and spacing.
+Narrower stacks (fewer cut columns) or fewer of them would free M3, at some
+cost in drop, and are the next change to judge at global route.
