@@ -12,7 +12,7 @@ from checklib import CheckError, result, run
 UNIT = re.compile(r"^ (\w+) ([0-9.]*)([a-zA-Z]*)$")
 CLOCK = re.compile(r"^clock (\S+) period ([-0-9.eE+]+) propagated ([01]) registers (\d+)$")
 SKEW = re.compile(r"^ *(-?[0-9.]+) (setup|hold) skew$")
-SKEW_DETAIL = re.compile(r"^ *-?[0-9.]+ ((source|target) latency \S+ [\^v]|CRPR)$")
+SKEW_DETAIL = re.compile(r"^ *-?[0-9.]+ ((source|target) latency \S+ [\^v]|CRPR|clock uncertainty)$")
 ARRIVAL = re.compile(r"^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$")
 SCALE = {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6, "s": 1e12}
 

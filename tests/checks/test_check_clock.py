@@ -12,6 +12,7 @@ read_liberty -corner ff {nldm}/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib
 read_verilog {netlist}
 link_design top
 create_clock -name core_clk -period 904 [get_ports clk]
+{uncertainty}
 {propagate}
 source {script}
 """
@@ -37,11 +38,12 @@ def tree(levels, late):
     return "\n".join(lines) + "\n"
 
 
-def report(tmp_path, name, netlist, propagate=True):
+def report(tmp_path, name, netlist, propagate=True, uncertainty=False):
     (tmp_path / ("%s.v" % name)).write_text(netlist)
     script = tmp_path / ("%s.tcl" % name)
     script.write_text(LOAD.format(nldm=NLDM, netlist=tmp_path / ("%s.v" % name), script=os.path.join(ROOT, "tools", "check_clock.tcl"),
-                                  propagate="set_propagated_clock [all_clocks]" if propagate else ""))
+                                  propagate="set_propagated_clock [all_clocks]" if propagate else "",
+                                  uncertainty="set_clock_uncertainty 27 [all_clocks]" if uncertainty else ""))
     process = subprocess.run(["sta", "-no_splash", "-exit", str(script)], capture_output=True, text=True, timeout=120)
     assert process.returncode == 0, process.stdout + process.stderr
     path = tmp_path / ("%s.rpt" % name)
@@ -75,3 +77,15 @@ def test_ideal_clock_and_cut_report_fail(tool, tmp_path):
     path = report(tmp_path, "cut", tree(3, 0))
     path.write_text("\n".join(path.read_text().splitlines()[:30]) + "\n")
     assert tool("check_clock.py", path).code != 0
+
+
+def test_uncertainty_line_is_read(tool, tmp_path):
+    path = report(tmp_path, "uncertain", tree(3, 0), uncertainty=True)
+    assert "clock uncertainty" in path.read_text()
+    run = tool("check_clock.py", path)
+    assert run.code == 0, run.output
+    # any other line in the skew section still stops the check
+    path.write_text(path.read_text().replace("clock uncertainty", "clock jitter"))
+    run = tool("check_clock.py", path)
+    assert run.code != 0
+    assert [line for line in run.line("FAIL") if "not understood" in line]
