@@ -137,3 +137,23 @@ named run only; the records beside this table give the tool's own lines.
      - not routed
      - 108,050 cells
      - route.rst
+   * - global-route repair, second pass
+     - fdba145, repair in a session of its own
+     - global route with repair_design and repair_timing
+     - -147.7 (SS, global-route parasitics)
+     - -1,414
+     - -221.1 ps (FF, not repaired)
+     - not recorded
+     - not routed
+     - 116,810 cells with taps
+     - route.rst
+   * - detailed route, second pass
+     - fdba145, route settings of a622e7c
+     - detailed route (10 iterations) and finish, ECO skipped
+     - -587.2 (SS, extracted, no repair after the tree)
+     - -126,110
+     - -184.8 ps (FF)
+     - none left by global route
+     - 107 router violations (106 on M3 at rail stacks)
+     - 108,050 cells before taps and fill
+     - route.rst, signoff.rst

@@ -228,6 +228,37 @@ pass:
 
 A usage of 65535 is a count that went below zero in the router's
 incremental update, so it is a fault of the tool rather than of the design.
+Run again from the start, with repair_design as before and repair_timing on
+the global-route parasitics alone (no incremental route around it), the
+repair took 53 minutes on one thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route parasitics
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells
+   * - before repair
+     - -768.4
+     - -179,854
+     - -216.3
+     - 115,550
+   * - after repair_design
+     - -358.2
+     - -85,597
+     - -216.3
+     - 116,587
+   * - after repair_timing
+     - -147.7
+     - -1,414
+     - -221.1
+     - 116,810
+
+(The cell counts here include taps.) Setup repair at global route thus
+removes almost all of the total negative slack in about 70 minutes, and is
+the next change to the global-route stage, with hold repaired after it.
 
 Detailed route of the second pass
 ---------------------------------
@@ -277,3 +308,17 @@ each 2.56 um, so about a quarter of M3. The 331 markers of iteration 5
 gather in the same place and are also mostly M3 shorts (199) and spacing.
 Narrower stacks (fewer cut columns) or fewer of them would free M3, at some
 cost in drop, and are the next change to judge at global route.
+
+The routed database went through the finishing stage with the ECO stage
+skipped (its database is a copy of the routed one), to measure the routed
+design. On extracted parasitics, without any repair after the clock tree:
+
+::
+
+   worst setup slack -587.2 ps, total -126110.2 ps (SS and FF, extracted)
+   worst hold slack -184.8 ps, total -75953.5 ps
+   cells 108050 without taps and fill, utilization 55.96% with macros and taps
+
+The worst path is the one of the global route, now 1,528 ps of slew at the
+far load of the 111 fF read-data net. The picture of the routed design is
+runs/route.png.

@@ -10,7 +10,7 @@ multipliers serves both transforms. The block runs at 1105.92 MHz (904 ps) and
 is implemented flat on the seven-metal ASAP7 stack (M1 to M7) with 14 SRAM
 macros.
 
-![placed design of commit 62586ec](runs/place.png)
+![routed design of the second pass, RTL of commit fdba145](runs/route.png)
 
 The specification is in doc/ (start with doc/specification.rst; the ports and
 registers are in doc/interface.rst). Every figure below names the run that
@@ -18,13 +18,14 @@ made it, and the records are in runs/.
 
 ## Status
 
-Not signed off, and not yet routed clean. The RTL is frozen at commit
-f61c4d0, with two later changes for review findings (commit fdba145, listed
-in the specification, section RTL freeze). The figures below come from the
-CI run of commit c65739b for the bench, coverage and mutants, from the
-second pass of the flow on the RTL of fdba145 (runs/route.rst,
-runs/signoff.rst) and from earlier runs where named; runs/README.rst lists
-every run.
+Not signed off. The full design is routed (second pass, RTL of commit
+fdba145, route settings of a622e7c), with 107 router violations left and
+no repair after the clock tree, and streamed to GDS. The RTL is frozen at
+commit f61c4d0, with two later changes for review findings (fdba145,
+listed in the specification, section RTL freeze). The figures below come
+from the CI run of commit c65739b for the bench, coverage and mutants, and
+from the second pass for the layout (runs/route.rst, runs/signoff.rst);
+runs/README.rst lists every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -34,54 +35,54 @@ every run.
 | Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | `signoff run --only coverage` in CI |
 | Mutants | 85%, 70% in control | 90% (27 of 30), 75% (15 of 20) | `signoff run --only mutants` in CI |
 | Constraints before routing | clean | lock, placement, exceptions, constrained, sdc pass | `signoff run --early` on the CI placement |
-| Outline | 1.5:1, 52% | 302.13 x 201.42 um core, 1.500, 52.02% | tools/check_floorplan.py in CI |
-| Strap share | M6 at most 20%, M7 at most 30% | 11.9%, 27.5% | tools/check_floorplan.py in CI |
-| Cells | about 50,000 placed (ceiling 100,000) | 101,342 placed, 107,935 after the clock tree and hold repair; 92,874 with buffers and ties aside (signoff size) | runs/route.rst, runs/signoff.rst |
-| Setup at SS after placement, 904 ps | | +6.0 ps, TNS 0 (ideal clocks) | runs/route.rst |
-| Setup and hold after the clock tree | | setup +12.1 ps at SS, hold -15.3 ps at FF (placement parasitics) | runs/route.rst |
-| Setup at global route | | -768.4 ps before repair, -358.2 ps after repair_design (SS, global-route parasitics) | runs/route.rst |
-| SLVT share | at most 25% | 0.2% after placement | runs/place.rst |
+| Outline | 1.5:1, 52% | 302.13 x 201.42 um core, 1.500, 52.02% | tools/check_outline.py, CI |
+| Strap share | M6 at most 20%, M7 at most 30% | 17.9%, 28.1% (routed) | tools/check_straps.py |
+| Stack | nothing on M8, M9, V7, V8 | 0 shapes | tools/check_stack.py on the GDS |
+| SLVT share | at most 25% | 0.6% (routed) | tools/check_vt.py |
+| Cells | about 50,000 placed (ceiling 100,000) | 108,050 routed; 92,874 with buffers and ties aside (signoff size) | runs/route.rst, runs/signoff.rst |
+| Setup at SS, 904 ps | met | -587.2 ps, TNS -126 ns (routed, extracted, no repair after the tree); -147.7 ps at global route after repair | runs/route.rst |
+| Hold at FF | met | -184.8 ps (routed, no repair after the tree) | runs/route.rst |
+| Clock tree | skew within 5% of the period, insertion at most 350 ps | core_clk 469 ps of skew and 961 ps of insertion at SS | tools/check_clock.py |
+| Routing, DRC, LVS | clean | 69 supply-to-signal shorts on M3 (routing), LVS 6 of 7 items (2 supply shorts) | runs/signoff.rst |
 | Gate simulation, equivalence | every bench run; netlist equal to synthesis | 22 of 22; proved | runs/signoff.rst |
 | Crossings | every crossing listed with its scheme | 7 of 7 | runs/signoff.rst |
 | Scan shift | every chain | 9 chains, 15,278 flops, pattern intact (placed netlist of 62586ec) | tools/scan_sim.py |
-| Setup and hold after routing, IR drop, DRC, LVS, stack | the specification's | not run on a routed database | runs/route.rst |
+| IR drop | 3% | not yet read | runs/signoff.rst |
 
 Closed: the specification, the bit-exact reference model, the full RTL
 (20 modules, all 14 macros), the self-checking testbench with coverage and
-mutants, the technology set-up, the constraints by mode, the flow through
-the clock tree and global routing, and the CI flow through global placement
-with its checks. Every case of the second review of the plan is answered
-in doc/design_review.rst (items 12 to 15 and the closing paragraph).
+mutants, the technology set-up, the constraints by mode, the flow from
+synthesis to GDS with its own checks, and the CI flow through global
+placement. Every case of the second review of the plan is answered in
+doc/design_review.rst (items 12 to 15 and the closing paragraph).
 
 Open:
-- Detailed routing of the full design stalls. The first full route fell
-  from 78,106 violations to 96 in 16 iterations, then rose again, and one
-  iteration ran for over half an hour on a single worker, so the run was
-  stopped without a routed database (runs/route.rst). The route stage now
-  ends after 10 iterations and writes marker reports, so that what is left
-  can be mended at its cause.
-- Timing on global-route parasitics: setup reads -768.4 ps at SS before
-  repair, from nets detoured around the horizontal congestion in the
-  channels between the spreading block and the IFFT row, and SRAM clocks
-  that arrive up to 131 ps after the flops that they feed. repair_design on
-  global-route parasitics takes it to -358.2 ps in 18 minutes.
-  repair_timing inside an incremental global route stops with a router
-  fault (GRT-0229, a usage count of 65535).
-- The rtl check does not prove the netlist equal to the RTL: 502 registers
-  of the RTL and 422 of the netlist find no partner by name, so 7,756
-  register next states stay unproved (runs/signoff.rst). Synthesis must keep
-  every flop's name.
-- The design is about twice the planned size: 107,935 cells after the clock
-  tree and hold repair against the plan's 50,000 and the specification's
-  ceiling of 100,000 placed cells (signoff's own size check, buffers and
-  ties aside, passes at 92,874).
-- IR drop is not analysed; signoff's power and ir checks need a routed
-  database. A sheet estimate of the strap mesh gives about 17 mV at average
-  current density against the 10 mV mesh share.
-- Port-register skew, clock slew at TT and the own clock check are not yet
-  measured on a routed design, and the scan shift has not run on the final
-  netlist.
-- signoff/pending lists these misses.
+- The routed design is not clean. The router leaves about a hundred
+  violations after 10 iterations, almost all M3 shorts and spacing between
+  signal wires and the pads of the stacks that join every M1 rail to the
+  M7 strap above it. These stacks are seven cuts wide and block about a
+  quarter of M3 under the straps, and the misses gather north of the IFFT
+  row (runs/route.rst). Narrower or fewer stacks are the next change.
+- Timing: the routed design reads -587 ps of setup and -185 ps of hold,
+  because nothing was repaired after the clock tree. The long nets between
+  the spreading block and the engine are detoured around the congested
+  channels, and SRAM clocks arrive up to 131 ps after the flops that they
+  feed. Repair at global route (repair_design, then repair_timing on the
+  global-route parasitics) reached -147.7 ps and a TNS of -1.4 ns in about
+  70 minutes, and goes into the global-route stage next. repair_timing
+  inside an incremental global route stops with a router fault (GRT-0229).
+- The ECO stage has not run on a routed database: the second pass went
+  from the route straight to finishing.
+- The clock tree misses the own check: 961 ps of insertion at SS against
+  350 ps, and the skew figure of 469 ps counts the clock gates' inputs.
+- The rtl check does not prove the netlist equal to the RTL, because 502
+  registers of the RTL and 422 of the netlist find no partner by name
+  (runs/signoff.rst). Synthesis must keep every flop's name.
+- The design is about twice the planned size: 108,050 cells against the
+  plan's 50,000 and the specification's ceiling of 100,000 placed cells
+  (signoff's own size check, buffers and ties aside, passes at 92,874).
+- signoff/pending lists these misses. No whole `signoff run` has been made
+  on one routed database; runs/signoff.rst gives the checks that ran.
 
 ## Test command
 
