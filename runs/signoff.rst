@@ -70,3 +70,55 @@ from its output wire before mapping), which reruns the whole flow.
 Not run here: the checks that need routing (routing, antenna, drc, lvs,
 parasitics, slack, clocks, electrical, corners, power, ir), and those that
 CI runs (design, bench, coverage, mutants).
+
+Sign-off on the routed second pass
+==================================
+
+The routed second pass (route settings of a622e7c, ECO stage skipped, see
+runs/route.rst) was checked in a clone of commit df6269c, with its final
+database, GDS, synthesized netlist and feed-point file, in two runs side by
+side:
+
+::
+
+   signoff run signoff/ultx.toml --only placement,routing,antenna,parasitics,slack,clocks,electrical,corners,power,ir,sdc,constrained,exceptions -j 6
+   signoff run signoff/ultx.toml --only drc,lvs,rebuilt -j 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement
+     - pass, 4 of 4
+   * - antenna
+     - not applicable, the kit has no antenna rules
+   * - parasitics
+     - pass, 3 of 3
+   * - corners
+     - pass, 11 of 11
+   * - rebuilt
+     - pass, the feed points written by the flow equal the committed ones
+   * - routing
+     - fail, 4 of 6: 69 shorts between VSS or VDD and signal wires on M3
+   * - lvs
+     - fail, 6 of 7: two supply-to-signal shorts
+   * - slack
+     - fail, 27 of 36: setup -727 ps at SS, -566 ps at TT, -491 ps at FF;
+       hold -204 ps at SS, -208 ps at TT, -211 ps at FF
+   * - electrical
+     - fail, 1 of 13: 2,510 pins over the slew limit at SS, 19 over their
+       capacitance limit
+
+The worst setup path is the one of the flow's own report, from the read
+data of spreading bank 2 to the engine:
+
+::
+
+   fail setup/func/SS: -0.72709 ns (at least 0), u_spread_bank2.u_macro/rd_out[107] to u_pe.bank_word[3][11]$_DFFE_PP_/D; 1976 of 32394 endpoints miss, by 216.4 ns in all
+   fail hold/func/FF: -0.2112 ns (at least 0), u_seq.u_transform.pe_radix[2]$_SDFFE_PN0P_/QN to u_pe.pair_s1[1]$_DFF_P_/D; 1681 of 32388 endpoints miss, by 96.43 ns in all
+   fail slew/func/SS: 2510 pins over; worst _123984_/C2 1.834 ns (at most 0.32), _150556_/A2 1.659 ns (at most 0.32)
+
+The shorts are the router's violations at the rail stacks (runs/route.rst),
+and the timing and electrical misses are those of a design with no repair
+after the clock tree, so both are expected of this database.
