@@ -139,9 +139,9 @@ named run only; the records beside this table give the tool's own lines.
      - route.rst
    * - global-route repair, second pass
      - fdba145, repair in a session of its own
-     - global route with repair_design and repair_timing
-     - -147.7 (SS, global-route parasitics)
-     - -1,414
+     - global route with repair_design and repair_timing, then routed again
+     - -147.7 before the new global route, -898.2 after it (SS, global-route parasitics)
+     - -1,414 before, -53,348 after
      - -221.1 ps (FF, not repaired)
      - not recorded
      - not routed

@@ -256,9 +256,18 @@ repair took 53 minutes on one thread:
      - -221.1
      - 116,810
 
-(The cell counts here include taps.) Setup repair at global route thus
-removes almost all of the total negative slack in about 70 minutes, and is
-the next change to the global-route stage, with hold repaired after it.
+(The cell counts here include taps.) The figures after repair_timing rest
+on the global route from before it, since the repaired nets were not routed
+again. A full global route after the repair (16 minutes) undid most of it:
+
+::
+
+   after reroute 2: setup -898.2 tns -53348 hold -223.6 slew 631 cap 2 cells 116810
+
+The router detours the long nets again, so a repair on global-route
+parasitics holds only inside an incremental global route, which stops with
+GRT-0229. The detours themselves, and the M3 blockage by the rail stacks
+that may cause them, are therefore the cause to remove first.
 
 Detailed route of the second pass
 ---------------------------------

@@ -40,7 +40,7 @@ runs/README.rst lists every run.
 | Stack | nothing on M8, M9, V7, V8 | 0 shapes | tools/check_stack.py on the GDS |
 | SLVT share | at most 25% | 0.6% (routed) | tools/check_vt.py |
 | Cells | about 50,000 placed (ceiling 100,000) | 108,050 routed; 92,874 with buffers and ties aside (signoff size) | runs/route.rst, runs/signoff.rst |
-| Setup at SS, 904 ps | met | -587.2 ps, TNS -126 ns (routed, extracted, no repair after the tree); -147.7 ps at global route after repair | runs/route.rst |
+| Setup at SS, 904 ps | met | -587.2 ps, TNS -126 ns (routed, extracted, no repair after the tree); signoff reads -727 ps | runs/route.rst, runs/signoff.rst |
 | Hold at FF | met | -184.8 ps (routed, no repair after the tree) | runs/route.rst |
 | Clock tree | skew within 5% of the period, insertion at most 350 ps | core_clk 469 ps of skew and 961 ps of insertion at SS | tools/check_clock.py |
 | Routing, DRC, LVS | clean | 69 supply-to-signal shorts on M3 (routing), LVS 6 of 7 items (2 supply shorts) | runs/signoff.rst |
@@ -68,9 +68,10 @@ Open:
   the spreading block and the engine are detoured around the congested
   channels, and SRAM clocks arrive up to 131 ps after the flops that they
   feed. Repair at global route (repair_design, then repair_timing on the
-  global-route parasitics) reached -147.7 ps and a TNS of -1.4 ns in about
-  70 minutes, and goes into the global-route stage next. repair_timing
-  inside an incremental global route stops with a router fault (GRT-0229).
+  global-route parasitics) read -147.7 ps and a TNS of -1.4 ns, but a new
+  global route after it detoured the nets again (-898 ps), and
+  repair_timing inside an incremental global route stops with a router
+  fault (GRT-0229). The congestion behind the detours comes first.
 - The ECO stage has not run on a routed database: the second pass went
   from the route straight to finishing.
 - The clock tree misses the own check: 961 ps of insertion at SS against
