@@ -109,6 +109,14 @@ side:
    * - electrical
      - fail, 1 of 13: 2,510 pins over the slew limit at SS, 19 over their
        capacitance limit
+   * - power
+     - pass, 4 of 4 (estimate: the SRAM power is what their views state)
+   * - sdc, constrained, exceptions
+     - pass, 21 of 21, 19 of 19, 3 of 3
+   * - clocks
+     - fail, 11 of 16: port registers up to 212 ps from the mean arrival
+       at SS against 45.2 ps, and 23 clock pins over the 60 ps slew limit
+       at TT (223 ps)
 
 The worst setup path is the one of the flow's own report, from the read
 data of spreading bank 2 to the engine:
@@ -118,7 +126,19 @@ data of spreading bank 2 to the engine:
    fail setup/func/SS: -0.72709 ns (at least 0), u_spread_bank2.u_macro/rd_out[107] to u_pe.bank_word[3][11]$_DFFE_PP_/D; 1976 of 32394 endpoints miss, by 216.4 ns in all
    fail hold/func/FF: -0.2112 ns (at least 0), u_seq.u_transform.pe_radix[2]$_SDFFE_PN0P_/QN to u_pe.pair_s1[1]$_DFF_P_/D; 1681 of 32388 endpoints miss, by 96.43 ns in all
    fail slew/func/SS: 2510 pins over; worst _123984_/C2 1.834 ns (at most 0.32), _150556_/A2 1.659 ns (at most 0.32)
+   fail port_skew/func/SS/core_clk: 0.21188 ns (at most 0.0452), u_pe.bank_word[1][104]$_DFFE_PP_/CLK at 0.8817, mean 0.6699; 18 of 103 port registers over
+   fail slew/func/TT: 223.27 ps (at most 60), u_seq.u_transform.u_agu_spread.part_i2[5]$_DFF_P_/CLK; 23 of 15289 pins over
 
 The shorts are the router's violations at the rail stacks (runs/route.rst),
 and the timing and electrical misses are those of a design with no repair
 after the clock tree, so both are expected of this database.
+
+The port-register spread and the clock slew come from the routed clock
+nets, which the clock-tree stage balanced on placement parasitics only.
+
+The project's own checks ran on the same database: the stack check (no
+shape on M8, M9, V7 or V8), the strap shares (M6 17.9%, M7 28.1%), the Vt
+mix (0.6% SLVT), the outline, the floorplan and scan check, the scan shift
+through all nine chains of the final netlist and the four-state reset
+simulation pass. The clock check fails: core_clk has 961 ps of insertion
+delay at SS against 350 ps.

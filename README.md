@@ -42,11 +42,11 @@ runs/README.rst lists every run.
 | Cells | about 50,000 placed (ceiling 100,000) | 108,050 routed; 92,874 with buffers and ties aside (signoff size) | runs/route.rst, runs/signoff.rst |
 | Setup at SS, 904 ps | met | -587.2 ps, TNS -126 ns (routed, extracted, no repair after the tree); signoff reads -727 ps | runs/route.rst, runs/signoff.rst |
 | Hold at FF | met | -184.8 ps (routed, no repair after the tree) | runs/route.rst |
-| Clock tree | skew within 5% of the period, insertion at most 350 ps | core_clk 469 ps of skew and 961 ps of insertion at SS | tools/check_clock.py |
+| Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT, insertion at most 350 ps | 212 ps, 223 ps on 23 pins, 961 ps at SS | signoff clocks, tools/check_clock.py |
 | Routing, DRC, LVS | clean | 69 supply-to-signal shorts on M3 (routing), LVS 6 of 7 items (2 supply shorts) | runs/signoff.rst |
 | Gate simulation, equivalence | every bench run; netlist equal to synthesis | 22 of 22; proved | runs/signoff.rst |
 | Crossings | every crossing listed with its scheme | 7 of 7 | runs/signoff.rst |
-| Scan shift | every chain | 9 chains, 15,278 flops, pattern intact (placed netlist of 62586ec) | tools/scan_sim.py |
+| Scan shift | every chain | 9 chains, 15,279 flops, pattern intact (final netlist of the routed second pass) | tools/scan_sim.py |
 | IR drop | 3% | not yet read | runs/signoff.rst |
 
 Closed: the specification, the bit-exact reference model, the full RTL
