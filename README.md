@@ -74,8 +74,11 @@ Open:
   fault (GRT-0229). The congestion behind the detours comes first.
 - The ECO stage has not run on a routed database: the second pass went
   from the route straight to finishing.
-- The clock tree misses the own check: 961 ps of insertion at SS against
-  350 ps, and the skew figure of 469 ps counts the clock gates' inputs.
+- The clock tree misses its limits on the routed design: port registers
+  up to 212 ps from the mean arrival (45.2 ps allowed), 23 clock pins at
+  223 ps of slew at TT (60 ps allowed) and 961 ps of insertion at SS
+  (350 ps allowed). The tree was balanced on placement parasitics only.
+- IR drop has not been read yet on the routed design.
 - The rtl check does not prove the netlist equal to the RTL, because 502
   registers of the RTL and 422 of the netlist find no partner by name
   (runs/signoff.rst). Synthesis must keep every flop's name.
