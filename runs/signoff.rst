@@ -100,7 +100,11 @@ side:
    * - rebuilt
      - pass, the feed points written by the flow equal the committed ones
    * - routing
-     - fail, 4 of 6: 69 shorts between VSS or VDD and signal wires on M3
+     - fail, 4 of 6: 69 shorts between VSS or VDD and signal wires on M3,
+       and the rules item could not run (below)
+   * - ir
+     - fail, 0 of 2: static drop 22.9% on VSS (160 mV at spreading bank 1)
+       and 10.2% on VDD (71.4 mV at IFFT bank 1), against 3%
    * - lvs
      - fail, 6 of 7: two supply-to-signal shorts
    * - slack
@@ -142,3 +146,29 @@ mix (0.6% SLVT), the outline, the floorplan and scan check, the scan shift
 through all nine chains of the final netlist and the four-state reset
 simulation pass. The clock check fails: core_clk has 961 ps of insertion
 delay at SS against 350 ps.
+
+The routing check's rules item runs the detailed router's checker on the
+technology of the database, and stopped:
+
+::
+
+   rules error openroad exited with 1: [ERROR DRT-0233] V9 does not have any vias.
+
+This is the fault that stopped the flow's own first detailed route
+(runs/route.rst). The specification keeps V9 and Pad when M8 and M9 are
+removed, so the command cannot check the rules on this technology. The item
+stays open as a tool row in the pending list, and the flow's detailed route
+on the run-time copy without V9 and Pad, with its marker report, stands in.
+
+The drop analysis fed both supplies at the chip grid's 30 um points
+(signoff/ultx.power.toml, 77 VDD and 70 VSS points). The worst drop lies at
+two SRAM macros in the lower half of the core, where the macros' supply
+bars join the M7 straps through V4 to V6 only:
+
+::
+
+   fail drop/VDD: 10.204 % (at most 3), 71.4 mV at u_ifft_bank1.u_macro (164.33, 44.064)
+   fail drop/VSS: 22.875 % (at most 3), 160 mV at u_spread_bank1.u_macro (98.17, 44.064)
+
+The power figure is 134.8 mW, an estimate since the SRAMs' power is only
+what their views state.

@@ -43,11 +43,11 @@ runs/README.rst lists every run.
 | Setup at SS, 904 ps | met | -587.2 ps, TNS -126 ns (routed, extracted, no repair after the tree); signoff reads -727 ps | runs/route.rst, runs/signoff.rst |
 | Hold at FF | met | -184.8 ps (routed, no repair after the tree) | runs/route.rst |
 | Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT, insertion at most 350 ps | 212 ps, 223 ps on 23 pins, 961 ps at SS | signoff clocks, tools/check_clock.py |
-| Routing, DRC, LVS | clean | 69 supply-to-signal shorts on M3 (routing), LVS 6 of 7 items (2 supply shorts) | runs/signoff.rst |
+| Routing, DRC, LVS | clean | 69 supply-to-signal shorts on M3 (routing; its rules item cannot run on the seven-metal technology), LVS 6 of 7 items (2 supply shorts) | runs/signoff.rst |
 | Gate simulation, equivalence | every bench run; netlist equal to synthesis | 22 of 22; proved | runs/signoff.rst |
 | Crossings | every crossing listed with its scheme | 7 of 7 | runs/signoff.rst |
 | Scan shift | every chain | 9 chains, 15,279 flops, pattern intact (final netlist of the routed second pass) | tools/scan_sim.py |
-| IR drop | 3% | not yet read | runs/signoff.rst |
+| IR drop | 3% | 22.9% on VSS (160 mV), 10.2% on VDD (71 mV), both at SRAM macros | signoff ir, runs/signoff.rst |
 
 Closed: the specification, the bit-exact reference model, the full RTL
 (20 modules, all 14 macros), the self-checking testbench with coverage and
@@ -78,7 +78,12 @@ Open:
   up to 212 ps from the mean arrival (45.2 ps allowed), 23 clock pins at
   223 ps of slew at TT (60 ps allowed) and 961 ps of insertion at SS
   (350 ps allowed). The tree was balanced on placement parasitics only.
-- IR drop has not been read yet on the routed design.
+- IR drop is 22.9% on VSS and 10.2% on VDD against 3%, worst at SRAM
+  macros, whose supply bars join the straps through V4 to V6 only.
+- signoff's routing rules item stops on the seven-metal technology
+  (DRT-0233, V9 without vias), the same fault that the flow avoids by
+  routing on a run-time copy without V9 and Pad; it is a tool row in
+  signoff/pending, and the flow's own marker report stands in.
 - The rtl check does not prove the netlist equal to the RTL, because 502
   registers of the RTL and 422 of the netlist find no partner by name
   (runs/signoff.rst). Synthesis must keep every flop's name.
