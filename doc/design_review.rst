@@ -134,8 +134,9 @@ not exist yet or has not been run.
        allowance is given item by item (specification, section Size plan).
      - Hold repair at FF after the clock tree of commit e220e56 put 128 hold
        buffers in front of 128 SRAM input pins (runs/cts.rst), with the SRAM
-       clocks on the register tree and the HB cells allowed. Still to be
-       read again on the routed design
+       clocks on the register tree and the HB cells allowed; the second
+       pass on the RTL of fdba145 put 17 there (runs/route.rst). Not yet
+       read after a repair on the routed design
    * - 12
      - The reset synchronizer was cleared asynchronously, so port_rst_n fell
        at any phase of the clock and reached the D inputs of the port
