@@ -107,6 +107,9 @@ side:
        and 10.2% on VDD (71.4 mV at IFFT bank 1), against 3%
    * - lvs
      - fail, 6 of 7: two supply-to-signal shorts
+   * - drc
+     - fail, 3 of 5: V6.S.1-2-3 (14,059 markers) and V1.S.3 (149), on 131
+       of the die's 651 windows
    * - slack
      - fail, 27 of 36: setup -727 ps at SS, -566 ps at TT, -491 ps at FF;
        hold -204 ps at SS, -208 ps at TT, -211 ps at FF
@@ -172,3 +175,18 @@ bars join the M7 straps through V4 to V6 only:
 
 The power figure is 134.8 mW, an estimate since the SRAMs' power is only
 what their views state.
+
+The DRC deck ran on 131 windows in 37 minutes. The GDS holds every wire,
+via and cell of the database. Two rules fail that stock blocks keep:
+
+::
+
+   fail rule/V6.S.1-2-3: 14059 of 'Min. spacing between V6 : 45nm' at (177.31, 93.30) in ultx, (175.07, 96.24) in ultx, (177.71, 97.33) in ultx and 14056 more
+   fail rule/V1.S.3: 149 of 'Min. corner-to-corner spacing between two V1 instances—both without a 5 nm M2 end-cap : 30nm' at (175.24, 91.28) in ultx, (172.18, 96.37) in ultx, (215.70, 89.66) in ultx and 146 more
+
+The V6 markers are single cuts of the grid's M6-to-M7 arrays. The M6
+straps run as pairs of thin wires on neighbouring tracks, and each wire
+gets its own row of V6 cuts, so the rows of a pair stand 64 nm apart
+centre to centre with 32 nm cuts: 32 nm of spacing against 45 nm. One row
+of cuts for each pair, or a wider cut pitch across the pair, removes them.
+The V1 markers lie in the congested area north of the IFFT row.

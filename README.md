@@ -43,7 +43,7 @@ runs/README.rst lists every run.
 | Setup at SS, 904 ps | met | -587.2 ps, TNS -126 ns (routed, extracted, no repair after the tree); signoff reads -727 ps | runs/route.rst, runs/signoff.rst |
 | Hold at FF | met | -184.8 ps (routed, no repair after the tree) | runs/route.rst |
 | Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT, insertion at most 350 ps | 212 ps, 223 ps on 23 pins, 961 ps at SS | signoff clocks, tools/check_clock.py |
-| Routing, DRC, LVS | clean | 69 supply-to-signal shorts on M3 (routing; its rules item cannot run on the seven-metal technology), LVS 6 of 7 items (2 supply shorts) | runs/signoff.rst |
+| Routing, DRC, LVS | clean | 69 supply-to-signal shorts on M3 (routing; its rules item cannot run on the seven-metal technology); DRC V6 spacing 14,059 and V1 corner spacing 149; LVS 6 of 7 items (2 supply shorts) | runs/signoff.rst |
 | Gate simulation, equivalence | every bench run; netlist equal to synthesis | 22 of 22; proved | runs/signoff.rst |
 | Crossings | every crossing listed with its scheme | 7 of 7 | runs/signoff.rst |
 | Scan shift | every chain | 9 chains, 15,279 flops, pattern intact (final netlist of the routed second pass) | tools/scan_sim.py |
@@ -78,6 +78,9 @@ Open:
   up to 212 ps from the mean arrival (45.2 ps allowed), 23 clock pins at
   223 ps of slew at TT (60 ps allowed) and 961 ps of insertion at SS
   (350 ps allowed). The tree was balanced on placement parasitics only.
+- DRC: the grid's M6-to-M7 cut rows of each pair of thin M6 straps stand
+  64 nm apart and break V6 spacing 14,059 times; 149 V1 corner-spacing
+  markers lie in the congested area.
 - IR drop is 22.9% on VSS and 10.2% on VDD against 3%, worst at SRAM
   macros, whose supply bars join the straps through V4 to V6 only.
 - signoff's routing rules item stops on the seven-metal technology
