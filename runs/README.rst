@@ -154,6 +154,6 @@ named run only; the records beside this table give the tool's own lines.
      - -126,110
      - -184.8 ps (FF)
      - none left by global route
-     - 107 router violations (106 on M3 at rail stacks)
+     - 107 router violations (106 on M3 at rail stacks); signoff drc V6.S 14,059, V1.S.3 149
      - 108,050 cells before taps and fill
      - route.rst, signoff.rst
