@@ -41,6 +41,7 @@ set strap_pitch(M7) 5.12
 set strap_share_limit(M6) 0.20
 set strap_share_limit(M7) 0.30
 set v6_cut_pitch 0.08
+set rail_stack_columns 2
 
 # routing layers
 set signal_layers M2-M7

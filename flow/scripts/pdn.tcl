@@ -22,7 +22,8 @@ add_pdn_stripe -grid core -layer M7 -width $strap_width(M7) -pitch $strap_pitch(
 # M6 straps are pairs of minimum-width wires on neighbouring M6 tracks, kept clear of the
 # rails, because pdngen stacks to no rail under or right beside an M6 strap, and a wider strap
 # between two rails breaks the spacing to their stacks. The pattern of rails and tracks
-# repeats every period.
+# repeats every period. Each pair holds one VDD and one VSS wire: their V6 cuts then sit under
+# different M7 straps, since two rows of cuts 64 nm apart break the V6 spacing.
 set m6_layer [[ord::get_db_tech] findLayer M6]
 set m6_tracks [[$block findTrackGrid $m6_layer] getGridY]
 set m6_track_pitch [microns [expr {[lindex $m6_tracks 1] - [lindex $m6_tracks 0]}]]
@@ -49,14 +50,16 @@ for {set index 0} {$index < [llength $eligible] - 1} {incr index} {
   }
 }
 for {set index 0} {$index < $m6_strap_pairs_per_period} {incr index} {
-  set net [expr {$index % 2 ? "VSS" : "VDD"}]
+  set nets [expr {$index % 2 ? {VSS VDD} : {VDD VSS}}]
   set centre [lindex $pairs [expr {$index * [llength $pairs] / $m6_strap_pairs_per_period}] 0]
   add_pdn_stripe -grid core -layer M6 -width $strap_width(M6) -pitch $m6_period -offset [expr {$centre - $core_ly}] \
-    -spacing [expr {$m6_track_pitch - $strap_width(M6)}] -nets [list $net $net]
+    -spacing [expr {$m6_track_pitch - $strap_width(M6)}] -nets $nets
 }
 
-# stacks from M7 to the rails, with V6 cuts spread to the deck's spacing
-add_pdn_connect -grid core -layers [list $rail_layer M7] -cut_pitch [list $v6_cut_pitch $v6_cut_pitch]
+# stacks from M7 to the rails, with V6 cuts spread to the deck's spacing; two cuts a level
+# keep the stacks' pads on M2 to M5 narrow, since a full-width stack blocks 15 M3 tracks
+add_pdn_connect -grid core -layers [list $rail_layer M7] -cut_pitch [list $v6_cut_pitch $v6_cut_pitch] \
+  -max_columns $rail_stack_columns
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $v6_cut_pitch $v6_cut_pitch]
 
 # macro supply bars on M4 reach the M7 straps through V4 to V6
