@@ -62,12 +62,151 @@ add_pdn_connect -grid core -layers [list $rail_layer M7] -cut_pitch [list $v6_cu
   -max_columns $rail_stack_columns
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $v6_cut_pitch $v6_cut_pitch]
 
-# macro supply bars on M4 reach the M7 straps through V4 to V6
-define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE \
-  -halo [list $macro_keepout $macro_keepout $macro_keepout $macro_keepout]
-add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch [list $v6_cut_pitch $v6_cut_pitch]
+# macro supply bars on M4 reach the M7 straps through V4 to V6. An abutted side has no halo,
+# and a free side's halo clears room for the M6 bridges below.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set halo [list $macro_bridge_reach $macro_keepout $macro_bridge_reach $macro_keepout]
+  dict set abutted $macro {}
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin] || [$other_box yMax] != [$box yMax]} continue
+    if {[$other_box xMax] == [$box xMin]} {
+      lset halo 0 0
+      dict lappend abutted $macro left
+    }
+    if {[$other_box xMin] == [$box xMax]} {
+      lset halo 2 0
+      dict lappend abutted $macro right
+    }
+  }
+  define_pdn_grid -name [$macro getName] -macro -instances [$macro getName] -voltage_domains CORE -halo $halo
+  add_pdn_connect -grid [$macro getName] -layers {M4 M7} -cut_pitch [list $v6_cut_pitch $v6_cut_pitch]
+}
 
 pdngen
+
+# The M7 straps over a macro are fed only from their ends, over up to 170 um, unless a feed
+# point lies on one of them. M6 bridges over the macro's bars join its straps to the straps
+# of the abutted macro, and to the nearest strap within the halo of a free side, so that the
+# macro's bars carry the current sideways from the nearest fed strap.
+proc stack_rows {net strap low high} {
+  set rows {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] || [$shape getBlockVia] eq "NULL" || [[[$shape getBlockVia] getBottomLayer] getName] ne "M6"} continue
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {$x >= [lindex $strap 0] && $x <= [lindex $strap 1] && $y > $low && $y < $high} {
+        lappend rows $y
+      }
+    }
+  }
+  return [lsort -integer -unique $rows]
+}
+
+set tech [ord::get_db_tech]
+set m6 [$tech findLayer M6]
+set bridge_width [ord::microns_to_dbu $macro_bridge_width]
+set reach [ord::microns_to_dbu $macro_bridge_reach]
+set clearance [ord::microns_to_dbu $macro_bridge_clearance]
+
+# one row of V6 cuts where a bridge meets a strap without a stack
+set bridge_via [odb::dbVia_create $block bridge_via6_7]
+odb::dbBox_create $bridge_via $m6 -267 -48 267 48
+odb::dbBox_create $bridge_via [$tech findLayer M7] -272 -27 272 27
+for {set cut -256} {$cut <= 224} {incr cut 80} {
+  odb::dbBox_create $bridge_via [$tech findLayer V6] $cut -16 [expr {$cut + 32}] 16
+}
+
+set bridges 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7"} {
+          lappend straps [list [$shape xMin] [$shape xMax]]
+        }
+      }
+    }
+    set straps [lsort -integer -index 0 $straps]
+    set stacked {}
+    foreach strap $straps {
+      if {[lindex $strap 0] >= [$box xMin] && [lindex $strap 1] <= [$box xMax]
+          && [llength [stack_rows $net $strap [$box yMin] [$box yMax]]] > 0} {
+        lappend stacked $strap
+      }
+    }
+    if {[llength $stacked] == 0} {
+      error "pdn: [$macro getName] has no stacked $net_name strap"
+    }
+
+    foreach side {left right} {
+      set target ""
+      set step $macro_bridge_step(free)
+      if {$side eq "left"} {
+        set inner [lindex $stacked 0]
+        if {"left" in [dict get $abutted $macro]} continue
+        foreach strap $straps {
+          if {[lindex $strap 0] >= [$box xMin] - $reach + $clearance && [lindex $strap 0] < [lindex $inner 0]} {
+            set target $strap
+            break
+          }
+        }
+        set span [list [lindex $target 0] [lindex $inner 1]]
+      } else {
+        set inner [lindex $stacked end]
+        if {"right" in [dict get $abutted $macro]} {
+          # across the abutment, to the first stacked strap of the neighbour
+          set step $macro_bridge_step(abutted)
+          foreach other $macros {
+            if {[[$other getBBox] xMin] == [$box xMax] && [[$other getBBox] yMin] == [$box yMin]} {
+              set neighbour [$other getBBox]
+            }
+          }
+          foreach strap $straps {
+            if {[lindex $strap 0] >= [$neighbour xMin] && [lindex $strap 1] <= [$neighbour xMax]
+                && [llength [stack_rows $net $strap [$neighbour yMin] [$neighbour yMax]]] > 0} {
+              set target $strap
+              break
+            }
+          }
+        } else {
+          foreach strap [lreverse $straps] {
+            if {[lindex $strap 1] <= [$box xMax] + $reach - $clearance && [lindex $strap 1] > [lindex $inner 1]} {
+              set target $strap
+              break
+            }
+          }
+        }
+        set span [list [lindex $inner 0] [lindex $target 1]]
+      }
+      if {$target eq ""} continue
+
+      set rows [stack_rows $net $inner [$box yMin] [$box yMax]]
+      set joined [stack_rows $net $target [$box yMin] [$box yMax]]
+      set wire [odb::dbSWire_create $net ROUTED]
+      for {set index 0} {$index < [llength $rows]} {incr index $step} {
+        set y [lindex $rows $index]
+        odb::dbSBox_create $wire $m6 [lindex $span 0] [expr {$y - $bridge_width / 2}] [lindex $span 1] [expr {$y + $bridge_width / 2}] STRIPE
+        if {$y ni $joined} {
+          odb::dbSBox_create $wire $bridge_via [expr {([lindex $target 0] + [lindex $target 1]) / 2}] $y STRIPE
+        }
+        incr bridges
+      }
+    }
+  }
+}
+puts "macro bridges $bridges"
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $out/reports/power_grid_$net.txt
