@@ -157,3 +157,13 @@ named run only; the records beside this table give the tool's own lines.
      - 107 router violations (106 on M3 at rail stacks); signoff drc V6.S 14,059, V1.S.3 149
      - 108,050 cells before taps and fill
      - route.rst, signoff.rst
+   * - whole sign-off run, second pass
+     - routed database of the second pass, configuration of 7901c11
+     - signoff run, both modes, every corner
+     - -727 (SS, signoff)
+     - -216,400 (SS, func)
+     - -211 ps (FF)
+     - none left by global route
+     - V6.S 14,059, V1.S.3 149; open: rtl, routing, ir, drc, lvs, slack, clocks, electrical
+     - 15,575 (signoff)
+     - signoff.rst, signoff.csv

@@ -190,3 +190,56 @@ gets its own row of V6 cuts, so the rows of a pair stand 64 nm apart
 centre to centre with 32 nm cuts: 32 nm of spacing against 45 nm. One row
 of cuts for each pair, or a wider cut pitch across the pair, removes them.
 The V1 markers lie in the congested area north of the IFFT row.
+
+Whole run on the routed second pass
+===================================
+
+The whole command then ran once on the same routed database, GDS, netlist
+and feed-point file, in a clone of commit 7901c11, on 6 jobs, in 68
+minutes:
+
+::
+
+   signoff run signoff/ultx.toml -j 6 --record
+
+Both modes were judged at every corner. The verdict was:
+
+::
+
+   SIGNOFF OPEN ultx (not signed off): 21 passed; open: rtl, routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, rebuilt, size, placement, structure, grid, design, crossings,
+       equiv, bench, macros, coverage, parasitics, corners, exceptions,
+       constrained, sdc, power, gatesim, mutants, goals
+     - pass
+   * - frozen, antenna, levels, faults, record
+     - not applicable
+   * - routing
+     - open, 4 of 6: 69 supply shorts on M3; the rules item stopped again
+       with DRT-0233 (V9 does not have any vias) on signoff 1.6d
+   * - lvs
+     - open, 6 of 7: two supply-to-signal shorts
+   * - electrical
+     - open, 1 of 13: 2,510 pins over the slew limit and 19 over their
+       capacitance limit at SS, in both modes
+   * - slack
+     - open, 27 of 36: setup -727 ps (SS), hold -211 ps (FF)
+   * - clocks
+     - open, 11 of 16: port registers 212 ps from the mean arrival at SS,
+       23 clock pins at 223 ps of slew at TT
+   * - ir
+     - open, 0 of 2: VSS 22.9% (160 mV), VDD 10.2% (71.4 mV)
+   * - rtl
+     - open, 4 of 6: 7,757 of 15,210 registers and 1,676 of 1,818 macro
+       inputs not proved
+   * - drc
+     - open, 3 of 5: V6.S.1-2-3 (14,059) and V1.S.3 (149)
+
+Every miss matched its row in the pending list, and the figures are the
+same as those of the runs in parts above. The run's figures are in
+runs/signoff.csv, which `--record` writes.

@@ -20,7 +20,11 @@ made it, and the records are in runs/.
 
 Not signed off. The full design is routed (second pass, RTL of commit
 fdba145, route settings of a622e7c), with 107 router violations left and
-no repair after the clock tree, and streamed to GDS. The RTL is frozen at
+no repair after the clock tree, and streamed to GDS. The whole `signoff
+run` on that database, both modes and every corner, ends in SIGNOFF OPEN:
+21 checks pass, and rtl, routing, ir, drc, lvs, slack, clocks and
+electrical are open, each miss with its row in signoff/pending
+(runs/signoff.rst, runs/signoff.csv). The RTL is frozen at
 commit f61c4d0, with two later changes for review findings (fdba145,
 listed in the specification, section RTL freeze). The figures below come
 from the CI run of commit c65739b for the bench, coverage and mutants, and
@@ -60,9 +64,10 @@ Open:
 - The routed design is not clean. The router leaves about a hundred
   violations after 10 iterations, almost all M3 shorts and spacing between
   signal wires and the pads of the stacks that join every M1 rail to the
-  M7 strap above it. These stacks are seven cuts wide and block about a
+  M7 strap above it. These stacks were seven cuts wide and blocked about a
   quarter of M3 under the straps, and the misses gather north of the IFFT
-  row (runs/route.rst). Narrower or fewer stacks are the next change.
+  row (runs/route.rst). Since commit 4e9f4dd the stacks have two cuts a
+  level, which is not yet routed.
 - Timing: the routed design reads -587 ps of setup and -185 ps of hold,
   because nothing was repaired after the clock tree. The long nets between
   the spreading block and the engine are detoured around the congested
@@ -80,11 +85,18 @@ Open:
   (350 ps allowed). The tree was balanced on placement parasitics only.
 - DRC: the grid's M6-to-M7 cut rows of each pair of thin M6 straps stand
   64 nm apart and break V6 spacing 14,059 times; 149 V1 corner-spacing
-  markers lie in the congested area.
+  markers lie in the congested area. Since commit 4e9f4dd each pair holds
+  one VDD and one VSS wire, whose cuts sit under different straps; this is
+  not yet routed.
 - IR drop is 22.9% on VSS and 10.2% on VDD against 3%, worst at SRAM
-  macros, whose supply bars join the straps through V4 to V6 only.
+  macros, whose M7 straps are fed only from their ends unless a feed point
+  lies on one of them. The M6 bridges of commit e352072 carry each macro's
+  current from the nearest fed strap; with the macros' power alone on the
+  floorplan they bring the worst macro drop to 19.7 mV (2.8%), not yet on
+  a routed database. Logic in the IFFT channels also drops over 3% on the
+  second pass.
 - signoff's routing rules item stops on the seven-metal technology
-  (DRT-0233, V9 without vias), the same fault that the flow avoids by
+  (DRT-0233, V9 without vias, again on signoff 1.6d), the same fault that the flow avoids by
   routing on a run-time copy without V9 and Pad; it is a tool row in
   signoff/pending, and the flow's own marker report stands in.
 - The rtl check does not prove the netlist equal to the RTL, because 502
@@ -93,8 +105,7 @@ Open:
 - The design is about twice the planned size: 108,050 cells against the
   plan's 50,000 and the specification's ceiling of 100,000 placed cells
   (signoff's own size check, buffers and ties aside, passes at 92,874).
-- signoff/pending lists these misses. No whole `signoff run` has been made
-  on one routed database; runs/signoff.rst gives the checks that ran.
+- signoff/pending lists these misses.
 
 ## Test command
 
