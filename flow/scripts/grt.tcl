@@ -17,7 +17,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out/reports/grt_congestion.rpt
+global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out/reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+set before_repair [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::max_slew_violation_count]]
+
+# long nets get buffers inside an incremental route, which then routes only what changed; a
+# full route after a repair detours the nets again, and repair_timing inside the incremental
+# route stops with a router fault (GRT-0229), so timing is repaired on the routed database
+set_repair_dont_use
+global_route -start_incremental
+repair_design
+global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_repaired.rpt
 global_connect
 
 # the technology LEF of the kit has no antenna rules, so this reports nothing to repair
@@ -30,6 +40,7 @@ report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew capa
 report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew capacitance input_pin fanout} -digits 1 > $out/reports/grt_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/grt_electrical.txt
 set lines [list \
+  "before repair_design: worst setup slack [format %.1f [sta::time_sta_ui [lindex $before_repair 0]]] ps, total [format %.1f [sta::time_sta_ui [lindex $before_repair 1]]] ps, [lindex $before_repair 2] slew violations" \
   "worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps (SS and FF, global-route parasitics)" \
   "worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps" \
   "cells [count_cells $block]"]
