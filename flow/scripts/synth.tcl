@@ -21,8 +21,17 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design_top
 
+# register names and memory words as in the RTL
+# Memories are mapped to flops before synth. Its memory step widens words, which renumbers the
+# flop names, and folds read addresses into the ports, which leaves unnamed copies of the address
+# registers. The attribute makes opt_clean keep a register's own net name over an assign alias,
+# and -nofsm keeps the RTL state encoding.
+yosys proc
+setattr -set ultx_register 1 {t:$*dff*} {%co:+[Q]} w:* %i
+memory -nordff -nowiden
+
 # coarse and fine synthesis with the unit hierarchy kept, without the stock adder map
-synth -top $design_top -booth -noabc -extra-map +/choices/kogge-stone.v
+synth -top $design_top -booth -noabc -nofsm -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # flop names survive mapping and flattening
