@@ -43,10 +43,11 @@ set strap_share_limit(M7) 0.30
 set v6_cut_pitch 0.08
 set rail_stack_columns 2
 set macro_bridge_width 0.288
-set macro_bridge_reach 2.5
+set macro_bridge_reach 1.2
 set macro_bridge_clearance 0.1
 set macro_bridge_step(abutted) 2
 set macro_bridge_step(free) 4
+set macro_wire_reach 6.0
 
 # routing layers
 set signal_layers M2-M7

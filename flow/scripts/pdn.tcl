@@ -208,6 +208,122 @@ foreach macro $macros {
 }
 puts "macro bridges $bridges"
 
+# The core's M6 wires stop short of each macro, so the logic between two macros is fed only
+# down its M7 straps from above. Each wire that ends beside a macro runs on over it to the
+# macro's first strap of its net, with a row of V6 cuts there, wherever it clears the other
+# supply's shapes and the cuts of its own.
+proc supply_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        foreach box [$via getBoxes] {
+          set layer [[$box getTechLayer] getName]
+          if {$layer in {M6 V6}} {
+            dict lappend shapes [expr {($y + [$box yMin]) / 1000}] \
+              [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      } elseif {[[$shape getTechLayer] getName] eq "M6"} {
+        dict lappend shapes [expr {[$shape yMin] / 1000}] [list M6 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# spacing by the spacing table: 32 nm between minimum-width M6 wires, 72 nm beside a wider one
+proc clear_of {shapes layer x0 y0 x1 y1 space} {
+  for {set bin [expr {($y0 - 200) / 1000 - 1}]} {$bin <= ($y1 + 200) / 1000} {incr bin} {
+    if {![dict exists $shapes $bin]} continue
+    foreach shape [dict get $shapes $bin] {
+      lassign $shape shape_layer sx0 sy0 sx1 sy1
+      if {$shape_layer ne $layer} continue
+      set gap $space
+      if {$layer eq "M6" && min($sx1 - $sx0, $sy1 - $sy0) > 32} {
+        set gap 72
+      }
+      if {$sx0 < $x1 + $gap && $sx1 > $x0 - $gap && $sy0 < $y1 + $gap && $sy1 > $y0 - $gap} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set wire_via [odb::dbVia_create $block wire_via6_7]
+odb::dbBox_create $wire_via $m6 -267 -16 267 16
+odb::dbBox_create $wire_via [$tech findLayer M7] -272 -27 272 27
+for {set cut -256} {$cut <= 224} {incr cut 80} {
+  odb::dbBox_create $wire_via [$tech findLayer V6] $cut -16 [expr {$cut + 32}] 16
+}
+
+set wire_width [ord::microns_to_dbu $strap_width(M6)]
+set wire_reach [ord::microns_to_dbu $macro_wire_reach]
+set extensions 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set other_shapes [supply_shapes [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]]
+  set own_shapes [supply_shapes $net]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7"} {
+        lappend straps [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 $straps]
+  set wires {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M6" && [$shape getDY] == $wire_width && [$shape getDX] > 2000} {
+        lappend wires [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+
+  set extension_wire [odb::dbSWire_create $net ROUTED]
+  foreach wire $wires {
+    lassign $wire x0 y0 x1 y1
+    set y [expr {($y0 + $y1) / 2}]
+    foreach macro $macros {
+      set box [$macro getBBox]
+      if {$y <= [$box yMin] || $y >= [$box yMax]} continue
+      set inside {}
+      foreach strap $straps {
+        if {[lindex $strap 0] >= [$box xMin] && [lindex $strap 1] <= [$box xMax]} {
+          lappend inside $strap
+        }
+      }
+      if {[llength $inside] == 0} continue
+      if {$x1 < [$box xMin] && $x1 >= [$box xMin] - $reach - $wire_reach} {
+        set strap [lindex $inside 0]
+        set span [list $x1 [lindex $strap 1]]
+      } elseif {$x0 > [$box xMax] && $x0 <= [$box xMax] + $reach + $wire_reach} {
+        set strap [lindex $inside end]
+        set span [list [lindex $strap 0] $x0]
+      } else {
+        continue
+      }
+      set centre [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
+      set cut_row [list [expr {$centre - 272}] [expr {$y - 16}] [expr {$centre + 272}] [expr {$y + 16}]]
+      if {![clear_of $other_shapes M6 [lindex $span 0] $y0 [lindex $span 1] $y1 32]
+          || ![clear_of $other_shapes V6 {*}$cut_row 45] || ![clear_of $own_shapes V6 {*}$cut_row 45]} continue
+      odb::dbSBox_create $extension_wire $m6 [lindex $span 0] $y0 [lindex $span 1] $y1 STRIPE
+      odb::dbSBox_create $extension_wire $wire_via $centre $y STRIPE
+      incr extensions
+    }
+  }
+}
+puts "M6 wire extensions $extensions"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $out/reports/power_grid_$net.txt
 }
