@@ -45,7 +45,7 @@ set rail_stack_columns 2
 set macro_bridge_width 0.288
 set macro_bridge_reach 1.2
 set macro_bridge_clearance 0.1
-set macro_bridge_step(abutted) 2
+set macro_bridge_step(abutted) 4
 set macro_bridge_step(free) 4
 set macro_wire_reach 6.0
 
