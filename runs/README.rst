@@ -167,3 +167,13 @@ named run only; the records beside this table give the tool's own lines.
      - V6.S 14,059, V1.S.3 149; open: rtl, routing, ir, drc, lvs, slack, clocks, electrical
      - 15,575 (signoff)
      - signoff.rst, signoff.csv
+   * - third pass
+     - synthesis of the second pass, flow of cd6369c (grid of e352072)
+     - global route, stopped with overflow
+     - +8.7 (SS, placement parasitics, after the tree)
+     - 0.0
+     - -12.6 ps (FF)
+     - 81 tracks (54 on M6, over two macro abutments)
+     - not routed
+     - 15,018 with taps, 101,335 cells placed
+     - route.rst, power_grid.rst

@@ -331,3 +331,54 @@ design. On extracted parasitics, without any repair after the clock tree:
 The worst path is the one of the global route, now 1,528 ps of slew at the
 far load of the 111 fF read-data net. The picture of the routed design is
 runs/route.png.
+
+Third pass, grid of commit e352072
+----------------------------------
+
+The grid changes of commits 4e9f4dd and e352072 (runs/power_grid.rst) and
+the global-route repair of commit cd6369c were taken from the floorplan in a
+clean clone, on 8 threads, with the synthesis of the second pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Second pass
+     - Third pass
+   * - placement, setup at SS (ideal clocks)
+     - +6.0 ps
+     - +5.2 ps
+   * - placement, capped congestion estimate
+     - 3,503 gcells, 4,067 tracks over
+     - 6,303 gcells, 9,194 tracks over
+   * - clock tree, setup and hold (placement parasitics)
+     - +12.1 ps, -15.3 ps
+     - +8.7 ps, -12.6 ps
+   * - hold buffers in front of SRAM inputs
+     - 17
+     - 20
+   * - global route
+     - no overflow, 15 minutes
+     - stopped after 30 extra iterations with 81 tracks over (GRT-0116), 69 minutes
+
+The router's final usage:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1219975        428317           35.11%             1 /  0 /  2
+   M3             1528070        663238           43.40%             0 /  0 /  0
+   M4             1324129        419377           31.67%             1 /  0 /  6
+   M5             1300056        374689           28.82%             1 /  1 / 13
+   M6             1148260        248447           21.64%             1 /  1 / 54
+   M7              898697        104052           11.58%             1 /  1 /  6
+
+Every overflowing gcell lies over the abutment of spreading bank 1 with IFFT
+bank 0 (x 100 to 110 um) or of IFFT banks 4 and 1 (x 150 to 160 um), below
+y = 80 um. There the M6 bridges, at every second bar of each supply, took 60%
+of M6, which is the only free horizontal layer over a macro. The capped
+estimate at placement had already doubled over the same macros. The bridges
+now stand at every fourth bar (commit d5abdc8), and the M3 overflow of the
+second pass's detailed route is gone from the global route with the narrower
+rail stacks. The pass stopped here, so no timing on global-route parasitics
+was read.
