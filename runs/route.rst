@@ -378,7 +378,7 @@ bank 0 (x 100 to 110 um) or of IFFT banks 4 and 1 (x 150 to 160 um), below
 y = 80 um. There the M6 bridges, at every second bar of each supply, took 60%
 of M6, which is the only free horizontal layer over a macro. The capped
 estimate at placement had already doubled over the same macros. The bridges
-now stand at every fourth bar (commit d5abdc8), and the M3 overflow of the
-second pass's detailed route is gone from the global route with the narrower
-rail stacks. The pass stopped here, so no timing on global-route parasitics
-was read.
+now stand at every fourth bar (commit d5abdc8). M3, where the second
+pass's detailed route left its violations at the rail stacks, has no
+overflow here at 43% usage, but that says nothing yet of the detailed route.
+The pass stopped here, so no timing on global-route parasitics was read.
