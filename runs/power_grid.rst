@@ -34,11 +34,15 @@ Changes
      - core M6 wires that end within 6 um of a macro run on over it to its
        first strap of their net; free-side halo 1.2 um
      - the logic in the IFFT channels was fed only down its M7 straps
+   * - d5abdc8
+     - bridges at every fourth bar across abutments, not every second
+     - the third pass's global route overflowed M6 over two abutments
+       (runs/route.rst)
 
 The rail stacks' pads on M2 to M5 fall from 0.544 um to about 0.11 um wide,
 and the M5 length of the stacks from 9,610 um to 3,761 um on VDD. The M6
 share of the straps falls from 17.9% to 14.3% with the narrower stacks and
-rises to 18.0% with the bridges and wire extensions (limit 20%). The M7
+rises to 17.2% with the bridges and wire extensions of d5abdc8 (limit 20%). The M7
 share stays at 28.1%.
 
 Drop
@@ -75,6 +79,10 @@ power (134.8 mW).
      - not run
      - 24.4 / 21.0
      - 30 / 4
+   * - bridges at every fourth bar across abutments (d5abdc8)
+     - not run
+     - 24.6 / 21.0
+     - 30 / 4
 
 With the bridges alone, the macros came within 21 mV, but the logic in the
 IFFT channels between the macro pairs still dropped up to 48 mV, since its
@@ -98,7 +106,7 @@ A scan of every M6 shape and V6 cut of both supplies on the floorplan found
 no shape of the other supply within 72 nm of a bridge, no V6 cuts closer
 than 45 nm, and no more pairs of M6 shapes closer than the spacing table
 than the grid had before the extensions. check_power_grid passes on both
-supplies, and tools/check_straps.py passes (M6 18.0%, M7 28.1%).
+supplies, and tools/check_straps.py passes (M6 17.2%, M7 28.1%).
 
 Open
 ----
