@@ -31,6 +31,14 @@ from the CI run of commit c65739b for the bench, coverage and mutants, and
 from the second pass for the layout (runs/route.rst, runs/signoff.rst);
 runs/README.rst lists every run.
 
+Since the second pass, the power grid and synthesis have changed, and
+neither change has been routed: the grid of commit d5abdc8 has split M6
+strap pairs, narrower rail stacks, M6 bridges at the SRAM macros and M6
+wires run on over them (runs/power_grid.rst), and synthesis keeps the RTL's
+register names (2c90921). A third pass with an earlier version of the grid
+stopped at global route with M6 overflow over two macro abutments
+(runs/route.rst).
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput (busy cycles per symbol period) | at most 39,456 | 32,142 (bench FIGURE symbol_cycles) | `signoff run --only bench`, workload run |
@@ -88,20 +96,24 @@ Open:
   markers lie in the congested area. Since commit 4e9f4dd each pair holds
   one VDD and one VSS wire, whose cuts sit under different straps; this is
   not yet routed.
-- IR drop is 22.9% on VSS and 10.2% on VDD against 3%, worst at SRAM
-  macros, whose M7 straps are fed only from their ends unless a feed point
-  lies on one of them. The M6 bridges of commit e352072 carry each macro's
-  current from the nearest fed strap; with the macros' power alone on the
-  floorplan they bring the worst macro drop to 19.7 mV (2.8%), not yet on
-  a routed database. Logic in the IFFT channels also drops over 3% on the
-  second pass.
+- IR drop is 22.9% on VSS and 10.2% on VDD against 3% on the second
+  pass, worst at SRAM macros, whose M7 straps were fed only from their
+  ends unless a feed point lay on one of them, and in the IFFT channels.
+  With the grid of d5abdc8 rebuilt on the second pass's placement, a drop
+  analysis with OpenROAD's solver and the sign-off ir check's power and
+  feed points reads 24.6 mV (3.5%) on VSS and 21.0 mV (3.0%) on VDD, at
+  end caps beside the macros (runs/power_grid.rst). signoff ir has not run
+  on it.
 - signoff's routing rules item stops on the seven-metal technology
   (DRT-0233, V9 without vias, again on signoff 1.6d), the same fault that the flow avoids by
   routing on a run-time copy without V9 and Pad; it is a tool row in
   signoff/pending, and the flow's own marker report stands in.
 - The rtl check does not prove the netlist equal to the RTL, because 502
   registers of the RTL and 422 of the netlist find no partner by name
-  (runs/signoff.rst). Synthesis must keep every flop's name.
+  (runs/signoff.rst). Synthesis keeps every flop's name since commit
+  2c90921: on a floorplan database of that netlist, 400 registers are left
+  unproved, all through 27 RTL register bits that synthesis removes as
+  constants, and every macro input is proved.
 - The design is about twice the planned size: 108,050 cells against the
   plan's 50,000 and the specification's ceiling of 100,000 placed cells
   (signoff's own size check, buffers and ties aside, passes at 92,874).
