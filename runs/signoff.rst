@@ -243,3 +243,44 @@ Both modes were judged at every corner. The verdict was:
 Every miss matched its row in the pending list, and the figures are the
 same as those of the runs in parts above. The run's figures are in
 runs/signoff.csv, which `--record` writes.
+
+The rtl check with the synthesis of commit 2c90921
+==================================================
+
+Synthesis widened nine memories before mapping them to flops (so that
+u_pe.out_re, four words of 64 bits, came out as two of 128), folded read
+addresses into the memory ports and left unnamed copies of them (such as
+_147948_), recoded three state machines, and let assign aliases take
+registers' net names. With those steps changed, the rtl check ran in a
+clone with a floorplan database of the new netlist as files.odb:
+
+::
+
+   signoff run signoff/ultx.toml --only rtl -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Second pass
+     - Synthesis of 2c90921 (floorplan)
+   * - RTL registers without a partner
+     - 502
+     - 27
+   * - netlist registers without a partner
+     - 422
+     - 0
+   * - registers unproved
+     - 7,756 of 15,210
+     - 400 of 16,026
+   * - macro inputs unproved
+     - 1,676 of 1,818
+     - 0 of 1,818
+
+The 27 RTL bits are constants that synthesis removes (for example
+u_out.ctx_first[7], u_zc.stride_mask[0] to [6] and the saved least
+significant bits of both twiddle multipliers), and the check traces every
+one of the 400 unproved next states through them. Listing them as retimed
+registers does not serve, since they never change in the random cycles.
+The netlist has 64 cells fewer. The new synthesis has not been through
+the rest of the flow.
