@@ -99,3 +99,54 @@ neighbouring flops of different clock branches.
 
 Unchecked: the clock skew between registers and the slew at the register
 clock pins at TT were not measured before routing.
+
+Clock latency on the third pass
+-------------------------------
+
+On the third pass's tree the registers' clock arrives about 660 ps after
+the port at SS with placement parasitics, and 961 ps on the routed second
+pass, against the 350 ps that doc/checks.rst sets. The latest branch is the
+engine's gated clock: 3,677 registers spread over most of the die below one
+gate, an average sink wire of 148 um and five levels of buffers. The tree
+builder then balances every other branch to it with a chain of BUFx12 delay
+buffers (41 in all, up to 12 in one branch, about 300 ps):
+
+::
+
+   [INFO CTS-0098] Clock net "engine_clk"
+   [INFO CTS-0099]  Sinks 3677
+   [INFO CTS-0101]  Average sink wire length 147.85 um
+   [INFO CTS-0102]  Path depth 4 - 5
+   [INFO CTS-0033] Balancing latency for clock core_clk
+   [INFO CTS-0036]  inserted 41 delay buffers
+
+The clock-tree stage was repeated on the third pass's placement in a session
+of its own, with clock_tree_synthesis -no_insertion_delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stage as committed
+     - -no_insertion_delay
+   * - mean arrival at the port registers (SS)
+     - 661 ps
+     - 525 ps
+   * - latest register (SS)
+     - 699 ps
+     - 838 ps (a table register of the reference generator, behind two gates)
+   * - worst setup, hold (ps)
+     - +8.7, -12.6
+     - -1.2, -19.4
+   * - cells added by hold repair
+     - 5,214
+     - 5,665
+   * - hold buffers in front of SRAM inputs
+     - 20
+     - 39
+
+Without the delay chains the ungated registers came 200 ps early, and the
+stage's own balancing added 12 buffers to bring them back to the port
+registers' mean. The latency is set by the size and spread of the gated
+branches, so the option is not taken. Gates placed nearer their registers,
+or one gate per region for the engine, are the next things to try.
