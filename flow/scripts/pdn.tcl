@@ -117,28 +117,39 @@ set bridge_width [ord::microns_to_dbu $macro_bridge_width]
 set reach [ord::microns_to_dbu $macro_bridge_reach]
 set clearance [ord::microns_to_dbu $macro_bridge_clearance]
 
-# one row of V6 cuts where a bridge meets a strap without a stack
-set bridge_via [odb::dbVia_create $block bridge_via6_7]
-odb::dbBox_create $bridge_via $m6 -267 -48 267 48
-odb::dbBox_create $bridge_via [$tech findLayer M7] -272 -27 272 27
-for {set cut -256} {$cut <= 224} {incr cut 80} {
-  odb::dbBox_create $bridge_via [$tech findLayer V6] $cut -16 [expr {$cut + 32}] 16
+# one row of seven V6 cuts under an M7 strap, for an M6 shape of the given half height
+proc cut_row_via {name half_height} {
+  set tech [ord::get_db_tech]
+  set via [odb::dbVia_create [ord::get_db_block] $name]
+  odb::dbBox_create $via [$tech findLayer M6] -267 [expr {-$half_height}] 267 $half_height
+  odb::dbBox_create $via [$tech findLayer M7] -272 -27 272 27
+  for {set cut -256} {$cut <= 224} {incr cut 80} {
+    odb::dbBox_create $via [$tech findLayer V6] $cut -16 [expr {$cut + 32}] 16
+  }
+  return $via
 }
+
+proc m7_straps {net} {
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7"} {
+        lappend straps [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $straps]
+}
+
+# where a bridge meets a strap without a stack
+set bridge_via [cut_row_via bridge_via6_7 48]
 
 set bridges 0
 foreach macro $macros {
   set box [$macro getBBox]
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
-    set straps {}
-    foreach swire [$net getSWires] {
-      foreach shape [$swire getWires] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7"} {
-          lappend straps [list [$shape xMin] [$shape xMax]]
-        }
-      }
-    }
-    set straps [lsort -integer -index 0 $straps]
+    set straps [m7_straps $net]
     set stacked {}
     foreach strap $straps {
       if {[lindex $strap 0] >= [$box xMin] && [lindex $strap 1] <= [$box xMax]
@@ -257,12 +268,7 @@ proc clear_of {shapes layer x0 y0 x1 y1 space} {
   return 1
 }
 
-set wire_via [odb::dbVia_create $block wire_via6_7]
-odb::dbBox_create $wire_via $m6 -267 -16 267 16
-odb::dbBox_create $wire_via [$tech findLayer M7] -272 -27 272 27
-for {set cut -256} {$cut <= 224} {incr cut 80} {
-  odb::dbBox_create $wire_via [$tech findLayer V6] $cut -16 [expr {$cut + 32}] 16
-}
+set wire_via [cut_row_via wire_via6_7 16]
 
 set wire_width [ord::microns_to_dbu $strap_width(M6)]
 set wire_reach [ord::microns_to_dbu $macro_wire_reach]
@@ -271,15 +277,7 @@ foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set other_shapes [supply_shapes [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]]
   set own_shapes [supply_shapes $net]
-  set straps {}
-  foreach swire [$net getSWires] {
-    foreach shape [$swire getWires] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7"} {
-        lappend straps [list [$shape xMin] [$shape xMax]]
-      }
-    }
-  }
-  set straps [lsort -integer -index 0 $straps]
+  set straps [m7_straps $net]
   set wires {}
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
