@@ -382,3 +382,37 @@ now stand at every fourth bar (commit d5abdc8). M3, where the second
 pass's detailed route left its violations at the rail stacks, has no
 overflow here at 43% usage, but that says nothing yet of the detailed route.
 The pass stopped here, so no timing on global-route parasitics was read.
+
+Fourth pass, grid of commit d5abdc8 and the new synthesis
+---------------------------------------------------------
+
+The grid with the bridges at every fourth bar and the wire extensions, and
+the synthesis that keeps register names (commit 2c90921), were taken from
+synthesis in a clean clone of d5abdc8, on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Third pass
+     - Fourth pass
+   * - synthesis
+     - 102,165 cells
+     - 102,101 cells
+   * - placement, setup at SS (ideal clocks)
+     - +5.2 ps
+     - -0.6 ps
+   * - placement, capped congestion estimate
+     - 6,303 gcells, 9,194 tracks over
+     - 5,240 gcells, 7,021 tracks over
+   * - clock tree, setup and hold (placement parasitics)
+     - +8.7 ps, -12.6 ps
+     - -2.7 ps, -8.9 ps
+   * - hold buffers in front of SRAM inputs
+     - 20
+     - 102
+
+The capped estimate still lies over the macros, most of all over spreading
+bank 3 and the abutted IFFT pairs, where the bridges and the extended wires
+take M6. The hold buffers in front of SRAM inputs rose from 20 to 102; the
+cause has not been traced.
