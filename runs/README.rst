@@ -179,11 +179,11 @@ named run only; the records beside this table give the tool's own lines.
      - route.rst, power_grid.rst
    * - fourth pass
      - d5abdc8 (grid with bridges at every fourth bar and wire extensions, synthesis of 2c90921)
-     - global route (see route.rst)
+     - global route, stopped with overflow
      - -2.7 (SS, placement parasitics, after the tree)
      - -4.9
      - -8.9 ps (FF)
-     - see route.rst
+     - 12 tracks (3 gcells beside the channel between IFFT banks 0 and 4)
      - not routed
      - 14,990 with taps, 100,735 cells placed
      - route.rst, power_grid.rst

@@ -416,3 +416,26 @@ The capped estimate still lies over the macros, most of all over spreading
 bank 3 and the abutted IFFT pairs, where the bridges and the extended wires
 take M6. The hold buffers in front of SRAM inputs rose from 20 to 102; the
 cause has not been traced.
+
+The global route again ended with overflow, but far less of it, after 30
+extra iterations and 53 minutes:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1219211        404723           33.20%             0 /  0 /  0
+   M3             1523674        615121           40.37%             0 /  0 /  0
+   M4             1322394        392086           29.65%             1 /  1 /  4
+   M5             1295500        373409           28.82%             0 /  1 /  1
+   M6             1148720        283706           24.70%             1 /  1 /  4
+   M7              898690        135162           15.04%             1 /  1 /  3
+   Total          7408189       2204207           29.75%             3 /  4 / 12
+   [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 0%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report names three horizontal gcells, at (120.8, 62.1),
+(120.8, 66.7) and (139.1, 59.9) um, on both sides of the channel between
+IFFT banks 0 and 4. The overflow fell from 81 to 12 tracks with the
+bridges halved over the abutments, so the next change is a smaller layer
+adjustment on the horizontal layers there, as the router suggests, judged
+again at global route. No timing on global-route parasitics was read.

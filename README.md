@@ -36,8 +36,10 @@ neither change has been routed: the grid of commit d5abdc8 has split M6
 strap pairs, narrower rail stacks, M6 bridges at the SRAM macros and M6
 wires run on over them (runs/power_grid.rst), and synthesis keeps the RTL's
 register names (2c90921). A third pass with an earlier version of the grid
-stopped at global route with M6 overflow over two macro abutments
-(runs/route.rst).
+stopped at global route with M6 overflow over two macro abutments (81
+tracks), and the fourth pass, with the grid of d5abdc8 and the new
+synthesis, stopped there with 12 tracks over in three gcells beside the
+channel between IFFT banks 0 and 4 (runs/route.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
