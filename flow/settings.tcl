@@ -14,13 +14,19 @@ set synth_no_scan {ultx_sync ultx_reset_sync}
 
 # floorplan
 set site asap7sc7p5t
+# the outline frozen with the RTL (derived in the physical chapter), and the targets that it
+# was derived from, which the floorplan check holds it to
 set core_utilization 0.52
 set core_aspect 1.5
+set core_width 302.130
+set core_height 201.420
 set core_margin 2.16
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set ifft_channel 16.0
-set spread_channel_min 16.0
+set spread_channel 16.0
+set spread_strip_min 30.0
+set spread_clearance 20.0
 set twiddle_channel 16.0
 set macro_keepout 1.0
 

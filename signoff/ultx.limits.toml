@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 50,000 placed cells
+# planned cells: the first synthesis came to about 100,000 with two twiddle multipliers,
+# twice the early estimate of 50,000, and signoff's size check allows 1.5 times this
 cells = 100000
 
 [limits]
@@ -72,3 +73,10 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 39456
+
+# outline frozen with the RTL: 52% utilization of the synthesized cells and macros,
+# a 1.5:1 core of 302.13 x 201.42 um and 2.16 um margins, so a die of 306.45 x 205.74 um
+[[goal]]
+figure = "die_area_um2"
+min = 62900
+max = 63100

@@ -105,6 +105,9 @@ def check_floorplan_size(report, block, settings):
     target = float(settings["core_utilization"])
     report.check("utilization", abs(utilization - target) <= 0.01,
                  "%.2f%% at the floorplan (cells %.0f um2, macros %.0f um2), target %.0f%%" % (100 * utilization, cells, macros, 100 * target))
+    frozen = (float(settings["core_width"]), float(settings["core_height"]))
+    report.check("frozen outline", abs(ux - lx - frozen[0]) <= EPSILON and abs(uy - ly - frozen[1]) <= EPSILON,
+                 "core %.3f x %.3f um, frozen at %.3f x %.3f um" % ((ux - lx, uy - ly) + frozen))
     aspect = (ux - lx) / (uy - ly)
     target = float(settings["core_aspect"])
     report.check("aspect", abs(aspect - target) <= 0.01 * target, "core %.2f x %.2f um, width over height %.3f" % (ux - lx, uy - ly, aspect))
@@ -187,18 +190,27 @@ def check_macros(report, block, settings):
     report.check("IFFT row", not problems, "; ".join(problems) or "four pairs with %.1f um channels, south edge, ending at the east edge" % channel)
 
     problems = []
-    spread_channel = spread[1][0] - spread[0][2]
-    if abs(spread[0][0] - lx) > EPSILON or abs(spread[2][0] - lx) > EPSILON:
-        problems.append("the west column is off the west edge")
-    if abs(spread[1][2] - ifft[0][0]) > EPSILON or abs(spread[3][0] - spread[1][0]) > EPSILON:
-        problems.append("the east column does not end at the IFFT row")
-    if not (0 <= spread[0][1] - ly < TRACK_SLACK and 0 <= spread[1][1] - ly < TRACK_SLACK):
-        problems.append("the lower macros are off the south edge")
-    if not (0 <= spread[2][1] - spread[0][3] < TRACK_SLACK and 0 <= spread[3][1] - spread[1][3] < TRACK_SLACK):
-        problems.append("the columns are not stacked")
-    if spread_channel < float(settings["spread_channel_min"]) - EPSILON:
-        problems.append("channel %.2f um" % spread_channel)
-    report.check("spreading block", not problems, "; ".join(problems) or "two columns, %.2f um channel" % spread_channel)
+    spread_channel = float(settings["spread_channel"])
+    for west, east in ((0, 1), (2, 3)):
+        if abs(spread[west][0] - lx) > EPSILON:
+            problems.append("bank %d is off the west edge" % west)
+        if abs(spread[east][0] - spread[west][2] - spread_channel) > EPSILON:
+            problems.append("banks %d and %d face across %.3f um" % (west, east, spread[east][0] - spread[west][2]))
+        if abs(spread[east][1] - spread[west][1]) > EPSILON:
+            problems.append("banks %d and %d are not level" % (west, east))
+    if not (0 <= spread[0][1] - ly < TRACK_SLACK):
+        problems.append("the south pair is off the south edge")
+    if not (0 <= uy - spread[2][3] < TRACK_SLACK):
+        problems.append("the north pair is off the north edge")
+    strip = spread[2][1] - spread[0][3]
+    if strip < float(settings["spread_strip_min"]) - EPSILON:
+        problems.append("strip %.2f um" % strip)
+    clearance = ifft[0][0] - spread[1][2]
+    if clearance < float(settings["spread_clearance"]) - EPSILON:
+        problems.append("%.2f um from the IFFT row" % clearance)
+    report.check("spreading block", not problems, "; ".join(problems) or
+                 "two facing pairs at the west edge, %.1f um channels, %.2f um strip, %.2f um clear of the IFFT row" % (
+                     spread_channel, strip, clearance))
 
     problems = []
     gap = twiddle[1][0] - twiddle[0][2]

@@ -7,7 +7,7 @@ proc microns {value} {
   return [ord::dbu_to_microns $value]
 }
 
-# core size from the synthesized cell area
+# the core is frozen with the RTL; the utilization is reported below and checked in CI
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,9 +25,11 @@ foreach lib [[ord::get_db] getLibs] {
     set site_width [microns [$found getWidth]]
   }
 }
-set core_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "floorplan: core size $size um is not a multiple of $step um"
+  }
+}
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
@@ -99,22 +101,24 @@ foreach bank {0 1 2 3} {
   place_macro -macro_name [$east getName] -location [list [expr {$x + $wide_width + $ifft_channel}] [on_track $east R0 $core_ly up]] -orientation R0 -exact
 }
 
-# spreading block in the west corner, two columns facing across the channel that is left,
-# the lower macros with address pins at the top and the upper ones at the bottom
-set east_column [expr {$row_x - $wide_width}]
-set spread_channel [expr {$east_column - $core_lx - $wide_width}]
-if {$spread_channel < $spread_channel_min} {
-  error "floorplan: the spreading channel is [format %.2f $spread_channel] um, below $spread_channel_min"
-}
+# spreading block at the west edge: two facing pairs, one on the south edge with its address
+# pins at the top and one on the north edge with them at the bottom, so both channel mouths
+# open on the strip between the pairs, where the QAM pins land and which leads east to the engine
+set spread_pair_width [expr {2 * $wide_width + $spread_channel}]
+set spread_east [expr {$core_lx + $spread_pair_width}]
 set lower_y [on_track [dict get $spread 0] MY $core_ly up]
-set upper_y [on_track [dict get $spread 2] R180 [expr {$lower_y + $wide_height}] up]
-if {$upper_y + $wide_height > $core_uy} {
-  error "floorplan: the spreading block is taller than the core"
+set upper_y [on_track [dict get $spread 2] R180 [expr {$core_uy - $wide_height}] down]
+set spread_strip [expr {$upper_y - $lower_y - $wide_height}]
+if {$spread_strip < $spread_strip_min} {
+  error "floorplan: the strip between the spreading pairs is [format %.2f $spread_strip] um, below $spread_strip_min"
+}
+if {$spread_east + $spread_clearance > $row_x} {
+  error "floorplan: the spreading block reaches [format %.2f $spread_east] um, within $spread_clearance um of the IFFT row"
 }
 place_macro -macro_name [[dict get $spread 0] getName] -location [list $core_lx $lower_y] -orientation MY -exact
-place_macro -macro_name [[dict get $spread 1] getName] -location [list $east_column $lower_y] -orientation R0 -exact
+place_macro -macro_name [[dict get $spread 1] getName] -location [list [expr {$spread_east - $wide_width}] $lower_y] -orientation R0 -exact
 place_macro -macro_name [[dict get $spread 2] getName] -location [list $core_lx $upper_y] -orientation R180 -exact
-place_macro -macro_name [[dict get $spread 3] getName] -location [list $east_column $upper_y] -orientation MX -exact
+place_macro -macro_name [[dict get $spread 3] getName] -location [list [expr {$spread_east - $wide_width}] $upper_y] -orientation MX -exact
 
 # twiddle pair at the north edge over the middle of the IFFT row, address pins down
 set twiddle_x [expr {$row_x + 2 * $pair_width}]
@@ -138,7 +142,8 @@ set lines [list \
   "core [format %.3f $core_width] x [format %.3f $core_height] um, aspect [format %.3f [expr {$core_width / $core_height}]]" \
   "die [format %.3f $die_ux] x [format %.3f $die_uy] um" \
   "utilization [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%" \
-  "spreading channel [format %.2f $spread_channel] um, IFFT channels $ifft_channel um, twiddle channel $twiddle_channel um" \
+  "spreading channels $spread_channel um, strip [format %.2f $spread_strip] um, IFFT channels $ifft_channel um, twiddle channel $twiddle_channel um" \
+  "spreading block east edge [format %.3f $spread_east] um, IFFT row west edge [format %.3f $row_x] um" \
   "rows $rows"]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -20,8 +20,11 @@ foreach pin [list TIELOx1_ASAP7_75t_$synth_flavour/L TIEHIx1_ASAP7_75t_$synth_fl
   repair_tie_fanout -separation 0 $library/$pin
 }
 
-# scan chains by location: each clock's scan flops are ordered along a serpentine of
-# horizontal bands and cut into equal chains, and every stage inverts because SDFH has only QN
+# scan chains by clock branch and location: each clock's scan flops are grouped by the net at
+# their clock pin (the clock itself or one gate's output), each group is ordered along a
+# serpentine of horizontal bands, and the groups in turn are cut into equal chains. A hop
+# between two branches needs hold cells for the branches' skew, so only the group ends and the
+# chain cuts cross. Every stage inverts because SDFH has only QN.
 proc serpentine {insts band} {
   set keyed {}
   foreach inst $insts {
@@ -59,14 +62,28 @@ foreach clock {core_clk reg_clk} {
       dict set chained [$inst getName] 1
     }
   }
-  set ordered [serpentine $insts $scan_band]
+  set branches {}
+  foreach inst $insts {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ordered {}
+  foreach branch [lsort [dict keys $branches]] {
+    lappend ordered {*}[serpentine [dict get $branches $branch] $scan_band]
+  }
   set count $scan_chains($clock)
   for {set chain 0} {$chain < $count} {incr chain} {
     set index [expr {$first_chain + $chain}]
     set members [lrange $ordered [expr {$chain * [llength $ordered] / $count}] [expr {($chain + 1) * [llength $ordered] / $count - 1}]]
     set previous [port_net "scan_in\[$index\]"]
     set shift_order {}
+    set crossings 0
+    set last_branch ""
     foreach inst $members {
+      set branch [[[$inst findITerm CLK] getNet] getName]
+      if {$last_branch ne "" && $branch ne $last_branch} {
+        incr crossings
+      }
+      set last_branch $branch
       lappend shift_order [string map {\\ {}} [$inst getName]]
       set scan_input [$inst findITerm SI]
       $scan_input disconnect
@@ -81,7 +98,7 @@ foreach clock {core_clk reg_clk} {
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     $scan_out disconnect
     $scan_out connect $previous
-    lappend chain_lines "chain $index on $clock: [llength $members] flops"
+    lappend chain_lines "chain $index on $clock: [llength $members] flops, $crossings hops between clock branches"
     lappend chain_file "scan_in\[$index\] scan_out\[$index\] [join $shift_order]"
   }
   incr first_chain $count

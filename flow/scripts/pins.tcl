@@ -104,8 +104,8 @@ proc place_group {names edge centre} {
   }
 }
 
-# QAM on the west edge at the middle of the spreading channel, on M6 over the west column
-place_group [ports_of {qam_*}] west [expr {$core_ly + $wide_height}]
+# QAM on the west edge in the strip between the spreading pairs
+place_group [ports_of {qam_*}] west [expr {$lower_y + $wide_height + $spread_strip / 2}]
 
 # DFE on the east edge over the IFFT row, where the output stage sits
 place_group [ports_of {dfe_*}] east [expr {($core_ly + $wide_height + $core_uy) / 2}]
@@ -114,7 +114,7 @@ place_group [ports_of {dfe_*}] east [expr {($core_ly + $wide_height + $core_uy) 
 # core clock, reset and test controls over the twiddle channel and the strobe and scan ports east
 set twiddle_west [expr {$twiddle_x - $twiddle_channel / 2 - $twiddle_width}]
 set twiddle_east [expr {$twiddle_x + $twiddle_channel / 2 + $twiddle_width}]
-place_group [ports_of {reg_clk reg_rst_n csr_*}] north [expr {($row_x + $twiddle_west) / 2}]
+place_group [ports_of {reg_clk reg_rst_n csr_*}] north [expr {($spread_east + $twiddle_west) / 2}]
 place_group [ports_of {core_clk core_rst_n scan_en test_mode}] north $twiddle_x
 place_group [ports_of {sym_strobe scan_in* scan_out*}] north [expr {($twiddle_east + $core_ux) / 2}]
 
