@@ -29,6 +29,31 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# each clock gate stands at the median of its registers, where its branch begins, since the
+# placer weighs the gated net's thousands of pins too little to pull the gate there
+set gate_lines {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} continue
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $y
+  lappend gate_lines [format "%s: %d registers, moved %.1f um" [$inst getName] [llength $xs] \
+    [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]]
+}
+write_report cts_gates.txt [join $gate_lines \n]
+detailed_placement
+
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -apply_ndr none -repair_clock_nets
@@ -246,8 +271,50 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# hold cells by the kind of pin that they delay, followed forward through the new cells
+set hold_classes [dict create sram 0 scan 0 data 0 port 0 other 0]
+foreach inst [$block getInsts] {
+  if {[dict exists $before_hold [$inst getName]]} continue
+  set sinks {}
+  set frontier [list $inst]
+  while {[llength $frontier]} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach peer [[$iterm getNet] getITerms] {
+          if {![$peer isInputSignal]} continue
+          if {[dict exists $before_hold [[$peer getInst] getName]]} {
+            lappend sinks $peer
+          } else {
+            lappend next [$peer getInst]
+          }
+        }
+        if {[llength [[$iterm getNet] getBTerms]]} {
+          lappend sinks port
+        }
+      }
+    }
+    set frontier $next
+  }
+  set class other
+  foreach sink $sinks {
+    if {$sink eq "port"} {
+      set class port
+    } elseif {[[[$sink getInst] getMaster] isBlock]} {
+      set class sram
+    } elseif {[[$sink getMTerm] getName] eq "SI"} {
+      set class scan
+    } elseif {$class eq "other"} {
+      set class data
+    }
+  }
+  dict incr hold_classes $class
+}
+
 set lines [list \
   "worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps (SS and FF, propagated clocks, placement parasitics)" \
+  "hold cells by the pin that they delay: [join [lmap {class count} $hold_classes {format "%s %d" $class $count}] {, }]" \
   "worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps" \
   "cells $cells_before before repair, [expr {$cells_setup - $cells_before}] added by setup repair, [expr {$cells_hold - $cells_setup}] by hold repair, $sram_buffers hold buffers in front of $sram_pins SRAM input pins"]
 write_report cts.txt [join $lines \n]
