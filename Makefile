@@ -5,7 +5,7 @@ export TERM ?= xterm
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all ci test model-test unit vectors pkg bench signoff-early signoff own-checks clean
+.PHONY: all ci ci-bench ci-flow test model-test unit vectors pkg bench signoff-early signoff own-checks clean
 
 all: ci
 
@@ -28,8 +28,14 @@ bench:
 
 -include flow/flow.mk
 
-ci: model-test unit
+# the simulations and the flow through global placement run side by side
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-bench ci-flow
+
+ci-bench: model-test unit
 	signoff run signoff/ultx.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
+
+ci-flow:
 	$(MAKE) flow-ci
 	signoff run signoff/ultx.toml --early build/flow/global_place.odb
 	$(MAKE) check-floorplan

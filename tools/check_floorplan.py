@@ -19,7 +19,7 @@ EDGES = [("qam_*", "west"), ("dfe_*", "east"), ("csr_*", "north"), ("sym_strobe"
          ("scan_*", "north"), ("test_mode", "north")]
 # orientation, pin side and address end of each macro, by group and bank
 PLAN = {
-    "spread_bank": {0: ("MY", "E", "top"), 1: ("R0", "W", "top"), 2: ("R180", "E", "bottom"), 3: ("MX", "W", "bottom")},
+    "spread_bank": {0: ("MY", "E", "top"), 1: ("R0", "W", "top"), 2: ("MY", "E", "top"), 3: ("R0", "W", "top")},
     "ifft_bank": dict([(bank, ("MY", "E", "top")) for bank in range(4)] + [(bank, ("R0", "W", "top")) for bank in range(4, 8)]),
     "twiddle": {0: ("R180", "E", "bottom"), 1: ("MX", "W", "bottom")},
 }
@@ -191,21 +191,21 @@ def check_macros(report, block, settings):
 
     problems = []
     spread_channel = float(settings["spread_channel"])
-    for west, east in ((0, 1), (2, 3)):
+    for west, east in ((2, 3), (0, 1)):
         if abs(spread[west][0] - lx) > EPSILON:
             problems.append("bank %d is off the west edge" % west)
         if abs(spread[east][0] - spread[west][2] - spread_channel) > EPSILON:
             problems.append("banks %d and %d face across %.3f um" % (west, east, spread[east][0] - spread[west][2]))
         if abs(spread[east][1] - spread[west][1]) > EPSILON:
             problems.append("banks %d and %d are not level" % (west, east))
-    if not (0 <= spread[0][1] - ly < TRACK_SLACK):
+    if not (0 <= spread[2][1] - ly < TRACK_SLACK):
         problems.append("the south pair is off the south edge")
-    if not (0 <= uy - spread[2][3] < TRACK_SLACK):
+    if not (0 <= uy - spread[0][3] < TRACK_SLACK):
         problems.append("the north pair is off the north edge")
-    strip = spread[2][1] - spread[0][3]
+    strip = spread[0][1] - spread[2][3]
     if strip < float(settings["spread_strip_min"]) - EPSILON:
         problems.append("strip %.2f um" % strip)
-    clearance = ifft[0][0] - spread[1][2]
+    clearance = ifft[0][0] - max(spread[1][2], spread[3][2])
     if clearance < float(settings["spread_clearance"]) - EPSILON:
         problems.append("%.2f um from the IFFT row" % clearance)
     report.check("spreading block", not problems, "; ".join(problems) or
