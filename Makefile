@@ -53,6 +53,7 @@ own-checks:
 	$(OPENROAD_PYTHON) tools/check_outline.py build/flow/floorplan.odb
 	openroad -no_init -no_splash -exit flow/scripts/clock_report.tcl > build/flow/reports/final_clock.txt
 	$(PYTHON) tools/check_clock.py build/flow/reports/final_clock.txt
+	$(PYTHON) tools/check_macro_clocks.py build/flow/final.v
 	$(PYTHON) tools/scan_sim.py build/flow/final.v --chains build/flow/scan_chains.txt --work build/checks/scan
 	$(PYTHON) tools/xprop_sim.py --work build/checks/xprop
 	$(MAKE) check-floorplan CHECK_DB=build/flow/final.odb

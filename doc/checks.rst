@@ -3,8 +3,8 @@ Checks
 
 The signoff command covers timing, the power grid, physical verification and
 the testbench. The stack, the strap shares, the Vt mix, the outline, the
-clock tree figures, scan shift and the state after reset are held by the
-project's own scripts in tools/.
+clock tree figures, the macro clock sources, scan shift and the state after
+reset are held by the project's own scripts in tools/.
 
 Own checks
 ----------
@@ -48,6 +48,11 @@ each script on a small input that passes and on inputs built to fail.
      - skew and insertion delay per clock and scene
      - 5% of the period, 350 ps for core_clk
      - command line
+   * - tools/check_macro_clocks.py
+     - synthesized or final netlist
+     - source of every macro clock pin
+     - core_clk or reg_clk through buffers and inverters
+     - specification, Clocks
    * - tools/scan_sim.py
      - final netlist and chain description
      - a pattern shifted intact through every chain
@@ -154,6 +159,23 @@ without registers and without an insertion limit is listed as skipped.
 The specification sets no limit on skew or insertion delay, so the script
 takes them on the command line. The defaults are 5% of each clock's period
 and 350 ps for core_clk.
+
+Macro clocks
+~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   python3 tools/check_macro_clocks.py NETLIST.v --platform build/tech/platform.json
+
+The netlist must be flat. The cell and macro LEF files and the macro
+Liberty files are those that build/tech/platform.json lists, or are given
+with --lef and --liberty. A macro is a cell of class BLOCK in the LEF, and
+its clock pins are the pins that its Liberty marks as clocks. Each clock
+pin is followed back through BUF, HB, INV and CKINV cells to its source,
+which must be the core_clk or reg_clk port (--clock replaces the list). An
+ICG output, any other cell or port, a constant and an undriven net fail,
+and so does an odd number of inverters on the way. A netlist without a
+macro fails.
 
 Scan shift
 ~~~~~~~~~~

@@ -102,8 +102,9 @@ not exist yet or has not been run.
      - serious
      - The west columns stand without a gap (168 um), the south row has
        16 um channels (197.76 um), and the west channel takes the width
-       left over. This fits every core from 4,500 to 8,000 um2 of cells
-       (specification, section Floorplan).
+       left over. This fits every core from 4,500 to 8,000 um2 of cells.
+       Superseded by the frozen outline and the stacked spreading pairs
+       (items 16 and 17).
      - flow floorplan at the synthesized area and tools/check_floorplan.py
        in CI
    * - 9
@@ -210,3 +211,116 @@ descriptor banks at a slot boundary, because every symbol latches its own
 descriptor when the mapping of the symbol before it starts: an SRS in symbol
 13 and a data symbol 0 on another allocation latch one period apart, and
 testbench +test=slots switches the bank between them.
+
+Review of the floorplan and clock-gating revision
+-------------------------------------------------
+
+The routed second pass showed three faults in the plan: the west column of
+the spreading block was walled in against the engine, M6 overflowed over
+back-to-back abutments, and one engine gate over the whole die gave 961 ps
+of routed insertion delay. The spreading block and the clock gating were
+revised, and the revision was checked against the requirements and the
+measured core in the same way as the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 16
+     - The revision allowed a routing gap g between back-to-back macros to
+       remove the M6 overflow at abutments. Three gaps widen the IFFT row
+       by 3g and move its west end to 104.37 - 3g um from the core's west edge.
+       Two spreading pairs side by side on the north edge, the arrangement
+       that the revision named, are then 98.88 + g um wide and overhang the
+       row for any g above 1.37 um. The 33.4 um strip above the row is left
+       as the only east-west passage for the spreading buses and those of
+       IFFT pair 0, about 1,536 wires through 2,042 tracks at the row's
+       west end.
+     - serious
+     - No gap. The overflow is removed at its cause, with the M6 bridges of
+       the power grid at every fourth bar across an abutment instead of
+       every second. The spreading banks form two facing pairs stacked at
+       the west edge with a strip between them, and the block ends
+       54.93 um short of the IFFT row (physical chapter, section
+       Floorplan).
+     - Open. Placement and global route of the fifth pass on this
+       floorplan, with no overflow as the mark, and its congestion map and
+       layout picture in the Routing run record. The fourth pass, with the
+       bridges at every fourth bar on the earlier floorplan, overflowed by
+       12 tracks beside the channel between IFFT banks 0 and 4 and none
+       over an abutment
+   * - 17
+     - Two statements of the plan could not be built. A single column of
+       four spreading banks is 4 * 84 = 336 um tall, against a core height
+       of 201.42 um, and the plan still gave a core of 256 to 275 um for
+       4,500 to 8,000 um2 of cells.
+     - moderate
+     - The single column is struck. The outline is frozen with the RTL at a
+       core of 302.13 x 201.42 um and a die of 306.45 x 205.74 um, held in
+       the settings (specification, section Floorplan, and physical
+       chapter, section Floorplan).
+     - tools/check_floorplan.py in CI (frozen outline, spreading block and
+       clearance to the IFFT row) and the die area goal of the
+       specification's limits, 62,900 to 63,100 um2. Open until both run
+       on the fifth pass
+   * - 18
+     - A fully balanced clock tree was taken to use up the DFE budget of
+       289 ps inside the block.
+     - no fault
+     - None needed. The port budgets count from the port registers' mean
+       clock arrival, so the insertion delay does not reduce them. The
+       port registers must lie within 5% of the period of that mean, and
+       the chip's tree supplies the insertion, which the integration
+       chapter is to give at SS and FF from the routed design.
+     - Open. Signoff's clock and slack checks on the routed design
+   * - 19
+     - With the engine gate split by region, an SRAM clock pin could end up
+       behind a regional gate. The output stage reads an IFFT set for the
+       whole symbol period, the input stage writes the spreading buffer
+       while the engine idles, and the register port loads the twiddle
+       store at boot, so a gated macro clock would lose those accesses.
+     - serious
+     - Every SRAM clock pin stays on an ungated leaf of the core_clk
+       register tree, and a macro's ce stops it between accesses (physical
+       chapter, section Clocking).
+     - tools/check_macro_clocks.py in make own-checks on the final
+       netlist, seen to fail on a netlist with one macro clock moved behind
+       a gate, and passing on the synthesized netlist and on the fourth
+       pass's clock-tree netlist. Open: the gate-level testbench and the
+       check on the final netlist of the fifth pass
+   * - 20
+     - Text of the withdrawn layout was left in the plan: the registers and
+       bridge in the north-west, the RE mapper against the west block, and
+       one engine gate in the clock section.
+     - minor
+     - The registers and bridge stand under the register pins between the
+       spreading block and the twiddle pair, the RE mapper beside the
+       spreading block, and the clock-tree stage clones every gate whose
+       registers spread wider than 80 um into one copy for each region
+       (physical chapter, sections Floorplan and Clocking).
+     - Open. Floorplan and placement of the fifth pass, with the placement
+       picture in the Routing run record
+   * - 21
+     - The floorplan first chosen for the revision turned the north
+       spreading pair R180 and MX, with its address pins toward the strip.
+       Its read data pins then stood at the north edge. The engine joins the
+       read data of spreading bank b with those of IFFT banks b and b + 4,
+       whose read pins lie in the lowest 37 um of the south row, so the join
+       of spreading bank 3 with IFFT bank 7 spanned up to 454 um, against
+       154 um for the path that already limited setup on the routed second
+       pass.
+     - serious
+     - Every spreading macro stands in MY or R0 with its address pins at the
+       top, banks 2 and 3 in the south pair and banks 0 and 1 in the north
+       pair. The worst three-pin join is about 271 um, and the north pair's
+       address pins, now at the north edge, stay within about 216 um of the
+       engine (physical chapter, section Floorplan).
+     - tools/check_floorplan.py (macro orientation and spreading block),
+       seen to fail on the first floorplan. Open: the setup paths from the
+       spreading read data at global route and after routing of the fifth
+       pass

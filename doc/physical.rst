@@ -3,10 +3,11 @@ Physical design
 
 ultx is laid out flat on the seven-metal ASAP7 stack. The flow is the
 project's own Yosys and OpenROAD Tcl in flow/scripts, one script for each
-stage, driven by make through flow/flow.mk. Every figure that the scripts
-derive (core size, macro and pin positions, strap offsets) is computed from
-the netlist and the settings in flow/settings.tcl, so a new synthesis moves
-them without an edit.
+stage, driven by make through flow/flow.mk. The outline is frozen in the
+settings (flow/settings.tcl). Every figure that the scripts derive from it
+(macro and pin positions, strap offsets) is computed from the outline, the
+macros' LEF and the settings, so a new synthesis leaves the floorplan as
+it is.
 
 Technology
 ----------
@@ -43,32 +44,42 @@ is drawn above M7.
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist at 52% utilization, counting
-standard cells and macros over the core, with a width of 1.5 times the
-height. The height is rounded to whole rows (0.27 um) and the width to whole
-sites (0.054 um). The die is the core with a margin of 2.16 um on every
-side, where the pins stand.
+The outline is frozen with the RTL. The settings give the core as
+core_width and core_height in their floorplan section, and the floorplan
+script only checks that the width is a whole number of sites and the height
+a whole number of rows. The outline was derived from the synthesized netlist
+at 52% utilization, counting standard cells and macros over the core, with a
+width of 1.5 times the height. The die is the core with a margin of 2.16 um
+on every side, where the pins stand.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - cell area of the current netlist
-     - 14,097 um2
-   * - macro area
-     - 18,258 um2
-   * - core (W x H)
-     - 305.37 x 203.58 um
+   * - cell area of the synthesized netlist, by LEF sizes
+     - 13,402.7 um2
+   * - macro area, 12 * 1,404.48 + 2 * 702.24
+     - 18,258.2 um2
+   * - core area at 52%, 31,660.9 / 0.52
+     - 60,886 um2
+   * - height, the square root of 60,886 / 1.5
+     - 201.47 um, rounded to 746 rows of 0.27 um: 201.42 um
+   * - width, 1.5 * 201.42
+     - 302.13 um, exactly 5,595 sites of 0.054 um
+   * - core
+     - 302.13 x 201.42 um, 60,855 um2, 52.03% utilization
    * - die
-     - 309.69 x 207.90 um
-   * - utilization at the floorplan
-     - 52.05%
+     - 306.45 x 205.74 um, 63,049 um2
 
-The netlist has nearly twice the cell area for which the specification's
-floorplan was worked out (4,500 to 8,000 um2). The arrangement still fits,
-because it depends only on the macro sizes and on the height exceeding
-168 um, and the extra width goes to the channel of the spreading block.
+The specification's limits hold the die area between 62,900 and
+63,100 um2. A later synthesis changes the utilization but not the outline.
+The floorplan stage reports the utilization in
+build/flow/reports/floorplan.txt, and the floorplan check fails when it is
+more than a point away from 52% or when the core differs from the settings.
+
+Positions below are die coordinates, with the origin at the die's lower
+left corner.
 
 Macros
 ~~~~~~
@@ -96,34 +107,113 @@ missing or left over. Each macro is moved by less than one M4 pitch
      - R0
      - west, address at the top
    * - spread_bank 0 and 1
-     - west corner, lower row
+     - west edge, north pair
      - MY and R0
      - the channel between them, address at the top
    * - spread_bank 2 and 3
-     - west corner, upper row
-     - R180 and MX
-     - the channel between them, address at the bottom
+     - west edge, south pair
+     - MY and R0
+     - the channel between them, address at the top
    * - twiddle 0 and 1
      - north edge over the middle of the IFFT row
      - R180 and MX
      - the channel between them, address at the bottom
 
 The IFFT row holds four pairs, bank j of ping facing bank j of pong across a
-16 um channel. A pair is 2 * 16.72 + 16 = 49.44 um wide, the pairs stand back
-to back, and the row of 197.76 um ends at the east edge of the core. The
-spreading block fills the rest of the south edge. Its west column stands at
-the west edge and its east column against the first IFFT macro, and the
-channel between them takes W - 197.76 - 2 * 16.72, which is 74.2 um in the
-current core. The upper macros stand on the lower ones, 168 um high in all.
+16 um channel. A pair is 2 * 16.72 + 16 = 49.44 um wide, and the row of
+4 * 49.44 = 197.76 um ends at the east edge of the core, so its west end is
+at x = 106.53 um. It is 84 um tall. Each pair is the same distance from the
+engine whichever set the engine is computing.
+
+The spreading banks form two facing pairs stacked at the west edge, each
+49.44 um wide with a 16 um channel. Banks 2 and 3 stand on the south edge
+and banks 0 and 1 on the north edge, and every one of them has its address,
+enable and clock pins at the top. The strip between the pairs runs from
+y = 86.16 to 119.57 um. It is 33.41 um high, the core height less two macros
+and the track alignment of the north pair. The south pair's channel opens on
+the strip at its address end, and the north pair's read data pins (the lower
+37 um of each macro) face the strip. The strip holds the input stage and the
+QAM pins, and it opens east into the full-height region between the block's
+east edge at x = 51.60 um and the IFFT row, 54.93 um wide. The spreading
+buses therefore reach the engine without crossing a macro. The floorplan
+script fails if the strip is below 30 um or the block comes within 20 um of
+the IFFT row.
+
+The read data decide the orientation. The engine joins the read data of
+spreading bank b with those of IFFT banks b and b + 4 in one select, and the
+IFFT read pins lie in the lowest 37 um of the row. With the north pair turned
+R180 and MX (address pins toward the strip), its read pins stood at the north
+edge, 160 um above the IFFT read pins, and the join of spreading bank 3 with
+IFFT bank 7 spanned up to 454 um. In MY and R0 the north pair's read pins face
+the strip and the south pair's lie level with the IFFT row's. Banks 2 and 3,
+which join the two farther IFFT channels, stand in the south pair, where
+that join runs level, and the worst three-pin join is about 271 um. The
+north pair's address pins then stand at the north edge, at most about 216 um
+from the engine, within the one-cycle address budget.
+
+Other arrangements of the spreading banks do not serve:
+
+* The first floorplan had a west block of two columns, each two macros high,
+  facing each other across a vertical channel, with the east column against
+  the IFFT row. The engine lies east of it, so every bus of the west column
+  had to cross the east column on M6, the only horizontal layer over a macro,
+  which also carries supply straps, or go round it. On
+  the routed second pass the read data of bank 2 ran about 500 um for a
+  distance of 154 um. This arrangement is withdrawn.
+* Two facing pairs side by side along the north edge, with their channels
+  opening south, take 98.88 um of the edge and reach down as far as the
+  north pair of this floorplan. The IFFT row begins 104.37 um from the
+  core's west edge, so the pairs end only 5.49 um short of it. A routing
+  gap g between back-to-back macros would widen the row by 3g and
+  move its west end to 104.37 - 3g, while the pairs with the same gap grow
+  to 98.88 + g. For any g above 1.37 um they overhang the row. The 33.4 um
+  strip above the row is then the only east-west passage for the spreading
+  buses and those of IFFT pair 0, about 1,536 wires through 2,042 tracks at
+  the row's west end.
+* A single column of four banks with its pins facing east is
+  4 * 84 = 336 um tall, against a core height of 201.42 um.
+
 The twiddle pair stands at the north edge with a 16 um channel between its
-macros, centred over the IFFT row. The band between the IFFT row and the
-twiddle pair, 77.5 um high in the current core, holds the engine, with the
-mouths of the IFFT channels below it and the twiddle channel above.
+macros, centred over the IFFT row (x = 180.69 to 230.13 um), address pins
+down. The band between the IFFT row and the twiddle pair, 75.38 um high,
+holds the engine, with the mouths of the IFFT channels below it and the
+twiddle channel above.
+
+The placer is given no regions. The macros and pins are arranged so that the
+engine lies in the centre of the band, the RE mapper beside the spreading
+block between it and the engine, the output stage against the east edge
+beside the DFE pins, and the registers and bridge (ultx_csr,
+ultx_csr_bridge) under the register pins on the north edge between the
+spreading block and the twiddle pair.
 
 Rows stop 1 um short of every macro edge, which leaves 14 um of rows in a
 16 um channel. The tap cells (TAPCELL_ASAP7_75t_L, at most 25 um apart in a
 row, with one at each row end) are inserted after the rows are cut, so every
 row segment, the short ones in the channels included, has its own.
+
+Abutments
+~~~~~~~~~
+
+The IFFT pairs stand back to back, so each pong bank abuts the ping bank of
+the next pair (banks 4 and 1, 5 and 2, 6 and 3). These are the only
+abutments. The spreading block stands clear of the row, and the abutment of
+spreading bank 1 with IFFT bank 0 of the withdrawn west block no longer
+exists.
+
+The M7 straps over a macro are fed only from their ends unless a feed point
+lies on one of them, so the grid joins them sideways with M6 bridges over
+the macro's supply bars. Across an abutment a bridge runs from the macro's
+outermost stacked strap to the first stacked strap of its neighbour. On a
+free side it runs to a strap within the 1.2 um halo. Bridges stand at every
+fourth bar on both kinds of side (macro_bridge_step in the settings). M6 is
+the only free horizontal layer over a macro, so the bridges compete with
+signals there. With bridges at every second bar the third pass overflowed by
+81 tracks in global routing, all of it over the abutments of spreading bank
+1 with IFFT bank 0 and of IFFT banks 4 and 1. With every fourth bar the
+fourth pass, still on the west block, overflowed by 12 tracks in three
+gcells beside the channel between IFFT banks 0 and 4, none of them over an
+abutment (Routing run record, section Fourth pass). The power grid run
+record gives the drop with the bridges.
 
 Pins
 ~~~~
@@ -142,19 +232,20 @@ without a place.
    * - qam_valid, qam_last, qam_i, qam_q, qam_ready
      - west
      - M6
-     - the middle of the spreading channel, where the four address ends meet
+     - the middle of the strip between the spreading pairs (y = 102.85 um)
    * - dfe_valid, dfe_first, dfe_i, dfe_q, dfe_ready
      - east
      - M4
-     - the middle of the band above the IFFT row
+     - the middle of the band above the IFFT row (y = 144.87 um)
    * - reg_clk, reg_rst_n, csr_*
      - north
      - M5
      - the middle between the spreading block and the twiddle pair
+       (x = 116.15 um)
    * - core_clk, core_rst_n, scan_en, test_mode
      - north
      - M5
-     - the twiddle channel
+     - the twiddle channel (x = 205.41 um)
    * - sym_strobe, scan_in, scan_out
      - north
      - M5
@@ -162,7 +253,7 @@ without a place.
 
 Pins stand on every fourth free track of their layer (0.192 um apart on M4
 and M5). On M6 the tracks that carry supply straps are skipped, so the QAM
-pins cross the west column on M6 between the straps.
+pins stand between the straps.
 
 Power grid
 ----------
@@ -236,11 +327,39 @@ Clocking
 
 core_clk and reg_clk enter at the north edge, core_clk over the twiddle
 channel, which lies above the middle of the IFFT row and of the engine, and
-reg_clk over the register port. ICG cells behind ultx_clock_gate gate the
-five units that idle and, in ultx_zc, each of the 113 words of the
-short-sequence table. Their test enable is test_mode, so shift mode opens
-every gate. The SRAM clock pins belong to the core_clk register tree and
-have no tree of their own.
+reg_clk over the register port. Clock gates are ICG cells behind
+ultx_clock_gate. Their test enable is test_mode, so shift mode opens every
+gate. The RTL has one gate for each unit that idles (u_engine_gate,
+u_remap_gate, u_zc_gate, u_in_gate and u_out_gate) and, in ultx_zc, one for
+each group of eight words of the short-sequence table.
+
+Every gate must drive registers of one region only. The clock-tree stage
+first clones each gate with at least 200 registers whose registers spread
+over more than 80 um along either axis, counting the middle 80% of them so
+that a few strays do not split a compact group. The registers are cut at the
+median across the longer side until every part fits, and each part gets a
+copy of the gate (named after it with _region and a number) on the same
+clock, enable and test enable. Each gate, copy or not, then moves to the
+median of its registers, where its branch begins, because the placer gives
+the gated net's thousands of pins little weight. On the fourth pass's
+placement the engine gate's 3,659 registers came out in five regions, the
+input stage's in two, and the engine gate had stood 90 um and the input
+stage's 134 um from the median of their registers.
+
+One engine gate drove 3,677 registers spread over most of the die, with an
+average sink wire of 148 um and five levels of buffers, and the tree
+builder delayed every other branch to match it with 41 delay buffers. The
+registers' clock then arrived about 660 ps after the port at SS on the third
+pass's placement and 961 ps on the routed second pass (Clock tree run
+record, section Clock latency on the third pass). signoff proves clock gates
+as enables, so the cloned copies need no change to the RTL.
+
+Every SRAM clock pin is on an ungated leaf of the core_clk register tree,
+and the macros have no tree of their own. The output stage reads an IFFT
+set for the whole symbol period, the input stage writes the spreading
+buffer while the engine idles, and the register port loads the twiddle
+store at boot, so a macro's clock must run while the engine's gates are
+closed. A macro's ce input already stops it between accesses.
 
 Before the clock tree, timing uses ideal clocks, and the port delays count
 from the clock edge. The clock-tree stage builds the tree on M4 to M7 and
@@ -259,13 +378,20 @@ unchanged, and SE joins scan_en. Until the chains are stitched, SI takes
 the flop's own D net. The flops of ultx_sync and ultx_reset_sync stay plain
 and on no chain. No flop has an asynchronous reset.
 
-The chains are stitched after global placement. Each clock's scan flops are
-ordered along a serpentine of 10 um bands, from south to north, and cut into
-equal chains, eight on core_clk (scan_in and scan_out bits 0 to 7) and one
-on reg_clk (bit 8). Every stage feeds QN to the next SI, so the data invert
-at each flop. The flow writes the chains, in shift order, to
-scan_chains.txt in its output folder, in the form that tools/scan_sim.py
-reads.
+The chains are stitched after global placement, one clock branch at a time.
+Each clock's scan flops are grouped by the net at their clock pin, which is
+the clock itself or the output of one gate. Each group is ordered along a
+serpentine of 10 um bands, from south to north, the groups follow one
+another in a fixed order, and the whole sequence is cut into equal chains,
+eight on core_clk (scan_in and scan_out bits 0 to 7) and one on reg_clk
+(bit 8). A hop from one branch to another needs hold cells for the skew
+between the branches. With the chains ordered by location alone, hold
+repair added about 6,000 cells, most of them on such hops (Clock tree run
+record). A chain now hops only where one group ends and the next begins,
+and the stage reports the hops of every chain. Every stage feeds QN to the
+next SI, so the data invert at each flop. The flow writes the chains, in
+shift order, to scan_chains.txt in its output folder, in the form that
+tools/scan_sim.py reads.
 
 Flow
 ----
@@ -452,7 +578,7 @@ another, a supply pin that is not on its net, and a grid shape that is cut
 off from the rest.
 
 check-floorplan holds the floorplan and the placed design to the targets
-above: utilization and aspect at the floorplan, the macro places,
-orientations and pin directions, the keep-outs, the pin edges, layers and
-tracks, the scan flops and every chain from its scan_in to its scan_out
-within one clock, the routing layers and the strap shares.
+above: the frozen outline, utilization and aspect at the floorplan, the
+macro places, orientations and pin directions, the keep-outs, the pin
+edges, layers and tracks, the scan flops and every chain from its scan_in
+to its scan_out within one clock, the routing layers and the strap shares.

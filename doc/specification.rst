@@ -14,7 +14,8 @@ Everything except the register port runs on core_clk at 1105.92 MHz (904 ps).
 One output sample leaves every ninth cycle, so a normal symbol of 4384
 samples (4096 plus a prefix of 288) lasts 39,456 cycles. The block is
 implemented flat, as one level named ultx, on the seven-metal ASAP7 stack
-(M1 to M7). It holds about 50,000 placed cells and 14 SRAM macros.
+(M1 to M7). Its synthesis has about 102,000 cells (section Size plan), and
+it holds 14 SRAM macros.
 
 One memory-based mixed-radix engine serves both the DFT spreading and the
 IFFT. Its structure follows "A Generator of Memory-Based,
@@ -240,13 +241,57 @@ The only crossing between the clocks is the register bridge
 synchronizers (ultx_sync), and the address and data that it carries are held
 stable by the four-phase handshake while they are sampled. The core side
 copies them when it starts an access, so they stay fixed until the access
-ends even if the register side is reset meanwhile. Clock gates are
-ICG cells behind ultx_clock_gate, one for each unit that idles (engine, RE
-mapper, sequence generator, output stage and input stage). The SRAM clock
-pins join the core_clk register tree and have no tree of their own, because
-the common part of the launch and capture clocks is then as long as
-possible and the on-chip variation on the address and read paths stays
-small.
+ends even if the register side is reset meanwhile.
+
+Clock gates are ICG cells behind ultx_clock_gate, with their test enable
+on test_mode. The RTL has one gate for each unit that idles. A gate must
+drive the registers of one region of the floorplan only, so that no gated
+branch spans the die. The clock-tree stage therefore clones a gate whose
+registers spread wider than 80 um (the middle 80% of them, along either
+axis), cutting them at the median across the longer side until each part
+fits, and every copy shares the gate's clock, enable and test enable. The
+engine's gate, whose registers stand beside the spreading banks, the IFFT
+row and the twiddle pair, is the one that this splits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Enable
+     - Registers
+   * - u_engine_gate
+     - engine_clk
+     - engine_clock_enable
+     - ultx_pe, cloned by region
+   * - u_remap_gate
+     - remap_clk
+     - remap_clock_enable
+     - ultx_remap
+   * - u_zc_gate
+     - zc_clk
+     - zc_clock_enable or a register access to the short-sequence table
+     - ultx_zc, whose table has a further gate for each group of eight
+       words
+   * - u_in_gate
+     - in_clk
+     - in_clock_enable
+     - ultx_qam_in
+   * - u_out_gate
+     - out_clk
+     - out_clock_enable
+     - ultx_out
+
+The sequencer, the registers, the bridge and the memory paths run on
+core_clk or reg_clk without a gate. Every SRAM clock pin is an ungated
+leaf of the core_clk register tree and has no tree of its own. The output
+stage, the input stage and the register port use the macros while the
+engine idles, and ce already stops a macro. The common part of the launch
+and capture clocks is then also as long as possible, and the on-chip
+variation on the address and read paths stays small.
+tools/check_macro_clocks.py checks on the gate-level netlist that every
+macro clock pin is driven from core_clk or reg_clk through buffers and
+inverters only.
 
 Resets
 ------
@@ -311,100 +356,111 @@ the scan ports with scan_out tied low.
 Size plan
 ---------
 
-The table gives the latest synthesis unit by unit beside the architecture
-plan's estimate (section Units). The synthesis is the flow's synth stage on
-the RTL of commit 50e5c9f (flow/scripts/synth.tcl, LVT cells), as reported
-by tools/synth_cells.py. A nested unit is counted inside the unit above it.
-The first synthesis, on an earlier RTL, is recorded in runs/synth_cells.rst.
+The block is planned at 100,000 cells, the cells setting of the
+specification's limits. The first synthesis with two twiddle multipliers
+came to about that figure, twice the early estimate of 50,000, and the
+planned size was corrected to it. Signoff's size check allows synthesized
+cells up to 1.5 times the planned figure, 150,000 cells.
+
+The current synthesis has 102,101 cells. The table gives it unit by unit,
+as the flow's synth stage maps it (flow/scripts/synth.tcl, LVT cells) and
+tools/synth_cells.py reports it. The RTL and the synthesis script are those
+of commit 2c90921 and have not changed since. A nested unit is counted
+inside the unit above it. The area is the Liberty area of the cells, and
+the floorplan counts 13,402.7 um2 by their LEF sizes. The first synthesis,
+on an earlier RTL, is kept in the run record First full synthesis.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Plan (cells)
-     - Synthesis (cells)
+     - Copies
+     - Cells
      - Area (um2)
      - Flops
    * - ultx_pe (TWIDDLE_MULTS = 2)
-     - 26,000 with ultx_seq and the top level
-     - 30,325
-     - 3,936.1
+     - 1
+     - 30,312
+     - 3,932.6
      - 3,659
-   * - ultx_twiddle_multiplier, 2 copies in ultx_pe
-     -
-     - 9,678
-     - 1,258.9
+   * - ultx_twiddle_multiplier, in ultx_pe
+     - 2
+     - 9,694
+     - 1,253.9
      - 448
-   * - ultx_seq
-     -
-     - 16,858
-     - 2,184.4
-     - 2,743
-   * - ultx_transform, in ultx_seq
-     -
-     - 13,859
-     - 1,807.4
-     - 2,207
-   * - ultx (top level: memory paths, clock gates, reset synchronizers)
-     -
-     - 4,281
-     - 380.4
-     - 11
    * - ultx_zc
-     - 9,000 with ultx_remap
-     - 20,307
-     - 3,186.9
+     - 1
+     - 20,243
+     - 3,177.5
      - 4,689
-   * - ultx_remap
-     -
-     - 5,619
-     - 694.1
-     - 756
+   * - ultx_seq
+     - 1
+     - 16,429
+     - 2,150.8
+     - 2,733
+   * - ultx_transform, in ultx_seq
+     - 1
+     - 13,430
+     - 1,773.7
+     - 2,197
    * - ultx_out
-     - 9,000 with ultx_qam_in, ultx_csr and ultx_csr_bridge
-     - 10,775
-     - 1,358.0
-     - 1,401
+     - 1
+     - 10,762
+     - 1,358.7
+     - 1,399
    * - ultx_csr
-     -
-     - 7,796
-     - 952.9
-     - 1,194
+     - 1
+     - 8,215
+     - 999.8
+     - 1,189
+   * - ultx_remap
+     - 1
+     - 5,603
+     - 693.2
+     - 756
    * - ultx_qam_in
-     -
-     - 5,513
-     - 680.0
-     - 784
+     - 1
+     - 5,482
+     - 676.5
+     - 782
    * - ultx_csr_bridge
+     - 1
+     - 770
+     - 95.7
+     - 171
+   * - ultx_reset_sync
+     - 2
+     - 20
+     - 2.9
+     - 6
+   * - ultx_clock_gate, unit gates at the top level
+     - 5
+     - 5
+     - 1.3
+     - 0
+   * - ultx (top level: memory paths and wiring)
+     - 1
+     - 4,260
+     - 376.1
+     - 5
+   * - total
      -
-     - 764
-     - 94.9
-     - 170
-   * - after synthesis
-     - 44,000
-     - 102,238
-     - 13,467.8
-     - 15,407
-   * - clock tree and setup repair
-     - 4,000
-     -
-     -
-     -
-   * - hold buffers on the 1,804 SRAM inputs, with the HB delay cells
-     - 2,500
-     -
-     -
-     -
+     - 102,101
+     - 13,465.1
+     - 15,389
 
-The synthesis is 2.3 times the plan's estimate. Three parts account for most
-of the difference. The short-sequence table is 3,600 flops in ultx_zc, and
-every word needs a hold multiplexer behind its group clock gate. ASAP7 has
-no flop with an enable, so the descriptor banks and the other registers that
-hold their value also take a multiplexer per flop. The engine's operand and
-result buffers for a group of four butterflies take most of the 3,659 flops
-of ultx_pe. The synthesis already exceeds the specification's ceiling of
-100,000 placed cells before the clock tree and repair are added. SLVT cells
-may be at most 25% of the cells, and LVT is free.
+Three parts account for most of the size. The short-sequence table is
+3,600 flops in ultx_zc, and every word needs a hold multiplexer behind its
+group clock gate. ASAP7 has no flop with an enable, so the descriptor banks
+and the other registers that hold their value also take a multiplexer per
+flop. The engine's operand and result buffers for a group of four
+butterflies take most of the 3,659 flops of ultx_pe. The two twiddle
+multipliers are 9,694 cells of ultx_pe.
+
+The clock tree and repair add cells to the placed design, which the size
+check does not count. On the passes so far hold repair after the clock tree
+added 5,000 to 7,000 cells, most of them on scan hops between clock
+branches. SLVT cells may be at most 25% of the cells, and LVT is free.
 
 TWIDDLE_MULTS may be 2 to 4 and stays at 2. With two single-port twiddle
 macros a third and fourth multiplier could only be fed through a twiddle
@@ -415,54 +471,21 @@ the model shows the cycles it saves.
 Floorplan
 ---------
 
-The core is a rectangle 1.5 times as wide as it is tall, sized from the
-synthesized cell area at 52% utilization (cells and macros over the core).
-The macros take 12 * 1404.48 + 2 * 702.24 = 18,258 um2. The core area A is
-(cells + 18,258) / 0.52, the height H is the square root of A / 1.5, and the
-width W is 1.5 H. The first three rows cover the range of 4,500 to
-8,000 um2 of cells that the architecture plan expected. The last row is the
-latest synthesis, 13,405 um2 of cells by their LEF sizes, for which the
-flow's floorplan stage derives a core of 302.13 x 201.42 um at 52.03%
-(rounded to the placement sites).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell area
-     - Core area
-     - Core (W x H)
-     - Macros in the core
-     - Cell density outside the macros
-   * - 4,500 um2
-     - 43,766 um2
-     - 256.2 x 170.8 um
-     - 41.7%
-     - 17.6%
-   * - 6,000 um2
-     - 46,650 um2
-     - 264.5 x 176.4 um
-     - 39.1%
-     - 21.1%
-   * - 8,000 um2
-     - 50,497 um2
-     - 275.2 x 183.5 um
-     - 36.2%
-     - 24.8%
-   * - 13,405 um2 (synthesis)
-     - 60,855 um2
-     - 302.13 x 201.42 um
-     - 30.0%
-     - 31.5%
-
-At the measured area the macros take 30% of the core and the logic around
-them stands at about a third density, which leaves the routing over the
-macro buses room. Taps, the clock tree and repair raise the figure after
-placement.
+The outline is frozen with the RTL. The core is 302.13 x 201.42 um, 1.5
+times as wide as it is tall, and the die is 306.45 x 205.74 um (63,049 um2)
+with a margin of 2.16 um on every side. The core was sized once, for 52%
+utilization (cells and macros over the core) with the synthesized netlist
+(physical chapter, section Floorplan). The macros take
+12 * 1,404.48 + 2 * 702.24 = 18,258.2 um2, 30.0% of the core, and the
+13,402.7 um2 of synthesized cells stand at 31.5% density outside them, which
+leaves the routing over the macro buses room. Taps, the clock tree and
+repair raise the figure after placement. A later synthesis does not move
+the outline.
 
 The macros keep their pins on one vertical edge, on M4, with the clock,
 enable and address pins at the top end and the read data at the bottom. They
 stand in R0 or MY, or in MX and R180 where the address pins must be at the
-other end. The arrangement below fits every core in the table.
+other end.
 
 * The eight IFFT macros stand along the south edge in four pairs. Bank j of
   ping faces bank j of pong across a 16 um channel, and the pairs stand back
@@ -470,33 +493,33 @@ other end. The arrangement below fits every core in the table.
   4 * 49.44 = 197.76 um. It is 84 um tall and ends at the east edge of the
   core. Each pair is the same distance from the engine whichever set the
   engine is computing.
-* The four spreading macros form a west block of two columns, each two
-  macros high (2 * 84 = 168 um, under the smallest core height of 170.8 um).
-  The columns face each other across a vertical channel that takes all the
-  width the south row leaves, W - 197.76 - 2 * 16.72. That is 25.0 um in
-  the smallest core of the table and 70.9 um in the measured one, and no short row is left
-  between the west block and the south row. The lower macros have their
-  address pins at the top and the upper ones at the bottom, so all four
-  meet at the middle of the channel, where the input stage sits.
-  The QAM pins reach it over the west column on M6.
+* The four spreading macros form two facing pairs stacked at the west edge,
+  each 49.44 um wide with a 16 um channel, banks 2 and 3 on the south edge
+  and banks 0 and 1 on the north edge. Every spreading macro has its address
+  pins at the top, so the south pair's channel opens on the 33.4 um strip
+  between the pairs, where the input stage sits, and the north pair's read
+  data pins face the strip. The strip opens east into the region between the pairs
+  and the IFFT row, 54.9 um wide and the full height of the core, so no
+  spreading bus crosses a macro on its way to the engine.
 * The twiddle pair stands at the centre of the north edge, address pins
   down, facing the engine across a channel of at least 14 um. Between it and
-  the south row the engine has a band of H - 84 - 42, which is 75.4 um in
-  the measured core.
-* The engine sits in the centre, the RE mapper between the west block and
-  the engine, the output stage against the east edge and the registers and
-  bridge in the north-west under the register pins.
+  the south row the engine has a band of 201.42 - 84 - 42 = 75.4 um.
+* The engine sits in the centre, the RE mapper beside the spreading block
+  between it and the engine, the output stage against the east edge and the
+  registers and bridge under the register pins on the north edge, between
+  the spreading block and the twiddle pair.
 
 Every channel is at least 14 um wide, because rows shorter than that get no
 tap cell. Macros stand flush with the core edge for the same reason.
 
-The west edge takes the 35 QAM pins, which cross the west column to the
-input stage, and the east edge takes the 35 DFE pins above the south row.
-The north edge takes the other 108 (register port 83, strobe 1, clocks and
-resets 4, test 20), an average of 2.4 um each along the smallest core.
+The west edge takes the 35 QAM pins, which land in the strip between the
+spreading pairs, and the east edge takes the 35 DFE pins above the south
+row. The north edge takes the other 108 (register port 83, strobe 1, clocks
+and resets 4, test 20), an average of 2.8 um each along the core.
 
 The physical chapter gives the floorplan, pin and grid scripts that build
-this arrangement.
+this arrangement, and why the other arrangements of the spreading banks do
+not fit.
 
 Power grid
 ~~~~~~~~~~
@@ -504,18 +527,18 @@ Power grid
 The grid uses M1 followpins, horizontal straps on M6 and vertical straps on
 M7. The specification allows the straps at most 20% of the M6 tracks and 30%
 of the M7 tracks over the core, and the grid uses those shares, because the
-mesh resistance is inversely proportional to its metal. Each net takes half, so
-VDD has at most 10% of M6 and 15% of M7. Over the smallest core that is
-about 530 of the 2,670 M6 tracks and 1,200 of the 4,000 M7 tracks at the
-0.064 um pitch. M7 straps connect to the rails by via stacks and to the
-macros' M4 supply pins through V4 to V6.
+mesh resistance is inversely proportional to its metal. Each net takes half,
+so VDD has at most 10% of M6 and 15% of M7. Over the plan's smallest core
+(256.2 x 170.8 um) that is about 530 of the 2,670 M6 tracks and 1,200 of the
+4,000 M7 tracks at the 0.064 um pitch. M7 straps connect to the rails by via
+stacks and to the macros' M4 supply pins through V4 to V6.
 
 The static drop is limited to 3% per rail at the typical corner, which is
 21 mV of 0.7 V. The macros draw 12 * 5 + 2 * 3 = 66 mW and the logic about
 50 mW by the architecture plan's estimate. That is 116 mW in all, or 166 mA,
-which is 3.6 uA/um2 on average over a core of 46,650 um2. Each macro draws
-5 mW over 1404 um2, which is 5.1 uA/um2, so the density over the IFFT row is
-1.43 times the average. The budget is split as follows.
+which is 3.6 uA/um2 on average over the plan's core of 46,650 um2. Each
+macro draws 5 mW over 1404 um2, which is 5.1 uA/um2, so the density over
+the IFFT row is 1.43 times the average. The budget is split as follows.
 
 .. list-table::
    :header-rows: 1

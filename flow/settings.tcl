@@ -77,6 +77,9 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
+# a gate is cloned by region where its registers spread wider than this
+set gate_max_span 80.0
+set gate_clone_min_registers 200
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set branch_min_registers 100
 set balance_ports {qam_* dfe_* sym_strobe}

@@ -29,6 +29,65 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# a gate whose registers spread wider than gate_max_span is cloned, one copy for each part of
+# its registers, cut at the median across the longer side until each part fits; every copy
+# shares the gate's clock, enable and test enable. One engine gate over registers beside every
+# macro group gave a die-wide branch that the other branches were then delayed to match.
+# the span leaves out the outermost tenth of the registers at each end, so that a few strays
+# do not split a compact group
+proc sink_span {sinks} {
+  set low [expr {[llength $sinks] / 10}]
+  set high [expr {[llength $sinks] - 1 - $low}]
+  set span {}
+  foreach axis {0 1} {
+    set values [lsort -integer [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] $axis}]]
+    lappend span [expr {[lindex $values $high] - [lindex $values $low]}]
+  }
+  return $span
+}
+proc split_sinks {sinks max_span} {
+  lassign [sink_span $sinks] dx dy
+  if {max($dx, $dy) <= $max_span || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
+  set ordered [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [split_sinks [lrange $ordered 0 $half-1] $max_span] [split_sinks [lrange $ordered $half end] $max_span]]
+}
+set clone_lines {}
+set max_span [ord::microns_to_dbu $gate_max_span]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $sinks] < $gate_clone_min_registers} continue
+  set parts [split_sinks $sinks $max_span]
+  if {[llength $parts] < 2} continue
+  set sizes [list [llength [lindex $parts 0]]]
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region$index"]
+    foreach term {CLK ENA SE} {
+      [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$net getName]_region$index"]
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation {*}[$gate getLocation]
+    $clone setPlacementStatus PLACED
+    lappend sizes [llength $part]
+  }
+  lappend clone_lines "[$gate getName]: [llength $sinks] registers in [llength $parts] regions of [join $sizes {, }]"
+}
+global_connect
+write_report cts_clones.txt [join $clone_lines \n]
+
 # each clock gate stands at the median of its registers, where its branch begins, since the
 # placer weighs the gated net's thousands of pins too little to pull the gate there
 set gate_lines {}
