@@ -159,8 +159,10 @@ module ultx_out (
   logic [7:0]  ctx_seq [2];
   logic [4:0]  ctx_index [2];
   logic [12:0] ctx_m [2];
-  logic [8:0]  ctx_prefix [2];
-  logic [12:0] ctx_first [2];
+  // a prefix stays within one sample of 288 or 352, so only the low seven bits of it
+  // and of its first index are stored
+  logic [6:0]  ctx_prefix [2];
+  logic [6:0]  ctx_first [2];
   logic [1:0]  ctx_up;
   logic [1:0]  ctx_down;
   logic [1:0]  ctx_refused;
@@ -307,7 +309,7 @@ module ultx_out (
 
   always_ff @(posedge clk) begin
     if (first_tick) begin
-      remaining <= {4'b0, ctx_prefix[tick_ctx]} + 13'd4095;
+      remaining <= {6'b000010, ctx_prefix[tick_ctx]} + 13'd4095;
     end else if (missed) begin
       remaining <= MISSED_SAMPLES - 13'd1;
     end else if (send_tick || zero_send_tick) begin
@@ -426,7 +428,7 @@ module ultx_out (
   // a changed step restarts the reader in the next cycle
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      restart_due[c] = resettle && settle_ctx == 1'(c) && settle_step.prefix != ctx_prefix[c];
+      restart_due[c] = resettle && settle_ctx == 1'(c) && settle_step.prefix[6:0] != ctx_prefix[c];
     end
   end
 
@@ -532,17 +534,19 @@ module ultx_out (
       end
 
       if (reader_start && start_ctx == 1'(c)) begin
-        {ctx_up[c], ctx_down[c], ctx_refused[c], ctx_attempt[c], ctx_prefix[c], ctx_first[c]} <= start_step;
+        {ctx_up[c], ctx_down[c], ctx_refused[c], ctx_attempt[c], ctx_prefix[c], ctx_first[c]}
+          <= {start_step.up, start_step.down, start_step.refused, start_step.attempt, start_step.prefix[6:0], start_step.first[6:0]};
         ctx_target[c] <= ta_target_q;
       end else if (resettle && settle_ctx == 1'(c)) begin
-        {ctx_up[c], ctx_down[c], ctx_refused[c], ctx_attempt[c], ctx_prefix[c], ctx_first[c]} <= settle_step;
+        {ctx_up[c], ctx_down[c], ctx_refused[c], ctx_attempt[c], ctx_prefix[c], ctx_first[c]}
+          <= {settle_step.up, settle_step.down, settle_step.refused, settle_step.attempt, settle_step.prefix[6:0], settle_step.first[6:0]};
         ctx_target[c] <= ta_target_q;
       end
 
       if (reader_start && start_ctx == 1'(c)) begin
         ctx_m[c] <= start_step.first;
       end else if (restart[c]) begin
-        ctx_m[c] <= ctx_first[c];
+        ctx_m[c] <= {6'b111101, ctx_first[c]};
       end else if (issue && issue_ctx == 1'(c)) begin
         ctx_m[c] <= ctx_m[c] + 13'd1;
       end
@@ -570,6 +574,7 @@ module ultx_out (
   // short, and a missed period by 4384 samples, so the next symbol's base is
   // known before the current one ends. Each reader then adds one step a
   // sample, in two halves over two cycles.
+  logic [12:0] missed_low_sum;
   logic [17:0] missed_low;
   logic [15:0] missed_high_sum;
   logic [15:0] missed_high;
@@ -592,9 +597,11 @@ module ultx_out (
   logic [16:0] freq_low_sum [2];
   logic [15:0] freq_high_step [2];
 
-  // 4384 = 2^12 + 2^8 + 2^5
+  // 4384 = 2^12 + 2^8 + 2^5, and the low sum is kept without its five zero bits
+  assign missed_low = {missed_low_sum, 5'b0};
+
   always_ff @(posedge clk) begin
-    missed_low <= {2'b0, cfg_freq_word[3:0], 12'b0} + {2'b0, cfg_freq_word[7:0], 8'b0} + {2'b0, cfg_freq_word[10:0], 5'b0};
+    missed_low_sum <= {2'b0, cfg_freq_word[3:0], 7'b0} + {2'b0, cfg_freq_word[7:0], 3'b0} + {2'b0, cfg_freq_word[10:0]};
     missed_high_sum <= cfg_freq_word[19:4] + cfg_freq_word[23:8] + cfg_freq_word[26:11];
     missed_high <= missed_high_sum + {14'b0, missed_low[17:16]};
   end

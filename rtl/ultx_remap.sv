@@ -96,8 +96,9 @@ module ultx_remap
   end
 
   // allocation check
+  logic [10:0] subcarrier_quads;
   logic [12:0] subcarriers;
-  logic [9:0]  end_rb;
+  logic [8:0]  end_rb_half;
   logic [11:0] first_subcarrier;
   logic [11:0] length;
   logic        length_allowed;
@@ -108,14 +109,17 @@ module ultx_remap
 
   always_ff @(posedge clk) begin
     if (state == MEASURE) begin
-      subcarriers <= {n_rb, 3'b000} + {1'b0, n_rb, 2'b00};
-      end_rb <= {1'b0, start_rb} + {1'b0, n_rb};
+      subcarrier_quads <= {1'b0, n_rb, 1'b0} + {2'b00, n_rb};
+      end_rb_half <= 9'(({1'b0, start_rb} + {1'b0, n_rb}) >> 1);
       first_subcarrier <= 12'({start_rb, 3'b000} + {1'b0, start_rb, 2'b00} + 13'(offset));
     end
   end
 
+  // twelve subcarriers a block leave the count's two low bits at zero, and the grid's
+  // size in blocks is odd, so the end is compared in pairs of blocks without its low bit
+  assign subcarriers = {subcarrier_quads, 2'b00};
   assign length = 12'(subcarriers >> comb);
-  assign in_grid = n_rb != 9'd0 && end_rb <= 10'(GRID_RB);
+  assign in_grid = n_rb != 9'd0 && end_rb_half <= 9'(GRID_RB / 2);
   assign length_allowed = length == 12'd6 || length == 12'd12 || length == 12'd18 || length == 12'd24
                        || length == 12'd30 || length >= 12'd36;
 

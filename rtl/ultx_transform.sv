@@ -171,6 +171,7 @@ module ultx_transform (
   logic [4:0] count;
   logic [4:0] period;
   logic [4:0] gap;
+  logic [3:0] stage_gap_low;
   logic [4:0] stage_gap;
   logic       stage_final;
   logic       group_start;
@@ -192,13 +193,16 @@ module ultx_transform (
     end
   end
 
+  // every gap lies between 16 and 24 cycles, so its top bit is not stored
+  assign stage_gap = {1'b1, stage_gap_low};
+
   assign group_start = (state == FIRST) || (state == GROUPS && count == period - 5'd1)
                        || (state == GAP && count == stage_gap - 5'd1 && !stage_final);
   assign stage_start = state == PLAN || (state == GAP && count == 5'd5 && !stage_final);
 
   always_ff @(posedge clk) begin
     if (group_start && group_last) begin
-      stage_gap <= gap;
+      stage_gap_low <= gap[3:0];
       stage_final <= last_stage;
     end
   end
@@ -273,7 +277,7 @@ module ultx_transform (
   // radix down the event line.
   logic [29:1]       line_valid;
   logic [29:1][2:0]  line_radix;
-  logic [29:1]       line_lane;
+  logic [27:1]       line_lane;
 
   always_ff @(posedge clk) begin
     if (!rst_n || cancel) begin
@@ -285,7 +289,7 @@ module ultx_transform (
 
   always_ff @(posedge clk) begin
     line_radix <= {line_radix[28:1], radix};
-    line_lane <= {line_lane[28:1], lane};
+    line_lane <= {line_lane[26:1], lane};
   end
 
   // class of a group: 0 four-cycle groups, 1 radix-4 words, 2 radix-5 words
@@ -303,6 +307,12 @@ module ultx_transform (
     return line_valid[position] && group_class(line_radix[position], line_lane[position]) == kind;
   endfunction
 
+  // the lane ends at position 27, because later events are radix-5 writes and a
+  // radix-5 group has the same class in either lane
+  function automatic logic at_radix5(input int position);
+    return line_valid[position] && line_radix[position] == 3'd5;
+  endfunction
+
   // events in cycles after the group start A: words A to A + 4, read A + 7,
   // gather from G = A + 9 (A + 10 for radix 5), writes per class and direction
   logic read_issue;
@@ -316,8 +326,8 @@ module ultx_transform (
     read2_issue = at(7, 2'd2);
     if (dit) begin
       twiddle_issue = line_valid[2];
-      write_issue = at(24, 2'd0) || at(27, 2'd1) || at(28, 2'd2);
-      write2_issue = at(29, 2'd2);
+      write_issue = at(24, 2'd0) || at(27, 2'd1) || at_radix5(28);
+      write2_issue = at_radix5(29);
     end else begin
       twiddle_issue = at(7, 2'd0) || at(7, 2'd1) || at(8, 2'd2);
       write_issue = at(21, 2'd0) || at(25, 2'd1) || at(26, 2'd2);

@@ -137,17 +137,19 @@ module ultx_twiddle_multiplier (
     return 20'(({level[0][33:14], 1'b1} + {level[1][33:14], low}) >> 1);
   endfunction
 
-  logic [3*WIDTH-1:0] re_saved;
-  logic [3*WIDTH-1:0] im_saved;
+  // the sum's bit 0 is not stored, since the other two rows are zero there and it
+  // never carries into the result
+  logic [3*WIDTH-1:1] re_saved;
+  logic [3*WIDTH-1:1] im_saved;
 
   always_ff @(posedge clk) begin
-    re_saved <= reduce(re_rows);
-    im_saved <= reduce(im_rows);
+    re_saved <= (3*WIDTH-1)'(reduce(re_rows) >> 1);
+    im_saved <= (3*WIDTH-1)'(reduce(im_rows) >> 1);
   end
 
   always_ff @(posedge clk) begin
-    product_re <= signed'(finish(re_saved));
-    product_im <= signed'(finish(im_saved));
+    product_re <= signed'(finish({re_saved, 1'b0}));
+    product_im <= signed'(finish({im_saved, 1'b0}));
   end
 
 endmodule

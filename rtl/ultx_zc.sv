@@ -136,8 +136,10 @@ module ultx_zc (
   logic [11:0] root_reduced;
   logic [19:0] ratio;
   logic [23:0] shift_step;
+  logic [9:0]  code_base_half;
   logic [10:0] code_base;
   logic [1:0]  extra_sections;
+  logic [2:0]  stride_high;
   logic [9:0]  stride_mask;
   logic        table_form;
   logic [11:0] complement;
@@ -173,13 +175,13 @@ module ultx_zc (
       end
       shift_step <= 24'(shift) * SHIFT_STEP;
       case (length[4:0])
-        5'd6: code_base <= 11'(group) * 11'd6;
-        5'd12: code_base <= 11'd180 + 11'(group) * 11'd12;
-        5'd18: code_base <= 11'd540 + 11'(group) * 11'd18;
-        default: code_base <= 11'd1080 + 11'(group) * 11'd24;
+        5'd6: code_base_half <= 10'(group) * 10'd3;
+        5'd12: code_base_half <= 10'd90 + 10'(group) * 10'd6;
+        5'd18: code_base_half <= 10'd270 + 10'(group) * 10'd9;
+        default: code_base_half <= 10'd540 + 10'(group) * 10'd12;
       endcase
       extra_sections <= 2'((length - 12'd1) >> (4'd10 - 4'(comb)));
-      stride_mask <= 10'h3FF >> comb;
+      stride_high <= 3'b111 >> comb;
     end
     if (state == REDUCE) begin
       root_reduced <= (root >= modulus) ? root - modulus : root;
@@ -248,7 +250,12 @@ module ultx_zc (
     seed.d = modulus - seed.a;
   end
 
+  // every table code starts at an even word
+  assign code_base = {code_base_half, 1'b0};
+
   // sweep order
+  // only the top three bits of the mask are stored, because a stride is at least 128
+  assign stride_mask = {stride_high, 7'h7F};
   assign stride = {3'b000, stride_mask} + 13'd1;
   assign issue = state == EMIT && occupancy != 4'(DEPTH) && !(table_form && tab_re);
   assign row_last = section == 2'd3 || element_after >= {1'b0, length};
