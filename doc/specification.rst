@@ -717,3 +717,10 @@ gives that reason. Line and branch coverage runs in CI from the freeze.
        without an acknowledge, and starts the next request only after it
      - design review item 13; tests/unit/run_bridge.sh failed on the earlier
        bridge
+   * - 810e630
+     - 27 register bits that never change are no longer stored (in
+       ultx_out, ultx_zc, ultx_transform, ultx_remap and
+       ultx_twiddle_multiplier), with the constant restored where the value
+       is used
+     - signoff's rtl check left 400 registers unproved through these bits,
+       which synthesis removes
