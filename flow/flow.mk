@@ -162,8 +162,16 @@ flow-clean:
 HANDOFF := $(FLOW_OUT)/handoff
 handoff: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.odb
 	@echo "flow: handoff"
-	@$(call run_stage,views_ss,VIEW_CORNER=ss $(OPENROAD) flow/scripts/views.tcl)
-	@$(call run_stage,views_ff,VIEW_CORNER=ff $(OPENROAD) flow/scripts/views.tcl)
-	@cp $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v $(FLOW_OUT)/final_ss.spef $(FLOW_OUT)/final_ff.spef \
-	  flow/sdc/ultx_func.sdc flow/sdc/ultx_shift.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@for view in ss ff func shift; do \
+	  $(call run_stage,views_$$view,VIEW=$$view $(OPENROAD) flow/scripts/views.tcl); \
+	done
+	@$(call run_stage,abstract,$(GDS_PYTHON) flow/scripts/abstract.py $(FLOW_OUT)/ultx_abstract.lef $(HANDOFF)/ultx.lef \
+	  --pins $(HANDOFF)/ultx_pins.csv)
+	@cp $(FLOW_OUT)/final.gds $(HANDOFF)/ultx.gds
+	@cp $(FLOW_OUT)/final.v $(HANDOFF)/ultx.v
+	@cp $(FLOW_OUT)/final_ss.spef $(HANDOFF)/ultx_ss.spef
+	@cp $(FLOW_OUT)/final_ff.spef $(HANDOFF)/ultx_ff.spef
+	@$(GDS_PYTHON) tools/check_views.py $(HANDOFF) --def $(FLOW_OUT)/final.def | tee $(FLOW_OUT)/reports/handoff.txt; \
+	  exit $${PIPESTATUS[0]}
+	@ls -l $(HANDOFF)
