@@ -150,3 +150,69 @@ stage's own balancing added 12 buffers to bring them back to the port
 registers' mean. The latency is set by the size and spread of the gated
 branches, so the option is not taken. Gates placed nearer their registers,
 or one gate per region for the engine, are the next things to try.
+
+Hold cells by class on the second and fourth passes
+---------------------------------------------------
+
+The hold cells of the second and fourth passes' clock-tree databases were
+classed by the pin that each finally delays, following its output through
+other hold cells (new cells named hold and a number). A scan hop counts as
+between branches when the first gate above the two flops' clock pins, or the
+root, differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Second pass
+     - Fourth pass
+   * - hold cells
+     - 5,423
+     - 5,983
+   * - scan inputs only
+     - 4,022
+     - 4,030
+   * - scan and data inputs of logic
+     - 384
+     - 334
+   * - inputs of logic (INV, NOR2, AND2, AO21 and so on)
+     - 868
+     - 1,410
+   * - flop D only, or D mixed
+     - 132
+     - 107
+   * - SRAM inputs
+     - 17
+     - 102
+   * - scan hops with a hold cell
+     - 3,803
+     - 3,858
+   * - of which between clock branches
+     - 3,147
+     - 3,285
+   * - of which between the table gates of the sequence generator
+     - 1,950
+     - 1,826
+
+Most hold cells sit on scan hops between branches, because the chains
+followed a serpentine over the whole die and crossed from one gate's
+registers to another's at almost every step. Since commit e9ce32d the chains
+take one clock branch at a time, and the clock-tree stage reports the hold
+cells by class.
+
+The SRAM count rose for a reason in the tree, not in the data paths. The
+SRAM clock pins hang one level above a leaf behind a BUFx4 (35 to 39 ps at
+FF), so they arrive about 18 ps after the ungated flops. On the fourth pass
+the builder put one to three fewer delay buffers ahead of each unit gate
+than ahead of the ungated root, and the stage's own balancing added none
+ahead of the engine and sequence generator gates, which were within its
+15 ps tolerance. The registers behind the unit gates then launched 11 to
+16 ps earlier against the SRAM clocks at FF (engine 348.6 ps against
+373.6 ps on the second pass, SRAM clock pins 364.4 ps against 377.5 ps).
+With every hold cell taken out, 916 SRAM inputs missed hold at FF on the
+fourth pass and 304 on the second. Repair puts most of the delay upstream,
+where one cell serves several pins, and a cell lands at the pin only where
+a pin needs more. Of the 102 pins, 54 are wd_in of IFFT bank 1, fed by the
+RE mapper's write data, and 27 wd_in of spreading bank 1, fed by the input
+stage. The count at the pin is a side effect that swings from run to run
+(104, 142 and 128 in the three clock-tree runs at the top of this record).
