@@ -103,13 +103,13 @@ foreach bank {0 1 2 3} {
 
 # spreading block at the west edge: two facing pairs, banks 2 and 3 on the south edge and banks
 # 0 and 1 on the north edge, with the strip between them holding the QAM pins and leading east to
-# the engine. Every macro has its address pins at the top, so the north pair's read data pins face
-# the strip and the south pair's lie level with the IFFT row's. The engine joins the read data of
-# spreading bank b with those of IFFT banks b and b + 4, so the banks of the farther IFFT channels
-# stand in the south pair, where that join needs no climb.
+# the engine. Both pairs turn their read data pins toward the strip and their address pins to
+# the die edge. The engine joins the read data of spreading bank b with those of IFFT banks b and
+# b + 4 near the mouth of IFFT channel b, and read pins low on the south pair sent those buses
+# east over the IFFT row, where M6 is the only horizontal layer.
 set spread_pair_width [expr {2 * $wide_width + $spread_channel}]
 set spread_east [expr {$core_lx + $spread_pair_width}]
-set lower_y [on_track [dict get $spread 2] MY $core_ly up]
+set lower_y [on_track [dict get $spread 2] R180 $core_ly up]
 set upper_y [on_track [dict get $spread 0] MY [expr {$core_uy - $wide_height}] down]
 set spread_strip [expr {$upper_y - $lower_y - $wide_height}]
 if {$spread_strip < $spread_strip_min} {
@@ -118,8 +118,8 @@ if {$spread_strip < $spread_strip_min} {
 if {$spread_east + $spread_clearance > $row_x} {
   error "floorplan: the spreading block reaches [format %.2f $spread_east] um, within $spread_clearance um of the IFFT row"
 }
-place_macro -macro_name [[dict get $spread 2] getName] -location [list $core_lx $lower_y] -orientation MY -exact
-place_macro -macro_name [[dict get $spread 3] getName] -location [list [expr {$spread_east - $wide_width}] $lower_y] -orientation R0 -exact
+place_macro -macro_name [[dict get $spread 2] getName] -location [list $core_lx $lower_y] -orientation R180 -exact
+place_macro -macro_name [[dict get $spread 3] getName] -location [list [expr {$spread_east - $wide_width}] $lower_y] -orientation MX -exact
 place_macro -macro_name [[dict get $spread 0] getName] -location [list $core_lx $upper_y] -orientation MY -exact
 place_macro -macro_name [[dict get $spread 1] getName] -location [list [expr {$spread_east - $wide_width}] $upper_y] -orientation R0 -exact
 
