@@ -315,12 +315,14 @@ measured core in the same way as the plan.
        154 um for the path that already limited setup on the routed second
        pass.
      - serious
-     - Every spreading macro stands in MY or R0 with its address pins at the
-       top, banks 2 and 3 in the south pair and banks 0 and 1 in the north
-       pair. The worst three-pin join is about 271 um, and the north pair's
-       address pins, now at the north edge, stay within about 216 um of the
-       engine (physical chapter, section Floorplan).
+     - The north pair stands in MY and R0 with its read pins toward the
+       strip. The south pair was then first put in MY and R0 as well, level
+       with the IFFT read pins, which sent the spreading buses east over the
+       IFFT macros (8,169 overflow tracks in the placement's congestion
+       estimate, 8,031 over the IFFT row). It stands in R180 and MX, so both
+       pairs' read pins face the strip and the buses leave it into the band
+       above the row (physical chapter, section Floorplan).
      - tools/check_floorplan.py (macro orientation and spreading block),
-       seen to fail on the first floorplan. Open: the setup paths from the
-       spreading read data at global route and after routing of the fifth
-       pass
+       seen to fail on the first floorplan. Open: the congestion and the
+       setup paths from the spreading read data at global route and after
+       routing

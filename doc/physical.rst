@@ -112,8 +112,8 @@ missing or left over. Each macro is moved by less than one M4 pitch
      - the channel between them, address at the top
    * - spread_bank 2 and 3
      - west edge, south pair
-     - MY and R0
-     - the channel between them, address at the top
+     - R180 and MX
+     - the channel between them, address at the bottom
    * - twiddle 0 and 1
      - north edge over the middle of the IFFT row
      - R180 and MX
@@ -127,29 +127,38 @@ engine whichever set the engine is computing.
 
 The spreading banks form two facing pairs stacked at the west edge, each
 49.44 um wide with a 16 um channel. Banks 2 and 3 stand on the south edge
-and banks 0 and 1 on the north edge, and every one of them has its address,
-enable and clock pins at the top. The strip between the pairs runs from
-y = 86.16 to 119.57 um. It is 33.41 um high, the core height less two macros
-and the track alignment of the north pair. The south pair's channel opens on
-the strip at its address end, and the north pair's read data pins (the lower
-37 um of each macro) face the strip. The strip holds the input stage and the
-QAM pins, and it opens east into the full-height region between the block's
-east edge at x = 51.60 um and the IFFT row, 54.93 um wide. The spreading
-buses therefore reach the engine without crossing a macro. The floorplan
-script fails if the strip is below 30 um or the block comes within 20 um of
-the IFFT row.
+in R180 and MX, and banks 0 and 1 on the north edge in MY and R0, so both
+pairs turn their read data pins (37 um of each macro's pin edge) toward the
+strip between them and their address, enable and clock pins to the die
+edge. The strip runs from y = 86.16 to 119.57 um. It is 33.41 um high, the
+core height less two macros and the track alignment of the north pair. It
+holds the input stage and the QAM pins, and it opens east into the
+full-height region between the block's east edge at x = 51.60 um and the
+IFFT row, 54.93 um wide. The spreading buses therefore reach the engine
+without crossing a macro. The floorplan script fails if the strip is below
+30 um or the block comes within 20 um of the IFFT row.
 
 The read data decide the orientation. The engine joins the read data of
-spreading bank b with those of IFFT banks b and b + 4 in one select, and the
-IFFT read pins lie in the lowest 37 um of the row. With the north pair turned
-R180 and MX (address pins toward the strip), its read pins stood at the north
-edge, 160 um above the IFFT read pins, and the join of spreading bank 3 with
-IFFT bank 7 spanned up to 454 um. In MY and R0 the north pair's read pins face
-the strip and the south pair's lie level with the IFFT row's. Banks 2 and 3,
-which join the two farther IFFT channels, stand in the south pair, where
-that join runs level, and the worst three-pin join is about 271 um. The
-north pair's address pins then stand at the north edge, at most about 216 um
-from the engine, within the one-cycle address budget.
+spreading bank b with those of IFFT banks b and b + 4, whose read pins lie
+in the lowest 37 um of channel b, and the join belongs near that channel's
+mouth, where the IFFT buses arrive up the channel on the vertical layers.
+Two orientations were rejected before routing:
+
+* North pair in R180 and MX (address pins toward the strip). Its read pins
+  stood at the north edge, 160 um above the IFFT read pins, and the join of
+  spreading bank 3 with IFFT bank 7 spanned up to 454 um.
+* South pair in MY and R0 (read pins at the south edge, level with the IFFT
+  read pins). The spreading buses then ran east over the IFFT macros, where
+  M6 is the only horizontal layer. The capped congestion estimate at
+  placement came to 8,169 overflow tracks, 8,031 of them horizontal over
+  the IFFT row, on the read data of spreading banks 3 and 2 and of IFFT
+  banks 4 and 0 (Routing run record, section Fifth pass).
+
+With both pairs' read pins at the strip, the spreading buses leave the
+block into the open band above the IFFT row, which carries M2, M4 and M6.
+The address pins of the two pairs stand at the south and north edges, up
+to about 100 um from an address generator in the strip, within the
+one-cycle address budget.
 
 Other arrangements of the spreading banks do not serve:
 

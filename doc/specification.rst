@@ -495,10 +495,9 @@ other end.
   engine is computing.
 * The four spreading macros form two facing pairs stacked at the west edge,
   each 49.44 um wide with a 16 um channel, banks 2 and 3 on the south edge
-  and banks 0 and 1 on the north edge. Every spreading macro has its address
-  pins at the top, so the south pair's channel opens on the 33.4 um strip
-  between the pairs, where the input stage sits, and the north pair's read
-  data pins face the strip. The strip opens east into the region between the pairs
+  and banks 0 and 1 on the north edge. Both pairs turn their read data pins
+  toward the 33.4 um strip between them, where the input stage sits, and
+  their address pins to the die edge. The strip opens east into the region between the pairs
   and the IFFT row, 54.9 um wide and the full height of the core, so no
   spreading bus crosses a macro on its way to the engine.
 * The twiddle pair stands at the centre of the north edge, address pins
