@@ -415,7 +415,8 @@ synthesis in a clean clone of d5abdc8, on 8 threads:
 The capped estimate still lies over the macros, most of all over spreading
 bank 3 and the abutted IFFT pairs, where the bridges and the extended wires
 take M6. The hold buffers in front of SRAM inputs rose from 20 to 102; the
-cause has not been traced.
+cause lies in the tree (Clock tree run record, section Hold cells by class
+on the second and fourth passes).
 
 The global route again ended with overflow, but far less of it, after 30
 extra iterations and 53 minutes:
@@ -439,3 +440,51 @@ IFFT banks 0 and 4. The overflow fell from 81 to 12 tracks with the
 bridges halved over the abutments, so the next change is a smaller layer
 adjustment on the horizontal layers there, as the router suggests, judged
 again at global route. No timing on global-route parasitics was read.
+
+Fifth pass, floorplan of commit 50abb61
+---------------------------------------
+
+The outline is frozen at 302.13 x 201.42 um, and the spreading banks stand
+as two facing pairs at the west edge, both in MY and R0 (address pins at the
+top), banks 2 and 3 on the south edge. Synthesis, RTL and grid are the
+fourth pass's. Scan chains follow one clock branch at a time, and the
+clock-tree stage clones gates by region. The pass ran from the floorplan in
+a clean clone on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fourth pass
+     - Fifth pass
+   * - scan hops between clock branches
+     - not counted (3,285 with a hold cell)
+     - 20 over nine chains
+   * - placement, setup at SS (ideal clocks)
+     - -0.6 ps
+     - -118.6 ps (one endpoint, scan_out[3])
+   * - placement, capped congestion estimate
+     - 5,240 gcells, 7,021 tracks over
+     - 5,560 gcells, 8,169 tracks over
+
+The only setup miss at placement is the functional-mode output delay of
+scan_out[3], whose wire from the chain's last flop in the input stage reaches
+the north edge with 1,415 ps of slew, which the port buffers of the
+global-route stage shorten. The
+congestion estimate is almost all horizontal over the IFFT row (8,031 of
+8,169 tracks), on the read data of IFFT banks 4 and 0 and of spreading
+banks 3 and 2:
+
+::
+
+   violation type: Horizontal congestion
+     srcs: net:_019036_ net:_031178_ net:u_ifft_bank1.rdata\[1\] net:u_ifft_bank4.rdata\[0\]
+           net:u_ifft_bank4.rdata\[11\] net:u_ifft_bank4.rdata\[34\] net:u_spread_bank3.rdata\[15\]
+           net:u_spread_bank3.rdata\[40\]
+     comment: capacity:6 usage:8 overflow:2
+     bbox = (152.7600, 10.8300) - (153.3300, 11.4000) on Layer -
+
+The south pair's read pins lie in the lowest 37 um of the macros, level
+with the IFFT read pins, so its buses run east over the IFFT macros, where
+M6 is the only horizontal layer. Commit 328b39f turns the south pair R180
+and MX, so that both pairs' read pins face the strip (sixth pass).
