@@ -284,3 +284,26 @@ one of the 400 unproved next states through them. Listing them as retimed
 registers does not serve, since they never change in the random cycles.
 The netlist has 64 cells fewer. The new synthesis has not been through
 the rest of the flow.
+
+rtl check with the RTL of 810e630
+---------------------------------
+
+Commit 810e630 stops storing the 27 register bits that synthesis removed as
+constants. The rtl item was run in a clean clone of that commit, with the
+floorplan database of its synthesis (102,045 cells) standing in as the final
+database, on 3 threads:
+
+::
+
+   FAIL  rtl          7 of 8 items passed, 1783 s
+           fail pending/*: nothing fails under the pending row ultx:rtl: remove the row
+           note: compared only with scan_en = 0, test_mode = 0
+           note: not a full proof: 378 of 48772 compare points rest on 20000 random cycles
+                 (u_qam_in.u_index_map.terms[14], u_qam_in.u_index_map.terms[15],
+                 u_qam_in.u_index_map.terms[91] and 375 more)
+
+Every register, output and macro input now compares equal to the RTL, and
+the only failure is the pending row, which is removed. The check has not run
+on a routed netlist of this RTL. The 378 points that rest on random cycles
+lie in the input stage's index map, whose terms are products that the
+checker does not prove within its limit.
