@@ -305,5 +305,5 @@ database, on 3 threads:
 Every register, output and macro input now compares equal to the RTL, and
 the only failure is the pending row, which is removed. The check has not run
 on a routed netlist of this RTL. The 378 points that rest on random cycles
-lie in the input stage's index map, whose terms are products that the
-checker does not prove within its limit.
+all lie in the terms register of the input stage's index map, which the
+checker did not settle by proof.
