@@ -304,6 +304,7 @@ database, on 3 threads:
 
 Every register, output and macro input now compares equal to the RTL, and
 the only failure is the pending row, which is removed. The check has not run
-on a routed netlist of this RTL. The 378 points that rest on random cycles
-all lie in the terms register of the input stage's index map, which the
-checker did not settle by proof.
+on a routed netlist of this RTL. The 378 registers that rest on random
+cycles are listed in the check's points.txt as undecided, most of them in
+the address generators' weight tables (weight_a and weight_b, 194) and the
+sequence generator's phase products.
