@@ -488,3 +488,45 @@ The south pair's read pins lie in the lowest 37 um of the macros, level
 with the IFFT read pins, so its buses run east over the IFFT macros, where
 M6 is the only horizontal layer. Commit 328b39f turns the south pair R180
 and MX, so that both pairs' read pins face the strip (sixth pass).
+
+.. image:: fifth_place.png
+
+The clock tree of this pass cloned the engine gate into five regions and
+the input stage's into two, and hold repair added 2,010 cells against 5,983
+on the fourth pass (519 on scan inputs, 1,417 on data inputs, 74 in front of
+SRAM inputs). The port registers' mean arrival fell to 498 ps at SS, from
+619 ps. Setup read -142.2 ps at the clock tree, on the same scan_out[3]
+path. The pass was then used to try repair_timing inside the incremental
+global route (below).
+
+Sixth pass, floorplan of commit 328b39f and the RTL of 810e630
+--------------------------------------------------------------
+
+Both spreading pairs turn their read pins toward the strip, and the RTL no
+longer stores the 27 constant register bits. The pass ran from the
+floorplan in a clean clone on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fifth pass
+     - Sixth pass
+   * - placement, setup at SS (ideal clocks)
+     - -118.6 ps
+     - -99.2 ps, TNS -103.2 ps (scan_out[3] and scan_out[2])
+   * - placement, capped congestion estimate
+     - 5,560 gcells, 8,169 tracks over
+     - 2,240 gcells, 3,209 tracks over
+   * - over the IFFT row, horizontal
+     - 8,031 tracks
+     - 2,277 tracks
+   * - over the IFFT row, vertical
+     - 81 tracks
+     - 828 tracks
+
+The estimate is the lowest of all passes (the second pass read 4,067). What
+is left lies over the IFFT row, on the read data of spreading banks 3 and 2,
+which join the two farther IFFT channels, and of IFFT banks 0, 4, 1 and 5.
+
+.. image:: sixth_place.png
