@@ -23,9 +23,13 @@ set before_repair [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cm
 
 # long nets get buffers inside an incremental route, which then routes only what changed; a
 # full route after a repair detours the nets again, and repair_timing inside the incremental
-# route stops with a router fault (GRT-0229), so timing is repaired on the routed database
+# route stops with a router fault (GRT-0229), so timing is repaired on the routed database.
+# The repair judges the nets on placement parasitics, because on global-route parasitics every
+# change reroutes its nets, and on the fifth pass the repair ran 20 minutes without finishing
+# its first pass.
 set_repair_dont_use
 global_route -start_incremental
+estimate_parasitics -placement
 repair_design
 global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_repaired.rpt
 global_connect
