@@ -456,6 +456,7 @@ module ultx #(
 
   ultx_zc u_zc (
     .clk(zc_clk),
+    .table_clk(core_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .cfg_run(cfg_run),

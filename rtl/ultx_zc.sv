@@ -1,5 +1,6 @@
 module ultx_zc (
   input  logic         clk,
+  input  logic         table_clk,
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         cfg_run,
@@ -66,9 +67,11 @@ module ultx_zc (
 
   assign table_data = rst_n ? tab_wdata : 32'd0;
 
+  // the group gates take the ungated clock: behind the unit's gate they made the latest branch
+  // of the clock tree, and every enable of theirs also opens the unit's gate
   for (genvar g = 0; g < TABLE_GROUPS; g++) begin : g_table_gate
     ultx_clock_gate u_gate (
-      .clk(clk),
+      .clk(table_clk),
       .enable(!rst_n || (tab_we && tab_addr[6:3] == 4'(g))),
       .test_enable(test_mode),
       .gated_clk(group_clk[g])

@@ -154,6 +154,7 @@ module ultx_front_tb;
 
   ultx_zc u_zc (
     .clk(clk),
+    .table_clk(clk),
     .rst_n(rst_n),
     .test_mode(1'b0),
     .cfg_run(cfg_run),
