@@ -340,7 +340,11 @@ reg_clk over the register port. Clock gates are ICG cells behind
 ultx_clock_gate. Their test enable is test_mode, so shift mode opens every
 gate. The RTL has one gate for each unit that idles (u_engine_gate,
 u_remap_gate, u_zc_gate, u_in_gate and u_out_gate) and, in ultx_zc, one for
-each group of eight words of the short-sequence table.
+each group of eight words of the short-sequence table. The table's gates
+take the ungated clock, so no register is more than one gate deep. Two gates
+in series made the latest branch of the tree, and the builder delayed every
+other branch to match it: on the fifth pass the ungated registers carried
+eight delay buffers, about 190 ps at SS, ahead of their tree.
 
 Every gate must drive registers of one region only. The clock-tree stage
 first clones each gate with at least 200 registers whose registers spread

@@ -271,8 +271,8 @@ row and the twiddle pair, is the one that this splits.
    * - u_zc_gate
      - zc_clk
      - zc_clock_enable or a register access to the short-sequence table
-     - ultx_zc, whose table has a further gate for each group of eight
-       words
+     - ultx_zc; its table has a gate of its own for each group of eight
+       words, on the ungated clock
    * - u_in_gate
      - in_clk
      - in_clock_enable
@@ -723,3 +723,8 @@ gives that reason. Line and branch coverage runs in CI from the freeze.
        is used
      - signoff's rtl check left 400 registers unproved through these bits,
        which synthesis removes
+   * - 25c2d47
+     - the short-sequence table's group gates in ultx_zc take the ungated
+       core clock (new input table_clk) instead of the unit's gated clock
+     - the clock-tree report: two gates in series made the latest branch,
+       and the tree delayed every other branch to match it
