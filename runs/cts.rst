@@ -216,3 +216,73 @@ a pin needs more. Of the 102 pins, 54 are wd_in of IFFT bank 1, fed by the
 RE mapper's write data, and 27 wd_in of spreading bank 1, fed by the input
 stage. The count at the pin is a side effect that swings from run to run
 (104, 142 and 128 in the three clock-tree runs at the top of this record).
+
+Clock trees of the fifth and sixth passes
+-----------------------------------------
+
+Both passes cloned the gates by region, moved every gate to the median of
+its registers and stitched the scan chains one branch at a time (commits
+e9ce32d, 044e370 and 1ec2c16). The sixth pass has the final floorplan; the
+fifth had the south spreading pair turned the other way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - Fourth pass
+     - Fifth pass
+     - Sixth pass
+   * - engine gate copies (registers)
+     - 1 (3,659)
+     - 5 (1,829, 457, 458, 457, 458)
+     - 4 (1,829, 915, 457, 458)
+   * - scan hops between branches
+     - not counted
+     - 20
+     - 20
+   * - cells added by hold repair
+     - 5,983
+     - 2,010
+     - 2,488
+   * - of which on scan inputs
+     - 4,364 (with the mixed class)
+     - 519
+     - 419
+   * - in front of SRAM inputs
+     - 102
+     - 74
+     - 74
+   * - port registers' mean arrival
+     - 619.1 ps
+     - 498.0 ps
+     - 725.4 ps
+   * - setup, hold (placement parasitics)
+     - -2.7, -8.9 ps
+     - -142.2, +8.4 ps
+     - -116.7, +4.6 ps
+
+Hold repair now adds less than half the cells, because the scan hops between
+branches fell from about 3,300 to 20. The setup misses at both passes are the
+functional-mode output delays of the scan_out ports, whose chains end far
+from the north edge.
+
+The insertion delay rose on the sixth pass. Its ungated registers' clock
+passes 15 delay buffers that the builder put in to balance them against the
+latest branch, 376 ps of the 750 ps at u_csr.cfg_run:
+
+::
+
+   92.4   92.4 ^ core_clk (in)
+   58.4  150.8 ^ delaybuf_41_core_clk/Y (BUFx12_ASAP7_75t_L)
+   ...
+   24.6  500.5 ^ delaybuf_55_core_clk/Y (BUFx12_ASAP7_75t_L)
+   24.0  524.5 ^ clkbuf_regs_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+   30.5  555.0 ^ clkbuf_0_core_clk_regs/Y (BUFx12_ASAP7_75t_L)
+   ...
+   45.5  749.2 ^ clkbuf_leaf_113_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
+
+The fifth pass had eight such buffers (190 ps). The latest branch is the
+short-sequence table's, two gates deep behind the sequence generator's gate,
+and on the sixth pass its group gates were cloned too, which deepened it.
+Commit 25c2d47 gives the group gates the ungated clock, so that no register
+is more than one gate deep; its first pass is the seventh.
