@@ -262,9 +262,12 @@ fifth had the south spreading pair turned the other way.
      - -116.7, +4.6 ps
 
 Hold repair now adds less than half the cells, because the scan hops between
-branches fell from about 3,300 to 20. The setup misses at both passes are the
-functional-mode output delays of the scan_out ports, whose chains end far
-from the north edge.
+branches fell from about 3,300 to 20. The worst setup miss at both passes is
+the functional-mode output delay of scan_out[3], whose chain ends far from
+the north edge. On the sixth pass the next nine are the input stage's write
+data into spreading banks 0 and 1 (-57 to -79 ps), which pass two hold cells
+of up to 171 ps each that hold repair put in against the later SRAM clock
+at FF.
 
 The insertion delay rose on the sixth pass. Its ungated registers' clock
 passes 15 delay buffers that the builder put in to balance them against the
