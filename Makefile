@@ -52,7 +52,7 @@ own-checks:
 	$(OPENROAD_PYTHON) tools/check_vt.py build/flow/final.odb --limit 0.25
 	$(OPENROAD_PYTHON) tools/check_outline.py build/flow/floorplan.odb
 	openroad -no_init -no_splash -exit flow/scripts/clock_report.tcl > build/flow/reports/final_clock.txt
-	$(PYTHON) tools/check_clock.py build/flow/reports/final_clock.txt
+	$(PYTHON) tools/check_clock.py build/flow/reports/final_clock.txt --insertion core_clk=420
 	$(PYTHON) tools/check_macro_clocks.py build/flow/final.v
 	$(PYTHON) tools/scan_sim.py build/flow/final.v --chains build/flow/scan_chains.txt --work build/checks/scan
 	$(PYTHON) tools/xprop_sim.py --work build/checks/xprop

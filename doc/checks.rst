@@ -46,7 +46,7 @@ each script on a small input that passes and on inputs built to fail.
    * - tools/check_clock.py
      - clock report
      - skew and insertion delay per clock and scene
-     - 5% of the period, 350 ps for core_clk
+     - 5% of the period, 420 ps for core_clk
      - command line
    * - tools/check_macro_clocks.py
      - synthesized or final netlist
@@ -140,7 +140,7 @@ Clock tree
 
 .. code-block:: sh
 
-   python3 tools/check_clock.py REPORT --skew-percent 5 --insertion core_clk=350
+   python3 tools/check_clock.py REPORT --skew-percent 5 --insertion core_clk=420
 
 The report is written by tools/check_clock.tcl, sourced in OpenROAD or
 OpenSTA after the design, its scenes and parasitics are loaded and the
@@ -158,7 +158,8 @@ without registers and without an insertion limit is listed as skipped.
 
 The specification sets no limit on skew or insertion delay, so the script
 takes them on the command line. The defaults are 5% of each clock's period
-and 350 ps for core_clk.
+and 350 ps for core_clk, and make own-checks gives 420 ps, the insertion
+that the physical chapter derives for the die.
 
 Macro clocks
 ~~~~~~~~~~~~

@@ -126,8 +126,8 @@ min_clock_tree_path and a max_clock_tree_path arc, the shortest and the
 longest delay to its registers, with the block's on-chip variation applied.
 The port budgets below count from the mean arrival at the port registers,
 which lies between the two. In the routed second pass the registers' clock
-arrived 961 ps after the core_clk pin at SS, against the 350 ps that the
-checks chapter sets, so the chip's registers that exchange data with the
+arrived 961 ps after the core_clk pin at SS, against the 420 ps that the
+physical chapter derives, so the chip's registers that exchange data with the
 block would have needed about the same latency. That figure is the second
 pass's and changes with the tree of each run, so the model of the release is
 the one to balance against.

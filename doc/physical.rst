@@ -367,6 +367,19 @@ pass's placement and 961 ps on the routed second pass (Clock tree run
 record, section Clock latency on the third pass). signoff proves clock gates
 as enables, so the cloned copies need no change to the RTL.
 
+The insertion that the die needs follows from its distances and the
+fan-out. The core_clk pin stands at the north edge over the twiddle channel,
+and the registers reach the south corners about 250 um away. With the stage
+delays that the fifth pass's tree gave at SS, the pin and two repeaters to
+the middle of the sinks take about 90 ps, a root tree of three levels of
+BUFx12 to every gate and to the root of the ungated registers about 105 ps,
+and a gate about 30 ps. Below a gate, up to 4,000 registers in clusters of
+20 need about 200 leaf buffers, four levels of a four-way tree and the
+leaf, about 185 ps. The sum is 410 ps, so the target is 420 ps at SS for
+core_clk, and make own-checks holds the final design to it. The tree
+builder meets the latest branch by delaying all the others, so a branch
+deeper than this sets the insertion of the whole tree.
+
 Every SRAM clock pin is on an ungated leaf of the core_clk register tree,
 and the macros have no tree of their own. The output stage reads an IFFT
 set for the whole symbol period, the input stage writes the spreading
