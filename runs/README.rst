@@ -187,3 +187,23 @@ named run only; the records beside this table give the tool's own lines.
      - not routed
      - 14,990 with taps, 100,735 cells placed
      - route.rst, power_grid.rst
+   * - fifth pass
+     - 50abb61 (frozen outline, south spreading pair in MY and R0, scan chains by branch, gates cloned by region)
+     - clock tree; the global route was used for a repair trial and stopped
+     - -142.2 (SS, placement parasitics, after the tree)
+     - -869.6
+     - +8.4 ps (FF)
+     - capped estimate at placement 8,169 tracks; the global route reached none after 19 extra iterations
+     - not routed
+     - 15,037 with taps, 100,721 cells placed
+     - route.rst, cts.rst
+   * - sixth pass
+     - 328b39f (both spreading pairs' read pins toward the strip), RTL of 810e630
+     - global route, then detailed route
+     - -116.7 (SS, placement parasitics, after the tree)
+     - -2,348
+     - +4.6 ps (FF)
+     - capped estimate at placement 3,209 tracks
+     - not yet routed
+     - 15,042 with taps, 100,790 cells placed
+     - route.rst, cts.rst
