@@ -497,7 +497,21 @@ on the fourth pass (519 on scan inputs, 1,417 on data inputs, 74 in front of
 SRAM inputs). The port registers' mean arrival fell to 498 ps at SS, from
 619 ps. Setup read -142.2 ps at the clock tree, on the same scan_out[3]
 path. The pass was then used to try repair_timing inside the incremental
-global route (below).
+global route, with the router allowed to end with congestion. The global
+route itself needed no such allowance: it reached zero overflow after 19
+extra iterations and 31 minutes.
+
+::
+
+   Total          7410999       2085279           28.14%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1464880 um
+   [INFO GRT-0303] Global routing runtime = 00:30:37
+
+repair_design inside the incremental route, on global-route parasitics,
+then ran for 20 minutes on one thread without finishing its first pass,
+because every change reroutes its nets, and the trial was stopped before
+repair_timing began. Since commit de6d0e5 the repair inside the incremental
+route judges on placement parasitics.
 
 Sixth pass, floorplan of commit 328b39f and the RTL of 810e630
 --------------------------------------------------------------
