@@ -249,7 +249,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--no-gds", action="store_true")
     args = parser.parse_args()
     folder = args.folder
     results = []
@@ -315,11 +314,8 @@ def main():
         results.append(result(not helper, "ultx_%s.sdc %s" % (mode, "uses the sign-off's arrival helper" if helper
                                                                      else "stands without the sign-off's arrival helper")))
 
-    if args.no_gds:
-        print("GDS not read")
-    else:
-        name, box = read_gds(os.path.join(folder, "ultx.gds"))
-        results.append(result(name == TOP and close(box, die), "GDS top cell %s, box %g %g %g %g um" % ((name,) + box)))
+    name, box = read_gds(os.path.join(folder, "ultx.gds"))
+    results.append(result(name == TOP and close(box, die), "GDS top cell %s, box %g %g %g %g um" % ((name,) + box)))
     return results
 
 
