@@ -130,7 +130,7 @@ The spreading banks form two facing pairs stacked at the west edge, each
 in R180 and MX, and banks 0 and 1 on the north edge in MY and R0, so both
 pairs turn their read data pins (37 um of each macro's pin edge) toward the
 strip between them and their address, enable and clock pins to the die
-edge. The strip runs from y = 86.16 to 119.57 um. It is 33.41 um high, the
+edge. The strip runs from y = 86.18 to 119.57 um. It is 33.38 um high, the
 core height less two macros and the track alignment of the north pair. It
 holds the input stage and the QAM pins, and it opens east into the
 full-height region between the block's east edge at x = 51.60 um and the
@@ -241,7 +241,7 @@ without a place.
    * - qam_valid, qam_last, qam_i, qam_q, qam_ready
      - west
      - M6
-     - the middle of the strip between the spreading pairs (y = 102.85 um)
+     - the middle of the strip between the spreading pairs (y = 102.88 um)
    * - dfe_valid, dfe_first, dfe_i, dfe_q, dfe_ready
      - east
      - M4
