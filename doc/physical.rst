@@ -131,7 +131,7 @@ in R180 and MX, and banks 0 and 1 on the north edge in MY and R0, so both
 pairs turn their read data pins (37 um of each macro's pin edge) toward the
 strip between them and their address, enable and clock pins to the die
 edge. The strip runs from y = 86.18 to 119.57 um. It is 33.38 um high, the
-core height less two macros and the track alignment of the north pair. It
+core height less two macros and the track alignment of both pairs. It
 holds the input stage and the QAM pins, and it opens east into the
 full-height region between the block's east edge at x = 51.60 um and the
 IFFT row, 54.93 um wide. The spreading buses therefore reach the engine
