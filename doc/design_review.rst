@@ -326,3 +326,18 @@ measured core in the same way as the plan.
        seen to fail on the first floorplan. Open: the congestion and the
        setup paths from the spreading read data at global route and after
        routing
+   * - 22
+     - The engine's joins sat inside and beside the IFFT row on the sixth
+       pass's placement, pulled down by the IFFT read pins in the lowest
+       37 um of the macros: 2,276 of 2,375 horizontal overflow tracks lay
+       over the IFFT macros, and 1,544 nets crossed banks 4 and 1 below the
+       row top against 1,116 M6 tracks there. The text also claimed that the
+       south pair's read buses left into the band, while its read pins lie
+       below the strip (y = 49.5 to 86.1 um).
+     - serious
+     - The IFFT row stands in R180 and MX, with its read pins at the channel
+       mouths and its address pins at the south edge, about 80 um further
+       from the address generator (281 to 311 ps of slack before). The text
+       is corrected (physical chapter, section Floorplan).
+     - tools/check_floorplan.py (macro orientation). Open: the congestion
+       estimate and the global route of the seventh pass

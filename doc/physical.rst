@@ -100,12 +100,12 @@ missing or left over. Each macro is moved by less than one M4 pitch
      - Pins toward
    * - ifft_bank 0 to 3 (ping)
      - south edge, west macro of pair j
-     - MY
-     - east, address at the top
+     - R180
+     - east, address at the bottom
    * - ifft_bank 4 to 7 (pong)
      - south edge, east macro of pair j
-     - R0
-     - west, address at the top
+     - MX
+     - west, address at the bottom
    * - spread_bank 0 and 1
      - west edge, north pair
      - MY and R0
@@ -123,7 +123,10 @@ The IFFT row holds four pairs, bank j of ping facing bank j of pong across a
 16 um channel. A pair is 2 * 16.72 + 16 = 49.44 um wide, and the row of
 4 * 49.44 = 197.76 um ends at the east edge of the core, so its west end is
 at x = 106.53 um. It is 84 um tall. Each pair is the same distance from the
-engine whichever set the engine is computing.
+engine whichever set the engine is computing. The macros stand in R180 and
+MX, so their read data pins fill the top 37 um of the pin edge, at the
+channel's mouth, and their address, enable and clock pins lie at the south
+edge.
 
 The spreading banks form two facing pairs stacked at the west edge, each
 49.44 um wide with a 16 um channel. Banks 2 and 3 stand on the south edge
@@ -138,11 +141,15 @@ IFFT row, 54.93 um wide. The spreading buses therefore reach the engine
 without crossing a macro. The floorplan script fails if the strip is below
 30 um or the block comes within 20 um of the IFFT row.
 
-The read data decide the orientation. The engine joins the read data of
-spreading bank b with those of IFFT banks b and b + 4, whose read pins lie
-in the lowest 37 um of channel b, and the join belongs near that channel's
-mouth, where the IFFT buses arrive up the channel on the vertical layers.
-Two orientations were rejected before routing:
+The read data decide the orientation of every wide macro. The engine joins
+the read data of spreading bank b with those of IFFT banks b and b + 4, and
+the join belongs in the band above the IFFT row near the mouth of channel
+b, where M2, M4 and M6 are all free. Read pins low in a macro pull the joins
+and the engine's capture registers down into and beside the row, whose only
+horizontal layer is M6. So the IFFT macros and the south spreading pair put
+their read pins at the top (y = 49.5 to 86.1 um), and the north spreading
+pair at the bottom (y = 119.6 to 156.2 um), on either side of the strip.
+Three orientations were rejected before routing:
 
 * North pair in R180 and MX (address pins toward the strip). Its read pins
   stood at the north edge, 160 um above the IFFT read pins, and the join of
@@ -153,12 +160,19 @@ Two orientations were rejected before routing:
   placement came to 8,169 overflow tracks, 8,031 of them horizontal over
   the IFFT row, on the read data of spreading banks 3 and 2 and of IFFT
   banks 4 and 0 (Routing run record, section Fifth pass).
+* IFFT row in MY and R0 (address pins at the mouths, read pins in the lowest
+  37 um). With the spreading pairs turned as now, the estimate still read
+  3,209 tracks, 2,276 of the 2,375 horizontal ones over the IFFT macros. The
+  joins of IFFT banks 3 and 7 sat in channels 1 and 2, the capture registers
+  of banks 1 to 3 at y = 4 to 60 um, and 1,544 nets crossed banks 4 and 1
+  below the row top, against 1,116 M6 tracks there after the layer
+  adjustment (Routing run record, section Sixth pass).
 
-With both pairs' read pins at the strip, the spreading buses leave the
-block into the open band above the IFFT row, which carries M2, M4 and M6.
-The address pins of the two pairs stand at the south and north edges, up
-to about 100 um from an address generator in the strip, within the
-one-cycle address budget.
+The address pins of the spreading pairs stand at the south and north edges,
+86 to 95 um from the address generator in the strip, and those of the IFFT
+row at the south edge, about 80 um below the mouths. At placement the
+spreading address paths had 230 ps of slack or more and the IFFT ones 281 to
+311 ps before they moved, against about 75 ps for 95 um of buffered wire.
 
 Other arrangements of the spreading banks do not serve:
 
