@@ -544,3 +544,36 @@ is left lies over the IFFT row, on the read data of spreading banks 3 and 2,
 which join the two farther IFFT channels, and of IFFT banks 0, 4, 1 and 5.
 
 .. image:: sixth_place.png
+
+The clock tree cloned the engine gate into four regions (runs/cts.rst), and
+the global route reached zero overflow with the layer adjustments of the
+settings after about 21 extra iterations and 35 minutes:
+
+::
+
+   M2             1219795        431195           35.35%             0 /  0 /  0
+   M3             1525105        576352           37.79%             0 /  0 /  0
+   M4             1322371        379177           28.67%             0 /  0 /  0
+   M5             1298555        302571           23.30%             0 /  0 /  0
+   M6             1146600        264902           23.10%             0 /  0 /  0
+   M7              898732         89086            9.91%             0 /  0 /  0
+   Total          7411158       2043283           27.57%             0 /  0 /  0
+
+On global-route parasitics setup reads -467.7 ps (TNS -101.8 ns, SS and
+FF) and hold -63.6 ps, with 1,921 slew violations. repair_design inside the
+incremental route, judging on placement parasitics, left the worst path as
+it was. The worst paths all run from the read data of the south spreading
+pair to the engine's capture registers:
+
+::
+
+   u_spread_bank3.u_macro  u_pe.bank_word[1][2]   -467.7
+   u_spread_bank3.u_macro  u_pe.extra_word[34]    -460.6
+   u_spread_bank2.u_macro  u_pe.bank_word[0][13]  -425.0
+   u_spread_bank2.u_macro  u_pe.extra_word[13]    -415.8
+   u_spread_bank0.u_macro  u_remap.arrival_sample[19]  -320.4
+
+On the worst one a BUFx2 drives 64 fF over a detour, with 943 ps of slew and
+314 ps of wire delay, and the macro's clock arrives 137 ps after the capture
+register's. The detailed route started from this database with the stage as
+committed, so that the ECO stage runs on extracted parasitics.
