@@ -199,11 +199,11 @@ named run only; the records beside this table give the tool's own lines.
      - route.rst, cts.rst
    * - sixth pass
      - 328b39f (both spreading pairs' read pins toward the strip), RTL of 810e630
-     - global route, then detailed route
-     - -116.7 (SS, placement parasitics, after the tree)
-     - -2,348
-     - +4.6 ps (FF)
-     - capped estimate at placement 3,209 tracks
+     - global route; detailed route running
+     - -467.7 (SS, global-route parasitics); -116.7 after the tree
+     - -101,762 (SS and FF)
+     - -63.6 ps (global-route parasitics); +4.6 ps after the tree
+     - none (global route); capped estimate at placement 3,209 tracks
      - not yet routed
      - 15,042 with taps, 100,790 cells placed
      - route.rst, cts.rst

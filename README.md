@@ -51,8 +51,9 @@ the current one; runs/route.rst and runs/cts.rst record it.
 | Stack | nothing on M8, M9, V7, V8 | 0 shapes (routed second pass) | tools/check_stack.py |
 | SLVT share | at most 25% | 0.2% (sixth pass, placed) | place stage report |
 | Hold cells | few | 2,488 (sixth pass), against 5,983 on the fourth | runs/cts.rst |
-| Setup at SS, 904 ps | met | -116.7 ps after the tree (sixth pass, placement parasitics); -727 ps routed on the second pass | runs/cts.rst, runs/signoff.rst |
-| Hold at FF | met | +4.6 ps after the tree (sixth pass); -211 ps routed on the second pass | runs/cts.rst, runs/signoff.rst |
+| Setup at SS, 904 ps | met | -467.7 ps on global-route parasitics (sixth pass, before the ECO); -727 ps routed on the second pass | runs/route.rst, runs/signoff.rst |
+| Hold at FF | met | -63.6 ps on global-route parasitics (sixth pass); -211 ps routed on the second pass | runs/route.rst, runs/signoff.rst |
+| Global route | no overflow | 0 tracks (sixth pass, layer adjustments of the settings) | runs/route.rst |
 | Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT | 212 ps, 223 ps on 23 pins (routed second pass) | signoff clocks |
 | Clock insertion | derived in doc/physical.rst | 725 ps at the port registers (sixth pass, SS, before routing) | runs/cts.rst |
 | Routing, DRC, LVS | clean | second pass: 69 supply-to-signal shorts on M3, V6 spacing 14,059, V1 corner spacing 149, LVS 2 supply shorts | runs/signoff.rst |
