@@ -63,10 +63,10 @@ section Pins. Those features move with the outline, so the position of each
 pin is read from the abstract, or from ultx_pins.csv, which make handoff
 writes from the abstract of the routed database.
 
-The table gives the groups as they lie in the routed second pass, whose
-outline (306.45 x 205.74 um) is older than the current one. The range is the
-span of the pin centres along the edge, in x for the north edge and in y for
-the others, from the die's lower left corner.
+The table gives the groups as the floorplan of the sixth pass places them
+(commit 328b39f, the current pin script and outline). The range is the span
+of the pin centres along the edge, in x for the north edge and in y for the
+others, from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -75,12 +75,12 @@ the others, from the die's lower left corner.
      - Pins
      - Edge
      - Layer
-     - Range in the routed second pass (um)
+     - Range in the sixth pass (um)
    * - qam_*
      - 35
      - west
      - M6
-     - 81.296 to 91.152
+     - 98.000 to 107.856
    * - dfe_*
      - 35
      - east
@@ -90,7 +90,7 @@ the others, from the die's lower left corner.
      - 85
      - north
      - M5
-     - 135.564 to 151.692
+     - 108.060 to 124.188
    * - core_clk, core_rst_n, scan_en, test_mode
      - 4
      - north
