@@ -577,3 +577,33 @@ On the worst one a BUFx2 drives 64 fF over a detour, with 943 ps of slew and
 314 ps of wire delay, and the macro's clock arrives 137 ps after the capture
 register's. The detailed route started from this database with the stage as
 committed, so that the ECO stage runs on extracted parasitics.
+
+Seventh pass, floorplan of commit 9760533 and the RTL of 25c2d47
+----------------------------------------------------------------
+
+The IFFT row turns its read pins up to the channel mouths (R180 and MX), and
+the short-sequence table's gates take the ungated clock. The global-route
+stage of this pass also runs repair_timing inside the incremental route, as a
+trial that is not in the committed script. The pass ran from the floorplan
+in a clean clone on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Sixth pass
+     - Seventh pass
+   * - placement, setup at SS (ideal clocks)
+     - -99.2 ps
+     - -35.5 ps, TNS -76.6 ps (scan_out[3] and two table words)
+   * - placement, capped congestion estimate
+     - 2,240 gcells, 3,209 tracks over
+     - 1,229 gcells, 1,534 tracks over
+   * - over the IFFT row, horizontal
+     - 2,277 tracks
+     - 1,015 tracks
+   * - over the IFFT row, vertical
+     - 828 tracks
+     - 506 tracks
+
+.. image:: seventh_place.png
