@@ -207,3 +207,13 @@ named run only; the records beside this table give the tool's own lines.
      - not yet routed
      - 15,042 with taps, 100,790 cells placed
      - route.rst, cts.rst
+   * - seventh pass
+     - 9760533 (IFFT row's read pins at the channel mouths), RTL of 25c2d47 (table gates on the ungated clock); repair_timing inside the incremental global route as a trial
+     - clock tree, then global route
+     - -35.5 (SS, ideal clocks, placement)
+     - -76.6
+     - not judged before the tree
+     - capped estimate at placement 1,229 gcells, 1,534 tracks
+     - not routed
+     - 14,994 with taps, 100,262 cells placed
+     - route.rst
