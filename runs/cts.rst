@@ -289,3 +289,48 @@ short-sequence table's, two gates deep behind the sequence generator's gate,
 and on the sixth pass its group gates were cloned too, which deepened it.
 Commit 25c2d47 gives the group gates the ungated clock, so that no register
 is more than one gate deep; its first pass is the seventh.
+
+Seventh pass: the table gates on the ungated clock
+--------------------------------------------------
+
+With the short-sequence table's gates on the ungated clock (commit 25c2d47)
+and the IFFT row turned, no register is more than one gate deep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - Fifth pass
+     - Sixth pass
+     - Seventh pass
+   * - port registers' mean arrival
+     - 498.0 ps
+     - 725.4 ps
+     - 445.9 ps
+   * - engine gate copies
+     - 5
+     - 4
+     - 3 (1,829, 915, 915)
+   * - cells added by hold repair
+     - 2,010
+     - 2,488
+     - 2,868
+   * - on scan inputs, on data inputs
+     - 519, 1,417
+     - 419, 1,995
+     - 584, 2,082
+   * - in front of SRAM inputs
+     - 74
+     - 74
+     - 202
+   * - setup, hold (placement parasitics)
+     - -142.2, +8.4 ps
+     - -116.7, +4.6 ps
+     - -21.6, +6.5 ps
+
+The port registers' mean arrival is within 26 ps of the 420 ps that the
+physical chapter derives for the die. The ungated registers' tree is the
+deepest left (path depth 5 to 6, average sink wire 160 um), since its 3,960
+registers lie all over the die. The hold buffers in front of SRAM inputs rose
+again, with the gated branches now arriving close to the ungated ones; the
+cause has not been traced on this pass.
