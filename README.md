@@ -55,7 +55,7 @@ the current one; runs/route.rst and runs/cts.rst record it.
 | Hold at FF | met | -63.6 ps on global-route parasitics (sixth pass); -211 ps routed on the second pass | runs/route.rst, runs/signoff.rst |
 | Global route | no overflow | 0 tracks (sixth pass, layer adjustments of the settings) | runs/route.rst |
 | Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT | 212 ps, 223 ps on 23 pins (routed second pass) | signoff clocks |
-| Clock insertion | derived in doc/physical.rst | 725 ps at the port registers (sixth pass, SS, before routing) | runs/cts.rst |
+| Clock insertion | 420 ps at SS, derived in doc/physical.rst | 445.9 ps at the port registers (seventh pass, SS, before routing) | runs/cts.rst |
 | Routing, DRC, LVS | clean | second pass: 69 supply-to-signal shorts on M3, V6 spacing 14,059, V1 corner spacing 149, LVS 2 supply shorts | runs/signoff.rst |
 | IR drop | 3% | 22.9% on VSS on the second pass; 3.5% in an own analysis of the grid of d5abdc8 | runs/signoff.rst, runs/power_grid.rst |
 | Gate simulation, equivalence | every bench run; netlist equal to synthesis | 22 of 22; proved (second pass) | runs/signoff.rst |
@@ -76,10 +76,12 @@ Open:
   DRC, LVS, IR, slack, clocks and electrical have not been judged by
   signoff since the second pass. signoff/pending keeps their second-pass
   figures.
-- Clock insertion: the tree builder delays the ungated registers by up to
-  15 buffers (376 ps) to match the short-sequence table's branch, which sat
-  two gates deep. Commit 25c2d47 moves the table's gates onto the ungated
-  clock; it has not yet been through the clock-tree stage.
+- Clock insertion: on the sixth pass the tree builder delayed the ungated
+  registers by 15 buffers (376 ps) to match the short-sequence table's
+  branch, two gates deep. With the table's gates on the ungated clock
+  (25c2d47) the seventh pass reads 445.9 ps at the port registers before
+  routing, against the 420 ps derived for the die; nothing routed has this
+  tree yet.
 - Setup after the tree misses on the scan_out ports in functional mode,
   whose chains end far from the north edge, and on the input stage's write
   data into the north spreading pair behind hold cells (sixth pass).
