@@ -199,21 +199,21 @@ named run only; the records beside this table give the tool's own lines.
      - route.rst, cts.rst
    * - sixth pass
      - 328b39f (both spreading pairs' read pins toward the strip), RTL of 810e630
-     - global route; detailed route running
+     - detailed route, stopped after 3 of 10 iterations when the session ended
      - -467.7 (SS, global-route parasitics); -116.7 after the tree
      - -101,762 (SS and FF)
      - -63.6 ps (global-route parasitics); +4.6 ps after the tree
      - none (global route); capped estimate at placement 3,209 tracks
-     - not yet routed
+     - 14,577 router violations after 3 iterations
      - 15,042 with taps, 100,790 cells placed
      - route.rst, cts.rst
    * - seventh pass
      - 9760533 (IFFT row's read pins at the channel mouths), RTL of 25c2d47 (table gates on the ungated clock); repair_timing inside the incremental global route as a trial
-     - clock tree, then global route
-     - -35.5 (SS, ideal clocks, placement)
-     - -76.6
-     - not judged before the tree
-     - capped estimate at placement 1,229 gcells, 1,534 tracks
+     - global route
+     - -940.8 (SS, global-route parasitics); -21.6 after the tree
+     - -261,629 (SS and FF)
+     - -226.4 ps (global-route parasitics); +6.5 ps after the tree
+     - none (global route); capped estimate at placement 1,534 tracks
      - not routed
      - 14,994 with taps, 100,262 cells placed
      - route.rst

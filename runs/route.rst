@@ -607,3 +607,60 @@ in a clean clone on 8 threads.
      - 506 tracks
 
 .. image:: seventh_place.png
+
+The global route reached zero overflow after 23 extra iterations and 42
+minutes, with less demand than the sixth pass (1,993,121 against 2,043,283):
+
+::
+
+   M4             1322370        374234           28.30%             0 /  0 /  0
+   M6             1146476        263144           22.95%             0 /  0 /  0
+   Total          7410774       1993121           26.89%             0 /  0 /  0
+
+repair_timing inside the incremental route, on placement parasitics, ran
+without the router fault GRT-0229 that stopped it on an earlier pass, and
+the incremental route after it finished:
+
+::
+
+   repair_timing inside the incremental route: worst setup before -22.577051429780777 ps,
+   after 10.044409788524197 ps (placement parasitics)
+
+On global-route parasitics the same netlist reads far worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS and FF, global-route parasitics)
+     - Sixth pass
+     - Seventh pass
+   * - setup before the repair
+     - -467.7 ps, 1,921 slew violations
+     - -1,015.9 ps, 1,611 slew violations
+   * - setup after the repair
+     - -467.7 ps, TNS -101.8 ns
+     - -940.8 ps, TNS -261.6 ns
+   * - hold
+     - -63.6 ps
+     - -226.4 ps
+
+The worst paths now run from the IFFT address generator's mem_extra register
+to the write data of IFFT banks 1 and 5, through long detoured wires (a BUFx2
+driving 79 fF with 1,570 ps of slew and 522 ps of wire delay) and two hold
+cells that the clock-tree stage put in front of the SRAM inputs. With the
+read pins at the mouths, the write data pins lie 8 to 45 um above the south
+edge, further from the logic in the band. A repair that judges on placement
+parasitics sees none of these detours: the placement estimate does not
+predict the route, so the repair belongs on global-route or extracted
+parasitics, and the seventh pass's trade of less congestion for longer write
+paths is not yet decided.
+
+Detailed route of the sixth pass
+--------------------------------
+
+The sixth pass's global-route database went on to detailed routing with the
+stage as committed (10 iterations, 8 threads). The violations fell from
+63,962 after the first iteration to 16,383 after the second and 14,577 after
+the third, at about 25 minutes an iteration with the seventh pass running
+beside it. The route was stopped unfinished when the session ended, so no
+ECO, extraction, GDS or sign-off run has the sixth or seventh pass.
