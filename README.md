@@ -33,8 +33,12 @@ no spreading bus crosses a macro, and the IFFT row stands along the south
 edge (doc/physical.rst). The clock-tree stage clones any gate whose
 registers spread wider than 80 um into one copy per region and moves every
 gate to the middle of its registers, and the scan chains follow one clock
-branch at a time. The sixth pass (floorplan of 328b39f, RTL of 810e630) is
-the current one; runs/route.rst and runs/cts.rst record it.
+branch at a time. The sixth pass (floorplan of 328b39f, RTL of 810e630)
+reached zero overflow in global route and was three iterations into detailed
+routing when the session ended. The seventh pass (IFFT row turned, floorplan
+of 9760533, RTL of 25c2d47) halved the congestion estimate again and reached
+zero overflow too, but reads worse setup on global-route parasitics.
+runs/route.rst and runs/cts.rst record both.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,9 +55,9 @@ the current one; runs/route.rst and runs/cts.rst record it.
 | Stack | nothing on M8, M9, V7, V8 | 0 shapes (routed second pass) | tools/check_stack.py |
 | SLVT share | at most 25% | 0.2% (sixth pass, placed) | place stage report |
 | Hold cells | few | 2,488 (sixth pass), against 5,983 on the fourth | runs/cts.rst |
-| Setup at SS, 904 ps | met | -467.7 ps on global-route parasitics (sixth pass, before the ECO); -727 ps routed on the second pass | runs/route.rst, runs/signoff.rst |
-| Hold at FF | met | -63.6 ps on global-route parasitics (sixth pass); -211 ps routed on the second pass | runs/route.rst, runs/signoff.rst |
-| Global route | no overflow | 0 tracks (sixth pass, layer adjustments of the settings) | runs/route.rst |
+| Setup at SS, 904 ps | met | -467.7 ps (sixth pass) and -940.8 ps (seventh) on global-route parasitics, before any ECO; -727 ps routed on the second pass | runs/route.rst, runs/signoff.rst |
+| Hold at FF | met | -63.6 ps (sixth) and -226.4 ps (seventh) on global-route parasitics; -211 ps routed on the second pass | runs/route.rst, runs/signoff.rst |
+| Global route | no overflow | 0 tracks on the sixth and seventh passes, with the layer adjustments of the settings | runs/route.rst |
 | Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT | 212 ps, 223 ps on 23 pins (routed second pass) | signoff clocks |
 | Clock insertion | 420 ps at SS, derived in doc/physical.rst | 445.9 ps at the port registers (seventh pass, SS, before routing) | runs/cts.rst |
 | Routing, DRC, LVS | clean | second pass: 69 supply-to-signal shorts on M3, V6 spacing 14,059, V1 corner spacing 149, LVS 2 supply shorts | runs/signoff.rst |
@@ -75,7 +79,17 @@ Open:
 - No routed database has the current floorplan, RTL and grid, so routing,
   DRC, LVS, IR, slack, clocks and electrical have not been judged by
   signoff since the second pass. signoff/pending keeps their second-pass
-  figures.
+  figures. The sixth pass's detailed route had 14,577 violations after 3 of
+  its 10 iterations when it was stopped, and the ECO stage has still not run
+  on a routed database.
+- Timing before routing: a repair on placement parasitics does not see the
+  detours of the global route. The worst paths are the south spreading
+  pair's read data into the engine (sixth pass) and the IFFT write data
+  behind hold cells (seventh pass), with wires of 1 to 1.6 ns of slew.
+  repair_timing inside the incremental route now runs without GRT-0229,
+  but on placement parasitics it cannot see them; registering the SRAM read
+  data beside the macros is the RTL change that remains if the ECO cannot
+  close this class.
 - Clock insertion: on the sixth pass the tree builder delayed the ungated
   registers by 15 buffers (376 ps) to match the short-sequence table's
   branch, two gates deep. With the table's gates on the ungated clock
