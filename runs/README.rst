@@ -199,7 +199,7 @@ named run only; the records beside this table give the tool's own lines.
      - route.rst, cts.rst
    * - sixth pass
      - 328b39f (both spreading pairs' read pins toward the strip), RTL of 810e630
-     - detailed route, stopped after 3 of 10 iterations when the session ended
+     - detailed route, stopped unfinished after 3 of 10 iterations
      - -467.7 (SS, global-route parasitics); -116.7 after the tree
      - -101,762 (SS and FF)
      - -63.6 ps (global-route parasitics); +4.6 ps after the tree

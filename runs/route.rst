@@ -662,5 +662,5 @@ The sixth pass's global-route database went on to detailed routing with the
 stage as committed (10 iterations, 8 threads). The violations fell from
 63,962 after the first iteration to 16,383 after the second and 14,577 after
 the third, at about 25 minutes an iteration with the seventh pass running
-beside it. The route was stopped unfinished when the session ended, so no
-ECO, extraction, GDS or sign-off run has the sixth or seventh pass.
+beside it. The route was stopped unfinished, so no ECO, extraction, GDS or
+sign-off run has the sixth or seventh pass.

@@ -34,8 +34,8 @@ edge (doc/physical.rst). The clock-tree stage clones any gate whose
 registers spread wider than 80 um into one copy per region and moves every
 gate to the middle of its registers, and the scan chains follow one clock
 branch at a time. The sixth pass (floorplan of 328b39f, RTL of 810e630)
-reached zero overflow in global route and was three iterations into detailed
-routing when the session ended. The seventh pass (IFFT row turned, floorplan
+reached zero overflow in global route, and its detailed route was stopped
+unfinished after three of ten iterations. The seventh pass (IFFT row turned, floorplan
 of 9760533, RTL of 25c2d47) halved the congestion estimate again and reached
 zero overflow too, but reads worse setup on global-route parasitics.
 runs/route.rst and runs/cts.rst record both.
@@ -49,12 +49,12 @@ runs/route.rst and runs/cts.rst record both.
 | Mutants | 85%, 70% in control | 90%, 75% | CI run of 6340b96 |
 | Constraints before routing | clean | lock, placement, exceptions, constrained, sdc pass | `signoff run --early`, CI run of 6340b96 |
 | Outline | 1.5:1, 52%, die 62,900 to 63,100 um2 | 302.13 x 201.42 um core, 1.500, 52.02%; die 63,049 um2 | tools/check_floorplan.py, CI run of 6340b96 |
-| RTL against netlist | every register proved | 8 of 8 items on the floorplan netlist of 810e630 (pending row removed) | `signoff run --only rtl`, runs/signoff.rst |
+| RTL against netlist | every register proved | every register, output and macro input on the floorplan netlist of 810e630; the only failure was the pending row, now removed | `signoff run --only rtl`, runs/signoff.rst |
 | Cells | planned 100,000, synthesis at most 1.5 times | 102,045 synthesized (810e630) | CI run of 6340b96 |
 | Strap share | M6 at most 20%, M7 at most 30% | 17.9%, 28.1% (routed second pass) | tools/check_straps.py |
 | Stack | nothing on M8, M9, V7, V8 | 0 shapes (routed second pass) | tools/check_stack.py |
 | SLVT share | at most 25% | 0.2% (sixth pass, placed) | place stage report |
-| Hold cells | few | 2,488 (sixth pass), against 5,983 on the fourth | runs/cts.rst |
+| Hold cells | no limit (review finding 11) | 2,488 (sixth pass) and 2,868 (seventh), against 5,983 on the fourth | runs/cts.rst |
 | Setup at SS, 904 ps | met | -467.7 ps (sixth pass) and -940.8 ps (seventh) on global-route parasitics, before any ECO; -727 ps routed on the second pass | runs/route.rst, runs/signoff.rst |
 | Hold at FF | met | -63.6 ps (sixth) and -226.4 ps (seventh) on global-route parasitics; -211 ps routed on the second pass | runs/route.rst, runs/signoff.rst |
 | Global route | no overflow | 0 tracks on the sixth and seventh passes, with the layer adjustments of the settings | runs/route.rst |
