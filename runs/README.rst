@@ -204,7 +204,7 @@ named run only; the records beside this table give the tool's own lines.
      - -101,762 (SS and FF)
      - -63.6 ps (global-route parasitics); +4.6 ps after the tree
      - none (global route); capped estimate at placement 3,209 tracks
-     - 85 router violations after 9 iterations (68 on M6 at the 4|1 abutment)
+     - 85 router violations after 9 iterations (72 of 98 on M6 at the 4|1 abutment)
      - 15,042 with taps, 100,790 cells placed
      - route.rst, cts.rst
    * - seventh pass
