@@ -308,3 +308,19 @@ on a routed netlist of this RTL. The 378 registers that rest on random
 cycles are listed in the check's points.txt as undecided, most of them in
 the address generators' weight tables (weight_a and weight_b, 194) and the
 sequence generator's phase products.
+
+structure, crossings and rtl on the seventh pass's global-route netlist
+-----------------------------------------------------------------------
+
+The seventh pass's global-route database (floorplan of 9760533, RTL of
+25c2d47, gates cloned by region in the clock-tree stage) stood in as the
+final database in a clean clone, on 4 threads:
+
+::
+
+   PASS  structure    6 of 6 items passed, 66 s
+   PASS  crossings    7 of 7 items passed, 128 s
+           note: mode shift only shifts scan chains, and was not searched
+
+The cloned gates and the table gates on the ungated clock leave the clock
+domains and crossings as listed.
