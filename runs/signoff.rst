@@ -322,5 +322,9 @@ final database in a clean clone, on 4 threads:
    PASS  crossings    7 of 7 items passed, 128 s
            note: mode shift only shifts scan chains, and was not searched
 
+   PASS  rtl          7 of 7 items passed, 1878 s
+           note: not a full proof: 380 of 48773 compare points rest on 20000 random cycles
+
 The cloned gates and the table gates on the ungated clock leave the clock
-domains and crossings as listed.
+domains and crossings as listed, and the netlist compares equal to the RTL
+with the gates proved as enables.

@@ -49,7 +49,8 @@ runs/route.rst and runs/cts.rst record both.
 | Mutants | 85%, 70% in control | 90%, 75% | CI run of 6340b96 |
 | Constraints before routing | clean | lock, placement, exceptions, constrained, sdc pass | `signoff run --early`, CI run of 6340b96 |
 | Outline | 1.5:1, 52%, die 62,900 to 63,100 um2 | 302.13 x 201.42 um core, 1.500, 52.02%; die 63,049 um2 | tools/check_floorplan.py, CI run of 6340b96 |
-| RTL against netlist | every register proved | every register, output and macro input on the floorplan netlist of 810e630; the only failure was the pending row, now removed | `signoff run --only rtl`, runs/signoff.rst |
+| RTL against netlist | every register proved | 7 of 7 items on the seventh pass's global-route netlist (RTL of 25c2d47, cloned gates); 380 of 48,773 points rest on random cycles | `signoff run --only rtl`, runs/signoff.rst |
+| Structure, crossings | clean; every crossing listed | 6 of 6, 7 of 7 (same netlist) | runs/signoff.rst |
 | Cells | planned 100,000, synthesis at most 1.5 times | 102,045 synthesized (810e630) | CI run of 6340b96 |
 | Strap share | M6 at most 20%, M7 at most 30% | 17.9%, 28.1% (routed second pass) | tools/check_straps.py |
 | Stack | nothing on M8, M9, V7, V8 | 0 shapes (routed second pass) | tools/check_stack.py |
