@@ -124,6 +124,7 @@ The count then fell quickly and stalled:
      - 7
      - 8
      - 9
+     - 10
    * - violations
      - 63,962
      - 16,383
@@ -134,6 +135,7 @@ The count then fell quickly and stalled:
      - 87
      - 85
      - 85
+     - 47
 
 The marker report after the sixth iteration names 98 violations: 45 M6
 spacing and 23 M6 shorts, 47 of them against VDD or VSS, almost all at
