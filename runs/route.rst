@@ -115,6 +115,559 @@ The count then fell quickly and stalled:
    :header-rows: 1
 
    * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 10
+     - 13
+     - 16
+     - 17
+   * - Violations
+     - 78,106
+     - 24,561
+     - 23,374
+     - 2,448
+     - 696
+     - 380
+     - 147
+     - 122
+     - 96
+     - 297
+
+Iterations 5 to 16 took one to three minutes each. Iteration 18 then ran
+for half an hour on a single worker and had reached 40%, and the run was
+stopped after 2 hours 50 minutes. The router writes its routed DEF and
+marker report only at the end, so this run left no routed database and no
+marker positions.
+
+The route stage now ends after 10 iterations and writes a marker report
+every fifth iteration (commits 297b75d and a622e7c), so that what is left
+is read from the markers and mended at its cause. The ECO stage ends its
+own reroute after 16 iterations (f620531).
+
+Failed or unchecked:
+
+- No routed database from this run, and no marker positions.
+- The places of the M2 and M3 violations of the first iterations are not
+  known.
+
+Second pass, RTL of commit fdba145
+----------------------------------
+
+The RTL changes of commit fdba145 (reset synchronizer and register bridge)
+were taken through the same flow in a clean clone, on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 102,165 cells, 15,412 flops (10 of them plain synchronizer flops)
+   * - placement
+     - +6.0 ps, TNS 0 (SS, ideal clocks); 101,342 cells; a capped global
+       route left 4,067 tracks of overflow in 3,503 gcells
+   * - clock tree and repair
+     - setup +12.1 ps, hold -15.3 ps (placement parasitics); 5,423 hold
+       cells, 17 of them in front of SRAM inputs
+   * - global route, no repair
+     - setup -768.4 ps, TNS -179,811 ps, hold -216.3 ps (global-route
+       parasitics); 108,050 cells
+
+The worst path on global-route parasitics has the shape of the first pass:
+the read data of spreading bank 2 reach the engine through a buffer that
+drives 113 fF, with 1,848 ps of slew at its far load, and the SRAM's clock
+arrives 131 ps after the capturing flop's:
+
+::
+
+     830.9  830.9   clock network delay (propagated)
+              64.8    0.0  830.9 ^ u_spread_bank2.u_macro/clk (fakeram_256x128)
+     2  113.2   36.8   49.7 1191.6 v place14227/Y (BUFx6f_ASAP7_75t_L)
+              1847.9  615.9 1807.5 v _123984_/C2 (AO222x2_ASAP7_75t_L)
+                      700.0 1604.0   clock network delay (propagated)
+
+Repair on global-route parasitics
+---------------------------------
+
+The global route of the second pass was repeated in a session of its own on
+4 threads (the same figures, -768.4 ps) and repaired there. repair_design
+inside an incremental global route took 18 minutes:
+
+::
+
+   [INFO RSZ-0034] Found 612 slew violations.
+   [INFO RSZ-0036] Found 14 capacitance violations.
+   [INFO RSZ-0038] Inserted 1037 buffers in 613 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route parasitics
+     - Setup (ps)
+     - TNS (ps)
+     - Slew violations
+   * - before repair
+     - -768.4
+     - -179,854
+     - 1,934
+   * - after repair_design
+     - -358.2
+     - -85,597
+     - 25
+
+repair_timing inside the incremental global route then stopped on its first
+pass:
+
+::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (154, 18) usage=65535 limit=3400
+
+A usage of 65535 is a count that went below zero in the router's
+incremental update, so it is a fault of the tool rather than of the design.
+Run again from the start, with repair_design as before and repair_timing on
+the global-route parasitics alone (no incremental route around it), the
+repair took 53 minutes on one thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route parasitics
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells
+   * - before repair
+     - -768.4
+     - -179,854
+     - -216.3
+     - 115,550
+   * - after repair_design
+     - -358.2
+     - -85,597
+     - -216.3
+     - 116,587
+   * - after repair_timing
+     - -147.7
+     - -1,414
+     - -221.1
+     - 116,810
+
+(The cell counts here include taps.) The figures after repair_timing rest
+on the global route from before it, since the repaired nets were not routed
+again. A full global route after the repair (16 minutes) undid most of it:
+
+::
+
+   after reroute 2: setup -898.2 tns -53348 hold -223.6 slew 631 cap 2 cells 116810
+
+The router detours the long nets again, so a repair on global-route
+parasitics holds only inside an incremental global route, which stops with
+GRT-0229. The detours themselves, and the M3 blockage by the rail stacks
+that may cause them, are therefore the cause to remove first.
+
+Detailed route of the second pass
+---------------------------------
+
+The route stage with the settings of commit a622e7c (10 iterations, a
+marker report every fifth) ran on the global route of the second pass, on
+8 threads, in 95 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 7
+     - 9
+   * - Violations
+     - 78,277
+     - 23,922
+     - 22,057
+     - 2,251
+     - 331
+     - 244
+     - 158
+     - 107
+
+The 107 violations left are 72 shorts and 34 spacing violations on M3 and
+one on M2, and 106 of them are between a signal wire and a supply shape:
+
+::
+
+   violation type: Short
+           srcs: net:VSS net:_039877_
+           bbox = (154.5480, 89.0830) - (154.5660, 89.1170) on Layer M3
+
+They gather in 40 um just north of the IFFT row between x = 140 and 180 um,
+over the back-to-back pair of banks 4 and 1, where the macros' top-end
+pins meet the engine. The supply shapes on M3 are the pads of the stacks
+that join every M1 rail to the M7 strap above it: 14,960 stacks a net,
+each seven cuts and 0.544 um wide on M2 to M5. Under each M7 strap they
+form a column of pads that blocks four to five of the 17.8 M3 tracks in
+each 2.56 um, so about a quarter of M3. The 331 markers of iteration 5
+gather in the same place and are also mostly M3 shorts (199) and spacing.
+Narrower stacks (fewer cut columns) or fewer of them would free M3, at some
+cost in drop, and are the next change to judge at global route.
+
+The routed database went through the finishing stage with the ECO stage
+skipped (its database is a copy of the routed one), to measure the routed
+design. On extracted parasitics, without any repair after the clock tree:
+
+::
+
+   worst setup slack -587.2 ps, total -126110.2 ps (SS and FF, extracted)
+   worst hold slack -184.8 ps, total -75953.5 ps
+   cells 108050 without taps and fill, utilization 55.96% with macros and taps
+
+The worst path is the one of the global route, now 1,528 ps of slew at the
+far load of the 111 fF read-data net. The picture of the routed design is
+runs/route.png.
+
+Third pass, grid of commit e352072
+----------------------------------
+
+The grid changes of commits 4e9f4dd and e352072 (runs/power_grid.rst) and
+the global-route repair of commit cd6369c were taken from the floorplan in a
+clean clone, on 8 threads, with the synthesis of the second pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Second pass
+     - Third pass
+   * - placement, setup at SS (ideal clocks)
+     - +6.0 ps
+     - +5.2 ps
+   * - placement, capped congestion estimate
+     - 3,503 gcells, 4,067 tracks over
+     - 6,303 gcells, 9,194 tracks over
+   * - clock tree, setup and hold (placement parasitics)
+     - +12.1 ps, -15.3 ps
+     - +8.7 ps, -12.6 ps
+   * - hold buffers in front of SRAM inputs
+     - 17
+     - 20
+   * - global route
+     - no overflow, 15 minutes
+     - stopped after 30 extra iterations with 81 tracks over (GRT-0116), 69 minutes
+
+The router's final usage:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1219975        428317           35.11%             1 /  0 /  2
+   M3             1528070        663238           43.40%             0 /  0 /  0
+   M4             1324129        419377           31.67%             1 /  0 /  6
+   M5             1300056        374689           28.82%             1 /  1 / 13
+   M6             1148260        248447           21.64%             1 /  1 / 54
+   M7              898697        104052           11.58%             1 /  1 /  6
+
+Every overflowing gcell lies over the abutment of spreading bank 1 with IFFT
+bank 0 (x 100 to 110 um) or of IFFT banks 4 and 1 (x 150 to 160 um), below
+y = 80 um. There the M6 bridges, at every second bar of each supply, took 60%
+of M6, which is the only free horizontal layer over a macro. The capped
+estimate at placement had already doubled over the same macros. The bridges
+now stand at every fourth bar (commit d5abdc8). M3, where the second
+pass's detailed route left its violations at the rail stacks, has no
+overflow here at 43% usage, but that says nothing yet of the detailed route.
+The pass stopped here, so no timing on global-route parasitics was read.
+
+Fourth pass, grid of commit d5abdc8 and the new synthesis
+---------------------------------------------------------
+
+The grid with the bridges at every fourth bar and the wire extensions, and
+the synthesis that keeps register names (commit 2c90921), were taken from
+synthesis in a clean clone of d5abdc8, on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Third pass
+     - Fourth pass
+   * - synthesis
+     - 102,165 cells
+     - 102,101 cells
+   * - placement, setup at SS (ideal clocks)
+     - +5.2 ps
+     - -0.6 ps
+   * - placement, capped congestion estimate
+     - 6,303 gcells, 9,194 tracks over
+     - 5,240 gcells, 7,021 tracks over
+   * - clock tree, setup and hold (placement parasitics)
+     - +8.7 ps, -12.6 ps
+     - -2.7 ps, -8.9 ps
+   * - hold buffers in front of SRAM inputs
+     - 20
+     - 102
+
+The capped estimate still lies over the macros, most of all over spreading
+bank 3 and the abutted IFFT pairs, where the bridges and the extended wires
+take M6. The hold buffers in front of SRAM inputs rose from 20 to 102; the
+cause lies in the tree (Clock tree run record, section Hold cells by class
+on the second and fourth passes).
+
+The global route again ended with overflow, but far less of it, after 30
+extra iterations and 53 minutes:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1219211        404723           33.20%             0 /  0 /  0
+   M3             1523674        615121           40.37%             0 /  0 /  0
+   M4             1322394        392086           29.65%             1 /  1 /  4
+   M5             1295500        373409           28.82%             0 /  1 /  1
+   M6             1148720        283706           24.70%             1 /  1 /  4
+   M7              898690        135162           15.04%             1 /  1 /  3
+   Total          7408189       2204207           29.75%             3 /  4 / 12
+   [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 0%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report names three horizontal gcells, at (120.8, 62.1),
+(120.8, 66.7) and (139.1, 59.9) um, on both sides of the channel between
+IFFT banks 0 and 4. The overflow fell from 81 to 12 tracks with the
+bridges halved over the abutments, so the next change is a smaller layer
+adjustment on the horizontal layers there, as the router suggests, judged
+again at global route. No timing on global-route parasitics was read.
+
+Fifth pass, floorplan of commit 50abb61
+---------------------------------------
+
+The outline is frozen at 302.13 x 201.42 um, and the spreading banks stand
+as two facing pairs at the west edge, both in MY and R0 (address pins at the
+top), banks 2 and 3 on the south edge. Synthesis, RTL and grid are the
+fourth pass's. Scan chains follow one clock branch at a time, and the
+clock-tree stage clones gates by region. The pass ran from the floorplan in
+a clean clone on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fourth pass
+     - Fifth pass
+   * - scan hops between clock branches
+     - not counted (3,285 with a hold cell)
+     - 20 over nine chains
+   * - placement, setup at SS (ideal clocks)
+     - -0.6 ps
+     - -118.6 ps (one endpoint, scan_out[3])
+   * - placement, capped congestion estimate
+     - 5,240 gcells, 7,021 tracks over
+     - 5,560 gcells, 8,169 tracks over
+
+The only setup miss at placement is the functional-mode output delay of
+scan_out[3], whose wire from the chain's last flop in the input stage reaches
+the north edge with 1,415 ps of slew, which the port buffers of the
+global-route stage shorten. The
+congestion estimate is almost all horizontal over the IFFT row (8,031 of
+8,169 tracks), on the read data of IFFT banks 4 and 0 and of spreading
+banks 3 and 2:
+
+::
+
+   violation type: Horizontal congestion
+     srcs: net:_019036_ net:_031178_ net:u_ifft_bank1.rdata\[1\] net:u_ifft_bank4.rdata\[0\]
+           net:u_ifft_bank4.rdata\[11\] net:u_ifft_bank4.rdata\[34\] net:u_spread_bank3.rdata\[15\]
+           net:u_spread_bank3.rdata\[40\]
+     comment: capacity:6 usage:8 overflow:2
+     bbox = (152.7600, 10.8300) - (153.3300, 11.4000) on Layer -
+
+The south pair's read pins lie in the lowest 37 um of the macros, level
+with the IFFT read pins, so its buses run east over the IFFT macros, where
+M6 is the only horizontal layer. Commit 328b39f turns the south pair R180
+and MX, so that both pairs' read pins face the strip (sixth pass).
+
+.. image:: fifth_place.png
+
+The clock tree of this pass cloned the engine gate into five regions and
+the input stage's into two, and hold repair added 2,010 cells against 5,983
+on the fourth pass (519 on scan inputs, 1,417 on data inputs, 74 in front of
+SRAM inputs). The port registers' mean arrival fell to 498 ps at SS, from
+619 ps. Setup read -142.2 ps at the clock tree, on the same scan_out[3]
+path. The pass was then used to try repair_timing inside the incremental
+global route, with the router allowed to end with congestion. The global
+route itself needed no such allowance: it reached zero overflow after 19
+extra iterations and 31 minutes.
+
+::
+
+   Total          7410999       2085279           28.14%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1464880 um
+   [INFO GRT-0303] Global routing runtime = 00:30:37
+
+repair_design inside the incremental route, on global-route parasitics,
+then ran for 20 minutes on one thread without finishing its first pass,
+because every change reroutes its nets, and the trial was stopped before
+repair_timing began. Since commit de6d0e5 the repair inside the incremental
+route judges on placement parasitics.
+
+Sixth pass, floorplan of commit 328b39f and the RTL of 810e630
+--------------------------------------------------------------
+
+Both spreading pairs turn their read pins toward the strip, and the RTL no
+longer stores the 27 constant register bits. The pass ran from the
+floorplan in a clean clone on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fifth pass
+     - Sixth pass
+   * - placement, setup at SS (ideal clocks)
+     - -118.6 ps
+     - -99.2 ps, TNS -103.2 ps (scan_out[3] and scan_out[2])
+   * - placement, capped congestion estimate
+     - 5,560 gcells, 8,169 tracks over
+     - 2,240 gcells, 3,209 tracks over
+   * - over the IFFT row, horizontal
+     - 8,031 tracks
+     - 2,277 tracks
+   * - over the IFFT row, vertical
+     - 81 tracks
+     - 828 tracks
+
+The estimate is the lowest of all passes (the second pass read 4,067). What
+is left lies over the IFFT row, on the read data of spreading banks 3 and 2,
+which join the two farther IFFT channels, and of IFFT banks 0, 4, 1 and 5.
+
+.. image:: sixth_place.png
+
+The clock tree cloned the engine gate into four regions (runs/cts.rst), and
+the global route reached zero overflow with the layer adjustments of the
+settings after about 21 extra iterations and 35 minutes:
+
+::
+
+   M2             1219795        431195           35.35%             0 /  0 /  0
+   M3             1525105        576352           37.79%             0 /  0 /  0
+   M4             1322371        379177           28.67%             0 /  0 /  0
+   M5             1298555        302571           23.30%             0 /  0 /  0
+   M6             1146600        264902           23.10%             0 /  0 /  0
+   M7              898732         89086            9.91%             0 /  0 /  0
+   Total          7411158       2043283           27.57%             0 /  0 /  0
+
+On global-route parasitics setup reads -467.7 ps (TNS -101.8 ns, SS and
+FF) and hold -63.6 ps, with 1,921 slew violations. repair_design inside the
+incremental route, judging on placement parasitics, left the worst path as
+it was. The worst paths all run from the read data of the south spreading
+pair to the engine's capture registers:
+
+::
+
+   u_spread_bank3.u_macro  u_pe.bank_word[1][2]   -467.7
+   u_spread_bank3.u_macro  u_pe.extra_word[34]    -460.6
+   u_spread_bank2.u_macro  u_pe.bank_word[0][13]  -425.0
+   u_spread_bank2.u_macro  u_pe.extra_word[13]    -415.8
+   u_spread_bank0.u_macro  u_remap.arrival_sample[19]  -320.4
+
+On the worst one a BUFx2 drives 64 fF over a detour, with 943 ps of slew and
+314 ps of wire delay, and the macro's clock arrives 137 ps after the capture
+register's. The detailed route started from this database with the stage as
+committed, so that the ECO stage runs on extracted parasitics.
+
+Seventh pass, floorplan of commit 9760533 and the RTL of 25c2d47
+----------------------------------------------------------------
+
+The IFFT row turns its read pins up to the channel mouths (R180 and MX), and
+the short-sequence table's gates take the ungated clock. The global-route
+stage of this pass also runs repair_timing inside the incremental route, as a
+trial that is not in the committed script. The pass ran from the floorplan
+in a clean clone on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Sixth pass
+     - Seventh pass
+   * - placement, setup at SS (ideal clocks)
+     - -99.2 ps
+     - -35.5 ps, TNS -76.6 ps (scan_out[3] and two table words)
+   * - placement, capped congestion estimate
+     - 2,240 gcells, 3,209 tracks over
+     - 1,229 gcells, 1,534 tracks over
+   * - over the IFFT row, horizontal
+     - 2,277 tracks
+     - 1,015 tracks
+   * - over the IFFT row, vertical
+     - 828 tracks
+     - 506 tracks
+
+.. image:: seventh_place.png
+
+The global route reached zero overflow after 23 extra iterations and 42
+minutes, with less demand than the sixth pass (1,993,121 against 2,043,283):
+
+::
+
+   M4             1322370        374234           28.30%             0 /  0 /  0
+   M6             1146476        263144           22.95%             0 /  0 /  0
+   Total          7410774       1993121           26.89%             0 /  0 /  0
+
+repair_timing inside the incremental route, on placement parasitics, ran
+without the router fault GRT-0229 that stopped it on an earlier pass, and
+the incremental route after it finished:
+
+::
+
+   repair_timing inside the incremental route: worst setup before -22.577051429780777 ps,
+   after 10.044409788524197 ps (placement parasitics)
+
+On global-route parasitics the same netlist reads far worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS and FF, global-route parasitics)
+     - Sixth pass
+     - Seventh pass
+   * - setup before the repair
+     - -467.7 ps, 1,921 slew violations
+     - -1,015.9 ps, 1,611 slew violations
+   * - setup after the repair
+     - -467.7 ps, TNS -101.8 ns
+     - -940.8 ps, TNS -261.6 ns
+   * - hold
+     - -63.6 ps
+     - -226.4 ps
+
+The worst paths now run from the IFFT address generator's mem_extra register
+to the write data of IFFT banks 1 and 5, through long detoured wires (a BUFx2
+driving 79 fF with 1,570 ps of slew and 522 ps of wire delay) and two hold
+cells that the clock-tree stage put in front of the SRAM inputs. With the
+read pins at the mouths, the write data pins lie 8 to 45 um above the south
+edge, further from the logic in the band. A repair that judges on placement
+parasitics sees none of these detours: the placement estimate does not
+predict the route, so the repair belongs on global-route or extracted
+parasitics, and the seventh pass's trade of less congestion for longer write
+paths is not yet decided.
+
+Detailed route of the sixth pass
+--------------------------------
+
+The sixth pass's global-route database went on to detailed routing with the
+stage as committed (10 iterations, 8 threads). The first three iterations
+took about 25 minutes each with the seventh pass running beside it, the next
+ones a few minutes, and the tenth 18 minutes. The route took 2 hours and 3
+minutes and left 47 violations, against 107 on the second pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
      - 1
      - 2
      - 3
@@ -137,23 +690,24 @@ The count then fell quickly and stalled:
      - 85
      - 47
 
-The marker report after the sixth iteration names 98 violations: 45 M6
-spacing and 23 M6 shorts, 47 of them against VDD or VSS, almost all at
-x = 160 to 180 um over IFFT bank 1 and channel 1, beside the abutment of
-banks 4 and 1, where the grid's M6 bridges cross. The rest are 3 M2 and 2 M3
-shorts, corner spacing on M5 and M2, and end-of-line rules on M2, M5 and
-M6. None lies at the rail stacks, where the second pass's 106 M3 violations
-stood, and no V6 spacing marker is among them (the router checks its own
-rules, not the deck):
+The final marker report has 47 violations, every one of them at x = 160 to
+180 um: 42 M6 spacing, 4 M6 shorts and 1 M5 spacing, 43 of them against VDD
+or VSS. The grid's M6 bridges across the abutment of IFFT banks 4 and 1 are
+their cause, and the other two abutments show none. None lies at the rail
+stacks, where the second pass's 106 M3 violations stood. The router checks
+its own rules, not the deck, so V6 spacing is left to signoff drc:
 
 ::
 
-   violation type: Short
-     srcs: net:_034799_ net:u_spread_bank3.rdata\[108\]
-   violation type: Corner Spacing
-     srcs: net:u_ifft_bank0.rdata\[65\] net:u_ifft_bank1.rdata\[49\]
-     bbox = (169.2240, 16.2990) - (169.2480, 16.3090) on Layer M5
+   violation type: Metal Spacing
+     srcs: net:VSS net:_030124_
+     bbox = (169.6050, 31.4190) - (170.1390, 31.4880) on Layer M6
+   violation type: Metal Spacing
+     srcs: net:VSS net:net15066
+     bbox = (169.6050, 31.3280) - (170.1390, 31.3650) on Layer M6
 
-The route was stopped in its last iteration, so no routed database, ECO,
-extraction, GDS or sign-off run has the sixth or seventh pass. The M6
-markers at the 4|1 abutment point at the bridges there once more.
+The markers stand at x = 169.6 to 170.1 um, on the bridges' V6 cut rows
+over IFFT bank 1 next to its first strap.
+
+The ECO stage started on this database, but neither it nor an extraction,
+GDS or sign-off run had finished when the pass was stopped.
