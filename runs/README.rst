@@ -199,12 +199,12 @@ named run only; the records beside this table give the tool's own lines.
      - route.rst, cts.rst
    * - sixth pass
      - 328b39f (both spreading pairs' read pins toward the strip), RTL of 810e630
-     - detailed route, stopped in the last of 10 iterations
+     - detailed route, 10 iterations; the ECO stage did not finish
      - -467.7 (SS, global-route parasitics); -116.7 after the tree
      - -101,762 (SS and FF)
      - -63.6 ps (global-route parasitics); +4.6 ps after the tree
      - none (global route); capped estimate at placement 3,209 tracks
-     - 85 router violations after 9 iterations (72 of 98 on M6 at the 4|1 abutment)
+     - 47 router violations, all at the abutment of IFFT banks 4 and 1 (46 on M6)
      - 15,042 with taps, 100,790 cells placed
      - route.rst, cts.rst
    * - seventh pass

@@ -706,8 +706,8 @@ its own rules, not the deck, so V6 spacing is left to signoff drc:
      srcs: net:VSS net:net15066
      bbox = (169.6050, 31.3280) - (170.1390, 31.3650) on Layer M6
 
-The markers stand at x = 169.6 to 170.1 um, on the bridges' V6 cut rows
-over IFFT bank 1 next to its first strap.
+The M6 markers stand at x = 169.605 to 170.139 um, a width of 0.534 um,
+which is the M6 pad of the bridges' V6 cut rows.
 
 The ECO stage started on this database, but neither it nor an extraction,
 GDS or sign-off run had finished when the pass was stopped.

@@ -34,8 +34,9 @@ edge (doc/physical.rst). The clock-tree stage clones any gate whose
 registers spread wider than 80 um into one copy per region and moves every
 gate to the middle of its registers, and the scan chains follow one clock
 branch at a time. The sixth pass (floorplan of 328b39f, RTL of 810e630)
-reached zero overflow in global route, and its detailed route came down to
-85 violations after nine of ten iterations before it was stopped. The seventh pass (IFFT row turned, floorplan
+reached zero overflow in global route and routes with 47 router violations,
+all on M6 and M5 beside the abutment of IFFT banks 4 and 1, where the
+grid's M6 bridges cross. The seventh pass (IFFT row turned, floorplan
 of 9760533, RTL of 25c2d47) halved the congestion estimate again and reached
 zero overflow too, but reads worse setup on global-route parasitics.
 runs/route.rst and runs/cts.rst record both.
@@ -80,11 +81,10 @@ Open:
 - No routed database has the current floorplan, RTL and grid, so routing,
   DRC, LVS, IR, slack, clocks and electrical have not been judged by
   signoff since the second pass. signoff/pending keeps their second-pass
-  figures. The sixth pass's detailed route had 85 violations after nine of
-  its ten iterations when it was stopped, most of them M6 spacing and shorts
-  against the grid's bridges at the abutment of IFFT banks 4 and 1, and
-  none at the rail stacks. The ECO stage has still not run on a routed
-  database.
+  figures. The sixth pass routes with 47 violations, all M6 spacing and
+  shorts (one on M5) against the grid's bridges at the abutment of IFFT
+  banks 4 and 1, and none at the rail stacks. The ECO stage has still not
+  finished on a routed database.
 - Timing before routing: a repair on placement parasitics does not see the
   detours of the global route. The worst paths are the south spreading
   pair's read data into the engine (sixth pass) and the IFFT write data
