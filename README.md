@@ -62,7 +62,7 @@ runs/route.rst and runs/cts.rst record both.
 | Global route | no overflow | 0 tracks on the sixth and seventh passes, with the layer adjustments of the settings | runs/route.rst |
 | Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT | 212 ps, 223 ps on 23 pins (routed second pass) | signoff clocks |
 | Clock insertion | 420 ps at SS, derived in doc/physical.rst | 445.9 ps at the port registers (seventh pass, SS, before routing) | runs/cts.rst |
-| Routing, DRC, LVS | clean | second pass: 69 supply-to-signal shorts on M3, V6 spacing 14,059, V1 corner spacing 149, LVS 2 supply shorts | runs/signoff.rst |
+| Routing, DRC, LVS | clean | sixth pass: 47 router violations at the 4\|1 abutment's M6 bridges, signoff not run; second pass: 69 supply-to-signal shorts on M3, V6 spacing 14,059, V1 corner spacing 149, LVS 2 supply shorts | runs/route.rst, runs/signoff.rst |
 | IR drop | 3% | 22.9% on VSS on the second pass; 3.5% in an own analysis of the grid of d5abdc8 | runs/signoff.rst, runs/power_grid.rst |
 | Gate simulation, equivalence | every bench run; netlist equal to synthesis | 22 of 22; proved (second pass) | runs/signoff.rst |
 | Crossings | every crossing listed with its scheme | 7 of 7 (second pass) | runs/signoff.rst |
