@@ -2,6 +2,8 @@ source flow/scripts/load_corners.tcl
 read_db $out/route.odb
 set ::clock_tree_built 1
 read_sdc flow/sdc/ultx_func.sdc
+source $rc_script
+set_wire_rc -clock -layer $clock_rc_layer
 set block [ord::get_db_block]
 
 # extraction runs in a session of its own, because it drops the router's patches
