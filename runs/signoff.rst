@@ -328,3 +328,23 @@ final database in a clean clone, on 4 threads:
 The cloned gates and the table gates on the ungated clock leave the clock
 domains and crossings as listed, and the netlist compares equal to the RTL
 with the gates proved as enables.
+
+routing on the sixth pass's routed database
+-------------------------------------------
+
+signoff's routing item ran on the sixth pass's route stage database (before
+any ECO) in a clean clone, on 4 threads:
+
+::
+
+   OPEN  routing      4 of 6 items passed, 190 s
+           error rules: openroad exited with 1: [ERROR DRT-0233] V9 does not have any vias.
+           fail shorts: 46 shorts: VSS to _051479_ on M1 at 94.148 99.360 um, VSS to _046979_ on M1
+                at 94.311 99.240 um, VDD to _046973_ on M1 at 94.365 99.510 um, VDD to _023768_ on M1
+                at 104.078 88.830 um, _029174_ to net19424 on M1 at 104.517 88.698 um and 41 more
+
+The rules item stops on DRT-0233 once more, so its tool row stays. The 69 M3
+shorts at the rail stacks of the second pass are gone; the 46 shorts now
+named lie on M1, between supply rails and signal nets and between two signal
+nets, in the region west of the IFFT row at x = 94 to 105 um. Their cause
+has not been traced.
