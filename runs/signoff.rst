@@ -344,7 +344,7 @@ any ECO) in a clean clone, on 4 threads:
                 at 104.078 88.830 um, _029174_ to net19424 on M1 at 104.517 88.698 um and 41 more
 
 The rules item stops on DRT-0233 once more, so its tool row stays. The 69 M3
-shorts at the rail stacks of the second pass are gone; the 46 shorts now
-named lie on M1, between supply rails and signal nets and between two signal
-nets, in the region west of the IFFT row at x = 94 to 105 um. Their cause
-has not been traced.
+shorts at the rail stacks of the second pass are gone. The five of the 46
+new shorts that the check names lie on M1, between supply rails and signal
+nets and between two signal nets, at x = 94 to 105 um west of the IFFT row.
+Their cause has not been traced.
