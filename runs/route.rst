@@ -709,5 +709,15 @@ its own rules, not the deck, so V6 spacing is left to signoff drc:
 The M6 markers stand at x = 169.605 to 170.139 um, a width of 0.534 um,
 which is the M6 pad of the bridges' V6 cut rows.
 
-The ECO stage started on this database, but neither it nor an extraction,
-GDS or sign-off run had finished when the pass was stopped.
+The ECO stage then extracted the routed database and stopped at
+repair_design:
+
+::
+
+   [ERROR RSZ-0089] Could not find a resistance value for any corner. Cannot evaluate max
+   wire length for buffer. Check over your `set_wire_rc` configuration
+   Error: eco.tcl, 37 RSZ-0089
+
+Unlike the earlier stages, eco.tcl read no RC settings. Commit 1f959a7 adds
+them; the stage has not run again, so no ECO, GDS or whole sign-off run has
+the sixth pass.

@@ -83,8 +83,9 @@ Open:
   signoff since the second pass. signoff/pending keeps their second-pass
   figures. The sixth pass routes with 47 violations, all M6 spacing and
   shorts (one on M5) against the grid's bridges at the abutment of IFFT
-  banks 4 and 1, and none at the rail stacks. The ECO stage has still not
-  finished on a routed database.
+  banks 4 and 1, and none at the rail stacks. signoff's routing item names
+  46 new M1 shorts there, cause not traced. The ECO stage stopped on it
+  with RSZ-0089 (no RC settings read), now fixed but not yet rerun.
 - Timing before routing: a repair on placement parasitics does not see the
   detours of the global route. The worst paths are the south spreading
   pair's read data into the engine (sixth pass) and the IFFT write data
