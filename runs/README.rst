@@ -200,9 +200,9 @@ named run only; the records beside this table give the tool's own lines.
    * - sixth pass
      - 328b39f (both spreading pairs' read pins toward the strip), RTL of 810e630
      - detailed route, 10 iterations; the ECO stage did not finish
-     - -467.7 (SS, global-route parasitics); -116.7 after the tree
-     - -101,762 (SS and FF)
-     - -63.6 ps (global-route parasitics); +4.6 ps after the tree
+     - -331.3 (routed, extracted, before the ECO); -467.7 at global route
+     - -52,007 (SS and FF, extracted)
+     - -49.1 ps (extracted); -63.6 ps at global route
      - none (global route); capped estimate at placement 3,209 tracks
      - 47 router violations, all at the abutment of IFFT banks 4 and 1 (46 on M6)
      - 15,042 with taps, 100,790 cells placed

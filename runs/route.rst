@@ -718,6 +718,20 @@ repair_design:
    wire length for buffer. Check over your `set_wire_rc` configuration
    Error: eco.tcl, 37 RSZ-0089
 
-Unlike the earlier stages, eco.tcl read no RC settings. Commit 1f959a7 adds
+Its extraction of the routed database, read in a session of its own at SS
+and FF with the functional constraints, gives the routed figures before any
+ECO:
+
+::
+
+   RESULT setup -331.2624632292832 tns -52007.23428264631
+   RESULT hold -49.0621434330091 tns -900.1056602726205
+   RESULT slew 1714 cap 3
+   u_pe.bank_word[0][13]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1520.0 1851.2 -331.3 (VIOLATED)
+
+The second pass read -587.2 ps and -184.8 ps at the same point. The worst
+path ends at the engine's capture register of the spreading read data, the
+class that global route showed. Unlike the earlier stages, eco.tcl read no
+RC settings. Commit 1f959a7 adds
 them; the stage has not run again, so no ECO, GDS or whole sign-off run has
 the sixth pass.

@@ -57,8 +57,8 @@ runs/route.rst and runs/cts.rst record both.
 | Stack | nothing on M8, M9, V7, V8 | 0 shapes (routed second pass) | tools/check_stack.py |
 | SLVT share | at most 25% | 0.2% (sixth pass, placed) | place stage report |
 | Hold cells | no limit (review finding 11) | 2,488 (sixth pass) and 2,868 (seventh), against 5,983 on the fourth | runs/cts.rst |
-| Setup at SS, 904 ps | met | -467.7 ps (sixth pass) and -940.8 ps (seventh) on global-route parasitics, before any ECO; -727 ps routed on the second pass | runs/route.rst, runs/signoff.rst |
-| Hold at FF | met | -63.6 ps (sixth) and -226.4 ps (seventh) on global-route parasitics; -211 ps routed on the second pass | runs/route.rst, runs/signoff.rst |
+| Setup at SS, 904 ps | met | -331.3 ps routed and extracted on the sixth pass, before any ECO (-467.7 ps at its global route, -940.8 ps at the seventh pass's); -727 ps in signoff on the second pass | runs/route.rst, runs/signoff.rst |
+| Hold at FF | met | -49.1 ps routed and extracted on the sixth pass, before any ECO; -211 ps in signoff on the second pass | runs/route.rst, runs/signoff.rst |
 | Global route | no overflow | 0 tracks on the sixth and seventh passes, with the layer adjustments of the settings | runs/route.rst |
 | Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT | 212 ps, 223 ps on 23 pins (routed second pass) | signoff clocks |
 | Clock insertion | 420 ps at SS, derived in doc/physical.rst | 445.9 ps at the port registers (seventh pass, SS, before routing) | runs/cts.rst |
