@@ -18,6 +18,13 @@ made it, and the records are in runs/.
 
 ## Status
 
+The figures below come from the runs that each row names: the CI run of
+6340b96, the rtl check on the seventh pass's netlist (9760533, RTL of
+25c2d47), the sixth pass routed (328b39f, RTL of 810e630) and the second
+pass (fdba145). The README and the records are as of commit 8b685f7. The
+sixth pass has no routed layout picture yet; its placement picture is in
+runs/sixth_place.png.
+
 Not signed off. The last whole `signoff run` was on the routed second pass
 (RTL of fdba145): SIGNOFF OPEN, with rtl, routing, ir, drc, lvs, slack,
 clocks and electrical open (runs/signoff.rst, runs/signoff.csv). Since then
