@@ -335,9 +335,12 @@ measured core in the same way as the plan.
        south pair's read buses left into the band, while its read pins lie
        below the strip (y = 49.5 to 86.1 um).
      - serious
-     - The IFFT row stands in R180 and MX, with its read pins at the channel
-       mouths and its address pins at the south edge, about 80 um further
-       from the address generator (281 to 311 ps of slack before). The text
-       is corrected (physical chapter, section Floorplan).
-     - tools/check_floorplan.py (macro orientation). Open: the congestion
-       estimate and the global route of the seventh pass
+     - The text is corrected (physical chapter, section Floorplan). The
+       seventh pass turned the IFFT row to R180 and MX, with its read pins
+       at the channel mouths. That halved the congestion estimate, but the
+       write data pins then lay deep in the channels and setup on
+       global-route parasitics fell from -467.7 to -1,015.9 ps before
+       repair. The row stands in MY and R0 again. Both orientations route
+       globally with zero overflow.
+     - tools/check_floorplan.py (macro orientation). Open: the routed
+       timing of the eighth pass

@@ -100,12 +100,12 @@ missing or left over. Each macro is moved by less than one M4 pitch
      - Pins toward
    * - ifft_bank 0 to 3 (ping)
      - south edge, west macro of pair j
-     - R180
-     - east, address at the bottom
+     - MY
+     - east, address at the top
    * - ifft_bank 4 to 7 (pong)
      - south edge, east macro of pair j
-     - MX
-     - west, address at the bottom
+     - R0
+     - west, address at the top
    * - spread_bank 0 and 1
      - west edge, north pair
      - MY and R0
@@ -123,9 +123,9 @@ The IFFT row holds four pairs, bank j of ping facing bank j of pong across a
 16 um channel. A pair is 2 * 16.72 + 16 = 49.44 um wide, and the row of
 4 * 49.44 = 197.76 um ends at the east edge of the core, so its west end is
 at x = 106.53 um. It is 84 um tall. Each pair is the same distance from the
-engine whichever set the engine is computing. The macros stand in R180 and
-MX, so their read data pins fill the top 37 um of the pin edge, at the
-channel's mouth, and their address, enable and clock pins lie at the south
+engine whichever set the engine is computing. The macros stand in MY and
+R0, so their address, enable, clock and write data pins lie at the
+channel's mouth and their read data pins fill the lowest 37 um of the pin
 edge.
 
 The spreading banks form two facing pairs stacked at the west edge, each
@@ -146,10 +146,12 @@ the read data of spreading bank b with those of IFFT banks b and b + 4, and
 the join belongs in the band above the IFFT row near the mouth of channel
 b, where M2, M4 and M6 are all free. Read pins low in a macro pull the joins
 and the engine's capture registers down into and beside the row, whose only
-horizontal layer is M6. So the IFFT macros and the south spreading pair put
-their read pins at the top (y = 49.5 to 86.1 um), and the north spreading
-pair at the bottom (y = 119.6 to 156.2 um), on either side of the strip.
-Three orientations were rejected before routing:
+horizontal layer is M6. So the south spreading pair puts its read pins at
+the top (y = 49.5 to 86.1 um) and the north pair at the bottom (y = 119.6
+to 156.2 um), on either side of the strip. The IFFT macros cannot do the
+same without moving their write data pins to the bottom of the channels,
+and the write paths then cost more than the read joins gain, so the IFFT
+row keeps its read pins low. Four orientations were rejected:
 
 * North pair in R180 and MX (address pins toward the strip). Its read pins
   stood at the north edge, 160 um above the IFFT read pins, and the join of
@@ -160,19 +162,19 @@ Three orientations were rejected before routing:
   placement came to 8,169 overflow tracks, 8,031 of them horizontal over
   the IFFT row, on the read data of spreading banks 3 and 2 and of IFFT
   banks 4 and 0 (Routing run record, section Fifth pass).
-* IFFT row in MY and R0 (address pins at the mouths, read pins in the lowest
-  37 um). With the spreading pairs turned as now, the estimate still read
-  3,209 tracks, 2,276 of the 2,375 horizontal ones over the IFFT macros. The
-  joins of IFFT banks 3 and 7 sat in channels 1 and 2, the capture registers
-  of banks 1 to 3 at y = 4 to 60 um, and 1,544 nets crossed banks 4 and 1
-  below the row top, against 1,116 M6 tracks there after the layer
-  adjustment (Routing run record, section Sixth pass).
+* IFFT row in R180 and MX (read pins at the mouths, address and write data
+  pins at the south edge). It halved the congestion estimate at placement
+  (1,534 overflow tracks against 3,209) and also reached zero overflow, but
+  the write data pins then lay 8 to 45 um above the south edge. On
+  global-route parasitics setup read -1,015.9 ps before repair, against
+  -467.7 ps in MY and R0, with the worst paths from the address
+  generator's registers into the write data of IFFT banks 1 and 5 through
+  detoured wires and hold cells (Routing run record, section Seventh pass).
 
 The address pins of the spreading pairs stand at the south and north edges,
-86 to 95 um from the address generator in the strip, and those of the IFFT
-row at the south edge, about 80 um below the mouths. At placement the
-spreading address paths had 230 ps of slack or more and the IFFT ones 281 to
-311 ps before they moved, against about 75 ps for 95 um of buffered wire.
+86 to 95 um from the address generator in the strip. At placement the
+spreading address paths had 230 ps of slack or more, against about 75 ps
+for 95 um of buffered wire.
 
 Other arrangements of the spreading banks do not serve:
 

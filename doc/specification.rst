@@ -485,16 +485,17 @@ the outline.
 The macros keep their pins on one vertical edge, on M4, with the clock,
 enable and address pins at the top end and the read data at the bottom in
 R0 and MY. Every wide macro is turned so that its read data pins face the
-engine's joins: the IFFT row and the south spreading pair stand in R180 and
-MX, the north spreading pair in MY and R0.
+engine's joins where the write data allow: the south spreading pair stands
+in R180 and MX, the north spreading pair and the IFFT row in MY and R0.
 
 * The eight IFFT macros stand along the south edge in four pairs. Bank j of
   ping faces bank j of pong across a 16 um channel, and the pairs stand back
   to back. A pair is 2 * 16.72 + 16 = 49.44 um wide and the row
   4 * 49.44 = 197.76 um. It is 84 um tall and ends at the east edge of the
   core. Each pair is the same distance from the engine whichever set the
-  engine is computing. The macros stand in R180 and MX, with their read data
-  pins at the channel mouths and their address pins at the south edge.
+  engine is computing. The macros stand in MY and R0, with their address and
+  write data pins at the channel mouths and their read data pins low in the
+  channels.
 * The four spreading macros form two facing pairs stacked at the west edge,
   each 49.44 um wide with a 16 um channel, banks 2 and 3 on the south edge
   and banks 0 and 1 on the north edge. Both pairs turn their read data pins

@@ -20,7 +20,7 @@ EDGES = [("qam_*", "west"), ("dfe_*", "east"), ("csr_*", "north"), ("sym_strobe"
 # orientation, pin side and address end of each macro, by group and bank
 PLAN = {
     "spread_bank": {0: ("MY", "E", "top"), 1: ("R0", "W", "top"), 2: ("R180", "E", "bottom"), 3: ("MX", "W", "bottom")},
-    "ifft_bank": dict([(bank, ("R180", "E", "bottom")) for bank in range(4)] + [(bank, ("MX", "W", "bottom")) for bank in range(4, 8)]),
+    "ifft_bank": dict([(bank, ("MY", "E", "top")) for bank in range(4)] + [(bank, ("R0", "W", "top")) for bank in range(4, 8)]),
     "twiddle": {0: ("R180", "E", "bottom"), 1: ("MX", "W", "bottom")},
 }
 EPSILON = 0.002

@@ -90,19 +90,17 @@ set twiddle_width [microns [[[dict get $twiddle 0] getMaster] getWidth]]
 set twiddle_height [microns [[[dict get $twiddle 0] getMaster] getHeight]]
 
 # IFFT row along the south edge, ending at the east edge, with bank j of ping facing bank j
-# of pong across a channel. The read data pins stand at the top, at the channel's mouth, where
-# the engine joins them with the spreading banks' read data, and the address pins at the south
-# edge. With the address pins at the mouth, the read buses left the channels low and the
-# engine's joins were placed inside and beside the row, over which M6 is the only horizontal
-# layer.
+# of pong across a channel. The address and write data pins stand at the channel's mouth and
+# the read data pins low in the channel. Turned the other way, the write data pins lay deep in
+# the channels, and the paths from the address generator into them were the worst at global route.
 set pair_width [expr {2 * $wide_width + $ifft_channel}]
 set row_x [expr {$core_ux - 4 * $pair_width}]
 foreach bank {0 1 2 3} {
   set x [expr {$row_x + $bank * $pair_width}]
   set west [dict get $ifft $bank]
   set east [dict get $ifft [expr {$bank + 4}]]
-  place_macro -macro_name [$west getName] -location [list $x [on_track $west R180 $core_ly up]] -orientation R180 -exact
-  place_macro -macro_name [$east getName] -location [list [expr {$x + $wide_width + $ifft_channel}] [on_track $east MX $core_ly up]] -orientation MX -exact
+  place_macro -macro_name [$west getName] -location [list $x [on_track $west MY $core_ly up]] -orientation MY -exact
+  place_macro -macro_name [$east getName] -location [list [expr {$x + $wide_width + $ifft_channel}] [on_track $east R0 $core_ly up]] -orientation R0 -exact
 }
 
 # spreading block at the west edge: two facing pairs, banks 2 and 3 on the south edge and banks
