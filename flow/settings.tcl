@@ -110,3 +110,4 @@ set eco_setup_margin_ps 5
 set eco_hold_margin_ps 5
 # the ECO reroutes only the nets that it touched, and iterations past these leave the routing as it is
 set eco_route_end_iteration 16
+set eco_route_attempts 4

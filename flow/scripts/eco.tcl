@@ -76,14 +76,43 @@ global_route -end_incremental
 global_connect
 
 # the router runs on the technology without V9 and Pad, as in the route stage
-write_def $out/eco_in.def
-write_guides $out/eco_in.guide
 exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
 set ::env(DRT_STAGE) eco
-exec openroad -no_init -no_splash -exit flow/scripts/route_drt.tcl >& $out/logs/eco_drt.log
+
+# The router can stop on a pin of an untouched net that has lost its access point (DRT-1231).
+# That net's wires are taken up too, and the route runs again.
+set lost_access {}
+for {set attempt 1} {1} {incr attempt} {
+  write_def $out/eco_in.def
+  write_guides $out/eco_in.guide
+  if {![catch {exec openroad -no_init -no_splash -exit flow/scripts/route_drt.tcl >& $out/logs/eco_drt.log}]} break
+
+  set handle [open $out/logs/eco_drt.log]
+  set log [read $handle]
+  close $handle
+  file copy -force $out/logs/eco_drt.log $out/logs/eco_drt_$attempt.log
+  if {$attempt >= $eco_route_attempts || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> inst_name term_name]} {
+    error "eco: detailed route failed on attempt $attempt, see logs/eco_drt_$attempt.log"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: instance $inst_name of DRT-1231 is not in the database"
+  }
+  set net [[$inst findITerm $term_name] getNet]
+  lappend lost_access [$net getName]
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+}
 exec openroad -no_init -no_splash -exit flow/scripts/route_back.tcl >& $out/logs/eco_back.log
 
 set lines [list \
   "before: worst setup [format %.1f [sta::time_sta_ui $setup_before]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_before]] ps (extracted, SS and FF)" \
-  "nets rerouted [dict size $touched]"]
+  "nets rerouted [dict size $touched]" \
+  "nets rerouted for a pin without access point: [expr {[llength $lost_access] ? [join $lost_access] : {none}}]"]
 write_report eco.txt [join $lines \n]
