@@ -108,6 +108,7 @@ set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # engineering change
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 5
-# the ECO reroutes only the nets that it touched, and iterations past these leave the routing as it is
-set eco_route_end_iteration 16
+# the ECO reroutes only the nets that it touched, and on the sixth pass its violations stood at 90
+# from the sixth iteration on
+set eco_route_end_iteration 10
 set eco_route_attempts 4

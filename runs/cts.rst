@@ -334,3 +334,50 @@ deepest left (path depth 5 to 6, average sink wire 160 um), since its 3,960
 registers lie all over the die. The hold buffers in front of SRAM inputs rose
 again, with the gated branches now arriving close to the ungated ones; the
 cause has not been traced on this pass.
+
+Eighth pass: the IFFT row back in MY and R0
+-------------------------------------------
+
+The eighth pass has the floorplan of commit 002845b (the sixth pass's
+orientations) with the RTL of 25c2d47, so the tree has the table gates on
+the ungated clock of the seventh pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - Sixth pass
+     - Seventh pass
+     - Eighth pass
+   * - port registers' mean arrival
+     - 725.4 ps
+     - 445.9 ps
+     - 451.0 ps
+   * - engine gate copies
+     - 4
+     - 3
+     - 5 (1,829, 457, 458, 457, 458)
+   * - cells added by hold repair
+     - 2,488
+     - 2,868
+     - 2,396
+   * - on scan inputs, on data inputs
+     - 419, 1,995
+     - 584, 2,082
+     - 465, 1,861
+   * - in front of SRAM inputs
+     - 74
+     - 202
+     - 70
+   * - setup, hold (placement parasitics)
+     - -116.7, +4.6 ps
+     - -21.6, +6.5 ps
+     - -37.6, +8.6 ps
+
+With the write data pins back at the channel mouths the hold buffers in
+front of SRAM inputs fall to 70. The SRAM clock pins still arrive late
+against the registers that drive them (577.1 ps at spreading bank 1
+against 418.2 ps at the address generator's enable register), because each
+hangs behind a buffer of its own on a leaf of the ungated tree, the deepest
+one. The read paths start from that late edge, while the engine's capture
+registers are clocked at about 450 ps.

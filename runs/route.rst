@@ -735,3 +735,47 @@ class that global route showed. Unlike the earlier stages, eco.tcl read no
 RC settings. Commit 1f959a7 adds
 them; the stage has not run again, so no ECO, GDS or whole sign-off run has
 the sixth pass.
+
+ECO of the sixth pass
+---------------------
+
+With the RC settings read, the ECO stage ran on the sixth pass's routed
+database (8 threads). It repairs on the extracted parasitics of the routed
+database, with the estimate only for the wires of new cells:
+
+::
+
+   [INFO RSZ-0034] Found 642 slew violations.
+   [INFO RSZ-0038] Inserted 383 buffers in 642 nets.
+      0* | ... | -293.811 |    -5717.3 |   -40434.1 |    954 | u_pe.bank_word\[0\]\[13\]$_DFFE_PP_/D
+   final | ... |   -7.587 |        0.0 |       -7.8 |      3 | u_pe.bank_word\[3\]\[8\]$_DFFE_PP_/D
+   [INFO RSZ-0051] Resized 761 instances: 252 up, 0 up match, 0 down, 509 VT
+   [INFO RSZ-0046] Found 131 endpoints with hold violations.
+        0 | ... | -49.062 | -953.775 | u_pe.bank_word[3][27]$_DFFE_PP_/SI
+    final | ... |  -6.634 |   -6.634 | u_out.ready_q$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 127 hold buffers.
+
+The worst path before the repair shows why the read data of the spreading
+banks missed. Of its 1,086 ps from the macro's clock pin to the capture
+register, the macro takes 240 ps and two buffers driving 39.5 and 62.5 fF
+of detoured wire take 403 ps, with 608 ps of slew at the far end. The
+macro's clock also arrives 765 ps after the clock pin, behind 15 delay
+buffers that the tree builder added for the short-sequence table's nested
+gates (runs/cts.rst, section Seventh pass). Upsizing and buffering on the
+extracted wires recover almost all of it, so the read data need no register
+of their own on this evidence. A version of the RTL that registers them beside each macro
+was built and simulated for comparison (1,548 flops, 12 clock gates, 3,463
+more cells, 12 more cycles for each IFFT, bench 15 of 15 with 32,154 busy
+cycles per symbol period). It is not taken.
+
+The detailed route of the ECO then stopped in its first iteration:
+
+::
+
+   [ERROR DRT-1231] Pin u_pe.extra_word\[116\]$_DFFE_PP_/SE does not have access point
+   Error: route_drt.tcl, 21 DRT-1231
+
+The pin's net (net16632, a scan enable branch) was not touched by the ECO,
+and pin access had reported no pin without an access point. Commit 0964324
+takes up the wires of such a net, routes it globally again and repeats the
+detailed route, up to four times.
