@@ -40,11 +40,24 @@ repair_timing -setup -setup_margin $eco_setup_margin_ps
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 
 # only new and resized cells move in legalisation
+# Cells that an earlier repair left off the site grid are legalized too. The global-route
+# repair of the sixth pass left five buffers so, and they shorted their neighbours on M1.
+set rows {}
+foreach row [$block getRows] {
+  dict set rows [lindex [$row getOrigin] 1] [list [lindex [$row getOrigin] 0] [[$row getSite] getWidth]]
+}
+set off_grid {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+  if {![[$inst getMaster] isBlock]} {
+    lassign [$inst getLocation] x y
+    if {![dict exists $rows $y] || ($x - [lindex [dict get $rows $y] 0]) % [lindex [dict get $rows $y] 1] != 0} {
+      lappend off_grid $name
+      continue
+    }
   }
+  $inst setPlacementStatus LOCKED
 }
 detailed_placement
 filler_placement $fill_cells
@@ -114,5 +127,6 @@ exec openroad -no_init -no_splash -exit flow/scripts/route_back.tcl >& $out/logs
 set lines [list \
   "before: worst setup [format %.1f [sta::time_sta_ui $setup_before]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_before]] ps (extracted, SS and FF)" \
   "nets rerouted [dict size $touched]" \
+  "cells off the site grid before the ECO: [llength $off_grid] [join $off_grid]" \
   "nets rerouted for a pin without access point: [expr {[llength $lost_access] ? [join $lost_access] : {none}}]"]
 write_report eco.txt [join $lines \n]

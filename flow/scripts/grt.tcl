@@ -31,6 +31,7 @@ set_repair_dont_use
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design
+detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_repaired.rpt
 global_connect
 
