@@ -779,3 +779,28 @@ The pin's net (net16632, a scan enable branch) was not touched by the ECO,
 and pin access had reported no pin without an access point. Commit 0964324
 takes up the wires of such a net, routes it globally again and repeats the
 detailed route, up to four times.
+
+With the access-point retry the route went through: attempt 1 stopped on
+the same pin, attempt 2 ran with net16632 routed again and ended after 16
+iterations with 90 violations, which stood from the sixth iteration on. The
+finishing stage then stopped in its placement check:
+
+::
+
+   [WARNING DPL-0006] Site aligned check failed (5).
+    wire19431
+    ...
+    wire19435
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The five BUFx6f and BUFx8 cells were inserted by repair_design inside the
+incremental global route, which had no legalization before the route ended,
+and they stand off the rows in the routed database too. Two of them, at
+(94.1, 99.2) and (104.1, 88.7) um, sit exactly on the M1 shorts that
+signoff's routing item named on the sixth pass (VSS and VDD to the nets of
+their neighbours at x = 94.1 to 104.5 um). The named shorts therefore come
+from cells that overlap their neighbours, not from the router. Whether all
+46 do is left to the routing item on the repaired database. Commit 6ca3a9c adds the
+legalization to the global-route stage and has the ECO stage legalize any
+cell that it finds off the site grid; the ECO of the sixth pass runs again
+with it.
