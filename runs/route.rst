@@ -804,3 +804,39 @@ from cells that overlap their neighbours, not from the router. Whether all
 legalization to the global-route stage and has the ECO stage legalize any
 cell that it finds off the site grid; the ECO of the sixth pass runs again
 with it.
+
+Eighth pass, floorplan of commit 002845b and the RTL of 25c2d47
+---------------------------------------------------------------
+
+The eighth pass puts the IFFT row back in MY and R0 and keeps the table
+gates on the ungated clock. It ran from the floorplan in a clean clone of
+5dc244e with the orientation change applied (8 threads), and took the ECO
+stage of 6ca3a9c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth pass
+     - Eighth pass
+   * - placement, setup at SS (ideal clocks)
+     - -99.2 ps
+     - -58.9 ps
+   * - placement, capped congestion estimate
+     - 3,209 tracks
+     - 2,816 tracks
+   * - global route
+     - 0 overflow
+     - 0 overflow after 19 extra iterations, 28.7 minutes
+   * - setup on global-route parasitics
+     - -467.7 ps
+     - -427.1 ps, TNS -122.8 ns, 1,806 slew violations
+   * - hold on global-route parasitics
+     - -63.6 ps
+     - -75.1 ps
+
+The repair inside the incremental route, which judges on placement
+parasitics, left the worst slack where it was (-427.1 ps before and after).
+The worst path is an AO21x1 in the engine's lane select driving 60.8 fF of
+detoured wire with 802 ps of slew, the class that the ECO's repair on
+extracted parasitics takes up.
