@@ -256,7 +256,7 @@ dict for {key members} $branches {
   set samples [lmap member [lrange $members 0 [expr {$branch_samples - 1}]] {lindex $member 0}]
   set latency [branch_latency $samples]
   set added 0
-  set label [string map {. _ / _ \[ _ \] _} $key]
+  set label [string map {\\ {} . _ / _ \[ _ \] _} $key]
   while {$latency < $target - $branch_target_ps * 1e-12 && $added < $branch_max_buffers} {
     incr added
     insert_buffer -buffer_cell $branch_buffer -load_pins [get_pins $key] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \

@@ -6,7 +6,20 @@ source $rc_script
 set_wire_rc -clock -layer $clock_rc_layer
 set block [ord::get_db_block]
 
+# The parasitics reader stops on a backslash before an underscore, which the clock-tree stage of
+# the eighth pass left in the names of its balance nets, so such nets are renamed first.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string first "\\_" $name] >= 0} {
+    $net rename [string map [list "\\_" _] $name]
+    incr renamed
+  }
+}
+write_db $out/eco_start.odb
+
 # extraction runs in a session of its own, because it drops the router's patches
+set ::env(EXTRACT_DB) $out/eco_start.odb
 exec openroad -no_init -no_splash -exit flow/scripts/extract.tcl >& $out/logs/eco_extract.log
 read_spef -corner ss $out/eco_before.spef
 read_spef -corner ff $out/eco_before.spef
@@ -126,7 +139,7 @@ exec openroad -no_init -no_splash -exit flow/scripts/route_back.tcl >& $out/logs
 
 set lines [list \
   "before: worst setup [format %.1f [sta::time_sta_ui $setup_before]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_before]] ps (extracted, SS and FF)" \
-  "nets rerouted [dict size $touched]" \
+  "nets rerouted [dict size $touched], nets renamed for the parasitics reader $renamed" \
   "cells off the site grid before the ECO: [llength $off_grid] [join $off_grid]" \
   "nets rerouted for a pin without access point: [expr {[llength $lost_access] ? [join $lost_access] : {none}}]"]
 write_report eco.txt [join $lines \n]
