@@ -559,9 +559,11 @@ the hold repair added.
 
 Every switching port gets a BUFx4 beside it before global routing, as
 signoff requires. Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the
-layer adjustments of the settings. The stage does not repair, so the
-timing that it reports is that of the clock-tree stage's netlist on
-global-route parasitics. The kit's technology LEF has no antenna rules, so
+layer adjustments of the settings. Inside an incremental route the stage
+buffers long nets with repair_design, judged on placement parasitics, and
+legalizes the new buffers before the route ends. Left unlegalized, five such
+buffers overlapped their neighbours on the sixth pass and shorted them on
+M1. The timing that the stage reports is on global-route parasitics. The kit's technology LEF has no antenna rules, so
 the antenna check has nothing to find. Decap and filler cells are placed
 before detailed routing, since decap added later can break spacing to
 wires. Detailed routing ends after 10 iterations and writes a marker report
@@ -572,7 +574,11 @@ The ECO stage works on the routed database. Extraction runs in a session of
 its own, because it drops the router's patches. The stage repairs on the
 extracted parasitics at both corners, legalizes with every unchanged cell
 locked, destroys the wires of each net on a new, moved or resized cell, and
-routes again. The finishing stage writes the final database, DEF and
+routes again. A cell that an earlier stage left off the site grid is
+legalized too. When the router stops because a pin of an untouched net has
+no access point (DRT-1231), the stage destroys that net's wires as well and
+routes again, up to four times. Net names with a backslash before an
+underscore are renamed first, since the parasitics reader rejects them. The finishing stage writes the final database, DEF and
 netlist, then extracts. The kit has one set of extraction rules, so the SS
 and FF parasitics are one extraction written twice. It also writes the feed
 points of the chip grid, which signoff compares with the committed copy.
