@@ -493,7 +493,7 @@ Flow
 Each stage writes to build/flow (FLOW_OUT) and is rerun only when the
 content of its inputs changes. A stamp holds a hash of its scripts, of the
 sections of the settings that it reads, of the previous stage's output and
-of the tool version, and is rewritten only when that hash changes. Every run uses eight threads, set in the settings, so
+of the tool version, and is rewritten only when that hash changes. Every run uses 14 of the machine's 15 cores, set in the settings, so
 that results repeat.
 
 Synthesis reads the RTL with read_slang and keeps the unit hierarchy

@@ -1,5 +1,5 @@
 # every run uses exactly this many threads, so results repeat
-set flow_threads 8
+set flow_threads 14
 
 # design
 set design_top ultx
