@@ -179,7 +179,8 @@ chip ties test_mode and scan_en to 0 outside test.
 Chain n runs from scan_in[n] to scan_out[n], and the data invert at every
 flop. The flow cuts the flops of each clock into chains of equal length after
 placement and writes them, in shift order, to scan_chains.txt in its output
-folder. The lengths of the routed second pass were:
+folder. The scan stage of commit af83fa6 gives these lengths, which depend
+on the placement and are read again from scan_chains.txt for each release:
 
 .. list-table::
    :header-rows: 1
@@ -187,17 +188,17 @@ folder. The lengths of the routed second pass were:
    * - Chains
      - Clock
      - Flops in each
-   * - 0, 2, 4, 6
+   * - 0, 2, 5
      - core_clk
-     - 1,899
-   * - 1, 3, 5, 7
+     - 1,896
+   * - 1, 3, 4, 6, 7
      - core_clk
-     - 1,900
+     - 1,897
    * - 8
      - reg_clk
      - 83
 
-A full load of the longest chain therefore takes 1,900 shift cycles.
+A full load of the longest chain therefore takes 1,897 shift cycles.
 
 The SRAMs are not part of any chain, and their contents are undefined after a
 scan test. The twiddle store must be loaded again before the block is used.

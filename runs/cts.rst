@@ -381,3 +381,65 @@ against 418.2 ps at the address generator's enable register), because each
 hangs behind a buffer of its own on a leaf of the ungated tree, the deepest
 one. The read paths start from that late edge, while the engine's capture
 registers are clocked at about 450 ps.
+
+Ninth pass: SRAM clocks moved up the tree (trial, not taken)
+-----------------------------------------------------------
+
+The ninth pass is commit af83fa6 on 14 threads. Its placement and clock
+tree repeat the eighth pass's figures exactly (setup -58.9 ps at
+placement, 2,816 tracks in the capped estimate, 2,396 hold cells), so the
+thread count does not change the result of these stages.
+
+On its placement a trial changed the clock-tree stage so that every SRAM
+clock arriving more than 15 ps after the port registers' mean moved its
+BUFx4 up the tree, to the lowest buffer at which the pin would meet the
+mean. Eleven of the fourteen pins moved one level, from the leaf inputs to
+the level-3 nets, and arrived at 436 to 460 ps instead of 474 to 547 ps
+(SS, mean 451.0 ps). The other three (IFFT bank 0 and spreading banks 2
+and 3) gained nothing a level up and stayed at 501 to 524 ps. A second
+copy of the trial also gave the upper half of the tree twice the spacing
+(`-apply_ndr half`, 86 clock nets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Ninth pass
+     - SRAM clocks moved
+     - Moved, with the clock rule
+   * - setup, hold at the clock tree (placement parasitics)
+     - -37.6, +8.6 ps
+     - -56.7, -9.0 ps
+     - -56.7, -9.0 ps
+   * - hold buffers in front of SRAM inputs
+     - 70
+     - 154, 112 of them at IFFT bank 0
+     - 154
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+   * - setup at global route (TNS)
+     - -427.1 ps (-122.8 ns)
+     - -537.5 ps (-218.9 ns)
+     - -599.2 ps (-213.4 ns)
+   * - hold at global route
+     - -75.1 ps
+     - -25.9 ps
+     - -22.8 ps
+   * - slew violations at global route
+     - 1,806
+     - 1,991
+     - 1,835
+
+The moved pins lost every hold buffer in front of them, but IFFT bank 0,
+which stayed on its leaf, gained 112 on its write data. Its writers sit on
+the leaves whose input nets lost the long BUFx4 branches, so they are
+clocked earlier. Setup at global route got worse on two classes: the write
+address and data into IFFT banks 1 and 5 (-412 ps), which are now captured
+earlier, and the engine's bank_word capture registers behind the more
+heavily loaded level-3 nets (-537.5 ps from pe_rotation[0]). A move has to
+shift all fourteen pins and their writers together, and the leaf nets have
+to be balanced again after it, so the change is not taken. The clock rule
+writes a Pad layer into each of its 40 rules in the DEF, which the router's
+technology copy without Pad cannot read, so it was not routed either.
