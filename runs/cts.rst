@@ -441,5 +441,13 @@ earlier, and the engine's bank_word capture registers behind the more
 heavily loaded level-3 nets (-537.5 ps from pe_rotation[0]). A move has to
 shift all fourteen pins and their writers together, and the leaf nets have
 to be balanced again after it, so the change is not taken. The clock rule
-writes a Pad layer into each of its 40 rules in the DEF, which the router's
-technology copy without Pad cannot read, so it was not routed either.
+writes a Pad layer into each of its 40 rules in the DEF, and reading that
+DEF with the router's technology copy, which has no Pad, stops:
+
+::
+
+   [WARNING ODB-0115] error: Cannot find layer Pad
+   [ERROR ODB-0421] DEF parser returns an error!
+
+The rule therefore needs the Pad entries taken out before the route stage
+can use it, and it was not routed either.
