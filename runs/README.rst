@@ -217,3 +217,23 @@ named run only; the records beside this table give the tool's own lines.
      - not routed
      - 14,994 with taps, 100,262 cells placed
      - route.rst
+   * - ECO of the sixth pass
+     - routed database of the sixth pass, ECO of 0964324
+     - ECO (repair on extracted parasitics, route of 2,540 nets); the finish stage stopped on five buffers off the site grid (DPL-0033)
+     - -293.8 before the repair, -7.6 in the repair's own estimate
+     - -40,434 before, -7.8 in the estimate
+     - -49.1 before, -6.6 ps in the estimate (127 hold buffers)
+     - none (global route)
+     - 90 router violations after the ECO route, standing from its sixth iteration
+     - 383 buffers and 761 resized cells added to the sixth pass
+     - route.rst
+   * - eighth pass
+     - 5dc244e with the IFFT row in MY and R0 (002845b), RTL of 25c2d47
+     - detailed route, 10 iterations; the ECO was stopped by a machine restart
+     - -427.1 (SS and FF, global-route parasitics); -37.6 after the tree
+     - -122,816 (global-route parasitics)
+     - -75.1 ps (global-route parasitics); +8.6 ps after the tree
+     - none (global route, 19 extra iterations); capped estimate at placement 2,816 tracks
+     - 34 router violations after 10 iterations
+     - 15,027 with taps, 100,673 cells placed, 104,918 after global route
+     - route.rst, cts.rst

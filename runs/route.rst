@@ -840,3 +840,8 @@ parasitics, left the worst slack where it was (-427.1 ps before and after).
 The worst path is an AO21x1 in the engine's lane select driving 60.8 fF of
 detoured wire with 802 ps of slew, the class that the ECO's repair on
 extracted parasitics takes up.
+
+The detailed route of the eighth pass fell from 62,962 violations in its
+first iteration to 34 after the tenth. Its ECO, with the renaming of the
+balance nets (91eefc9), was running when the machine was restarted, so no
+ECO figures of this pass exist.
