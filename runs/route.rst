@@ -845,3 +845,32 @@ The detailed route of the eighth pass fell from 62,962 violations in its
 first iteration to 34 after the tenth. Its ECO, with the renaming of the
 balance nets (91eefc9), was running when the machine was restarted, so no
 ECO figures of this pass exist.
+
+Ninth pass, commit af83fa6 on 14 threads
+----------------------------------------
+
+The ninth pass runs the flow of the eighth pass, with the balance nets
+renamed at their source and the legalization inside the global route, on 14
+threads from a clean clone. Placement, clock tree and global route repeat
+the eighth pass's figures (0 overflow after 19 extra iterations, -427.1 ps
+and -75.1 ps on global-route parasitics, 104,918 cells). Synthesis to
+global route took 80 minutes.
+
+The detailed route differs from the eighth pass's, since its work is split
+over 14 workers. It took 45 minutes (57 with pin access) and ended with 22
+violations after ten iterations, against 34 on the eighth pass and 47 on the
+sixth:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 63090.
+   [INFO DRT-0199]   Number of violations = 996.
+   [INFO DRT-0199]   Number of violations = 61.
+   [INFO DRT-0199]   Number of violations = 22.
+
+Every one of the 22 is on M6 at x = 169.5 to 170.2 um, between y = 11 and
+74 um, over IFFT bank 1 beside its abutment with bank 4: 21 metal spacing
+markers and one short (net14752 against u_spread_bank2.rdata[76]). It is
+the class that the sixth pass left at the same abutment, where the grid's
+M6 bridges cross, now down to one line of markers. The route has 1,182,054
+um of wire and 1,469,776 vias.
