@@ -869,8 +869,10 @@ sixth:
    [INFO DRT-0199]   Number of violations = 22.
 
 Every one of the 22 is on M6 at x = 169.5 to 170.2 um, between y = 11 and
-74 um, over IFFT bank 1 beside its abutment with bank 4: 21 metal spacing
-markers and one short (net14752 against u_spread_bank2.rdata[76]). It is
-the class that the sixth pass left at the same abutment, where the grid's
-M6 bridges cross, now down to one line of markers. The route has 1,182,054
+74 um, over IFFT bank 1 (x = 155.97 to 172.69 um) and 2.6 um inside its
+east edge, which faces the channel to bank 5: 21 metal spacing markers and
+one short (net14752 against u_spread_bank2.rdata[76]). The sixth pass left
+its markers over the same macro, at x = 160 to 180 um, most of them against
+the grid's M6 bridges. Here they form one line, whose cause is not yet
+traced. The route has 1,182,054
 um of wire and 1,469,776 vias.
