@@ -874,9 +874,9 @@ east edge, which faces the channel to bank 5: 21 metal spacing markers and
 one short (net14752 against u_spread_bank2.rdata[76]). The sixth pass left
 its markers over the same macro, at x = 160 to 180 um, most of them against
 the grid's M6 bridges. Here they form one line, and each marker is
-exactly one landing pad of a VSS via stack: under the M7 VSS strap at
-x = 169.9 um the grid drops to the macro's supply bars through pads of
-0.53 x 0.05 um on M5 and M6, one every 0.768 um from y = 11 to 74 um. The
+exactly one landing pad of a VSS via stack: at x = 169.6 to 170.1 um the grid
+has pads of 0.53 x 0.05 um on M5 and M6, one every 0.768 um from y = 11 to
+74 um, under a VSS strap. The
 horizontal M6 signal wires between those pads keep too little spacing to
 them. The next pass has to give the router room there, with fewer and
 larger pads in that stack or a routing blockage beside it. The route has 1,182,054
