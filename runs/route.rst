@@ -876,7 +876,7 @@ its markers over the same macro, at x = 160 to 180 um, most of them against
 the grid's M6 bridges. Here they form one line, and each marker is
 exactly one landing pad of a VSS via stack: at x = 169.6 to 170.1 um the grid
 has pads of 0.53 x 0.05 um on M5 and M6, one every 0.768 um from y = 11 to
-74 um, under a VSS strap. The
+74 um, all of them VSS. The
 horizontal M6 signal wires between those pads keep too little spacing to
 them. The next pass has to give the router room there, with fewer and
 larger pads in that stack or a routing blockage beside it. The route has 1,182,054
