@@ -881,3 +881,76 @@ horizontal M6 signal wires between those pads keep too little spacing to
 them. The next pass has to give the router room there, with fewer and
 larger pads in that stack or a routing blockage beside it. The route has 1,182,054
 um of wire and 1,469,776 vias.
+
+ECO of the ninth pass
+---------------------
+
+The ECO stage ran on the routed database of the ninth pass. Its detailed
+route stopped once on a pin without an access point and went through on the
+second attempt, after net _059062_ was routed again. The stage took 57
+minutes and the finish stage 5.
+
+::
+
+   before: worst setup -453.1 ps, worst hold -80.3 ps (extracted, SS and FF)
+   [INFO RSZ-0038] Inserted 481 buffers in 799 nets.
+          0* | ... | -380.090 |    -8737.1 |   -80146.1 |   1387 | u_pe.bank_word\[1\]\[13\]$_DFFE_PP_/D
+       final | ... |  -83.693 |        0.0 |     -482.3 |     15 | u_remap.arrival_sample\[24\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 171 hold buffers.
+   nets rerouted 3925
+
+The finish stage then extracts the ECO'd database:
+
+::
+
+   worst setup slack -671.7 ps, total -138117.2 ps (SS and FF, extracted)
+   worst hold slack -35.4 ps, total -1389.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed, before the ECO
+     - The repair's own estimate
+     - After the ECO, extracted
+   * - setup (TNS)
+     - -453.1 ps
+     - -83.7 ps (-0.5 ns)
+     - -671.7 ps (-138.1 ns)
+   * - hold
+     - -80.3 ps
+     - +5.0 ps
+     - -35.4 ps
+   * - router violations
+     - 22
+     -
+     - 80 (56 on M6, 23 on M2)
+
+The ECO made setup worse. The repair reads the extracted parasitics, but a
+net that it changes loses them, and the log shows what it times such a net
+with:
+
+::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   [WARNING RSZ-0075] makeBufferedNet failed for driver place14748/Y
+
+Every new or changed net is therefore timed without its wire. The worst
+path after the ECO shows the result. repair_design put an HB1xp67 delay
+cell (load_slew349) on a read-data net of spreading bank 1, where it drives
+76.5 fF of wire with 1,489 ps of slew. The 3,925 rerouted nets are longer
+than the repair assumed too. An estimate source set before the parasitics
+are read does not help, because repair_design then refuses to run:
+
+::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+The ECO therefore has to repair on parasitics that cover the nets it
+changes. Options are global-route parasitics of an incremental route over
+the routed database, or resizing only with the delay cells kept for hold.
+The next pass takes this up.
+
+Of the 80 router violations, 27 lie on M6 at x = 169 um (the via stack over
+IFFT bank 1 above) and 23 on M6 at x = 120 to 121 um, in the same position
+over IFFT bank 0. The other 30 are spread over M2, M5 and M6 at new cells.
