@@ -1,6 +1,12 @@
 source flow/scripts/load_corners.tcl
 set stage $::env(DRT_STAGE)
 read_def $out/${stage}_out.def
+
+# the DEF carries no global connection rules, and without them a later global_connect leaves the
+# supply pins of new cells and fillers on no net
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 write_db $out/$stage.odb
 
 set violations 0
