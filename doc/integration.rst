@@ -125,12 +125,25 @@ each corner (ultx_ss.lib and ultx_ff.lib), where the clock pin carries a
 min_clock_tree_path and a max_clock_tree_path arc, the shortest and the
 longest delay to its registers, with the block's on-chip variation applied.
 The port budgets below count from the mean arrival at the port registers,
-which lies between the two. In the routed second pass the registers' clock
-arrived 961 ps after the core_clk pin at SS, against the 420 ps that the
-physical chapter derives, so the chip's registers that exchange data with the
-block would have needed about the same latency. That figure is the second
-pass's and changes with the tree of each run, so the model of the release is
-the one to balance against.
+which lies between the two. The models of the ninth pass (commit af83fa6,
+routed and ECO'd) give these arcs for core_clk, rising edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - min_clock_tree_path
+     - max_clock_tree_path
+   * - SS
+     - 363.7 ps
+     - 517.6 ps
+   * - FF
+     - 207.2 ps
+     - 323.4 ps
+
+The physical chapter derives 420 ps at SS for the die. The figures change
+with the tree of each run, so the models of the release are the ones to
+balance against.
 
 Port budgets
 ------------

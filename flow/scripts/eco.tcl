@@ -101,6 +101,15 @@ foreach {name net} $touched {
 global_route -end_incremental
 global_connect
 
+# The incremental route gives no new guide to some of the nets whose wires were taken up (2,247
+# on the ninth pass), and the detailed route leaves those open. They are counted in the report.
+set unguided {}
+foreach {name net} $touched {
+  if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided $name
+  }
+}
+
 # the router runs on the technology without V9 and Pad, as in the route stage
 exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
 set ::env(DRT_STAGE) eco
@@ -141,5 +150,6 @@ set lines [list \
   "before: worst setup [format %.1f [sta::time_sta_ui $setup_before]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_before]] ps (extracted, SS and FF)" \
   "nets rerouted [dict size $touched], nets renamed for the parasitics reader $renamed" \
   "cells off the site grid before the ECO: [llength $off_grid] [join $off_grid]" \
-  "nets rerouted for a pin without access point: [expr {[llength $lost_access] ? [join $lost_access] : {none}}]"]
+  "nets rerouted for a pin without access point: [expr {[llength $lost_access] ? [join $lost_access] : {none}}]" \
+  "rerouted nets without a route guide: [llength $unguided] [lrange $unguided 0 9]"]
 write_report eco.txt [join $lines \n]
