@@ -954,3 +954,20 @@ The next pass takes this up.
 Of the 80 router violations, 27 lie on M6 at x = 169 um (the via stack over
 IFFT bank 1 above) and 23 on M6 at x = 120 to 121 um, in the same position
 over IFFT bank 0. The other 30 are spread over M2, M5 and M6 at new cells.
+
+Sign-off then found 2,271 open nets after the ECO (runs/signoff.rst). The
+ECO takes up the wires of every net on a new, moved or resized cell (3,925
+nets) and routes them globally again inside the incremental session, but
+the guide file that the detailed route reads held 1,680 nets. Net _012140_,
+one of the opens, is in the DEF without wires and in no guide. Counted on a
+rerun of the ECO up to the guides, 2,247 of the 3,925 nets have no guide,
+and handing each of them to the router with grt::add_net_to_route before
+the incremental route ends leaves the same 2,247. Commit d5738c4 counts
+them in the ECO's report. The next step is a guide for each such net, or
+a global route of them outside the incremental session.
+
+The database read back after each detailed route also had no global
+connection rules, which the DEF does not carry, so the ECO's fillers and
+cells kept their supply pins on no net (sign-off grid: 343,296 pins).
+Commit 6e02c6d sets the rules again on read-back. Reading the ECO's routed
+DEF back with it and finishing again gives grid 7 of 7.
