@@ -391,6 +391,12 @@ differ, a model lacks a supply pin of the LEF or the latency arcs of a clock
 pin, a net of either SPEF is not a net of the netlist, an SDC file still
 calls the helper, or the GDS top cell is not ultx with the die as its box.
 
+On the ninth pass (commit af83fa6) ``make handoff`` built every view in 7
+minutes and the check passed all 17 of its items. The SPEF files hold
+104,664 of the netlist's 106,935 nets. The views of that pass carry the
+faults of its ECO (open nets and timing misses, listed in the README), so
+they serve to set up integration and not as a release.
+
 Technology set-up and layer checks
 ----------------------------------
 

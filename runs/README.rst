@@ -237,3 +237,13 @@ named run only; the records beside this table give the tool's own lines.
      - 34 router violations after 10 iterations
      - 15,027 with taps, 100,673 cells placed, 104,918 after global route
      - route.rst, cts.rst
+   * - ninth pass
+     - af83fa6 (14 threads), clean clone; trials of SRAM clocks moved up the tree and a clock spacing rule on its placement
+     - finish and the whole sign-off (@VERDICT_SHORT@)
+     - -453.1 routed before the ECO, -671.7 after it (extracted); -737.5 in signoff (SS, func); -427.1 at global route
+     - -138,117 after the ECO (SS and FF, extracted); -205,500 in signoff (SS, func)
+     - -80.3 ps before the ECO, -35.4 ps after it; -37.2 ps in signoff (FF)
+     - none (global route, 19 extra iterations)
+     - 22 router violations before the ECO, 80 after; signoff drc V1.S.3 121, M6.S.1 8, M6.AUX.3 4; 42 shorts and 2,271 opens
+     - 105,593 cells after the ECO without taps and fill, utilization 55.76% with macros and taps
+     - route.rst, cts.rst, signoff.rst

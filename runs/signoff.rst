@@ -348,3 +348,73 @@ shorts at the rail stacks of the second pass are gone. The five of the 46
 new shorts that the check names lie on M1, between supply rails and signal
 nets and between two signal nets, at x = 94 to 105 um west of the IFFT row.
 Their cause has not been traced.
+
+Whole run on the ninth pass
+===========================
+
+The ninth pass (commit af83fa6, a clean clone, `make flow` on 14 threads)
+was judged by the whole command on its finished database, GDS, netlist and
+feed-point file, on 8 jobs, with the figures recorded:
+
+::
+
+   signoff run signoff/ultx.toml -j 8 --record
+
+@VERDICT_BLOCK@
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, rebuilt, placement, size, structure, design, macros, crossings,
+       equiv, bench, coverage, corners, exceptions, constrained, sdc,
+       power, gatesim, mutants
+     - pass (gatesim 22 of 22 on the final netlist)
+   * - frozen, antenna
+     - not applicable (nothing frozen, no antenna rules in the kit)
+   * - grid
+     - fail, 6 of 7: 343,296 supply pins on no net, the fillers and cells
+       that the ECO placed
+   * - routing
+     - fail, 3 of 6: 2,271 open nets and 42 signal shorts on M2; the
+       rules item stopped again with DRT-0233
+   * - parasitics
+     - fail, 0 of 3: the same 2,271 nets
+   * - lvs
+     - open, 5 of 7: the same shorts and opens, no supply short
+   * - slack
+     - open, 27 of 36: setup -737.5 ps at SS (880 endpoints, -205.5 ns),
+       hold -37.2 ps at FF (215 endpoints)
+   * - electrical
+     - open, 1 of 13: 1,458 pins over the slew limit and 141 over their
+       capacitance limit at SS
+   * - clocks
+     - open, 14 of 16: 47 clock pins over 60 ps of slew at TT (worst
+       140.2 ps); the port registers pass
+   * - ir
+     - error: 675 cells whose supply pins are on no net cannot be counted
+   * - drc
+     - open, 3 of 6: V1.S.3 121, M6.S.1 8, M6.AUX.3 4
+@RTL_ROW@
+
+The grid, routing, parasitics and lvs failures come from the ECO stage. Its
+read-back of the routed DEF lost the global connection rules, so its
+fillers and new cells were not tied to VDD and VSS, and its incremental
+global route left 2,247 of the nets it had taken up without a guide, so
+they stayed open (runs/route.rst). The read-back is fixed in commit
+6e02c6d. With it, the ECO's routed DEF read back and finished again in a
+clone gives:
+
+::
+
+   signoff run signoff/ultx.toml --only lock,grid
+   PASS  grid         7 of 7 items passed, 66 s
+
+@IR_PARA@
+
+The DRC deck ran on 131 of the die's 651 windows. The V6 spacing class of
+the second pass (14,059 markers) is gone with the grid of 4e9f4dd. The 8
+M6.S.1 markers lie at x = 121.2 and 169.9 um, on the VSS via stacks over
+IFFT banks 0 and 1 where the router's M6 markers are too. The V1 corner
+spacing markers lie in the congested area, as on the second pass.
