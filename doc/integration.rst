@@ -393,7 +393,7 @@ calls the helper, or the GDS top cell is not ultx with the die as its box.
 
 On the ninth pass (commit af83fa6) ``make handoff`` built every view in 7
 minutes and the check passed all 17 of its items. The SPEF files hold
-104,664 of the netlist's 106,935 nets, and the 2,271 missing are the open nets of the ECO. The views of that pass carry the
+104,664 of the netlist's 106,935 nets, 2,271 fewer, as many as the ECO left open. The views of that pass carry the
 faults of its ECO (open nets and timing misses, listed in the README), so
 they serve to set up integration and not as a release.
 
