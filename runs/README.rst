@@ -239,7 +239,7 @@ named run only; the records beside this table give the tool's own lines.
      - route.rst, cts.rst
    * - ninth pass
      - af83fa6 (14 threads), clean clone; trials of SRAM clocks moved up the tree and a clock spacing rule on its placement
-     - finish and the whole sign-off (@VERDICT_SHORT@)
+     - finish and the whole sign-off (SIGNOFF FAIL: grid, routing and parasitics failed, ir, drc, lvs, slack, clocks and electrical open)
      - -453.1 routed before the ECO, -671.7 after it (extracted); -737.5 in signoff (SS, func); -427.1 at global route
      - -138,117 after the ECO (SS and FF, extracted); -205,500 in signoff (SS, func)
      - -80.3 ps before the ECO, -35.4 ps after it; -37.2 ps in signoff (FF)

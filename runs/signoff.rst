@@ -360,7 +360,11 @@ feed-point file, on 8 jobs, with the figures recorded:
 
    signoff run signoff/ultx.toml -j 8 --record
 
-@VERDICT_BLOCK@
+It took 61 minutes. The verdict was:
+
+::
+
+   SIGNOFF FAIL ultx (not signed off): 20 passed; failed: grid, routing, parasitics; open: ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +400,11 @@ feed-point file, on 8 jobs, with the figures recorded:
      - error: 675 cells whose supply pins are on no net cannot be counted
    * - drc
      - open, 3 of 6: V1.S.3 121, M6.S.1 8, M6.AUX.3 4
-@RTL_ROW@
+   * - rtl
+     - pass, 7 of 7 on the final netlist; 379 of 48,773 compare points
+       rest on 20,000 random cycles
+   * - levels, faults, record
+     - not applicable; record wrote its 14 figures to runs/signoff.csv
 
 The grid, routing, parasitics and lvs failures come from the ECO stage. Its
 read-back of the routed DEF lost the global connection rules, so its
@@ -411,7 +419,18 @@ clone gives:
    signoff run signoff/ultx.toml --only lock,grid
    PASS  grid         7 of 7 items passed, 66 s
 
-@IR_PARA@
+The drop analysis then ran on that database, with the committed feed
+points:
+
+::
+
+   signoff run signoff/ultx.toml --only lock,power,ir -j 2
+   pass drop/VDD: 2.7414 % (at most 3), 19.2 mV at clkbuf_leaf_91_core_clk_regs (198.882, 180.09)
+   pass drop/VSS: 2.6584 % (at most 3), 18.6 mV at wire32 (124.497, 50.76)
+
+Both rails are under 3% on the grid of 4e9f4dd, against 10.2% and 22.9%
+on the second pass. The same run failed only on the pending row of ir,
+which it found with nothing left to cover, and that row is gone.
 
 The DRC deck ran on 131 of the die's 651 windows. The V6 spacing class of
 the second pass (14,059 markers) is gone with the grid of 4e9f4dd. The 8

@@ -24,7 +24,7 @@ flow` from a clean clone of commit af83fa6 on 14 threads, and from its whole
 
 The ninth pass is the first routed, ECO'd and finished database with the
 frozen outline, the current floorplan, RTL and grid, and it went through
-the whole sign-off: @VERDICT@. Its detailed route ends with 22 router
+the whole sign-off: SIGNOFF FAIL, with grid, routing and parasitics failed and ir, drc, lvs, slack, clocks and electrical open. Its detailed route ends with 22 router
 violations and its clock tree now holds the port registers within the 5%
 of the period around the mean arrival. Its ECO stage, however, made the
 result worse. The repair times every net that it changes without wire, so
@@ -53,9 +53,9 @@ port registers. The scan chains follow one clock branch at a time.
 | Constraints | clean | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | signoff, ninth pass |
 | Outline | 1.5:1, 52%, die 62,900 to 63,100 um2 | 302.13 x 201.42 um core, 1.500, 52.02%; die 63,049 um2 | tools/check_floorplan.py, CI run of 2677f5c |
 | Equivalence, structure, crossings | proved; clean; every crossing listed | 6 of 6, 6 of 6, 7 of 7 | signoff, ninth pass |
-| RTL against netlist | every register proved | @RTL@ | signoff, ninth pass |
+| RTL against netlist | every register proved | 7 of 7 on the final netlist; 379 of 48,773 compare points rest on random cycles | signoff, ninth pass |
 | Cells | planned 100,000, synthesis at most 1.5 times | size 2 of 2; 105,593 cells after the ECO without taps and fill | signoff and finish stage, ninth pass |
-| Strap share | M6 at most 20%, M7 at most 30% | @STRAPS@ | tools/check_straps.py, ninth pass |
+| Strap share | M6 at most 20%, M7 at most 30% | 17.5%, 28.1% | tools/check_straps.py, ninth pass |
 | Stack | nothing on M8, M9, V7, V8 | 0 shapes on each | tools/check_stack.py, GDS stage of the ninth pass |
 | Global route | no overflow | 0 tracks after 19 extra iterations | runs/route.rst, ninth pass |
 | Setup at SS, 904 ps | met | -737.5 ps in func mode (880 endpoints) after the ECO; -453.1 ps routed before it | signoff and ECO stage, ninth pass |
@@ -66,7 +66,7 @@ port registers. The scan chains follow one clock branch at a time.
 | Routing | clean | 22 router violations before the ECO, 80 after it; 42 shorts and 2,271 opens in signoff after the ECO | runs/route.rst, signoff |
 | Power grid | every supply pin tied | 343,296 filler and cell pins on no net after the ECO; 7 of 7 with the read-back fix of 6e02c6d | signoff grid, ninth pass |
 | DRC, LVS | clean | DRC 3 of 6: V1.S.3 121 markers, M6.S.1 8 at the via stacks over IFFT banks 0 and 1, M6.AUX.3 4; the V6 spacing class of the paired straps is gone; LVS 5 of 7, the same shorts and opens | signoff, ninth pass |
-| IR drop | 3% | @IR@ | signoff ir |
+| IR drop | 3% at TT | VDD 2.74% (19.2 mV), VSS 2.66% (18.6 mV) on the ECO'd routing read back with the fix of 6e02c6d; the ninth pass itself could not be counted (675 cells on no supply net) | signoff ir, ninth pass |
 | Hand-off views | every view, agreeing | 17 of 17 items of tools/check_views.py | make handoff, ninth pass |
 | Scan shift | every chain | @SCAN@ | tools/scan_sim.py, ninth pass |
 
