@@ -115,8 +115,9 @@ not exist yet or has not been run.
      - Feed points on a 30 um pitch, part tiles included, and a budget of
        10 mV for the mesh, 5 mV for stacks and rails and 6 mV of margin
        (specification, section Power grid).
-     - Open. Needs the routed grid and the signoff drop analysis with the
-       30 um feed points as sources
+     - signoff ir with the 30 um feed points as sources, on the ninth
+       pass's routing read back with the supply fix of 6e02c6d: 2.74% on
+       VDD and 2.66% on VSS (run record Sign-off)
    * - 10
      - Two single-port twiddle macros give two words a cycle, so a third and
        fourth multiplier would sit idle and raising TWIDDLE_MULTS would only
@@ -248,12 +249,10 @@ measured core in the same way as the plan.
        the west edge with a strip between them, and the block ends
        54.93 um short of the IFFT row (physical chapter, section
        Floorplan).
-     - Open. Placement and global route of the fifth pass on this
-       floorplan, with no overflow as the mark, and its congestion map and
-       layout picture in the Routing run record. The fourth pass, with the
-       bridges at every fourth bar on the earlier floorplan, overflowed by
-       12 tracks beside the channel between IFFT banks 0 and 4 and none
-       over an abutment
+     - Global route of the sixth to ninth passes on this floorplan with no
+       overflow (Routing run record). The routed ninth pass keeps 22 router
+       violations, on M6 beside the VSS via stacks over IFFT banks 0 and 1,
+       none of them across an abutment
    * - 17
      - Two statements of the plan could not be built. A single column of
        four spreading banks is 4 * 84 = 336 um tall, against a core height
@@ -266,8 +265,8 @@ measured core in the same way as the plan.
        chapter, section Floorplan).
      - tools/check_floorplan.py in CI (frozen outline, spreading block and
        clearance to the IFFT row) and the die area goal of the
-       specification's limits, 62,900 to 63,100 um2. Open until both run
-       on the fifth pass
+       specification's limits, 62,900 to 63,100 um2, which signoff's goals
+       check passed on the ninth pass (3 of 3)
    * - 18
      - A fully balanced clock tree was taken to use up the DFE budget of
        289 ps inside the block.
@@ -277,7 +276,9 @@ measured core in the same way as the plan.
        port registers must lie within 5% of the period of that mean, and
        the chip's tree supplies the insertion, which the integration
        chapter is to give at SS and FF from the routed design.
-     - Open. Signoff's clock and slack checks on the routed design
+     - signoff clocks on the ninth pass: the port registers lie within 5%
+       of the period of the mean (the clock slew item stays open), and the
+       integration chapter gives the timing models' insertion at SS and FF
    * - 19
      - With the engine gate split by region, an SRAM clock pin could end up
        behind a regional gate. The output stage reads an IFFT set for the
@@ -291,8 +292,8 @@ measured core in the same way as the plan.
      - tools/check_macro_clocks.py in make own-checks on the final
        netlist, seen to fail on a netlist with one macro clock moved behind
        a gate, and passing on the synthesized netlist and on the fourth
-       pass's clock-tree netlist. Open: the gate-level testbench and the
-       check on the final netlist of the fifth pass
+       pass's clock-tree netlist. On the ninth pass's final netlist the
+       check passes for all 14 macros and signoff gatesim passes 22 of 22
    * - 20
      - Text of the withdrawn layout was left in the plan: the registers and
        bridge in the north-west, the RE mapper against the west block, and
@@ -323,9 +324,9 @@ measured core in the same way as the plan.
        pairs' read pins face the strip and the buses leave it into the band
        above the row (physical chapter, section Floorplan).
      - tools/check_floorplan.py (macro orientation and spreading block),
-       seen to fail on the first floorplan. Open: the congestion and the
-       setup paths from the spreading read data at global route and after
-       routing
+       seen to fail on the first floorplan. Open: setup on the ninth
+       pass reads -453.1 ps routed before the ECO, with the spreading read
+       data into the engine among the worst paths
    * - 22
      - The engine's joins sat inside and beside the IFFT row on the sixth
        pass's placement, pulled down by the IFFT read pins in the lowest
@@ -342,5 +343,6 @@ measured core in the same way as the plan.
        global-route parasitics fell from -467.7 to -1,015.9 ps before
        repair. The row stands in MY and R0 again. Both orientations route
        globally with zero overflow.
-     - tools/check_floorplan.py (macro orientation). Open: the routed
-       timing of the eighth pass
+     - tools/check_floorplan.py (macro orientation). Open: the ninth pass,
+       on this floorplan, reads -427.1 ps at global route and -453.1 ps
+       routed before the ECO
