@@ -578,7 +578,21 @@ routes again. A cell that an earlier stage left off the site grid is
 legalized too. When the router stops because a pin of an untouched net has
 no access point (DRT-1231), the stage destroys that net's wires as well and
 routes again, up to four times. Net names with a backslash before an
-underscore are renamed first, since the parasitics reader rejects them. The finishing stage writes the final database, DEF and
+underscore are renamed first, since the parasitics reader rejects them.
+The stage reports the rerouted nets that the incremental route leaves
+without a guide, because the detailed route leaves them open.
+
+Two faults of the ECO stage are known from the ninth pass (routing run
+record). A net that the repair changes loses its extracted parasitics and
+is timed without wire, so the repair's own figures are far too good and its
+buffers too weak. Some nets whose wires were destroyed get no guide from
+the incremental route and stay open. Both stay open in the pending list.
+
+Reading a routed DEF back drops the global connection rules, so the
+read-back sets them again and ties the supply pins of every cell and
+filler before it writes the database.
+
+The finishing stage writes the final database, DEF and
 netlist, then extracts. The kit has one set of extraction rules, so the SS
 and FF parasitics are one extraction written twice. It also writes the feed
 points of the chip grid, which signoff compares with the committed copy.
