@@ -963,8 +963,15 @@ one of the opens, is in the DEF without wires and in no guide. Counted on a
 rerun of the ECO up to the guides, 2,247 of the 3,925 nets have no guide,
 and handing each of them to the router with grt::add_net_to_route before
 the incremental route ends leaves the same 2,247. Commit d5738c4 counts
-them in the ECO's report. The next step is a guide for each such net, or
-a global route of them outside the incremental session.
+them in the ECO's report. Comparing the databases before and after the ECO
+shows why. On _012140_ only u_out.read_select[0] changed, from the L to
+the SL flavour of SDFHx1 in place, and on u_pe.product_re[23], another
+open net, only _136298_ changed, from INVx1 to INVx2 in place. The
+incremental route marks a net for rerouting when a pin moves, so a cell
+swapped in place leaves its nets without a new guide after the ECO has
+taken up their wires. A flavour swap keeps the footprint and pins, so those
+nets can keep their wires, and a resized cell's nets need a guide of their
+own. The next pass takes this up.
 
 The database read back after each detailed route also had no global
 connection rules, which the DEF does not carry, so the ECO's fillers and
