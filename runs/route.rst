@@ -967,7 +967,7 @@ them in the ECO's report. Comparing the databases before and after the ECO
 shows why. On _012140_ only u_out.read_select[0] changed, from the L to
 the SL flavour of SDFHx1 in place, and on u_pe.product_re[23], another
 open net, only _136298_ changed, from INVx1 to INVx2 in place. The
-incremental route marks a net for rerouting when a pin moves, so a cell
+incremental route appears to reroute a net only when one of its pins moves, so a cell
 swapped in place leaves its nets without a new guide after the ECO has
 taken up their wires. A flavour swap keeps the footprint and pins, so those
 nets can keep their wires, and a resized cell's nets need a guide of their
