@@ -579,8 +579,10 @@ legalized too. When the router stops because a pin of an untouched net has
 no access point (DRT-1231), the stage destroys that net's wires as well and
 routes again, up to four times. Net names with a backslash before an
 underscore are renamed first, since the parasitics reader rejects them.
-The stage reports the rerouted nets that the incremental route leaves
-without a guide, because the detailed route leaves them open.
+A flavour swap (L, SL or R of one cell) counts as no change, since the kit
+draws the three alike, so its nets keep their wires. The stage reports the
+rerouted nets that the incremental route leaves without a guide, because
+the detailed route leaves them open.
 
 Two faults of the ECO stage are known from the ninth pass (routing run
 record). A net that the repair changes loses its extracted parasitics and

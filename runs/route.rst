@@ -969,9 +969,13 @@ the SL flavour of SDFHx1 in place, and on u_pe.product_re[23], another
 open net, only _136298_ changed, from INVx1 to INVx2 in place. The
 incremental route appears to reroute a net only when one of its pins moves, so a cell
 swapped in place leaves its nets without a new guide after the ECO has
-taken up their wires. A flavour swap keeps the footprint and pins, so those
-nets can keep their wires, and a resized cell's nets need a guide of their
-own. The next pass takes this up.
+taken up their wires. A flavour swap keeps the footprint and pins (all 424
+cells of the kit have the same size and pin shapes in L, SL and R), so
+since the next commit the ECO counts it as no change, and those nets keep
+their wires. Run again up to the guides on the same routed database, the
+ECO then takes up the wires of 2,418 nets instead of 3,925, and 774 of
+them have no guide instead of 2,247. A resized cell's nets still need a
+guide of their own. The next pass takes this up.
 
 The database read back after each detailed route also had no global
 connection rules, which the DEF does not carry, so the ECO's fillers and

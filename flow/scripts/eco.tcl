@@ -38,9 +38,14 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical == 0} {
 }
 
 # placement and masters before the repair
+# A flavour swap (L, SL or R of one cell) keeps the footprint and the pins, so it counts as no
+# change, and the nets of such a cell keep their wires.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|SL|R)$} [$master getName] {}]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  dict set before [$inst getName] [list [$inst getLocation] [footprint [$inst getMaster]] [$inst getOrient]]
 }
 
 # repair
@@ -62,7 +67,7 @@ foreach row [$block getRows] {
 set off_grid {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [footprint [$inst getMaster]]} continue
   if {![[$inst getMaster] isBlock]} {
     lassign [$inst getLocation] x y
     if {![dict exists $rows $y] || ($x - [lindex [dict get $rows $y] 0]) % [lindex [dict get $rows $y] 1] != 0} {
@@ -84,7 +89,7 @@ foreach inst [$block getInsts] {
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [footprint [$inst getMaster]] [$inst getOrient]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
