@@ -971,7 +971,7 @@ incremental route appears to reroute a net only when one of its pins moves, so a
 swapped in place leaves its nets without a new guide after the ECO has
 taken up their wires. A flavour swap keeps the footprint and pins (all 424
 cells of the kit have the same size and pin shapes in L, SL and R), so
-since the next commit the ECO counts it as no change, and those nets keep
+the ECO now counts it as no change, and those nets keep
 their wires. Run again up to the guides on the same routed database, the
 ECO then takes up the wires of 2,418 nets instead of 3,925, and 774 of
 them have no guide instead of 2,247. A resized cell's nets still need a
