@@ -106,8 +106,9 @@ foreach {name net} $touched {
 global_route -end_incremental
 global_connect
 
-# The incremental route gives no new guide to the nets of a cell resized in place (774 on the
-# ninth pass), and the detailed route leaves those open. They are counted in the report.
+# The incremental route gives no new guide to some nets whose wires were taken up, such as those
+# of a cell resized in place (774 on the ninth pass), and the detailed route leaves them open.
+# They are counted in the report.
 set unguided {}
 foreach {name net} $touched {
   if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
