@@ -62,7 +62,7 @@ port registers. The scan chains follow one clock branch at a time.
 | Hold at FF | met | -37.2 ps (215 endpoints) after the ECO; -80.3 ps before it | signoff and ECO stage, ninth pass |
 | Slew, capacitance | Liberty's and the SDC's limits | 1,458 pins over the slew limit and 141 over their capacitance limit at SS | signoff electrical, ninth pass |
 | Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT | port registers pass; 47 of 15,266 clock pins over 60 ps, worst 140.2 ps | signoff clocks, ninth pass |
-| Clock insertion | 420 ps at SS, derived in doc/physical.rst | 363.7 to 517.6 ps at SS, 207.2 to 323.4 ps at FF (timing models) | make handoff, ninth pass |
+| Clock insertion | 420 ps at SS, derived in doc/physical.rst | 363.7 to 517.6 ps at SS, 207.2 to 323.4 ps at FF (timing models); 543.5 ps to the latest register at SS, with a skew figure of 257.9 ps that counts the clock gates' inputs | make handoff and tools/check_clock.py, ninth pass |
 | Routing | clean | 22 router violations before the ECO, 80 after it; 42 shorts and 2,271 opens in signoff after the ECO | runs/route.rst, signoff |
 | Power grid | every supply pin tied | 343,296 filler and cell pins on no net after the ECO; 7 of 7 with the read-back fix of 6e02c6d | signoff grid, ninth pass |
 | DRC, LVS | clean | DRC 3 of 6: V1.S.3 121 markers, M6.S.1 8 at the via stacks over IFFT banks 0 and 1, M6.AUX.3 4; the V6 spacing class of the paired straps is gone; LVS 5 of 7, the same shorts and opens | signoff, ninth pass |
@@ -80,8 +80,10 @@ answered in doc/design_review.rst.
 
 Open:
 - The ECO stage. Its repair needs parasitics for the nets that it changes,
-  and its route needs a guide for every net whose wires it takes up.
-  Until both are fixed the ECO worsens setup and leaves open nets.
+  and its route needs a guide for every net whose wires it takes up. A
+  flavour swap now keeps its nets' wires, which leaves 774 nets without a
+  guide instead of 2,247 on a rerun of the ninth pass's ECO to the guides.
+  Until both faults are fixed the ECO worsens setup and leaves open nets.
 - Routing. The 22 violations of the detailed route sit on M6 beside the
   pads of the VSS via stacks over IFFT banks 0 and 1.
 - Timing. The worst paths are the spreading banks' read data into the
