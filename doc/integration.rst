@@ -446,5 +446,7 @@ of every datatype, in every cell of the GDS, and fails on one. The strap
 check measures the share of the M6 and M7 tracks over the core that the
 supply straps block, against 20% and 30%, and fails on any shape above M7.
 
-On the routed second pass the stack check found no shape on M8, M9, V7 or V8,
-and the strap shares were 17.9% on M6 and 28.1% on M7.
+On the ninth pass (commit af83fa6) the stack check found no shape on M8,
+M9, V7 or V8 in the final GDS, and the strap shares were 17.52% of 3,147
+M6 tracks and 28.12% of 4,720 M7 tracks over the core, with no shape above
+M7.
