@@ -266,10 +266,11 @@ The specification limits the block's own static drop to 3% of the supply per
 rail at the typical corner (21 mV of 0.7 V), measured from the feed points,
 and its section Power grid shares that out inside the block. The drop of the
 chip grid up to the feed points adds to the block's, so the chip's budget has
-to leave the block its 3%. In the routed second pass the block missed its
-share, with 10.2% on VDD and 22.9% on VSS at two SRAM macros whose supply
-bars reached the straps through V4 to V6 only, and the grid has been changed
-since (run record Power grid after the second pass).
+to leave the block its 3%. The routing of the ninth pass (commit af83fa6),
+read back with its supply pins tied, reads 2.74% (19.2 mV) on VDD and
+2.66% (18.6 mV) on VSS in signoff's drop analysis, within that share. The
+routed second pass had missed it with 10.2% and 22.9%, before the grid was
+changed (run record Power grid after the second pass).
 
 The drop analysis takes 5 mW for each fakeram_256x128 and 3 mW for each
 fakeram_256x64 (the power table of signoff/ultx.limits.toml), 66 mW for the
@@ -281,8 +282,8 @@ Estimates
 The SRAM views are typical only, with a 10% derate at every corner in place
 of SS and FF views. Every figure that rests on them is an estimate: the
 timing of each path that starts or ends at an SRAM, in sign-off and in the
-timing models, the block's power figure and its drop. In the routed second
-pass the power figure was 134.8 mW.
+timing models, the block's power figure and its drop. On the ninth pass
+the power figure was 134.2 mW.
 
 Requirements on the chip
 ------------------------
