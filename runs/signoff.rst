@@ -437,3 +437,33 @@ the second pass (14,059 markers) is gone with the grid of 4e9f4dd. The 8
 M6.S.1 markers lie at x = 121.2 and 169.9 um, on the VSS via stacks over
 IFFT banks 0 and 1 where the router's M6 markers are too. The V1 corner
 spacing markers lie in the congested area, as on the second pass.
+
+The own checks of `make own-checks` then ran on the same database. make
+stops at the first failing check, so the ones after the clock check were
+run one by one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - tools/check_stack.py
+     - pass, no shape on M8, M9, V7 or V8
+   * - tools/check_straps.py
+     - pass, M6 17.52%, M7 28.12%, nothing above M7
+   * - tools/check_vt.py
+     - pass, SLVT 1.37% of 105,593 cells
+   * - tools/check_outline.py
+     - pass
+   * - tools/check_clock.py
+     - fail, core_clk skew 257.9 ps at SS and 160.1 ps at FF (counting the
+       clock gates' inputs) against 45.2 ps, insertion 543.5 ps at SS
+       against 420 ps
+   * - tools/check_macro_clocks.py
+     - pass, all 14 macro clocks on the ungated tree
+   * - tools/scan_sim.py
+     - pass, all 9 chains shift through
+   * - tools/xprop_sim.py
+     - pass, no control output unknown after reset
+   * - make check-floorplan on final.odb
+     - pass

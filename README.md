@@ -68,7 +68,7 @@ port registers. The scan chains follow one clock branch at a time.
 | DRC, LVS | clean | DRC 3 of 6: V1.S.3 121 markers, M6.S.1 8 at the via stacks over IFFT banks 0 and 1, M6.AUX.3 4; the V6 spacing class of the paired straps is gone; LVS 5 of 7, the same shorts and opens | signoff, ninth pass |
 | IR drop | 3% at TT | VDD 2.74% (19.2 mV), VSS 2.66% (18.6 mV) on the ECO'd routing read back with the fix of 6e02c6d; the ninth pass itself could not be counted (675 cells on no supply net) | signoff ir, ninth pass |
 | Hand-off views | every view, agreeing | 17 of 17 items of tools/check_views.py | make handoff, ninth pass |
-| Scan shift | every chain | @SCAN@ | tools/scan_sim.py, ninth pass |
+| Scan shift | every chain | 9 of 9 chains shift through (1,896, 1,897 and 83 flops) | tools/scan_sim.py, ninth pass |
 
 Closed: the specification, the bit-exact reference model, the full RTL (all
 14 macros), the self-checking testbench with coverage and mutants, the
