@@ -24,8 +24,9 @@ flow` from a clean clone of commit af83fa6 on 14 threads, and from its whole
 
 The ninth pass is the first routed, ECO'd and finished database with the
 frozen outline, the current floorplan, RTL and grid, and it went through
-the whole sign-off: SIGNOFF FAIL, with grid, routing and parasitics failed and ir, drc, lvs, slack, clocks and electrical open. Its detailed route ends with 22 router
-violations and its clock tree now holds the port registers within the 5%
+the whole sign-off: SIGNOFF FAIL, with grid, routing and parasitics
+failed and ir, drc, lvs, slack, clocks and electrical open. Its detailed
+route ends with 22 router violations and its clock tree now holds the port registers within the 5%
 of the period around the mean arrival. Its ECO stage, however, made the
 result worse. The repair times every net that it changes without wire, so
 setup went from -453.1 ps routed to -671.7 ps after the ECO. The ECO's
@@ -85,14 +86,17 @@ Open:
   guide instead of 2,247 on a rerun of the ninth pass's ECO to the guides.
   Until both faults are fixed the ECO worsens setup and leaves open nets.
 - Routing. The 22 violations of the detailed route sit on M6 beside the
-  pads of the VSS via stacks over IFFT banks 0 and 1.
+  pads of a VSS via stack over IFFT bank 1, and after the ECO the same
+  class appears over IFFT bank 0 too.
 - Timing. The worst paths are the spreading banks' read data into the
   engine's capture registers, where the SRAM clock arrives about 90 ps
-  after the capture registers' clock. Moving the SRAM clocks up the tree was tried and made
-  global-route timing worse (runs/cts.rst), as did a spacing rule on the
-  clock nets, whose DEF the router's reader cannot take.
+  after the capture registers' clock. Moving the SRAM clocks up the tree
+  was tried and made global-route timing worse (runs/cts.rst). A spacing
+  rule on the clock nets, tried with it, writes a DEF that the router's
+  reader cannot take.
 - Clock slew at TT on 47 pins.
-- IR drop and DRC on the current grid (rows above).
+- DRC (row above). IR drop passes only on the database read back with the
+  supply fix, and has not yet passed in a whole run.
 - Release 1.0 has not been made. It needs one `make signoff` from a clean
   checkout of the release commit that passes, which the ECO's faults
   prevent today.
