@@ -518,17 +518,28 @@ runs. scan_en then gets a buffer tree to its 16,000 loads.
    :header-rows: 1
 
    * - Stage
-     - Time at 109,000 cells, eight threads
+     - Time on the ninth pass, 14 threads
    * - synth
-     - 4 minutes
+     - 2 to 4 minutes
    * - floorplan, with the grid and pins
-     - 1.5 minutes
+     - 2 minutes
    * - scan
-     - 0.5 minutes
+     - under 1 minute
    * - global_place
-     - 45 to 50 minutes, 3 without the timing- and routability-driven passes
+     - 29 minutes (45 to 50 on eight threads), 3 without the timing- and
+       routability-driven passes
    * - place
-     - 20 minutes, most of them in setup repair
+     - 6 minutes
+   * - cts
+     - 14 minutes
+   * - grt
+     - 26 minutes
+   * - route
+     - 51 minutes
+   * - eco
+     - 60 minutes, with one retry of the detailed route
+   * - finish and gds
+     - 4 minutes
 
 The clock-tree stage and every later one load SS and FF together, so that
 setup is repaired at SS and hold at FF in one pass. The SRAM views are
