@@ -142,5 +142,6 @@ and pytest.
 build/flow, and `make flow` runs it on to the GDS. `make signoff` rebuilds
 everything from a clean checkout to GDS, runs the whole `signoff run` and
 then the project's own checks (`make own-checks`). `make handoff` writes
-the hand-off views. One pass from a clean checkout to the end of the ECO
-takes about three hours on 14 threads (ninth pass).
+the hand-off views. One pass from a clean checkout to the GDS
+takes about three and a half hours on 14 threads, and the whole sign-off
+another hour on 8 jobs (ninth pass).
