@@ -857,7 +857,7 @@ and -75.1 ps on global-route parasitics, 104,918 cells). Synthesis to
 global route took 80 minutes.
 
 The detailed route differs from the eighth pass's, since its work is split
-over 14 workers. It took 45 minutes (57 with pin access) and ended with 22
+over 14 workers. It took 45 minutes (51 for the whole stage) and ended with 22
 violations after ten iterations, against 34 on the eighth pass and 47 on the
 sixth:
 
@@ -887,8 +887,8 @@ ECO of the ninth pass
 
 The ECO stage ran on the routed database of the ninth pass. Its detailed
 route stopped once on a pin without an access point and went through on the
-second attempt, after net _059062_ was routed again. The stage took 57
-minutes and the finish stage 5.
+second attempt, after net _059062_ was routed again. The stage took 60
+minutes and the finish stage 3.
 
 ::
 
