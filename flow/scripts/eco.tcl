@@ -54,7 +54,12 @@ set_repair_dont_use
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin_ps
+# Setup is repaired by sizing and flavour swaps only. A buffer or clone makes new nets, which
+# the extracted parasitics do not cover, so the repair timed them without wire (EST-0027): on the
+# ninth pass it read -83.7 ps and the routed result -671.7 ps. A resized cell keeps its nets and
+# their extracted parasitics.
+repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 
 # only new and resized cells move in legalisation
@@ -107,14 +112,70 @@ global_route -end_incremental
 global_connect
 
 # The incremental route gives no new guide to some nets whose wires were taken up, such as those
-# of a cell resized in place (774 on the ninth pass), and the detailed route leaves them open.
-# They are counted in the report.
-set unguided {}
-foreach {name net} $touched {
-  if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unguided $name
+# of a cell resized in place (774 on the ninth pass), and the detailed route left them open.
+# Each such net gets a guide over its pins' bounding box, widened by one global-route cell and
+# snapped to that grid, on M1 to M4 or up to a port's pin layer; they are counted in the report.
+proc unguided_nets {nets} {
+  set unguided {}
+  foreach {name net} $nets {
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set unguided $name $net
+    }
   }
+  return $unguided
 }
+proc pin_guides {block nets file} {
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  if {[llength $xs] < 2 || [llength $ys] < 2} {
+    error "eco: the database has no global-route cell grid"
+  }
+  set x0 [lindex $xs 0]
+  set y0 [lindex $ys 0]
+  set gx [expr {[lindex $xs 1] - $x0}]
+  set gy [expr {[lindex $ys 1] - $y0}]
+  set die [$block getDieArea]
+  set handle [open $file a]
+  foreach {name net} $nets {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    # a port's pin may lie above M4, and the guide then reaches up to its layer
+    set top 4
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+      foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+          set top [expr {max($top, [[$pin_box getTechLayer] getRoutingLevel])}]
+        }
+      }
+    }
+    set xl {}
+    set yl {}
+    set xh {}
+    set yh {}
+    foreach box $boxes {
+      lappend xl [$box xMin]
+      lappend yl [$box yMin]
+      lappend xh [$box xMax]
+      lappend yh [$box yMax]
+    }
+    set lx [expr {max([$die xMin], $x0 + (([tcl::mathfunc::min {*}$xl] - $x0) / $gx - 1) * $gx)}]
+    set ly [expr {max([$die yMin], $y0 + (([tcl::mathfunc::min {*}$yl] - $y0) / $gy - 1) * $gy)}]
+    set hx [expr {min([$die xMax], $x0 + (([tcl::mathfunc::max {*}$xh] - $x0) / $gx + 2) * $gx)}]
+    set hy [expr {min([$die yMax], $y0 + (([tcl::mathfunc::max {*}$yh] - $y0) / $gy + 2) * $gy)}]
+    puts $handle $name
+    puts $handle "("
+    for {set level 1} {$level <= $top} {incr level} {
+      puts $handle "$lx $ly $hx $hy M$level"
+    }
+    puts $handle ")"
+  }
+  close $handle
+}
+set unguided [unguided_nets $touched]
 
 # the router runs on the technology without V9 and Pad, as in the route stage
 exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
@@ -126,6 +187,7 @@ set lost_access {}
 for {set attempt 1} {1} {incr attempt} {
   write_def $out/eco_in.def
   write_guides $out/eco_in.guide
+  pin_guides $block $unguided $out/eco_in.guide
   if {![catch {exec openroad -no_init -no_splash -exit flow/scripts/route_drt.tcl >& $out/logs/eco_drt.log}]} break
 
   set handle [open $out/logs/eco_drt.log]
@@ -149,6 +211,8 @@ for {set attempt 1} {1} {incr attempt} {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental
+  dict set touched [$net getName] $net
+  set unguided [dict merge $unguided [unguided_nets [dict create [$net getName] $net]]]
 }
 exec openroad -no_init -no_splash -exit flow/scripts/route_back.tcl >& $out/logs/eco_back.log
 
@@ -157,5 +221,5 @@ set lines [list \
   "nets rerouted [dict size $touched], nets renamed for the parasitics reader $renamed" \
   "cells off the site grid before the ECO: [llength $off_grid] [join $off_grid]" \
   "nets rerouted for a pin without access point: [expr {[llength $lost_access] ? [join $lost_access] : {none}}]" \
-  "rerouted nets without a route guide: [llength $unguided] [lrange $unguided 0 9]"]
+  "rerouted nets without a route guide, given one over their pins: [dict size $unguided] [lrange [dict keys $unguided] 0 9]"]
 write_report eco.txt [join $lines \n]

@@ -63,8 +63,29 @@ if {$view in {func shift}} {
 }
 
 # timing model of the functional mode
-read_sdc flow/sdc/ultx_func.sdc
-# the arcs start at the ports, so the SDC's port driver is taken out of them
+# The arcs start at the ports, so the SDC's port driver is taken out of them: the model is
+# written from a copy of the SDC without set_driving_cell, since a driving cell counts into every
+# arc even under set_drive 0.
+set handle [open flow/sdc/ultx_func.sdc]
+set text [read $handle]
+close $handle
+set kept {}
+set dropped 0
+foreach line [split $text \n] {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+if {$dropped != 1} {
+  error "views: flow/sdc/ultx_func.sdc has $dropped set_driving_cell lines, one expected"
+}
+set model_sdc $out/views_${view}_model.sdc
+set handle [open $model_sdc w]
+puts $handle [join $kept \n]
+close $handle
+read_sdc $model_sdc
 set_drive 0 [all_inputs]
 set library $handoff/ultx_$view.lib
 write_timing_model -library_name ultx_$view -cell_name ultx $library
