@@ -368,8 +368,10 @@ extraction, and the corners differ in their cell libraries only.
 Each timing model is written in an OpenROAD session of its own, because with
 both corners loaded the FF model would get the SS delays. The model is
 extracted from the routed netlist and parasitics with the functional
-constraints. The SDC's input driver is taken out, so the input arcs start at
-the pins, and the output arcs are tables over the load. scan_en and test_mode
+constraints, read from a copy of the functional SDC without its
+set_driving_cell line: a driving cell counts into every input arc even under
+set_drive 0, and the chip's own driver would then count twice. The input arcs
+start at the pins, and the output arcs are tables over the load. scan_en and test_mode
 are constant in that mode and have no arcs, so shift is timed on the netlist
 with ultx_shift.sdc. The arcs include the block's on-chip variation derate
 (5%, and 10% on the SRAMs), so a chip derate on the ultx cell would count it

@@ -591,15 +591,21 @@ no access point (DRT-1231), the stage destroys that net's wires as well and
 routes again, up to four times. Net names with a backslash before an
 underscore are renamed first, since the parasitics reader rejects them.
 A flavour swap (L, SL or R of one cell) counts as no change, since the kit
-draws the three alike, so its nets keep their wires. The stage reports the
-rerouted nets that the incremental route leaves without a guide, because
-the detailed route leaves them open.
+draws the three alike, so its nets keep their wires.
 
-Two faults of the ECO stage are known from the ninth pass (routing run
-record). A net that the repair changes loses its extracted parasitics and
-is timed without wire, so the repair's own figures are far too good and its
-buffers too weak. Some nets whose wires were destroyed get no guide from
-the incremental route and stay open. Both stay open in the pending list.
+Setup is repaired by sizing and flavour swaps only. A buffer or a clone
+makes new nets, which the extracted parasitics do not cover, so the ninth
+pass's repair timed them without wire (EST-0027): it read -83.7 ps, and the
+routed result was -671.7 ps. A resized cell keeps its nets and their
+extracted parasitics. The electrical repair and the hold repair still add
+buffers, whose new nets are timed without wire until the next extraction.
+
+The incremental global route gives no guide to some nets whose wires were
+destroyed, such as those of a cell resized in place (774 on a rerun of the
+ninth pass), and the detailed route left them open. Each such net gets a
+guide of its own: its pins' bounding box, widened by one global-route cell
+and snapped to that grid, on M1 to M4, or up to a port's pin layer. The
+stage report counts these nets.
 
 Reading a routed DEF back drops the global connection rules, so the
 read-back sets them again and ties the supply pins of every cell and
