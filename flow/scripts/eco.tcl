@@ -111,10 +111,16 @@ foreach {name net} $touched {
 global_route -end_incremental
 global_connect
 
-# The incremental route gives no new guide to some nets whose wires were taken up, such as those
+# The incremental route gives no new guide to some nets whose wires were destroyed, such as those
 # of a cell resized in place (774 on the ninth pass), and the detailed route left them open.
-# Each such net gets a guide over its pins' bounding box, widened by one global-route cell and
-# snapped to that grid, on M1 to M4 or up to a port's pin layer; they are counted in the report.
+# Each such net gets the guide that the global route gave it before the detailed route (the route
+# stage's guide file), together with its pins' bounding box on M1 to M4, widened by one
+# global-route cell and snapped to that grid, so that pins that moved are covered. A net that has
+# no earlier guide gets the box on every layer up to M7 where it spans more than eight cells,
+# since the layers above the macros may be the only way across; a port's pin layer is covered too.
+# A box alone on M1 to M4 left the long read data off M5 and M6 over the macros, and a trial of
+# the tenth pass's ECO then routed with 1,358 violations, most of them M6 shorts over the IFFT row.
+# The nets are counted in the report.
 proc unguided_nets {nets} {
   set unguided {}
   foreach {name net} $nets {
@@ -124,7 +130,36 @@ proc unguided_nets {nets} {
   }
   return $unguided
 }
-proc pin_guides {block nets file} {
+proc earlier_guides {file nets} {
+  set guides {}
+  set handle [open $file]
+  set name {}
+  set body {}
+  set inside 0
+  while {[gets $handle line] >= 0} {
+    if {$inside} {
+      if {$line eq ")"} {
+        if {[dict exists $nets $name]} {
+          dict set guides $name $body
+        }
+        set inside 0
+      } else {
+        lappend body $line
+      }
+    } elseif {$line eq "("} {
+      set inside 1
+      set body {}
+    } else {
+      set name $line
+    }
+  }
+  close $handle
+  if {$inside} {
+    error "eco: $file ends inside the guide of $name"
+  }
+  return $guides
+}
+proc pin_guides {block nets earlier file} {
   set grid [$block getGCellGrid]
   set xs [$grid getGridX]
   set ys [$grid getGridY]
@@ -136,6 +171,7 @@ proc pin_guides {block nets file} {
   set gx [expr {[lindex $xs 1] - $x0}]
   set gy [expr {[lindex $ys 1] - $y0}]
   set die [$block getDieArea]
+  set counts {earlier 0 box 0 tall 0}
   set handle [open $file a]
   foreach {name net} $nets {
     set boxes {}
@@ -166,16 +202,29 @@ proc pin_guides {block nets file} {
     set ly [expr {max([$die yMin], $y0 + (([tcl::mathfunc::min {*}$yl] - $y0) / $gy - 1) * $gy)}]
     set hx [expr {min([$die xMax], $x0 + (([tcl::mathfunc::max {*}$xh] - $x0) / $gx + 2) * $gx)}]
     set hy [expr {min([$die yMax], $y0 + (([tcl::mathfunc::max {*}$yh] - $y0) / $gy + 2) * $gy)}]
+    set lines {}
+    if {[dict exists $earlier $name]} {
+      set lines [dict get $earlier $name]
+      dict incr counts earlier
+    } elseif {($hx - $lx) > 8 * $gx || ($hy - $ly) > 8 * $gy} {
+      set top 7
+      dict incr counts tall
+    } else {
+      dict incr counts box
+    }
+    for {set level 1} {$level <= $top} {incr level} {
+      lappend lines "$lx $ly $hx $hy M$level"
+    }
     puts $handle $name
     puts $handle "("
-    for {set level 1} {$level <= $top} {incr level} {
-      puts $handle "$lx $ly $hx $hy M$level"
-    }
+    puts $handle [join $lines \n]
     puts $handle ")"
   }
   close $handle
+  return $counts
 }
 set unguided [unguided_nets $touched]
+set earlier [earlier_guides $out/route_in.guide $unguided]
 
 # the router runs on the technology without V9 and Pad, as in the route stage
 exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
@@ -187,7 +236,7 @@ set lost_access {}
 for {set attempt 1} {1} {incr attempt} {
   write_def $out/eco_in.def
   write_guides $out/eco_in.guide
-  pin_guides $block $unguided $out/eco_in.guide
+  set guide_counts [pin_guides $block $unguided $earlier $out/eco_in.guide]
   if {![catch {exec openroad -no_init -no_splash -exit flow/scripts/route_drt.tcl >& $out/logs/eco_drt.log}]} break
 
   set handle [open $out/logs/eco_drt.log]
@@ -212,7 +261,9 @@ for {set attempt 1} {1} {incr attempt} {
   }
   global_route -end_incremental
   dict set touched [$net getName] $net
-  set unguided [dict merge $unguided [unguided_nets [dict create [$net getName] $net]]]
+  set lost [unguided_nets [dict create [$net getName] $net]]
+  set unguided [dict merge $unguided $lost]
+  set earlier [dict merge $earlier [earlier_guides $out/route_in.guide $lost]]
 }
 exec openroad -no_init -no_splash -exit flow/scripts/route_back.tcl >& $out/logs/eco_back.log
 
@@ -221,5 +272,5 @@ set lines [list \
   "nets rerouted [dict size $touched], nets renamed for the parasitics reader $renamed" \
   "cells off the site grid before the ECO: [llength $off_grid] [join $off_grid]" \
   "nets rerouted for a pin without access point: [expr {[llength $lost_access] ? [join $lost_access] : {none}}]" \
-  "rerouted nets without a route guide, given one over their pins: [dict size $unguided] [lrange [dict keys $unguided] 0 9]"]
+  "rerouted nets without a route guide: [dict size $unguided] ([dict get $guide_counts earlier] given their earlier guide and their pins' box, [dict get $guide_counts box] their pins' box on M1 to M4, [dict get $guide_counts tall] their pins' box up to M7) [lrange [dict keys $unguided] 0 9]"]
 write_report eco.txt [join $lines \n]
