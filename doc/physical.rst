@@ -602,10 +602,17 @@ buffers, whose new nets are timed without wire until the next extraction.
 
 The incremental global route gives no guide to some nets whose wires were
 destroyed, such as those of a cell resized in place (774 on a rerun of the
-ninth pass), and the detailed route left them open. Each such net gets a
-guide of its own: its pins' bounding box, widened by one global-route cell
-and snapped to that grid, on M1 to M4, or up to a port's pin layer. The
-stage report counts these nets.
+ninth pass), and the detailed route left them open. Each such net gets the
+guide that the global route gave it before the detailed route (the route
+stage's guide file) together with its pins' bounding box on M1 to M4,
+widened by one global-route cell and snapped to that grid, so that pins that
+moved are still covered. A net without an earlier guide gets the box alone,
+on every layer up to M7 where it spans more than eight cells. A first trial
+gave every such net the box on M1 to M4 only: the long read data over the
+IFFT row then had no guide on M5 and M6, the only layers across the macros,
+and the route ended with 1,358 violations, most of them M6 shorts there
+(routing run record, section Tenth pass). The stage report counts the nets
+of each kind.
 
 Reading a routed DEF back drops the global connection rules, so the
 read-back sets them again and ties the supply pins of every cell and

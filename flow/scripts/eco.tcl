@@ -121,12 +121,17 @@ global_connect
 # A box alone on M1 to M4 left the long read data off M5 and M6 over the macros, and a trial of
 # the tenth pass's ECO then routed with 1,358 violations, most of them M6 shorts over the IFFT row.
 # The nets are counted in the report.
-proc unguided_nets {nets} {
+# The scan covers every signal net that is left with neither wire nor guide, not only those that
+# the stage took up: on a trial of the tenth pass's ECO, 1,983 nets were open after it, such as
+# _012167_ on a flavour-swapped register, whose wires were gone before the detailed route
+# although the stage had not taken them up.
+proc unguided_nets {block} {
   set unguided {}
-  foreach {name net} $nets {
-    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      dict set unguided $name $net
-    }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
+    dict set unguided [$net getName] $net
   }
   return $unguided
 }
@@ -223,8 +228,14 @@ proc pin_guides {block nets earlier file} {
   close $handle
   return $counts
 }
-set unguided [unguided_nets $touched]
+set unguided [unguided_nets $block]
 set earlier [earlier_guides $out/route_in.guide $unguided]
+set untouched 0
+foreach name [dict keys $unguided] {
+  if {![dict exists $touched $name]} {
+    incr untouched
+  }
+}
 
 # the router runs on the technology without V9 and Pad, as in the route stage
 exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
@@ -261,9 +272,8 @@ for {set attempt 1} {1} {incr attempt} {
   }
   global_route -end_incremental
   dict set touched [$net getName] $net
-  set lost [unguided_nets [dict create [$net getName] $net]]
-  set unguided [dict merge $unguided $lost]
-  set earlier [dict merge $earlier [earlier_guides $out/route_in.guide $lost]]
+  set unguided [unguided_nets $block]
+  set earlier [earlier_guides $out/route_in.guide $unguided]
 }
 exec openroad -no_init -no_splash -exit flow/scripts/route_back.tcl >& $out/logs/eco_back.log
 
@@ -272,5 +282,5 @@ set lines [list \
   "nets rerouted [dict size $touched], nets renamed for the parasitics reader $renamed" \
   "cells off the site grid before the ECO: [llength $off_grid] [join $off_grid]" \
   "nets rerouted for a pin without access point: [expr {[llength $lost_access] ? [join $lost_access] : {none}}]" \
-  "rerouted nets without a route guide: [dict size $unguided] ([dict get $guide_counts earlier] given their earlier guide and their pins' box, [dict get $guide_counts box] their pins' box on M1 to M4, [dict get $guide_counts tall] their pins' box up to M7) [lrange [dict keys $unguided] 0 9]"]
+  "signal nets with neither wire nor guide before the detailed route: [dict size $unguided], $untouched of them not taken up by the stage ([dict get $guide_counts earlier] given their earlier guide and their pins' box, [dict get $guide_counts box] their pins' box on M1 to M4, [dict get $guide_counts tall] their pins' box up to M7) [lrange [dict keys $unguided] 0 9]"]
 write_report eco.txt [join $lines \n]
