@@ -982,3 +982,84 @@ connection rules, which the DEF does not carry, so the ECO's fillers and
 cells kept their supply pins on no net (sign-off grid: 343,296 pins).
 Commit 6e02c6d sets the rules again on read-back. Reading the ECO's routed
 DEF back with it and finishing again gives grid 7 of 7.
+
+Tenth pass: ECO trials on the ninth pass's routed database
+----------------------------------------------------------
+
+The ECO stage of commit 4f1e525 repairs setup by sizing and flavour swaps
+only, so that every net it times keeps its extracted parasitics, and gives
+each net that the incremental route leaves without a guide a box over its
+pins on M1 to M4. It ran as a trial on the routed database of the ninth
+pass (route.odb of af83fa6) on 6 threads, then the finish stage, then
+`signoff run --only routing` on the result.
+
+::
+
+   before: worst setup -453.1 ps, worst hold -80.3 ps (extracted, SS and FF)
+   [INFO RSZ-0038] Inserted 481 buffers in 799 nets.
+       final |       0 |    2293 |        0 |      0 |     0 |    +0.1% | -278.824 |     -854.4 |    -7955.3 |     88 | u_pe.bank_word\[1\]\[13\]$_DFFE_PP_/D
+   [INFO RSZ-0051] Resized 2293 instances: 858 up, 0 up match, 0 down, 1435 VT
+   [INFO RSZ-0032] Inserted 169 hold buffers.
+   nets rerouted 2588
+   rerouted nets without a route guide, given one over their pins: 895
+   [INFO DRT-0199]   Number of violations = 1248.
+
+and after the finish stage's extraction:
+
+::
+
+   worst setup slack -314.5 ps, total -17028.2 ps (SS and FF, extracted)
+   worst hold slack -18.7 ps, total -313.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed, before the ECO
+     - Ninth pass ECO (buffering repair)
+     - Trial (sizing only, box guides)
+   * - setup (TNS), extracted
+     - -453.1 ps
+     - -671.7 ps (-138.1 ns)
+     - -314.5 ps (-17.0 ns)
+   * - hold, extracted
+     - -80.3 ps
+     - -35.4 ps
+     - -18.7 ps
+   * - router violations
+     - 22
+     - 80
+     - 1,248
+   * - open nets (signoff routing)
+     - not run
+     - 2,271
+     - 1,983
+
+Sizing only gave the repair figures that the route keeps: the estimate of
+-278.8 ps came out at -314.5 ps extracted. The worst paths are still the
+spreading banks' read data into the engine's capture registers (bank 2 to
+u_pe.bank_word[1][30], -314.5 ps; bank 1 to u_pe.bank_word[3][24],
+-263.6 ps).
+
+The route, however, was much worse. Of the marker report's violations after
+five iterations, 1,016 are shorts and spacing on M6 over the IFFT row
+(x = 100 to 175 um, y = 10 to 75 um). The 895 box guides include 126 nets
+whose box covers more than 400 um2, among them the read data of IFFT and
+spreading banks (u_spread_bank3.rdata[17], 148 um across), and on M1 to M4
+such a net has no guide over the macros, where only M5 and M6 pass. Each
+unguided net now takes the guide that the global route gave it before the
+detailed route, with the pin box added (commit 6b1ea06). A detailed route
+of the trial's ECO input with those guides is in the next section.
+
+The 1,983 open nets are mostly not nets that the stage took up. Net
+_012167_ joins u_out.read_select[19], u_out.read_select[27] and _111739_;
+the routed DEF of the ninth pass has its wires, and the ECO's DEF before
+the detailed route has neither wire nor guide. The only change on it is
+u_out.read_select[19], swapped from the L to the SL flavour of SDFHx1 in
+place. A flavour swap inside the incremental session therefore loses the
+net's wires as well, even though the stage keeps such nets out of those it
+takes up. Commit 0a13476 scans every signal net before the detailed route
+and gives each one with neither wire nor guide its earlier guide. On the
+trial's ECO input that scan finds 4,571 nets (the input's DEF carries no
+guides, so the 2,588 rerouted nets count too), and 3,921 of them have an
+earlier guide.

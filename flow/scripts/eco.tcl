@@ -111,20 +111,31 @@ foreach {name net} $touched {
 global_route -end_incremental
 global_connect
 
-# The incremental route gives no new guide to some nets whose wires were destroyed, such as those
-# of a cell resized in place (774 on the ninth pass), and the detailed route left them open.
-# Each such net gets the guide that the global route gave it before the detailed route (the route
-# stage's guide file), together with its pins' bounding box on M1 to M4, widened by one
-# global-route cell and snapped to that grid, so that pins that moved are covered. A net that has
-# no earlier guide gets the box on every layer up to M7 where it spans more than eight cells,
-# since the layers above the macros may be the only way across; a port's pin layer is covered too.
-# A box alone on M1 to M4 left the long read data off M5 and M6 over the macros, and a trial of
-# the tenth pass's ECO then routed with 1,358 violations, most of them M6 shorts over the IFFT row.
-# The nets are counted in the report.
-# The scan covers every signal net that is left with neither wire nor guide, not only those that
-# the stage took up: on a trial of the tenth pass's ECO, 1,983 nets were open after it, such as
-# _012167_ on a flavour-swapped register, whose wires were gone before the detailed route
-# although the stage had not taken them up.
+# The whole design is then routed again from guides. A trial of the tenth pass that kept the
+# untouched wires and routed only the nets around them ended with over a thousand violations,
+# most of them M6 shorts over the IFFT row, where the rerouted read data found no free track
+# between wires that the router could not move (routing run record, section Tenth pass).
+set wires_taken_up 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires_taken_up
+  }
+}
+
+# Guides for the whole route. The incremental route guides the nets that it reroutes, but not
+# all of them: the nets of a cell resized in place get none (774 on the ninth pass, which the
+# detailed route left open). Every other signal net takes the guide that the global route gave
+# it before the detailed route (the route stage's guide file). A net on a new, moved or resized
+# cell that has no guide of the incremental route takes that earlier guide together with its
+# pins' bounding box on M1 to M4, widened by one global-route cell and snapped to that grid, so
+# that pins that moved are covered; a net with no earlier guide gets the box alone, on every
+# layer up to M7 where it spans more than eight cells, since the layers above the macros may be
+# the only way across. A port's pin layer is covered too. A first trial with the box alone on
+# M1 to M4 left the long read data without a guide on M5 and M6 over the macros. The nets are
+# counted in the report.
 proc unguided_nets {block} {
   set unguided {}
   foreach net [$block getNets] {
@@ -164,7 +175,7 @@ proc earlier_guides {file nets} {
   }
   return $guides
 }
-proc pin_guides {block nets earlier file} {
+proc pin_guides {block nets earlier touched file} {
   set grid [$block getGCellGrid]
   set xs [$grid getGridX]
   set ys [$grid getGridY]
@@ -176,9 +187,20 @@ proc pin_guides {block nets earlier file} {
   set gx [expr {[lindex $xs 1] - $x0}]
   set gy [expr {[lindex $ys 1] - $y0}]
   set die [$block getDieArea]
-  set counts {earlier 0 box 0 tall 0}
+  set counts {earlier 0 moved 0 box 0 tall 0}
   set handle [open $file a]
   foreach {name net} $nets {
+    set lines {}
+    if {[dict exists $earlier $name]} {
+      set lines [dict get $earlier $name]
+      if {![dict exists $touched $name]} {
+        # an unchanged net takes its earlier guide alone
+        dict incr counts earlier
+        puts $handle "$name\n(\n[join $lines \n]\n)"
+        continue
+      }
+      dict incr counts moved
+    }
     set boxes {}
     foreach iterm [$net getITerms] {
       lappend boxes [$iterm getBBox]
@@ -207,23 +229,18 @@ proc pin_guides {block nets earlier file} {
     set ly [expr {max([$die yMin], $y0 + (([tcl::mathfunc::min {*}$yl] - $y0) / $gy - 1) * $gy)}]
     set hx [expr {min([$die xMax], $x0 + (([tcl::mathfunc::max {*}$xh] - $x0) / $gx + 2) * $gx)}]
     set hy [expr {min([$die yMax], $y0 + (([tcl::mathfunc::max {*}$yh] - $y0) / $gy + 2) * $gy)}]
-    set lines {}
-    if {[dict exists $earlier $name]} {
-      set lines [dict get $earlier $name]
-      dict incr counts earlier
-    } elseif {($hx - $lx) > 8 * $gx || ($hy - $ly) > 8 * $gy} {
-      set top 7
-      dict incr counts tall
-    } else {
-      dict incr counts box
+    if {![dict exists $earlier $name]} {
+      if {($hx - $lx) > 8 * $gx || ($hy - $ly) > 8 * $gy} {
+        set top 7
+        dict incr counts tall
+      } else {
+        dict incr counts box
+      }
     }
     for {set level 1} {$level <= $top} {incr level} {
       lappend lines "$lx $ly $hx $hy M$level"
     }
-    puts $handle $name
-    puts $handle "("
-    puts $handle [join $lines \n]
-    puts $handle ")"
+    puts $handle "$name\n(\n[join $lines \n]\n)"
   }
   close $handle
   return $counts
@@ -247,7 +264,7 @@ set lost_access {}
 for {set attempt 1} {1} {incr attempt} {
   write_def $out/eco_in.def
   write_guides $out/eco_in.guide
-  set guide_counts [pin_guides $block $unguided $earlier $out/eco_in.guide]
+  set guide_counts [pin_guides $block $unguided $earlier $touched $out/eco_in.guide]
   if {![catch {exec openroad -no_init -no_splash -exit flow/scripts/route_drt.tcl >& $out/logs/eco_drt.log}]} break
 
   set handle [open $out/logs/eco_drt.log]
@@ -282,5 +299,6 @@ set lines [list \
   "nets rerouted [dict size $touched], nets renamed for the parasitics reader $renamed" \
   "cells off the site grid before the ECO: [llength $off_grid] [join $off_grid]" \
   "nets rerouted for a pin without access point: [expr {[llength $lost_access] ? [join $lost_access] : {none}}]" \
-  "signal nets with neither wire nor guide before the detailed route: [dict size $unguided], $untouched of them not taken up by the stage ([dict get $guide_counts earlier] given their earlier guide and their pins' box, [dict get $guide_counts box] their pins' box on M1 to M4, [dict get $guide_counts tall] their pins' box up to M7) [lrange [dict keys $unguided] 0 9]"]
+  "signal wires taken up for the whole route: $wires_taken_up" \
+  "signal nets without a guide of the incremental route: [dict size $unguided], $untouched of them on no new, moved or resized cell; [dict get $guide_counts earlier] given their earlier guide, [dict get $guide_counts moved] their earlier guide and their pins' box, [dict get $guide_counts box] their pins' box on M1 to M4, [dict get $guide_counts tall] their pins' box up to M7"]
 write_report eco.txt [join $lines \n]
