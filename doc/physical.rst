@@ -600,19 +600,28 @@ routed result was -671.7 ps. A resized cell keeps its nets and their
 extracted parasitics. The electrical repair and the hold repair still add
 buffers, whose new nets are timed without wire until the next extraction.
 
-The incremental global route gives no guide to some nets whose wires were
-destroyed, such as those of a cell resized in place (774 on a rerun of the
-ninth pass), and the detailed route left them open. Each such net gets the
-guide that the global route gave it before the detailed route (the route
-stage's guide file) together with its pins' bounding box on M1 to M4,
-widened by one global-route cell and snapped to that grid, so that pins that
-moved are still covered. A net without an earlier guide gets the box alone,
-on every layer up to M7 where it spans more than eight cells. A first trial
-gave every such net the box on M1 to M4 only: the long read data over the
-IFFT row then had no guide on M5 and M6, the only layers across the macros,
-and the route ended with 1,358 violations, most of them M6 shorts there
-(routing run record, section Tenth pass). The stage report counts the nets
-of each kind.
+After the incremental global route the stage takes up every signal wire and
+routes the whole design again from guides, as the route stage does. A trial
+that kept the unchanged wires and routed only the changed nets among them
+stopped at about a thousand violations, most of them M6 shorts over the
+IFFT row, where long read data found no free track between wires that the
+router could not move (routing run record, section Tenth pass). A flavour
+swap inside the incremental session also loses its nets' wires, so keeping
+wires did not save those nets either.
+
+The incremental route guides the nets that it reroutes, but gives no guide
+to the nets of a cell resized in place (774 on a rerun of the ninth pass),
+which the detailed route left open. Every signal net without a guide of the
+incremental route takes the guide that the global route gave it before the
+detailed route (the route stage's guide file). A net on a new, moved or
+resized cell takes that guide together with its pins' bounding box on M1 to
+M4, widened by one global-route cell and snapped to that grid, so that pins
+that moved are still covered. A net without an earlier guide gets the box
+alone, on every layer up to M7 where it spans more than eight cells, and a
+port's pin layer is covered too. A first trial gave such nets the box on M1
+to M4 only, which left long read data without a guide on M5 and M6, the
+only layers across the macros. The stage report counts the nets of each
+kind.
 
 Reading a routed DEF back drops the global connection rules, so the
 read-back sets them again and ties the supply pins of every cell and

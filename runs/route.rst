@@ -1048,8 +1048,54 @@ whose box covers more than 400 um2, among them the read data of IFFT and
 spreading banks (u_spread_bank3.rdata[17], 148 um across), and on M1 to M4
 such a net has no guide over the macros, where only M5 and M6 pass. Each
 unguided net now takes the guide that the global route gave it before the
-detailed route, with the pin box added (commit 6b1ea06). A detailed route
-of the trial's ECO input with those guides is in the next section.
+detailed route, with the pin box added (commit 6b1ea06).
+
+The trial's ECO input was then routed again with those guides for its 895
+unguided nets, each taking its earlier guide and its pin box, on 8 threads.
+The count fell more slowly than the ninth pass's ECO route, and the run was
+stopped after the seventh iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 6
+     - 7
+   * - ninth pass ECO (2,247 nets unrouted)
+     - 31,352
+     - 1,503
+     - 772
+     - 154
+     -
+     -
+   * - trial, box guides
+     - 68,220
+     - 6,579
+     - 3,323
+     - 1,928
+     - 1,457
+     - 1,401
+   * - trial, earlier guides
+     - 59,174
+     - 5,326
+     - 2,783
+     - 1,171
+     - 978
+     - 942
+
+The guides were therefore not the main cause. The ninth pass's ECO route
+had fewer violations because 2,247 of its nets were not routed at all. The
+nets that the stage reroutes are, among others, long read data whose
+loads were resized, and they must find free M6 tracks over the IFFT row
+between wires that stay in place. Commit fe1ebb8 therefore takes up every
+signal wire after the incremental route and routes the whole design again,
+as the route stage does: each net takes the incremental route's guide, or
+its earlier guide, with the pin box where its cells changed. The route
+stage on the same guides ended with 22 violations.
 
 The 1,983 open nets are mostly not nets that the stage took up. Net
 _012167_ joins u_out.read_select[19], u_out.read_select[27] and _111739_;
