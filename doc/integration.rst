@@ -125,8 +125,9 @@ each corner (ultx_ss.lib and ultx_ff.lib), where the clock pin carries a
 min_clock_tree_path and a max_clock_tree_path arc, the shortest and the
 longest delay to its registers, with the block's on-chip variation applied.
 The port budgets below count from the mean arrival at the port registers,
-which lies between the two. The models of the ninth pass (commit af83fa6,
-routed and ECO'd) give these arcs for core_clk, rising edge:
+which lies between the two. The models of the release run (tenth pass,
+commit fe1ebb8, routed and ECO'd) give these arcs for core_clk, rising
+edge:
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +136,15 @@ routed and ECO'd) give these arcs for core_clk, rising edge:
      - min_clock_tree_path
      - max_clock_tree_path
    * - SS
-     - 363.7 ps
-     - 517.6 ps
+     - 294.0 ps
+     - 450.6 ps
    * - FF
-     - 207.2 ps
-     - 323.4 ps
+     - 179.4 ps
+     - 304.7 ps
+
+The ninth pass's models gave 363.7 to 517.6 ps at SS and 207.2 to 323.4 ps
+at FF on the same clock tree: they still counted the SDC's driving cell on
+the clock port into the arcs, which the release's models leave to the chip.
 
 The physical chapter derives 420 ps at SS for the die. The figures change
 with the tree of each run, so the models of the release are the ones to
@@ -192,7 +197,8 @@ chip ties test_mode and scan_en to 0 outside test.
 Chain n runs from scan_in[n] to scan_out[n], and the data invert at every
 flop. The flow cuts the flops of each clock into chains of equal length after
 placement and writes them, in shift order, to scan_chains.txt in its output
-folder. The scan stage of commit af83fa6 gives these lengths, which depend
+folder. The scan stage of the release run (commit fe1ebb8, the same as on
+the ninth pass) gives these lengths, which depend
 on the placement and are read again from scan_chains.txt for each release:
 
 .. list-table::
@@ -266,9 +272,9 @@ The specification limits the block's own static drop to 3% of the supply per
 rail at the typical corner (21 mV of 0.7 V), measured from the feed points,
 and its section Power grid shares that out inside the block. The drop of the
 chip grid up to the feed points adds to the block's, so the chip's budget has
-to leave the block its 3%. The routing of the ninth pass (commit af83fa6),
-read back with its supply pins tied, reads 2.74% (19.2 mV) on VDD and
-2.66% (18.6 mV) on VSS in signoff's drop analysis, within that share. The
+to leave the block its 3%. The release run (tenth pass, commit fe1ebb8)
+reads 2.74% (19.2 mV) on VDD and 2.66% (18.6 mV) on VSS in signoff's drop
+analysis, within that share. The
 routed second pass had missed it with 10.2% and 22.9%, before the grid was
 changed (run record Power grid after the second pass).
 
@@ -282,8 +288,8 @@ Estimates
 The SRAM views are typical only, with a 10% derate at every corner in place
 of SS and FF views. Every figure that rests on them is an estimate: the
 timing of each path that starts or ends at an SRAM, in sign-off and in the
-timing models, the block's power figure and its drop. On the ninth pass
-the power figure was 134.2 mW.
+timing models, the block's power figure and its drop. On the release run
+the power figure was 134.6 mW at TT on the workload run.
 
 Requirements on the chip
 ------------------------
@@ -394,11 +400,12 @@ differ, a model lacks a supply pin of the LEF or the latency arcs of a clock
 pin, a net of either SPEF is not a net of the netlist, an SDC file still
 calls the helper, or the GDS top cell is not ultx with the die as its box.
 
-On the ninth pass (commit af83fa6) ``make handoff`` built every view in 7
-minutes and the check passed all 17 of its items. The SPEF files hold
-104,664 of the netlist's 106,935 nets, 2,271 fewer, as many as the ECO left open. The views of that pass carry the
-faults of its ECO (open nets and timing misses, listed in the README), so
-they serve to set up integration and not as a release.
+On the release run (tenth pass, commit fe1ebb8) ``make handoff`` built
+every view in 6 minutes and the check passed all 17 of its items. The SPEF
+files hold all 106,910 nets of the netlist (the ninth pass's held 2,271
+fewer, the nets that its ECO left open). The views carry the release's
+misses, listed in the README and signoff/pending: timing misses and the
+shorts of its ECO route, one of them between VDD and VSS.
 
 Technology set-up and layer checks
 ----------------------------------
@@ -449,7 +456,7 @@ of every datatype, in every cell of the GDS, and fails on one. The strap
 check measures the share of the M6 and M7 tracks over the core that the
 supply straps block, against 20% and 30%, and fails on any shape above M7.
 
-On the ninth pass (commit af83fa6) the stack check found no shape on M8,
-M9, V7 or V8 in the final GDS, and the strap shares were 17.52% of 3,147
-M6 tracks and 28.12% of 4,720 M7 tracks over the core, with no shape above
-M7.
+On the release run (tenth pass, commit fe1ebb8) the stack check found no
+shape on M8, M9, V7 or V8 in the final GDS, and the strap shares were
+17.52% of 3,147 M6 tracks and 28.12% of 4,720 M7 tracks over the core,
+with no shape above M7.

@@ -247,3 +247,23 @@ named run only; the records beside this table give the tool's own lines.
      - 22 router violations before the ECO, 80 after; signoff drc V1.S.3 121, M6.S.1 8, M6.AUX.3 4; 42 shorts and 2,271 opens
      - 105,593 cells after the ECO without taps and fill, utilization 55.76% with macros and taps
      - route.rst, cts.rst, signoff.rst
+   * - ECO trials on the ninth pass
+     - routed database of af83fa6, ECO of 4f1e525 (sizing-only setup repair, box guides), 6 threads; its ECO input routed again with earlier guides (6b1ea06), 8 threads
+     - ECO and finish, then signoff routing; the second trial's route was stopped after 7 iterations
+     - -453.1 before, -278.8 in the repair's estimate, -314.5 after (extracted)
+     - -17,028 after (SS and FF, extracted)
+     - -80.3 ps before, -18.7 ps after (169 hold buffers)
+     - none (global route)
+     - 1,248 router violations (box guides), 942 after 7 iterations (earlier guides); 1,983 open nets in signoff routing
+     - 105,568 cells after the ECO without taps and fill
+     - route.rst
+   * - tenth pass, release run
+     - fe1ebb8 (14 threads), clean clone of 4f1e525 fast-forwarded before its ECO stage (release.rst); ECO with a whole reroute from guides
+     - finish, the whole sign-off and the release bars (SIGNOFF FAIL: parasitics and record failed, routing, drc, lvs, slack, clocks and electrical open)
+     - -453.1 routed before the ECO, -341.9 after it (extracted); -388.8 in signoff (SS, func); -427.1 at global route
+     - -34,250 after the ECO (SS and FF, extracted); -54,670 in signoff (SS, func)
+     - -80.3 ps before the ECO, -7.7 ps after it; -8.1 ps in signoff (FF)
+     - none (global route, 19 extra iterations)
+     - 22 router violations before the ECO, 1,982 after; 553 shorts and no open in signoff routing; LVS 96 shorts; drc 10 rules with markers (V1.S.3 110, M6.S.1 88)
+     - 105,568 cells after the ECO without taps and fill, utilization 55.78% with macros and taps
+     - release.rst, route.rst, signoff.rst

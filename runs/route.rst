@@ -1109,3 +1109,106 @@ and gives each one with neither wire nor guide its earlier guide. On the
 trial's ECO input that scan finds 4,571 nets (the input's DEF carries no
 guides, so the 2,588 rerouted nets count too), and 3,921 of them have an
 earlier guide.
+
+Tenth pass, the release run of commit fe1ebb8
+---------------------------------------------
+
+The tenth pass is the release run (runs/release.rst): one `make signoff`
+from a clean clone, on 14 threads. Its reports of the clock tree, the
+global route and the detailed route are byte for byte those of the ninth
+pass (0 overflow, -427.1 ps and -75.1 ps on global-route parasitics, 22
+router violations), so the flow repeats exactly at a pinned thread count.
+
+Its ECO stage repaired by sizing and flavour swaps, gave the nets without
+a guide their earlier ones, took up every signal wire and routed the whole
+design again:
+
+::
+
+   before: worst setup -453.1 ps, worst hold -80.3 ps (extracted, SS and FF)
+   [INFO RSZ-0038] Inserted 481 buffers in 799 nets.
+   [INFO RSZ-0051] Resized 2293 instances: 858 up, 0 up match, 0 down, 1435 VT
+   [INFO RSZ-0032] Inserted 169 hold buffers.
+   nets rerouted 2588
+   signal wires taken up for the whole route: 102339
+   signal nets without a guide of the incremental route: 105217, 104322 of them on no new, moved or resized cell; 104322 given their earlier guide, 895 their earlier guide and their pins' box, 0 their pins' box on M1 to M4, 0 their pins' box up to M7
+   [INFO DRT-0267] cpu time = 11:31:05, elapsed time = 01:02:11, memory = 14170.65 (MB), peak = 16181.89 (MB)
+
+and the finish stage's extraction gives:
+
+::
+
+   worst setup slack -341.9 ps, total -34249.6 ps (SS and FF, extracted)
+   worst hold slack -7.7 ps, total -21.0 ps
+
+The whole route fell more slowly than the route stage's on nearly the same
+guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 5
+     - 10
+   * - route stage (ninth and tenth pass)
+     - 52,218
+     - 15,444
+     - 14,258
+     - 972
+     -
+     - 22
+   * - tenth pass ECO, whole route
+     - 77,578
+     - 20,462
+     - 17,326
+     - 4,001
+     - 2,470
+     - 1,982
+
+Of the 1,982 violations left, 1,524 lie on M6, and 1,430 of those on M6
+over the IFFT row (x = 100 to 200 um, y below 80 um), against the VDD and
+VSS via stacks there as on every pass, but now under most of the row.
+Only 288 of those 1,430 involve a net that the ECO made; the rest lie
+between nets that the route stage had routed on the same guides with 22
+violations. The ECO adds 481 slew buffers on long nets, 169 hold buffers
+and 858 larger cells, and moves the pins of 895 nets. The likely cause is
+that the M6 tracks over the IFFT row were already nearly full on the route
+stage's result, and the ECO's changes leave the router a harder problem
+there that it does not solve in 10 iterations, whether the unchanged wires
+stay or not. This is not proved; a whole reroute of the unchanged routed
+database would separate the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed, before the ECO
+     - Ninth pass ECO
+     - Tenth pass ECO
+   * - setup (TNS), extracted
+     - -453.1 ps
+     - -671.7 ps (-138.1 ns)
+     - -341.9 ps (-34.2 ns)
+   * - hold (TNS), extracted
+     - -80.3 ps
+     - -35.4 ps (-1.4 ns)
+     - -7.7 ps (-0.02 ns)
+   * - router violations
+     - 22
+     - 80, and 2,247 nets unrouted
+     - 1,982
+   * - worst path
+     - spreading bank read data
+     - an HB1xp67 on 76.5 fF of read data
+     - spreading bank 2 to u_pe.bank_word[1][30]
+
+The repair is now right about what it does: its estimate of -278.8 ps came
+out at -341.9 ps. The route is not. Next steps, in the order of their
+cause: free M6 over the IFFT row before the ECO (the via-stack pads are on
+M5 and M6 every 0.768 um there), keep the ECO's slew buffers off nets that
+cross the row, and register the read data beside the macros (review
+finding 10), which takes the worst class off the long wires.
