@@ -115,9 +115,9 @@ not exist yet or has not been run.
      - Feed points on a 30 um pitch, part tiles included, and a budget of
        10 mV for the mesh, 5 mV for stacks and rails and 6 mV of margin
        (specification, section Power grid).
-     - signoff ir with the 30 um feed points as sources, on the ninth
-       pass's routing read back with the supply fix of 6e02c6d: 2.74% on
-       VDD and 2.66% on VSS (run record Sign-off)
+     - signoff ir with the 30 um feed points as sources, in the whole
+       sign-off of the release run (tenth pass, fe1ebb8): 2.74% on VDD and
+       2.66% on VSS (run record Sign-off)
    * - 10
      - Two single-port twiddle macros give two words a cycle, so a third and
        fourth multiplier would sit idle and raising TWIDDLE_MULTS would only

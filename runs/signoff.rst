@@ -467,3 +467,127 @@ run one by one:
      - pass, no control output unknown after reset
    * - make check-floorplan on final.odb
      - pass
+
+Whole run on the tenth pass, the release run
+============================================
+
+The tenth pass is the release run (runs/release.rst). `make signoff` ran
+the whole command on its finished database, GDS, netlist and feed-point
+file, on 8 jobs, as the Makefile gives it:
+
+::
+
+   signoff run signoff/ultx.toml -j 8
+
+It took 43 minutes, beside the `--release` run of the next section. The
+verdict was:
+
+::
+
+   SIGNOFF FAIL ultx (not signed off): 22 passed; failed: parasitics, record; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, rebuilt, size, grid, placement, structure, design, macros,
+       bench, crossings, coverage, corners, equiv, constrained, exceptions,
+       sdc, power, ir, rtl, gatesim, mutants, goals
+     - pass (grid 7 of 7, ir 2 of 2, rtl 7 of 7, gatesim 22 of 22)
+   * - frozen, antenna, levels, faults
+     - not applicable
+   * - parasitics
+     - fail, 3 of 4: every net has its parasitics now, and the pending
+       row of the ninth pass's 2,271 nets had nothing left to cover; the
+       row is removed
+   * - record
+     - fail, 13 of 16: setup -0.38878 ns against -0.73746 recorded, hold
+       -0.00808 against -0.037203, wire length 1.1513e+06 um against
+       1.1092e+06; renewed afterwards by a run with --record
+   * - routing
+     - open, 4 of 6: no open net (2,271 on the ninth pass); 553 signal
+       shorts; the rules item stopped again with DRT-0233
+   * - lvs
+     - open, 6 of 7: 96 shorts, one of them joining VDD and VSS through
+       nets _015444_ and _015448_; no open
+   * - slack
+     - open, 31 of 36: setup -388.8 ps at SS in func mode (543 endpoints,
+       -54.7 ns), -113.7 ps at TT (32 endpoints), -4.6 ps at FF (2); hold
+       -8.1 ps at FF (3 endpoints)
+   * - electrical
+     - open, 1 of 13: 1,354 pins over the slew limit (worst 1.03 ns) and
+       137 over their capacitance limit (worst 46.7 fF) at SS
+   * - clocks
+     - open, 14 of 16: 27 clock pins over 60 ps of slew at TT (worst
+       98.5 ps, 47 and 140.2 ps on the ninth pass); the port registers pass
+   * - drc
+     - open, 3 of 13: V1.S.3 110, M6.S.1 88, M6.S.2 14, V5.S.1-2-3 13,
+       M5.S.2 8, M6.AUX.3 7, M5.AUX.3 4, M4.S.2 2, V4.S.1-2-3 2,
+       V6.S.1-2-3 1
+
+::
+
+   fail setup/func/SS: -0.38878 ns (at least 0), u_spread_bank2.u_macro/rd_out[62] to u_pe.bank_word[1][30]$_DFFE_PP_/D; 543 of 32365 endpoints miss, by 54.67 ns in all
+   fail hold/func/FF: -0.00808 ns (at least 0), u_pe.extra_im[3][11]$_DFFE_PP_/QN to u_spread_bank3.u_macro/wd_in[123]; 3 of 32359 endpoints miss, by 0.02223 ns in all
+   pass opens: 0 of 106910 signal nets open
+   fail shorts: 553 shorts: net13361 to net362 on M2 at 168.993 0.387 um, _030857_ to net440 on M2 at 168.777 1.845 um, _031048_ to _031432_ on M2 at 168.813 0.351 um, _031226_ to net12142 on M2 at 168.849 0.495 um, _031032_ to net360 on M2 at 168.993 1.233 um and 548 more
+   figures: bench_symbol_cycles=32142 synth_cells=1.0161e+05 die_area_um2=63049 core_area_um2=60855 cell_area_um2=15443 wire_length_um=1.1513e+06 power_mw=134.61 period_ns=0.904 setup_slack_ns=-0.38878 hold_slack_ns=-0.00808 timed_endpoints=64882 exceptions=20 excepted_endpoints=11494 max_delays_ns=5.904
+
+Against the ninth pass, the ECO no longer leaves open nets or unfed
+supply pins, and setup and hold are both much nearer: -388.8 ps and
+-8.1 ps against -737.5 ps and -37.2 ps. ir passes in the whole run for
+the first time. The whole reroute of the ECO, however, left 1,982 router
+violations, and they appear as 553 shorts, 96 LVS shorts (one between the
+supplies) and the M5, M6 and via markers of drc at the via stacks over
+the IFFT row (runs/route.rst, section Tenth pass).
+
+The own checks of `make own-checks` then ran on the same database. make
+stopped at the clock check, and the checks after it were run one by one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - tools/check_stack.py
+     - pass, no shape on M8, M9, V7 or V8
+   * - tools/check_straps.py
+     - pass, M6 17.52%, M7 28.12%, nothing above M7
+   * - tools/check_vt.py
+     - pass, SLVT 1.74% of 105,568 cells (L 103,551, R 185, SL 1,832)
+   * - tools/check_outline.py
+     - pass, core 302.130 x 201.420 um (1.500), utilization 52.02%
+   * - tools/check_clock.py
+     - fail, core_clk skew 256.3 ps at SS and 162.2 ps at FF (counting the
+       clock gates' inputs) against 45.2 ps, insertion 550.7 ps at SS
+       against 420 ps; 345.4 ps at FF passes
+   * - tools/check_macro_clocks.py
+     - pass, all 14 macro clocks on the ungated tree
+   * - tools/scan_sim.py
+     - pass, all 9 chains shift through (1,896, 1,897 and 83 flops)
+   * - tools/xprop_sim.py
+     - pass, no control output unknown after reset
+   * - make check-floorplan on final.odb
+     - pass
+
+The record was then renewed on the same build, in a run of its own since
+`--release` cannot record:
+
+::
+
+   signoff run signoff/ultx.toml --only slack,routing --record -j 4
+   SIGNOFF PARTIAL ultx (not signed off): 0 passed; open: routing, slack; not applicable: record; not run: ...
+
+It wrote setup_slack_ns -0.388779, hold_slack_ns -0.00808 and
+wire_length_um 1.15128e+06 to runs/signoff.csv.
+
+The release bars
+----------------
+
+`signoff run --release` on the same build (runs/release.rst) failed every
+open item as well, and nothing else:
+
+::
+
+   SIGNOFF FAIL ultx (not signed off): 22 passed; failed: routing, drc, lvs, parasitics, slack, clocks, electrical, record; not applicable: frozen, antenna, levels, faults
