@@ -1179,8 +1179,13 @@ and 858 larger cells, and moves the pins of 895 nets. The likely cause is
 that the M6 tracks over the IFFT row were already nearly full on the route
 stage's result, and the ECO's changes leave the router a harder problem
 there that it does not solve in 10 iterations, whether the unchanged wires
-stay or not. This is not proved; a whole reroute of the unchanged routed
-database would separate the two.
+stay or not. The ECO's changes gather there: comparing the DEF before and
+after it, the band of x = 100 to 200 um and y below 80 um holds 8,708 of
+the 105,568 cells (8.2%), but 248 of the ECO's 650 new cells (436 wire,
+169 hold and 45 load_slew buffers in all) and 315 of its 914 cells of
+another size (34%). This is not proved to be the cause; a whole reroute
+of the unchanged routed database, and an ECO that keeps its buffers out of
+that band, would separate the two.
 
 .. list-table::
    :header-rows: 1
