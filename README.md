@@ -40,9 +40,9 @@ estimate holds after routing (-278.8 ps estimated, -341.9 ps extracted,
 against -453.1 ps before it), and it routes the whole design again from
 guides, which leaves no open net. The whole reroute, however, ends with
 1,982 router violations, most of them on M6 over the IFFT row at the
-supply via stacks, against 22 after the route stage. Those violations are
-the shorts of routing and lvs (one joins VDD and VSS) and most of the drc
-markers. Setup is limited by the spreading banks' read data into the
+supply via stacks, against 22 after the route stage. They show in
+sign-off as the shorts of routing and lvs (one joins VDD and VSS) and as
+the M5 and M6 markers of drc at the same via stacks. Setup is limited by the spreading banks' read data into the
 engine's capture registers. Causes and next steps are in runs/route.rst.
 
 The floorplan is frozen at a core of 302.13 x 201.42 um (die 306.45 x
