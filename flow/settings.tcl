@@ -107,8 +107,13 @@ set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # engineering change
 set eco_setup_margin_ps 5
-set eco_hold_margin_ps 5
-# the ECO reroutes only the nets that it touched, and on the sixth pass its violations stood at 90
-# from the sixth iteration on
+# the tenth pass's whole reroute moved three SRAM write-data endpoints by at least 13.1 ps at FF,
+# past a 5 ps margin to -8.1 ps
+set eco_hold_margin_ps 15
+# the ECO's detailed route starts from a global route of the whole design, as the route stage does
 set eco_route_end_iteration 10
-set eco_route_attempts 4
+# share of nets, by setup slack, that the ECO's global route takes first; on the tenth pass's
+# routed database 10% gave -650.6 ps and -53.9 ns on global-route parasitics in 37 minutes,
+# against -436.2 ps and -60.2 ns in 16 minutes with none (routing run record, section Eleventh
+# pass), so none
+set eco_critical_nets_percentage 0
