@@ -55,7 +55,12 @@ foreach inst [$block getInsts] {
 # new net that the repair times on its placement estimate, which on the read data of the
 # spreading banks falls far short of the routed wire (placement -40.8 ps against -453.1 ps
 # extracted on the tenth pass). The HB delay cells serve the hold repair only.
+# The repair runs inside an incremental global route, since a resized cell outside one stops
+# the router's database callback (grt::GRouteDbCbk::instItermsDirty, signal 11).
 set_dont_use $::place_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+remove_fillers
+global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal
 # Slew, capacitance and hold are then repaired with a placement estimate for every net that the
@@ -67,7 +72,6 @@ repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_ga
 # resized cell's nets fall back to their placement estimate: a trial closed setup on paper with
 # 609 resized cells. The fillers go before the estimate, since removing them after it stops the
 # repair (EST-0104).
-remove_fillers
 estimate_parasitics -placement
 read_spef -corner ss $out/eco_before.spef
 read_spef -corner ff $out/eco_before.spef
@@ -115,6 +119,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+global_route -end_incremental
 global_connect
 
 # The whole design is routed again, from a global route of its own with the route stage's layer
