@@ -107,9 +107,10 @@ set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # engineering change
 set eco_setup_margin_ps 5
-# the tenth pass's whole reroute moved three SRAM write-data endpoints by at least 13.1 ps at FF,
-# past a 5 ps margin to -8.1 ps
-set eco_hold_margin_ps 15
+# The tenth pass's whole reroute took three SRAM write-data endpoints at FF to -8.1 ps past this
+# margin. A margin of 15 ps put 2,764 endpoints under it and 2,354 hold buffers into the design,
+# against 278 and 169, so the margin stays.
+set eco_hold_margin_ps 5
 # the ECO's detailed route starts from a global route of the whole design, as the route stage does
 set eco_route_end_iteration 10
 # share of nets, by setup slack, that the ECO's global route takes first; on the tenth pass's
