@@ -582,46 +582,40 @@ every fifth, because on the full design the count stalls at about a hundred
 violations after that and single iterations then run for over an hour.
 
 The ECO stage works on the routed database. Extraction runs in a session of
-its own, because it drops the router's patches. The stage repairs on the
-extracted parasitics at both corners, legalizes with every unchanged cell
-locked, destroys the wires of each net on a new, moved or resized cell, and
-routes again. A cell that an earlier stage left off the site grid is
-legalized too. When the router stops because a pin of an untouched net has
-no access point (DRT-1231), the stage destroys that net's wires as well and
-routes again, up to four times. Net names with a backslash before an
-underscore are renamed first, since the parasitics reader rejects them.
-A flavour swap (L, SL or R of one cell) counts as no change, since the kit
-draws the three alike, so its nets keep their wires.
+its own, because it drops the router's patches. Net names with a backslash
+before an underscore are renamed first, since the parasitics reader rejects
+them. The repair runs inside an incremental global route, since sizing a
+cell outside one stops in the router's database callback.
 
-Setup is repaired by sizing and flavour swaps only. A buffer or a clone
-makes new nets, which the extracted parasitics do not cover, so the ninth
-pass's repair timed them without wire (EST-0027): it read -83.7 ps, and the
-routed result was -671.7 ps. A resized cell keeps its nets and their
-extracted parasitics. The electrical repair and the hold repair still add
-buffers, whose new nets are timed without wire until the next extraction.
+Setup is repaired first, by sizing and flavour swaps only, on the extracted
+parasitics alone. A resized cell keeps its nets and their extracted
+parasitics, so the estimate holds after the route (tenth pass: -278.8 ps
+estimated, -341.9 ps extracted). A buffer or a clone makes new nets, which
+the extraction does not cover; the ninth pass's buffering repair read
+-83.7 ps, and the routed result was -671.7 ps.
 
-After the incremental global route the stage takes up every signal wire and
-routes the whole design again from guides, as the route stage does. A trial
-that kept the unchanged wires and routed only the changed nets among them
-stopped at about a thousand violations, most of them M6 shorts over the
-IFFT row, where long read data found no free track between wires that the
-router could not move (routing run record, section Tenth pass). A flavour
-swap inside the incremental session also loses its nets' wires, so keeping
-wires did not save those nets either.
+Slew, capacitance and hold are then repaired with a placement estimate for
+each net that the repair makes or changes, and the extraction read over it
+for the rest. Without that estimate the tenth pass timed its new repeaters
+without wire and chose the kit's weakest delay cell, HB1xp67, for 149 of
+them; routed, they drove up to 46.7 fF with 897.7 ps of slew (routing run
+record, section Eleventh pass). The HB delay cells are released for the
+hold repair only. The estimate is not used under the setup repair, because
+there every resized cell's nets would fall back to it.
 
-The incremental route guides the nets that it reroutes, but gives no guide
-to the nets of a cell resized in place (774 on a rerun of the ninth pass),
-which the detailed route left open. Every signal net without a guide of the
-incremental route takes the guide that the global route gave it before the
-detailed route (the route stage's guide file). A net on a new, moved or
-resized cell takes that guide together with its pins' bounding box on M1 to
-M4, widened by one global-route cell and snapped to that grid, so that pins
-that moved are still covered. A net without an earlier guide gets the box
-alone, on every layer up to M7 where it spans more than eight cells, and a
-port's pin layer is covered too. A first trial gave such nets the box on M1
-to M4 only, which left long read data without a guide on M5 and M6, the
-only layers across the macros. The stage report counts the nets of each
-kind.
+The stage legalizes with every unchanged cell locked (a cell that an
+earlier stage left off the site grid is legalized too), places the fillers
+again, takes up every signal wire and routes the whole design from a global
+route of its own, with the route stage's layer adjustments and rip-up
+passes, then detailed-routes it from those guides. A flavour swap (L, SL or
+R of one cell) counts as no change in the legalization, since the kit draws
+the three alike. Earlier passes kept the route stage's guides for unchanged
+nets and took an incremental route's guides for the changed ones; that
+route ran without the layer adjustments, put 2.7 times the changed nets'
+earlier M6 guide length over the IFFT row, and the detailed route ended
+with 1,982 violations there (routing run record, sections Tenth pass and
+Eleventh pass). The stage report gives the nets on changed cells, the
+wires taken up and the global route's overflow.
 
 Reading a routed DEF back drops the global connection rules, so the
 read-back sets them again and ties the supply pins of every cell and

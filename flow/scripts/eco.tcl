@@ -125,7 +125,7 @@ global_connect
 # The whole design is routed again, from a global route of its own with the route stage's layer
 # adjustments. The tenth pass kept the route stage's guides for unchanged nets and gave the
 # changed nets the guides of an incremental route in this session, which ran without those
-# adjustments: the changed nets' guides held 2.5 times their earlier M6 length over the IFFT row
+# adjustments: the changed nets' guides held 2.7 times their earlier M6 length over the IFFT row
 # (19,748 um against 7,447 um), the band's M6 guides grew by a quarter, and the detailed
 # route ended with 1,982 violations, 1,430 of them on M6 over that row (routing run record,
 # section Tenth pass). The route stage, from a global route with no overflow, ends with 22.
