@@ -267,3 +267,13 @@ named run only; the records beside this table give the tool's own lines.
      - 22 router violations before the ECO, 1,982 after; 553 shorts and no open in signoff routing; LVS 96 shorts; drc 10 rules with markers (V1.S.3 110, M6.S.1 88)
      - 105,568 cells after the ECO without taps and fill, utilization 55.78% with macros and taps
      - release.rst, route.rst, signoff.rst
+   * - eleventh pass
+     - ECO of bfa00bd (14 threads) on the tenth pass's routed database, in a clone of bfa00bd with the tenth pass's build copied in; ECO with a placement estimate for new nets, no HB repeaters and a global route of the whole design
+     - ECO, finish and the whole sign-off (SIGNOFF FAIL: record failed, routing, drc, lvs, slack, clocks and electrical open)
+     - -453.1 routed before the ECO, -254.4 in the repair's estimate, -218.9 after it (extracted); -363.4 in signoff (SS, func)
+     - -12,356 after the ECO (SS and FF, extracted); -37,970 in signoff (SS, func)
+     - -80.3 ps before the ECO, -21.0 ps after it; -27.4 ps in signoff (FF, 41 endpoints)
+     - none (route stage and the ECO's global route)
+     - 22 router violations before the ECO, 82 after; 8 shorts and no open in signoff routing; LVS 8 shorts; drc 4 rules with markers (V1.S.3 126, M6.S.1 16)
+     - 105,546 cells after the ECO without taps and fill, utilization 55.92% with macros and taps
+     - route.rst, signoff.rst

@@ -10,7 +10,7 @@ multipliers serves both transforms. The block runs at 1105.92 MHz (904 ps) and
 is implemented flat on the seven-metal ASAP7 stack (M1 to M7) with 14 SRAM
 macros.
 
-![routed and ECO'd design of the tenth pass, release 1.0 (commit fe1ebb8)](runs/tenth_final.png)
+![routed and ECO'd design of the eleventh pass (ECO of commit bfa00bd)](runs/eleventh_final.png)
 
 The specification is in doc/ (start with doc/specification.rst; the ports and
 registers are in doc/interface.rst). Every figure below names the run that
@@ -19,31 +19,43 @@ made it, and the records are in runs/.
 ## Status
 
 Not signed off. Release 1.0 is commit fe1ebb8, released with its misses
-listed (runs/release.rst). The figures below come from its release run,
-the tenth pass: one `make signoff` in a clean clone on 14 threads, then
-`signoff run --release` on the same build, unless a row names another run.
-That clone was made at 4f1e525 and fast-forwarded to fe1ebb8 during its
-detailed route; the two commits differ only in the ECO script and the
-documents, so every stage before the ECO ran from the same inputs, but a
-run of fe1ebb8 from its own clean clone has not been made
-(runs/release.rst).
+listed (runs/release.rst); its figures are those of the tenth pass.
 
-The whole sign-off of the tenth pass ends in SIGNOFF FAIL: 22 checks pass,
-and routing, drc, lvs, slack, clocks and electrical are open, each with a
-row in signoff/pending. The two other failures, parasitics and record, were
-bookkeeping (a pending row with nothing left to cover, and figures that
-moved) and are mended after the run. Grid, ir, rtl, gatesim, equiv,
-crossings, mutants and goals pass.
+The figures below come from the eleventh pass unless a row names another
+run: the ECO of commit bfa00bd, run on the tenth pass's routed database in
+a clone of bfa00bd with the tenth pass's build copied in, so that `make
+signoff` redid the ECO, finish and GDS stages on 14 threads and then ran
+the whole sign-off on 8 jobs. bfa00bd changes no input of the stages
+before the ECO, so those are the tenth pass's (runs/route.rst, section
+Eleventh pass). No run of bfa00bd from its own clean clone has been made,
+and it is not a release.
 
-The ECO stage now repairs setup by sizing and flavour swaps only, so its
-estimate holds after routing (-278.8 ps estimated, -341.9 ps extracted,
-against -453.1 ps before it), and it routes the whole design again from
-guides, which leaves no open net. The whole reroute, however, ends with
-1,982 router violations, most of them on M6 over the IFFT row at the
-supply via stacks, against 22 after the route stage. They show in
-sign-off as the shorts of routing and lvs (one joins VDD and VSS) and as
-the M5 and M6 markers of drc at the same via stacks. Setup is limited by the spreading banks' read data into the
-engine's capture registers. Causes and next steps are in runs/route.rst.
+The whole sign-off of the eleventh pass ends in SIGNOFF FAIL: 23 checks
+pass, and routing, drc, lvs, slack, clocks and electrical are open, each
+with a row in signoff/pending. The one other failure, record, is figures
+that moved (setup, hold, wire length); runs/signoff.csv is renewed from the
+same build by `signoff run --only slack,routing --record`. Grid, ir, rtl,
+gatesim, equiv, crossings, mutants, power and goals pass.
+
+The eleventh pass mends two causes in the ECO stage. Its repeaters were
+timed without wire, so repair_design had made 149 of them HB1xp67 delay
+cells, which drove up to 46.7 fF at 897.7 ps of slew on the worst path and
+behind all 137 capacitance misses; the stage now repairs slew, capacitance
+and hold with a placement estimate for new nets and keeps the HB cells for
+hold. Its reroute took the changed nets' guides from an incremental route
+without the layer adjustments, which put a quarter more M6 over the IFFT
+row; the stage now routes the whole design from a global route of its own.
+The detailed route after the ECO ends with 82 violations instead of 1,982,
+signoff's shorts fall from 553 to 8 and the LVS shorts from 96 to 8 (none
+on a supply), the drc rules with markers from 10 to 4, and the capacitance
+misses from 137 to 1. Setup at SS reads -363.4 ps against -388.8 ps, and
+hold got worse (-27.4 ps on 41 endpoints against -8.1 ps on 3).
+
+What limits setup and slew now is wire across the IFFT row: nets whose
+pins lie about 90 um apart in the channels on either side of a macro run
+about 400 um, since the global route sends them over the macros on M6,
+where the supply via stacks and the read data leave few tracks, and the
+detailed route goes round (runs/route.rst).
 
 The floorplan is frozen at a core of 302.13 x 201.42 um (die 306.45 x
 205.74 um, 63,049 um2). The spreading banks stand as two facing pairs at
@@ -56,31 +68,31 @@ port registers. The scan chains follow one clock branch at a time.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput (busy cycles per symbol period) | at most 39,456 | 32,142 (bench FIGURE symbol_cycles) | signoff bench, tenth pass |
+| Throughput (busy cycles per symbol period) | at most 39,456 | 32,142 (bench FIGURE symbol_cycles) | signoff bench, eleventh pass |
 | Strobe to first sample | at most 8 cycles | 3 cycles on every symbol | bench, every run |
-| Testbench | every run BENCH PASS | 15 of 15 items on RTL, 22 of 22 on the final netlist | signoff bench and gatesim, tenth pass |
-| Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | signoff coverage, tenth pass |
-| Mutants | 85%, 70% in control | 90% (27 of 30), 75% in control (15 of 20) | signoff mutants, tenth pass |
-| Constraints | clean | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | signoff, tenth pass |
-| Outline | 1.5:1, 52%, die 62,900 to 63,100 um2 | 302.13 x 201.42 um core, 1.500, 52.02%; die 63,049 um2 | tools/check_outline.py and signoff goals, tenth pass |
-| Equivalence, structure, crossings | proved; clean; every crossing listed | 6 of 6, 6 of 6, 7 of 7 | signoff, tenth pass |
-| RTL against netlist | every register proved | 7 of 7 on the final netlist | signoff rtl, tenth pass |
-| Cells | planned 100,000, synthesis at most 1.5 times | size 2 of 2; 101,607 synthesized, 105,568 after the ECO without taps and fill | signoff and finish stage, tenth pass |
-| Strap share | M6 at most 20%, M7 at most 30% | 17.52%, 28.12% | tools/check_straps.py, tenth pass |
-| Stack | nothing on M8, M9, V7, V8 | 0 shapes on each | tools/check_stack.py, tenth pass |
-| Global route | no overflow | 0 tracks after 19 extra iterations | runs/route.rst, tenth pass |
-| Setup at SS, 904 ps | met | -388.8 ps in func mode (543 endpoints, -54.7 ns); -453.1 ps routed before the ECO, -341.9 ps after it in the flow's extraction | signoff slack and ECO and finish stages, tenth pass |
-| Hold at FF | met | -8.1 ps (3 endpoints); -80.3 ps before the ECO | signoff slack and ECO stage, tenth pass |
-| Slew, capacitance | Liberty's and the SDC's limits | 1,354 pins over the slew limit and 137 over their capacitance limit at SS | signoff electrical, tenth pass |
-| Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT | port registers pass; 27 of 15,266 clock pins over 60 ps, worst 98.5 ps | signoff clocks, tenth pass |
-| Clock insertion | 420 ps at SS, derived in doc/physical.rst | 294.0 to 450.6 ps at SS, 179.4 to 304.7 ps at FF (timing models); 550.7 ps to the latest register at SS, with a skew figure of 256.3 ps that counts the clock gates' inputs | make handoff and tools/check_clock.py, tenth pass |
-| Routing | clean | 22 router violations before the ECO, 1,982 after it; no open net, 553 shorts | runs/route.rst and signoff routing, tenth pass |
-| Power grid | every supply pin tied | 7 of 7 | signoff grid, tenth pass |
-| DRC, LVS | clean | DRC 3 of 13: V1.S.3 110, M6.S.1 88, M6.S.2 14 and 7 more rules; LVS 6 of 7: 96 shorts, one between VDD and VSS, no open | signoff, tenth pass |
-| IR drop | 3% at TT | VDD 2.74% (19.2 mV), VSS 2.66% (18.6 mV) | signoff ir, tenth pass |
+| Testbench | every run BENCH PASS | 15 of 15 items on RTL, 22 of 22 on the final netlist | signoff bench and gatesim, eleventh pass |
+| Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | signoff coverage, eleventh pass |
+| Mutants | 85%, 70% in control | 90% (27 of 30), 75% in control (15 of 20) | signoff mutants, eleventh pass |
+| Constraints | clean | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | signoff, eleventh pass |
+| Outline | 1.5:1, 52%, die 62,900 to 63,100 um2 | 302.13 x 201.42 um core, 1.500, 52.02%; die 63,049 um2 | tools/check_outline.py and signoff goals, eleventh pass |
+| Equivalence, structure, crossings | proved; clean; every crossing listed | 6 of 6, 6 of 6, 7 of 7 | signoff, eleventh pass |
+| RTL against netlist | every register proved | 7 of 7 on the final netlist | signoff rtl, eleventh pass |
+| Cells | planned 100,000, synthesis at most 1.5 times | size 2 of 2; 101,607 synthesized, 105,546 after the ECO without taps and fill | signoff and finish stage, eleventh pass |
+| Strap share | M6 at most 20%, M7 at most 30% | 17.52%, 28.12% | tools/check_straps.py, eleventh pass |
+| Stack | nothing on M8, M9, V7, V8 | 0 shapes on each | tools/check_stack.py, eleventh pass |
+| Global route | no overflow | 0 tracks in the route stage (19 extra iterations, tenth pass) and in the ECO's global route of the whole design (eleventh pass) | runs/route.rst |
+| Setup at SS, 904 ps | met | -363.4 ps in func mode (511 endpoints, -38.0 ns); -453.1 ps routed before the ECO, -218.9 ps after it in the flow's extraction | signoff slack and ECO and finish stages, eleventh pass |
+| Hold at FF | met | -27.4 ps (41 endpoints); -80.3 ps before the ECO, -21.0 ps after it in the flow's extraction | signoff slack and ECO and finish stages, eleventh pass |
+| Slew, capacitance | Liberty's and the SDC's limits | 1,225 pins over the slew limit and 1 over its capacitance limit at SS | signoff electrical, eleventh pass |
+| Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT | port registers pass (31.0 ps at SS); 33 of 15,266 clock pins over 60 ps, worst 125.3 ps | signoff clocks, eleventh pass |
+| Clock insertion | 420 ps at SS, derived in doc/physical.rst | 294.0 to 450.6 ps at SS, 179.4 to 304.7 ps at FF (timing models, tenth pass); 522.1 ps to the latest register at SS, with a skew figure of 257.8 ps that counts the clock gates' inputs (eleventh pass) | make handoff and tools/check_clock.py |
+| Routing | clean | 22 router violations before the ECO, 82 after it; no open net, 8 shorts | runs/route.rst and signoff routing, eleventh pass |
+| Power grid | every supply pin tied | 7 of 7 | signoff grid, eleventh pass |
+| DRC, LVS | clean | DRC 3 of 7: V1.S.3 126, M6.S.1 16, M6.AUX.3 6, V5.S.1-2-3 1; LVS 6 of 7: 8 shorts between signal nets, no open | signoff, eleventh pass |
+| IR drop | 3% at TT | VDD 2.67% (18.7 mV), VSS 2.77% (19.4 mV) | signoff ir, eleventh pass |
 | Hand-off views | every view, agreeing | 17 of 17 items of tools/check_views.py | make handoff, tenth pass |
 | Scan shift | every chain | 9 of 9 chains shift through (1,896, 1,897 and 83 flops) | tools/scan_sim.py, tenth pass |
-| Power | no limit; an estimate on the typical-only SRAM views | 134.6 mW at TT on the workload run | signoff power, tenth pass |
+| Power | no limit; an estimate on the typical-only SRAM views | 134.9 mW at TT on the workload run | signoff power, eleventh pass |
 
 Closed: the specification, the bit-exact reference model, the full RTL (all
 14 macros), the self-checking testbench with coverage and mutants, the
@@ -91,27 +103,31 @@ placement, and the power grid and drop. The review of the floorplan and
 clock-gating revision is answered in doc/design_review.rst.
 
 Open:
-- Routing after the ECO. The whole reroute leaves 1,982 router violations,
-  1,430 of them on M6 over the IFFT row, where the supply via stacks' pads
-  on M5 and M6 and the read data crossing the row leave few tracks; the
-  ECO's buffers and larger cells are the likely reason that the router no
-  longer solves it there (runs/route.rst). They appear as signoff's
-  shorts, the LVS shorts (one between VDD and VSS) and the drc markers.
-- Timing. Setup misses by 388.8 ps at SS; the worst paths are the
-  spreading banks' read data into the engine's capture registers, about
-  150 um of wire after the macros' clock-to-output with the SRAM clock
-  about 90 ps late. Registering the read data beside the macros (review
-  finding 10) is the next step. Hold misses by 8.1 ps on 3 endpoints.
-- Slew and capacitance on long nets (1,354 and 137 pins at SS), and clock
-  slew at TT on 27 pins.
+- Routing after the ECO. Its detailed route leaves 82 violations, 70 on
+  M6 and 81 over the IFFT row at the supply via stacks near x = 169 to
+  172 um; 8 of them are the shorts of signoff routing and lvs, and the M6
+  markers of drc lie there too (runs/route.rst).
+- Timing. Setup misses by 363.4 ps at SS. The worst paths now run through
+  nets detoured across the IFFT row (about 400 um of wire for 90 um
+  between pins), and the spreading banks' read data into the engine's
+  capture registers are the next class. A region adjustment of M6 over the
+  row in the global routes, so that the global route plans what the
+  detailed route can build, and registering the read data beside the
+  macros (review finding 10) are the next steps. Hold misses by 27.4 ps on
+  41 endpoints at FF, worse than the tenth pass's 8.1 ps on 3; the whole
+  reroute, which moves the clock and data wires that the hold repair
+  judged, is the likely cause, not yet traced.
+- Slew on the same detoured nets (1,225 pins at SS), and clock slew at TT
+  on 33 pins.
 - tools/check_clock.py: skew and insertion, counting the clock gates'
   inputs (row clock_tree).
 - signoff's routing rules item stops on the seven-metal technology
-  (DRT-0233, V9 without vias), again on the tenth pass. The flow routes on
-  a run-time copy without V9 and Pad, and its own marker report stands in.
-  It is a tool row in signoff/pending.
+  (DRT-0233, V9 without vias), again on the eleventh pass. The flow routes
+  on a run-time copy without V9 and Pad, and its own marker report stands
+  in. It is a tool row in signoff/pending.
 - Release 1.0 came from a clone fast-forwarded before its ECO stage; a run
-  of fe1ebb8 from its own clean clone is still to be made.
+  of fe1ebb8 from its own clean clone is still to be made, and the
+  eleventh pass's ECO has not yet run in a clean clone either.
 
 ## Test command
 
@@ -151,6 +167,7 @@ build/flow, and `make flow` runs it on to the GDS. `make signoff` rebuilds
 everything from a clean checkout to GDS, runs the whole `signoff run` and
 then the project's own checks (`make own-checks`). `make handoff` writes
 the hand-off views. One pass from a clean checkout to the GDS
-takes about three and a half hours on 14 threads (ninth pass), or four
-with the ECO's whole reroute (tenth pass), and the whole sign-off about
-three quarters of an hour on 8 jobs (tenth pass).
+takes about three and a half hours on 14 threads (ninth pass) before the
+ECO; the ECO with its global and detailed route of the whole design takes
+about 66 minutes (eleventh pass), and the whole sign-off about three
+quarters of an hour on 8 jobs (eleventh pass).
