@@ -582,6 +582,124 @@ The record was then renewed on the same build, in a run of its own since
 It wrote setup_slack_ns -0.388779, hold_slack_ns -0.00808 and
 wire_length_um 1.15128e+06 to runs/signoff.csv.
 
+Whole run on the eleventh pass
+------------------------------
+
+The eleventh pass (runs/route.rst, section Eleventh pass) ran the ECO of
+commit bfa00bd on the tenth pass's routed database, in a clone of bfa00bd
+with the tenth pass's build copied in; `make signoff` redid the ECO,
+finish and GDS stages and then ran:
+
+::
+
+   signoff run signoff/ultx.toml -j 8
+
+It took about 40 minutes. The verdict was:
+
+::
+
+   SIGNOFF FAIL ultx (not signed off): 23 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, rebuilt, size, grid, placement, structure, design, macros,
+       bench, crossings, coverage, corners, parasitics, equiv,
+       constrained, exceptions, sdc, power, ir, rtl, gatesim, mutants,
+       goals
+     - pass (grid 7 of 7; ir VDD 2.67%, 18.7 mV, and VSS 2.77%, 19.4 mV;
+       rtl 7 of 7; gatesim 22 of 22; power 134.9 mW)
+   * - frozen, antenna, levels, faults
+     - not applicable
+   * - record
+     - fail, 13 of 16: setup -0.36342 ns against -0.38878 recorded, hold
+       -0.027382 against -0.00808, wire length 1.1878e+06 um against
+       1.1513e+06; renewed afterwards by a run with --record
+   * - routing
+     - open, 4 of 6: no open net; 8 signal shorts (553 on the tenth
+       pass), 7 of them on M6 over the IFFT row; the rules item stopped
+       again with DRT-0233
+   * - lvs
+     - open, 6 of 7: 8 shorts, all between signal nets and the same as
+       the router's 8 short markers (96 on the tenth pass, one of them
+       between the supplies); no open
+   * - slack
+     - open, 27 of 36: setup -363.4 ps at SS in func mode (511 endpoints,
+       -38.0 ns), -222.5 ps at TT (54 endpoints), -167.5 ps at FF (31);
+       hold -27.4 ps at FF (41 endpoints), -18.4 ps at TT (10), -1.7 ps
+       at SS (2), the same in shift mode
+   * - electrical
+     - open, 1 of 13: 1,225 pins over the slew limit (worst 1.14 ns) and
+       1 over its capacitance limit (24.0 fF, a hold buffer) at SS
+   * - clocks
+     - open, 14 of 16: 33 clock pins over 60 ps of slew at TT (worst
+       125.3 ps); the port registers pass
+   * - drc
+     - open, 3 of 7: V1.S.3 126, M6.S.1 16, M6.AUX.3 6, V5.S.1-2-3 1, in
+       the deck's 131 sampled windows of 651
+
+::
+
+   fail setup/func/SS: -0.36342 ns (at least 0), u_seq.u_transform.pe_rotation[0]$_DFF_P_/QN to u_pe.bank_word[0][2]$_DFFE_PP_/D; 511 of 32365 endpoints miss, by 37.97 ns in all
+   fail hold/func/FF: -0.027382 ns (at least 0), u_pe.b0_im[12]$_DFF_P_/QN to u_pe.b0_im_next[12]$_DFF_P_/D; 41 of 32359 endpoints miss, by 0.3635 ns in all
+   fail shorts: 8 shorts: _029830_ to _029832_ on M2 at 137.196 90.027 um, _030626_ to u_ifft_bank0.rdata[65] on M6 at 141.264 18.384 um, u_ifft_bank0.rdata[125] to u_ifft_bank5.rdata[26] on M6 at 169.692 41.168 um, u_ifft_bank0.rdata[104] to u_ifft_bank5.rdata[110] on M6 at 169.488 21.776 um, _030672_ to net344 on M6 at 169.524 10.768 um and 3 more
+   fail slew/func/SS: 1225 pins over; worst _098944_/A1 1.142 ns (at most 0.32), _097703_/A1 1.142 ns (at most 0.32)
+   figures: bench_symbol_cycles=32142 synth_cells=1.0161e+05 die_area_um2=63049 core_area_um2=60855 cell_area_um2=15530 wire_length_um=1.1878e+06 power_mw=134.87 period_ns=0.904 setup_slack_ns=-0.36342 hold_slack_ns=-0.027382 timed_endpoints=64882 exceptions=20 excepted_endpoints=11494 max_delays_ns=5.904
+
+The worst setup path leaves u_seq.u_transform.pe_rotation[0] and reaches
+u_pe.bank_word[0][2] through two nets of about 70 fF, place12378/Y
+(BUFx5) and place10276/Y (BUFx6f), whose wire adds about 0.4 ns each;
+both cross the IFFT row. The flow's finish stage reads -218.9 ps on the
+same database; signoff's timing differs from it by 144.5 ps on this pass
+against 46.9 ps on the tenth, which is not yet explained.
+
+Against the tenth pass the shorts, the LVS shorts and the capacitance
+misses are nearly gone and no supply short is left, and setup is 25.4 ps
+nearer. Hold is worse, -27.4 ps on 41 endpoints against -8.1 ps on 3,
+and so is clock slew at TT, 33 pins against 27; both follow the whole
+reroute, which moves the clock wires too, and neither is traced yet.
+
+The own checks of `make own-checks` then ran on the same database. make
+stopped at the clock check, and the checks after it were run one by one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - tools/check_stack.py
+     - pass, no shape on M8, M9, V7 or V8
+   * - tools/check_straps.py
+     - pass, M6 17.52%, M7 28.12%, nothing above M7
+   * - tools/check_vt.py
+     - pass, SLVT 1.90% of 105,546 cells (L 103,352, R 185, SL 2,009)
+   * - tools/check_outline.py
+     - pass, core 302.130 x 201.420 um (1.500), utilization 52.02%
+   * - tools/check_clock.py
+     - fail, core_clk skew 257.8 ps at SS and 159.3 ps at FF (counting the
+       clock gates' inputs) against 45.2 ps, insertion 522.1 ps at SS
+       against 420 ps; 314.9 ps at FF passes
+   * - tools/check_macro_clocks.py
+     - pass, all 14 macro clocks on the ungated tree
+   * - tools/scan_sim.py
+     - pass, all 9 chains shift through (1,896, 1,897 and 83 flops)
+   * - tools/xprop_sim.py
+     - pass, no control output unknown after reset
+   * - make check-floorplan on final.odb
+     - pass
+
+The record was then renewed on the same build:
+
+::
+
+   signoff run signoff/ultx.toml --only slack,routing --record --out FOLDER -j 6
+   SIGNOFF PARTIAL ultx (not signed off): 0 passed; open: routing, slack; not applicable: record; not run: ...
+
+It wrote setup_slack_ns -0.363424, hold_slack_ns -0.027382 and
+wire_length_um 1.18784e+06 to runs/signoff.csv.
+
 The release bars
 ----------------
 
