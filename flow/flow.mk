@@ -119,7 +119,7 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.inputs
 
 # engineering change on the routed database
 $(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/route.odb FORCE
-	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/via_resistance.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
 	  tools/route_tech.py $(LATE_INPUTS) flow/settings.tcl:detailed\ route \
 	  flow/settings.tcl:engineering\ change $(FLOW_OUT)/route.odb --text "$(OPENROAD_VERSION)"
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
@@ -129,7 +129,7 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
 
 # fill, final database, netlist and parasitics
 $(FLOW_OUT)/final.inputs: $(FLOW_OUT)/eco.odb FORCE
-	@$(PYTHON) tools/stamp.py $@ flow/scripts/finish.tcl $(LATE_INPUTS) flow/settings.tcl:detailed\ route \
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/finish.tcl flow/scripts/via_resistance.tcl $(LATE_INPUTS) flow/settings.tcl:detailed\ route \
 	  tools/layout_image.py tools/feed_points.py $(FLOW_OUT)/eco.odb --text "$(OPENROAD_VERSION)"
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.inputs
 	@echo "flow: finish"

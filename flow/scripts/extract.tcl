@@ -7,6 +7,8 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_db $::env(EXTRACT_DB)
+source flow/scripts/via_resistance.tcl
+set_via_resistance $rc_script
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/eco_before.spef

@@ -16,6 +16,10 @@ write_verilog -remove_cells [lsort -unique $physical] $out/final.v
 
 # extraction drops the router's patches, so it comes after the database is written
 # the kit has one set of extraction rules, so the SS and FF parasitics are the same extraction
+# Without the vias' resistance the eleventh pass read -218.9 ps here against -363.4 ps in
+# sign-off; with it, the same database reads -363.4 ps (routing run record, section Eleventh pass).
+source flow/scripts/via_resistance.tcl
+set_via_resistance $rc_script
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/final_ss.spef
