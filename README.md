@@ -51,6 +51,12 @@ on a supply), the drc rules with markers from 10 to 4, and the capacitance
 misses from 137 to 1. Setup at SS reads -363.4 ps against -388.8 ps, and
 hold got worse (-27.4 ps on 41 endpoints against -8.1 ps on 3).
 
+The flow's finish stage read setup 144.5 ps better than signoff (-218.9
+ps), because its extraction gave the vias no resistance; with the kit's
+via resistances, as signoff sets them, the same database reads signoff's
+-363.4 ps. Commit fa86fab sets them in the ECO's and the finish stage's
+extractions; it has not yet run in a pass.
+
 What limits setup and slew now is wire across the IFFT row: nets whose
 pins lie about 90 um apart in the channels on either side of a macro run
 about 400 um, since the global route sends them over the macros on M6,
@@ -81,7 +87,7 @@ port registers. The scan chains follow one clock branch at a time.
 | Strap share | M6 at most 20%, M7 at most 30% | 17.52%, 28.12% | tools/check_straps.py, eleventh pass |
 | Stack | nothing on M8, M9, V7, V8 | 0 shapes on each | tools/check_stack.py, eleventh pass |
 | Global route | no overflow | 0 tracks in the route stage (19 extra iterations, tenth pass) and in the ECO's global route of the whole design (eleventh pass) | runs/route.rst |
-| Setup at SS, 904 ps | met | -363.4 ps in func mode (511 endpoints, -38.0 ns); -453.1 ps routed before the ECO, -218.9 ps after it in the flow's extraction | signoff slack and ECO and finish stages, eleventh pass |
+| Setup at SS, 904 ps | met | -363.4 ps in func mode (511 endpoints, -38.0 ns); -453.1 ps routed before the ECO, -218.9 ps after it in the flow's extraction without via resistance | signoff slack and ECO and finish stages, eleventh pass |
 | Hold at FF | met | -27.4 ps (41 endpoints); -80.3 ps before the ECO, -21.0 ps after it in the flow's extraction | signoff slack and ECO and finish stages, eleventh pass |
 | Slew, capacitance | Liberty's and the SDC's limits | 1,225 pins over the slew limit and 1 over its capacitance limit at SS | signoff electrical, eleventh pass |
 | Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT | port registers pass (31.0 ps at SS); 33 of 15,266 clock pins over 60 ps, worst 125.3 ps | signoff clocks, eleventh pass |
