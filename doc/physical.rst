@@ -626,9 +626,10 @@ netlist, then extracts. The kit has one set of extraction rules, so the SS
 and FF parasitics are one extraction written twice. The technology LEF
 gives the cut layers no resistance, so the ECO's and the finish stage's
 extractions first set each via's resistance from the kit's RC script
-(flow/scripts/via_resistance.tcl); without it the eleventh pass's finish
-stage read setup 144.5 ps better than signoff, which sets the same
-resistances (routing run record, section Eleventh pass). It also writes the feed
+(flow/scripts/via_resistance.tcl). The ECO's start database had it
+already, from reading that script; the finish stage's did not, and on the
+eleventh pass it read setup 144.5 ps better than signoff, which sets the
+same resistances (routing run record, section Eleventh pass). It also writes the feed
 points of the chip grid, which signoff compares with the committed copy.
 
 The gds target streams final.def to final.gds with flow/scripts/gds.py, run

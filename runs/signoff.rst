@@ -653,9 +653,9 @@ u_pe.bank_word[0][2] through two nets of about 70 fF, place12378/Y
 (BUFx5) and place10276/Y (BUFx6f), whose wire adds about 0.4 ns each;
 both cross the IFFT row. The flow's finish stage read -218.9 ps on the
 same database, 144.5 ps better than signoff (46.9 ps on the tenth pass).
-The cause is the vias: the flow's extraction gave the cut layers no
-resistance, while signoff sets each via's resistance from the kit's RC
-script before it extracts, so net12378 reads 8,754 ohm in the flow's SPEF
+The cause is the vias: the finish stage's extraction gave the cut layers
+no resistance (the ECO's had it), while signoff sets each via's
+resistance from the kit's RC script before it extracts, so net12378 reads 8,754 ohm in the flow's SPEF
 against 11,542 ohm in signoff's, with the same 69.7 fF. With the vias'
 resistance set, the flow's own extraction of the same database reads
 -363.4 ps, -37,971.4 ps in all and -27.4 ps of hold, signoff's figures to

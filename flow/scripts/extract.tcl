@@ -7,6 +7,8 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_db $::env(EXTRACT_DB)
+# The start database already holds the vias' resistance, since the ECO writes it after reading
+# the kit's RC script; it is set here so that the extraction does not rest on that order.
 source flow/scripts/via_resistance.tcl
 set_via_resistance $rc_script
 define_process_corner -ext_model_index 0 X

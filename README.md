@@ -54,8 +54,9 @@ hold got worse (-27.4 ps on 41 endpoints against -8.1 ps on 3).
 The flow's finish stage read setup 144.5 ps better than signoff (-218.9
 ps), because its extraction gave the vias no resistance; with the kit's
 via resistances, as signoff sets them, the same database reads signoff's
--363.4 ps. Commit fa86fab sets them in the ECO's and the finish stage's
-extractions; it has not yet run in a pass.
+-363.4 ps. The ECO's own extraction already had them. Commit fa86fab sets
+them in the finish stage's extraction too; the finish stage has not yet
+run with it.
 
 What limits setup and slew now is wire across the IFFT row: nets whose
 pins lie about 90 um apart in the channels on either side of a macro run
