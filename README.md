@@ -60,9 +60,9 @@ run with it.
 
 What limits setup and slew now is wire across the IFFT row: nets whose
 pins lie about 90 um apart in the channels on either side of a macro run
-about 400 um, since the global route sends them over the macros on M6,
-where the supply via stacks and the read data leave few tracks, and the
-detailed route goes round (runs/route.rst).
+about 400 um. The likely cause, not yet proved, is that the global route
+sends them over the macros on M6, where the supply via stacks and the read
+data leave few tracks, and the detailed route goes round (runs/route.rst).
 
 The floorplan is frozen at a core of 302.13 x 201.42 um (die 306.45 x
 205.74 um, 63,049 um2). The spreading banks stand as two facing pairs at
