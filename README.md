@@ -55,8 +55,9 @@ The flow's finish stage read setup 144.5 ps better than signoff (-218.9
 ps), because its extraction gave the vias no resistance; with the kit's
 via resistances, as signoff sets them, the same database reads signoff's
 -363.4 ps. The ECO's own extraction already had them. Commit fa86fab sets
-them in the finish stage's extraction too; the finish stage has not yet
-run with it.
+them in the finish stage's extraction too; that stage, run by itself at
+a325544 on the eleventh pass's ECO database, now reads -363.4 ps (-37,971.4
+ps in all) and -27.4 ps of hold, as signoff does.
 
 What limits setup and slew now is wire across the IFFT row: nets whose
 pins lie about 90 um apart in the channels on either side of a macro run
