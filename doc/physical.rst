@@ -240,6 +240,18 @@ gcells beside the channel between IFFT banks 0 and 4, none of them over an
 abutment (Routing run record, section Fourth pass). The power grid run
 record gives the drop with the bridges.
 
+What the supply leaves of M6 over the row is the row's horizontal
+capacity. Of the 1,312 M6 tracks across the row's height, 597 cross IFFT
+banks 4 and 1 free of supply shapes on the tenth pass, and 580 to 707
+cross the other runs of banks: the stacks' pads, one row to each supply
+bar every 0.384 um, take two tracks in six, and the bridges about 200
+more. Against them, 955 nets of the global placement join channel 1 to
+channel 2, and 650 join channel 2 to channel 3; the rest go round the row
+in the global route, and those detours are the worst setup paths. The
+grid cannot give tracks back within the drop limit: without the bridges
+the drop reaches 5.91% on VDD, and with stacks on every other bar 3.40%
+(Routing run record, section Twelfth pass).
+
 Pins
 ~~~~
 

@@ -277,3 +277,23 @@ named run only; the records beside this table give the tool's own lines.
      - 22 router violations before the ECO, 82 after; 8 shorts and no open in signoff routing; LVS 8 shorts; drc 4 rules with markers (V1.S.3 126, M6.S.1 16)
      - 105,546 cells after the ECO without taps and fill, utilization 55.92% with macros and taps
      - route.rst, signoff.rst
+   * - global route probe, no M6 bridges
+     - the tenth pass's clock-tree database with the supply's M6 bridges taken out (runs/probes/grt_probe.tcl, 1 thread); the same probe with them reads the route stage's figures
+     - first global route, before any repair
+     - -280.3 (SS and FF, global-route parasitics), against -427.1 with the bridges
+     - -122,739, against -122,939
+     - not judged
+     - none (1,392,586 um, against 1,419,919 um)
+     - not routed; the grid then misses the drop limit (VDD 5.91%, VSS 4.48% in signoff ir on the eleventh pass's final database)
+     - the tenth pass's
+     - route.rst
+   * - sparse IFFT channels trial
+     - 582a65b with a partial placement blockage of 30% over each IFFT channel for the global placement, 4 threads, from the floorplan (not committed)
+     - clock tree, then the global route probe
+     - -58.5 at the clock tree (placement parasitics); not timed at global route
+     - -1,538 at the clock tree
+     - -9.7 ps at the clock tree
+     - 2 tracks on M6 over spreading bank 3 after 30 extra iterations (GRT-0116), 1,543,916 um; capped estimate at placement 9,355 tracks
+     - not routed
+     - 15,055 with taps at placement
+     - route.rst

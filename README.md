@@ -61,9 +61,16 @@ ps in all) and -27.4 ps of hold, as signoff does.
 
 What limits setup and slew now is wire across the IFFT row: nets whose
 pins lie about 90 um apart in the channels on either side of a macro run
-about 400 um. The likely cause, not yet proved, is that the global route
-sends them over the macros on M6, where the supply via stacks and the read
-data leave few tracks, and the detailed route goes round (runs/route.rst).
+about 400 um. The global route itself sends them round the row. Over the
+macros M6 is the only horizontal layer, and the supply's stacks and
+bridges leave 597 of its 1,312 tracks free over IFFT banks 4 and 1, where
+955 nets of the placement must cross (runs/route.rst, section Twelfth
+pass). The grid cannot give tracks back: without its M6 bridges a global
+route probe gains 147 ps, but the drop reaches 5.91% on VDD, and with half
+the stacks 3.40%. A placement trial that kept the channels sparse moved
+the crossings west, with 2 tracks of overflow and 8.7% more wire, and is
+not taken. What is left is the demand side: the structure of the read
+multiplexers and of the engine's gather, or rows under the IFFT row.
 
 The floorplan is frozen at a core of 302.13 x 201.42 um (die 306.45 x
 205.74 um, 63,049 um2). The spreading banks stand as two facing pairs at
