@@ -1,12 +1,179 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 582a65b, the flow of the eleventh pass with the
+vias' resistance in the finish stage's extraction. It is not signed off:
+the whole sign-off ends in SIGNOFF OPEN, every miss stands in
+signoff/pending with its figure and cause, and the release bars fail
+every open item.
+
+The run
+~~~~~~~
+
+One `make signoff THREADS=8` in a clean clone of 582a65b made at 03:44,
+with an empty environment apart from PATH, HOME and the tool locations
+(FLOW_HOME, PDK_ROOT, PYTHON_EXE), and with build/ a folder of the clone.
+The flow ran on its pinned 14 threads. Unlike release 1.0's, the clone
+was not moved while it ran: every stage ran on 582a65b itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended at
+     - Minutes
+   * - technology set-up and synthesis
+     - 03:46:30
+     - 2
+   * - floorplan and scan
+     - 03:48:49
+     - 2
+   * - global placement
+     - 04:11:44
+     - 23
+   * - detailed placement
+     - 04:13:44
+     - 2
+   * - clock tree
+     - 04:25:53
+     - 12
+   * - global route
+     - 04:45:08
+     - 19
+   * - detailed route
+     - 05:20:13
+     - 35
+   * - ECO
+     - 06:30:34
+     - 70
+   * - finish and GDS
+     - 06:33:58
+     - 3
+   * - signoff run (8 jobs)
+     - 07:19:10
+     - 45
+
+Probes and placement trials on 1 to 4 threads ran beside it (routing run
+record, section Twelfth pass). The whole run took 3 hours 35 minutes.
+
+It repeats the eleventh pass figure for figure. The route stage's reports
+are those of the tenth pass (-427.1 ps at global route, 22 router
+violations), the ECO's report is line for line the eleventh pass's
+(-453.1 ps before, 2,718 cells resized, a global route with no overflow),
+and the finish stage reads -363.4 ps (-37,971.4 ps in all) and -27.4 ps of
+hold, as the finish of a325544 did on the eleventh pass's ECO database.
+
+Verdict
+~~~~~~~
+
+::
+
+   SIGNOFF OPEN ultx (not signed off): 24 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
+
+Every failure is on the pending list, and record passes (16 of 16): the
+figures are those that runs/signoff.csv holds from the eleventh pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure on the release run
+   * - routing
+     - 8 signal shorts (7 on M6 over the IFFT row); the rules item stops
+       with DRT-0233 (a tool row)
+   * - drc
+     - V1.S.3 126, M6.S.1 16, M6.AUX.3 6, V5.S.1-2-3 1
+   * - lvs
+     - 8 shorts between signal nets, none on a supply
+   * - slack
+     - setup -363.4 ps at SS (511 endpoints, -37.97 ns), -222.5 ps at TT,
+       -167.5 ps at FF; hold -27.4 ps at FF (41 endpoints), -18.4 ps at
+       TT, -1.7 ps at SS
+   * - clocks
+     - 33 of 15,266 clock pins over 60 ps of slew at TT, worst 125.3 ps
+   * - electrical
+     - 1,225 pins over the slew limit (worst 1.142 ns) and 1 over its
+       capacitance limit at SS
+
+The figures line:
+
+::
+
+   figures: bench_symbol_cycles=32142 synth_cells=1.0161e+05 die_area_um2=63049 core_area_um2=60855 cell_area_um2=15530 wire_length_um=1.1878e+06 power_mw=134.87 period_ns=0.904 setup_slack_ns=-0.36342 hold_slack_ns=-0.027382 timed_endpoints=64882 exceptions=20 excepted_endpoints=11494 max_delays_ns=5.904
+
+Own checks
+~~~~~~~~~~
+
+`make signoff` stops after the whole sign-off when an own check fails,
+and tools/check_clock.py failed, so the own checks after it were started
+by hand on the same build folder. The machine was shut down while they
+and the release bars ran, and the build folder was lost with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result on the release run
+   * - tools/check_stack.py
+     - pass: nothing on M8, M9, V7 or V8
+   * - tools/check_straps.py
+     - pass: M6 17.52%, M7 28.12%
+   * - tools/check_vt.py
+     - pass: 1.90%
+   * - tools/check_outline.py
+     - pass
+   * - tools/check_clock.py
+     - fail: core_clk skew 262.5 ps at SS and 163.3 ps at FF against
+       45.2 ps, counting the clock gates' inputs; insertion 542.8 ps at
+       SS against 420 ps (FF 335.0 ps passes). The eleventh pass read
+       257.8, 159.3 and 522.1 ps on an extraction without the vias'
+       resistance.
+   * - tools/check_macro_clocks.py, tools/scan_sim.py,
+       tools/xprop_sim.py, make check-floorplan
+     - not finished: started by hand after check_clock.py failed, and cut
+       off when the machine was shut down. The tenth pass's figures stand
+       in the README, named as the tenth pass's.
+
+Hand-off
+~~~~~~~~
+
+`make handoff` on the release run's database ended with status 0, and
+tools/check_views.py passed 17 of 17 items (07:26:41). The views are
+written one corner a session and from a copy of the SDC without the port
+driver.
+
+Release bars
+~~~~~~~~~~~~
+
+`signoff run --release` did not complete on release 1.1. The first try,
+with 8 jobs beside another sign-off run of 7, was killed when the machine
+ran out of memory at 06:38; the second, alone on 8 jobs from 07:18, was
+cut off when the machine was shut down. Its result is not known. Under
+the release bars the pending list does not apply, so each of the six open
+checks above is expected to fail there, but that is not a measured
+result.
+
+Against the README
+~~~~~~~~~~~~~~~~~~
+
+The README's target table takes its figures from this run where a row
+names release 1.1; they are the eleventh pass's, which this run repeats.
+The scan shift row and the clock insertion's model figures still name the
+tenth pass, since the release run's scan simulation and views' latency
+report were lost with the machine.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit fe1ebb8, made from the tenth pass. It is not signed
 off: the whole sign-off ends in SIGNOFF FAIL, and every miss stands in
 signoff/pending with its figure and cause.
 
 The run
--------
+~~~~~~~
 
 One `make signoff THREADS=8` in a clean clone, with an empty environment
 apart from PATH, HOME and the tool locations (FLOW_HOME, PDK_ROOT,
@@ -70,7 +237,7 @@ global placement and the detailed route took longer than on the ninth
 pass (29 and 51 minutes). The whole run took 4 hours 41 minutes.
 
 Verdict
--------
+~~~~~~~
 
 ::
 
@@ -90,7 +257,7 @@ removed, and the record is renewed by
 whose figures runs/signoff.csv now holds.
 
 The release bars
-----------------
+~~~~~~~~~~~~~~~~
 
 `signoff run --release` ran on the same build in a second clone of the
 same commit, on 7 jobs beside the whole run (44 minutes):
@@ -130,7 +297,7 @@ compare figures with the record; write it in a run of your own), so the
 record was renewed in the separate run above.
 
 Against the README
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The README's target table takes its figures from this run, row by row, and
 names it. Figures that other runs made (the CI run's throughput, coverage

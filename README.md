@@ -10,7 +10,7 @@ multipliers serves both transforms. The block runs at 1105.92 MHz (904 ps) and
 is implemented flat on the seven-metal ASAP7 stack (M1 to M7) with 14 SRAM
 macros.
 
-![routed and ECO'd design of the eleventh pass (ECO of commit bfa00bd)](runs/eleventh_final.png)
+![routed and ECO'd design of the eleventh pass (ECO of commit bfa00bd), which release 1.1 repeats](runs/eleventh_final.png)
 
 The specification is in doc/ (start with doc/specification.rst; the ports and
 registers are in doc/interface.rst). Every figure below names the run that
@@ -18,24 +18,22 @@ made it, and the records are in runs/.
 
 ## Status
 
-Not signed off. Release 1.0 is commit fe1ebb8, released with its misses
-listed (runs/release.rst); its figures are those of the tenth pass.
+Not signed off. Release 1.1 is commit 582a65b, released with its misses
+listed: one `make signoff` from its own clean clone, on the flow's pinned
+14 threads and 8 sign-off jobs, ends in SIGNOFF OPEN (runs/release.rst).
+Release 1.0 (fe1ebb8, the tenth pass) stands before it.
 
-The figures below come from the eleventh pass unless a row names another
-run: the ECO of commit bfa00bd, run on the tenth pass's routed database in
-a clone of bfa00bd with the tenth pass's build copied in, so that `make
-signoff` redid the ECO, finish and GDS stages on 14 threads and then ran
-the whole sign-off on 8 jobs. bfa00bd changes no input of the stages
-before the ECO, so those are the tenth pass's (runs/route.rst, section
-Eleventh pass). No run of bfa00bd from its own clean clone has been made,
-and it is not a release.
+The figures below come from release 1.1's run unless a row names another
+run. That run repeats the eleventh pass figure for figure: the eleventh
+pass was the ECO of commit bfa00bd on the tenth pass's routed database,
+and 582a65b changes no input of the stages before the ECO, no input of
+the ECO since bfa00bd, and in the finish stage only the vias' resistance
+(runs/route.rst, section Eleventh pass).
 
-The whole sign-off of the eleventh pass ends in SIGNOFF FAIL: 23 checks
-pass, and routing, drc, lvs, slack, clocks and electrical are open, each
-with a row in signoff/pending. The one other failure, record, is figures
-that moved (setup, hold, wire length); runs/signoff.csv is renewed from the
-same build by `signoff run --only slack,routing --record`. Grid, ir, rtl,
-gatesim, equiv, crossings, mutants, power and goals pass.
+The whole sign-off of release 1.1 ends in SIGNOFF OPEN: 24 checks pass,
+and routing, drc, lvs, slack, clocks and electrical are open, each with a
+row in signoff/pending. Grid, ir, rtl, gatesim, equiv, crossings, mutants,
+power, goals and record pass.
 
 The eleventh pass mends two causes in the ECO stage. Its repeaters were
 timed without wire, so repair_design had made 149 of them HB1xp67 delay
@@ -83,31 +81,31 @@ port registers. The scan chains follow one clock branch at a time.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput (busy cycles per symbol period) | at most 39,456 | 32,142 (bench FIGURE symbol_cycles) | signoff bench, eleventh pass |
+| Throughput (busy cycles per symbol period) | at most 39,456 | 32,142 (bench FIGURE symbol_cycles) | signoff bench, release 1.1 |
 | Strobe to first sample | at most 8 cycles | 3 cycles on every symbol | bench, every run |
-| Testbench | every run BENCH PASS | 15 of 15 items on RTL, 22 of 22 on the final netlist | signoff bench and gatesim, eleventh pass |
-| Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | signoff coverage, eleventh pass |
-| Mutants | 85%, 70% in control | 90% (27 of 30), 75% in control (15 of 20) | signoff mutants, eleventh pass |
-| Constraints | clean | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | signoff, eleventh pass |
-| Outline | 1.5:1, 52%, die 62,900 to 63,100 um2 | 302.13 x 201.42 um core, 1.500, 52.02%; die 63,049 um2 | tools/check_outline.py and signoff goals, eleventh pass |
-| Equivalence, structure, crossings | proved; clean; every crossing listed | 6 of 6, 6 of 6, 7 of 7 | signoff, eleventh pass |
-| RTL against netlist | every register proved | 7 of 7 on the final netlist | signoff rtl, eleventh pass |
-| Cells | planned 100,000, synthesis at most 1.5 times | size 2 of 2; 101,607 synthesized, 105,546 after the ECO without taps and fill | signoff and finish stage, eleventh pass |
-| Strap share | M6 at most 20%, M7 at most 30% | 17.52%, 28.12% | tools/check_straps.py, eleventh pass |
-| Stack | nothing on M8, M9, V7, V8 | 0 shapes on each | tools/check_stack.py, eleventh pass |
-| Global route | no overflow | 0 tracks in the route stage (19 extra iterations, tenth pass) and in the ECO's global route of the whole design (eleventh pass) | runs/route.rst |
-| Setup at SS, 904 ps | met | -363.4 ps in func mode (511 endpoints, -38.0 ns); -453.1 ps routed before the ECO, -218.9 ps after it in the flow's extraction without via resistance | signoff slack and ECO and finish stages, eleventh pass |
-| Hold at FF | met | -27.4 ps (41 endpoints); -80.3 ps before the ECO, -21.0 ps after it in the flow's extraction | signoff slack and ECO and finish stages, eleventh pass |
-| Slew, capacitance | Liberty's and the SDC's limits | 1,225 pins over the slew limit and 1 over its capacitance limit at SS | signoff electrical, eleventh pass |
-| Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT | port registers pass (31.0 ps at SS); 33 of 15,266 clock pins over 60 ps, worst 125.3 ps | signoff clocks, eleventh pass |
-| Clock insertion | 420 ps at SS, derived in doc/physical.rst | 294.0 to 450.6 ps at SS, 179.4 to 304.7 ps at FF (timing models, tenth pass); 522.1 ps to the latest register at SS, with a skew figure of 257.8 ps that counts the clock gates' inputs (eleventh pass) | make handoff and tools/check_clock.py |
-| Routing | clean | 22 router violations before the ECO, 82 after it; no open net, 8 shorts | runs/route.rst and signoff routing, eleventh pass |
-| Power grid | every supply pin tied | 7 of 7 | signoff grid, eleventh pass |
-| DRC, LVS | clean | DRC 3 of 7: V1.S.3 126, M6.S.1 16, M6.AUX.3 6, V5.S.1-2-3 1; LVS 6 of 7: 8 shorts between signal nets, no open | signoff, eleventh pass |
-| IR drop | 3% at TT | VDD 2.67% (18.7 mV), VSS 2.77% (19.4 mV) | signoff ir, eleventh pass |
-| Hand-off views | every view, agreeing | 17 of 17 items of tools/check_views.py | make handoff, tenth pass |
+| Testbench | every run BENCH PASS | 15 of 15 items on RTL, 22 of 22 on the final netlist | signoff bench and gatesim, release 1.1 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | signoff coverage, release 1.1 |
+| Mutants | 85%, 70% in control | 90% (27 of 30), 75% in control (15 of 20) | signoff mutants, release 1.1 |
+| Constraints | clean | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | signoff, release 1.1 |
+| Outline | 1.5:1, 52%, die 62,900 to 63,100 um2 | 302.13 x 201.42 um core, 1.500, 52.02%; die 63,049 um2 | tools/check_outline.py and signoff goals, release 1.1 |
+| Equivalence, structure, crossings | proved; clean; every crossing listed | 6 of 6, 6 of 6, 7 of 7 | signoff, release 1.1 |
+| RTL against netlist | every register proved | 7 of 7 on the final netlist | signoff rtl, release 1.1 |
+| Cells | planned 100,000, synthesis at most 1.5 times | size 2 of 2; 101,607 synthesized, 105,546 after the ECO without taps and fill | signoff and finish stage, release 1.1 |
+| Strap share | M6 at most 20%, M7 at most 30% | 17.52%, 28.12% | tools/check_straps.py, release 1.1 |
+| Stack | nothing on M8, M9, V7, V8 | 0 shapes on each | tools/check_stack.py, release 1.1 |
+| Global route | no overflow | 0 tracks in the route stage (19 extra iterations, tenth pass) and in the ECO's global route of the whole design (release 1.1) | runs/route.rst |
+| Setup at SS, 904 ps | met | -363.4 ps in func mode (511 endpoints, -38.0 ns); -453.1 ps routed before the ECO, -363.4 ps after it in the finish stage's extraction | signoff slack and ECO and finish stages, release 1.1 |
+| Hold at FF | met | -27.4 ps (41 endpoints); -80.3 ps before the ECO, -27.4 ps after it in the finish stage's extraction | signoff slack and ECO and finish stages, release 1.1 |
+| Slew, capacitance | Liberty's and the SDC's limits | 1,225 pins over the slew limit and 1 over its capacitance limit at SS | signoff electrical, release 1.1 |
+| Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT | port registers pass (31.0 ps at SS); 33 of 15,266 clock pins over 60 ps, worst 125.3 ps | signoff clocks, release 1.1 |
+| Clock insertion | 420 ps at SS, derived in doc/physical.rst | 294.0 to 450.6 ps at SS, 179.4 to 304.7 ps at FF (timing models, tenth pass); 542.8 ps to the latest register at SS, with a skew figure of 262.5 ps that counts the clock gates' inputs (release 1.1) | make handoff and tools/check_clock.py |
+| Routing | clean | 22 router violations before the ECO, 82 after it; no open net, 8 shorts | runs/route.rst and signoff routing, release 1.1 |
+| Power grid | every supply pin tied | 7 of 7 | signoff grid, release 1.1 |
+| DRC, LVS | clean | DRC 3 of 7: V1.S.3 126, M6.S.1 16, M6.AUX.3 6, V5.S.1-2-3 1; LVS 6 of 7: 8 shorts between signal nets, no open | signoff, release 1.1 |
+| IR drop | 3% at TT | VDD 2.67% (18.7 mV), VSS 2.77% (19.4 mV) | signoff ir, release 1.1 |
+| Hand-off views | every view, agreeing | 17 of 17 items of tools/check_views.py | make handoff, release 1.1 |
 | Scan shift | every chain | 9 of 9 chains shift through (1,896, 1,897 and 83 flops) | tools/scan_sim.py, tenth pass |
-| Power | no limit; an estimate on the typical-only SRAM views | 134.9 mW at TT on the workload run | signoff power, eleventh pass |
+| Power | no limit; an estimate on the typical-only SRAM views | 134.9 mW at TT on the workload run | signoff power, release 1.1 |
 
 Closed: the specification, the bit-exact reference model, the full RTL (all
 14 macros), the self-checking testbench with coverage and mutants, the
@@ -122,16 +120,19 @@ Open:
   M6 and 81 over the IFFT row at the supply via stacks near x = 169 to
   172 um; 8 of them are the shorts of signoff routing and lvs, and the M6
   markers of drc lie there too (runs/route.rst).
-- Timing. Setup misses by 363.4 ps at SS. The worst paths now run through
-  nets detoured across the IFFT row (about 400 um of wire for 90 um
-  between pins), and the spreading banks' read data into the engine's
-  capture registers are the next class. A region adjustment of M6 over the
-  row in the global routes, so that the global route plans what the
-  detailed route can build, and registering the read data beside the
-  macros (review finding 10) are the next steps. Hold misses by 27.4 ps on
-  41 endpoints at FF, worse than the tenth pass's 8.1 ps on 3; the whole
-  reroute, which moves the clock and data wires that the hold repair
-  judged, is the likely cause, not yet traced.
+- Timing. Setup misses by 363.4 ps at SS. The worst paths run through
+  nets that the global route itself sends round the IFFT row: the supply
+  leaves 597 of 1,312 M6 tracks free over IFFT banks 4 and 1, 955 nets of
+  the placement must cross there, most of them SRAM read data, and the
+  engine's capture registers and the output stage's sample registers all
+  stand in the channels instead of at their mouths (runs/route.rst,
+  section Twelfth pass). The grid has no M6 to give back within the drop
+  limit, and neither sparse channels nor per-channel joins kept in the
+  netlist cut the crossings; anchoring the capture registers at the mouths
+  is the trial in hand, and registering the read data beside the macros
+  (review finding 10) comes after it. Hold misses by 27.4 ps on 41
+  endpoints at FF; the ECO's whole reroute moves the clock wires by 0.5%
+  only, so what moves hold is not yet traced.
 - Slew on the same detoured nets (1,225 pins at SS), and clock slew at TT
   on 33 pins.
 - tools/check_clock.py: skew and insertion, counting the clock gates'
@@ -140,9 +141,6 @@ Open:
   (DRT-0233, V9 without vias), again on the eleventh pass. The flow routes
   on a run-time copy without V9 and Pad, and its own marker report stands
   in. It is a tool row in signoff/pending.
-- Release 1.0 came from a clone fast-forwarded before its ECO stage; a run
-  of fe1ebb8 from its own clean clone is still to be made, and the
-  eleventh pass's ECO has not yet run in a clean clone either.
 
 ## Test command
 
