@@ -297,3 +297,33 @@ named run only; the records beside this table give the tool's own lines.
      - not routed
      - 15,055 with taps at placement
      - route.rst
+   * - per-channel joins kept trial
+     - 582a65b with (* keep *) on channel_sample and source_word, 4 threads, from synthesis (not committed)
+     - clock tree, then the global route probe
+     - -428.9 (SS and FF, global-route parasitics, before repair)
+     - -90,270
+     - not judged
+     - none after 18 extra iterations, 1,395,533 um; 382 of 2,055 crossing nets detoured
+     - not routed
+     - 102,161 cells after synthesis (+554)
+     - route.rst
+   * - anchored capture registers trial
+     - a416011 with 672 capture and sample registers held above the IFFT row during global placement, 7 threads (not committed)
+     - clock tree, then the global route probe
+     - -343.0 (SS and FF, global-route parasitics, before repair)
+     - -52,760
+     - 3.6 ps at the clock tree
+     - none, 1,432,641 um; 285 of 1,811 crossing nets detoured
+     - not routed
+     - 101,639 cells before the clock tree's repair
+     - route.rst
+   * - band under the IFFT row trial
+     - a416011 with the IFFT row raised 8.64 um over a band without rows, 7 threads (not committed)
+     - clock tree, then the global route probe
+     - -399.8 (SS and FF, global-route parasitics, before repair)
+     - -43,108
+     - 7.0 ps at the clock tree
+     - none, 1,352,794 um; 221 of 2,033 crossing nets detoured
+     - not routed
+     - 101,783 cells before the clock tree's repair
+     - route.rst, band_trial_cts.png

@@ -128,9 +128,12 @@ Open:
   stand in the channels instead of at their mouths (runs/route.rst,
   section Twelfth pass). The grid has no M6 to give back within the drop
   limit, and neither sparse channels nor per-channel joins kept in the
-  netlist cut the crossings; anchoring the capture registers at the mouths
-  is the trial in hand, and registering the read data beside the macros
-  (review finding 10) comes after it. Hold misses by 27.4 ps on 41
+  netlist cut the crossings. At the first global route, before repair
+  (runs/route.rst, section Twelfth pass), holding the capture registers
+  above the row gains 84 ps (-343.0 ps) and a band without rows under the
+  row 27 ps (-399.8 ps, 65% less total negative slack); neither is
+  routed yet, and registering the read data beside the macros (review
+  finding 10) comes after them. Hold misses by 27.4 ps on 41
   endpoints at FF; the ECO's whole reroute moves the clock wires by 0.5%
   only, so what moves hold is not yet traced.
 - Slew on the same detoured nets (1,225 pins at SS), and clock slew at TT
