@@ -346,3 +346,23 @@ measured core in the same way as the plan.
      - tools/check_floorplan.py (macro orientation). Open: the ninth pass,
        on this floorplan, reads -427.1 ps at global route and -453.1 ps
        routed before the ECO
+   * - 23
+     - With the IFFT row on the south edge, M6 was the only horizontal
+       layer for the nets joining one IFFT channel to the next. The supply
+       leaves 597 of 1,312 M6 tracks free over IFFT banks 4 and 1, where
+       955 nets of the placement cross, so the global route sent the rest
+       round the row, and those detours were the worst setup paths of the
+       tenth and eleventh passes. The engine's capture registers sat in
+       the channels, which pulled the joins down there.
+     - serious
+     - The IFFT row stands 8.64 um above the south edge on a band without
+       rows, open on every layer to the crossing nets, and the engine's
+       672 capture registers are held in blocks above the row through
+       global placement (physical chapter, sections Band under the IFFT
+       row and Capture registers).
+     - tools/check_floorplan.py (IFFT row and band under the IFFT row),
+       seen to fail on a floorplan with a row added in the band and on
+       settings that ask for a band of 17.28 um. The thirteenth pass
+       reads -224.6 ps at global route before repair against -427.1 ps
+       with zero overflow (Routing run record, section Thirteenth pass).
+       Open: the routed and signed-off figures

@@ -99,11 +99,11 @@ missing or left over. Each macro is moved by less than one M4 pitch
      - Orientation
      - Pins toward
    * - ifft_bank 0 to 3 (ping)
-     - south edge, west macro of pair j
+     - 8.64 um above the south edge, west macro of pair j
      - MY
      - east, address at the top
    * - ifft_bank 4 to 7 (pong)
-     - south edge, east macro of pair j
+     - 8.64 um above the south edge, east macro of pair j
      - R0
      - west, address at the top
    * - spread_bank 0 and 1
@@ -122,7 +122,9 @@ missing or left over. Each macro is moved by less than one M4 pitch
 The IFFT row holds four pairs, bank j of ping facing bank j of pong across a
 16 um channel. A pair is 2 * 16.72 + 16 = 49.44 um wide, and the row of
 4 * 49.44 = 197.76 um ends at the east edge of the core, so its west end is
-at x = 106.53 um. It is 84 um tall. Each pair is the same distance from the
+at x = 106.53 um. It is 84 um tall and stands on a band of 8.64 um
+(32 rows) without cells, from y = 10.80 to 94.80 um (section Band under the
+IFFT row). Each pair is the same distance from the
 engine whichever set the engine is computing. The macros stand in MY and
 R0, so their address, enable, clock and write data pins lie at the
 channel's mouth and their read data pins fill the lowest 37 um of the pin
@@ -200,7 +202,7 @@ Other arrangements of the spreading banks do not serve:
 
 The twiddle pair stands at the north edge with a 16 um channel between its
 macros, centred over the IFFT row (x = 180.69 to 230.13 um), address pins
-down. The band between the IFFT row and the twiddle pair, 75.38 um high,
+down. The band between the IFFT row and the twiddle pair, 66.74 um high,
 holds the engine, with the mouths of the IFFT channels below it and the
 twiddle channel above.
 
@@ -252,6 +254,41 @@ grid cannot give tracks back within the drop limit: without the bridges
 the drop reaches 5.91% on VDD, and with stacks on every other bar 3.40%
 (Routing run record, section Twelfth pass).
 
+Band under the IFFT row
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The IFFT row stands 8.64 um (ifft_band in the settings) above the south
+edge, and the 32 rows under it end one keep-out (1 um) short of the row's
+west end, at x = 105.53 um. No cell stands in the band, so its tracks on
+every layer, M2 to M7, are open to the nets that join one IFFT channel to
+the next, where over the macros M6 is the only horizontal layer. The band
+takes 1,717 um2 of rows, 2.8% of the core. In the trial of the twelfth pass
+(band alone, judged at the first global route before repair) setup read
+-399.8 ps against -427.1 ps, the total negative slack fell from -122,939 to
+-43,108 ps, the wire from 1,419,919 to 1,352,794 um, the placement's
+congestion estimate from 2,816 to 336 overflow tracks and the SRAM hold
+buffers from 70 to 21 (Routing run record, section Twelfth pass). The
+floorplan script fails if it cuts another number of rows than the band
+holds, and the floorplan check fails on any row or placed cell in the band.
+
+Capture registers
+~~~~~~~~~~~~~~~~~
+
+The engine's capture registers for the read words (u_pe.bank_word, 128
+for each of banks 0 to 3), the extra word (u_pe.extra_word, 128) and the
+output samples (u_out.sample_i and sample_q, 32) are set before global
+placement in blocks 2 um above the IFFT row: 12 columns 2 um apart, rows
+1.08 um apart, bank b's words centred on IFFT channel b, the extra word and
+the samples centred between pairs 1 and 2, where the engine's gather
+starts. Global placement holds them (FIRM) and releases them after, so that
+legalization and repair may move them. Left free, the placer pulled them
+toward the read data pins low in the channels, and each word that then
+left for the engine crossed the row on M6. In the trial of the twelfth pass
+(registers held, without the band) setup at the first global route read
+-343.0 ps against -427.1 ps and the total negative slack -52,760 ps
+against -122,939 ps (Routing run record, section Twelfth pass). The
+band and the blocks act on different nets and are taken together.
+
 Pins
 ~~~~
 
@@ -273,7 +310,9 @@ without a place.
    * - dfe_valid, dfe_first, dfe_i, dfe_q, dfe_ready
      - east
      - M4
-     - the middle of the band above the IFFT row (y = 144.87 um)
+     - half-way between the north edge and one macro height above the
+       south edge (y = 144.87 um), 4.32 um below the middle of the band
+       above the IFFT row
    * - reg_clk, reg_rst_n, csr_*
      - north
      - M5
@@ -515,7 +554,8 @@ Kogge-Stone map and the multipliers Booth encoding, and ABC maps for a
 delay of 700 ps. The macros are black boxes from their Liberty views.
 
 Global placement is timing- and routability-driven at a target density of
-0.62. Synthesis drives every constant from one tie cell of each kind, so the
+0.62, with the capture registers held above the IFFT row (section Capture
+registers). Synthesis drives every constant from one tie cell of each kind, so the
 stage then gives each constant load a tie cell of its own beside it.
 
 The place stage repairs slew and capacitance in LVT, repairs setup at the

@@ -488,7 +488,9 @@ R0 and MY. Every wide macro is turned so that its read data pins face the
 engine's joins where the write data allow: the south spreading pair stands
 in R180 and MX, the north spreading pair and the IFFT row in MY and R0.
 
-* The eight IFFT macros stand along the south edge in four pairs. Bank j of
+* The eight IFFT macros stand in a row 8.64 um above the south edge, in
+  four pairs, over a band without cells that is open on every layer to the
+  nets crossing the row. Bank j of
   ping faces bank j of pong across a 16 um channel, and the pairs stand back
   to back. A pair is 2 * 16.72 + 16 = 49.44 um wide and the row
   4 * 49.44 = 197.76 um. It is 84 um tall and ends at the east edge of the
@@ -505,7 +507,7 @@ in R180 and MX, the north spreading pair and the IFFT row in MY and R0.
   spreading bus crosses a macro on its way to the engine.
 * The twiddle pair stands at the centre of the north edge, address pins
   down, facing the engine across a channel of at least 14 um. Between it and
-  the south row the engine has a band of 201.42 - 84 - 42 = 75.4 um.
+  the south row the engine has a band of 201.42 - 8.64 - 84 - 42 = 66.7 um.
 * The engine sits in the centre, the RE mapper beside the spreading block
   between it and the engine, the output stage against the east edge and the
   registers and bridge under the register pins on the north edge, between

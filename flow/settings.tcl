@@ -24,6 +24,8 @@ set core_margin 2.16
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set ifft_channel 16.0
+# a band without rows under the IFFT row, open on every layer to the nets that cross the row
+set ifft_band 8.64
 set spread_channel 16.0
 set spread_strip_min 30.0
 set spread_clearance 20.0
@@ -70,6 +72,14 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* ICG
 set setup_slack_margin_ps 10
 set slvt_share_limit 0.25
 set congestion_iterations 5
+# the engine's capture registers stand in blocks above the IFFT row before global placement:
+# bank b's read words centred on IFFT channel b, the extra word and the output samples centred
+# between pairs 1 and 2, all a gap above the row, in columns of a fixed pitch and rows of four
+# placement rows
+set capture_gap 2.0
+set capture_columns 12
+set capture_pitch 2.0
+set capture_row_step 1.08
 
 # clock tree
 set clock_rc_layer M5

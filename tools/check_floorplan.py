@@ -177,17 +177,19 @@ def check_macros(report, block, settings):
     spread = {bank: box_of(block, inst) for bank, inst in groups["spread_bank"].items()}
     twiddle = {bank: box_of(block, inst) for bank, inst in groups["twiddle"].items()}
     channel = float(settings["ifft_channel"])
+    band = float(settings["ifft_band"])
+    base = ly + band
     problems = []
     for bank in range(4):
-        if not (0 <= ifft[bank][1] - ly < TRACK_SLACK and 0 <= ifft[bank + 4][1] - ly < TRACK_SLACK):
-            problems.append("IFFT pair %d is off the south edge" % bank)
+        if not (0 <= ifft[bank][1] - base < TRACK_SLACK and 0 <= ifft[bank + 4][1] - base < TRACK_SLACK):
+            problems.append("IFFT pair %d stands %.3f um above the south edge, not %.2f" % (bank, ifft[bank][1] - ly, band))
         if abs(ifft[bank + 4][0] - ifft[bank][2] - channel) > EPSILON:
             problems.append("IFFT pair %d channel is %.3f um" % (bank, ifft[bank + 4][0] - ifft[bank][2]))
         if bank < 3 and abs(ifft[bank + 1][0] - ifft[bank + 4][2]) > EPSILON:
             problems.append("IFFT pairs %d and %d do not stand back to back" % (bank, bank + 1))
     if abs(ifft[7][2] - ux) > EPSILON:
         problems.append("the IFFT row ends %.3f um from the east edge" % (ux - ifft[7][2]))
-    report.check("IFFT row", not problems, "; ".join(problems) or "four pairs with %.1f um channels, south edge, ending at the east edge" % channel)
+    report.check("IFFT row", not problems, "; ".join(problems) or "four pairs with %.1f um channels, %.2f um above the south edge, ending at the east edge" % (channel, band))
 
     problems = []
     spread_channel = float(settings["spread_channel"])
@@ -253,6 +255,31 @@ def check_keepouts(report, block, settings):
                  "%d rows and %s within %.2f um of a macro%s" % (
                      len(intruders), "%d cells" % len(cells) if legal else "no cells checked (not legalized yet)", keepout,
                      ", for example %s" % cells[:3] if cells else ""))
+
+
+def check_band(report, block, settings):
+    """No row and no cell stands in the band under the IFFT row, west to one keep-out short of it."""
+    lx, ly, ux, uy = core_box(block)
+    groups, _ = macro_groups(block)
+    if len(groups["ifft_bank"]) != len(PLAN["ifft_bank"]):
+        report.check("band under IFFT row", False, "the IFFT row is incomplete")
+        return
+    boxes = [box_of(block, inst) for inst in groups["ifft_bank"].values()]
+    band = [min(box[0] for box in boxes) - float(settings["macro_keepout"]), ly, ux, min(box[1] for box in boxes)]
+    if band[3] - band[1] < float(settings["ifft_band"]) - EPSILON:
+        report.check("band under IFFT row", False, "the band is %.3f um high, not %s" % (band[3] - band[1], settings["ifft_band"]))
+        return
+
+    def inside(rect):
+        return rect[0] < band[2] - EPSILON and band[0] + EPSILON < rect[2] and rect[1] < band[3] - EPSILON and band[1] + EPSILON < rect[3]
+
+    rows = [row.getName() for row in block.getRows()
+            if inside([microns(block, value) for value in (row.getBBox().xMin(), row.getBBox().yMin(), row.getBBox().xMax(), row.getBBox().yMax())])]
+    cells = [plain(inst.getName()) for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.isPlaced() and inside(box_of(block, inst))]
+    report.check("band under IFFT row", not rows and not cells,
+                 "%d rows and %d cells in x %.2f to %.2f, y %.2f to %.2f um%s" % (
+                     len(rows), len(cells), band[0], band[2], band[1], band[3], ", for example %s" % (rows + cells)[:3] if rows or cells else ""))
 
 
 def check_pins(report, block, settings):
@@ -476,6 +503,7 @@ def main():
     _, placed = load(args.placed, platform)
     check_macros(report, placed, settings)
     check_keepouts(report, placed, settings)
+    check_band(report, placed, settings)
     check_pins(report, placed, settings)
     check_scan(report, placed, settings, no_scan)
     check_layers(report, placed, settings)

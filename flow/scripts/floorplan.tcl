@@ -99,8 +99,9 @@ foreach bank {0 1 2 3} {
   set x [expr {$row_x + $bank * $pair_width}]
   set west [dict get $ifft $bank]
   set east [dict get $ifft [expr {$bank + 4}]]
-  place_macro -macro_name [$west getName] -location [list $x [on_track $west MY $core_ly up]] -orientation MY -exact
-  place_macro -macro_name [$east getName] -location [list [expr {$x + $wide_width + $ifft_channel}] [on_track $east R0 $core_ly up]] -orientation R0 -exact
+  set y [expr {$core_ly + $ifft_band}]
+  place_macro -macro_name [$west getName] -location [list $x [on_track $west MY $y up]] -orientation MY -exact
+  place_macro -macro_name [$east getName] -location [list [expr {$x + $wide_width + $ifft_channel}] [on_track $east R0 $y up]] -orientation R0 -exact
 }
 
 # spreading block at the west edge: two facing pairs, banks 2 and 3 on the south edge and banks
@@ -131,6 +132,28 @@ set twiddle_y [on_track [dict get $twiddle 0] R180 [expr {$core_uy - $twiddle_he
 place_macro -macro_name [[dict get $twiddle 0] getName] -location [list [expr {$twiddle_x - $twiddle_channel / 2 - $twiddle_width}] $twiddle_y] -orientation R180 -exact
 place_macro -macro_name [[dict get $twiddle 1] getName] -location [list [expr {$twiddle_x + $twiddle_channel / 2}] $twiddle_y] -orientation MX -exact
 
+# the rows in the band under the IFFT row end one keep-out short of the row's west end, so no
+# cell stands there and the band's tracks on every layer stay open to the nets that cross the row
+set band_top [expr {$core_ly + $ifft_band}]
+set band_end [expr {$row_x - $macro_keepout}]
+set band_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box yMin]] >= $band_top - 1e-6} continue
+  set name [$row getName]
+  set site_master [$row getSite]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites [expr {int(floor(([ord::microns_to_dbu $band_end] - [lindex $origin 0]) / $spacing))}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site_master [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $spacing
+  incr band_rows
+}
+if {$band_rows != round($ifft_band / $row_height)} {
+  error "floorplan: $band_rows rows cut under the IFFT row, expected [expr {round($ifft_band / $row_height)}]"
+}
+
 # rows stop one keep-out short of every macro edge, which leaves 14 um of rows in a 16 um channel
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_keepout -halo_width_y $macro_keepout
@@ -149,6 +172,7 @@ set lines [list \
   "utilization [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%" \
   "spreading channels $spread_channel um, strip [format %.2f $spread_strip] um, IFFT channels $ifft_channel um, twiddle channel $twiddle_channel um" \
   "spreading block east edge [format %.3f $spread_east] um, IFFT row west edge [format %.3f $row_x] um" \
+  "band under the IFFT row [format %.2f $ifft_band] um, $band_rows rows ending at [format %.3f $band_end] um" \
   "rows $rows"]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

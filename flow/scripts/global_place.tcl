@@ -5,12 +5,72 @@ source $rc_script
 set_dont_use $place_dont_use
 set block [ord::get_db_block]
 
+# The engine's capture registers for the read words of the IFFT and spreading banks, the extra
+# word and the output samples stand in blocks above the IFFT row, held there through global
+# placement: left free, the placer pulls them toward the read data pins low in the channels, and
+# every word that then leaves for the engine crosses the row on M6 (Routing run record, section
+# Twelfth pass). Bank b's words stand over the mouth of IFFT channel b, the extra word and the
+# samples between pairs 1 and 2, where the engine's gather starts.
+proc macro_box {bank} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {ifft_bank(?:\\?\[)?(\d+)} [$inst getName] -> index] && $index == $bank} {
+      set box [$inst getBBox]
+      return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  error "global_place: no macro is IFFT bank $bank"
+}
+set row_top 0.0
+foreach bank {0 1 2 3 4 5 6 7} {
+  set row_top [expr {max($row_top, [lindex [macro_box $bank] 3])}]
+}
+proc capture_block {pattern x_centre y_base} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && [regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend insts $inst
+    }
+  }
+  if {![llength $insts]} {
+    error "global_place: no capture register matches $pattern"
+  }
+  set x_start [expr {$x_centre - $::capture_columns * $::capture_pitch / 2}]
+  set index 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
+    set x [expr {$x_start + ($index % $::capture_columns) * $::capture_pitch}]
+    set y [expr {$y_base + ($index / $::capture_columns) * $::capture_row_step}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    lappend ::captured $inst
+    incr index
+  }
+  return [expr {$y_base + (($index + $::capture_columns - 1) / $::capture_columns) * $::capture_row_step}]
+}
+set captured {}
+set capture_y [expr {$row_top + $capture_gap}]
+set capture_lines {}
+foreach bank {0 1 2 3} {
+  set west [macro_box $bank]
+  set east [macro_box [expr {$bank + 4}]]
+  set centre [expr {([lindex $west 2] + [lindex $east 0]) / 2}]
+  capture_block "^u_pe\\.bank_word\\\[$bank\\\]" $centre $capture_y
+  lappend capture_lines "bank $bank read words centred at x = [format %.2f $centre] um"
+}
+set middle [lindex [macro_box 2] 0]
+set sample_y [capture_block {^u_pe\.extra_word} $middle $capture_y]
+capture_block {^u_out\.sample_[iq]} $middle [expr {$sample_y + $capture_gap}]
+lappend capture_lines "[llength $captured] capture registers held from y = [format %.2f $capture_y] um, extra word and samples centred at x = [format %.2f $middle] um"
+
 # the CI run checks constraints, macros and supplies, which the timing-driven passes do not
 # change, and those passes take most of the stage's time at this size
 if {[info exists ::env(FLOW_CI)] && $::env(FLOW_CI)} {
   global_placement -density $place_density
 } else {
   global_placement -timing_driven -routability_driven -density $place_density
+}
+foreach inst $captured {
+  $inst setPlacementStatus PLACED
 }
 
 # synthesis drives all constant loads from one tie cell of each kind, a net that the repair
@@ -143,7 +203,7 @@ if {[llength $unchained]} {
 }
 # buffers from the timing-driven passes join the supplies
 global_connect
-write_report chains.txt [join $chain_lines \n]
+write_report chains.txt [join [concat $capture_lines $chain_lines] \n]
 set handle [open $out/scan_chains.txt w]
 puts $handle [join $chain_file \n]
 close $handle

@@ -73,8 +73,10 @@ multiplexers and of the engine's gather, or rows under the IFFT row.
 The floorplan is frozen at a core of 302.13 x 201.42 um (die 306.45 x
 205.74 um, 63,049 um2). The spreading banks stand as two facing pairs at
 the west edge with their read data pins toward the strip between them, and
-the IFFT row stands along the south edge with its pins at the channel
-mouths (doc/physical.rst). The clock-tree stage clones any gate whose
+the IFFT row stands 8.64 um above the south edge, on a band without cells
+that is open on every layer to the nets crossing the row, with its pins at
+the channel mouths. The engine's capture registers are held in blocks above
+the row through global placement (doc/physical.rst). The clock-tree stage clones any gate whose
 registers spread wider than 80 um into one copy per region, moves every
 gate to the middle of its registers, and balances the branches against the
 port registers. The scan chains follow one clock branch at a time.
