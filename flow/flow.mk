@@ -132,7 +132,7 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
 $(FLOW_OUT)/eco2.inputs: $(FLOW_OUT)/eco.odb FORCE
 	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco2.tcl flow/scripts/extract.tcl flow/scripts/via_resistance.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
 	  tools/route_tech.py $(LATE_INPUTS) flow/settings.tcl:global\ route flow/settings.tcl:detailed\ route \
-	  flow/settings.tcl:engineering\ change $(FLOW_OUT)/eco.odb --text "$(OPENROAD_VERSION)"
+	  flow/settings.tcl:engineering\ change flow/settings.tcl:second\ engineering\ change\ round $(FLOW_OUT)/eco.odb --text "$(OPENROAD_VERSION)"
 $(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.inputs
 	@echo "flow: eco2"
 	@$(call run_stage,eco2,$(OPENROAD) flow/scripts/eco2.tcl)

@@ -128,5 +128,6 @@ set eco_route_end_iteration 10
 # against -436.2 ps and -60.2 ns in 16 minutes with none (routing run record, section Eleventh
 # pass), so none
 set eco_critical_nets_percentage 0
-# times that the second round's detailed route is run again after a pin without an access point
+# second engineering change round
+# times that its detailed route runs again after DRT-1231, a pin without an access point
 set eco2_route_retries 8

@@ -715,3 +715,112 @@ open item as well, and nothing else:
 ::
 
    SIGNOFF FAIL ultx (not signed off): 22 passed; failed: routing, drc, lvs, parasitics, slack, clocks, electrical, record; not applicable: frozen, antenna, levels, faults
+
+Whole run on the thirteenth pass
+--------------------------------
+
+The thirteenth pass (runs/route.rst, section Thirteenth pass) is one
+`make signoff` of commit cc088b7 from an empty build folder in the
+working checkout, with no uncommitted change to a flow input, on the
+flow's 14 threads and 8 sign-off jobs. The flow took 2 h 20 min to the
+GDS and the sign-off about 40 minutes. The verdict was:
+
+::
+
+   SIGNOFF FAIL ultx (not signed off): 22 passed; failed: ir, lvs, record; open: routing, drc, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, rebuilt, size, grid, placement, structure, design, macros,
+       bench, crossings, coverage, corners, parasitics, equiv,
+       constrained, exceptions, sdc, power, rtl, gatesim, mutants, goals
+     - pass (rtl 7 of 7, gatesim 22 of 22, power 134.9 mW)
+   * - frozen, antenna, levels, faults
+     - not applicable
+   * - lvs
+     - fail, 7 of 8: every item of the layout passes, no short and no
+       open; the pending row ultx:lvs had nothing left to hold, and the
+       command fails a row that holds nothing
+   * - routing
+     - open, 5 of 6: no open net and no short (8 on the eleventh pass);
+       the rules item stopped again with DRT-0233
+   * - ir
+     - fail, 1 of 2: VDD 3.39% (23.7 mV) at clkbuf_4_15__f_core_clk_regs
+       (198.99, 178.47 um), in the twiddle channel, against 3%; VSS
+       2.45% (17.1 mV). The eleventh pass read 2.67% and 2.77%
+   * - slack
+     - open, 28 of 36: setup -130.5 ps at SS in func mode (456
+       endpoints, -11.69 ns), -12.3 ps at TT (1 endpoint), met at FF;
+       hold -45.8 ps at FF (188 endpoints, -2.09 ns), -23.6 ps at TT
+       (17), -9.2 ps at SS (1), the same in shift mode
+   * - electrical
+     - open, 7 of 13: 671 pins over the slew limit at SS (worst 0.795 ns
+       at place13519/A), 399 at TT, 358 at FF; no capacitance miss
+   * - clocks
+     - open, 13 of 16: 21 clock pins over 60 ps of slew at TT (worst
+       79.1 ps; 33 and 125.3 ps on the eleventh pass), and the port
+       registers of core_clk at SS spread 51.9 ps from their mean
+       against 45.2 ps (51 of 103 over; u_out.dfe_valid at 418.5 ps
+       against a mean of 470.3 ps); at TT and FF they pass
+   * - drc
+     - open, 3 of 6: V1.S.3 169, M6.AUX.3 10, M6.S.1 4, in the deck's 131
+       sampled windows of 651; V5.S.1-2-3 is gone
+   * - record
+     - fail, 13 of 16: setup, hold and excepted endpoints moved away from
+       the eleventh pass's figures
+
+::
+
+   fail setup/func/SS: -0.13051 ns (at least 0), u_ifft_bank7.u_macro/rd_out[54] to u_out.sample_q[6]$_DFFE_PP_/D; 456 of 32358 endpoints miss, by 11.69 ns in all
+   fail hold/func/FF: -0.045838 ns (at least 0), u_zc.fifo[109]$_DFFE_PP_/QN to u_remap.arrival_sample[13]$_DFF_P_/D; 188 of 32352 endpoints miss, by 2.09 ns in all
+   fail drop/VDD: 3.3893 % (at most 3), 23.7 mV at clkbuf_4_15__f_core_clk_regs (198.99, 178.47)
+   fail slew/func/SS: 671 pins over; worst place13519/A 0.795 ns (at most 0.32), place13599/A 0.7522 ns (at most 0.32)
+   figures: bench_symbol_cycles=32142 synth_cells=1.0161e+05 die_area_um2=63049 core_area_um2=60855 cell_area_um2=15499 wire_length_um=1.2101e+06 power_mw=134.9 period_ns=0.904 setup_slack_ns=-0.13051 hold_slack_ns=-0.045838 timed_endpoints=64868 exceptions=20 excepted_endpoints=11480 max_delays_ns=5.904
+
+Against the eleventh pass, setup is 232.9 ps nearer (-130.5 against
+-363.4 ps) with a third of the total negative slack, the routing and the
+layout are free of shorts, and the slew misses at SS fall from 1,225 to
+671. The flow's finish stage read the same setup and hold figures to the
+tenth of a picosecond. The worst setup path now runs from IFFT bank 7's
+read data to the output stage's sample register u_out.sample_q[6],
+which the placement holds at the middle of the row, 80 um west of bank
+7's channel. Hold is worse: the ECO repaired it to +1.2 ps on the route
+stage's wires and then routed every signal net again, the clock nets
+included, which moved the clock arrivals; at the worst endpoint the
+capture clock arrives 30.2 ps later than on the route stage's wires
+(389.9 against 359.7 ps at FF) while the launch clock stays at 230 ps
+(runs/route.rst, section Thirteenth pass). The VDD drop point lies
+under a clock buffer of the register tree in the twiddle channel; its
+cause is not traced yet.
+
+The own checks of `make own-checks` ran on the same database. make
+stopped at the clock check; of the checks after it, the macro clock
+check and the floorplan check were run by hand on a copy of the final
+database, and scan_sim and xprop_sim were not run on this pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - tools/check_stack.py
+     - pass, no shape on M8, M9, V7 or V8
+   * - tools/check_straps.py
+     - pass, M6 17.43%, M7 28.12%, nothing above M7
+   * - tools/check_vt.py
+     - pass, SLVT 1.94% of 105,951 cells (L 103,769, R 126, SL 2,056)
+   * - tools/check_outline.py
+     - pass, core 302.130 x 201.420 um (1.500), utilization 52.02%
+   * - tools/check_clock.py
+     - fail, core_clk skew 276.2 ps at SS and 189.5 ps at FF (counting the
+       clock gates' inputs) against 45.2 ps, insertion 624.2 ps at SS
+       against 420 ps; 390.1 ps at FF passes
+   * - tools/check_macro_clocks.py
+     - pass, all 14 macro clocks on the ungated tree
+   * - make check-floorplan on final.odb
+     - pass, the band under the IFFT row included
+   * - tools/scan_sim.py, tools/xprop_sim.py
+     - not run on this pass
