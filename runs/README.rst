@@ -327,3 +327,13 @@ named run only; the records beside this table give the tool's own lines.
      - not routed
      - 101,783 cells before the clock tree's repair
      - route.rst, band_trial_cts.png
+   * - thirteenth pass
+     - cc088b7, 14 threads, from an empty build folder: IFFT row over a band without rows, capture registers held above the row
+     - whole sign-off (SIGNOFF FAIL: ir, and the stale lvs and record rows)
+     - -130.5 (SS, signoff); -224.6 at global route before repair; -261.1 routed before the ECO
+     - -11,690
+     - -45.8 ps at FF (188 endpoints)
+     - none (11 extra iterations), 1,414,514 um; none in the ECO's global route
+     - router 0 before and after the ECO; signoff no short, LVS clean; drc V1.S.3 169, M6.AUX.3 10, M6.S.1 4
+     - 15,499 (signoff)
+     - route.rst, signoff.rst, thirteenth_place.png, thirteenth_final.png

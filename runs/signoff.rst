@@ -792,9 +792,11 @@ stage's wires and then routed every signal net again, the clock nets
 included, which moved the clock arrivals; at the worst endpoint the
 capture clock arrives 30.2 ps later than on the route stage's wires
 (389.9 against 359.7 ps at FF) while the launch clock stays at 230 ps
-(runs/route.rst, section Thirteenth pass). The VDD drop point lies
-under a clock buffer of the register tree in the twiddle channel; its
-cause is not traced yet.
+(runs/route.rst, section Thirteenth pass). The worst VDD node is the
+west end of a row's M1 rail in the twiddle channel (x = 198.50 um, 1.09 um
+east of twiddle bank 0, y = 178.47 um), under the clock-tree buffer
+clkbuf_4_15__f_core_clk_regs; the nodes a cell further east read 1 to
+2 mV less drop. Why the rail's feed there is weak is not traced yet.
 
 The own checks of `make own-checks` ran on the same database. make
 stopped at the clock check; of the checks after it, the macro clock
