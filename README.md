@@ -10,7 +10,7 @@ multipliers serves both transforms. The block runs at 1105.92 MHz (904 ps) and
 is implemented flat on the seven-metal ASAP7 stack (M1 to M7) with 14 SRAM
 macros.
 
-![routed and ECO'd design of the eleventh pass (ECO of commit bfa00bd), which release 1.1 repeats](runs/eleventh_final.png)
+![routed design of the thirteenth pass (commit cc088b7) after its ECO](runs/thirteenth_final.png)
 
 The specification is in doc/ (start with doc/specification.rst; the ports and
 registers are in doc/interface.rst). Every figure below names the run that
@@ -18,57 +18,38 @@ made it, and the records are in runs/.
 
 ## Status
 
-Not signed off. Release 1.1 is commit 582a65b, released with its misses
-listed: one `make signoff` from its own clean clone, on the flow's pinned
-14 threads and 8 sign-off jobs, ends in SIGNOFF OPEN (runs/release.rst).
-Release 1.0 (fe1ebb8, the tenth pass) stands before it.
+Not signed off. The newest whole run is the thirteenth pass: one `make
+signoff` of commit cc088b7 from an empty build folder, on the flow's pinned
+14 threads and 8 sign-off jobs, which ends in SIGNOFF FAIL (runs/signoff.rst,
+section Whole run on the thirteenth pass). It fails on three items: the
+VDD drop, which is new (3.39% against 3%); LVS, which now passes in every
+item, so its pending row had nothing left to hold; and the record of the
+eleventh pass's figures. The pending list has since dropped the LVS and
+shorts rows and gained a row for the drop. Release 1.1 (582a65b, SIGNOFF
+OPEN, runs/release.rst) and release 1.0 (fe1ebb8) stand before it.
 
-The figures below come from release 1.1's run unless a row names another
-run. That run repeats the eleventh pass figure for figure: the eleventh
-pass was the ECO of commit bfa00bd on the tenth pass's routed database,
-and 582a65b changes no input of the stages before the ECO, no input of
-the ECO since bfa00bd, and in the finish stage only the vias' resistance
-(runs/route.rst, section Eleventh pass).
+The figures below come from the thirteenth pass unless a row names
+another run. The thirteenth pass raises the IFFT row 8.64 um over a band
+without rows, and holds the engine's 672 capture registers above the row
+through global placement (doc/physical.rst, sections Band under the IFFT
+row and Capture registers). Against the eleventh pass:
 
-The whole sign-off of release 1.1 ends in SIGNOFF OPEN: 24 checks pass,
-and routing, drc, lvs, slack, clocks and electrical are open, each with a
-row in signoff/pending. Grid, ir, rtl, gatesim, equiv, crossings, mutants,
-power, goals and record pass.
+- setup at global route before repair reads -224.6 ps against -427.1 ps,
+  with no overflow;
+- the route stage and the ECO's whole reroute both end with no router
+  violation (22 and 82 before);
+- signoff finds no short (8 before) and a clean LVS;
+- setup at SS reads -130.5 ps against -363.4 ps, -11.7 ns in all against
+  -38.0 ns;
+- the slew misses at SS fall from 1,225 to 671, and the capacitance miss
+  is gone.
 
-The eleventh pass mends two causes in the ECO stage. Its repeaters were
-timed without wire, so repair_design had made 149 of them HB1xp67 delay
-cells, which drove up to 46.7 fF at 897.7 ps of slew on the worst path and
-behind all 137 capacitance misses; the stage now repairs slew, capacitance
-and hold with a placement estimate for new nets and keeps the HB cells for
-hold. Its reroute took the changed nets' guides from an incremental route
-without the layer adjustments, which put a quarter more M6 over the IFFT
-row; the stage now routes the whole design from a global route of its own.
-The detailed route after the ECO ends with 82 violations instead of 1,982,
-signoff's shorts fall from 553 to 8 and the LVS shorts from 96 to 8 (none
-on a supply), the drc rules with markers from 10 to 4, and the capacitance
-misses from 137 to 1. Setup at SS reads -363.4 ps against -388.8 ps, and
-hold got worse (-27.4 ps on 41 endpoints against -8.1 ps on 3).
-
-The flow's finish stage read setup 144.5 ps better than signoff (-218.9
-ps), because its extraction gave the vias no resistance; with the kit's
-via resistances, as signoff sets them, the same database reads signoff's
--363.4 ps. The ECO's own extraction already had them. Commit fa86fab sets
-them in the finish stage's extraction too; that stage, run by itself at
-a325544 on the eleventh pass's ECO database, now reads -363.4 ps (-37,971.4
-ps in all) and -27.4 ps of hold, as signoff does.
-
-What limits setup and slew now is wire across the IFFT row: nets whose
-pins lie about 90 um apart in the channels on either side of a macro run
-about 400 um. The global route itself sends them round the row. Over the
-macros M6 is the only horizontal layer, and the supply's stacks and
-bridges leave 597 of its 1,312 tracks free over IFFT banks 4 and 1, where
-955 nets of the placement must cross (runs/route.rst, section Twelfth
-pass). The grid cannot give tracks back: without its M6 bridges a global
-route probe gains 147 ps, but the drop reaches 5.91% on VDD, and with half
-the stacks 3.40%. A placement trial that kept the channels sparse moved
-the crossings west, with 2 tracks of overflow and 8.7% more wire, and is
-not taken. What is left is the demand side: the structure of the read
-multiplexers and of the engine's gather, or rows under the IFFT row.
+Hold got worse, -45.8 ps at FF against -27.4 ps. The ECO repairs hold and
+then routes every signal net again, the clock nets included, which moves
+the clock arrivals: at the worst endpoint the capture clock comes 30.2 ps
+later on the new wires. A second ECO round (stage eco2), which keeps every
+wire that it does not touch, follows the ECO in the flow from commit
+739085c on (runs/route.rst, section Thirteenth pass).
 
 The floorplan is frozen at a core of 302.13 x 201.42 um (die 306.45 x
 205.74 um, 63,049 um2). The spreading banks stand as two facing pairs at
@@ -83,31 +64,31 @@ port registers. The scan chains follow one clock branch at a time.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput (busy cycles per symbol period) | at most 39,456 | 32,142 (bench FIGURE symbol_cycles) | signoff bench, release 1.1 |
+| Throughput (busy cycles per symbol period) | at most 39,456 | 32,142 (bench FIGURE symbol_cycles) | signoff bench, thirteenth pass |
 | Strobe to first sample | at most 8 cycles | 3 cycles on every symbol | bench, every run |
-| Testbench | every run BENCH PASS | 15 of 15 items on RTL, 22 of 22 on the final netlist | signoff bench and gatesim, release 1.1 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | signoff coverage, release 1.1 |
-| Mutants | 85%, 70% in control | 90% (27 of 30), 75% in control (15 of 20) | signoff mutants, release 1.1 |
-| Constraints | clean | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | signoff, release 1.1 |
-| Outline | 1.5:1, 52%, die 62,900 to 63,100 um2 | 302.13 x 201.42 um core, 1.500, 52.02%; die 63,049 um2 | tools/check_outline.py and signoff goals, release 1.1 |
-| Equivalence, structure, crossings | proved; clean; every crossing listed | 6 of 6, 6 of 6, 7 of 7 | signoff, release 1.1 |
-| RTL against netlist | every register proved | 7 of 7 on the final netlist | signoff rtl, release 1.1 |
-| Cells | planned 100,000, synthesis at most 1.5 times | size 2 of 2; 101,607 synthesized, 105,546 after the ECO without taps and fill | signoff and finish stage, release 1.1 |
-| Strap share | M6 at most 20%, M7 at most 30% | 17.52%, 28.12% | tools/check_straps.py, release 1.1 |
-| Stack | nothing on M8, M9, V7, V8 | 0 shapes on each | tools/check_stack.py, release 1.1 |
-| Global route | no overflow | 0 tracks in the route stage (19 extra iterations, tenth pass) and in the ECO's global route of the whole design (release 1.1) | runs/route.rst |
-| Setup at SS, 904 ps | met | -363.4 ps in func mode (511 endpoints, -38.0 ns); -453.1 ps routed before the ECO, -363.4 ps after it in the finish stage's extraction | signoff slack and ECO and finish stages, release 1.1 |
-| Hold at FF | met | -27.4 ps (41 endpoints); -80.3 ps before the ECO, -27.4 ps after it in the finish stage's extraction | signoff slack and ECO and finish stages, release 1.1 |
-| Slew, capacitance | Liberty's and the SDC's limits | 1,225 pins over the slew limit and 1 over its capacitance limit at SS | signoff electrical, release 1.1 |
-| Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT | port registers pass (31.0 ps at SS); 33 of 15,266 clock pins over 60 ps, worst 125.3 ps | signoff clocks, release 1.1 |
-| Clock insertion | 420 ps at SS, derived in doc/physical.rst | 294.0 to 450.6 ps at SS, 179.4 to 304.7 ps at FF (timing models, tenth pass); 542.8 ps to the latest register at SS, with a skew figure of 262.5 ps that counts the clock gates' inputs (release 1.1) | make handoff and tools/check_clock.py |
-| Routing | clean | 22 router violations before the ECO, 82 after it; no open net, 8 shorts | runs/route.rst and signoff routing, release 1.1 |
-| Power grid | every supply pin tied | 7 of 7 | signoff grid, release 1.1 |
-| DRC, LVS | clean | DRC 3 of 7: V1.S.3 126, M6.S.1 16, M6.AUX.3 6, V5.S.1-2-3 1; LVS 6 of 7: 8 shorts between signal nets, no open | signoff, release 1.1 |
-| IR drop | 3% at TT | VDD 2.67% (18.7 mV), VSS 2.77% (19.4 mV) | signoff ir, release 1.1 |
+| Testbench | every run BENCH PASS | 15 of 15 items on RTL, 22 of 22 on the final netlist | signoff bench and gatesim, thirteenth pass |
+| Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | signoff coverage, thirteenth pass |
+| Mutants | 85%, 70% in control | 90% (27 of 30), 75% in control (15 of 20) | signoff mutants, thirteenth pass |
+| Constraints | clean | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | signoff, thirteenth pass |
+| Outline | 1.5:1, 52%, die 62,900 to 63,100 um2 | 302.13 x 201.42 um core, 1.500, 52.02%; die 63,049 um2 | tools/check_outline.py and signoff goals, thirteenth pass |
+| Equivalence, structure, crossings | proved; clean; every crossing listed | 6 of 6, 6 of 6, 7 of 7 | signoff, thirteenth pass |
+| RTL against netlist | every register proved | 7 of 7 on the final netlist | signoff rtl, thirteenth pass |
+| Cells | planned 100,000, synthesis at most 1.5 times | size 2 of 2; 101,607 synthesized, 105,951 after the ECO without taps and fill | signoff and finish stage, thirteenth pass |
+| Strap share | M6 at most 20%, M7 at most 30% | 17.43%, 28.12% | tools/check_straps.py, thirteenth pass |
+| Stack | nothing on M8, M9, V7, V8 | 0 shapes on each | tools/check_stack.py, thirteenth pass |
+| Global route | no overflow | 0 tracks in the route stage (11 extra iterations) and in the ECO's global route of the whole design | runs/route.rst, thirteenth pass |
+| Setup at SS, 904 ps | met | -130.5 ps in func mode (456 endpoints, -11.7 ns), -12.3 ps at TT; -261.1 ps routed before the ECO | signoff slack and ECO stage, thirteenth pass |
+| Hold at FF | met | -45.8 ps (188 endpoints), -23.6 ps at TT, -9.2 ps at SS; -51.5 ps before the ECO | signoff slack and ECO stage, thirteenth pass |
+| Slew, capacitance | Liberty's and the SDC's limits | 671 pins over the slew limit at SS, 399 at TT, 358 at FF; no capacitance miss | signoff electrical, thirteenth pass |
+| Clock tree | port registers within 45.2 ps of the mean, clock slew at most 60 ps at TT | port registers 51.9 ps from the mean at SS (51 of 103 over), within it at TT and FF; 21 of 15,266 clock pins over 60 ps, worst 79.1 ps | signoff clocks, thirteenth pass |
+| Clock insertion | 420 ps at SS, derived in doc/physical.rst | 294.0 to 450.6 ps at SS, 179.4 to 304.7 ps at FF (timing models, tenth pass); 624.2 ps to the latest register at SS, with a skew figure of 276.2 ps that counts the clock gates' inputs (thirteenth pass) | make handoff and tools/check_clock.py |
+| Routing | clean | no router violation before or after the ECO; no open net, no short | runs/route.rst and signoff routing, thirteenth pass |
+| Power grid | every supply pin tied | 7 of 7 | signoff grid, thirteenth pass |
+| DRC, LVS | clean | DRC 3 of 6: V1.S.3 169, M6.AUX.3 10, M6.S.1 4; LVS every item passes, no short, no open | signoff, thirteenth pass |
+| IR drop | 3% at TT | VDD 3.39% (23.7 mV), VSS 2.45% (17.1 mV) | signoff ir, thirteenth pass |
 | Hand-off views | every view, agreeing | 17 of 17 items of tools/check_views.py | make handoff, release 1.1 |
 | Scan shift | every chain | 9 of 9 chains shift through (1,896, 1,897 and 83 flops) | tools/scan_sim.py, tenth pass |
-| Power | no limit; an estimate on the typical-only SRAM views | 134.9 mW at TT on the workload run | signoff power, release 1.1 |
+| Power | no limit; an estimate on the typical-only SRAM views | 134.9 mW at TT on the workload run | signoff power, thirteenth pass |
 
 Closed: the specification, the bit-exact reference model, the full RTL (all
 14 macros), the self-checking testbench with coverage and mutants, the
@@ -118,34 +99,28 @@ placement, and the power grid and drop. The review of the floorplan and
 clock-gating revision is answered in doc/design_review.rst.
 
 Open:
-- Routing after the ECO. Its detailed route leaves 82 violations, 70 on
-  M6 and 81 over the IFFT row at the supply via stacks near x = 169 to
-  172 um; 8 of them are the shorts of signoff routing and lvs, and the M6
-  markers of drc lie there too (runs/route.rst).
-- Timing. Setup misses by 363.4 ps at SS. The worst paths run through
-  nets that the global route itself sends round the IFFT row: the supply
-  leaves 597 of 1,312 M6 tracks free over IFFT banks 4 and 1, 955 nets of
-  the placement must cross there, most of them SRAM read data, and the
-  engine's capture registers and the output stage's sample registers all
-  stand in the channels instead of at their mouths (runs/route.rst,
-  section Twelfth pass). The grid has no M6 to give back within the drop
-  limit, and neither sparse channels nor per-channel joins kept in the
-  netlist cut the crossings. At the first global route, before repair
-  (runs/route.rst, section Twelfth pass), holding the capture registers
-  above the row gains 84 ps (-343.0 ps) and a band without rows under the
-  row 27 ps (-399.8 ps, 65% less total negative slack); neither is
-  routed yet, and registering the read data beside the macros (review
-  finding 10) comes after them. Hold misses by 27.4 ps on 41
-  endpoints at FF; the ECO's whole reroute moves the clock wires by 0.5%
-  only, so what moves hold is not yet traced.
-- Slew on the same detoured nets (1,225 pins at SS), and clock slew at TT
-  on 33 pins.
+- Timing. Setup misses by 130.5 ps at SS. The worst path runs from IFFT
+  bank 7's read data to the output sample register u_out.sample_q[6],
+  which the placement holds at the middle of the IFFT row, 80 um west of
+  bank 7's channel. Hold misses by 45.8 ps at FF on 188 endpoints, since
+  the ECO's whole reroute replaces the clock wires after its hold repair;
+  the second ECO round that keeps them (stage eco2) has not yet been
+  through sign-off. Registering the read data beside the macros (review
+  finding 10) is not yet tried.
+- Slew at SS on 671 pins, clock slew at TT on 21 pins, and the core_clk
+  port registers' spread at SS (51.9 ps against 45.2 ps).
+- The VDD drop: 3.39% at the west end of a row's M1 rail in the twiddle
+  channel, under a clock-tree buffer; the cause is not traced (row ultx:ir).
+- DRC: V1.S.3, M6.AUX.3 and M6.S.1 markers in the deck's sampled windows.
 - tools/check_clock.py: skew and insertion, counting the clock gates'
   inputs (row clock_tree).
 - signoff's routing rules item stops on the seven-metal technology
-  (DRT-0233, V9 without vias), again on the eleventh pass. The flow routes
-  on a run-time copy without V9 and Pad, and its own marker report stands
-  in. It is a tool row in signoff/pending.
+  (DRT-0233, V9 without vias), again on the thirteenth pass. The flow
+  routes on a run-time copy without V9 and Pad, and its own marker report
+  stands in. It is a tool row in signoff/pending.
+- The thirteenth pass did not run scan_sim, xprop_sim or `make handoff`,
+  and the record of figures (runs/signoff.csv) still holds the eleventh
+  pass's.
 
 ## Test command
 
@@ -184,8 +159,7 @@ and pytest.
 build/flow, and `make flow` runs it on to the GDS. `make signoff` rebuilds
 everything from a clean checkout to GDS, runs the whole `signoff run` and
 then the project's own checks (`make own-checks`). `make handoff` writes
-the hand-off views. One pass from a clean checkout to the GDS
-takes about three and a half hours on 14 threads (ninth pass) before the
-ECO; the ECO with its global and detailed route of the whole design takes
-about 66 minutes (eleventh pass), and the whole sign-off about three
-quarters of an hour on 8 jobs (eleventh pass).
+the hand-off views. One pass from a clean checkout to the GDS takes about
+two hours and twenty minutes on 14 threads, the ECO with its whole
+reroute included, and the whole sign-off about forty minutes on 8 jobs
+(thirteenth pass, with a CI run beside the route stage).
