@@ -525,6 +525,11 @@ Flow
    * - eco
      - eco.tcl, with extract.tcl
      - eco.odb
+   * - eco2
+     - eco2.tcl, with extract.tcl, route_drt.tcl and route_back.tcl
+     - eco2.odb; a second round of setup sizing, slew and hold repair that
+       routes again only the nets on new, moved or resized cells, so the
+       clock wires stay as the ECO left them
    * - finish
      - finish.tcl
      - final.odb, final.def, final.v, final_ss.spef, final_ff.spef, power.toml, a picture (final.png)
