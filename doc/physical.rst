@@ -529,7 +529,10 @@ Flow
      - eco2.tcl, with extract.tcl, route_drt.tcl and route_back.tcl
      - eco2.odb; a second round of setup sizing, slew and hold repair that
        routes again only the nets on new, moved or resized cells, so the
-       clock wires stay as the ECO left them
+       clock wires stay as the ECO left them. It stands outside the path to
+       the GDS (the finish stage reads eco.odb) until a run of it passes
+       sign-off's routing and lvs checks: its first run left 1,040 nets
+       open (Routing run record, section Thirteenth pass)
    * - finish
      - finish.tcl
      - final.odb, final.def, final.v, final_ss.spef, final_ff.spef, power.toml, a picture (final.png)

@@ -128,7 +128,8 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
 	@$(call run_stage,eco,$(OPENROAD) flow/scripts/eco.tcl)
 	@cat $(FLOW_OUT)/reports/eco.txt
 
-# a second round on the rerouted database, which routes again only the nets that it touches
+# a second round on the rerouted database, which routes again only the nets that it touches; it
+# stands outside the path to the GDS until a run of it passes sign-off's routing and lvs checks
 $(FLOW_OUT)/eco2.inputs: $(FLOW_OUT)/eco.odb FORCE
 	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco2.tcl flow/scripts/extract.tcl flow/scripts/via_resistance.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
 	  tools/route_tech.py $(LATE_INPUTS) flow/settings.tcl:global\ route flow/settings.tcl:detailed\ route \
@@ -139,9 +140,9 @@ $(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.inputs
 	@cat $(FLOW_OUT)/reports/eco2.txt
 
 # fill, final database, netlist and parasitics
-$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/eco2.odb FORCE
+$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/eco.odb FORCE
 	@$(PYTHON) tools/stamp.py $@ flow/scripts/finish.tcl flow/scripts/via_resistance.tcl $(LATE_INPUTS) flow/settings.tcl:detailed\ route \
-	  tools/layout_image.py tools/feed_points.py $(FLOW_OUT)/eco2.odb --text "$(OPENROAD_VERSION)"
+	  tools/layout_image.py tools/feed_points.py $(FLOW_OUT)/eco.odb --text "$(OPENROAD_VERSION)"
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.inputs
 	@echo "flow: finish"
 	@$(call run_stage,finish,$(OPENROAD) flow/scripts/finish.tcl)

@@ -337,3 +337,13 @@ named run only; the records beside this table give the tool's own lines.
      - router 0 before and after the ECO; signoff no short, LVS clean; drc V1.S.3 169, M6.AUX.3 10, M6.S.1 4
      - 15,499 (signoff)
      - route.rst, signoff.rst, thirteenth_place.png, thirteenth_final.png
+   * - second ECO round on the thirteenth pass
+     - 0be9703 (stage eco2 on the thirteenth pass's ECO database), 14 threads
+     - eco2, finish and the first checks of the whole sign-off, then stopped
+     - -62.2 (SS, finish stage and signoff, on partial parasitics); not valid
+     - -816
+     - -17.2 ps at FF (20 endpoints), on partial parasitics
+     - not measured
+     - router 26 (13 shorts); signoff 1,040 open nets, 7 shorts (routing) and 10 (lvs)
+     - not recorded
+     - route.rst

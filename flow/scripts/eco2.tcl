@@ -92,6 +92,27 @@ foreach net [dict values $touched] {
 global_route -end_incremental
 global_connect
 
+# The ECO's database comes back from the router through DEF, which holds no guides, and the
+# incremental route above gives guides only to the nets of changed cells. On the thirteenth
+# pass 1,040 nets whose wires this round had taken up were left without a guide, so the detailed
+# route skipped them and sign-off found them open. A global route of the whole design, with the
+# route stage's adjustments, now gives every net a guide; the detailed route keeps the wires
+# that stand.
+file delete $out/reports/eco2_congestion.rpt
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $out/reports/eco2_congestion.rpt
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "eco2: $unguided signal nets have neither a wire nor a guide"
+}
+
 exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
 set ::env(DRT_STAGE) eco2
 # The detailed route on a routed database can stop with DRT-1231, a pin without an access point,

@@ -48,8 +48,12 @@ Hold got worse, -45.8 ps at FF against -27.4 ps. The ECO repairs hold and
 then routes every signal net again, the clock nets included, which moves
 the clock arrivals: at the worst endpoint the capture clock comes 30.2 ps
 later on the new wires. A second ECO round (stage eco2), which keeps every
-wire that it does not touch, follows the ECO in the flow from commit
-739085c on (runs/route.rst, section Thirteenth pass).
+wire that it does not touch, read setup -62.2 ps and hold -17.2 ps on
+the thirteenth pass's ECO database, but its detailed route skipped 1,040
+nets that it had taken up and left without a guide, and sign-off found
+them open. The stage now gives every net a guide first; it has not run
+since, and it stands outside the path to the GDS (runs/route.rst, section
+Thirteenth pass).
 
 The floorplan is frozen at a core of 302.13 x 201.42 um (die 306.45 x
 205.74 um, 63,049 um2). The spreading banks stand as two facing pairs at
@@ -104,8 +108,9 @@ Open:
   which the placement holds at the middle of the IFFT row, 80 um west of
   bank 7's channel. Hold misses by 45.8 ps at FF on 188 endpoints, since
   the ECO's whole reroute replaces the clock wires after its hold repair;
-  the second ECO round that keeps them (stage eco2) has not yet been
-  through sign-off. Registering the read data beside the macros (review
+  the second ECO round that keeps them (stage eco2) left 1,040 nets open
+  on its first run and stands outside the path to the GDS until a run of
+  it passes sign-off's routing and lvs checks. Registering the read data beside the macros (review
   finding 10) is not yet tried.
 - Slew at SS on 671 pins, clock slew at TT on 21 pins, and the core_clk
   port registers' spread at SS (51.9 ps against 45.2 ps).
