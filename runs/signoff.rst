@@ -799,9 +799,11 @@ clkbuf_4_15__f_core_clk_regs; the nodes a cell further east read 1 to
 2 mV less drop. Why the rail's feed there is weak is not traced yet.
 
 The own checks of `make own-checks` ran on the same database. make
-stopped at the clock check; of the checks after it, the macro clock
-check and the floorplan check were run by hand on a copy of the final
-database, and scan_sim and xprop_sim were not run on this pass.
+stopped at the clock check; the checks after it were run by hand: the
+macro clock check and the floorplan check on a copy of the final
+database, and scan_sim on the final netlist once the finish stage had
+written it again from the ECO's database (the same figures as the first
+finish stage, -130.5 ps and -45.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -824,5 +826,14 @@ database, and scan_sim and xprop_sim were not run on this pass.
      - pass, all 14 macro clocks on the ungated tree
    * - make check-floorplan on final.odb
      - pass, the band under the IFFT row included
-   * - tools/scan_sim.py, tools/xprop_sim.py
-     - not run on this pass
+   * - tools/scan_sim.py
+     - pass, all 9 chains shift through (1,896, 1,897 and 83 flops)
+   * - tools/xprop_sim.py
+     - pass, no control output unknown after reset (RTL)
+
+The record (runs/signoff.csv) was then renewed on the same build:
+
+::
+
+   signoff run signoff/ultx.toml --only slack,routing --record --out FOLDER -j 8
+   signoff run signoff/ultx.toml --only exceptions --record --out FOLDER -j 8

@@ -25,7 +25,9 @@ section Whole run on the thirteenth pass). It fails on three items: the
 VDD drop, which is new (3.39% against 3%); LVS, which now passes in every
 item, so its pending row had nothing left to hold; and the record of the
 eleventh pass's figures. The pending list has since dropped the LVS and
-shorts rows and gained a row for the drop. Release 1.1 (582a65b, SIGNOFF
+shorts rows and gained a row for the drop, and the record holds the
+thirteenth pass's figures, so every miss of the thirteenth pass now has
+its row; no whole run has yet been made with the new list. Release 1.1 (582a65b, SIGNOFF
 OPEN, runs/release.rst) and release 1.0 (fe1ebb8) stand before it.
 
 The figures below come from the thirteenth pass unless a row names
@@ -91,7 +93,7 @@ port registers. The scan chains follow one clock branch at a time.
 | DRC, LVS | clean | DRC 3 of 6: V1.S.3 169, M6.AUX.3 10, M6.S.1 4; LVS every item passes, no short, no open | signoff, thirteenth pass |
 | IR drop | 3% at TT | VDD 3.39% (23.7 mV), VSS 2.45% (17.1 mV) | signoff ir, thirteenth pass |
 | Hand-off views | every view, agreeing | 17 of 17 items of tools/check_views.py | make handoff, release 1.1 |
-| Scan shift | every chain | 9 of 9 chains shift through (1,896, 1,897 and 83 flops) | tools/scan_sim.py, tenth pass |
+| Scan shift | every chain | 9 of 9 chains shift through (1,896, 1,897 and 83 flops) | tools/scan_sim.py, thirteenth pass |
 | Power | no limit; an estimate on the typical-only SRAM views | 134.9 mW at TT on the workload run | signoff power, thirteenth pass |
 
 Closed: the specification, the bit-exact reference model, the full RTL (all
@@ -123,9 +125,8 @@ Open:
   (DRT-0233, V9 without vias), again on the thirteenth pass. The flow
   routes on a run-time copy without V9 and Pad, and its own marker report
   stands in. It is a tool row in signoff/pending.
-- The thirteenth pass did not run scan_sim, xprop_sim or `make handoff`,
-  and the record of figures (runs/signoff.csv) still holds the eleventh
-  pass's.
+- `make handoff` has not run on the thirteenth pass; the hand-off views
+  of release 1.1 stand.
 
 ## Test command
 
