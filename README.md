@@ -27,7 +27,10 @@ item, so its pending row had nothing left to hold; and the record of the
 eleventh pass's figures. The pending list has since dropped the LVS and
 shorts rows and gained a row for the drop, and the record holds the
 thirteenth pass's figures, so every miss of the thirteenth pass now has
-its row; no whole run has yet been made with the new list. Release 1.1 (582a65b, SIGNOFF
+its row; no whole run has yet been made with the new list. The flow of
+the head commit builds the same database: since cc088b7 it adds only the
+eco2 stage, which stands outside the path to the GDS, and a settings
+section of its own. Release 1.1 (582a65b, SIGNOFF
 OPEN, runs/release.rst) and release 1.0 (fe1ebb8) stand before it.
 
 The figures below come from the thirteenth pass unless a row names
@@ -51,7 +54,7 @@ then routes every signal net again, the clock nets included, which moves
 the clock arrivals: at the worst endpoint the capture clock comes 30.2 ps
 later on the new wires. A second ECO round (stage eco2), which keeps every
 wire that it does not touch, read setup -62.2 ps and hold -17.2 ps on
-the thirteenth pass's ECO database, but its detailed route skipped 1,040
+the thirteenth pass's ECO database, on partial parasitics, since its detailed route skipped 1,040
 nets that it had taken up and left without a guide, and sign-off found
 them open. The stage now gives every net a guide first; it has not run
 since, and it stands outside the path to the GDS (runs/route.rst, section
