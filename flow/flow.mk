@@ -120,9 +120,9 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.inputs
 
 # engineering change on the routed database
 $(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/route.odb FORCE
-	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/via_resistance.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco.tcl flow/scripts/hold_trim.tcl flow/scripts/route_retry.tcl flow/scripts/extract.tcl flow/scripts/via_resistance.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
 	  tools/route_tech.py $(LATE_INPUTS) flow/settings.tcl:detailed\ route \
-	  flow/settings.tcl:engineering\ change $(FLOW_OUT)/route.odb --text "$(OPENROAD_VERSION)"
+	  flow/settings.tcl:engineering\ change flow/settings.tcl:engineering\ change\ trim\ and\ retries $(FLOW_OUT)/route.odb --text "$(OPENROAD_VERSION)"
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
 	@echo "flow: eco"
 	@$(call run_stage,eco,$(OPENROAD) flow/scripts/eco.tcl)
@@ -131,7 +131,7 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
 # a second round on the rerouted database, which routes again only the nets that it touches; it
 # stands outside the path to the GDS until a run of it passes sign-off's routing and lvs checks
 $(FLOW_OUT)/eco2.inputs: $(FLOW_OUT)/eco.odb FORCE
-	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco2.tcl flow/scripts/extract.tcl flow/scripts/via_resistance.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco2.tcl flow/scripts/route_retry.tcl flow/scripts/extract.tcl flow/scripts/via_resistance.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
 	  tools/route_tech.py $(LATE_INPUTS) flow/settings.tcl:global\ route flow/settings.tcl:detailed\ route \
 	  flow/settings.tcl:engineering\ change flow/settings.tcl:second\ engineering\ change\ round $(FLOW_OUT)/eco.odb --text "$(OPENROAD_VERSION)"
 $(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.inputs

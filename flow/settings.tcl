@@ -131,3 +131,10 @@ set eco_critical_nets_percentage 0
 # second engineering change round
 # times that its detailed route runs again after DRT-1231, a pin without an access point
 set eco2_route_retries 8
+# engineering change trim and retries
+# hold slack, in ps, that a hold buffer on a path that misses setup must leave at FF, once its
+# own delay is taken off, before the ECO removes it; the ECO's own hold margin plus 5 ps for the
+# wire that the joined net gains or loses when it is routed again
+set eco_hold_trim_margin_ps 10
+# times that the ECO's detailed route runs again after DRT-1231, as in the second round
+set eco_route_retries 8

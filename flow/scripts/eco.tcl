@@ -37,6 +37,20 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical == 0} {
   exit
 }
 
+# Hold buffers of the clock-tree stage that stand on paths that now miss setup leave where the
+# extracted hold slack does not need them (flow/scripts/hold_trim.tcl). This runs before the
+# incremental global route, since a buffer removed inside one stops the router (GRT-0703, no
+# segment connects to the pin). The extraction is read again, which renews the worst slack that
+# the removal leaves stale (-924.8 ps read against -130.5 ps on the thirteenth pass); each joined
+# net keeps the parasitics of its part that had the name, until the placement estimate below
+# covers it. The hold repair after that puts a buffer back where one is needed.
+source flow/scripts/hold_trim.tcl
+set trimmed [trim_hold_buffers $eco_hold_trim_margin_ps]
+read_spef -corner ss $out/eco_before.spef
+read_spef -corner ff $out/eco_before.spef
+set setup_trimmed [sta::worst_slack_cmd max]
+set hold_trimmed [sta::worst_slack_cmd min]
+
 # placement and masters before the repair
 # A flavour swap (L, SL or R of one cell) keeps the footprint and the pins, so it counts as no
 # change in the legalisation and the report.
@@ -129,9 +143,19 @@ global_connect
 # (19,748 um against 7,447 um), the band's M6 guides grew by a quarter, and the detailed
 # route ended with 1,982 violations, 1,430 of them on M6 over that row (routing run record,
 # section Tenth pass). The route stage, from a global route with no overflow, ends with 22.
+# Clock nets keep their wires unless a cell on them changed: on the thirteenth pass the ECO's hold
+# repair ended at +1.2 ps on the route stage's wires and sign-off read -45.8 ps after the
+# reroute, with the capture clock 30.2 ps later at the worst endpoint. The second round, which
+# kept every untouched wire through a global route of the whole design, left 1,130 of 1,159
+# clock nets' wires as they were (routing run record, section Fourteenth pass).
 set wires_taken_up 0
+set clock_wires_kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+    incr clock_wires_kept
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -173,19 +197,15 @@ if {$unguided} {
 
 # the router runs on the technology without V9 and Pad, as in the route stage
 exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
-set ::env(DRT_STAGE) eco
-
-write_def $out/eco_in.def
-write_guides $out/eco_in.guide
-if {[catch {exec openroad -no_init -no_splash -exit flow/scripts/route_drt.tcl >& $out/logs/eco_drt.log}]} {
-  error "eco: detailed route failed, see logs/eco_drt.log"
-}
-exec openroad -no_init -no_splash -exit flow/scripts/route_back.tcl >& $out/logs/eco_back.log
+source flow/scripts/route_retry.tcl
+set retry_nets [route_with_retries eco $eco_route_retries 1]
 
 set lines [list \
   "before: worst setup [format %.1f [sta::time_sta_ui $setup_before]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_before]] ps (extracted, SS and FF)" \
   "nets on new, moved or resized cells: [dict size $touched], nets renamed for the parasitics reader $renamed" \
   "cells off the site grid before the ECO: [llength $off_grid] [join $off_grid]" \
-  "signal wires taken up for the whole route: $wires_taken_up" \
+  "hold buffers taken off paths that miss setup: [llength $trimmed], then worst setup [format %.1f [sta::time_sta_ui $setup_trimmed]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_trimmed]] ps: [join $trimmed]" \
+  "signal wires taken up for the whole route: $wires_taken_up, clock nets' wires kept $clock_wires_kept" \
+  "detailed route retries after DRT-1231: nets taken up [llength $retry_nets] [join $retry_nets]" \
   "global route of the whole design: $congested congested cells, total overflow $overflow tracks, critical nets $eco_critical_nets_percentage%"]
 write_report eco.txt [join $lines \n]

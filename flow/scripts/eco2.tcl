@@ -114,44 +114,8 @@ if {$unguided} {
 }
 
 exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
-set ::env(DRT_STAGE) eco2
-# The detailed route on a routed database can stop with DRT-1231, a pin without an access point,
-# on a net that this round did not touch (on the thirteenth pass the scan enable of a register
-# beside a resized cell). The signal nets of that pin's cell then lose their wires too and the
-# route runs again; a clock net is never taken up, and a stop of another kind ends the stage.
-set retries 0
-set retry_nets {}
-while 1 {
-  write_def $out/eco2_in.def
-  write_guides $out/eco2_in.guide
-  if {![catch {exec openroad -no_init -no_splash -exit flow/scripts/route_drt.tcl >& $out/logs/eco2_drt.log}]} break
-  set handle [open $out/logs/eco2_drt.log]
-  set log [read $handle]
-  close $handle
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {![llength $pins] || $retries >= $eco2_route_retries} {
-    error "eco2: detailed route failed after $retries retries, see logs/eco2_drt.log"
-  }
-  incr retries
-  foreach {match pin} $pins {
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "eco2: DRT-1231 names $pin, whose cell is not in the database"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      if {[$iterm isClocked]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        lappend retry_nets [$net getName]
-      }
-    }
-  }
-}
-exec openroad -no_init -no_splash -exit flow/scripts/route_back.tcl >& $out/logs/eco2_back.log
+source flow/scripts/route_retry.tcl
+set retry_nets [route_with_retries eco2 $eco2_route_retries 0]
 
 set handle [open $out/reports/eco2.txt]
 set routed [string trim [read $handle]]
@@ -160,5 +124,5 @@ set lines [list \
   $routed \
   "before: worst setup [format %.1f [sta::time_sta_ui $setup_before]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_before]] ps (extracted, SS and FF)" \
   "cells added $added, resized or moved $changed; nets routed again [dict size $touched]" \
-  "detailed route retries after DRT-1231: $retries, nets taken up for them [llength $retry_nets] [join $retry_nets]"]
+  "detailed route retries after DRT-1231: nets taken up [llength $retry_nets] [join $retry_nets]"]
 write_report eco2.txt [join $lines \n]
