@@ -183,16 +183,17 @@ if {[file exists $out/reports/eco_congestion.rpt]} {
   }
   close $handle
 }
+# the global route skips a net that has a wire, so the clock nets that keep theirs get no guide
 set unguided 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[llength [$net getGuides]] == 0} {
+  if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
     incr unguided
   }
 }
 if {$unguided} {
-  error "eco: $unguided signal nets have no guide after the global route"
+  error "eco: $unguided signal nets have neither a wire nor a guide after the global route"
 }
 
 # the router runs on the technology without V9 and Pad, as in the route stage
