@@ -16,7 +16,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 # a stage's log is printed only when the stage fails
 run_stage = mkdir -p $(FLOW_OUT)/logs && ( $(2) ) > $(FLOW_OUT)/logs/$(1).log 2>&1 || { tail -n 40 $(FLOW_OUT)/logs/$(1).log; echo "flow: stage $(1) failed, see $(FLOW_OUT)/logs/$(1).log"; exit 1; }
 
-.PHONY: tech synth floorplan scan global_place place cts grt route eco eco2 finish flow handoff flow-place flow-ci check-floorplan flow-clean FORCE
+.PHONY: tech synth floorplan scan global_place place cts grt route eco eco2 eco3 finish flow handoff flow-place flow-ci check-floorplan flow-clean FORCE
 
 tech: $(FLOW_TECH)/platform.tcl
 synth: $(FLOW_OUT)/synth.v
@@ -29,6 +29,7 @@ grt: $(FLOW_OUT)/grt.odb
 route: $(FLOW_OUT)/route.odb
 eco: $(FLOW_OUT)/eco.odb
 eco2: $(FLOW_OUT)/eco2.odb
+eco3: $(FLOW_OUT)/eco3.odb
 finish: $(FLOW_OUT)/final.odb
 flow: $(FLOW_OUT)/final.gds
 flow-place: place
@@ -128,8 +129,7 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
 	@$(call run_stage,eco,$(OPENROAD) flow/scripts/eco.tcl)
 	@cat $(FLOW_OUT)/reports/eco.txt
 
-# a second round on the rerouted database, which routes again only the nets that it touches; it
-# stands outside the path to the GDS until a run of it passes sign-off's routing and lvs checks
+# a last round on the rerouted database, which routes again only the nets that it touches
 $(FLOW_OUT)/eco2.inputs: $(FLOW_OUT)/eco.odb FORCE
 	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco2.tcl flow/scripts/route_retry.tcl flow/scripts/extract.tcl flow/scripts/via_resistance.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
 	  tools/route_tech.py $(LATE_INPUTS) flow/settings.tcl:global\ route flow/settings.tcl:detailed\ route \
@@ -139,10 +139,20 @@ $(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.inputs
 	@$(call run_stage,eco2,$(OPENROAD) flow/scripts/eco2.tcl)
 	@cat $(FLOW_OUT)/reports/eco2.txt
 
+# the nets on the last round's markers, routed again
+$(FLOW_OUT)/eco3.inputs: $(FLOW_OUT)/eco2.odb FORCE
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco3.tcl flow/scripts/route_retry.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
+	  tools/route_tech.py $(LATE_INPUTS) flow/settings.tcl:global\ route flow/settings.tcl:detailed\ route \
+	  flow/settings.tcl:second\ engineering\ change\ round $(FLOW_OUT)/eco2.odb --text "$(OPENROAD_VERSION)"
+$(FLOW_OUT)/eco3.odb: $(FLOW_OUT)/eco3.inputs
+	@echo "flow: eco3"
+	@$(call run_stage,eco3,$(OPENROAD) flow/scripts/eco3.tcl)
+	@cat $(FLOW_OUT)/reports/eco3.txt
+
 # fill, final database, netlist and parasitics
-$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/eco.odb FORCE
+$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/eco3.odb FORCE
 	@$(PYTHON) tools/stamp.py $@ flow/scripts/finish.tcl flow/scripts/via_resistance.tcl $(LATE_INPUTS) flow/settings.tcl:detailed\ route \
-	  tools/layout_image.py tools/feed_points.py $(FLOW_OUT)/eco.odb --text "$(OPENROAD_VERSION)"
+	  tools/layout_image.py tools/feed_points.py $(FLOW_OUT)/eco3.odb --text "$(OPENROAD_VERSION)"
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.inputs
 	@echo "flow: finish"
 	@$(call run_stage,finish,$(OPENROAD) flow/scripts/finish.tcl)

@@ -6,11 +6,11 @@ source $rc_script
 set_wire_rc -clock -layer $clock_rc_layer
 set block [ord::get_db_block]
 
-# A second round on the database that the ECO routed again as a whole. The ECO repairs hold on
-# the wires of the route stage and then routes every signal net again, clock nets included, which
-# moves the clock arrivals: on the thirteenth pass its hold repair ended at +1.2 ps and the
-# finish stage read -45.8 ps on the new wires (routing run record, section Thirteenth pass). This
-# round keeps every wire that it does not touch, so the clock nets stay as they are.
+# A last round on the ECO's database, which keeps every wire that it does not touch. It swaps
+# flavours for setup, which keeps each cell's footprint and wires, repairs hold, and routes again
+# the nets of new cells and the nets on the ECO route's markers. A round that also resized cells
+# and repaired slew routed 982 nets again and left 30 router violations (routing run record,
+# section Fourteenth pass).
 write_db $out/eco2_start.odb
 set ::env(EXTRACT_DB) $out/eco2_start.odb
 file mkdir $out/eco2
@@ -30,9 +30,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [footprint [$inst getMaster]] [$inst getOrient]]
 }
 
-# setup by sizing and flavour swaps on the extracted parasitics, then slew, capacitance and hold
-# (with the HB delay cells), new nets on their placement estimate and the extraction over the
-# rest, as in the ECO
+# flavour swaps for setup on the extracted parasitics, then hold with the HB delay cells, new nets
+# on their placement estimate and the extraction over the rest
 set_dont_use $::place_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -40,12 +39,12 @@ foreach {layer adjustment} $layer_adjustments {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning \
-  -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence vt_swap -skip_last_gasp \
+  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down
+set setup_swapped [sta::worst_slack_cmd max]
 estimate_parasitics -placement
 read_spef -corner ss $spef
 read_spef -corner ff $spef
-repair_design
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 
@@ -81,6 +80,42 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# nets on the ECO route's markers; a short between a signal net and a clock net takes up the
+# signal net only
+set marker_nets {}
+set markers {}
+if {[file exists $out/reports/eco_drc.rpt]} {
+  set handle [open $out/reports/eco_drc.rpt]
+  set markers [split [read $handle] \n]
+  close $handle
+}
+foreach line $markers {
+  if {![regexp {srcs:(.*)} $line -> sources]} continue
+  set signal {}
+  set clock {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco2: the ECO route's marker names net $name, which is not in the database"
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock $net
+    } else {
+      lappend signal $net
+    }
+  }
+  if {![llength $signal]} {
+    set signal $clock
+  }
+  foreach net $signal {
+    dict set touched [$net getName] $net
+    dict set marker_nets [$net getName] 1
   }
 }
 foreach net [dict values $touched] {
@@ -123,6 +158,7 @@ close $handle
 set lines [list \
   $routed \
   "before: worst setup [format %.1f [sta::time_sta_ui $setup_before]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_before]] ps (extracted, SS and FF)" \
-  "cells added $added, resized or moved $changed; nets routed again [dict size $touched]" \
+  "after flavour swaps: worst setup [format %.1f [sta::time_sta_ui $setup_swapped]] ps on the extraction" \
+  "cells added $added, resized or moved $changed; nets routed again [dict size $touched], [dict size $marker_nets] of them on the ECO route's markers: [join [dict keys $marker_nets]]" \
   "detailed route retries after DRT-1231: nets taken up [llength $retry_nets] [join $retry_nets]"]
 write_report eco2.txt [join $lines \n]

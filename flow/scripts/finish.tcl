@@ -1,5 +1,5 @@
 source flow/scripts/load_corners.tcl
-read_db $out/eco.odb
+read_db $out/eco3.odb
 set ::clock_tree_built 1
 read_sdc flow/sdc/ultx_func.sdc
 set block [ord::get_db_block]
