@@ -47,16 +47,19 @@ signoff: flow
 PYTHON_EXE ?= /opt/eda/bin/python
 OPENROAD_PYTHON := openroad -python -no_init -no_splash
 own-checks:
-	$(PYTHON_EXE) tools/check_stack.py build/flow/final.gds
-	$(OPENROAD_PYTHON) tools/check_straps.py build/flow/final.odb --limit M6=0.20 --limit M7=0.30
-	$(OPENROAD_PYTHON) tools/check_vt.py build/flow/final.odb --limit 0.25
-	$(OPENROAD_PYTHON) tools/check_outline.py build/flow/floorplan.odb
-	openroad -no_init -no_splash -exit flow/scripts/clock_report.tcl > build/flow/reports/final_clock.txt
-	$(PYTHON) tools/check_clock.py build/flow/reports/final_clock.txt --insertion core_clk=420
-	$(PYTHON) tools/check_macro_clocks.py build/flow/final.v
-	$(PYTHON) tools/scan_sim.py build/flow/final.v --chains build/flow/scan_chains.txt --work build/checks/scan
-	$(PYTHON) tools/xprop_sim.py --work build/checks/xprop
-	$(MAKE) check-floorplan CHECK_DB=build/flow/final.odb
+	@status=0; \
+	$(PYTHON_EXE) tools/check_stack.py build/flow/final.gds || status=1; \
+	$(OPENROAD_PYTHON) tools/check_straps.py build/flow/final.odb --limit M6=0.20 --limit M7=0.30 || status=1; \
+	$(OPENROAD_PYTHON) tools/check_vt.py build/flow/final.odb --limit 0.25 || status=1; \
+	$(OPENROAD_PYTHON) tools/check_outline.py build/flow/floorplan.odb || status=1; \
+	openroad -no_init -no_splash -exit flow/scripts/clock_report.tcl > build/flow/reports/final_clock.txt || status=1; \
+	$(PYTHON) tools/check_clock.py build/flow/reports/final_clock.txt --insertion core_clk=420 || status=1; \
+	$(PYTHON) tools/check_macro_clocks.py build/flow/final.v || status=1; \
+	$(PYTHON) tools/scan_sim.py build/flow/final.v --chains build/flow/scan_chains.txt --work build/checks/scan || status=1; \
+	$(PYTHON) tools/xprop_sim.py --work build/checks/xprop || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=build/flow/final.odb || status=1; \
+	if [ $$status -ne 0 ]; then echo "own-checks: at least one check failed"; fi; \
+	exit $$status
 
 clean:
 	rm -rf build/*

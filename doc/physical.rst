@@ -398,6 +398,22 @@ against the 10 mV that the budget allows the mesh. This estimate rests on a
 power figure from the plan and a typical-only SRAM view, and the signoff
 drop analysis with the chip's feed points as sources decides it.
 
+Rail ends beside macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A row that starts at a macro's keep-out is fed only from the first stack
+along it. On the thirteenth pass the worst VDD node (23.7 mV, 3.39%) is the
+west end of a row in the channel east of twiddle bank 0, at x = 198.50 um.
+The VDD strap nearest to it (x = 197.76 to 198.30 um) stands over the
+keep-out with no rail under it, so the rail runs 4.6 um of M1 to its first
+stack at x = 203.1 um, and a BUFx12 of the register tree
+(clkbuf_4_15__f_core_clk_regs) stands at its end. The eight nodes that
+drop more than 3% all lie on that rail within 1.5 um of its end; the next
+rail end in the channel drops 2.87%. Either remedy needs a new floorplan
+and has not been built: rows beside a macro that start under a strap of
+each net, or clock buffers held within half a strap pitch (2.56 um) of a
+stack of each net.
+
 Clocking
 --------
 
@@ -523,16 +539,19 @@ Flow
      - route.tcl, with route_drt.tcl and route_back.tcl
      - route.odb, router violations
    * - eco
-     - eco.tcl, with extract.tcl
-     - eco.odb
+     - eco.tcl, with hold_trim.tcl, extract.tcl and route_retry.tcl
+     - eco.odb; hold buffers off paths that miss setup, setup sizing, slew
+       and hold repair, and a route of every signal net again, the clock
+       nets' wires kept
    * - eco2
-     - eco2.tcl, with extract.tcl, route_drt.tcl and route_back.tcl
-     - eco2.odb; a second round of setup sizing, slew and hold repair that
-       routes again only the nets on new, moved or resized cells, so the
-       clock wires stay as the ECO left them. It stands outside the path to
-       the GDS (the finish stage reads eco.odb) until a run of it passes
-       sign-off's routing and lvs checks: its first run left 1,040 nets
-       open (Routing run record, section Thirteenth pass)
+     - eco2.tcl, with extract.tcl and route_retry.tcl
+     - eco2.odb; a last round of flavour swaps for setup and hold repair
+       that routes again only the nets of new or moved cells and the nets
+       on the ECO route's markers
+   * - eco3
+     - eco3.tcl, with route_retry.tcl
+     - eco3.odb; every net on the last round's markers, clock nets
+       included, routed again
    * - finish
      - finish.tcl
      - final.odb, final.def, final.v, final_ss.spef, final_ff.spef, power.toml, a picture (final.png)
@@ -647,6 +666,15 @@ before an underscore are renamed first, since the parasitics reader rejects
 them. The repair runs inside an incremental global route, since sizing a
 cell outside one stops in the router's database callback.
 
+Before any repair, a hold buffer of the clock-tree stage leaves when the
+worst setup slack through its output is negative and the worst hold slack
+through it, less the buffer's fastest delay, stays above 10 ps. The
+clock-tree stage repairs hold on placement parasitics, where setup still
+shows a few picoseconds of slack, so its buffers can sit on paths that miss
+setup by over 100 ps once routed. The removal runs before the incremental
+global route, since a buffer removed inside one stops the router
+(GRT-0703), and the extraction is read again after it.
+
 Setup is repaired first, by sizing and flavour swaps only, on the extracted
 parasitics alone. A resized cell keeps its nets and their extracted
 parasitics, so the estimate holds after the route (tenth pass: -278.8 ps
@@ -665,8 +693,8 @@ there every resized cell's nets would fall back to it.
 
 The stage legalizes with every unchanged cell locked (a cell that an
 earlier stage left off the site grid is legalized too), places the fillers
-again, takes up every signal wire and routes the whole design from a global
-route of its own, with the route stage's layer adjustments and rip-up
+again, takes up every signal wire except those of clock nets whose cells
+did not change, and routes the design from a global route of its own, with the route stage's layer adjustments and rip-up
 passes, then detailed-routes it from those guides. A flavour swap (L, SL or
 R of one cell) counts as no change in the legalization, since the kit draws
 the three alike. Earlier passes kept the route stage's guides for unchanged
@@ -674,8 +702,22 @@ nets and took an incremental route's guides for the changed ones; that
 route ran without the layer adjustments, put 2.7 times the changed nets'
 earlier M6 guide length over the IFFT row, and the detailed route ended
 with 1,982 violations there (routing run record, sections Tenth pass and
-Eleventh pass). The stage report gives the nets on changed cells, the
-wires taken up and the global route's overflow.
+Eleventh pass). The clock wires stay because the hold repair is judged on
+them: routed again, they moved the capture clock of the thirteenth pass's
+worst hold endpoint 30.2 ps later. The global route skips a net that has a
+wire, so the stage checks that every signal net has a wire or a guide. A
+detailed route that stops with DRT-1231, a pin without an access point, is
+run again with the nets of that pin's cell taken up. The stage report gives
+the nets on changed cells, the hold buffers removed, the wires taken up and
+kept, and the global route's overflow.
+
+A route that keeps most wires can leave markers against a wire that stays.
+The last round (eco2) therefore routes again the signal nets on the ECO
+route's markers, and the marker round (eco3) takes up every net on the last
+round's markers, clock nets included, and routes them once more. On the
+fifteenth pass the last round left a short against a kept clock wire and
+seven corner spacings, and the marker round cleared all of them (routing
+run record, section Fifteenth pass).
 
 Reading a routed DEF back drops the global connection rules, so the
 read-back sets them again and ties the supply pins of every cell and

@@ -347,3 +347,33 @@ named run only; the records beside this table give the tool's own lines.
      - router 26 (13 shorts); signoff 1,040 open nets, 7 shorts (routing) and 10 (lvs)
      - not recorded
      - route.rst
+   * - second ECO round, guided, on the thirteenth pass
+     - 945900c (stage eco2 with a global route of the whole design first), 14 threads
+     - eco2 (36 minutes), not signed off
+     - -91.4 on its extraction after sizing, before its reroute
+     - -183 (same)
+     - +1.5 ps at the end of its repair
+     - not measured
+     - router 30 (15 shorts, 11 corner spacing, 3 end-of-line keep-out, 1 metal spacing)
+     - not recorded
+     - route.rst, section Fourteenth pass
+   * - fourteenth pass
+     - 736ff82, 14 threads, on the thirteenth pass's route stage: hold buffers off failing setup paths, clock wires kept through the ECO's reroute
+     - whole sign-off (SIGNOFF FAIL: routing, lvs, record)
+     - -141.8 (SS, signoff)
+     - -9,037
+     - -12.9 ps at FF (13 endpoints)
+     - none in the ECO's global route
+     - router 1 after the ECO (a short against a kept clock wire); drc V1.S.3 178, M6.AUX.3 8, M6.S.1 4
+     - 15,483 (signoff)
+     - route.rst, signoff.rst
+   * - fifteenth pass
+     - d188c37, 14 threads, on the fourteenth pass's ECO database: a last round of flavour swaps and hold repair, then a marker round
+     - whole sign-off (SIGNOFF FAIL: record on hold alone; every other miss pending)
+     - -114.5 (SS, signoff); -115.3 on the last round's extraction
+     - -898
+     - -15.8 ps at FF (2 endpoints); met at TT and SS
+     - none in the ECO's global route
+     - router 8 after the last round, 0 after the marker round; signoff no short, LVS clean; drc V1.S.3 175, M6.AUX.3 10, M6.S.1 4
+     - 15,487 (signoff)
+     - route.rst, signoff.rst, fifteenth_final.png

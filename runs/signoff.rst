@@ -837,3 +837,136 @@ The record (runs/signoff.csv) was then renewed on the same build:
 
    signoff run signoff/ultx.toml --only slack,routing --record --out FOLDER -j 8
    signoff run signoff/ultx.toml --only exceptions --record --out FOLDER -j 8
+
+Whole run on the fourteenth pass
+--------------------------------
+
+The fourteenth pass (runs/route.rst, section Fourteenth pass) is one
+`make signoff` of commit 736ff82 in the working checkout. It rebuilt the
+ECO, the finish stage and the GDS on the thirteenth pass's route stage,
+whose inputs had not changed, on the flow's 14 threads and 8 sign-off
+jobs (1 h 47 min with the sign-off). The verdict was:
+
+::
+
+   SIGNOFF FAIL ultx (not signed off): 22 passed; failed: routing, lvs, record; open: ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Thirteenth pass
+     - Fourteenth pass
+   * - setup at SS, func mode
+     - -130.5 ps, 456 endpoints, -11.69 ns
+     - -141.8 ps, 302 endpoints, -9.04 ns
+   * - setup at TT
+     - -12.3 ps, 1 endpoint
+     - -11.1 ps, 3 endpoints
+   * - hold at FF
+     - -45.8 ps, 188 endpoints, -2.09 ns
+     - -12.9 ps, 13 endpoints, -0.07 ns
+   * - hold at TT and SS
+     - -23.6 and -9.2 ps
+     - met
+   * - routing, lvs
+     - no short, no open
+     - 1 short (_060808_ to clknet_leaf_4_remap_clk on M2)
+   * - slew pins at SS, TT, FF
+     - 671, 399, 358
+     - 565, 333, 329 (worst 0.823 ns at place13525/A)
+   * - clock slew at TT
+     - 21 pins, worst 79.1 ps
+     - 15 pins, worst 67.8 ps
+   * - core_clk port registers at SS
+     - 51.9 ps from the mean (limit 45.2 ps)
+     - 43.4 ps, pass
+   * - drop, VDD and VSS
+     - 3.39%, 2.45%
+     - 3.04% (21.3 mV, same node), 2.44%
+   * - DRC
+     - V1.S.3 169, M6.AUX.3 10, M6.S.1 4
+     - V1.S.3 178, M6.AUX.3 8, M6.S.1 4
+
+The record fails on hold alone (-12.9 ps against the recorded -45.8 ps).
+The routing rules item stopped again with DRT-0233 (also retried alone on
+the thirteenth pass's database: `signoff run --only routing`, 86 s).
+
+Own checks. tools/check_stack.py, check_straps.py (M6 17.43%, M7
+28.12%), check_vt.py (SLVT 1.76% of 105,793 cells) and check_outline.py
+pass. tools/check_clock.py fails (core_clk skew 274.1 ps at SS and
+166.8 ps at FF, counting the clock gates' inputs; insertion 592.7 ps at
+SS against 420 ps), and `make own-checks` stops there, so the macro clock
+check, the scan shift, the X-propagation run and the floorplan check on
+the final database did not run on this pass.
+
+Whole run on the fifteenth pass
+-------------------------------
+
+The fifteenth pass (runs/route.rst, section Fifteenth pass) is one `make
+signoff` of commit d188c37 in the working checkout, with the Makefile's
+own-checks target changed to run every check and fail at the end. It
+rebuilt the last round, the marker round, the finish stage and the GDS
+on the fourteenth pass's ECO database, on the flow's 14 threads and 8
+sign-off jobs (1 h 10 min with the sign-off and the own checks). The
+verdict was:
+
+::
+
+   SIGNOFF FAIL ultx (not signed off): 23 passed; failed: record; open: routing, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, rebuilt, placement, grid, size, structure, design, macros,
+       bench, crossings, coverage, equiv, parasitics, corners, lvs,
+       constrained, exceptions, sdc, power, gatesim, rtl, mutants, goals
+     - pass (lvs 7 of 7 with no short and no open, gatesim 22 of 22, rtl
+       7 of 7, coverage 99.3% of lines and 99.1% of branches, mutants 90%
+       and 75% in control, power 134.8 mW)
+   * - frozen, antenna, levels, faults
+     - not applicable
+   * - routing
+     - open, 5 of 6: no open net and no short; the rules item stopped
+       again with DRT-0233
+   * - slack
+     - open, 32 of 36: setup -114.5 ps at SS in func mode (36 endpoints,
+       -0.90 ns), -9.1 ps at TT (1 endpoint), met at FF; hold -15.8 ps at
+       FF (2 endpoints, -0.017 ns), met at TT and SS; the same in shift
+       mode
+   * - electrical
+     - open, 7 of 13: 545 pins over the slew limit at SS (worst 0.800 ns
+       at place13504/A), 339 at TT, 333 at FF; no capacitance miss
+   * - clocks
+     - open, 13 of 16: 15 clock pins over 60 ps of slew at TT (worst
+       67.8 ps), and one core_clk port register at SS 46.4 ps from the
+       mean against 45.2 ps (u_out.dfe_valid); the fourteenth pass met
+       the spread with 43.4 ps
+   * - ir
+     - open, 1 of 2: VDD 3.04% (21.3 mV) at the same rail end as on the
+       thirteenth pass; VSS 2.44%
+   * - drc
+     - open, 3 of 6: V1.S.3 175, M6.AUX.3 10, M6.S.1 4
+   * - record
+     - fail, 15 of 16: hold moved from the recorded -45.8 ps
+
+::
+
+   fail setup/func/SS: -0.1145 ns (at least 0), u_spread_bank2.u_macro/rd_out[1] to u_pe.bank_word[0][1]$_DFFE_PP_/D; 36 of 32358 endpoints miss, by 0.8976 ns in all
+   fail hold/func/FF: -0.015821 ns (at least 0), u_qam_in.slot_word[158]$_DFFE_PP_/QN to u_spread_bank3.u_macro/wd_in[30]; 2 of 32352 endpoints miss, by 0.01667 ns in all
+   fail drop/VDD: 3.041 % (at most 3), 21.3 mV at clkbuf_4_15__f_core_clk_regs (198.99, 178.47)
+
+Own checks. Every check passes except tools/check_clock.py (core_clk
+skew 274.2 ps at SS and 166.9 ps at FF, counting the clock gates' inputs,
+against 45.2 ps; insertion 593.1 ps at SS against 420 ps):
+check_stack.py, check_straps.py (M6 17.43%, M7 28.12%), check_vt.py
+(SLVT 2.08% of 105,830 cells), check_outline.py, check_macro_clocks.py
+(14 macro clocks from the port through 10 buffers and inverters),
+scan_sim.py (all 9 chains shift through), xprop_sim.py and the
+floorplan check on the final database.
+
+The record (runs/signoff.csv) was then renewed on the same build with
+`signoff run signoff/ultx.toml --only slack,routing --record --out FOLDER
+-j 8` (setup -114.5 ps, hold -15.8 ps, 1,201,200 um of wire).
