@@ -970,3 +970,10 @@ floorplan check on the final database.
 The record (runs/signoff.csv) was then renewed on the same build with
 `signoff run signoff/ultx.toml --only slack,routing --record --out FOLDER
 -j 8` (setup -114.5 ps, hold -15.8 ps, 1,201,200 um of wire).
+
+A whole `signoff run signoff/ultx.toml -j 8` on the same build, with the
+renewed record and the pending list of commit 77af13a, then ended:
+
+::
+
+   SIGNOFF OPEN ultx (not signed off): 24 passed; open: routing, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults

@@ -25,7 +25,10 @@ the thirteenth pass's route stage (commit cc088b7, built from an empty
 build folder), whose inputs have not changed since. It ends in SIGNOFF
 FAIL, with 23 checks passed, every other miss on the pending list, and
 the record failing on hold alone (runs/signoff.rst, section Whole run on
-the fifteenth pass). The record was then renewed on the same build.
+the fifteenth pass). With the record renewed on the same build, a whole
+`signoff run` ends in SIGNOFF OPEN: 24 checks pass, and routing (its tool
+row), ir, drc, slack, clocks and electrical are open on their pending
+rows.
 Release 1.1 (582a65b, SIGNOFF OPEN, runs/release.rst) and release 1.0
 (fe1ebb8) stand before it.
 
