@@ -123,11 +123,15 @@ set eco_setup_margin_ps 5
 set eco_hold_margin_ps 5
 # the ECO's detailed route starts from a global route of the whole design, as the route stage does
 set eco_route_end_iteration 10
-# share of nets, by setup slack, that the ECO's global route takes first; on the tenth pass's
-# routed database 10% gave -650.6 ps and -53.9 ns on global-route parasitics in 37 minutes,
-# against -436.2 ps and -60.2 ns in 16 minutes with none (routing run record, section Eleventh
-# pass), so none
-set eco_critical_nets_percentage 0
+# share of nets, by setup slack, that the ECO's global routes take first, and there lay on the
+# layers of least resistance. Alone, 10% gave -650.6 ps and -53.9 ns on global-route parasitics
+# of the tenth pass's routed database, against -436.2 ps and -60.2 ns with none (routing run
+# record, section Eleventh pass). With the layers weighed by resistance, the same share took the
+# thirteenth pass's clock-tree database from -224.6 ps and -82.3 ns to -23.7 ps and -2.7 ns at
+# global route, with 630 slew misses against 1,146, M6 and M7 demand up by a quarter and a half,
+# and no overflow (routing run record, section Sixteenth pass).
+set eco_critical_nets_percentage 10
+set eco_resistance_aware 1
 # second engineering change round
 # times that its detailed route runs again after DRT-1231, a pin without an access point
 set eco2_route_retries 8

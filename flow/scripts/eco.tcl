@@ -167,8 +167,12 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete $out/reports/eco_congestion.rpt
+# The nets that miss setup by most are laid on the layers of least resistance. On the fifteenth
+# pass the worst, read data bit 1 of spreading bank 2, ran 348 of its 385 um on M2 and M3, at
+# three to four times the resistance of M6 and M7 a micron.
+set resistance_aware [expr {$eco_resistance_aware ? "-resistance_aware" : ""}]
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-  -critical_nets_percentage $eco_critical_nets_percentage \
+  -critical_nets_percentage $eco_critical_nets_percentage {*}$resistance_aware \
   -congestion_report_file $out/reports/eco_congestion.rpt -verbose
 # the router writes the report only where overflow is left
 set congested 0
@@ -208,5 +212,5 @@ set lines [list \
   "hold buffers taken off paths that miss setup: [llength $trimmed], then worst setup [format %.1f [sta::time_sta_ui $setup_trimmed]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_trimmed]] ps: [join $trimmed]" \
   "signal wires taken up for the whole route: $wires_taken_up, clock nets' wires kept $clock_wires_kept" \
   "detailed route retries after DRT-1231: nets taken up [llength $retry_nets] [join $retry_nets]" \
-  "global route of the whole design: $congested congested cells, total overflow $overflow tracks, critical nets $eco_critical_nets_percentage%"]
+  "global route of the whole design: $congested congested cells, total overflow $overflow tracks, critical nets $eco_critical_nets_percentage%, resistance-aware $eco_resistance_aware"]
 write_report eco.txt [join $lines \n]

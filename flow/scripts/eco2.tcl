@@ -134,7 +134,10 @@ global_connect
 # route stage's adjustments, now gives every net a guide; the detailed route keeps the wires
 # that stand.
 file delete $out/reports/eco2_congestion.rpt
+# the nets that it routes again weigh the layers by resistance, as in the ECO's global route
+set resistance_aware [expr {$eco_resistance_aware ? "-resistance_aware" : ""}]
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -critical_nets_percentage $eco_critical_nets_percentage {*}$resistance_aware \
   -congestion_report_file $out/reports/eco2_congestion.rpt
 set unguided 0
 foreach net [$block getNets] {
