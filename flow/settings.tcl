@@ -106,6 +106,12 @@ set port_buffer BUFx4_ASAP7_75t_L
 # the IFFT row, where M4 is blocked over the macros, so the horizontal layers keep more capacity
 set layer_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25}
 set route_congestion_iterations 30
+# share of nets, by setup slack, that the first global route takes first and lays on the layers
+# of least resistance: on the thirteenth pass's clock-tree database it read -23.7 ps and -2.7 ns
+# before repair, against -224.6 ps and -82.3 ns without (routing run record, section Sixteenth
+# pass)
+set route_critical_nets_percentage 10
+set route_resistance_aware 1
 
 # detailed route
 # the first full route fell from 78,106 violations to 147 in 11 iterations and then stalled, with

@@ -17,7 +17,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out/reports/grt_congestion.rpt -verbose
+# the nets that miss setup by most are laid on the layers of least resistance: on the fifteenth
+# pass the worst, read data bit 1 of spreading bank 2, ran 348 of its 385 um on M2 and M3, at
+# three to four times the resistance of M6 and M7 a micron
+set resistance_aware [expr {$route_resistance_aware ? "-resistance_aware" : ""}]
+global_route -congestion_iterations $route_congestion_iterations -critical_nets_percentage $route_critical_nets_percentage \
+  {*}$resistance_aware -congestion_report_file $out/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set before_repair [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::max_slew_violation_count]]
 
