@@ -649,7 +649,17 @@ the hold repair added.
 
 Every switching port gets a BUFx4 beside it before global routing, as
 signoff requires. Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the
-layer adjustments of the settings. Inside an incremental route the stage
+layer adjustments of the settings. The 10% of nets that miss setup by most
+are routed first and laid on the layers of least resistance
+(`global_route -critical_nets_percentage 10 -resistance_aware`). M2 and M3
+have three to four times the resistance of M6 and M7 a micron, and on the
+fifteenth pass the worst read net of spreading bank 2 ran 348 of its
+385 um on M2 and M3. On the thirteenth pass's clock-tree database this
+took the worst setup slack before repair from -224.6 to -23.7 ps and the
+slew misses from 1,146 to 630 on global-route parasitics, with M6 and M7
+taking a quarter and a half more demand and no overflow (routing run
+record, section Sixteenth pass). The ECO's global routes do the same.
+Inside an incremental route the stage
 buffers long nets with repair_design, judged on placement parasitics, and
 legalizes the new buffers before the route ends. Left unlegalized, five such
 buffers overlapped their neighbours on the sixth pass and shorted them on

@@ -7,10 +7,12 @@ set_wire_rc -clock -layer $clock_rc_layer
 set block [ord::get_db_block]
 
 # A last round on the ECO's database, which keeps every wire that it does not touch. It swaps
-# flavours for setup, which keeps each cell's footprint and wires, repairs hold, and routes again
-# the nets of new cells and the nets on the ECO route's markers. A round that also resized cells
-# and repaired slew routed 982 nets again and left 30 router violations (routing run record,
-# section Fourteenth pass).
+# flavours for setup, which keeps each cell's footprint and wires, repairs slew, capacitance and
+# hold, and routes again the nets of new or changed cells and the nets on the ECO route's
+# markers. The ECO's own slew repair is judged on the route stage's wires, which its whole
+# reroute then replaces: the fifteenth pass ended with 545 slew misses at SS. A round that also
+# repaired slew routed 982 nets again and left 30 router violations (routing run record, section
+# Fourteenth pass); the marker round (eco3) now routes again every net on this round's markers.
 write_db $out/eco2_start.odb
 set ::env(EXTRACT_DB) $out/eco2_start.odb
 file mkdir $out/eco2
@@ -42,9 +44,12 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence vt_swap -skip_last_gasp \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down
 set setup_swapped [sta::worst_slack_cmd max]
+set slew_before [sta::max_slew_violation_count]
 estimate_parasitics -placement
 read_spef -corner ss $spef
 read_spef -corner ff $spef
+repair_design
+set slew_after [sta::max_slew_violation_count]
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 
@@ -162,6 +167,7 @@ set lines [list \
   $routed \
   "before: worst setup [format %.1f [sta::time_sta_ui $setup_before]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_before]] ps (extracted, SS and FF)" \
   "after flavour swaps: worst setup [format %.1f [sta::time_sta_ui $setup_swapped]] ps on the extraction" \
+  "slew misses $slew_before on the extraction, $slew_after after repair_design, new nets on their placement estimate" \
   "cells added $added, resized or moved $changed; nets routed again [dict size $touched], [dict size $marker_nets] of them on the ECO route's markers: [join [dict keys $marker_nets]]" \
   "detailed route retries after DRT-1231: nets taken up [llength $retry_nets] [join $retry_nets]"]
 write_report eco2.txt [join $lines \n]
