@@ -138,6 +138,13 @@ set eco_route_end_iteration 10
 # and no overflow (routing run record, section Sixteenth pass).
 set eco_critical_nets_percentage 10
 set eco_resistance_aware 1
+# layer adjustments of the ECO's global routes. With the layers weighed by resistance the route
+# stage's global route put 30.5% of M6's capacity in use against 24.5%, and its detailed route
+# stood at 991 violations after five iterations, 806 of them on M6 and 488 against a supply
+# strap, south of the IFFT row (routing run record, section Sixteenth pass). The detailed router
+# thus finds fewer free M6 tracks beside the thin straps than the global router counts, so M6
+# gives up about the straps' share of the layer (17%) more.
+set eco_layer_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.25 M6 0.32 M7 0.25}
 # second engineering change round
 # times that its detailed route runs again after DRT-1231, a pin without an access point
 set eco2_route_retries 8

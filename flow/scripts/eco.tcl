@@ -136,7 +136,7 @@ foreach inst [$block getInsts] {
 global_route -end_incremental
 global_connect
 
-# The whole design is routed again, from a global route of its own with the route stage's layer
+# The whole design is routed again, from a global route of its own with the ECO's layer
 # adjustments. The tenth pass kept the route stage's guides for unchanged nets and gave the
 # changed nets the guides of an incremental route in this session, which ran without those
 # adjustments: the changed nets' guides held 2.7 times their earlier M6 length over the IFFT row
@@ -163,7 +163,7 @@ foreach net [$block getNets] {
   }
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $eco_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete $out/reports/eco_congestion.rpt

@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 # on their placement estimate and the extraction over the rest
 set_dont_use $::place_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $eco_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 remove_fillers
@@ -136,7 +136,7 @@ global_connect
 # incremental route above gives guides only to the nets of changed cells. On the thirteenth
 # pass 1,040 nets whose wires this round had taken up were left without a guide, so the detailed
 # route skipped them and sign-off found them open. A global route of the whole design, with the
-# route stage's adjustments, now gives every net a guide; the detailed route keeps the wires
+# ECO's layer adjustments, now gives every net a guide; the detailed route keeps the wires
 # that stand.
 file delete $out/reports/eco2_congestion.rpt
 # the nets that it routes again weigh the layers by resistance, as in the ECO's global route
