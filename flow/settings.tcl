@@ -145,6 +145,9 @@ set eco_resistance_aware 1
 # thus finds fewer free M6 tracks beside the thin straps than the global router counts, so M6
 # gives up about the straps' share of the layer (17%) more.
 set eco_layer_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.25 M6 0.32 M7 0.25}
+# whether the clock nets keep their wires through the ECO's reroute; the global route with the
+# layers weighed by resistance stopped while they did (flow/scripts/eco.tcl)
+set eco_keep_clock_wires 0
 # second engineering change round
 # times that its detailed route runs again after DRT-1231, a pin without an access point
 set eco2_route_retries 8

@@ -147,12 +147,16 @@ global_connect
 # repair ended at +1.2 ps on the route stage's wires and sign-off read -45.8 ps after the
 # reroute, with the capture clock 30.2 ps later at the worst endpoint. The second round, which
 # kept every untouched wire through a global route of the whole design, left 1,130 of 1,159
-# clock nets' wires as they were (routing run record, section Fourteenth pass).
+# clock nets' wires as they were (routing run record, section Fourteenth pass). With the layers
+# weighed by resistance, the global route stopped in its third extra iteration with a range check
+# (vector::_M_range_check, size 0) while the clock nets kept their wires; it ran through on the
+# route stage's database, where no net has one. The clock nets are then routed again too, and
+# the last round repairs hold on its own extraction (routing run record, section Sixteenth pass).
 set wires_taken_up 0
 set clock_wires_kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+  if {$eco_keep_clock_wires && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
     incr clock_wires_kept
     continue
   }

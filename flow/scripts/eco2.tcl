@@ -139,10 +139,9 @@ global_connect
 # ECO's layer adjustments, now gives every net a guide; the detailed route keeps the wires
 # that stand.
 file delete $out/reports/eco2_congestion.rpt
-# the nets that it routes again weigh the layers by resistance, as in the ECO's global route
-set resistance_aware [expr {$eco_resistance_aware ? "-resistance_aware" : ""}]
+# Layers are not weighed by resistance here: with most nets keeping their wires, the ECO's
+# global route stopped so (see eco.tcl).
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-  -critical_nets_percentage $eco_critical_nets_percentage {*}$resistance_aware \
   -congestion_report_file $out/reports/eco2_congestion.rpt
 set unguided 0
 foreach net [$block getNets] {
