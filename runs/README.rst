@@ -377,3 +377,13 @@ named run only; the records beside this table give the tool's own lines.
      - router 8 after the last round, 0 after the marker round; signoff no short, LVS clean; drc V1.S.3 175, M6.AUX.3 10, M6.S.1 4
      - 15,487 (signoff)
      - route.rst, signoff.rst, fifteenth_final.png
+   * - sixteenth pass
+     - a50578d, 14 threads, one make signoff in a clean clone from an empty build folder: first global route and the ECO's with layers weighed by resistance, M6 adjusted by 0.32 in the ECO, clock wires routed again
+     - whole sign-off (SIGNOFF FAIL: ir and clocks pass under pending rows, record; open routing, drc, slack, electrical)
+     - -214.3 (SS, signoff); -80.0 on the route stage's extraction, -317.0 after the ECO's reroute
+     - -13,899
+     - met at every corner (+3.4 ps at FF)
+     - none in the ECO's global route
+     - router 701 at the route stage, 0 after the ECO, 21 after the last round, 0 after the marker round; signoff no short, LVS clean; drc V1.S.3 162, M6.AUX.3 10, M6.S.1 4
+     - 15,452 (signoff)
+     - route.rst, signoff.rst, sixteenth_final.png
