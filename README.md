@@ -158,8 +158,8 @@ and pytest.
 build/flow, and `make flow` runs it on to the GDS. `make signoff` rebuilds
 everything from a clean checkout to GDS, runs the whole `signoff run` and
 then the project's own checks (`make own-checks`). `make handoff` writes
-the hand-off views. One pass from a clean checkout to the GDS takes about
-three hours on 14 threads: two hours and twenty minutes to the ECO's
-database (thirteenth pass), then the ECO, the last round and the marker
-round (about 1 h 45 min together on the fourteenth and fifteenth passes).
+the hand-off views. One pass from a clean checkout to the GDS took 3 h
+49 min on 14 threads on the sixteenth pass: 1 h 3 min to the global
+route, 54 min for the route stage, then the ECO, the last round, the
+marker round and the finish stage (1 h 52 min together).
 The whole sign-off takes about forty minutes on 8 jobs.
