@@ -214,7 +214,8 @@ QAM input
 
 A data symbol of N = 12 * n_rb samples is delivered as N beats, the last with
 qam_last set. The beats of one symbol are written into the spreading buffer
-in input order.
+in input order. A beat, once offered, is held with qam_valid until it is
+taken, unless RUN is cleared or the core domain is reset.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +265,8 @@ is 288 samples, or 352 when the descriptor's LONG bit is set, and one sample
 longer or shorter in a symbol that carries a timing-advance step. One sample
 is offered every 9 cycles of core_clk (122.88 Msps).
 
-A symbol starts at its sym_strobe. Its first sample (dfe_valid and dfe_first
+A symbol starts at its sym_strobe, and a strobe while RUN is 0 is ignored
+and sets no flag. The first sample of a symbol (dfe_valid and dfe_first
 both 1) appears exactly 3 cycles after the cycle in which sym_strobe is 1,
 whatever the timing advance, and the following samples every 9 cycles. The
 limit is 8 cycles. The first samples are read and rotated ahead of the
@@ -281,8 +283,9 @@ schedule in the microarchitecture chapter leaves that margin.
        previous symbol's sample count
      - normal
    * - strobe while the previous symbol still has samples to send
-     - status bit STROBE_ERR is set, the rest of the previous symbol is
-       dropped except the sample on the port, and the new symbol starts
+     - status bit STROBE_ERR is set, the rest of the previous symbol,
+       samples waiting in the skid buffer included, is dropped except the
+       sample on the port, and the new symbol starts
    * - strobe later than expected
      - STROBE_ERR is set, dfe_valid stays 0 in the gap, the symbol starts at
        the strobe
@@ -290,15 +293,19 @@ schedule in the microarchitecture chapter leaves that margin.
      - MISS_ERR is set and 4384 zero samples are sent, the first with
        dfe_first; the symbol that was due is dropped when it becomes ready,
        and the next one is due at the next strobe
-   * - dfe_ready 0 for up to 32 cycles in a row
+   * - dfe_ready 0 for up to 32 cycles in a row, once the samples held
+       back by an earlier stall have been taken
      - no sample is lost, and the strobes and symbol lengths do not change
    * - dfe_ready 0 for longer
-     - a sample that falls due while the skid buffer is full is dropped and
-       DFE_ERR is set; the samples in the buffer are kept and sent in order
+     - a sample that finds the skid buffer full is dropped and DFE_ERR is
+       set. The samples in the buffer are kept and sent in order
 
 The sample tick does not depend on dfe_ready, so back-pressure never moves a
 strobe, changes a symbol length or delays a timing-advance step. Every sample
-passes through a skid buffer of four samples. dfe_ready is registered at the
+passes through a skid buffer of four samples. Sample n of a symbol enters
+the skid buffer two cycles before its nominal cycle at the port (strobe + 3 +
+9 n) and is dropped if four samples are held then. A sample that the DFE
+takes leaves the buffer in the next cycle. dfe_ready is registered at the
 east edge, so an offer lasts one cycle, and a sample that the DFE refuses is
 offered again two cycles later. Once dfe_ready returns to 1, the samples that
 wait follow every second cycle until the buffer is empty, and the stream then
@@ -339,7 +346,8 @@ the pacing. A target outside the range is followed to the end of the range.
 An attempt past the end is refused: the symbol keeps its nominal prefix, the
 next strobe is not moved, and TA_ERR is set. A refused attempt counts as an
 attempt. TA_APPLIED and TA_ERR change at the first sample of the symbol that
-carries the step or the refused attempt. The zeros of a missed strobe carry
+carries the step or the refused attempt, so after the last strobe of a burst
+they describe the last symbol sent. The zeros of a missed strobe carry
 no step.
 
 The symbols that carry a step therefore follow from the register writes
@@ -355,9 +363,9 @@ Phase rotator
 Every output sample x is rotated by exp(j * 2 * pi * phi / 2^32), where phi is
 the sum of two 32-bit phases. The half-subcarrier term, enabled by
 CTRL.HALF_SC, is m * 2^19 for the m-th sample after the prefix (negative in
-the prefix), so it is zero at the first sample after the prefix. The
-frequency term starts at 0 when RUN is set and advances by FREQ_WORD every
-sample. Every symbol period advances it by the full length of its symbol,
+the prefix), so it is zero at the first sample after the prefix.
+CTRL.HALF_SC may be changed only while RUN is 0. The frequency term is 0 at
+the first sample of a burst and advances by FREQ_WORD every sample. Every symbol period advances it by the full length of its symbol,
 prefix and step included, even when a strobe cuts the symbol short, and a
 missed period advances it by 4384 samples. The rotator takes the 12-bit phase p = ((phi + 2^19) >> 20) mod 4096
 and the coefficient (cos, sin) of angle 2 * pi * p / 4096 from the same
@@ -415,8 +423,10 @@ Register port
 -------------
 
 The port is a four-phase handshake on reg_clk. The host drives csr_addr,
-csr_we and csr_wdata and raises csr_req while csr_ack is 0. The block
-performs the access, drives csr_rdata and raises csr_ack. The host drops
+csr_we and csr_wdata and raises csr_req while csr_ack is 0. csr_we, csr_addr
+and csr_wdata are held while csr_req is 1 and may change once it falls. The
+block performs the access, drives csr_rdata and raises csr_ack, so a write
+is performed before csr_ack rises. The host drops
 csr_req, and the block then drops csr_ack. csr_rdata is valid while csr_ack
 is 1 and is 0 for a write. An access takes about 8 cycles of reg_clk. The
 first access after a register reset can also wait for an access that was in
@@ -502,7 +512,8 @@ Register map
      - SYM_COUNT
      - RO
      - 0
-     - symbol periods since RUN was set, missed periods included, cleared
+     - symbol periods started since RUN was set, each counted at its first
+       sample (a missed one at its strobe), missed periods included, cleared
        when RUN rises
    * - 0x0009
      - CYC_LAST
@@ -519,7 +530,8 @@ Register map
      - RO
      - 0
      - bits 3:0 symbol index in the slot of the symbol being sent, bit 4 its
-       bank, unchanged by a missed period
+       bank, unchanged by a missed period. It keeps the last symbol sent, 0
+       after a core reset, until the next symbol is sent
    * - 0x0100 + 32b + s
      - DESC[b][s]
      - RW
@@ -615,7 +627,11 @@ C(n) = (n_cs * n * 1398101) mod 2^24 is the cyclic shift, with 1398101 =
 round(2^24 / 12). The element is REF_AMPL times the coefficient of the 12-bit
 phase p = ((theta + 2^11) >> 12) mod 4096 from the twiddle store's octant
 table, rounded as ((A * c) + 2^13) >> 14 for each part and saturated. A is
-unsigned, so a value of REF_AMPL above 16384 can saturate an element.
+unsigned, so a value of REF_AMPL above 16384 can saturate an element. A
+reference symbol j takes REF_AMPL when its mapping starts, which is when
+symbol j + 1 latches its descriptor (section Descriptor banks), so a write
+that starts after strobe j - 1 never reaches symbol j, and one whose csr_ack
+rises at least 44 cycles before strobe j - 1 always does.
 
 The short-sequence table holds, for each length L in 6, 12, 18, 24 and each
 group u, L codes of 2 bits. Entry (L, u, n) is code number

@@ -373,8 +373,6 @@ Decisions
 Where the chapters are silent, the testbench expects the following. The
 specification should state them.
 
-* Register bits outside the fields of the register map read 0, and writes
-  to them are ignored.
 * TA_APPLIED, TA_ERR and SYM_INDEX read 3,000 cycles after a strobe
   describe the symbol that the strobe started.
 * A register access to the twiddle window 6,000 cycles after a strobe meets
@@ -385,19 +383,6 @@ specification should state them.
   starts about 40 cycles before the strobe and needs at most the busy count
   of case.txt (about 16,000 cycles), and the one after it waits for the end
   of the period.
-* A write is performed before csr_ack rises, so a status flag whose cause
-  comes after the acknowledge of a write of 1 to that flag stays set.
-* A strobe that comes while the previous symbol still has samples cuts that
-  symbol after the samples that are due before the new first sample, give or
-  take the one that is leaving.
-* A register write that is in flight when the core domain is reset is
-  performed after the reset, so it survives.
-* TA_APPLIED takes the value of a step at the strobe of the symbol that
-  carries it. After the last strobe of a burst it therefore holds the value
-  of the last symbol sent, as case.txt states, even though the next symbol
-  may already be prepared.
-* SYM_COUNT counts the symbols whose strobe has come and whose samples have
-  all been sent.
 * With test_mode 1 and scan_en 0 the register port works as in functional
   mode, and a core reset returns the registers and the short-sequence table
   to their reset values.
