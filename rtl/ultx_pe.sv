@@ -35,7 +35,10 @@ module ultx_pe #(
 
   // The pass schedule below is written for two complex multipliers: a
   // radix-3 lane takes both in one cycle, a radix-4 or radix-5 lane twice.
+  // Any further multiplier takes zero operands and sits idle, since the
+  // schedule has no samples or twiddles for it.
   localparam int MULTS = TWIDDLE_MULTS;
+  localparam int FED_MULTS = 2;
 
   localparam logic signed [15:0] ONE = 16'sd16384;
   localparam logic signed [15:0] OCTANT = 16'sd11585;
@@ -405,6 +408,11 @@ module ultx_pe #(
       twiddle[0][4 * group +: 4] = first_twiddle[group] ? w[1][4 * group +: 4] : w[0][4 * group +: 4];
       twiddle[1][4 * group +: 4] = second_twiddle[group] ? w[2][4 * group +: 4] : w[3][4 * group +: 4];
     end
+    for (int mult = FED_MULTS; mult < MULTS; mult++) begin
+      operand_re[mult] = '0;
+      operand_im[mult] = '0;
+      twiddle[mult] = '0;
+    end
     for (int mult = 0; mult < MULTS; mult++) begin
       {twiddle_im[mult], twiddle_re[mult]} = twiddle[mult];
     end
@@ -433,9 +441,9 @@ module ultx_pe #(
   // chain needs an inverter per bit: chains that only delay data keep every
   // second stage inverted instead (x0_delay[1], b0_next, out_b, line[2]).
   logic [135:0] hold;
-  logic [33:0]  weighted [MULTS];
-  logic [33:0]  weighted_a [MULTS];
-  logic [33:0]  weighted_b [MULTS];
+  logic [33:0]  weighted [FED_MULTS];
+  logic [33:0]  weighted_a [FED_MULTS];
+  logic [33:0]  weighted_b [FED_MULTS];
   logic [31:0]  x0_delay [3];
   logic [1:0]   load_a;
   logic [1:0]   swap_a;
@@ -446,7 +454,7 @@ module ultx_pe #(
   logic         swap_x0;
 
   always_comb begin
-    for (int mult = 0; mult < MULTS; mult++) begin
+    for (int mult = 0; mult < FED_MULTS; mult++) begin
       weighted[mult] = {product_im[mult][16:0], product_re[mult][16:0]};
       weighted_a[mult] = hold[34 * mult +: 34];
       weighted_b[mult] = hold[68 + 34 * mult +: 34];
@@ -484,7 +492,7 @@ module ultx_pe #(
   end
 
   always_ff @(posedge clk) begin
-    for (int mult = 0; mult < MULTS; mult++) begin
+    for (int mult = 0; mult < FED_MULTS; mult++) begin
       if (load_a[mult]) begin
         hold[34 * mult +: 34] <= weighted[mult];
       end else if (swap_a[mult]) begin
@@ -969,7 +977,7 @@ module ultx_pe #(
   logic        write_valid;
   logic        write_phase;
   logic [15:0] tap [6];
-  logic [15:0] product_value [MULTS][2];
+  logic [15:0] product_value [FED_MULTS][2];
   logic [15:0] digit_re [5];
   logic [15:0] digit_im [5];
   logic [4:0]  enable_re;
@@ -1003,7 +1011,7 @@ module ultx_pe #(
     end
     write_valid = early[0] ? line_valid[2] : line_valid[3];
     write_phase = early[0] ? line_phase[2] : line_phase[3];
-    for (int mult = 0; mult < MULTS; mult++) begin
+    for (int mult = 0; mult < FED_MULTS; mult++) begin
       product_value[mult][0] = saturate(product_re[mult][19:1]);
       product_value[mult][1] = saturate(product_im[mult][19:1]);
     end

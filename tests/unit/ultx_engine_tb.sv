@@ -1,4 +1,6 @@
-module ultx_engine_tb (
+module ultx_engine_tb #(
+  parameter int TWIDDLE_MULTS = 2
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          start,
@@ -104,7 +106,7 @@ module ultx_engine_tb (
   );
 
   ultx_pe #(
-    .TWIDDLE_MULTS(2)
+    .TWIDDLE_MULTS(TWIDDLE_MULTS)
   ) u_pe (
     .clk(clk),
     .rst_n(rst_n),
