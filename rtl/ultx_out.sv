@@ -169,6 +169,7 @@ module ultx_out (
   logic [1:0]  ctx_attempt;
   logic [1:0]  ctx_final;
   logic [7:0]  ctx_target [2];
+  logic [31:0] ctx_word [2];
   logic [1:0]  release_wait [2];
 
   // queues of rotated samples, one a reader
@@ -224,6 +225,7 @@ module ultx_out (
   logic        release_served;
   logic        base_busy;
   logic [31:0] next_base;
+  logic [31:0] freq_word_q;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -425,10 +427,11 @@ module ultx_out (
   assign settle_step = decide(ctx_long[settle_ctx], 1'b1, ta_target_q, ta_seen, ta_free, ta_gap, cfg_ta_rate, ta_applied);
   assign resettle = due_held && !ctx_final[settle_ctx] && settled && !strobe_event;
 
-  // a changed step restarts the reader in the next cycle
+  // a changed step or frequency word restarts the reader in the next cycle
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      restart_due[c] = resettle && settle_ctx == 1'(c) && settle_step.prefix[6:0] != ctx_prefix[c];
+      restart_due[c] = resettle && settle_ctx == 1'(c)
+                       && (settle_step.prefix[6:0] != ctx_prefix[c] || freq_word_q != ctx_word[c]);
     end
   end
 
@@ -537,10 +540,12 @@ module ultx_out (
         {ctx_up[c], ctx_down[c], ctx_refused[c], ctx_attempt[c], ctx_prefix[c], ctx_first[c]}
           <= {start_step.up, start_step.down, start_step.refused, start_step.attempt, start_step.prefix[6:0], start_step.first[6:0]};
         ctx_target[c] <= ta_target_q;
+        ctx_word[c] <= freq_word_q;
       end else if (resettle && settle_ctx == 1'(c)) begin
         {ctx_up[c], ctx_down[c], ctx_refused[c], ctx_attempt[c], ctx_prefix[c], ctx_first[c]}
           <= {settle_step.up, settle_step.down, settle_step.refused, settle_step.attempt, settle_step.prefix[6:0], settle_step.first[6:0]};
         ctx_target[c] <= ta_target_q;
+        ctx_word[c] <= freq_word_q;
       end
 
       if (reader_start && start_ctx == 1'(c)) begin
@@ -574,11 +579,18 @@ module ultx_out (
   // short, and a missed period by 4384 samples, so the next symbol's base is
   // known before the current one ends. Each reader then adds one step a
   // sample, in two halves over two cycles.
+  // A symbol's word is taken with its timing-advance step and kept by its
+  // reader, and the same word advances the base at its first sample. A
+  // missed period keeps the word of the period before it, which RUN loads.
   logic [12:0] missed_low_sum;
   logic [17:0] missed_low;
   logic [15:0] missed_high_sum;
   logic [15:0] missed_high;
   logic [31:0] symbol_advance;
+  logic [31:0] period_word;
+  logic [2:0]  word_settling;
+  logic [2:0]  advance_due;
+  logic        base_ready;
   logic        base_carry;
   logic        base_adding;
   logic        base_carry_due;
@@ -597,12 +609,25 @@ module ultx_out (
   logic [16:0] freq_low_sum [2];
   logic [15:0] freq_high_step [2];
 
+  always_ff @(posedge clk) begin
+    freq_word_q <= cfg_freq_word;
+  end
+
+  // word of the period in force, from the cycle after its first sample
+  always_ff @(posedge clk) begin
+    if (!run_q) begin
+      period_word <= cfg_freq_word;
+    end else if (word_settling[0]) begin
+      period_word <= ctx_word[current_ctx];
+    end
+  end
+
   // 4384 = 2^12 + 2^8 + 2^5, and the low sum is kept without its five zero bits
   assign missed_low = {missed_low_sum, 5'b0};
 
   always_ff @(posedge clk) begin
-    missed_low_sum <= {2'b0, cfg_freq_word[3:0], 7'b0} + {2'b0, cfg_freq_word[7:0], 3'b0} + {2'b0, cfg_freq_word[10:0]};
-    missed_high_sum <= cfg_freq_word[19:4] + cfg_freq_word[23:8] + cfg_freq_word[26:11];
+    missed_low_sum <= {2'b0, period_word[3:0], 7'b0} + {2'b0, period_word[7:0], 3'b0} + {2'b0, period_word[10:0]};
+    missed_high_sum <= period_word[19:4] + period_word[23:8] + period_word[26:11];
     missed_high <= missed_high_sum + {14'b0, missed_low[17:16]};
   end
 
@@ -611,6 +636,9 @@ module ultx_out (
   // next symbol's base: 4384 steps, 64 more for a long prefix, and one step
   // either way for a timing-advance step, one addition at a time, each from
   // a registered addend
+  // The 4384 steps are added three cycles after the period starts, when the
+  // sum above holds the new period's word, and the adder waits until then.
+  assign base_ready = !base_adding && !base_carry_due && word_settling == '0;
   assign base_low_sum = {1'b0, next_base[15:0]} + {1'b0, base_addend[15:0]} + 17'(base_borrow);
   assign base_high_step = base_carry_due ? 16'(base_carry) : base_addend[31:16];
 
@@ -625,10 +653,14 @@ module ultx_out (
       base_add_one <= 1'b0;
       base_sub_one <= 1'b0;
       base_busy <= 1'b0;
+      word_settling <= '0;
+      advance_due <= '0;
     end else begin
-      base_busy <= first_tick || missed || base_add_symbol || base_add_long || base_add_one || base_sub_one
-                   || base_adding || base_carry_due;
-      if (!base_adding && !base_carry_due) begin
+      base_busy <= first_tick || missed || advance_due != '0 || base_add_symbol || base_add_long || base_add_one
+                   || base_sub_one || base_adding || base_carry_due;
+      word_settling <= {word_settling[1:0], first_tick};
+      advance_due <= {advance_due[1:0], first_tick || missed};
+      if (base_ready) begin
         if (base_add_symbol) begin
           base_add_symbol <= 1'b0;
           base_adding <= 1'b1;
@@ -658,23 +690,22 @@ module ultx_out (
 
       // a symbol's first sample or a missed strobe sets what its period adds
       if (first_tick) begin
-        base_add_symbol <= 1'b1;
         base_add_long <= ctx_long[tick_ctx];
         base_add_one <= ctx_down[tick_ctx];
         base_sub_one <= ctx_up[tick_ctx];
       end
-      if (missed) begin
+      if (advance_due[2]) begin
         base_add_symbol <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!base_adding && !base_carry_due) begin
+    if (base_ready) begin
       base_addend <= base_add_symbol ? symbol_advance
-                   : base_add_long ? {cfg_freq_word[25:0], 6'b0}
-                   : base_add_one ? cfg_freq_word
-                   : ~cfg_freq_word;
+                   : base_add_long ? {period_word[25:0], 6'b0}
+                   : base_add_one ? period_word
+                   : ~period_word;
       base_borrow <= !base_add_symbol && !base_add_long && !base_add_one;
     end
   end
@@ -683,8 +714,8 @@ module ultx_out (
   // reader's start to the symbol's first sample
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      freq_low_sum[c] = {1'b0, freq_low[c]} + {1'b0, cfg_freq_word[15:0]};
-      freq_high_step[c] = freq_pending[c] ? 16'(freq_carry[c]) : cfg_freq_word[31:16];
+      freq_low_sum[c] = {1'b0, freq_low[c]} + {1'b0, ctx_word[c][15:0]};
+      freq_high_step[c] = freq_pending[c] ? 16'(freq_carry[c]) : ctx_word[c][31:16];
     end
   end
 
@@ -1134,17 +1165,20 @@ module ultx_out (
   assign out_clock_enable = cfg_run || run_q || skid_count != 0;
 
   // status, a cycle after the first sample
-  // A missed period counts as a symbol and leaves SYM_INDEX at the last
-  // symbol sent, because the one that was due has not been pushed.
+  // A missed period counts as a symbol but leaves SYM_INDEX as it is,
+  // because the one that was due has not been pushed.
   logic       symbol_started;
+  logic       symbol_sent;
   logic [4:0] started_index;
   logic       count_wrap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       symbol_started <= 1'b0;
+      symbol_sent <= 1'b0;
     end else begin
       symbol_started <= first_tick || missed;
+      symbol_sent <= first_tick;
     end
   end
 
@@ -1166,8 +1200,10 @@ module ultx_out (
     end else if (symbol_started) begin
       sym_count[15:0] <= sym_count[15:0] + 16'd1;
       sym_count[31:16] <= sym_count[31:16] + 16'(count_wrap);
-      sym_index <= started_index;
       count_wrap <= sym_count[15:0] == 16'hFFFE;
+      if (symbol_sent) begin
+        sym_index <= started_index;
+      end
     end
   end
 

@@ -192,8 +192,19 @@ module ultx_out_tb;
   endfunction
 
   // monitor
+  // Flops without a reset power up at random values, so the outputs are
+  // checked only from the first edge after reset has been seen.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
     edge_count++;
+    if (reset_seen) begin
+      check_outputs();
+    end
+    reset_seen = reset_seen || !rst_n;
+  end
+
+  task automatic check_outputs();
     if (latency_due.size() != 0 && latency_due[0] == edge_count) begin
       void'(latency_due.pop_front());
       if (!(dfe_valid && dfe_first)) begin
@@ -273,7 +284,7 @@ module ultx_out_tb;
       end
       position++;
     end
-  end
+  endtask
 
   // stimulus
   task automatic wait_edges(int count);
@@ -556,6 +567,7 @@ module ultx_out_tb;
     burst_target[1] = 0;
     burst(32'h0000_1000, 1'b1, 300);
     ready_random = 1'b0;
+    dfe_ready = 1'b1;
     wait_edges(40);
     if (miss_count != 0 || strobe_count != 0 || dfe_count != 0 || ta_count != 0) begin
       fail("error flag in a nominal burst");
@@ -956,6 +968,139 @@ module ultx_out_tb;
     end
   endtask
 
+  // A FREQ_WORD write is taken with the timing-advance step. Written during
+  // symbol 1, up to 44 cycles before strobe 2, it acts from the first sample
+  // of symbol 2, and written a cycle later only from symbol 3. Symbol 1 has
+  // a long prefix shortened by a step and symbol 2 a step back, so every part
+  // of a period's advance must use the word of its own samples.
+  localparam logic [31:0] FIRST_WORD = 32'h0123_4567;
+  localparam logic [31:0] SECOND_WORD = 32'h0389_ABCD;
+
+  task automatic freq_write(int lead, int gen);
+    int prefix [4] = '{288, 351, 289, 288};
+    int applied [4] = '{0, 1, 0, 0};
+    int strobe_edge [4];
+    logic [31:0] word;
+    logic [31:0] freq_base;
+    start_run(FIRST_WORD, 1'b1, 0, 1);
+    edge0 = edge_count + 300;
+    freq_base = '0;
+    for (int j = 0; j < 4; j++) begin
+      word = j == 3 || (j == 2 && (lead == 0 || lead >= 44)) ? SECOND_WORD : FIRST_WORD;
+      e = '{zeros: 0, gen: gen + j, prefix: prefix[j], freq_base: freq_base, freq_word: word, half: 1,
+            may_cut: 0, lossy: 0, applied: applied[j]};
+      plan.push_back(e);
+      strobe_edge[j] = j == 0 ? edge0 : strobe_edge[j - 1] + 9 * (prefix[j - 1] + BODY);
+      freq_base = freq_base + 32'(prefix[j] + BODY) * word;
+    end
+    fork
+      for (int j = 0; j < 4; j++) begin
+        strobe_at(strobe_edge[j], 1'b1);
+        if (j < 2) begin
+          wait_edges(10);
+          cfg_ta_target = 8'(1 - j);
+        end
+      end
+      begin
+        while (edge_count < (lead == 0 ? strobe_edge[1] + 8000 : strobe_edge[2] - lead) - 1) begin
+          @(negedge clk);
+        end
+        cfg_freq_word = SECOND_WORD;
+      end
+      for (int j = 0; j < 4; j++) begin
+        wait_free(set);
+        push(set, gen + j, j == 1, j, j, 1'b0);
+      end
+    join
+    while (edge_count < strobe_edge[3] + 9 * (prefix[3] + BODY) + 20) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // A missed period keeps the word of the period before it, here symbol 0,
+  // whether the new word was written during symbol 0 or during the zeros.
+  // Symbol 2 takes the new word.
+  task automatic freq_write_missed(int written_in, int gen);
+    logic [31:0] freq_base;
+    start_run(FIRST_WORD, 1'b1, 0, 1);
+    edge0 = edge_count + 300;
+    freq_base = '0;
+    for (int j = 0; j < 4; j++) begin
+      e = '{zeros: j == 1, gen: gen + j, prefix: 288, freq_base: freq_base, freq_word: j < 2 ? FIRST_WORD : SECOND_WORD,
+            half: 1, may_cut: 0, lossy: 0, applied: 0};
+      plan.push_back(e);
+      freq_base = freq_base + 32'(MISSED_SAMPLES) * e.freq_word;
+    end
+    fork
+      for (int j = 0; j < 4; j++) begin
+        strobe_at(edge0 + j * 9 * MISSED_SAMPLES, 1'b1);
+      end
+      begin
+        while (edge_count < edge0 + written_in * 9 * MISSED_SAMPLES + 8000 - 1) begin
+          @(negedge clk);
+        end
+        cfg_freq_word = SECOND_WORD;
+      end
+      begin
+        wait_free(set);
+        push(set, gen, 1'b0, 0, 0, 1'b0);
+        while (edge_count < edge0 + 9 * MISSED_SAMPLES + 100) begin
+          @(negedge clk);
+        end
+        push_stale(gen + 1, 1'b0, 1, 1, 1'b0);
+        for (int j = 2; j < 4; j++) begin
+          wait_free(set);
+          push(set, gen + j, 1'b0, j, j, 1'b0);
+        end
+      end
+    join
+    while (edge_count < edge0 + 4 * 9 * MISSED_SAMPLES + 20) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // a missed first period leaves SYM_INDEX as it was
+  task automatic missed_first(logic [4:0] index);
+    start_run(32'h0246_8ACE, 1'b1, 0, 1);
+    miss_before = miss_count;
+    edge0 = edge_count + 2000;
+    e = '{zeros: 1, gen: 0, prefix: 0, freq_base: '0, freq_word: '0, half: 0, may_cut: 0, lossy: 0, applied: 0};
+    plan.push_back(e);
+    strobe_at(edge0, 1'b1);
+    wait_edges(3000);
+    if (miss_count != miss_before + 1) begin
+      fail("no MISS_ERR at a missed first strobe");
+    end
+    if (sym_index != index) begin
+      fail($sformatf("SYM_INDEX %h after a missed first period, expected %h", sym_index, index));
+    end
+    while (edge_count < edge0 + 9 * MISSED_SAMPLES + 20) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // after a burst SYM_INDEX keeps its last symbol, and after a core reset 0
+  task automatic missed_after_reset();
+    steady_plan(5, 0, 1);
+    burst(32'h0246_8ACE, 1'b1, 1120);
+    missed_first(5'd4);
+    cfg_run = 1'b0;
+    wait_edges(20);
+    port_rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_edges(4);
+    port_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    owned = '0;
+    wait_edges(4);
+    if (sym_index != 0) begin
+      fail("SYM_INDEX not 0 after a core reset");
+    end
+    missed_first(5'd0);
+  endtask
+
   task automatic run_tests();
     // RUN falls with samples waiting behind a refused one: only that one is sent
     start_run('0, 1'b1, 0, 1);
@@ -1035,6 +1180,10 @@ module ultx_out_tb;
     rst_n = 1'b1;
     wait_edges(4);
 
+    // the first strobe after power-up misses, and the flag counts start afresh
+    missed_first(5'd0);
+    miss_count = 0;
+
     nominal_tests();
     error_tests();
     advance_tests();
@@ -1044,7 +1193,13 @@ module ultx_out_tb;
     advance_window(43, 0, 1, 1060);
     advance_window(44, 63, 100, 1070);
     advance_window(43, 63, 100, 1080);
+    freq_write(0, 1090);
+    freq_write(44, 1094);
+    freq_write(43, 1098);
+    freq_write_missed(0, 1102);
+    freq_write_missed(1, 1106);
     run_tests();
+    missed_after_reset();
 
     expected_strobes = strobes_sent;
     if (strobes_taken != expected_strobes) begin
