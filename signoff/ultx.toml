@@ -49,8 +49,8 @@ reason = "the register reset pin enters only the two-flop synchronizer of ultx_r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.request", "u_bridge.done"]
-reason = "the register bridge's request and acknowledge form a four-phase handshake, each through a two-flop synchronizer"
+from = ["u_bridge.request", "u_bridge.done", "u_bridge.redo"]
+reason = "the register bridge's request and acknowledge form a four-phase handshake, and its request to repeat an access undone by a core reset is a level, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

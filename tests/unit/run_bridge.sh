@@ -1,5 +1,5 @@
 #!/bin/sh
-# register bridge across resets of the register domain (Icarus)
+# register bridge across resets of either domain (Icarus)
 set -eu
 cd "$(dirname "$0")/../.."
 out="${UNIT_OUT:-build/unit}/bridge"

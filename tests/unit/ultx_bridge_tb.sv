@@ -91,10 +91,17 @@ module ultx_bridge_tb;
   logic [31:0] memory [256];
   int writes [256];
 
+  // FREQ_WORD takes its reset value 0 in a core reset, the other words keep theirs
+  localparam logic [15:0] FREQ = 16'h0003;
+  localparam logic [15:0] NEXT = 16'h0005;
+  realtime freq_last_write = 0.0;
+  realtime next_first_write = 0.0;
+
   always @(posedge core_clk) begin
     acc_done <= 1'b0;
     if (rst_n !== 1'b1) begin
       busy = 1'b0;
+      memory[FREQ[7:0]] = '0;
     end else if (busy) begin
       if (acc_req !== 1'b1) begin
         fail("request withdrawn on the core side before acc_done");
@@ -109,6 +116,12 @@ module ultx_bridge_tb;
         if (held_we) begin
           memory[held_addr[7:0]] = held_wdata;
           writes[held_addr[7:0]]++;
+          if (held_addr == FREQ) begin
+            freq_last_write = $realtime;
+          end
+          if (held_addr == NEXT && next_first_write == 0.0) begin
+            next_first_write = $realtime;
+          end
           acc_rdata <= '0;
         end else begin
           acc_rdata <= memory[held_addr[7:0]];
@@ -121,6 +134,14 @@ module ultx_bridge_tb;
       held_we = acc_we;
       held_addr = acc_addr;
       held_wdata = acc_wdata;
+    end
+  end
+
+  bit check_ack = 1'b0;
+
+  always @(posedge csr_ack) begin
+    if (check_ack && csr_req !== 1'b1) begin
+      fail("csr_ack rose without a request");
     end
   end
 
@@ -249,6 +270,105 @@ module ultx_bridge_tb;
     expect_read(OTHER, 32'hC000_0000 + 32'(index), what);
   endtask
 
+  // A write or read of FREQ_WORD is followed at once by a write of another
+  // word, and the core domain is reset at a set time after csr_req rises.
+  localparam real CORE_PERIOD = 0.904224;
+
+  realtime ack_time;
+  realtime fall_time;
+  int repeats = 0;
+  int ambiguous = 0;
+
+  always @(posedge csr_ack) begin
+    if (ack_time == 0.0) begin
+      ack_time = $realtime;
+    end
+  end
+
+  task automatic core_reset_during_access(input bit first_we, input real offset, input int width,
+                                          input int index);
+    logic [31:0] word;
+    logic [31:0] next_word;
+    logic [31:0] data;
+    logic [31:0] first_data;
+    bit ok;
+    bit first_ok;
+    bit acked_before;
+    bit acked_after;
+    int freq_writes;
+    string what;
+
+    what = $sformatf("%s of FREQ_WORD, core reset of %0d cycles %.3f ns after the request",
+                     kind_name(first_we), width, offset);
+    word = 32'hF37E_0000 + 32'(index);
+    next_word = 32'h5A00_0000 + 32'(index);
+    memory[FREQ[7:0]] = first_we ? 32'h0 : word;
+    memory[NEXT[7:0]] = '0;
+    writes[FREQ[7:0]] = 0;
+    writes[NEXT[7:0]] = 0;
+    freq_last_write = 0.0;
+    next_first_write = 0.0;
+    ack_time = 0.0;
+
+    fork
+      begin
+        access(first_we, FREQ, word, first_data, first_ok);
+        access(1'b1, NEXT, next_word, data, ok);
+        if (!ok) begin
+          fail({what, ": no acknowledge for the next write"});
+        end
+      end
+      begin
+        @(posedge csr_req);
+        #(offset);
+        core_rst_n = 1'b0;
+        fall_time = $realtime;
+        #(width * CORE_PERIOD);
+        core_rst_n = 1'b1;
+      end
+    join
+    repeat (200) @(posedge core_clk);
+
+    // the first access
+    acked_before = first_ok && ack_time > 0.0 && ack_time < fall_time - CORE_PERIOD;
+    acked_after = !first_ok || ack_time == 0.0 || ack_time > fall_time;
+    if (!acked_before && !acked_after) begin
+      ambiguous++;
+    end
+    freq_writes = writes[FREQ[7:0]];
+    if (freq_writes > 1) begin
+      repeats++;
+    end
+    if (!first_ok) begin
+      fail({what, ": no acknowledge"});
+    end else if (first_we && first_data !== '0) begin
+      fail($sformatf("%s: read data %h with the write acknowledge", what, first_data));
+    end else if (!first_we && acked_before && first_data !== word) begin
+      fail($sformatf("%s: read %h before the reset, expected %h", what, first_data, word));
+    end else if (!first_we && first_data !== word && first_data !== '0) begin
+      fail($sformatf("%s: read %h, expected %h or the reset value", what, first_data, word));
+    end
+    if (first_we && acked_after && memory[FREQ[7:0]] !== word) begin
+      fail($sformatf("%s: acknowledged after the reset fell, FREQ_WORD holds %h after %0d writes",
+                     what, memory[FREQ[7:0]], freq_writes));
+    end
+    if (first_we && acked_before && (memory[FREQ[7:0]] !== '0 || freq_last_write > fall_time)) begin
+      fail($sformatf("%s: acknowledged %.3f ns before the reset fell, written again after it",
+                     what, fall_time - ack_time));
+    end
+
+    // the next write, which starts only after any repeat of the first
+    if (writes[NEXT[7:0]] == 0 || memory[NEXT[7:0]] !== next_word) begin
+      fail($sformatf("%s: the next write was performed %0d times", what, writes[NEXT[7:0]]));
+    end
+    if (freq_writes > 0 && freq_last_write > next_first_write) begin
+      fail($sformatf("%s: FREQ_WORD written at %t, after the next write at %t", what,
+                     freq_last_write, next_first_write));
+    end
+    expect_read(FREQ, memory[FREQ[7:0]], what);
+    expect_read(NEXT, next_word, what);
+  endtask
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
     for (int address = 0; address < 256; address++) begin
@@ -281,6 +401,27 @@ module ultx_bridge_tb;
       reset_during_access(step[1], step[0], 3, 0.2 + 0.29 * step, 10.0 + 0.53 * (step % 7), 200 + step);
     end
 
+    // core resets of two to four cycles and a long one, at every core cycle
+    // from the request to well after the acknowledge, and at several phases
+    check_ack = 1'b1;
+    for (int step = 0; step < 240; step++) begin
+      latency = 2 + step % 5;
+      core_reset_during_access(1'b1, 0.13 + 0.2261 * step, 2 + step % 3, 300 + step);
+    end
+    for (int step = 0; step < 60; step++) begin
+      core_reset_during_access(1'b1, 0.41 + 0.904 * step, 40, 600 + step);
+    end
+    for (int step = 0; step < 120; step++) begin
+      latency = 2 + step % 5;
+      core_reset_during_access(step[0], 0.27 + 0.4521 * step, step % 4 == 3 ? 40 : 2 + step % 3, 700 + step);
+    end
+    for (int step = 0; step < 400; step++) begin
+      latency = 2 + $urandom_range(4);
+      core_reset_during_access($urandom_range(1), 0.001 * $urandom_range(70000), 2 + $urandom_range(60), 1000 + step);
+    end
+    $display("core resets: %0d writes performed more than once, %0d acknowledged in the cycle before the reset",
+             repeats, ambiguous);
+
     if (errors == 0) begin
       $display("UNIT PASS ultx_csr_bridge, %0d second requests raised during the first access", overlaps);
     end else begin
@@ -290,7 +431,7 @@ module ultx_bridge_tb;
   end
 
   initial begin
-    #200us;
+    #2ms;
     $display("UNIT FAIL ultx_csr_bridge, watchdog");
     $finish;
   end
