@@ -19,20 +19,9 @@ read_sdc flow/sdc/ultx_$mode.sdc
 source $rc_script
 estimate_parasitics -placement
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the
-# shift mode's gated registers look unclocked here, and that mode is checked for its names only
-if {$mode eq "shift"} {
-  if {[llength $problems]} {
-    write_report ci_checks_$mode.txt "FAIL in $mode mode\n[join $problems \n]"
-    exit 1
-  }
-  write_report ci_checks_$mode.txt "PASS in $mode mode: every name in the constraints matches"
-  exit 0
-}
-
 # every endpoint is constrained, every register has a clock
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $out/reports/check_setup.txt
-set handle [open $out/reports/check_setup.txt]
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $out/reports/check_setup_$mode.txt
+set handle [open $out/reports/check_setup_$mode.txt]
 set text [string trim [read $handle]]
 close $handle
 if {$text ne ""} {

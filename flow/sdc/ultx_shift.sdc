@@ -11,8 +11,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # test controls
 # shift mode holds the scan enable on
 set_case_analysis 1 [get_ports scan_en]
-# shift mode holds test mode on: the reset synchronizers are bypassed and every clock gate is open
-set_case_analysis 1 [get_ports test_mode]
+# test_mode is left free, since held at 1 on the clock gates' test enable it stops the clock of every
+# register behind a gate in the timer. Both inputs of the reset bypass are timed then.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -69,6 +69,14 @@ set_input_delay {*}$reg_outside -max [expr {0.50 * $reg_period}] [get_ports {sca
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$reg_outside -max [expr {0.50 * $reg_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[8]}]
+
+# test mode
+# test_mode is static through a shift and reaches both domains. The input delay gives the pin a
+# start, so that one period bounds it.
+set_input_delay 0 -clock core_clk [get_ports test_mode]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports test_mode]
+# test_mode is static, so it has no hold check
+set_false_path -hold -from [get_ports test_mode]
 
 # resets
 # test mode takes core_rst_n straight from the pin to every core register: one period bounds it
