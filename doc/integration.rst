@@ -192,7 +192,10 @@ With test_mode at 1 the reset synchronizers are bypassed, so each domain's
 reset follows its pin, and every clock gate is open. scan_en selects the
 shift path and is 0 in functional operation. Chains 0 to 7 are clocked by
 core_clk and chain 8 by reg_clk, with both clocks at 200 MHz in shift. The
-chip ties test_mode and scan_en to 0 outside test.
+chip ties test_mode and scan_en to 0 outside test. ultx_shift.sdc holds
+scan_en at 1 but leaves test_mode free, bounded by one 5 ns period from its
+pin and without a hold check, because a timer passes no clock through a
+clock gate whose test enable is held at 1.
 
 Chain n runs from scan_in[n] to scan_out[n], and the data invert at every
 flop. The flow cuts the flops of each clock into chains of equal length after

@@ -365,10 +365,15 @@ the sum of two 32-bit phases. The half-subcarrier term, enabled by
 CTRL.HALF_SC, is m * 2^19 for the m-th sample after the prefix (negative in
 the prefix), so it is zero at the first sample after the prefix.
 CTRL.HALF_SC may be changed only while RUN is 0. The frequency term is 0 at
-the first sample of a burst and advances by FREQ_WORD every sample. Every symbol period advances it by the full length of its symbol,
-prefix and step included, even when a strobe cuts the symbol short, and a
-missed period advances it by 4384 samples. The rotator takes the 12-bit phase p = ((phi + 2^19) >> 20) mod 4096
-and the coefficient (cos, sin) of angle 2 * pi * p / 4096 from the same
+the first sample of a burst and advances by FREQ_WORD every sample. Every
+symbol period advances it by the full length of its symbol, prefix and step
+included, even when a strobe cuts the symbol short, and a missed period
+advances it by 4384 samples. Each period takes one word. A FREQ_WORD write
+acts from the first sample of the first symbol that a TA_TARGET write made
+at the same time would reach (section Timing advance), and a missed period
+keeps the word of the period before it, or the value FREQ_WORD had when RUN
+was set. The rotator takes the 12-bit phase p = ((phi + 2^19) >> 20) mod
+4096 and the coefficient (cos, sin) of angle 2 * pi * p / 4096 from the same
 octant table as the twiddles, built into the output stage. The result is
 ((x_i * c - x_q * s) + 2^13) >> 14 and ((x_i * s + x_q * c) + 2^13) >> 14,
 saturated.
@@ -409,7 +414,9 @@ that edge, every edge given can be one later.
    * - core reset with a register access in flight
      - the access is performed once the core domain leaves reset; a write
        may therefore be performed twice, and every location is safe to write
-       twice
+       twice. An access is in flight until csr_ack rises, so a write
+       acknowledged after the last rising edge of core_clk before
+       core_rst_n falls is also performed again
    * - register reset with an access in flight
      - the access is performed once or not at all; a request raised after
        the reset is started in the core domain only once that access has

@@ -246,7 +246,7 @@ Units and interfaces
      - WFTA butterfly datapath shared by every radix, with TWIDDLE_MULTS
        twiddle multipliers
    * - ultx_twiddle_multiplier
-     - complex twiddle multiplier; two copies in ultx_pe
+     - complex twiddle multiplier; TWIDDLE_MULTS copies in ultx_pe, of which the pass schedule feeds two
    * - ultx_index_map
      - incremental stream location under the Ruritanian or CRT map; in
        ultx_qam_in and ultx_remap

@@ -588,9 +588,9 @@ stage then gives each constant load a tie cell of its own beside it.
 The place stage repairs slew and capacitance in LVT, repairs setup at the
 slow corner with SLVT allowed, legalizes, and reports timing at SS with
 ideal clocks, the SLVT share, the utilization and, as the congestion
-estimate, a global route with five rip-up passes that is not kept. scan_en
-and test_mode are held constant in both modes, and the repair leaves a
-constant net alone, so their case analysis is lifted while repair_design
+estimate, a global route with five rip-up passes that is not kept. The
+functional constraints hold scan_en and test_mode constant, and the repair
+leaves a constant net alone, so their case analysis is lifted while repair_design
 runs. scan_en then gets a buffer tree to its 16,000 loads.
 
 .. list-table::
@@ -780,9 +780,8 @@ placer then does not finish.
 flow-ci runs the flow through a global placement without the timing- and
 routability-driven passes, which take most of that stage's time and change
 nothing that the CI checks hold, in about 12 minutes from a clean build
-folder. It then fails on a constraint that names nothing (in either mode),
-an unconstrained endpoint, a register without a clock, a loop (in func
-mode), a macro that is not fixed, leaves the core, is rotated or overlaps
+folder. It then fails, in either mode, on a constraint that names nothing,
+an unconstrained endpoint, a register without a clock, a loop, a macro that is not fixed, leaves the core, is rotated or overlaps
 another, a supply pin that is not on its net, and a grid shape that is cut
 off from the rest.
 

@@ -237,8 +237,8 @@ Clocks
      - 27 ps, 8 ps
 
 The only crossing between the clocks is the register bridge
-(ultx_csr_bridge). Its request and acknowledge pass through two-flop
-synchronizers (ultx_sync), and the address and data that it carries are held
+(ultx_csr_bridge). Its request and acknowledge, and the core side's request
+to repeat an access, pass through two-flop synchronizers (ultx_sync), and the address and data that it carries are held
 stable by the four-phase handshake while they are sampled. The core side
 copies them when it starts an access, so they stay fixed until the access
 ends even if the register side is reset meanwhile.
@@ -322,7 +322,10 @@ closes and reopens and the outcome for an access in flight.
 A core reset returns every register to its reset value, ends any burst and
 empties the output. The register side is not reset with it, and an access
 that is in flight when the core domain is reset is performed once the reset
-ends. Every register and load-window location must therefore be safe to
+ends. If the core side had already performed it, the core side keeps its
+acknowledge up through the reset and raises redo, and the register side
+requests the access again from its held copy, without an acknowledge,
+before it takes the next request. Every register and load-window location must therefore be safe to
 write twice, and every core-side access must finish within a bounded number
 of cycles. A register reset alone changes nothing in the core domain. While
 the register domain is in reset csr_ack is low, and the bridge raises a new
@@ -733,3 +736,32 @@ gives that reason. Line and branch coverage runs in CI from the freeze.
        core clock (new input table_clk) instead of the unit's gated clock
      - the clock-tree report: two gates in series made the latest branch,
        and the tree delayed every other branch to match it
+   * - 2a3f4e4
+     - ultx_pe limits the hold registers and the product selects to the two
+       multipliers that the pass schedule feeds, and gives a third and
+       fourth multiplier zero operands and twiddles
+     - a report: with TWIDDLE_MULTS 3 or 4 the extra multipliers wrote over
+       the phase-B hold slots, so every DIT symbol was wrong;
+       tests/unit/run_engine.sh failed at TWIDDLE_MULTS 3 and 4 on the
+       earlier ultx_pe
+   * - b566a13
+     - ultx_out loads SYM_INDEX only at the first sample of a symbol sent,
+       so a missed period leaves it unchanged
+     - a report: a missed first strobe loaded SYM_INDEX from a register
+       without a reset; tests/unit/run_out.sh failed on the earlier output
+       stage
+   * - b566a13
+     - ultx_out holds one frequency word per symbol period, taken with the
+       period's timing-advance step, and uses it for the period's samples
+       and for its advance of the term
+     - a report: after a FREQ_WORD write during a symbol the next symbol's
+       base had been advanced with the old word, so the term jumped at the
+       boundary; tests/unit/run_out.sh failed on the earlier output stage
+   * - d2d6c66
+     - ultx_csr_bridge keeps done through a core reset for an access whose
+       request was still up, and the register side requests that access
+       again from its held copy (new crossing redo), without an
+       acknowledge, before the next request
+     - a report: a write acknowledged after core_rst_n fell was undone by
+       the reset and not performed again; tests/unit/run_bridge.sh failed on
+       the earlier bridge
