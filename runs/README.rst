@@ -387,3 +387,13 @@ named run only; the records beside this table give the tool's own lines.
      - router 701 at the route stage, 0 after the ECO, 21 after the last round, 0 after the marker round; signoff no short, LVS clean; drc V1.S.3 162, M6.AUX.3 10, M6.S.1 4
      - 15,452 (signoff)
      - route.rst, signoff.rst, sixteenth_final.png
+   * - seventeenth pass
+     - af7a0c1, 14 threads, one make signoff in a clean clone from an empty build folder: repaired RTL (ultx_pe, ultx_out, ultx_csr_bridge) and shift-mode constraints that time every register behind a clock gate; flow settings of the sixteenth pass
+     - whole sign-off (SIGNOFF FAIL: clocks with no pending row, record; open routing, drc, slack, electrical)
+     - -261.0 (SS, signoff); -102.0 on the route stage's extraction, -335.4 after the ECO's reroute
+     - -18,260
+     - -19.0 ps at FF (1 endpoint, func and shift)
+     - none in the route stage's or the ECO's global route
+     - router 943 at the route stage, 0 after the ECO, 27 after the last round, 0 after the marker round; signoff no short, LVS clean; drc V1.S.3 123, M6.AUX.3 11, M6.S.1 2
+     - 15,490 (signoff)
+     - route.rst, signoff.rst, seventeenth_final.png

@@ -1039,3 +1039,88 @@ other rows took the sixteenth pass's figures. The record was renewed on
 the same build with `signoff run signoff/ultx.toml --only slack,routing
 --record --out FOLDER -j 8`. A whole `signoff run` with the renewed
 pending list and record has not run: this session ended its runs here.
+
+Whole run on the seventeenth pass
+---------------------------------
+
+The seventeenth pass is one `make signoff` of commit af7a0c1 in a clean
+clone, from an empty build folder (flow on 14 threads, sign-off on 8
+jobs; runs/route.rst, section Seventeenth pass). It is the first layout
+of the repaired ultx_pe, ultx_out and ultx_csr_bridge, and the first run
+of the shift-mode constraints that leave test_mode free, so that every
+register behind a clock gate is timed in shift mode. Its whole `signoff
+run` ended:
+
+::
+
+   SIGNOFF FAIL ultx (not signed off): 23 passed; failed: clocks, record; open: routing, drc, slack, electrical; not applicable: lock, frozen, antenna, levels, faults
+
+As on the sixteenth pass the clone stood outside the project's folder, so
+lock was not applicable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Seventeenth pass
+     - Sixteenth pass
+   * - slack, func
+     - setup -261.0 ps at SS (274 endpoints, -18.3 ns), -139.1 ps at TT
+       (41), -73.4 ps at FF (6), worst u_spread_bank3.u_macro/rd_out[107]
+       into u_pe.bank_word[3][11]; hold -19.0 ps at FF on
+       u_pe.extra_re[0][15] into u_spread_bank2.u_macro/wd_in[15]
+     - setup -214.3 ps at SS (343), hold met
+   * - slack, shift
+     - setup met at SS and FF with every gated register timed; hold
+       -19.0 ps at FF on the same endpoint as in func mode, met at SS
+     - equal to func mode, since no register behind a clock gate was
+       timed
+   * - clocks
+     - 15 of 16: u_seq.u_transform.u_agu_ifft.pending_addr[5][22], the
+       first flop of scan chain 0 and a port register, is clocked 49.3 ps
+       from the mean of 103 port registers at SS (limit 45.2 ps)
+     - 17 of 17
+   * - electrical
+     - slew 688 pins at SS, 452 at TT, 482 at FF in both modes, worst
+       0.811 ns at place12971/A; no capacitance miss
+     - 650, 391, 384, worst 0.829 ns
+   * - ir
+     - VDD 2.87% (20.1 mV), VSS 2.61% (18.3 mV)
+     - 2.995%, 2.44%
+   * - drc
+     - 3 of 6: V1.S.3 123, M6.AUX.3 11, M6.S.1 2 (131 sampled windows)
+     - 162, 10, 4
+   * - routing
+     - 5 of 6; the rules item stops with DRT-0233 on signoff 1.6d, again
+     - the same
+   * - constrained, exceptions, sdc
+     - 19 of 19, 3 of 3, 21 of 21; core_rst_n, reg_rst_n and test_mode
+       are timed by set_max_delay alone
+     - 19 of 19, 3 of 3, 21 of 21
+   * - lvs, gatesim, rtl, equiv, crossings
+     - 7 of 7; 22 of 22; 7 of 7; 6 of 6; 7 of 7 (redo listed with the
+       bridge's handshake)
+     - the same
+   * - bench, coverage, mutants
+     - 15 of 15; 99.1% of lines, 98.9% of branches; 90% (27 of 30),
+       75% in control (15 of 20)
+     - 15 of 15; 99.3%, 99.1%; 90%, 75%
+   * - record
+     - 12 of 16: setup -261.0 ps against -214.3 ps, hold -19.0 ps against
+       +3.4 ps, 21 exceptions against 20 and 22,918 excepted endpoints
+       against 11,480 (the shift constraints now time test_mode)
+     - 13 of 16
+
+Own checks. Every check passes except tools/check_clock.py (core_clk
+skew 278.2 ps at SS and 173.7 ps at FF, counting the clock gates'
+inputs, against 45.2 ps; insertion 525.0 ps at SS against 420 ps):
+check_stack.py, check_straps.py (M6 17.43%, M7 28.12%), check_vt.py
+(SLVT 2.08% of 105,442 cells), check_outline.py (utilization 52.16%),
+check_macro_clocks.py, scan_sim.py, xprop_sim.py and the floorplan check
+on the final database.
+
+The pending list then took the seventeenth pass's figures and a row
+ultx:clocks for the port register, and the record was renewed on the
+same build with `signoff run signoff/ultx.toml --only
+slack,routing,exceptions,constrained,sdc --record --out FOLDER -j 6`. A
+whole `signoff run` with the renewed pending list and record has not run.
