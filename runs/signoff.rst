@@ -1123,4 +1123,11 @@ The pending list then took the seventeenth pass's figures and a row
 ultx:clocks for the port register, and the record was renewed on the
 same build with `signoff run signoff/ultx.toml --only
 slack,routing,exceptions,constrained,sdc --record --out FOLDER -j 6`. A
-whole `signoff run` with the renewed pending list and record has not run.
+whole `signoff run` with them, from the project's folder on the same
+build at commit 709a8e3 (8 jobs), was stopped unfinished after 31 minutes
+to end the session's runs. By then lock, rebuilt, size, placement, grid,
+structure, design, crossings, macros, equiv, bench, coverage, parasitics,
+corners, lvs, exceptions, constrained, sdc and power had passed, and
+clocks (the port register above), slack, electrical and routing read
+open on their pending rows. ir, drc, gatesim, mutants, rtl and record
+had not ended, so the run gave no verdict.

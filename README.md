@@ -32,8 +32,11 @@ and the record on the changed figures; routing (its tool row), drc, slack
 and electrical are open on their pending rows. Shift-mode setup is met
 at SS and FF, and shift-mode hold misses on the same endpoint as func
 mode. The pending list (row ultx:clocks added) and the record (renewed
-on the same build) now follow this pass; a whole `signoff run` with them
-has not run. Release 1.1 (582a65b, SIGNOFF OPEN, runs/release.rst) and
+on the same build) now follow this pass. A whole `signoff run` with them
+on the same build (commit 709a8e3) was stopped unfinished after 31
+minutes, when 21 checks had passed and clocks, slack, electrical and
+routing read open; ir, drc, gatesim, mutants, rtl and record had not
+ended. Release 1.1 (582a65b, SIGNOFF OPEN, runs/release.rst) and
 release 1.0 (fe1ebb8) stand before it, on the earlier RTL. The commits
 after af7a0c1 change only documents, records and a probe script.
 
@@ -119,8 +122,9 @@ Open:
   (DRT-0233, V9 without vias), again on the seventeenth pass. The flow
   routes on a run-time copy without V9 and Pad, and its own marker report
   stands in. It is a tool row in signoff/pending.
-- No whole `signoff run` has run with the renewed pending list and
-  record; the seventeenth pass's own run read SIGNOFF FAIL before them.
+- No whole `signoff run` with the renewed pending list and record has
+  ended; the one started on the seventeenth pass's build was stopped
+  before ir, drc, gatesim, mutants, rtl and record had ended.
 - flow/scripts/eco2.tcl repeats the ECO's record of each cell's place and
   footprint (about fifteen lines of eco.tcl).
 - `make handoff` has not run on the fifteenth to seventeenth passes; the
