@@ -34,7 +34,7 @@ at SS and FF, and shift-mode hold misses on the same endpoint as func
 mode. The pending list (row ultx:clocks added) and the record (renewed
 on the same build) now follow this pass. A whole `signoff run` with them
 on the same build (commit 709a8e3) was stopped unfinished after 31
-minutes, when 21 checks had passed and clocks, slack, electrical and
+minutes, when 19 checks had passed and clocks, slack, electrical and
 routing read open; ir, drc, gatesim, mutants, rtl and record had not
 ended. Release 1.1 (582a65b, SIGNOFF OPEN, runs/release.rst) and
 release 1.0 (fe1ebb8) stand before it, on the earlier RTL. The commits
