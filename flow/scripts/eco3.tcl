@@ -6,51 +6,12 @@ set block [ord::get_db_block]
 # that stays can outlive it: on the fourteenth pass a short between _060808_ and the clock net
 # clknet_leaf_4_remap_clk stood after _060808_ alone was routed again. Every net on a marker of
 # that route, clock nets included, now loses its wire and is routed again.
-set marker_nets {}
-set markers {}
-if {[file exists $out/reports/eco2_drc.rpt]} {
-  set handle [open $out/reports/eco2_drc.rpt]
-  set markers [split [read $handle] \n]
-  close $handle
-}
-foreach line $markers {
-  if {![regexp {srcs:(.*)} $line -> sources]} continue
-  foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "eco3: the last round's marker names net $name, which is not in the database"
-    }
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set marker_nets [$net getName] $net
-  }
-}
-foreach net [dict values $marker_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+source flow/scripts/eco_nets.tcl
+set marker_nets [marker_nets $block $out/reports/eco2_drc.rpt eco3 0]
+take_up_wires $marker_nets
 
 # guides for the nets without a wire
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
-    incr unguided
-  }
-}
-if {$unguided} {
-  error "eco3: $unguided signal nets have neither a wire nor a guide"
-}
+guide_unrouted $block eco3 $layer_adjustments $out/reports/eco3_congestion.rpt
 
 exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
 source flow/scripts/route_retry.tcl
