@@ -167,7 +167,8 @@ proc guide_unrouted {block stage adjustments report} {
 }
 
 # Gives each named net without a wire the guides that an earlier route wrote for it, where
-# those guides still cover the centre of every pin of the net. A net whose pins moved out of
+# those guides still reach every pin of the net (a pin may stand over a gcell's edge, so a
+# pin's box need only meet a guide's). A net whose pins moved out of
 # them, or that the earlier route did not have, keeps the guides that it has. Returns the names
 # of the nets whose guides were replaced.
 proc restore_guides {block guide_file names} {
@@ -214,12 +215,10 @@ proc restore_guides {block guide_file names} {
     }
     set covered 1
     foreach pin $pins {
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
       set inside 0
       foreach box $net_boxes {
         lassign $box x1 y1 x2 y2
-        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        if {[$pin xMin] <= $x2 && [$pin xMax] >= $x1 && [$pin yMin] <= $y2 && [$pin yMax] >= $y1} {
           set inside 1
           break
         }
