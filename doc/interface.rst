@@ -335,6 +335,9 @@ The step of symbol k is decided 43 cycles before strobe k, from TA_RATE as
 it stands then and TA_TARGET as it stands one cycle earlier. Cycles before a
 strobe are counted back from the cycle in which sym_strobe is 1. A symbol
 whose IFFT ends later than the decision point is decided when its IFFT ends.
+Symbol 0 of a burst is decided when its IFFT ends, during the burst lead, so
+TA_TARGET and TA_RATE must not be written between setting RUN and the first
+strobe.
 A register write that starts after strobe k - 1 and whose csr_ack rises at
 least 44 cycles before strobe k is therefore first seen by symbol k. A write
 that ends later may be first seen by symbol k + 1.
@@ -370,9 +373,9 @@ symbol period advances it by the full length of its symbol, prefix and step
 included, even when a strobe cuts the symbol short, and a missed period
 advances it by 4384 samples. Each period takes one word. A FREQ_WORD write
 acts from the first sample of the first symbol that a TA_TARGET write made
-at the same time would reach (section Timing advance), and a missed period
-keeps the word of the period before it, or the value FREQ_WORD had when RUN
-was set. The rotator takes the 12-bit phase p = ((phi + 2^19) >> 20) mod
+at the same time would reach (section Timing advance). A write during the
+burst lead acts from symbol 0 or symbol 1. A missed period keeps the word of
+the period before it, or the value FREQ_WORD had when RUN was set. The rotator takes the 12-bit phase p = ((phi + 2^19) >> 20) mod
 4096 and the coefficient (cos, sin) of angle 2 * pi * p / 4096 from the same
 octant table as the twiddles, built into the output stage. The result is
 ((x_i * c - x_q * s) + 2^13) >> 14 and ((x_i * s + x_q * c) + 2^13) >> 14,
@@ -416,7 +419,10 @@ that edge, every edge given can be one later.
        may therefore be performed twice, and every location is safe to write
        twice. An access is in flight until csr_ack rises, so a write
        acknowledged after the last rising edge of core_clk before
-       core_rst_n falls is also performed again
+       core_rst_n falls is also performed again. A read that the core
+       domain performed before the reset returns the value it read, so a
+       read whose csr_ack rises up to the fourth rising edge of reg_clk
+       after core_rst_n falls can return the value from before the reset
    * - register reset with an access in flight
      - the access is performed once or not at all; a request raised after
        the reset is started in the core domain only once that access has
@@ -636,9 +642,10 @@ phase p = ((theta + 2^11) >> 12) mod 4096 from the twiddle store's octant
 table, rounded as ((A * c) + 2^13) >> 14 for each part and saturated. A is
 unsigned, so a value of REF_AMPL above 16384 can saturate an element. A
 reference symbol j takes REF_AMPL when its mapping starts, which is when
-symbol j + 1 latches its descriptor (section Descriptor banks), so a write
-that starts after strobe j - 1 never reaches symbol j, and one whose csr_ack
-rises at least 44 cycles before strobe j - 1 always does.
+symbol j + 1 latches its descriptor (section Descriptor banks), so, from
+symbol 2 on, a write that starts after strobe j - 1 never reaches symbol j,
+and one whose csr_ack rises at least 44 cycles before strobe j - 1 always
+does. Symbols 0 and 1 take REF_AMPL during the burst lead.
 
 The short-sequence table holds, for each length L in 6, 12, 18, 24 and each
 group u, L codes of 2 bits. Entry (L, u, n) is code number
