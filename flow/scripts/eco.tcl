@@ -37,6 +37,11 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical == 0} {
   exit
 }
 
+# the nets' pins and the route stage's markers, before any repair
+source flow/scripts/eco_nets.tcl
+set pins_before [net_pins $block]
+set marker_names [dict keys [marker_nets $block $out/reports/route_drc.rpt eco 1]]
+
 # Hold buffers of the clock-tree stage that stand on paths that now miss setup leave where the
 # extracted hold slack does not need them (flow/scripts/hold_trim.tcl). This runs before the
 # incremental global route, since a buffer removed inside one stops the router (GRT-0703, no
@@ -52,12 +57,7 @@ set setup_trimmed [sta::worst_slack_cmd max]
 set hold_trimmed [sta::worst_slack_cmd min]
 
 # placement and masters before the repair
-source flow/scripts/eco_nets.tcl
 set before [cell_state $block]
-set nets_before {}
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] 1
-}
 
 # repair
 # Setup is repaired first, by sizing and flavour swaps only, on the extracted parasitics alone:
@@ -96,28 +96,34 @@ repair_timing -hold -hold_margin $eco_hold_margin_ps
 # only new and resized cells move in legalisation
 set off_grid [legalize_changed $block $before $fill_cells]
 set changes [changed_cell_nets $block $before]
-set touched [dict get $changes nets]
+set touched [dict merge [dict get $changes nets] [changed_pin_nets $block $pins_before]]
 
-# Only the nets on a new, moved or resized cell and the nets on the route stage's markers lose
-# their wires; every other net keeps the route stage's. On the sixteenth and seventeenth passes
-# the repair nearly met setup on the route stage's wires (+5.0 and -11.4 ps), and a global and
-# detailed route of the whole design read -317.0 and -335.4 ps on its extraction: the ECO's
-# global route laid the long read-data nets of the spreading banks on M2 and M3 where the route
-# stage's had laid them on M6 and M7 (routing run record, sections Sixteenth and Seventeenth
-# pass). A probe on the sixteenth pass that kept the untouched wires but routed the touched nets
-# on a plain global route read -196.4 ps: the touched nets are the cells of the repaired paths,
-# so their new guides gave back much of the loss. Those nets now take the route stage's guides
-# again wherever the guides still cover their pins, and the nets on the route stage's markers
-# are routed again as the last round does, since that route stops with violations left
-# (section detailed route of the settings).
-set markers [marker_nets $block $out/reports/route_drc.rpt eco 1]
+# Only the nets on a new, moved or resized cell, the nets whose pins changed and the nets on the
+# route stage's markers lose their wires; every other net keeps the route stage's. On the
+# sixteenth and seventeenth passes the repair nearly met setup on the route stage's wires (+5.0
+# and -11.4 ps), and a global and detailed route of the whole design read -317.0 and -335.4 ps on
+# its extraction: the ECO's global route laid the long read-data nets of the spreading banks on
+# M2 and M3 where the route stage's had laid them on M6 and M7 (routing run record, sections
+# Sixteenth and Seventeenth pass). A probe on the sixteenth pass that kept the untouched wires
+# but routed the touched nets on a plain global route read -196.4 ps: the touched nets are those
+# of the repaired paths, so their new guides gave back much of the loss. Those nets now take the
+# route stage's guides again wherever the guides still reach their pins. The nets on the route
+# stage's markers are routed again as in the last round, since that route stops with violations
+# left (section detailed route of the settings).
+set markers {}
+foreach name $marker_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set markers $name $net
+  }
+}
 set taken [take_up_wires [dict merge $touched $markers]]
 global_route -end_incremental
 global_connect
 lassign [guide_unrouted $block eco $eco_layer_adjustments $out/reports/eco_congestion.rpt] congested overflow
 set kept_names {}
 foreach name [dict keys $touched] {
-  if {[dict exists $nets_before $name] && ![dict exists $markers $name]} {
+  if {[dict exists $pins_before $name] && ![dict exists $markers $name]} {
     lappend kept_names $name
   }
 }
@@ -134,7 +140,7 @@ close $handle
 set lines [list \
   $routed \
   "before: worst setup [format %.1f [sta::time_sta_ui $setup_before]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_before]] ps (extracted, SS and FF)" \
-  "cells added [dict get $changes added], resized or moved [dict get $changes changed]; nets on them [dict size $touched], nets renamed for the parasitics reader $renamed" \
+  "cells added [dict get $changes added], resized or moved [dict get $changes changed]; nets on them or with changed pins [dict size $touched], nets renamed for the parasitics reader $renamed" \
   "cells off the site grid before the ECO: [llength $off_grid] [join $off_grid]" \
   "hold buffers taken off paths that miss setup: [llength $trimmed], then worst setup [format %.1f [sta::time_sta_ui $setup_trimmed]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_trimmed]] ps: [join $trimmed]" \
   "nets on the route stage's markers [dict size $markers]; wires taken up $taken; nets given the route stage's guides again [llength $restored] of [llength $kept_names]" \

@@ -74,6 +74,36 @@ proc changed_cell_nets {block before} {
   return [dict create nets $nets added $added changed $changed]
 }
 
+# the pins of every signal and clock net, by net name
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# The nets whose pins differ from those recorded in `before` by net_pins, and the new nets. A
+# removed buffer joins two nets into one that keeps the name of one of them and no changed cell.
+# Returns a dict, name to net.
+proc changed_pin_nets {block before} {
+  set nets {}
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      dict set nets $name [$block findNet $name]
+    }
+  }
+  return $nets
+}
+
 # The nets on the markers of a detailed route's report. With signal_first set, a marker between
 # a signal net and a clock net gives the signal net alone, so that the clock keeps its wire. A
 # missing report gives none, since the router writes none when no violation is left. Returns a
