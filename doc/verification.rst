@@ -311,7 +311,8 @@ symbol.
    * - dfe_ready 0 for 32 cycles that end 8 cycles before strobe 3
      - no sample lost; the first sample of symbol 3 is taken 3 cycles after
        the strobe
-   * - symbol 3 with N_RB 7, and its QAM beats left out
+   * - symbol 3 with two resource blocks from block 272, past the end of the
+       grid, and its QAM beats left out
      - ALLOC_ERR, the symbol sent as zeros
    * - symbol 4, prepared in period 3 and never sent, a sounding sequence of
        13 resource blocks on every fourth subcarrier (M = 39); a twiddle read
@@ -565,9 +566,10 @@ only under a register write that the Interface chapter forbids.
      - the words are written half a cycle early, which shows only when the
        generator reads a word in the cycle of its write; the table may be
        written only while no reference sequence of length 6 to 24 is mapped
-   * - ultx_zc, bit 4 of the sweep stride mask stuck at 1
-     - 0x3FF shifted right by COMB has bit 4 set for every COMB from 0 to 3,
-       and the mask is read only after it has been loaded
+   * - ultx_remap, the end of the allocation left out of the grid check
+     - the sequencer sends a data or reference symbol that ends past
+       resource block 273 to the mapper as a blank symbol, so the mapper
+       never receives an allocation past the end of the grid
    * - ultx_out, !current_valid dropped from the start of a reader by the
        strobe of its own symbol
      - with current_valid 1 a reader has already taken the current symbol
@@ -591,3 +593,7 @@ only under a register write that the Interface chapter forbids.
    * - IFFT address generator, bit 6 of the radix-5 segment offset inverted
      - the offset is added only to words beside radix-5 digit 4, and the IFFT
        has no radix-5 digit
+
+The mapper's own allocation check repeats the sequencer's, so its error is
+never set in a state that the design can reach, and a mutant drawn there
+could not be caught either.

@@ -1623,7 +1623,7 @@ module ultx_tb;
     core_reset(30);
     plan_from_vectors(4);
 
-    // symbol 3 gets an allocation of 7 resource blocks and takes no QAM input
+    // symbol 3 gets two resource blocks from block 272, past the end of the grid, and takes no QAM input
     invalid = 3;
     descriptor = desc_table[int'(ctrl_value[2]) * 32 + invalid];
     invalid_segment = -1;
@@ -1643,7 +1643,7 @@ module ultx_tb;
     stream_is_case = 1'b0;
     plan_source[invalid] = -1;
     plan_length[invalid] = 4096 + (descriptor[2] ? 352 : 288);
-    descriptor = {descriptor[31:21], 9'd7, 9'd0, descriptor[2], 2'd1};
+    descriptor = {descriptor[31:21], 9'd2, 9'd272, descriptor[2], 2'd1};
     desc_table[int'(ctrl_value[2]) * 32 + invalid] = descriptor;
 
     // strobe 0 with nothing ready, strobe 1 late, strobe 2 early
