@@ -104,12 +104,11 @@ set touched [dict merge [dict get $changes nets] [changed_pin_nets $block $pins_
 # and -11.4 ps), and a global and detailed route of the whole design read -317.0 and -335.4 ps on
 # its extraction: the ECO's global route laid the long read-data nets of the spreading banks on
 # M2 and M3 where the route stage's had laid them on M6 and M7 (routing run record, sections
-# Sixteenth and Seventeenth pass). A probe on the sixteenth pass that kept the untouched wires
-# but routed the touched nets on a plain global route read -196.4 ps: the touched nets are those
-# of the repaired paths, so their new guides gave back much of the loss. Those nets now take the
-# route stage's guides again wherever the guides still reach their pins. The nets on the route
-# stage's markers are routed again as in the last round, since that route stops with violations
-# left (section detailed route of the settings).
+# Sixteenth and Seventeenth pass). Each net that loses its wire takes the route stage's guides
+# again wherever they still reach its pins, and a plain global route guides the rest. On the
+# eighteenth pass, whose ECO gave the route stage's guides back to changed nets only, the 720
+# nets on the route stage's markers (169 of them spreading-bank read data) came back from a
+# plain global route with 73% more wire resistance in all, and setup read -296.7 ps.
 set markers {}
 foreach name $marker_names {
   set net [$block findNet $name]
@@ -122,8 +121,8 @@ global_route -end_incremental
 global_connect
 lassign [guide_unrouted $block eco $eco_layer_adjustments $out/reports/eco_congestion.rpt] congested overflow
 set kept_names {}
-foreach name [dict keys $touched] {
-  if {[dict exists $pins_before $name] && ![dict exists $markers $name]} {
+foreach name [dict keys [dict merge $touched $markers]] {
+  if {[dict exists $pins_before $name]} {
     lappend kept_names $name
   }
 }
