@@ -141,7 +141,7 @@ $(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.inputs
 
 # the nets on the last round's markers, routed again
 $(FLOW_OUT)/eco3.inputs: $(FLOW_OUT)/eco2.odb FORCE
-	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco3.tcl flow/scripts/eco_nets.tcl flow/scripts/route_retry.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco3.tcl flow/scripts/eco3_round.tcl flow/scripts/eco_nets.tcl flow/scripts/route_retry.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
 	  tools/route_tech.py $(LATE_INPUTS) flow/settings.tcl:global\ route flow/settings.tcl:detailed\ route \
 	  flow/settings.tcl:second\ engineering\ change\ round $(FLOW_OUT)/eco2.odb --text "$(OPENROAD_VERSION)"
 $(FLOW_OUT)/eco3.odb: $(FLOW_OUT)/eco3.inputs

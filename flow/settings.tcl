@@ -141,6 +141,8 @@ set eco_layer_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.25 M6 0.32 M7 0.25}
 # second engineering change round
 # times that its detailed route runs again after DRT-1231, a pin without an access point
 set eco2_route_retries 8
+# marker rounds after it, at most
+set eco3_rounds 3
 # engineering change trim and retries
 # hold slack, in ps, that a hold buffer on a path that misses setup must leave at FF, once its
 # own delay is taken off, before the ECO removes it; the ECO's own hold margin plus 5 ps for the

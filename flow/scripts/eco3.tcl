@@ -1,27 +1,37 @@
-source flow/scripts/load_corners.tcl
-read_db $out/eco2.odb
-set block [ord::get_db_block]
+source flow/settings.tcl
+set out $::env(FLOW_OUT)
 
-# The last round's route keeps every wire that it does not touch, so a marker against a wire
-# that stays can outlive it: on the fourteenth pass a short between _060808_ and the clock net
-# clknet_leaf_4_remap_clk stood after _060808_ alone was routed again. Every net on a marker of
-# that route, clock nets included, now loses its wire and is routed again.
-source flow/scripts/eco_nets.tcl
-set marker_nets [marker_nets $block $out/reports/eco2_drc.rpt eco3 0]
-take_up_wires $marker_nets
+# A route that keeps every wire that it does not touch can leave a marker against a wire that
+# stays: on the fourteenth pass a short between _060808_ and the clock net
+# clknet_leaf_4_remap_clk stood after _060808_ alone was routed again, and on the eighteenth pass
+# one corner spacing on M2 stood after one round. Each round routes again every net on the
+# markers of the route before it, until a route leaves none or the rounds run out.
+set db $out/eco2.odb
+set markers $out/reports/eco2_drc.rpt
+set lines {}
+for {set round 1} {$round <= $eco3_rounds} {incr round} {
+  exec env ECO3_DB=$db ECO3_MARKERS=$markers openroad -no_init -no_splash -exit flow/scripts/eco3_round.tcl \
+    >& $out/logs/eco3_round$round.log
+  set handle [open $out/reports/eco3.txt]
+  lappend lines "round $round" [string trim [read $handle]]
+  close $handle
 
-# guides for the nets without a wire
-guide_unrouted $block eco3 $layer_adjustments $out/reports/eco3_congestion.rpt
+  set violations 0
+  set handle [open $out/reports/eco3_drc.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $handle
+  if {$violations == 0} break
 
-exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
-source flow/scripts/route_retry.tcl
-set retry_nets [route_with_retries eco3 $eco2_route_retries 1]
+  file copy -force $out/eco3.odb $out/eco3_round$round.odb
+  file copy -force $out/reports/eco3_drc.rpt $out/reports/eco3_round${round}_drc.rpt
+  set db $out/eco3_round$round.odb
+  set markers $out/reports/eco3_round${round}_drc.rpt
+}
 
-set handle [open $out/reports/eco3.txt]
-set routed [string trim [read $handle]]
+set handle [open $out/reports/eco3.txt w]
+puts $handle [join $lines \n]
 close $handle
-set lines [list \
-  $routed \
-  "nets on the last round's markers routed again: [dict size $marker_nets] [join [dict keys $marker_nets]]" \
-  "detailed route retries after DRT-1231: nets taken up [llength $retry_nets] [join $retry_nets]"]
-write_report eco3.txt [join $lines \n]
