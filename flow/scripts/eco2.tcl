@@ -70,6 +70,8 @@ global_connect
 # Layers are not weighed by resistance here: with most nets keeping their wires, the ECO's
 # global route stopped so (routing run record, section Sixteenth pass).
 guide_unrouted $block eco2 $eco_layer_adjustments $out/reports/eco2_congestion.rpt
+# as in the ECO, a net takes the route stage's guides again where they still reach its pins
+set restored [restore_guides $block $out/route_in.guide [dict keys $touched]]
 
 exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
 source flow/scripts/route_retry.tcl
@@ -84,6 +86,6 @@ set lines [list \
   "after flavour swaps: worst setup [format %.1f [sta::time_sta_ui $setup_swapped]] ps on the extraction" \
   "slew misses $slew_before on the extraction, $slew_after after repair_design, new nets on their placement estimate" \
   "cells off the site grid before the round: [llength $off_grid] [join $off_grid]" \
-  "cells added [dict get $changes added], resized or moved [dict get $changes changed]; nets routed again [dict size $touched], [dict size $marker_nets] of them on the ECO route's markers: [join [dict keys $marker_nets]]" \
+  "cells added [dict get $changes added], resized or moved [dict get $changes changed]; nets routed again [dict size $touched], [dict size $marker_nets] of them on the ECO route's markers, [llength $restored] on the route stage's guides: [join [dict keys $marker_nets]]" \
   "detailed route retries after DRT-1231: nets taken up [llength $retry_nets] [join $retry_nets]"]
 write_report eco2.txt [join $lines \n]
