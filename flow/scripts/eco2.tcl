@@ -70,8 +70,11 @@ global_connect
 # Layers are not weighed by resistance here: with most nets keeping their wires, the ECO's
 # global route stopped so (routing run record, section Sixteenth pass).
 guide_unrouted $block eco2 $eco_layer_adjustments $out/reports/eco2_congestion.rpt
-# as in the ECO, a net takes the route stage's guides again where they still reach its pins
-set restored [restore_guides $block $out/route_in.guide [dict keys $touched]]
+# A net of a changed cell takes the route stage's guides again where they still reach its pins,
+# as in the ECO. The nets on the ECO route's markers keep the plain global route's guides, since
+# on the route stage's guides they converge as slowly as the route stage did (618 violations
+# after ten iterations of the nineteenth pass's ECO route).
+set restored [restore_guides $block $out/route_in.guide [dict keys [dict get $changes nets]]]
 
 exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
 source flow/scripts/route_retry.tcl
