@@ -121,7 +121,7 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.inputs
 
 # engineering change on the routed database
 $(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/route.odb FORCE
-	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco.tcl flow/scripts/eco_nets.tcl flow/scripts/hold_trim.tcl flow/scripts/route_retry.tcl flow/scripts/extract.tcl flow/scripts/via_resistance.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco.tcl flow/scripts/hold_trim.tcl flow/scripts/route_retry.tcl flow/scripts/extract.tcl flow/scripts/via_resistance.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
 	  tools/route_tech.py $(LATE_INPUTS) flow/settings.tcl:detailed\ route \
 	  flow/settings.tcl:engineering\ change flow/settings.tcl:engineering\ change\ trim\ and\ retries $(FLOW_OUT)/route.odb --text "$(OPENROAD_VERSION)"
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
@@ -131,7 +131,7 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
 
 # a last round on the rerouted database, which routes again only the nets that it touches
 $(FLOW_OUT)/eco2.inputs: $(FLOW_OUT)/eco.odb FORCE
-	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco2.tcl flow/scripts/eco_nets.tcl flow/scripts/route_retry.tcl flow/scripts/extract.tcl flow/scripts/via_resistance.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco2.tcl flow/scripts/route_retry.tcl flow/scripts/extract.tcl flow/scripts/via_resistance.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
 	  tools/route_tech.py $(LATE_INPUTS) flow/settings.tcl:global\ route flow/settings.tcl:detailed\ route \
 	  flow/settings.tcl:engineering\ change flow/settings.tcl:second\ engineering\ change\ round $(FLOW_OUT)/eco.odb --text "$(OPENROAD_VERSION)"
 $(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.inputs
@@ -141,7 +141,7 @@ $(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.inputs
 
 # the nets on the last round's markers, routed again
 $(FLOW_OUT)/eco3.inputs: $(FLOW_OUT)/eco2.odb FORCE
-	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco3.tcl flow/scripts/eco3_round.tcl flow/scripts/eco_nets.tcl flow/scripts/route_retry.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
+	@$(PYTHON) tools/stamp.py $@ flow/scripts/eco3.tcl flow/scripts/route_retry.tcl flow/scripts/route_drt.tcl flow/scripts/route_back.tcl \
 	  tools/route_tech.py $(LATE_INPUTS) flow/settings.tcl:global\ route flow/settings.tcl:detailed\ route \
 	  flow/settings.tcl:second\ engineering\ change\ round $(FLOW_OUT)/eco2.odb --text "$(OPENROAD_VERSION)"
 $(FLOW_OUT)/eco3.odb: $(FLOW_OUT)/eco3.inputs

@@ -127,22 +127,30 @@ set eco_setup_margin_ps 5
 # margin. A margin of 15 ps put 2,764 endpoints under it and 2,354 hold buffers into the design,
 # against 278 and 169, so the margin stays.
 set eco_hold_margin_ps 5
-# iterations of the ECO's detailed route, which keeps the route stage's wires on every net that
-# it does not route again
+# the ECO's detailed route starts from a global route of the whole design, as the route stage does
 set eco_route_end_iteration 10
-# layer adjustments of the ECO's global routes, which guide the nets that lose their wires and
-# are not given the route stage's guides again. With the layers weighed by resistance the route
+# share of nets, by setup slack, that the ECO's global routes take first, and there lay on the
+# layers of least resistance. Alone, 10% gave -650.6 ps and -53.9 ns on global-route parasitics
+# of the tenth pass's routed database, against -436.2 ps and -60.2 ns with none (routing run
+# record, section Eleventh pass). With the layers weighed by resistance, the same share took the
+# thirteenth pass's clock-tree database from -224.6 ps and -82.3 ns to -23.7 ps and -2.7 ns at
+# global route, with 630 slew misses against 1,146, M6 and M7 demand up by a quarter and a half,
+# and no overflow (routing run record, section Sixteenth pass).
+set eco_critical_nets_percentage 10
+set eco_resistance_aware 1
+# layer adjustments of the ECO's global routes. With the layers weighed by resistance the route
 # stage's global route put 30.5% of M6's capacity in use against 24.5%, and its detailed route
 # stood at 991 violations after five iterations, 806 of them on M6 and 488 against a supply
 # strap, south of the IFFT row (routing run record, section Sixteenth pass). The detailed router
 # thus finds fewer free M6 tracks beside the thin straps than the global router counts, so M6
 # gives up about the straps' share of the layer (17%) more.
 set eco_layer_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.25 M6 0.32 M7 0.25}
+# whether the clock nets keep their wires through the ECO's reroute; the global route with the
+# layers weighed by resistance stopped while they did (flow/scripts/eco.tcl)
+set eco_keep_clock_wires 0
 # second engineering change round
 # times that its detailed route runs again after DRT-1231, a pin without an access point
 set eco2_route_retries 8
-# marker rounds after it, at most
-set eco3_rounds 3
 # engineering change trim and retries
 # hold slack, in ps, that a hold buffer on a path that misses setup must leave at FF, once its
 # own delay is taken off, before the ECO removes it; the ECO's own hold margin plus 5 ps for the

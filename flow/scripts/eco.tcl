@@ -37,11 +37,6 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical == 0} {
   exit
 }
 
-# the nets' pins and the route stage's markers, before any repair
-source flow/scripts/eco_nets.tcl
-set pins_before [net_pins $block]
-set marker_names [dict keys [marker_nets $block $out/reports/route_drc.rpt eco 1]]
-
 # Hold buffers of the clock-tree stage that stand on paths that now miss setup leave where the
 # extracted hold slack does not need them (flow/scripts/hold_trim.tcl). This runs before the
 # incremental global route, since a buffer removed inside one stops the router (GRT-0703, no
@@ -57,7 +52,15 @@ set setup_trimmed [sta::worst_slack_cmd max]
 set hold_trimmed [sta::worst_slack_cmd min]
 
 # placement and masters before the repair
-set before [cell_state $block]
+# A flavour swap (L, SL or R of one cell) keeps the footprint and the pins, so it counts as no
+# change in the legalisation and the report.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|SL|R)$} [$master getName] {}]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [footprint [$inst getMaster]] [$inst getOrient]]
+}
 
 # repair
 # Setup is repaired first, by sizing and flavour swaps only, on the extracted parasitics alone:
@@ -70,9 +73,6 @@ set before [cell_state $block]
 # the router's database callback (grt::GRouteDbCbk::instItermsDirty, signal 11).
 set_dont_use $::place_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $eco_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning \
@@ -94,55 +94,127 @@ unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 
 # only new and resized cells move in legalisation
-set off_grid [legalize_changed $block $before $fill_cells]
-set changes [changed_cell_nets $block $before]
-set touched [dict merge [dict get $changes nets] [changed_pin_nets $block $pins_before]]
-
-# Only the nets on a new, moved or resized cell, the nets whose pins changed and the nets on the
-# route stage's markers lose their wires; every other net keeps the route stage's. On the
-# sixteenth and seventeenth passes the repair nearly met setup on the route stage's wires (+5.0
-# and -11.4 ps), and a global and detailed route of the whole design read -317.0 and -335.4 ps on
-# its extraction: the ECO's global route laid the long read-data nets of the spreading banks on
-# M2 and M3 where the route stage's had laid them on M6 and M7 (routing run record, sections
-# Sixteenth and Seventeenth pass). Each net that loses its wire takes the route stage's guides
-# again wherever they still reach its pins, and a plain global route guides the rest. On the
-# eighteenth pass, whose ECO gave the route stage's guides back to changed nets only, the 720
-# nets on the route stage's markers (169 of them spreading-bank read data) came back from a
-# plain global route with 73% more wire resistance in all, and setup read -296.7 ps.
-set markers {}
-foreach name $marker_names {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set markers $name $net
+# Cells that an earlier repair left off the site grid are legalized too. The global-route
+# repair of the sixth pass left five buffers so, and they shorted their neighbours on M1.
+set rows {}
+foreach row [$block getRows] {
+  dict set rows [lindex [$row getOrigin] 1] [list [lindex [$row getOrigin] 0] [[$row getSite] getWidth]]
+}
+set off_grid {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [footprint [$inst getMaster]]} continue
+  if {![[$inst getMaster] isBlock]} {
+    lassign [$inst getLocation] x y
+    if {![dict exists $rows $y] || ($x - [lindex [dict get $rows $y] 0]) % [lindex [dict get $rows $y] 1] != 0} {
+      lappend off_grid $name
+      continue
+    }
+  }
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+filler_placement $fill_cells
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP}} {
+    $inst setPlacementStatus PLACED
   }
 }
-set taken [take_up_wires [dict merge $touched $markers]]
+
+# nets on a new, moved or resized cell, counted for the report
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [footprint [$inst getMaster]] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 global_route -end_incremental
 global_connect
-lassign [guide_unrouted $block eco $eco_layer_adjustments $out/reports/eco_congestion.rpt] congested overflow
-set kept_names {}
-foreach name [dict keys [dict merge $touched $markers]] {
-  if {[dict exists $pins_before $name]} {
-    lappend kept_names $name
+
+# The whole design is routed again, from a global route of its own with the ECO's layer
+# adjustments. The tenth pass kept the route stage's guides for unchanged nets and gave the
+# changed nets the guides of an incremental route in this session, which ran without those
+# adjustments: the changed nets' guides held 2.7 times their earlier M6 length over the IFFT row
+# (19,748 um against 7,447 um), the band's M6 guides grew by a quarter, and the detailed
+# route ended with 1,982 violations, 1,430 of them on M6 over that row (routing run record,
+# section Tenth pass). The route stage, from a global route with no overflow, ends with 22.
+# Clock nets keep their wires unless a cell on them changed: on the thirteenth pass the ECO's hold
+# repair ended at +1.2 ps on the route stage's wires and sign-off read -45.8 ps after the
+# reroute, with the capture clock 30.2 ps later at the worst endpoint. The second round, which
+# kept every untouched wire through a global route of the whole design, left 1,130 of 1,159
+# clock nets' wires as they were (routing run record, section Fourteenth pass). With the layers
+# weighed by resistance, the global route stopped in its third extra iteration with a range check
+# (vector::_M_range_check, size 0) while the clock nets kept their wires; it ran through on the
+# route stage's database, where no net has one. The clock nets are then routed again too, and
+# the last round repairs hold on its own extraction (routing run record, section Sixteenth pass).
+set wires_taken_up 0
+set clock_wires_kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {$eco_keep_clock_wires && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+    incr clock_wires_kept
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires_taken_up
   }
 }
-set restored [restore_guides $block $out/route_in.guide $kept_names]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $eco_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file delete $out/reports/eco_congestion.rpt
+# The nets that miss setup by most are laid on the layers of least resistance. On the fifteenth
+# pass the worst, read data bit 1 of spreading bank 2, ran 348 of its 385 um on M2 and M3, at
+# three to four times the resistance of M6 and M7 a micron.
+set resistance_aware [expr {$eco_resistance_aware ? "-resistance_aware" : ""}]
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -critical_nets_percentage $eco_critical_nets_percentage {*}$resistance_aware \
+  -congestion_report_file $out/reports/eco_congestion.rpt -verbose
+# the router writes the report only where overflow is left
+set congested 0
+set overflow 0
+if {[file exists $out/reports/eco_congestion.rpt]} {
+  set handle [open $out/reports/eco_congestion.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {overflow:(\d+)} $line -> excess]} {
+      incr congested
+      incr overflow $excess
+    }
+  }
+  close $handle
+}
+# the global route skips a net that has a wire, so the clock nets that keep theirs get no guide
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "eco: $unguided signal nets have neither a wire nor a guide after the global route"
+}
 
 # the router runs on the technology without V9 and Pad, as in the route stage
 exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
 source flow/scripts/route_retry.tcl
 set retry_nets [route_with_retries eco $eco_route_retries 1]
 
-set handle [open $out/reports/eco.txt]
-set routed [string trim [read $handle]]
-close $handle
 set lines [list \
-  $routed \
   "before: worst setup [format %.1f [sta::time_sta_ui $setup_before]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_before]] ps (extracted, SS and FF)" \
-  "cells added [dict get $changes added], resized or moved [dict get $changes changed]; nets on them or with changed pins [dict size $touched], nets renamed for the parasitics reader $renamed" \
+  "nets on new, moved or resized cells: [dict size $touched], nets renamed for the parasitics reader $renamed" \
   "cells off the site grid before the ECO: [llength $off_grid] [join $off_grid]" \
   "hold buffers taken off paths that miss setup: [llength $trimmed], then worst setup [format %.1f [sta::time_sta_ui $setup_trimmed]] ps, worst hold [format %.1f [sta::time_sta_ui $hold_trimmed]] ps: [join $trimmed]" \
-  "nets on the route stage's markers [dict size $markers]; wires taken up $taken; nets given the route stage's guides again [llength $restored] of [llength $kept_names]" \
+  "signal wires taken up for the whole route: $wires_taken_up, clock nets' wires kept $clock_wires_kept" \
   "detailed route retries after DRT-1231: nets taken up [llength $retry_nets] [join $retry_nets]" \
-  "global route of the nets without a wire: $congested congested cells, total overflow $overflow tracks"]
+  "global route of the whole design: $congested congested cells, total overflow $overflow tracks, critical nets $eco_critical_nets_percentage%, resistance-aware $eco_resistance_aware"]
 write_report eco.txt [join $lines \n]

@@ -1,37 +1,66 @@
-source flow/settings.tcl
-set out $::env(FLOW_OUT)
+source flow/scripts/load_corners.tcl
+read_db $out/eco2.odb
+set block [ord::get_db_block]
 
-# A route that keeps every wire that it does not touch can leave a marker against a wire that
-# stays: on the fourteenth pass a short between _060808_ and the clock net
-# clknet_leaf_4_remap_clk stood after _060808_ alone was routed again, and on the eighteenth pass
-# one corner spacing on M2 stood after one round. Each round routes again every net on the
-# markers of the route before it, until a route leaves none or the rounds run out.
-set db $out/eco2.odb
-set markers $out/reports/eco2_drc.rpt
-set lines {}
-for {set round 1} {$round <= $eco3_rounds} {incr round} {
-  exec env ECO3_DB=$db ECO3_MARKERS=$markers openroad -no_init -no_splash -exit flow/scripts/eco3_round.tcl \
-    >& $out/logs/eco3_round$round.log
-  set handle [open $out/reports/eco3.txt]
-  lappend lines "round $round" [string trim [read $handle]]
+# The last round's route keeps every wire that it does not touch, so a marker against a wire
+# that stays can outlive it: on the fourteenth pass a short between _060808_ and the clock net
+# clknet_leaf_4_remap_clk stood after _060808_ alone was routed again. Every net on a marker of
+# that route, clock nets included, now loses its wire and is routed again.
+set marker_nets {}
+set markers {}
+if {[file exists $out/reports/eco2_drc.rpt]} {
+  set handle [open $out/reports/eco2_drc.rpt]
+  set markers [split [read $handle] \n]
   close $handle
-
-  set violations 0
-  set handle [open $out/reports/eco3_drc.rpt]
-  foreach line [split [read $handle] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
+}
+foreach line $markers {
+  if {![regexp {srcs:(.*)} $line -> sources]} continue
+  foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
     }
+    if {$net eq "NULL"} {
+      error "eco3: the last round's marker names net $name, which is not in the database"
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set marker_nets [$net getName] $net
   }
-  close $handle
-  if {$violations == 0} break
-
-  file copy -force $out/eco3.odb $out/eco3_round$round.odb
-  file copy -force $out/reports/eco3_drc.rpt $out/reports/eco3_round${round}_drc.rpt
-  set db $out/eco3_round$round.odb
-  set markers $out/reports/eco3_round${round}_drc.rpt
+}
+foreach net [dict values $marker_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
 }
 
-set handle [open $out/reports/eco3.txt w]
-puts $handle [join $lines \n]
+# guides for the nets without a wire
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "eco3: $unguided signal nets have neither a wire nor a guide"
+}
+
+exec python3 tools/route_tech.py $tech_lef $out/route_tech.lef
+source flow/scripts/route_retry.tcl
+set retry_nets [route_with_retries eco3 $eco2_route_retries 1]
+
+set handle [open $out/reports/eco3.txt]
+set routed [string trim [read $handle]]
 close $handle
+set lines [list \
+  $routed \
+  "nets on the last round's markers routed again: [dict size $marker_nets] [join [dict keys $marker_nets]]" \
+  "detailed route retries after DRT-1231: nets taken up [llength $retry_nets] [join $retry_nets]"]
+write_report eco3.txt [join $lines \n]

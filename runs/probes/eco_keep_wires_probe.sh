@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Written for the ECO stage with its whole reroute (flow/scripts/eco.tcl of commit 1dce243): run
-# it from a checkout of that commit, since it stops when the lines that it changes are missing.
 # Probe: the ECO stage with the route stage's wires kept on every net that its repair did not
 # touch, as the last round does, in place of routing the whole design again. Builds a copy of
 # flow/scripts/eco.tcl in which only the touched nets lose their wires and the global route of

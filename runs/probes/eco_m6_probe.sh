@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Written for the ECO stage with its whole reroute (flow/scripts/eco.tcl of commit 1dce243): run
-# it from a checkout of that commit, since it stops when the lines that it changes are missing.
 # Probe: does the ECO's M6 adjustment push the critical nets off M6 and M7 in its global route
 # of the whole design? Builds a copy of flow/scripts/eco.tcl that stops after that global route,
 # and runs it twice on a routed build: with the stage's adjustments (M6 0.32) and with M6 at the

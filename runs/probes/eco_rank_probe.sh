@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Written for the ECO stage with its whole reroute (flow/scripts/eco.tcl of commit 1dce243): run
-# it from a checkout of that commit, since it stops when the lines that it changes are missing.
 # Probe: does the ranking of critical nets at the ECO's global route depend on the parasitics
 # loaded at that moment? Builds a copy of flow/scripts/eco.tcl that stops after its global route
 # of the whole design, and runs it twice on a routed build: once as the stage does (the route

@@ -1,4 +1,7 @@
 #!/usr/bin/env bash
+# Written for the ECO that keeps the route stage's wires (flow/scripts/eco.tcl and eco_nets.tcl of
+# commit 66c3422): run it from a checkout of that commit, since it stops when the lines that it
+# changes are missing.
 # Probe: the ECO stage with each net whose pins moved out of the route stage's guides routed on
 # those guides and the plain global route's together, in place of the plain global route's
 # alone. Builds copies of flow/scripts/eco.tcl and flow/scripts/eco_nets.tcl that differ only
