@@ -397,3 +397,23 @@ named run only; the records beside this table give the tool's own lines.
      - router 943 at the route stage, 0 after the ECO, 27 after the last round, 0 after the marker round; signoff no short, LVS clean; drc V1.S.3 123, M6.AUX.3 11, M6.S.1 2
      - 15,490 (signoff)
      - route.rst, signoff.rst, seventeenth_final.png
+   * - eighteenth pass
+     - b04e056, 14 threads, make flow on a copy of the seventeenth pass's build (stages from the ECO on): the ECO keeps the route stage's wires on untouched nets and gives its guides back to the nets of changed cells
+     - finish stage; signoff slack, clocks and electrical only
+     - -281.2 (SS, signoff); -296.7 on the ECO's extraction
+     - -28,830
+     - met at every corner (+2.5 ps at FF in the finish stage)
+     - none in the ECO's global route
+     - router 20 after the ECO, 28 after the last round, 1 after the marker round
+     - not measured
+     - route.rst
+   * - nineteenth pass
+     - fb43fe0 (ECO) and 66c3422 (later stages), 14 threads, make flow on a copy of the seventeenth pass's build: the nets on the route stage's markers take its guides again too, marker rounds repeat
+     - finish stage; see signoff.rst for its sign-off run
+     - -284.3 (finish stage); -176.7 on the ECO's extraction
+     - -29,242
+     - -56.9 ps at FF (a shift path behind a clock leaf routed again on a plain guide)
+     - none in the ECO's global route
+     - router 565 after the ECO, 6 after the last round, 0 after the marker round
+     - not measured
+     - route.rst
