@@ -37,8 +37,19 @@ on the same build (commit 709a8e3) was stopped unfinished after 31
 minutes, when 19 checks had passed and clocks, slack, electrical and
 routing read open; ir, drc, gatesim, mutants, rtl and record had not
 ended. Release 1.1 (582a65b, SIGNOFF OPEN, runs/release.rst) and
-release 1.0 (fe1ebb8) stand before it, on the earlier RTL. The commits
-after af7a0c1 change only documents, records and a probe script.
+release 1.0 (fe1ebb8) stand before it, on the earlier RTL.
+
+Two later runs, the eighteenth and nineteenth passes, redid the stages
+from the ECO on a copy of the seventeenth pass's build with an ECO that
+keeps the route stage's wires (commits b04e056 and 66c3422). The
+nineteenth pass's ECO read -176.7 ps on its own extraction against
+-335.4 ps, but both passes ended worse than the seventeenth (-281.2 and
+-284.3 ps, the nineteenth with hold -56.9 ps), so the flow is back at
+the seventeenth pass's ECO (runs/route.rst, section Eighteenth and
+nineteenth passes). The RTL and flow/ on main are those of af7a0c1. The
+commits after it change documents, records, probe scripts and the
+bench's test=errors, whose invalid symbol now lies past the end of the
+grid.
 
 The figures below come from the seventeenth pass unless a row names
 another run. The flow's settings are the sixteenth pass's. Against that
@@ -69,9 +80,9 @@ port registers. The scan chains follow one clock branch at a time.
 |---|---|---|---|
 | Throughput (busy cycles per symbol period) | at most 39,456 | 32,142 (bench FIGURE symbol_cycles) | signoff bench, seventeenth pass |
 | Strobe to first sample | at most 8 cycles | 3 cycles on every symbol | bench, every run |
-| Testbench | every run BENCH PASS | 15 of 15 items on RTL, 22 of 22 on the final netlist | signoff bench and gatesim, seventeenth pass |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches | signoff coverage, seventeenth pass |
-| Mutants | 85%, 70% in control | 90% (27 of 30), 75% in control (15 of 20) | signoff mutants, seventeenth pass |
+| Testbench | every run BENCH PASS | 15 of 15 items on RTL, 22 of 22 on the final netlist | signoff bench and gatesim, seventeenth pass; the same with the current bench (7cbb378) in the nineteenth pass's sign-off run |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches | signoff coverage, seventeenth pass, and with the current bench in the nineteenth pass's sign-off run |
+| Mutants | 85%, 70% in control | 90% (27 of 30), 75% in control (15 of 20); none of the eight survivors changes a port within the specification (doc/verification.rst, Mutants) | signoff mutants, seventeenth pass, and with the current bench in the nineteenth pass's sign-off run |
 | Constraints | clean | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, in both modes, with every register behind a clock gate timed in shift mode | signoff, seventeenth pass |
 | Outline | 1.5:1, 52%, die 62,900 to 63,100 um2 | 302.13 x 201.42 um core, 1.500, 52.16%; die 63,049 um2 | tools/check_outline.py and signoff goals, seventeenth pass |
 | Equivalence, structure, crossings | proved; clean; every crossing listed | 6 of 6, 6 of 6, 7 of 7 | signoff, seventeenth pass |
@@ -110,8 +121,12 @@ Open:
   Sixteenth and Seventeenth pass). Its global route leaves M6 and M7
   less used than the route stage's; with M6 adjusted by 0.15 in place
   of 0.32 a probe of that global route read 130 ps better, but the ECO's
-  detailed route at 0.15 has not been run. Registering the read data
-  beside the macros (review finding 10) remains open.
+  detailed route at 0.15 has not been run. An ECO that keeps the route
+  stage's wires gains at its own stage and loses it again in the second
+  round, because the spreading banks' read data conflict on the route
+  stage's guides and detour on fresh ones (eighteenth and nineteenth
+  passes). Registering the read data beside the macros (review finding
+  10) remains open.
 - Slew at SS on 688 pins (the remap stage's write data among the worst).
 - signoff clocks: one core_clk port register (the first flop of scan
   chain 0) 49.3 ps from the mean at SS, against 45.2 ps.
@@ -123,8 +138,11 @@ Open:
   routes on a run-time copy without V9 and Pad, and its own marker report
   stands in. It is a tool row in signoff/pending.
 - No whole `signoff run` with the renewed pending list and record has
-  ended; the one started on the seventeenth pass's build was stopped
-  before ir, drc, gatesim, mutants, rtl and record had ended.
+  ended on the seventeenth pass's build; the one started there was
+  stopped before ir, drc, gatesim, mutants, rtl and record had ended.
+  The same pending list and record gave SIGNOFF FAIL on the nineteenth
+  pass's build, with record alone failed on that pass's own setup and
+  hold figures (runs/signoff.rst, section Nineteenth pass).
 - flow/scripts/eco2.tcl repeats the ECO's record of each cell's place and
   footprint (about fifteen lines of eco.tcl).
 - `make handoff` has not run on the fifteenth to seventeenth passes; the
