@@ -409,11 +409,11 @@ named run only; the records beside this table give the tool's own lines.
      - route.rst
    * - nineteenth pass
      - fb43fe0 (ECO) and 66c3422 (later stages), 14 threads, make flow on a copy of the seventeenth pass's build: the nets on the route stage's markers take its guides again too, marker rounds repeat
-     - finish stage; see signoff.rst for its sign-off run
+     - whole sign-off (SIGNOFF FAIL: record; open routing, drc, slack, clocks, electrical)
      - -284.3 (finish stage); -176.7 on the ECO's extraction
      - -29,242
      - -56.9 ps at FF (a shift path behind a clock leaf routed again on a plain guide)
      - none in the ECO's global route
-     - router 565 after the ECO, 6 after the last round, 0 after the marker round
-     - not measured
-     - route.rst
+     - router 565 after the ECO, 6 after the last round, 0 after the marker round; signoff no short, LVS clean; drc V1.S.3 128, M6.AUX.3 11, M6.S.1 2
+     - 15,469 (signoff)
+     - route.rst, signoff.rst, nineteenth_final.png (written by the flow's finish stage, tools/layout_image.py)
